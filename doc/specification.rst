@@ -1,0 +1,294 @@
+Ankara-PCA specification
+========================
+
+Ankara-PCA is the pulse-to-pulse coherence analyzer of the measurement ASIC. It takes one complex sample per clock from the
+digital down-converter, correlates each pulse against a stored reference, finds the phase and amplitude of overlapping windows
+inside the pulse, fits a phase line to every pulse, gathers statistics per window position over a train of pulses, and sends
+records to the host interface. The block is built flat on sky130hd at 80 MHz, with ten sky130_sram_1kbyte_1rw1r_32x256_8
+macros, eight for the reference and two for the statistics.
+
+The ports, the register map, the ring frames and the record formats are given in the interface description. This document gives
+the function, the pipeline, the clocking, the floorplan and the power grid, with the sizes and margins derived from the targets.
+
+Targets
+-------
+
+===================================== ==========================================================
+Item                                  Target
+===================================== ==========================================================
+Sample clock ``clk``                  80 MHz (12.5 ns)
+Register ring clock ``ring_clk``      20 MHz (50 ns), asynchronous to ``clk``
+Scan shift                            20 MHz on both clocks
+Timing corners                        ss_100C_1v60 for setup and hold, ff_n40C_1v95 for hold, 5% OCV
+Uncertainty                           0.35 ns setup, 0.05 ns hold
+Sample input delay                    5.0 ns
+Result output delay                   6.25 ns (also ``m_axis_tready`` in)
+Ring input and output delay           20 ns
+Throughput                            one sample per clock, pulses as close as 32 clocks apart
+Reference read                        4 clocks from the address register to the correlator input
+Frequency fit                         a new estimate exactly 16 clocks after each window result
+Outline                               3.5:1, long side east-west, 46% starting utilization
+Routing                               signals on met1 to met4, grid on met4 and met5
+Static IR drop                        2% of each rail at the slow corner (32 mV at 1.60 V)
+===================================== ==========================================================
+
+Function
+--------
+
+Samples and pulses
+~~~~~~~~~~~~~~~~~~
+
+A sample holds a signed 12-bit I and Q. A pulse begins at a sample marked first and ends at a sample marked last. Sample k of a
+pulse is the k-th accepted sample after its first, counting from 0. A pulse holds at most 2,048 samples, and later samples of the
+same pulse are dropped and flagged. The window length L, the stride S and the stride's square are copied together when a pulse
+starts and stay with that pulse through the whole pipeline, so configuration writes during traffic take effect at the next pulse.
+The interface description gives the outcome of missing, doubled and misplaced markers.
+
+Correlation
+~~~~~~~~~~~
+
+Reference sample k is a signed 16-bit I and Q word. For every sample the correlator forms the product with the conjugate
+reference and both energies:
+
+.. math::
+
+   p_k = s_k \overline{r_k}, \qquad e^s_k = |s_k|^2, \qquad e^r_k = |r_k|^2
+
+The real and imaginary parts of the product take 29 bits, the sample energy 24 bits and the reference energy 32 bits.
+
+Windows
+~~~~~~~
+
+Window w of a pulse covers samples wS to wS + L - 1, with 32 <= L <= 256 and 16 <= S <= 256. A window is produced only if its
+last sample belongs to the pulse, and at most 128 windows (positions 0 to 127) are produced for a pulse. A window that is not
+finished when its pulse ends is dropped. Each window sums the product and the two energies over its samples:
+
+.. math::
+
+   P_w = \sum p_k, \qquad E^s_w = \sum e^s_k, \qquad E^r_w = \sum e^r_k
+
+At most 256 terms are summed, so the real and imaginary sums take 37 bits, the sample energy 33 bits and the reference energy
+41 bits. The window bank holds ACC_COUNT accumulators, and accumulator w mod ACC_COUNT serves window w. A window opens every S
+samples and stays open for L samples, so ceil(L/S) accumulators are busy at once, and a pair is legal only while
+L <= ACC_COUNT x S. ACC_COUNT limits the longest window at the shortest stride, not the throughput.
+
+Window result
+~~~~~~~~~~~~~
+
+The least-squares complex gain of the sample against the reference over a window is P / E^r. Its phase and amplitude are:
+
+.. math::
+
+   \varphi_w = \operatorname{atan2}(\operatorname{Im} P_w, \operatorname{Re} P_w), \qquad
+   a_w = \min\left(4095, \left\lfloor \frac{|P_w| \cdot 2^{15}}{E^r_w} \right\rfloor\right)
+
+The phase is a 16-bit unsigned number with a full turn equal to 65,536. It comes from a CORDIC in vectoring mode after the
+operands are normalized. The amplitude is a 12-bit unsigned number, and a reference of full 16-bit scale against a sample of full
+12-bit scale gives about 2,048. It is 0 when E^r is 0. The rounding of both is the reference model's.
+
+Frequency fit
+~~~~~~~~~~~~~
+
+Each pulse gets a phase line, phase(n) = phi0 + omega n, fitted by amplitude-weighted recursive least squares over its window
+phases. The fit keeps its time origin at the latest window, so the regressor is (1, 0) and the covariance products need no time
+multiply. Before each new window the origin moves by S samples:
+
+.. math::
+
+   \hat\varphi_0 = \varphi_0 + S\,\omega, \qquad
+   P_{00} \leftarrow P_{00} + 2 S P_{01} + S^2 P_{11}, \qquad P_{01} \leftarrow P_{01} + S P_{11}
+
+The new window phase is unwrapped against the prediction. The innovation e is the difference taken modulo a full turn, so it lies
+within half a turn. With the window amplitude a as the weight, one division gives the gain:
+
+.. math::
+
+   q = \frac{a}{1 + a P_{00}}, \qquad k_0 = P_{00} q, \qquad k_1 = P_{01} q
+
+   \varphi_0 \leftarrow \hat\varphi_0 + k_0 e, \qquad \omega \leftarrow \omega + k_1 e
+
+   P_{00} \leftarrow P_{00} - k_0 P_{00}, \qquad P_{01} \leftarrow P_{01} - k_0 P_{01}, \qquad P_{11} \leftarrow P_{11} - k_1 P_{01}
+
+The state is cleared at each pulse start. The residual that enters the statistics is e shifted right by 4, a signed 12-bit number
+with a full turn equal to 4,096. The estimates leave as phi0 with a full turn equal to 2^32 and omega in the same unit per sample.
+The word widths, the initial covariance and the rounding are given in the section "Fit arithmetic".
+
+Fit arithmetic
+~~~~~~~~~~~~~~
+
+.. This section is completed from the reference model of the fit.
+
+Statistics
+~~~~~~~~~~
+
+For each of 128 window positions the statistics keep the sums of the residual phase and of its square (bank 0) and of the
+amplitude and of its square (bank 1), as 32-bit words. Values enter as 12-bit numbers, so 256 squares fit in 32 bits. A
+statistics run covers a programmed count N of 1 to 256 pulses:
+
+#. You arm a run by writing CONTROL bit 1.
+#. The run starts with the next pulse-start marker that reaches the statistics unit. The count is cleared and every position is
+   marked.
+#. A position's first update in the run writes its value and square in place of the old sums and clears the mark. Later updates
+   add.
+#. The end marker of each pulse that started inside the run increments the count. When the count reaches N the run stops and the
+   done status is set.
+
+The markers travel through the pipeline in order with the window results, so a window of a pulse always belongs to the run in which
+its pulse started, whatever the gap between pulses. A read of a word whose position is still marked returns 0, so a position that
+a run never reached reads 0 and not an older run's sum. Marks are set by reset. Reads are meant for after done. A read during a run
+returns sums that may cover different pulse counts.
+
+Each window costs each statistics bank two reads and two writes on port 0 within the 16 clocks that the window occupies. Ring reads
+use the clocks left over. Port 1 of the statistics banks is deselected.
+
+Pipeline
+--------
+
+Frozen latencies
+~~~~~~~~~~~~~~~~
+
+Edges are counted from the input register at the west edge.
+
+===== ===================================================================================================
+Edge  Stage
+===== ===================================================================================================
+0     Sample k and its markers registered at the input
+1     Index k registered as the address of reference k (the reader's address register)
+2     Address and read enable registered beside the target bank
+3     The macro captures the address, and read data follow the falling edge
+4     Read data registered beside the bank, zero when that bank did not read
+5     The eight bank outputs, OR-ed along the strip, registered at the correlator input
+===== ===================================================================================================
+
+The reference read takes exactly 4 clocks, from edge 1 to edge 5. Sample k passes five registers after the input register and meets
+reference k at edge 5. A bank's read port is deselected in every clock in which it has no sample to read.
+
+A ring write to the reference uses port 0 of its bank while the correlator reads port 1. Beside each bank the write address is
+compared with the read address of the same clock. A write that meets a read of the same word waits one clock, so the read returns
+the old word. Reads move to the next word every clock, so a write never waits longer and a reference load cannot starve.
+
+Window rate
+~~~~~~~~~~~
+
+Windows of a pulse finish S >= 16 clocks apart, so the window result unit and the fit may each take 16 clocks per window. Windows of
+two pulses can finish closer only across a pulse boundary, where the last window of one pulse finishes on its last sample and the
+first window of the next pulse finishes at least 31 clocks later.
+
+Fit schedule
+~~~~~~~~~~~~
+
+The fit closes its whole update within the 16 clocks between window results:
+
+======= ============================================
+Clocks  Step
+======= ============================================
+1       Unwrap against the prediction
+1       Gain denominator 1 + a P00
+8       Radix-4 division, 16 quotient bits
+3       Gain and parameter updates
+2       Shift of origin by S (S and S squared)
+1       Output register
+======= ============================================
+
+The estimate therefore appears exactly 16 clocks after the window result, and the prediction for the next window is ready when that
+window arrives. S squared is computed when the stride is written and is carried with the pulse.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` clocks everything but the ring node and the ring side of the access handshake, which run on ``ring_clk``. The two clocks are
+asynchronous. A ring access crosses to ``clk`` by a four-phase request and acknowledge handshake through two-flop synchronizers.
+Its held address, data, command and read-data registers have no reset and load only while request and acknowledge are both low.
+
+The sample domain's reset is synchronous. ``rst_n`` is sampled by a two-flop synchronizer, and its output resets every control flop
+of the domain at a clock edge, both when it asserts and when it releases. No flop that drives a macro pin, and no flop that feeds
+one, can therefore change between clock edges, and a reset can never write a wrong SRAM word. The reset takes effect 2 clocks after
+``rst_n`` falls. The ring domain's reset asserts asynchronously and releases through a two-flop synchronizer. With ``test_mode``
+high both synchronizers are bypassed and the ports drive the resets directly.
+
+A reset of one domain alone clears only that domain. The interface description gives what each reset does to accesses in flight,
+and each reset's minimum length.
+
+Clock gating is instantiated through ``pca_clock_gate`` (sky130_fd_sc_hd__sdlclkp) for every register group with an enable, with its
+test enable on ``scan_en``. Every accumulator has its own gate. All flops become scan flops after the floorplan, and eight chains
+are stitched by location after the first global placement. Chains 0 to 6 hold the ``clk`` flops, balanced, and chain 7 holds the
+``ring_clk`` flops, so no chain crosses a clock and no lockup latch is needed. No chain ends on the first stage of a synchronizer.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The starting utilization counts the synthesized cell area A_c and the macro area A_m over the core area. One macro measures
+479.78 x 397.5 um, so A_m = 10 x 190,713 um2 = 1.907 mm2. With the 3.5:1 outline:
+
+.. math::
+
+   A_{core} = \frac{A_c + A_m}{0.46}, \qquad H = \sqrt{A_{core} / 3.5}, \qquad W = 3.5 H
+
+For the planned A_c = 0.43 mm2 this gives a core of about 4,217 x 1,205 um. The floorplan script computes W and H from the measured
+cell area of the netlist it is given, and the die is fixed at RTL freeze.
+
+Bank row
+~~~~~~~~
+
+The eight reference banks stand in one row along the north edge, banks 0 to 7 from west to east, in orientation MX, with 15 um
+halos at both ends. The gap between banks is what the core width leaves:
+
+.. math::
+
+   g = \frac{W - 2 \cdot 15 - 8 \cdot 479.78}{7}
+
+At W = 4,217 um the gap is 49.8 um. The script stops when g falls under 30 um, which happens when W < 4,078 um, that is below about
+0.27 mm2 of cells. Soft blockages keep logic out of the gaps.
+
+===================================== =================================================================================
+Region                                Contents
+===================================== =================================================================================
+North channel, about 45 um            Port-0 write registers and repeaters of the reference banks
+North row                             Reference banks 0 to 7, west to east, MX
+Under each bank and in its east gap   Bank-local read-address and read-data registers, the OR chain of read data
+Logic band, west                      Input stage and sample delay line
+Logic band, centre                    Reference reader, correlator and window bank, under banks 3 and 4
+Logic band, east                      Window result, frequency fit, statistics unit and output
+South-east                            Statistics banks, MX, lifted 20 um off the south core edge
+South edge, west of the statistics    Ring node, registers and handshake, beside the ring pins
+===================================== =================================================================================
+
+No orientation gives a whole port to one edge. In MX the read port has ``dout1``, ``clk1`` and ``addr1[0]`` on the south edge,
+``csb1`` and ``addr1[3:1]`` on the east edge and ``addr1[7:4]`` on the north edge. Port 0 has its data, mask, clock and ``addr0[0]``
+on the north edge and ``csb0``, ``web0`` and ``addr0[7:1]`` on the west edge. Each gap therefore carries the read address bits of the
+bank to its west and the port-0 controls of the bank to its east.
+
+Pins
+~~~~
+
+Samples, ``clk`` and ``rst_n`` enter on the west edge, results leave on the east edge, both in the logic band. The ring, ``test_mode``,
+``scan_en`` and the scan ports sit on the south edge west of the statistics banks. Signal pins use met2 and met3.
+
+Power grid
+----------
+
+The grid uses met1 rails, met4 stripes and met5 straps. Each macro's met4 ring is joined by the met5 straps that cross it. The supply
+pins are the met5 straps, fed at their west and east ends where the chip's trunks join, and the IR analysis takes those ends as its
+sources.
+
+The drop is held within 2% of each rail at the slow corner, which is 32 mV at 1.60 V. Each SRAM is taken at 5 mW on top of its
+Liberty estimate of about 3 mW, so 8 mW or 5 mA a bank. The eight reference banks draw 40 mA, and their current leaves only on the
+straps that cross the north row. A met5 strap 10 um wide has about 2.9 mOhm per um, so 12 Ohm along the 4.2 mm strip. Fed at both
+ends and loaded evenly, a strap drops I R / 8 at its middle. Straps of 10 um at a 50 um pitch for each net give eight straps a net
+over the 397.5 um row, about 5 mA each, and a drop of 7.5 mV (0.5%). The budget gives met5 1%, and met4, the vias and the rails the
+other 1%.
+
+Constraints
+-----------
+
+Constraints are written by mode. The functional mode times ``clk`` at 12.5 ns and ``ring_clk`` at 50 ns. Scan shift times both clocks
+at 50 ns. Both modes use 0.35 ns setup and 0.05 ns hold uncertainty, a 5% derate early and late on cells and nets, and 10% on the
+SRAMs, whose views are typical only. Every input is driven by sky130_fd_sc_hd__buf_4 and every output carries 10 fF. Port budgets count
+from the mean clock arrival at the registers.
+
+Paths between the clocks, and from the asynchronous inputs, are bounded by a maximum delay of 12.5 ns and have no hold check. The SRAM
+Liberty's 0.04 ns transition limit on address and mask pins is met by no cell, so those pins are listed with their reason and held to
+the constraint file's own transition limit. SRAM timing and power rest on typical-only models and are estimates.
