@@ -1,0 +1,38 @@
+#!/bin/sh
+# Run the frequency fit unit testbench against the model
+#
+# Usage: run.sh [SEEDS [PULSES]]
+
+set -e
+
+seeds=${1:-"1 2 3 4"}
+pulses=${2:-30}
+
+here=$(cd "$(dirname "$0")" && pwd)
+repo=$(cd "$here/../../.." && pwd)
+work=${WORK:-$repo/build/unit/freq_fit}
+
+mkdir -p "$work"
+
+# Build the testbench
+echo "run.sh: building in $work"
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module freq_fit_tb --Mdir "$work/obj" -o freq_fit_tb \
+  "$repo/rtl/pca_freq_fit.sv" "$here/freq_fit_tb.sv" > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; exit 1; }
+
+# Write the vectors and run each seed
+failed=0
+passed=0
+for seed in $seeds; do
+  python3 "$here/make_vectors.py" --seed "$seed" --pulses "$pulses" --out "$work/seed$seed"
+  "$work/obj/freq_fit_tb" +data="$work/seed$seed" > "$work/seed$seed/run.log"
+  grep "^freq_fit_tb:" "$work/seed$seed/run.log"
+  if grep -q "freq_fit_tb: PASS" "$work/seed$seed/run.log"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
+
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
