@@ -1,0 +1,207 @@
+#!/usr/bin/env python3
+# Output unit stimulus and check
+
+"""Write stimulus for result_out_tb and check its trace against the model.
+
+result_out_check.py generate SCENARIO SEED STIMULUS
+result_out_check.py check STIMULUS TRACE
+"""
+
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "model"))
+
+from pca_model.result_out import OutputFifo  # noqa: E402
+
+FIELDS = ("reset", "valid", "position", "measured", "amplitude", "residual", "phase", "freq", "start", "start_pulse",
+          "end", "end_pulse", "samples", "windows", "flags", "end_phase", "end_freq", "tready")
+
+
+def idle():
+    return dict.fromkeys(FIELDS, 0)
+
+
+class Schedule:
+    def __init__(self):
+        self.cycles = []
+
+    def at(self, cycle):
+        while len(self.cycles) <= cycle:
+            self.cycles.append(idle())
+        return self.cycles[cycle]
+
+    def write(self, path):
+        with open(path, "w") as stream:
+            for line in self.cycles:
+                stream.write(" ".join(str(line[name]) for name in FIELDS) + "\n")
+
+
+def word(rng, bits):
+    return rng.choice([0, (1 << bits) - 1, rng.getrandbits(bits), rng.getrandbits(bits)])
+
+
+# Place one pulse and return the clock of its end
+def add_pulse(schedule, rng, begin, number, windows, spacing):
+    line = schedule.at(begin)
+    line["start"] = 1
+    line["start_pulse"] = number
+    cycle = begin + rng.randint(16, 40)
+    for index in range(windows):
+        line = schedule.at(cycle)
+        line["valid"] = 1
+        line["position"] = index & 0x7F
+        line["measured"] = word(rng, 16)
+        line["amplitude"] = word(rng, 12)
+        line["residual"] = word(rng, 12)
+        line["phase"] = word(rng, 32)
+        line["freq"] = word(rng, 32)
+        if index < windows - 1:
+            cycle += spacing()
+    end = cycle + rng.choice([0, 0, 1, 2, 5]) if windows else begin
+    line = schedule.at(end)
+    line["end"] = 1
+    line["end_pulse"] = number
+    line["samples"] = rng.randint(1, 2048) & 0xFFF
+    line["windows"] = windows & 0xFF
+    line["flags"] = rng.randrange(4)
+    line["end_phase"] = word(rng, 32)
+    line["end_freq"] = word(rng, 32)
+    return end
+
+
+def scenario_stall(rng):
+    schedule = Schedule()
+    for cycle in range(4):
+        schedule.at(cycle)["reset"] = 1
+    cycle = 6
+    number = 0
+    for pulse in range(60):
+        if rng.random() < 0.15:
+            # Send a burst of one-sample pulses, one end per clock
+            for _ in range(rng.randint(2, 12)):
+                end = add_pulse(schedule, rng, cycle, number, 0, lambda: 16)
+                number = (number + 1) & 0xFF
+                cycle = end + 1
+            continue
+        windows = rng.choice([1, 2, 5, 16, 40])
+        spacing = (lambda: 16) if rng.random() < 0.6 else (lambda: rng.randint(16, 30))
+        end = add_pulse(schedule, rng, cycle, number, windows, spacing)
+        number = (number + 1) & 0xFF
+        cycle = end + rng.choice([0, 1, 1, 3, 20])
+        if pulse == 40:
+            for offset in range(2):
+                schedule.at(end - 9 + offset)["reset"] = 1
+    last = cycle + 2000
+
+    # Hold tready low for long spells, then toggle it, then leave it high
+    cycle = 0
+    while cycle < last:
+        mode = rng.choice(["low", "high", "random", "random"])
+        length = rng.randint(20, 600)
+        for offset in range(length):
+            line = schedule.at(cycle + offset)
+            if mode == "high":
+                line["tready"] = 1
+            elif mode == "random":
+                line["tready"] = int(rng.random() < 0.5)
+        cycle += length
+    for offset in range(200):
+        schedule.at(cycle + offset)["tready"] = 1
+    return schedule
+
+
+SCENARIOS = {"stall": scenario_stall}
+
+
+def read_stimulus(path):
+    with open(path) as stream:
+        return [dict(zip(FIELDS, (int(word) for word in text.split()))) for text in stream]
+
+
+def check(stimulus_path, trace_path):
+    lines = read_stimulus(stimulus_path)
+    beats = {}
+    drops = set()
+    with open(trace_path) as stream:
+        for text in stream:
+            words = text.split()
+            values = [int(word) for word in words[1:]]
+            if words[0] == "B":
+                beats[values[0]] = tuple(values[1:])
+            else:
+                drops.add(values[0])
+
+    errors = []
+    model = OutputFifo()
+    taken = 0
+    dropped = 0
+    offered = 0
+    expected_drop = False
+    held = None
+    taken_beats = 0
+    for cycle, line in enumerate(lines):
+        # Compare the port with the model after earlier clocks
+        port = None if line["reset"] else model.port()
+        seen = beats.get(cycle)
+        if port is None:
+            if seen is not None:
+                errors.append(f"clock {cycle}: beat {seen} where none is due")
+        elif seen is None or (seen[1], seen[2]) != (port[0], int(port[1])):
+            errors.append(f"clock {cycle}: beat {seen} expected {port[0]:#x} last {int(port[1])}")
+        if expected_drop != (cycle in drops):
+            errors.append(f"clock {cycle}: drop {cycle in drops} expected {expected_drop}")
+
+        # Check that a beat not taken stays on the port
+        if held is not None and not line["reset"] and (seen is None or seen[1:] != held):
+            errors.append(f"clock {cycle}: beat changed before it was taken")
+        held = seen[1:] if seen is not None and not seen[0] else None
+
+        # Check that every record leaves whole
+        if seen is not None and seen[0]:
+            if seen[2] != (taken_beats % 2):
+                errors.append(f"clock {cycle}: last flag {seen[2]} out of step")
+            if seen[2] == 0 and (seen[1] >> 60) not in (1, 2):
+                errors.append(f"clock {cycle}: first beat {seen[1]:#x} has no record type")
+            taken_beats += 1
+
+        if line["reset"]:
+            model.reset()
+            expected_drop = False
+            held = None
+            taken_beats = 0
+            continue
+        window = None
+        end = None
+        if line["valid"]:
+            window = {name: line[name] for name in ("position", "measured", "amplitude", "residual", "phase", "freq")}
+            offered += 1
+        if line["end"]:
+            end = {"pulse": line["end_pulse"], "windows": line["windows"], "samples": line["samples"],
+                   "flags": line["flags"], "end_phase": line["end_phase"], "end_freq": line["end_freq"]}
+            offered += 1
+        taken += int(model.clock(line["tready"], window, end, line["start_pulse"] if line["start"] else None))
+        expected_drop = model.dropped
+        dropped += int(model.dropped)
+
+    print(f"result_out_check: {len(lines)} clocks, {offered} records offered, {taken} beats taken, "
+          f"{dropped} records dropped")
+    if dropped == 0:
+        errors.append("no record was dropped")
+    for error in errors[:20]:
+        print("result_out_check: " + error)
+    print("result_out_check: " + ("PASS" if not errors else f"FAIL ({len(errors)} errors)"))
+    return 0 if not errors else 1
+
+
+def main():
+    if sys.argv[1] == "generate":
+        rng = random.Random(int(sys.argv[3]))
+        SCENARIOS[sys.argv[2]](rng).write(sys.argv[4])
+        return 0
+    return check(sys.argv[2], sys.argv[3])
+
+
+if __name__ == "__main__":
+    sys.exit(main())
