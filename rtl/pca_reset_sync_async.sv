@@ -1,0 +1,27 @@
+// Ring-clock reset synchronizer
+
+module pca_reset_sync_async (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_out
+);
+
+  logic first_stage;
+  logic release_stage;
+
+  // Assert at once and release after two clocks
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      first_stage   <= 1'b0;
+      release_stage <= 1'b0;
+    end else begin
+      first_stage   <= 1'b1;
+      release_stage <= first_stage;
+    end
+  end
+
+  // Bypass the synchronizer in test mode
+  assign rst_out = test_mode ? ~rst_n_in : ~release_stage;
+
+endmodule
