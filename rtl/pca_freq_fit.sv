@@ -534,7 +534,10 @@ module pca_freq_fit (
   assign fit_measured = held_phase;
   assign fit_amplitude = held_amplitude;
   assign fit_residual = error[15:4];
-  assign fit_end_phase = fit_phase;
-  assign fit_end_freq = fit_freq;
+
+  // Report no estimate for a pulse that starts and ends in one clock; an end
+  // that meets a start with flag 1 set closes the pulse before and keeps its estimate
+  assign fit_end_phase = (fit_start && !fit_end_flags[1]) ? 32'd0 : fit_phase;
+  assign fit_end_freq = (fit_start && !fit_end_flags[1]) ? 32'd0 : fit_freq;
 
 endmodule

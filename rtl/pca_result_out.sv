@@ -4,6 +4,9 @@ module pca_result_out (
   input  logic        clk,
   input  logic        clk_rst,
   input  logic        scan_en,
+  input  logic        res_valid,
+  input  logic [32:0] res_es,
+  input  logic [40:0] res_er,
   input  logic        fit_valid,
   input  logic [6:0]  fit_position,
   input  logic [15:0] fit_measured,
@@ -28,9 +31,12 @@ module pca_result_out (
   output logic        drop_count_inc
 );
 
-  localparam int SLOTS = 16;
-  localparam logic [5:0] BEATS = 6'(2 * SLOTS);
+  localparam int ROWS = 32;
+  localparam logic [5:0] BEATS = 6'(ROWS);
 
+  logic        energy_gclk;
+  logic [31:0] window_es;
+  logic [31:0] window_er;
   logic        pulse_gclk;
   logic [7:0]  pulse_number;
   logic        pending_gclk;
@@ -41,21 +47,40 @@ module pca_result_out (
   logic [1:0]  pending_flags;
   logic [31:0] pending_phase;
   logic [31:0] pending_freq;
-  logic        offer;
-  logic        admit;
-  logic [56:0] first_beat;
+  logic [63:0] first_beat;
   logic [63:0] second_beat;
+  logic [63:0] third_beat;
+  logic        offer;
+  logic [5:0]  record_beats;
+  logic        admit;
   logic [5:0]  count;
-  logic [3:0]  write_slot;
-  logic [4:0]  read_beat;
-  logic [56:0] slot_first [SLOTS];
-  logic [63:0] slot_second [SLOTS];
-  logic [56:0] head_first;
+  logic [4:0]  write_row;
+  logic [4:0]  read_row;
+  logic [63:0] lane_data [4];
+  logic [63:0] row_data [ROWS];
   logic [63:0] head;
+  logic [1:0]  read_phase;
+  logic        two_beat_record;
+  logic        head_last;
   logic        load_output;
   logic        output_valid;
   logic        output_gclk;
   logic        dropped;
+
+  // Hold the energies of the window until its fit is done. The fit takes
+  // exactly 16 clocks and windows come at least 16 apart, so the register
+  // still holds them when the next window's energies load in that clock.
+  pca_clock_gate u_energy_gate (
+    .clk         (clk),
+    .enable      (res_valid),
+    .test_enable (scan_en),
+    .gclk        (energy_gclk)
+  );
+
+  always_ff @(posedge energy_gclk) begin
+    window_es <= res_es[31:0];
+    window_er <= res_er[39:8];
+  end
 
   // Latch the pulse number for the window records
   pca_clock_gate u_pulse_gate (
@@ -94,55 +119,71 @@ module pca_result_out (
   end
 
   // A window result never follows an end by one clock, so the staged record waits for no window
-  assert property (@(posedge clk) disable iff (clk_rst) !(fit_valid && pending_valid));
+  assert property (@(posedge clk) disable iff (clk_rst !== 1'b0) !(fit_valid && pending_valid));
 
-  // Format the record, with the constant fields of the first beat left out
+  // Format the record
   always_comb begin
     if (fit_valid) begin
-      first_beat = {1'b0, pulse_number, 1'b0, fit_position, fit_amplitude, fit_residual, fit_measured};
+      first_beat = {4'h1, pulse_number, 1'b0, fit_position, fit_amplitude, fit_residual, 4'h0, fit_measured};
       second_beat = {fit_freq, fit_phase};
     end
     else begin
-      first_beat = {1'b1, pending_pulse, pending_windows, pending_samples, 12'd0, 14'd0, pending_flags};
+      first_beat = {4'h2, pending_pulse, pending_windows, pending_samples, 30'd0, pending_flags};
       second_beat = {pending_freq, pending_phase};
     end
   end
 
-  // Admit a record only when both its beats fit
+  assign third_beat = {window_es, window_er};
+
+  // Admit a record only when all its beats fit
   assign offer = fit_valid | pending_valid;
-  assign admit = offer & (count <= BEATS - 6'd2);
+  assign record_beats = fit_valid ? 6'd3 : 6'd2;
+  assign admit = offer & (count <= BEATS - record_beats);
 
-  // Write both beats of a record into one slot
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+  // Steer the beats onto four lanes, since beat k of a record goes to row write_row + k
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic [1:0] offset;
+
+    assign offset = 2'(lane) - write_row[1:0];
+
+    always_comb begin
+      case (offset)
+        2'd0: lane_data[lane] = first_beat;
+        2'd1: lane_data[lane] = second_beat;
+        default: lane_data[lane] = third_beat;
+      endcase
+    end
+  end
+
+  // Write each beat of an admitted record into its row
+  for (genvar row = 0; row < ROWS; row++) begin : g_row
+    logic [4:0]  distance;
+    logic        write;
     logic        gclk;
-    logic [56:0] first;
-    logic [63:0] second;
+    logic [63:0] data;
 
-    pca_clock_gate u_slot_gate (
+    assign distance = 5'(row) - write_row;
+    assign write = admit & (distance < record_beats[4:0]);
+
+    pca_clock_gate u_row_gate (
       .clk         (clk),
-      .enable      (admit & (write_slot == 4'(slot))),
+      .enable      (write),
       .test_enable (scan_en),
       .gclk        (gclk)
     );
 
     always_ff @(posedge gclk) begin
-      first <= first_beat;
-      second <= second_beat;
+      data <= lane_data[row % 4];
     end
 
-    assign slot_first[slot] = first;
-    assign slot_second[slot] = second;
+    assign row_data[row] = data;
   end
 
-  // Select the head beat and restore the constant fields
-  assign head_first = slot_first[read_beat[4:1]];
+  // Select the head beat
+  assign head = row_data[read_row];
 
-  always_comb begin
-    if (read_beat[0])
-      head = slot_second[read_beat[4:1]];
-    else
-      head = {2'b00, head_first[56], ~head_first[56], head_first[55:16], 4'h0, head_first[15:0]};
-  end
+  // Mark the last beat, taking the record length from the type in the first beat
+  assign head_last = (read_phase == 2'd2) | ((read_phase == 2'd1) & two_beat_record);
 
   // Move the head beat into the output register when it is free
   assign load_output = (count != 6'd0) & (~output_valid | m_axis_tready);
@@ -150,15 +191,18 @@ module pca_result_out (
   always_ff @(posedge clk) begin
     if (clk_rst) begin
       count <= 6'd0;
-      write_slot <= 4'd0;
-      read_beat <= 5'd0;
+      write_row <= 5'd0;
+      read_row <= 5'd0;
+      read_phase <= 2'd0;
       output_valid <= 1'b0;
       dropped <= 1'b0;
     end
     else begin
-      count <= count + (admit ? 6'd2 : 6'd0) - (load_output ? 6'd1 : 6'd0);
-      write_slot <= write_slot + (admit ? 4'd1 : 4'd0);
-      read_beat <= read_beat + (load_output ? 5'd1 : 5'd0);
+      count <= count + (admit ? record_beats : 6'd0) - (load_output ? 6'd1 : 6'd0);
+      write_row <= write_row + (admit ? record_beats[4:0] : 5'd0);
+      read_row <= read_row + (load_output ? 5'd1 : 5'd0);
+      if (load_output)
+        read_phase <= head_last ? 2'd0 : read_phase + 2'd1;
       output_valid <= load_output | (output_valid & ~m_axis_tready);
       dropped <= offer & ~admit;
     end
@@ -171,9 +215,12 @@ module pca_result_out (
     .gclk        (output_gclk)
   );
 
+  // Register the beat, and the length of a record at its first beat
   always_ff @(posedge output_gclk) begin
     m_axis_tdata <= head;
-    m_axis_tlast <= read_beat[0];
+    m_axis_tlast <= head_last;
+    if (read_phase == 2'd0)
+      two_beat_record <= head[61];
   end
 
   // Present no beat while in reset

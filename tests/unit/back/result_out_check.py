@@ -16,7 +16,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "model"))
 from pca_model.result_out import OutputFifo  # noqa: E402
 
 FIELDS = ("reset", "valid", "position", "measured", "amplitude", "residual", "phase", "freq", "start", "start_pulse",
-          "end", "end_pulse", "samples", "windows", "flags", "end_phase", "end_freq", "tready")
+          "end", "end_pulse", "samples", "windows", "flags", "end_phase", "end_freq", "tready", "res_valid", "es", "er")
+FIT_LATENCY = 16
 
 
 def idle():
@@ -57,6 +58,12 @@ def add_pulse(schedule, rng, begin, number, windows, spacing):
         line["residual"] = word(rng, 12)
         line["phase"] = word(rng, 32)
         line["freq"] = word(rng, 32)
+
+        # Give the energies one fit latency before the window
+        energies = schedule.at(cycle - FIT_LATENCY)
+        energies["res_valid"] = 1
+        energies["es"] = word(rng, 33)
+        energies["er"] = word(rng, 41)
         if index < windows - 1:
             cycle += spacing()
     end = cycle + rng.choice([0, 0, 1, 2, 5]) if windows else begin
@@ -112,7 +119,81 @@ def scenario_stall(rng):
     return schedule
 
 
-SCENARIOS = {"stall": scenario_stall}
+# Place a window record with its energies one fit latency before it
+def add_window(schedule, rng, cycle, position):
+    line = schedule.at(cycle)
+    line["valid"] = 1
+    line["position"] = position & 0x7F
+    line["measured"] = word(rng, 16)
+    line["amplitude"] = word(rng, 12)
+    line["residual"] = word(rng, 12)
+    line["phase"] = word(rng, 32)
+    line["freq"] = word(rng, 32)
+    energies = schedule.at(cycle - FIT_LATENCY)
+    energies["res_valid"] = 1
+    energies["es"] = word(rng, 33)
+    energies["er"] = word(rng, 41)
+
+
+# Place a pulse record with no window
+def add_end(schedule, rng, cycle, number):
+    line = schedule.at(cycle)
+    line["end"] = 1
+    line["end_pulse"] = number
+    line["samples"] = rng.randint(1, 2048)
+    line["windows"] = 0
+    line["flags"] = rng.randrange(4)
+    line["end_phase"] = word(rng, 32)
+    line["end_freq"] = word(rng, 32)
+
+
+def scenario_fill(rng):
+    """Fill the FIFO to each occupancy from 26 to 32 beats with the host
+    stalled, then offer a window record and a pulse record, in both orders."""
+    schedule = Schedule()
+    for cycle in range(4):
+        schedule.at(cycle)["reset"] = 1
+    cycle = 20
+    number = 0
+    for windows in range(11):
+        for pulses in range(17):
+            # The first beat moves to the output register, so the FIFO keeps one beat less
+            held = 3 * windows + 2 * pulses - 1
+            if not 26 <= held <= 32:
+                continue
+            for window_first in (True, False):
+                line = schedule.at(cycle)
+                line["start"] = 1
+                line["start_pulse"] = number
+                cycle += FIT_LATENCY
+                last_window = cycle - FIT_LATENCY
+                for index in range(windows):
+                    add_window(schedule, rng, cycle, index)
+                    last_window = cycle
+                    cycle += FIT_LATENCY
+                for _ in range(pulses):
+                    add_end(schedule, rng, cycle, number)
+                    cycle += 1
+
+                # Offer both kinds at the held occupancy, with no window in the clock after an end
+                cycle = max(cycle + 1, last_window + FIT_LATENCY)
+                if window_first:
+                    add_window(schedule, rng, cycle, windows)
+                    add_end(schedule, rng, cycle + 1, number)
+                else:
+                    add_end(schedule, rng, cycle, number)
+                    add_window(schedule, rng, cycle + 2, windows)
+                cycle += 4
+
+                # Drain the FIFO before the next round
+                for offset in range(120):
+                    schedule.at(cycle + offset)["tready"] = 1
+                cycle += 120
+                number = (number + 1) & 0xFF
+    return schedule
+
+
+SCENARIOS = {"stall": scenario_stall, "fill": scenario_fill}
 
 
 def read_stimulus(path):
@@ -140,7 +221,8 @@ def check(stimulus_path, trace_path):
     offered = 0
     expected_drop = False
     held = None
-    taken_beats = 0
+    record_beat = 0
+    record_length = 0
     for cycle, line in enumerate(lines):
         # Compare the port with the model after earlier clocks
         port = None if line["reset"] else model.port()
@@ -158,19 +240,27 @@ def check(stimulus_path, trace_path):
             errors.append(f"clock {cycle}: beat changed before it was taken")
         held = seen[1:] if seen is not None and not seen[0] else None
 
-        # Check that every record leaves whole
+        # Check that every record leaves whole, three beats for a window and two for a pulse
         if seen is not None and seen[0]:
-            if seen[2] != (taken_beats % 2):
+            if record_beat == 0:
+                record_length = {1: 3, 2: 2}.get(seen[1] >> 60, 0)
+                if record_length == 0:
+                    errors.append(f"clock {cycle}: first beat {seen[1]:#x} has no record type")
+            record_beat += 1
+            if seen[2] != (record_beat == record_length):
                 errors.append(f"clock {cycle}: last flag {seen[2]} out of step")
-            if seen[2] == 0 and (seen[1] >> 60) not in (1, 2):
-                errors.append(f"clock {cycle}: first beat {seen[1]:#x} has no record type")
-            taken_beats += 1
+            if seen[2] or record_beat >= 3:
+                record_beat = 0
 
+        # Load the energies, whose register has no reset
+        energies = (line["es"], line["er"]) if line["res_valid"] else None
         if line["reset"]:
             model.reset()
+            if energies is not None:
+                model.energies(*energies)
             expected_drop = False
             held = None
-            taken_beats = 0
+            record_beat = 0
             continue
         window = None
         end = None
@@ -181,7 +271,8 @@ def check(stimulus_path, trace_path):
             end = {"pulse": line["end_pulse"], "windows": line["windows"], "samples": line["samples"],
                    "flags": line["flags"], "end_phase": line["end_phase"], "end_freq": line["end_freq"]}
             offered += 1
-        taken += int(model.clock(line["tready"], window, end, line["start_pulse"] if line["start"] else None))
+        taken += int(model.clock(line["tready"], window, end, line["start_pulse"] if line["start"] else None,
+                                 energies))
         expected_drop = model.dropped
         dropped += int(model.dropped)
 

@@ -6,6 +6,9 @@ module result_out_tb;
 
   logic        clk = 1'b0;
   logic        clk_rst;
+  logic        res_valid;
+  logic [32:0] res_es;
+  logic [40:0] res_er;
   logic        fit_valid;
   logic [6:0]  fit_position;
   logic [15:0] fit_measured;
@@ -33,7 +36,7 @@ module result_out_tb;
   int          trace;
   int          fields;
   int          cycle;
-  longint      value [18];
+  longint      value [21];
   string       stimulus_path;
   string       trace_path;
 
@@ -41,6 +44,9 @@ module result_out_tb;
     .clk                (clk),
     .clk_rst            (clk_rst),
     .scan_en            (1'b0),
+    .res_valid          (res_valid),
+    .res_es             (res_es),
+    .res_er             (res_er),
     .fit_valid          (fit_valid),
     .fit_position       (fit_position),
     .fit_measured       (fit_measured),
@@ -78,6 +84,7 @@ module result_out_tb;
     $display("result_out_tb: running %s", stimulus_path);
 
     clk_rst = 1'b1;
+    res_valid = 1'b0;
     fit_valid = 1'b0;
     fit_start = 1'b0;
     fit_end = 1'b0;
@@ -86,10 +93,11 @@ module result_out_tb;
 
     // Apply one stimulus line per clock, between the edges
     while (!$feof(stimulus)) begin
-      fields = $fscanf(stimulus, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d\n",
+      fields = $fscanf(stimulus, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d\n",
                        value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7], value[8],
-                       value[9], value[10], value[11], value[12], value[13], value[14], value[15], value[16], value[17]);
-      if (fields != 18)
+                       value[9], value[10], value[11], value[12], value[13], value[14], value[15], value[16], value[17],
+                       value[18], value[19], value[20]);
+      if (fields != 21)
         break;
       @(negedge clk);
 
@@ -112,6 +120,9 @@ module result_out_tb;
       fit_end_phase = 32'(value[15]);
       fit_end_freq = 32'(value[16]);
       m_axis_tready = value[17][0];
+      res_valid = value[18][0];
+      res_es = 33'(value[19]);
+      res_er = 41'(value[20]);
       #1;
 
       // Record the port of this clock

@@ -59,6 +59,7 @@ run stats random $((seed + 1))
 run stats long "$seed"
 run result_out stall "$seed"
 run result_out stall $((seed + 1))
+run result_out fill "$seed"
 run regs random "$seed"
 
 if [ "$failed" -ne 0 ]; then
