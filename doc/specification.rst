@@ -90,33 +90,55 @@ Frequency fit
 ~~~~~~~~~~~~~
 
 Each pulse gets a phase line, phase(n) = phi0 + omega n, fitted by amplitude-weighted recursive least squares over its window
-phases. The fit keeps its time origin at the latest window, so the regressor is (1, 0) and the covariance products need no time
-multiply. Before each new window the origin moves by S samples:
+phases, with one division per window. The fit keeps its time origin at the newest window, and counts the age of older windows in
+samples back from it, so the regressor of the newest window is (1, 0). It keeps the information matrix of the weighted fit, whose
+inverse is the covariance, as exact integers:
 
 .. math::
 
-   \hat\varphi_0 = \varphi_0 + S\,\omega, \qquad
-   P_{00} \leftarrow P_{00} + 2 S P_{01} + S^2 P_{11}, \qquad P_{01} \leftarrow P_{01} + S P_{11}
+   W = \sum a_i, \qquad M_1 = \sum a_i t_i, \qquad M_2 = \epsilon + \sum a_i t_i^2, \qquad D = W M_2 - M_1^2
 
-The new window phase is unwrapped against the prediction. The innovation e is the difference taken modulo a full turn, so it lies
-within half a turn. With the window amplitude a as the weight, one division gives the gain:
+where a_i is the amplitude of window i, t_i its age and epsilon = 1/256 a small prior on the frequency. Only the gains are rounded,
+so rounding errors never build up in the state.
 
-.. math::
+For each window result:
 
-   q = \frac{a}{1 + a P_{00}}, \qquad k_0 = P_{00} q, \qquad k_1 = P_{01} q
+#. The phase is unwrapped against the prediction. The innovation e is the measured phase minus the predicted phase, modulo a full
+   turn, so it lies within half a turn.
+#. The determinant grows by a M_2, and one division gives q = a / D, normalized to 16 bits.
+#. The gains are q M_2 for the phase and q M_1 for the frequency, and both estimates move by their gain times e.
+#. The origin moves by S samples to where the next window will be. The phase advances by S omega, and the moments by
+   M_2 += 2 S M_1 + S^2 W and M_1 += S W, which is where S squared is used.
 
-   \varphi_0 \leftarrow \hat\varphi_0 + k_0 e, \qquad \omega \leftarrow \omega + k_1 e
-
-   P_{00} \leftarrow P_{00} - k_0 P_{00}, \qquad P_{01} \leftarrow P_{01} - k_0 P_{01}, \qquad P_{11} \leftarrow P_{11} - k_1 P_{01}
-
-The state is cleared at each pulse start. The residual that enters the statistics is e shifted right by 4, a signed 12-bit number
-with a full turn equal to 4,096. The estimates leave as phi0 with a full turn equal to 2^32 and omega in the same unit per sample.
-The word widths, the initial covariance and the rounding are given in the section "Fit arithmetic".
+The state is cleared at each pulse start. With the prior, the first window sets phi0 exactly and omega to 0, and the second sets
+omega to the step between the two windows within 2^-15 of a turn per sample. The residual that enters the statistics is e shifted
+right by 4, a signed 12-bit number with a full turn equal to 4,096. The estimates leave as phi0 with a full turn equal to 2^32 and
+omega in the same unit per sample.
 
 Fit arithmetic
 ~~~~~~~~~~~~~~
 
-.. This section is completed from the reference model of the fit.
+The words are wide enough for 128 windows of one pulse whose ages differ by at most 2,016 samples, which is every legal case, so
+no state word can overflow and nothing saturates.
+
+============ ===== ======================================================================
+Word         Bits  Content
+============ ===== ======================================================================
+W            19    Sum of amplitudes, at most 128 x 4,095
+M_1          31    Sum of amplitude times age
+M_2          50    256 times (1/256 + sum of amplitude times age squared)
+D            66    256 times the determinant of the information matrix
+phi0         32    Phase at the newest window, modular, full turn 2^32
+omega        32    Signed phase step per sample, full turn 2^32
+e            16    Wrapped innovation, full turn 2^16
+Divisor      16    New determinant from the mantissas, in [2^15, 2^16)
+Quotient     16    Amplitude over determinant, in [2^15, 2^16)
+Mantissas    16    Top 16 bits of M_1, M_2 and D
+Gain product 48    Quotient times mantissa times innovation, before the final shift
+============ ===== ======================================================================
+
+Against an exact floating-point weighted fit, the phase line of the reference model is within 1.72 LSB of a 16-bit phase at either
+end of the pulse, over 3,000 random pulses.
 
 Statistics
 ~~~~~~~~~~
@@ -177,21 +199,23 @@ first window of the next pulse finishes at least 31 clocks later.
 Fit schedule
 ~~~~~~~~~~~~
 
-The fit closes its whole update within the 16 clocks between window results:
+The fit closes its whole update within the 16 clocks between window results. Clocks count from the window result.
 
-======= ============================================
-Clocks  Step
-======= ============================================
-1       Unwrap against the prediction
-1       Gain denominator 1 + a P00
-8       Radix-4 division, 16 quotient bits
-3       Gain and parameter updates
-2       Shift of origin by S (S and S squared)
-1       Output register
-======= ============================================
+======= ===============================================================================================
+Clock   Step
+======= ===============================================================================================
+0       Unwrap against the prediction, amplitude times the M_2 mantissa
+1       Gain denominator (the new determinant's mantissa), W updated
+2-9     Radix-4 division, 2 quotient bits a clock, 16 bits. The gain products follow one quotient digit
+        behind it (clocks 3 to 10), and the stride products one digit a clock
+10-12   Gain and parameter updates, phase and frequency updated at clock 11, S omega at clock 12
+13-14   Shift of origin, moment mantissas kept for the next window
+15      Output register
+======= ===============================================================================================
 
 The estimate therefore appears exactly 16 clocks after the window result, and the prediction for the next window is ready when that
-window arrives. S squared is computed when the stride is written and is carried with the pulse.
+window arrives. S squared is computed when the stride is written and is carried with the pulse. Products that would not close in
+one clock at the slow corner are formed one digit a clock while the division runs.
 
 Clocks, resets and test
 -----------------------

@@ -1,0 +1,242 @@
+Ankara-PCA interface
+====================
+
+You connect Ankara-PCA to the digital down-converter on its west edge, to the host interface on its east edge and to the register
+ring on its south edge. Samples enter on an AXI4-Stream without backpressure, records leave on an AXI4-Stream with valid and ready,
+and the ring carries register accesses as byte frames on a clock of its own. This page gives what is seen at the ports and in the
+registers, in enough detail to verify the block from it.
+
+Ports
+-----
+
+========================== ===== ===== ========= ===== ==========================================================================
+Port                       Dir   Width Clock     Edge  Function
+========================== ===== ===== ========= ===== ==========================================================================
+``clk``                    in    1               west  Sample clock, 80 MHz
+``rst_n``                  in    1     async     west  Sample-domain reset, active low
+``s_axis_tvalid``          in    1     clk       west  Sample valid, no backpressure
+``s_axis_tdata``           in    32    clk       west  I in [11:0], Q in [27:16], signed; bits [15:12] and [31:28] are ignored
+``s_axis_tuser``           in    2     clk       west  [0] first sample of a pulse, [1] last sample of a pulse
+``m_axis_tvalid``          out   1     clk       east  Record beat valid
+``m_axis_tready``          in    1     clk       east  Host ready
+``m_axis_tdata``           out   64    clk       east  Record beat
+``m_axis_tlast``           out   1     clk       east  Last beat of a record
+``ring_clk``               in    1               south Ring clock, 20 MHz, asynchronous to ``clk``
+``ring_rst_n``             in    1     async     south Ring-domain reset, active low
+``ring_in_valid``          in    1     ring_clk  south Ring byte valid
+``ring_in_data``           in    8     ring_clk  south Ring byte
+``ring_out_valid``         out   1     ring_clk  south Ring byte valid
+``ring_out_data``          out   8     ring_clk  south Ring byte
+``test_mode``              in    1     static    south Test mode: resets under tester control
+``scan_en``                in    1               south Scan shift enable, also the clock gates' test enable
+``scan_in``                in    8               south Scan chains 0 to 7
+``scan_out``               out   8               south Scan chains 0 to 7
+========================== ===== ===== ========= ===== ==========================================================================
+
+In functional use, hold ``test_mode`` and ``scan_en`` low. Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``ring_clk`` flops.
+
+Samples
+-------
+
+A beat is accepted in every clock with ``s_axis_tvalid`` high. ``s_axis_tuser`` is read only on accepted beats.
+
+* A pulse starts at a beat with ``tuser[0]`` set while CONTROL.enable is 1. Its first sample has index 0.
+* The pulse ends at a beat with ``tuser[1]`` set, which is its last sample. A beat with both bits set is a one-sample pulse.
+* A start marker inside a pulse ends the old pulse at its last accepted sample, with end flag 1 and STATUS.marker_error set, and
+  starts a new pulse.
+* A last marker outside a pulse is ignored and sets STATUS.marker_error. Beats outside a pulse are ignored.
+* Samples past index 2,047 are dropped, and the pulse ends with end flag 0 set when its last marker or the next start arrives.
+* Markers on a beat with ``s_axis_tvalid`` low have no effect.
+* The enable is read only at a pulse start, so a pulse that started runs to its end.
+
+The window length, stride and stride square that stand in the registers when a pulse starts are used for the whole pulse. A pair is
+legal when 32 <= L <= 256, 16 <= S <= 256 and L <= ACC_COUNT x S. If the pair is illegal when a pulse starts, that pulse uses the last
+legal pair and STATUS.config_error is set. The pair after reset, L = 64 and S = 32, is legal.
+
+Records
+-------
+
+A window record is three 64-bit beats and a pulse record is two, with ``m_axis_tlast`` on the last beat of each. A window record
+follows every window of a pulse, and a pulse record follows the last window record of each pulse. Records keep the order of the
+events that made them.
+
+Window record:
+
+====== ========= =================================================================================
+Beat   Bits      Field
+====== ========= =================================================================================
+0      [63:60]   Type, 1
+0      [59:52]   Pulse number, modulo 256, counted from reset
+0      [51]      0
+0      [50:44]   Window position w
+0      [43:32]   Amplitude, unsigned
+0      [31:20]   Residual phase, signed, full turn 4,096
+0      [19:16]   0
+0      [15:0]    Measured window phase, full turn 65,536
+1      [63:32]   Frequency estimate omega, signed, full turn 2^32 per sample
+1      [31:0]    Phase estimate phi0 at the window, full turn 2^32
+2      [63:32]   Sample energy of the window, unsigned
+2      [31:0]    Reference energy of the window divided by 256, unsigned
+====== ========= =================================================================================
+
+The energies are the sums of I^2 + Q^2 over the window's samples and over its reference samples. Both fit their fields, because
+the sample energy is at most 2^31 and the reference energy at most 2^39. The division by 256 drops the remainder.
+
+Pulse record:
+
+====== ========= =================================================================================
+Beat   Bits      Field
+====== ========= =================================================================================
+0      [63:60]   Type, 2
+0      [59:52]   Pulse number
+0      [51:44]   Windows produced
+0      [43:32]   Samples taken, 1 to 2,048
+0      [31:2]    0
+0      [1]       The pulse was ended by a start marker
+0      [0]       Samples past 2,048 were dropped
+1      [63:32]   Last frequency estimate of the pulse, 0 if it had no window
+1      [31:0]    Last phase estimate of the pulse, 0 if it had no window
+====== ========= =================================================================================
+
+``m_axis_tdata`` and ``m_axis_tlast`` hold while ``m_axis_tvalid`` is high and ``m_axis_tready`` low. The output FIFO holds 32 beats.
+A record enters it only if all its beats fit, three for a window record and two for a pulse record. The beats are counted at the
+start of the clock in which the record is offered, so a beat that leaves in that clock makes no room. Otherwise the whole record is
+dropped, STATUS.record_dropped is set and DROP_COUNT increments. The pipeline never waits for the host, so a host that stops reading
+loses whole records and never a part of one.
+
+Register ring
+-------------
+
+A frame is a run of bytes with ``ring_in_valid`` high, and at least one idle clock separates frames. Byte 0 is the destination node,
+byte 1 the frame's total length in bytes (3 to 16). This node's address is 0x5A.
+
+Request to this node, always 9 bytes:
+
+====== =================================================================
+Byte   Content
+====== =================================================================
+0      0x5A
+1      9
+2      Command: 0x01 read, 0x02 write
+3, 4   Word address, high byte first
+5-8    Write data, most significant byte first (0 in a read)
+====== =================================================================
+
+Response, 9 bytes, sent to the ring master:
+
+====== =================================================================
+Byte   Content
+====== =================================================================
+0      0x00
+1      9
+2      Status: 0x00 done, 0x01 sample domain in reset, 0x02 bad address, 0x03 bad command
+3, 4   Word address
+5-8    Read data, most significant byte first (0 for a write and on an error)
+====== =================================================================
+
+Keep at most one request outstanding to this node. Frames to other nodes pass through unchanged. A frame to this node whose length
+byte is not 9, or that ends before or after its ninth byte, is consumed and dropped without a response.
+
+Registers
+---------
+
+Addresses are word addresses. Data is 32 bits.
+
+=============== ================= ======== =========== ================================================================================
+Address         Name              Access   Reset       Content
+=============== ================= ======== =========== ================================================================================
+0x0000          ID                RO       0x50434131  Block identifier
+0x0001          CONTROL           RW       0           [0] enable; [1] arm a statistics run (reads 1 while armed)
+0x0002          WINDOW_LENGTH     RW       64          L in [8:0]
+0x0003          WINDOW_STRIDE     RW       32          S in [8:0]; the write also computes S squared
+0x0004          STATS_PULSES      RW       256         N in [8:0], 1 to 256; 0 or more than 256 counts as 256
+0x0005          STATUS            RO, W1C  0           [0] stats done, [1] stats running, [2] stats armed, [8] record dropped,
+                                                       [9] config error, [10] marker error; bits 8 to 10 clear when written with 1
+0x0006          DROP_COUNT        RO       0           Records dropped, saturating at 65,535; any write clears it
+0x0007          PULSE_COUNT       RO       0           Pulses ended since reset, wrapping
+0x0008          STATS_COUNT       RO       0           Pulses accumulated in the current or last statistics run
+0x1000-0x17FF   REFERENCE         RW       kept        Reference sample k at 0x1000 + k: I in [15:0], Q in [31:16], signed
+0x2000-0x20FF   STATS_PHASE       RO       0           Position w: 0x2000 + 2w sum of residual phase (signed), 0x2001 + 2w sum of squares
+0x2100-0x21FF   STATS_AMPLITUDE   RO       0           Position w: 0x2100 + 2w sum of amplitude, 0x2101 + 2w sum of squares
+=============== ================= ======== =========== ================================================================================
+
+An access to any other address, or a write to a read-only address other than STATUS and DROP_COUNT, answers status 0x02 and changes
+nothing. Bits of a register that are not listed read 0 and ignore writes.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - Ring write of reference word k in the clock that the correlator reads word k
+     - The read returns the old word. The write waits exactly one clock and then lands. Writes never wait longer.
+   * - Ring read of reference word k while it is being read for a sample
+     - Both return the stored word. The ring uses the other port.
+   * - Statistics update and ring read of the same statistics word
+     - The update has priority on port 0, and the ring read waits for a free clock (at most 16). The read returns the word before or
+       after the update; which one is not specified.
+   * - Ring write of CONTROL bit 1 during a run
+     - Arms a new run, which starts at the next pulse start that reaches the statistics unit and clears the old run's sums.
+   * - Ring read of statistics during a run
+     - Returns sums that may cover different pulse counts. Positions not yet updated in the run read 0.
+   * - Ring write of WINDOW_LENGTH, WINDOW_STRIDE or CONTROL.enable during a pulse
+     - Takes effect at the next pulse start.
+   * - Output FIFO full while records are due
+     - The record is dropped whole, with STATUS.record_dropped and DROP_COUNT.
+   * - Window record and pulse record due in the same clock
+     - The window record is sent first.
+   * - Response due while a passing frame arrives
+     - The response waits for the end of the frame being sent. Passing frames that arrive during a response wait in a 32-byte FIFO.
+
+Resets
+------
+
+Each domain has its own reset, and a reset of one domain alone clears only that domain. SRAM contents survive a reset of either
+domain. No port accepts a transfer while the logic behind it is in reset.
+
+================ ===================================================================================================================
+Reset            Effect
+================ ===================================================================================================================
+``rst_n``        Clears the sample domain: pulses in progress, the pipeline, the output FIFO, the statistics run state and the
+                 registers, which return to their reset values. Every statistics position is marked, so statistics read 0 until a new
+                 run updates them. The reference words are kept. The reset takes effect at the second ``clk`` edge after ``rst_n``
+                 falls and ends at the second edge after it rises. In between, samples are ignored and ``m_axis_tvalid`` is low.
+``ring_rst_n``   Clears the ring node and the ring side of the access handshake. It asserts at once and ends at the second
+                 ``ring_clk`` edge after ``ring_rst_n`` rises. ``ring_out_valid`` is low during the reset, a frame in flight is lost,
+                 and after the reset the node ignores input until ``ring_in_valid`` has been low for one clock.
+================ ===================================================================================================================
+
+Accesses in flight:
+
+* A ring access that arrives while the sample domain is in reset is answered at once with status 0x01 and is not executed. The ring side
+  holds the sample domain's reset for 6 ``clk`` periods after it ends, plus up to 3 ``ring_clk`` periods of synchronization, so an
+  access in that time is also answered with 0x01. Retry it.
+* A ring access under way when the sample domain is reset is answered with status 0x01. It has been executed once or not at all.
+* A request that the sample domain still sees in the first clock after its reset is not executed, because it may have been executed
+  before the reset.
+* When the ring domain is reset during an access, the sample domain completes that access once and raises no acknowledge. After its
+  reset the ring side raises no new request until it has seen the acknowledge low.
+
+Minimum lengths:
+
+* ``rst_n`` must stay low for at least 4 ``clk`` periods (50 ns). The synchronizer's first stage needs ``rst_n`` low across one clock
+  edge with setup and hold met, which takes just over one period. Once the synchronized reset is high, every control flop of the domain
+  clears at the next edge, and the ring side catches even a one-clock reset because of the stretch above. The four periods leave a
+  margin of two periods on the edge that samples the reset.
+* ``ring_rst_n`` must stay low for at least 3 ``ring_clk`` periods (150 ns), which is at least two ring clocks plus three sample clocks.
+  The reset asserts asynchronously, so one ring period would clear the domain. After the release the ring side keeps its request low for
+  at least 150 ns (two release edges and two samples of the acknowledge), which the sample side sees within three of its clocks, so the
+  acknowledge has fallen before the next request.
+
+Ring pass-through
+-----------------
+
+A passing byte takes 2 ``ring_clk`` periods through the node when no response is being sent. A response starts only between frames,
+after an idle output clock, and takes 9 bytes and one idle clock after it. Passing bytes that arrive meanwhile wait in the FIFO. The
+node accepts a request only after its previous response has left, and a request frame is consumed, which frees as many output clocks
+as its response takes. The longest pass-through delay is therefore 2 + 9 + 1 = 12 ``ring_clk`` periods, and the FIFO holds at most 10
+of its 32 bytes.
