@@ -40,11 +40,13 @@ Samples
 
 A beat is accepted in every clock with ``s_axis_tvalid`` high. ``s_axis_tuser`` is read only on accepted beats.
 
-* A pulse starts at a beat with ``tuser[0]`` set while CONTROL.enable is 1. Its first sample has index 0.
-* The pulse ends at a beat with ``tuser[1]`` set, which is its last sample. A beat with both bits set is a one-sample pulse.
-* A start marker inside a pulse ends the old pulse at its last accepted sample, with end flag 1 and STATUS.marker_error set, and
-  starts a new pulse.
-* A last marker outside a pulse is ignored and sets STATUS.marker_error. Beats outside a pulse are ignored.
+* Markers open and close a marker frame whether or not the block is enabled. A pulse starts at a beat with ``tuser[0]`` set while
+  CONTROL.enable is 1, and its first sample has index 0. A frame that opens while the enable is 0 is ignored to its end.
+* The pulse ends at a beat with ``tuser[1]`` set, which is its last sample. A beat with both bits set outside a frame is a one-sample
+  pulse.
+* A start marker inside a frame ends the old pulse at its last accepted sample, with end flag 1 and STATUS.marker_error set, and
+  starts a new pulse. If that beat also carries ``tuser[1]``, the old pulse ends the same way and no new pulse starts.
+* A last marker outside a frame is ignored and sets STATUS.marker_error. Beats outside a pulse are ignored.
 * Samples past index 2,047 are dropped, and the pulse ends with end flag 0 set when its last marker or the next start arrives.
 * Markers on a beat with ``s_axis_tvalid`` low have no effect.
 * The enable is read only at a pulse start, so a pulse that started runs to its end.
@@ -176,6 +178,13 @@ Where requests meet
      - The read returns the old word. The write waits exactly one clock and then lands. Writes never wait longer.
    * - Ring read of reference word k while it is being read for a sample
      - Both return the stored word. The ring uses the other port.
+   * - Ring write of reference word k while word k is read for two pulses in a row (back-to-back one-sample pulses)
+     - The first read returns the old word and the write waits one clock. The second read returns the new word, taken from the write.
+   * - Window result, pulse end, arm and pulse start reaching the statistics unit in one clock
+     - They act in that order, so an arm in the clock of a start begins the run at that start. The run length is taken when the run
+       is armed, and arming again during a run also changes that run's length.
+   * - Status event and a write of 1 to its STATUS bit in one clock
+     - The bit stays set. A drop in the clock that DROP_COUNT is cleared leaves the count at 1.
    * - Statistics update and ring read of the same statistics word
      - The update has priority on port 0, and the ring read waits for a free clock (at most 16). The read returns the word before or
        after the update; which one is not specified.

@@ -187,7 +187,9 @@ reference k at edge 5. A bank's read port is deselected in every clock in which 
 
 A ring write to the reference uses port 0 of its bank while the correlator reads port 1. Beside each bank the write address is
 compared with the read address of the same clock. A write that meets a read of the same word waits one clock, so the read returns
-the old word. Reads move to the next word every clock, so a write never waits longer and a reference load cannot starve.
+the old word. A read is never followed by a read of the same word in the next clock except for back-to-back one-sample pulses,
+whose second read takes the new word from the waiting write. A write therefore never waits longer than one clock, and a reference
+load cannot starve.
 
 Window rate
 ~~~~~~~~~~~
