@@ -1,0 +1,158 @@
+# Build of pca
+
+DESIGN_JSON ?= design.json
+BUILD ?= $(CURDIR)/build/pca
+ACC_COUNT ?= 8
+NUM_CORES ?= 8
+
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+STAMPS = $(BUILD)/stamps
+STAGE = scripts/stage.sh
+KIT_SRAM = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+include tools/tools.mk
+-include $(BUILD)/macros/macros.mk
+export MACRO_LIBS
+
+.PHONY: all setup synth floorplan place cts route gds ci ci-flow flow-checks equivalence early-signoff \
+	check-floorplan test-withdrawn-macro test-floorplan-check latency versions clean
+
+all: gds
+
+# Run-time SRAM views without the withdrawn macro
+setup:
+	@$(STAGE) $(STAMPS)/setup "flow/setup_macros.tcl $(wildcard $(KIT_SRAM)/lef/*.lef $(KIT_SRAM)/lib/*TT_1p8V_25C.lib)" \
+		"$(wildcard $(KIT_SRAM)/lef/*.lef)" -- tclsh flow/setup_macros.tcl $(BUILD)/macros
+
+# Synthesis
+synth: setup
+	@$(STAGE) $(STAMPS)/synth "$(BUILD)/macros/macros.mk $(MACRO_LIBS) $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/pca_func.sdc" \
+		"ACC_COUNT=$(ACC_COUNT)" -- $(MAKE) --no-print-directory do-synth
+
+.PHONY: do-synth
+do-synth:
+	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) lists no RTL files"; exit 1; }
+	mkdir -p $(BUILD)/synth
+	$(SYNTH_COMMAND) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	grep -h "cells" $(BUILD)/synth/cells.rpt | head -2
+
+# Floorplan, SRAM placement, taps, power grid and scan swap
+FLOORPLAN_INPUTS = $(BUILD)/synth/pca.v $(BUILD)/macros/macros.mk flow/config.mk constraints/pca_func.sdc flow/floorplan_size.tcl \
+	flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl
+floorplan: synth
+	@$(STAGE) $(STAMPS)/floorplan "$(FLOORPLAN_INPUTS)" "" -- $(MAKE) --no-print-directory do-floorplan
+
+.PHONY: do-floorplan
+do-floorplan:
+	rm -rf $(FLOW_RESULTS) $(BUILD)/flow/logs $(BUILD)/flow/reports
+	$(FLOW_COMMAND) do-yosys do-1_synth do-floorplan
+	$(MAKE) --no-print-directory save STEP=2_floorplan AS=floorplan
+	env DATABASE=$(BUILD)/floorplan.odb SOURCES=$(BUILD)/power_sources.toml $(LAYOUT_SCRIPT) flow/power_sources.tcl \
+		> $(BUILD)/power_sources.log 2>&1
+
+# Placement, with the scan chains stitched after the first global placement
+PLACE_INPUTS = $(BUILD)/floorplan.def $(BUILD)/floorplan.sdc flow/config.mk flow/io_pins.tcl flow/scan_stitch.tcl
+place: floorplan
+	@$(STAGE) $(STAMPS)/place "$(PLACE_INPUTS)" "" -- $(MAKE) --no-print-directory do-place
+
+.PHONY: do-place
+do-place:
+	$(MAKE) --no-print-directory restore FROM=floorplan STEP=2_floorplan
+	$(FLOW_COMMAND) do-place
+	$(MAKE) --no-print-directory save STEP=3_place AS=place
+
+# Clock tree
+cts: place
+	@$(STAGE) $(STAMPS)/cts "$(BUILD)/place.def $(BUILD)/place.sdc flow/config.mk" "" -- $(MAKE) --no-print-directory do-cts
+
+.PHONY: do-cts
+do-cts:
+	$(MAKE) --no-print-directory restore FROM=place STEP=3_place
+	$(FLOW_COMMAND) do-cts
+	$(MAKE) --no-print-directory save STEP=4_cts AS=cts
+
+# Routing
+route: cts
+	@$(STAGE) $(STAMPS)/route "$(BUILD)/cts.def $(BUILD)/cts.sdc flow/config.mk" "" -- $(MAKE) --no-print-directory do-route
+
+.PHONY: do-route
+do-route:
+	$(MAKE) --no-print-directory restore FROM=cts STEP=4_cts
+	$(FLOW_COMMAND) do-route
+	$(MAKE) --no-print-directory save STEP=5_route AS=route
+
+# Final reports and GDS
+gds: route
+	@$(STAGE) $(STAMPS)/gds "$(BUILD)/route.def $(BUILD)/route.sdc flow/config.mk" "" -- $(MAKE) --no-print-directory do-gds
+
+.PHONY: do-gds
+do-gds:
+	$(MAKE) --no-print-directory restore FROM=route STEP=5_route
+	$(FLOW_COMMAND) do-finish do-gds
+	$(MAKE) --no-print-directory save STEP=6_final AS=final
+	cp $(FLOW_RESULTS)/6_final.gds $(BUILD)/final.gds
+
+# Give the flow a stage's saved database
+# A later stage may run alone, after an earlier one was kept, so it starts from the saved copy.
+.PHONY: restore
+restore:
+	mkdir -p $(FLOW_RESULTS)
+	cp $(BUILD)/$(FROM).odb $(FLOW_RESULTS)/$(STEP).odb
+	cp $(BUILD)/$(FROM).sdc $(FLOW_RESULTS)/$(STEP).sdc
+
+# Save a stage's database and DEF under build/
+.PHONY: save
+save:
+	cp $(FLOW_RESULTS)/$(STEP).odb $(BUILD)/$(AS).odb
+	cp $(FLOW_RESULTS)/$(STEP).sdc $(BUILD)/$(AS).sdc
+	env DATABASE=$(BUILD)/$(AS).odb DEF=$(BUILD)/$(AS).def $(LAYOUT_SCRIPT) flow/write_def.tcl > $(BUILD)/$(AS).def.log 2>&1
+
+# Checks of the placed design
+flow-checks: place
+	env DATABASE=$(BUILD)/place.odb $(LAYOUT_SCRIPT) flow/check_placed.tcl
+
+equivalence: place
+	rm -rf $(EQUIV_FOLDER)
+	mkdir -p $(EQUIV_FOLDER)/in
+	$(EQUIV_REFERENCE) > $(EQUIV_FOLDER)/reference.log 2>&1 || { tail -20 $(EQUIV_FOLDER)/reference.log; exit 1; }
+	env DATABASE=$(BUILD)/place.odb NETLIST=$(EQUIV_FOLDER)/in/netlist.v $(LAYOUT_SCRIPT) $(EQUIV_NETLIST_SCRIPT) \
+		> $(EQUIV_FOLDER)/netlist.log 2>&1 || { tail -20 $(EQUIV_FOLDER)/netlist.log; exit 1; }
+	cp -r $(BUILD)/synth/hints $(EQUIV_FOLDER)/in/hints
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@THREADS@|$(NUM_CORES)|" $(EQUIV_JOB) > $(EQUIV_FOLDER)/job.yaml
+	$(EQUIV_COMMAND)
+
+early-signoff: place
+	signoff run signoff/pca.toml --early $(BUILD)/place.def --out $(BUILD)/signoff/early
+
+check-floorplan: place
+	scripts/check_floorplan.sh "$(LAYOUT_SCRIPT)" $(BUILD)/place.odb $(BUILD)/synth/cells.rpt
+
+ci-flow: place
+	$(MAKE) --no-print-directory flow-checks
+	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory early-signoff
+	$(MAKE) --no-print-directory check-floorplan
+
+# Own tests of the build
+test-withdrawn-macro:
+	tests/withdrawn_macro/run.sh $(BUILD)/tests/withdrawn_macro
+
+test-floorplan-check: place
+	tests/floorplan_check/run.sh "$(LAYOUT_SCRIPT)" $(BUILD)/place.odb $(BUILD)/synth/cells.rpt $(BUILD)/tests/floorplan_check
+
+# Latency record of the RTL
+latency:
+	tests/latency/run.sh
+
+ci:
+	signoff run signoff/pca.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	$(MAKE) --no-print-directory latency
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory test-withdrawn-macro
+	$(MAKE) --no-print-directory test-floorplan-check
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,33 @@
+# Pin sides
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc ports {patterns} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend names [$bterm getName]
+                break
+            }
+        }
+    }
+    return $names
+}
+
+# Put samples, clock and reset on the west edge
+set_io_pin_constraint -pin_names [ports {clk rst_n s_axis_*}] -region left:*
+
+# Put results on the east edge
+set_io_pin_constraint -pin_names [ports {m_axis_*}] -region right:*
+
+# Put ring, test and scan on the south edge, west of the statistics banks
+set west_of_statistics [expr {[[$block getDieArea] xMax] / $dbu}]
+foreach inst [$block getInsts] {
+    if {[string match u_stats.u_sram_* [$inst getName]] && [[$inst getMaster] isBlock]} {
+        set west_of_statistics [expr {min($west_of_statistics, double([[$inst getBBox] xMin]) / $dbu)}]
+    }
+}
+set south [format "bottom:0-%.2f" [expr {$west_of_statistics - 20}]]
+set_io_pin_constraint -pin_names [ports {ring_* test_mode scan_*}] -region $south

@@ -1,0 +1,381 @@
+# Floorplan and scan targets of the placed design
+
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc fail {text} {
+    puts "floorplan check: FAIL $text"
+    incr ::failures
+}
+
+proc pass {text} {
+    puts "floorplan check: ok   $text"
+}
+
+proc um {value} {
+    expr {double($value) / $::dbu}
+}
+
+# Read the flow's settings
+set settings {}
+set channel [open $::env(PROJECT_ROOT)/flow/config.mk]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
+        dict set settings $name $value
+    }
+}
+close $channel
+set core [$block getCoreArea]
+set core_lx [um [$core xMin]]
+set core_ly [um [$core yMin]]
+set core_ux [um [$core xMax]]
+set core_uy [um [$core yMax]]
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+
+# Check the outline
+set aspect [expr {$core_width / $core_height}]
+if {abs($aspect - [dict get $settings FLOORPLAN_ASPECT]) > 0.02} {
+    fail [format "core aspect %.3f, expected %s" $aspect [dict get $settings FLOORPLAN_ASPECT]]
+} else {
+    pass [format "core %.2f x %.2f um, aspect %.3f, long side east-west" $core_width $core_height $aspect]
+}
+
+# Check the utilization at the floorplan
+# Synthesized cells and macros over the core, as the floorplan script counts them.
+set channel [open $::env(SYNTH_REPORT)]
+set report [read $channel]
+close $channel
+if {![regexp {(\d+)\s+([\d.]+)\s+cells} $report -> count synthesized_area]} {
+    fail "no area in $::env(SYNTH_REPORT)"
+} else {
+    set utilization [expr {$synthesized_area / ($core_width * $core_height)}]
+    set target [dict get $settings FLOORPLAN_UTILIZATION]
+    if {abs($utilization - $target) > 0.01} {
+        fail [format "utilization %.1f%%, expected %.1f%%" [expr {100 * $utilization}] [expr {100 * $target}]]
+    } else {
+        pass [format "utilization %.1f%% of %.0f um2 synthesized" [expr {100 * $utilization}] $synthesized_area]
+    }
+}
+
+# Find the SRAMs
+set banks {}
+set statistics {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[regexp {^u_ref_store\.g_bank\\?\[(\d+)\\?\]\.} $name -> bank]} {
+        dict set banks $bank $inst
+    } elseif {[regexp {^u_stats\.u_sram_(phase|amplitude)\.} $name -> kind]} {
+        dict set statistics $kind $inst
+    } else {
+        fail "macro $name is neither a reference nor a statistics bank"
+    }
+}
+if {[dict size $banks] != 8 || [dict size $statistics] != 2} {
+    fail "[dict size $banks] reference banks and [dict size $statistics] statistics banks"
+}
+
+# Check orientation and the manufacturing grid
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+foreach inst [concat [dict values $banks] [dict values $statistics]] {
+    if {[$inst getOrient] ne "MX"} {
+        fail "[$inst getName] is [$inst getOrient], expected MX"
+    }
+    if {[[$inst getBBox] xMin] % $grid || [[$inst getBBox] yMin] % $grid} {
+        fail "[$inst getName] is off the manufacturing grid"
+    }
+}
+pass "macros checked for MX and the manufacturing grid"
+
+# Check the bank row
+set previous ""
+set row_y ""
+set smallest_gap 1e9
+foreach bank [lsort -integer [dict keys $banks]] {
+    set box [[dict get $banks $bank] getBBox]
+    if {$row_y eq ""} {
+        set row_y [$box yMin]
+        set first_x [um [$box xMin]]
+    } elseif {[$box yMin] != $row_y} {
+        fail "bank $bank is not in the row"
+    }
+    if {$previous ne ""} {
+        set gap [expr {[um [$box xMin]] - [um [$previous xMax]]}]
+        if {$gap < 0} {
+            fail "bank $bank lies west of bank [expr {$bank - 1}]"
+        }
+        set smallest_gap [expr {min($smallest_gap, $gap)}]
+    }
+    set previous $box
+}
+if {$previous ne ""} {
+    set gap_limit [dict get $settings BANK_MIN_GAP]
+    if {$smallest_gap < $gap_limit} {
+        fail [format "smallest bank gap %.2f um, under %s um" $smallest_gap $gap_limit]
+    } else {
+        pass [format "banks 0 to 7 west to east, smallest gap %.2f um" $smallest_gap]
+    }
+    set west_halo [expr {$first_x - $core_lx}]
+    set east_halo [expr {$core_ux - [um [$previous xMax]]}]
+    set halo [dict get $settings BANK_END_HALO]
+    if {$west_halo < $halo - 0.01 || $east_halo < $halo - 0.01} {
+        fail [format "end halos %.2f and %.2f um, under %s um" $west_halo $east_halo $halo]
+    } else {
+        pass [format "end halos %.2f and %.2f um" $west_halo $east_halo]
+    }
+    set channel_height [expr {$core_uy - [um [$previous yMax]]}]
+    set wanted [dict get $settings BANK_NORTH_CHANNEL]
+    if {$channel_height < $wanted - 1 || $channel_height > $wanted + 5} {
+        fail [format "north channel %.2f um, expected about %s um" $channel_height $wanted]
+    } else {
+        pass [format "north channel %.2f um" $channel_height]
+    }
+}
+
+# Check the statistics banks
+foreach kind [dict keys $statistics] {
+    set box [[dict get $statistics $kind] getBBox]
+    set lift [expr {[um [$box yMin]] - $core_ly}]
+    set east [expr {[um [$box xMin]] > $core_lx + $core_width / 2}]
+    if {$lift < [dict get $settings STATS_LIFT] || !$east} {
+        fail [format "statistics bank $kind lifted %.2f um, east half %d" $lift $east]
+    } else {
+        pass [format "statistics bank $kind in the south-east, lifted %.2f um" $lift]
+    }
+}
+
+# Check the keep-outs
+set soft 0
+set hard 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} { incr soft } else { incr hard }
+}
+if {$soft < 9} {
+    fail "$soft soft blockages, expected the 7 gaps, the 2 row ends and the statistics gap"
+} else {
+    pass "$soft soft and $hard hard blockages"
+}
+
+# Check pin sides and layers
+set die [$block getDieArea]
+set sides {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[string match {clk} $name] || [string match {rst_n} $name] || [string match {s_axis_*} $name]} {
+        set wanted west
+    } elseif {[string match {m_axis_*} $name]} {
+        set wanted east
+    } else {
+        set wanted south
+    }
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {[$box xMin] <= [$die xMin]} {
+                set side west
+            } elseif {[$box xMax] >= [$die xMax]} {
+                set side east
+            } elseif {[$box yMin] <= [$die yMin]} {
+                set side south
+            } elseif {[$box yMax] >= [$die yMax]} {
+                set side north
+            } else {
+                set side inside
+            }
+            if {$side ne $wanted} {
+                fail "pin $name on the $side side, expected $wanted"
+            }
+            if {$layer ni {met2 met3}} {
+                fail "pin $name on $layer"
+            }
+        }
+    }
+}
+pass "signal pins checked for sides and met2 or met3"
+
+# Check the routing layers
+# Signals route on met1 to met4, and met5 holds only the supply straps.
+if {[dict get $settings MAX_ROUTING_LAYER] ne "met4" || [dict get $settings MIN_ROUTING_LAYER] ne "met1"} {
+    fail "routing layers [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], expected met1 to met4"
+}
+foreach net [$block getNets] {
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia]} continue
+            if {[[$shape getTechLayer] getName] eq "met5" && !$supply} {
+                fail "signal net [$net getName] has met5 shapes"
+            }
+        }
+    }
+    if {$supply} {
+        set straps 0
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {![$shape isVia] && [[$shape getTechLayer] getName] eq "met5"} { incr straps }
+            }
+        }
+        if {$straps == 0} {
+            fail "supply net [$net getName] has no met5 straps"
+        }
+    }
+}
+pass "routing layers met1 to met4, met5 for supply only"
+
+# Check the sign-off feed points against the straps
+# signoff/pca.toml must list both ends of every met5 strap, as the floorplan step writes them.
+set channel [open $::env(PROJECT_ROOT)/signoff/pca.toml]
+set configuration [read $channel]
+close $channel
+set channel [open $::env(PCA_BUILD)/power_sources.toml]
+foreach line [split [string trim [read $channel]] \n] {
+    if {[string first $line $configuration] < 0} {
+        fail "signoff/pca.toml lacks '[string range $line 0 40]...' of $::env(PCA_BUILD)/power_sources.toml"
+    } else {
+        pass "sign-off feed points [lindex $line 0] at the strap ends"
+    }
+}
+close $channel
+
+# Trace the scan chains
+proc clock_root {pin} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$pin getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set next [$inst findITerm CLK]
+        if {$next eq "NULL"} { set next [$inst findITerm A] }
+        if {$next eq "NULL"} { return "" }
+        set pin $next
+    }
+    return ""
+}
+
+# Follow a net through buffers and inverter pairs to the scan inputs it feeds
+proc scan_loads {net {inverted 0}} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]] && !$inverted} {
+            lappend ::scan_ends [$bterm getName]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if {$pin eq "SCD"} {
+            if {$inverted} {
+                fail "scan input of [$inst getName] is inverted"
+            }
+            lappend found $inst
+        } elseif {$pin eq "A" && [regexp {__(buf|bufbuf|clkbuf|clkdlybuf\w+|dlygate\w+|dlymetal\w+)_\d+$} $master]} {
+            lappend found {*}[scan_loads [[$inst findITerm X] getNet] $inverted]
+        } elseif {$pin eq "A" && [regexp {__(inv|clkinv|bufinv)_\d+$} $master]} {
+            lappend found {*}[scan_loads [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+        }
+    }
+    return $found
+}
+
+# Find each chain's ports and flops
+set total 0
+set counts {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set wanted_clock [expr {$chain == 7 ? "ring_clk" : "clk"}]
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL"} {
+        fail "no port scan_in\[$chain\]"
+        continue
+    }
+    set net [$port getNet]
+    set length 0
+    set wrong_clock 0
+    set ended ""
+    while {1} {
+        set ::scan_ends {}
+        set loads [scan_loads $net]
+        if {"scan_out\[$chain\]" in $::scan_ends} {
+            set ended "scan_out\[$chain\]"
+        }
+        if {[llength $loads] != 1} {
+            if {[llength $loads] > 1} { fail "chain $chain forks after $length flops" }
+            if {$ended eq "" && $length && [info exists ::env(CHECK_DEBUG)]} {
+                foreach iterm [$net getITerms] { puts "  [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]" }
+            }
+            break
+        }
+        if {$ended ne ""} {
+            fail "chain $chain goes on past scan_out\[$chain\]"
+            break
+        }
+        set flop [lindex $loads 0]
+        incr length
+        if {[clock_root [$flop findITerm CLK]] ne $wanted_clock} { incr wrong_clock }
+        set net [[$flop findITerm Q] getNet]
+        if {$net eq "NULL" || $length > 100000} break
+    }
+    # A register whose output feeds one flip-flop's data pin alone may be a synchronizer's first stage
+    if {$ended ne "" && $length} {
+        set data_loads 0
+        set other_loads 0
+        foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            switch [[$iterm getMTerm] getName] {
+                D { incr data_loads }
+                SCD {}
+                default { incr other_loads }
+            }
+        }
+        if {$data_loads == 1 && $other_loads == 0} {
+            fail "chain $chain ends on [$flop getName], which feeds one register alone"
+        }
+    }
+    if {$ended eq ""} {
+        fail "chain $chain does not reach scan_out\[$chain\] ($length flops)"
+    } elseif {$wrong_clock} {
+        fail "chain $chain has $wrong_clock flops off $wanted_clock"
+    } else {
+        pass "chain $chain: $length flops on $wanted_clock"
+    }
+    dict set counts $chain $length
+    incr total $length
+}
+
+# Check that every flop is on a chain and the sample chains are balanced
+set flops 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} { incr flops }
+}
+if {$total != $flops} {
+    fail "chains hold $total of $flops scan flops"
+}
+set sample [lmap chain {0 1 2 3 4 5 6} {expr {[dict exists $counts $chain] ? [dict get $counts $chain] : 0}}]
+if {[tcl::mathfunc::max {*}$sample] - [tcl::mathfunc::min {*}$sample] > 2} {
+    fail "sample chains unbalanced: $sample"
+}
+
+# Check that the scan enable is buffered
+set enable [[$block findBTerm scan_en] getNet]
+set fanout [llength [$enable getITerms]]
+if {$fanout > 64} {
+    fail "scan_en drives $fanout pins without buffers"
+} else {
+    pass "scan_en drives $fanout pins, behind buffers"
+}
+
+if {$failures} {
+    puts "floorplan check: FAILED, $failures problems"
+    exit 1
+}
+puts "floorplan check: passed"

@@ -1,0 +1,93 @@
+# Sign-off configuration of pca
+
+include = "signoff/pca.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/pca/synth/pca.v"
+def = "build/pca/final.def"
+gds = "build/pca/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pca_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pca_shift.sdc"]
+
+# Scan ports in the functional mode
+# They carry no functional data there, and take the budgets of the data ports of their chain's clock.
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 6.25]
+
+[[timing.port]]
+name = ["scan_in[7]", "scan_out[7]"]
+modes = ["func"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# SRAM views are the setup step's run-time copies of the kit's
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/pca/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
+lib = { slow = "build/pca/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lib", typical = "build/pca/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lib", fast = "build/pca/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lib" }
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "The SRAM view limits its address and mask pins to 0.04 ns, at the end of its own tables, which no cell of the kit drives. The constraints hold them to 0.5 ns, the view's default limit."
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The scan chains are stitched by location after the first global placement, and the source ties scan_out low."
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "The sample clock's reset is asserted and released through its two-flop synchronizer."
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "The ring clock's reset is asserted at once and released through its two-flop synchronizer."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "In test mode the resets bypass their synchronizers and drive the registers directly, and the tester holds them released through the shift."
+
+# Scan enable
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["func"]
+reason = "The scan enable changes only while the tester has stopped both clocks."
+
+# Ring access handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_cdc.*"]
+to = ["u_ring_cdc.u_sync_req.*", "u_ring_cdc.u_sync_ack.*", "u_ring_cdc.u_sync_clk_reset.*"]
+reason = "Four-phase request and acknowledge, and the sample clock's reset seen by the ring, each through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.*"]
+reason = "Address, data, command and read data are held, and load only while request and acknowledge are both low, so they are stable whenever the synchronized flags let the other clock read them."
+
+# Supply feed points at both ends of every met5 strap, as the floorplan step lists them
+[power]
+mode = "func"
+sources.VDD = [["met5", 5.00, 1190.88], ["met5", 4286.34, 1190.88], ["met5", 5.00, 1140.88], ["met5", 4286.34, 1140.88], ["met5", 5.00, 1090.88], ["met5", 4286.34, 1090.88], ["met5", 5.00, 1040.88], ["met5", 4286.34, 1040.88], ["met5", 5.00, 990.88], ["met5", 4286.34, 990.88], ["met5", 5.00, 940.88], ["met5", 4286.34, 940.88], ["met5", 5.00, 890.88], ["met5", 4286.34, 890.88], ["met5", 5.00, 840.88], ["met5", 4286.34, 840.88], ["met5", 5.00, 790.88], ["met5", 4286.34, 790.88], ["met5", 5.00, 740.88], ["met5", 4286.34, 740.88], ["met5", 5.00, 690.88], ["met5", 4286.34, 690.88], ["met5", 5.00, 640.88], ["met5", 4286.34, 640.88], ["met5", 5.00, 590.88], ["met5", 4286.34, 590.88], ["met5", 5.00, 540.88], ["met5", 4286.34, 540.88], ["met5", 5.00, 490.88], ["met5", 4286.34, 490.88], ["met5", 5.00, 440.88], ["met5", 4286.34, 440.88], ["met5", 5.00, 390.88], ["met5", 4286.34, 390.88], ["met5", 5.00, 340.88], ["met5", 4286.34, 340.88], ["met5", 5.00, 290.88], ["met5", 4286.34, 290.88], ["met5", 5.00, 240.88], ["met5", 4286.34, 240.88], ["met5", 5.00, 190.88], ["met5", 4286.34, 190.88], ["met5", 5.00, 140.88], ["met5", 4286.34, 140.88], ["met5", 5.00, 90.88], ["met5", 4286.34, 90.88], ["met5", 5.00, 40.88], ["met5", 4286.34, 40.88]]
+sources.VSS = [["met5", 5.00, 1215.88], ["met5", 4286.34, 1215.88], ["met5", 5.00, 1165.88], ["met5", 4286.34, 1165.88], ["met5", 5.00, 1115.88], ["met5", 4286.34, 1115.88], ["met5", 5.00, 1065.88], ["met5", 4286.34, 1065.88], ["met5", 5.00, 1015.88], ["met5", 4286.34, 1015.88], ["met5", 5.00, 965.88], ["met5", 4286.34, 965.88], ["met5", 5.00, 915.88], ["met5", 4286.34, 915.88], ["met5", 5.00, 865.88], ["met5", 4286.34, 865.88], ["met5", 5.00, 815.88], ["met5", 4286.34, 815.88], ["met5", 5.00, 765.88], ["met5", 4286.34, 765.88], ["met5", 5.00, 715.88], ["met5", 4286.34, 715.88], ["met5", 5.00, 665.88], ["met5", 4286.34, 665.88], ["met5", 5.00, 615.88], ["met5", 4286.34, 615.88], ["met5", 5.00, 565.88], ["met5", 4286.34, 565.88], ["met5", 5.00, 515.88], ["met5", 4286.34, 515.88], ["met5", 5.00, 465.88], ["met5", 4286.34, 465.88], ["met5", 5.00, 415.88], ["met5", 4286.34, 415.88], ["met5", 5.00, 365.88], ["met5", 4286.34, 365.88], ["met5", 5.00, 315.88], ["met5", 4286.34, 315.88], ["met5", 5.00, 265.88], ["met5", 4286.34, 265.88], ["met5", 5.00, 215.88], ["met5", 4286.34, 215.88], ["met5", 5.00, 165.88], ["met5", 4286.34, 165.88], ["met5", 5.00, 115.88], ["met5", 4286.34, 115.88], ["met5", 5.00, 65.88], ["met5", 4286.34, 65.88], ["met5", 5.00, 15.88], ["met5", 4286.34, 15.88]]
