@@ -1,0 +1,45 @@
+# Tool command lines
+
+SYNTHESIS_EXE ?= gatesyn
+LAYOUT_EXE ?= /usr/local/bin/laypnr
+EQUIVALENCE_EXE ?= eqcheck
+
+# Synthesis
+SYNTH_SLOW_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SYNTH_DONT_USE = $(shell $(FLOW_COMMAND) print-DONT_USE_CELLS | sed -n "s/^DONT_USE_CELLS: //p")
+SYNTH_COMMAND = env SYNTH_TOP=pca SYNTH_OUTPUT=$(BUILD)/synth SYNTH_THREADS=$(NUM_CORES) \
+	SYNTH_SLOW_LIB=$(SYNTH_SLOW_LIB) SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	SYNTH_TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	SYNTH_CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	SYNTH_MACRO_LEFS="$(MACRO_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_CLOCK_GATE=sky130_fd_sc_hd__sdlclkp_1 ACC_COUNT=$(ACC_COUNT) SYNTH_RTL="$(RTL_FILES)" \
+	SYNTH_SDC_DIR=/opt/signoff SYNTH_SDC=$(CURDIR)/constraints/pca_func.sdc \
+	$(SYNTHESIS_EXE) $(CURDIR)/tools/synth.tcl
+
+# Layout flow
+# The stock flow runs on the layout tool and takes the synthesized netlist as it stands.
+FLOW_COMMAND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_ROOT=$(CURDIR) PCA_BUILD=$(BUILD) \
+	WORK_HOME=$(BUILD)/flow OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) \
+	SYNTH_NETLIST_FILES=$(BUILD)/synth/pca.v
+FLOW_RESULTS = $(BUILD)/flow/results/sky130hd/pca/base
+
+# Layout scripts of the project
+# They read the libraries from SLOW_LIB and MACRO_LIBS in the environment.
+LAYOUT_SCRIPT = env PROJECT_ROOT=$(CURDIR) PCA_BUILD=$(BUILD) SLOW_LIB=$(SYNTH_SLOW_LIB) \
+	$(LAYOUT_EXE) -no_splash -exit
+
+# Equivalence of the placed netlist with the source
+EQUIV_FOLDER = $(BUILD)/equivalence
+EQUIV_JOB = tools/equivalence/job.yaml
+EQUIV_NETLIST_SCRIPT = tools/equivalence/netlist.tcl
+EQUIV_REFERENCE = $(SYNTHESIS_EXE) ref --top pca --lib $(SYNTH_SLOW_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
+	-G ACC_COUNT=$(ACC_COUNT) --remove-port scan_out -o $(EQUIV_FOLDER)/in/reference.v $(RTL_FILES)
+EQUIV_LIBERTY = $(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_SLOW_LIB) $(MACRO_LIBS),'$(lib)'))
+EQUIV_COMMAND = cd $$(readlink -f $(EQUIV_FOLDER)) && $(EQUIVALENCE_EXE) --config job.yaml
+
+comma = ,
+space = $(empty) $(empty)
+
+# Versions for the record
+TOOL_VERSIONS = $(SYNTHESIS_EXE) --version; $(LAYOUT_EXE) -version; $(EQUIVALENCE_EXE) --version
