@@ -54,6 +54,8 @@ module pca_result_out (
   logic [5:0]  record_beats;
   logic        admit;
   logic [5:0]  count;
+  logic [5:0]  count_kept;
+  logic [5:0]  count_taken;
   logic [4:0]  write_row;
   logic [4:0]  read_row;
   logic [63:0] lane_data [4];
@@ -185,6 +187,11 @@ module pca_result_out (
   // Mark the last beat, taking the record length from the type in the first beat
   assign head_last = (read_phase == 2'd2) | ((read_phase == 2'd1) & two_beat_record);
 
+  // Count the beats with the host's take resolved last
+  // The host's ready arrives late in the clock, so both counts are formed ahead of it.
+  assign count_kept = count + (admit ? record_beats : 6'd0);
+  assign count_taken = count_kept - 6'd1;
+
   // Move the head beat into the output register when it is free
   assign load_output = (count != 6'd0) & (~output_valid | m_axis_tready);
 
@@ -198,7 +205,7 @@ module pca_result_out (
       dropped <= 1'b0;
     end
     else begin
-      count <= count + (admit ? record_beats : 6'd0) - (load_output ? 6'd1 : 6'd0);
+      count <= load_output ? count_taken : count_kept;
       write_row <= write_row + (admit ? record_beats[4:0] : 5'd0);
       read_row <= read_row + (load_output ? 5'd1 : 5'd0);
       if (load_output)
