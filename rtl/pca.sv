@@ -1,6 +1,6 @@
 // Pulse-to-pulse coherence analyzer
 module pca #(
-  parameter int ACC_COUNT = 16,
+  parameter int ACC_COUNT = 8,
   parameter logic [7:0] NODE_ID = 8'h5A
 ) (
   input  logic        clk,
@@ -185,7 +185,9 @@ module pca #(
   );
 
   // Track pulses and delay samples
-  pca_input u_input (
+  pca_input #(
+    .ACC_COUNT (ACC_COUNT)
+  ) u_input (
     .clk                 (clk),
     .clk_rst             (clk_rst),
     .scan_en             (scan_en),
