@@ -15,7 +15,7 @@ include tools/tools.mk
 export MACRO_LIBS
 
 .PHONY: all setup synth floorplan place cts route gds ci ci-flow flow-checks equivalence early-signoff \
-	check-floorplan test-withdrawn-macro test-floorplan-check latency versions clean
+	check-floorplan test-withdrawn-macro test-floorplan-check latency picture signoff versions clean
 
 all: gds
 
@@ -139,6 +139,18 @@ test-withdrawn-macro:
 
 test-floorplan-check: place
 	tests/floorplan_check/run.sh "$(LAYOUT_SCRIPT)" $(BUILD)/place.odb $(BUILD)/synth/cells.rpt $(BUILD)/tests/floorplan_check
+
+# Whole sign-off of the built block
+signoff: gds
+	signoff run signoff/pca.toml --out $(BUILD)/signoff/full
+
+# Picture of a saved stage for the documents
+PICTURE_STAGE ?= place
+picture:
+	env DEF_IN=$(BUILD)/$(PICTURE_STAGE).def SRAM_LEF=$(BUILD)/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+		PNG_OUT=$(BUILD)/$(PICTURE_STAGE).png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl \
+		> $(BUILD)/$(PICTURE_STAGE).png.log 2>&1
+	convert $(BUILD)/$(PICTURE_STAGE).png -resize 1000x doc/$(PICTURE_STAGE).png
 
 # Latency record of the RTL
 latency:
