@@ -30,7 +30,7 @@ First review
      - high
      - Held registers have no reset and load only while request and acknowledge are low. An access under way completes exactly once.
        Each side waits for the other's flag low after its own reset. Minimum reset lengths are derived in the interface description.
-     - ``reset_sweep``, ``reset_sample``, ``reset_ring``
+     - ``reset_both``, ``reset_clk``, ``reset_ring``
    * - 3
      - A ring write and a correlator read on the same word in the same clock gave an undefined read. A rule that defers writes during
        reads starves with 32-sample pulses.
