@@ -39,12 +39,14 @@ OP_DRAIN = 0x15
 OP_PASS = 0x20
 OP_READ_PASS = 0x21
 OP_BAD_FRAME = 0x22
+OP_READ_TRAIN = 0x23
 OP_CHECK_SCOREBOARD = 0x30
 OP_CHECK_DROPS = 0x31
 OP_CHECK_REGISTERS = 0x32
 OP_RESET_TRIAL = 0x40
 OP_RING_RESET_FRAME = 0x41
 OP_CLK_RESET_TRAFFIC = 0x42
+OP_TEST_MODE = 0x43
 OP_COHERENT = 0x60
 OP_SWEEP_CHECK = 0x61
 OP_FIGURES = 0x62
@@ -111,6 +113,8 @@ class Case:
         self.sample_marks = 0
         self.alternatives = None
         self.pulse_index = {}
+        self.library = []
+        self.library_steps = []
 
     # Sample side
     def beat(self, tvalid, tuser, tdata):
@@ -118,6 +122,23 @@ class Case:
         produced = self.model.beat(tvalid, tdata & FULL_MASK, tuser)
         for record in produced:
             self.expect(record)
+
+    def library_pulse(self, samples):
+        """Store a whole pulse behind the end step, to be replayed in pieces, and return its place and beats."""
+        beats = self.pulse_beats(samples)
+        start = len(self.library)
+        self.library.extend(pack_sample(1, tuser, tdata) for tuser, tdata in beats)
+        return start, beats
+
+    def replay(self, start, beats):
+        """Send beats stored in the library from its line start on."""
+        if not beats:
+            return
+        self.library_steps.append(len(self.samples))
+        self.samples.append((SAMPLE_REPEAT << 36) | (start << 16) | len(beats))
+        for tuser, tdata in beats:
+            for record in self.model.beat(1, tdata, tuser):
+                self.expect(record)
 
     def idle(self, clocks):
         if clocks > 0:
@@ -130,8 +151,9 @@ class Case:
         else:
             self.records.append(word)
 
-    def pulse(self, samples, first=True, last=True, gap=0):
-        """Send a pulse given as a list of (i, q), then gap idle clocks."""
+    @staticmethod
+    def pulse_beats(samples, first=True, last=True):
+        """Return the (tuser, tdata) beats of a pulse given as a list of (i, q)."""
         count = len(samples)
         beats = []
         for index, (value_i, value_q) in enumerate(samples):
@@ -143,6 +165,12 @@ class Case:
             junk = (index * 7 + count) & 0xF
             tdata = (junk << 28) | (to_12(value_q) << 16) | (junk << 12) | to_12(value_i)
             beats.append((tuser, tdata))
+        return beats
+
+    def pulse(self, samples, first=True, last=True, gap=0):
+        """Send a pulse given as a list of (i, q), then gap idle clocks."""
+        count = len(samples)
+        beats = self.pulse_beats(samples, first, last)
 
         # Replay a pulse sent before instead of writing it again
         key = tuple(beats)
@@ -170,10 +198,13 @@ class Case:
         return values
 
     # Control side
-    def op(self, code, address=0, data=0, mask=FULL_MASK, argument=0):
+    @staticmethod
+    def op_word(code, address=0, data=0, mask=FULL_MASK, argument=0):
         word = ((code & 0xFF) << 104) | ((address & 0xFFFF) << 88) | ((data & FULL_MASK) << 56)
-        word |= ((mask & FULL_MASK) << 24) | (argument & 0xFFFFFF)
-        self.control.append(word)
+        return word | ((mask & FULL_MASK) << 24) | (argument & 0xFFFFFF)
+
+    def op(self, code, address=0, data=0, mask=FULL_MASK, argument=0):
+        self.control.append(self.op_word(code, address, data, mask, argument))
 
     def write(self, address, data):
         status = self.model.write(address, data)
@@ -239,6 +270,12 @@ class Case:
     # Output
     def save(self):
         self.samples.append(SAMPLE_END << 36)
+
+        # Place the library behind the end step
+        base = len(self.samples)
+        for step in self.library_steps:
+            self.samples[step] += base << 16
+        self.samples.extend(self.library)
         self.op(OP_END)
         self.records.append(TAG_END << TAG_SHIFT)
         folder = os.path.join(ROOT, self.name)
@@ -320,7 +357,7 @@ def run_coherent():
     case.sync()
 
     # Pulses equal to a times the reference, for several amplitudes and windows
-    for amplitude, length, stride in ((1000, 64, 32), (2047, 256, 16), (300, 32, 16), (1500, 128, 64),
+    for amplitude, length, stride in ((1000, 64, 32), (2047, 128, 16), (300, 32, 16), (1500, 128, 64),
                                       (77, 256, 256)):
         case.configure(length, stride)
         expected = min(4095, amplitude * (1 << 15) // scale)
@@ -343,6 +380,15 @@ def run_coherent():
                 assert min(phase, 65536 - phase) <= 2 and abs(magnitude - expected) <= 2, (phase, magnitude)
                 assert beat2 == ((amplitude * amplitude * length) << 32) | ((scale * scale * length) >> 8), hex(beat2)
     case.op(OP_COHERENT, data=0)
+
+    # Send weak signals against a weak reference, so the correlation sums stay below 2^17 and normalize far
+    case.load_reference(random_reference(case, 64, scale=300))
+    case.configure(32, 16)
+    case.sync()
+    for amplitude in (1, 2, 3, 5, 8, 13, 20, 40):
+        case.pulse(case.signal(64, amplitude=amplitude, noise=amplitude * 0.1), gap=case.random.randrange(0, 40))
+    case.sample_point()
+    case.drain()
     case.save()
 
 
@@ -400,7 +446,7 @@ def run_reset(name, kind, seed):
     case.load_reference(random_reference(case, 64))
 
     # Give every word that a trial writes a known value first
-    for address in [100, 1000] + list(range(200, 248)) + list(range(1200, 1210)):
+    for address in [100, 1000] + list(range(200, 248)) + list(range(1200, 1214)):
         case.write(REFERENCE + address, case.random.getrandbits(32))
     case.configure(32, 16)
     case.sync()
@@ -415,6 +461,9 @@ def run_reset(name, kind, seed):
                 for passing in (0, 1):
                     case.op(OP_RING_RESET_FRAME, REFERENCE + 1200 + byte, case.random.getrandbits(32),
                             argument=byte | (release << 4) | (passing << 5))
+        for lead in range(4):
+            case.op(OP_RING_RESET_FRAME, REFERENCE + 1210 + lead, case.random.getrandbits(32),
+                    argument=lead | (1 << 6))
         case.op(OP_CHECK_SCOREBOARD)
         for _ in range(40):
             traffic_block(case, 6, pool)
@@ -434,6 +483,19 @@ def run_reset(name, kind, seed):
         case.sample_point()
         case.drain()
         case.read(PULSE_COUNT)
+
+        # Reset both domains in test mode, where the resets bypass their synchronizers
+        case.op(OP_TEST_MODE, data=1)
+        case.write(WINDOW_LENGTH, 40)
+        case.read(WINDOW_LENGTH)
+        case.op(OP_CLK_RESET_TRAFFIC, argument=RESET_KIND_BOTH | (20 << 8))
+        case.model.reset_clk()
+        case.op(OP_CHECK_REGISTERS)
+        case.read(WINDOW_LENGTH)
+        case.read(PULSE_COUNT)
+        case.op(OP_TEST_MODE, data=0)
+        case.write(WINDOW_STRIDE, 48)
+        case.read(WINDOW_STRIDE)
     case.save()
 
 
@@ -632,7 +694,74 @@ def run_stats():
     case.read(STATS_COUNT)
     for address in (0, 1, 0x100, 0x101, 2):
         case.read(STATS + address)
+    stats_stream(case)
     case.save()
+
+
+def stats_stream(case, pulses=24, length=32, stride=16):
+    """Continuous 2,048-sample pulses, with statistics reads and re-arms at random points."""
+    case.configure(length, stride)
+    case.write(STATS_PULSES, 5)
+    case.write(CONTROL, 3)
+    pool = [case.library_pulse(case.signal(2048)) for _ in range(3)]
+    windows = min(128, (2048 - length) // stride + 1)
+    case.sync()
+
+    for _ in range(pulses):
+        start, beats = case.random.choice(pool)
+        point = case.random.randrange(150, 1100)
+        case.replay(start, beats[:point])
+        case.sample_point()
+
+        # Re-arm at this point, or read some words
+        pending = []
+        if case.random.random() < 0.3:
+            if case.random.random() < 0.5:
+                case.write(STATS_PULSES, case.random.randrange(1, 9))
+            case.write(CONTROL, 3)
+            case.read(CONTROL)
+        else:
+            accesses = 0
+            if case.random.random() < 0.3:
+                case.write(STATS_PULSES, case.random.randrange(1, 9))
+                accesses = 1
+            for order in range(3):
+                address = case.random.randrange(0, 0x200)
+                position = (address & 0xFF) >> 1
+                old = case.model.read(STATS + address)[1]
+
+                # A read sees the sum before or after this pulse's window at its position, as the timing allows
+                window_end = position * stride + length - 1
+                latest = point + 200 * (accesses + order + 1)
+                if position >= windows or window_end > latest + 50:
+                    count = 1
+                elif window_end + 150 < point:
+                    count = 1
+                    old = None
+                else:
+                    count = 2
+                case.op(OP_READ_ANY, STATS + address, argument=count)
+                pending.append((len(case.control), address, old, count))
+                for _ in range(count):
+                    case.op(OP_CANDIDATE)
+        case.read(STATUS)
+        case.read(STATS_COUNT)
+        case.replay(start + point, beats[point:])
+
+        # Fill in the candidates once the pulse has been modelled
+        for index, address, old, count in pending:
+            new = case.model.read(STATS + address)[1]
+            values = [new] if old is None else ([old] if count == 1 else [old, new])
+            for offset, value in enumerate(values):
+                case.control[index + offset] = case.op_word(OP_CANDIDATE, data=value)
+
+    case.idle(100)
+    case.sample_point()
+    case.drain()
+    case.read(STATUS)
+    case.read(STATS_COUNT)
+    for _ in range(24):
+        case.read(STATS + case.random.randrange(0, 0x200))
 
 
 def run_ring():
@@ -669,9 +798,16 @@ def run_ring():
     case.write(0x0000, 5)
     case.write(PULSE_COUNT, 5)
     case.write(STATS + 4, 5)
-    for variant in range(5):
+    for variant in range(6):
         case.op(OP_BAD_FRAME, REFERENCE + 1500, 0xDEAD0000 | variant, argument=variant)
         case.op(OP_READ_SCOREBOARD, REFERENCE + 1500)
+
+    # Read inside trains of passing frames, which queue while the response is sent
+    for index in range(12):
+        address = case.random.choice((WINDOW_LENGTH, WINDOW_STRIDE, STATS_PULSES, REFERENCE + 1500,
+                                      REFERENCE + index))
+        status, data = case.model.read(address)
+        case.op(OP_READ_TRAIN, address, data, argument=(case.random.choice((0x01, 0x11, 0x33)) << 16) | 8)
     case.read(WINDOW_LENGTH)
     case.save()
 
@@ -762,6 +898,24 @@ def run_config():
     case.drain()
     case.read(PULSE_COUNT)
     case.read(STATUS)
+
+    # Send markers on beats with tvalid low, which change nothing inside or outside a frame
+    case.write(STATUS, 0x700)
+    case.sync()
+    case.beat(0, 2, 0x00110011)
+    case.beat(0, 3, 0x00120012)
+    case.idle(4)
+    signal = case.signal(70)
+    case.pulse(signal[:30], last=False)
+    case.beat(0, 2, 0x00130013)
+    case.beat(0, 1, 0x00140014)
+    case.pulse(signal[30:], first=False, gap=6)
+    case.beat(0, 2, 0x00150015)
+    case.idle(4)
+    case.sample_point()
+    case.drain()
+    case.read(STATUS)
+    case.read(PULSE_COUNT)
     case.save()
 
 

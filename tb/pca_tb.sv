@@ -33,12 +33,14 @@ module pca_tb;
   localparam logic [7:0] OP_PASS = 8'h20;
   localparam logic [7:0] OP_READ_PASS = 8'h21;
   localparam logic [7:0] OP_BAD_FRAME = 8'h22;
+  localparam logic [7:0] OP_READ_TRAIN = 8'h23;
   localparam logic [7:0] OP_CHECK_SCOREBOARD = 8'h30;
   localparam logic [7:0] OP_CHECK_DROPS = 8'h31;
   localparam logic [7:0] OP_CHECK_REGISTERS = 8'h32;
   localparam logic [7:0] OP_RESET_TRIAL = 8'h40;
   localparam logic [7:0] OP_RING_RESET_FRAME = 8'h41;
   localparam logic [7:0] OP_CLK_RESET_TRAFFIC = 8'h42;
+  localparam logic [7:0] OP_TEST_MODE = 8'h43;
   localparam logic [7:0] OP_COHERENT = 8'h60;
   localparam logic [7:0] OP_SWEEP_CHECK = 8'h61;
   localparam logic [7:0] OP_FIGURES = 8'h62;
@@ -683,10 +685,18 @@ module pca_tb;
     rst_n = 1'b1;
   endtask
 
+  // Check that the ring output fell with the reset, which asserts at once
+  task automatic check_ring_quiet();
+    #1;
+    if (ring_out_valid !== 1'b0)
+      fail("ring_out_valid still high 1 ns after ring_rst_n fell");
+  endtask
+
   task automatic pulse_ring_reset();
     #(ring_period * 0.3);
     ring_rst_n = 1'b0;
     passing.delete();
+    check_ring_quiet();
     repeat (3) @(posedge ring_clk);
     #(ring_period * 0.3);
     ring_rst_n = 1'b1;
@@ -832,6 +842,7 @@ module pca_tb;
         else begin
           ring_rst_n = 1'b0;
                 passing.delete();
+          check_ring_quiet();
           repeat (3) @(posedge ring_clk);
           #(ring_period * 0.3);
           ring_rst_n = 1'b1;
@@ -852,6 +863,48 @@ module pca_tb;
       allowed = {old_value, data};
     else
       allowed = {old_value};
+    settle_word(address, allowed);
+  endtask
+
+  // Release the ring reset a chosen number of edges before a frame starts. The reset ends at the second edge
+  // after the release, and the node then needs one idle clock, so a frame first seen at the third edge is
+  // ignored and one first seen at the fourth edge is served.
+  task automatic ring_release_before_frame(input int lead, input logic [15:0] address, input logic [31:0] data);
+    logic [7:0] bytes [$];
+    logic [31:0] old_value;
+    logic [31:0] allowed [$];
+    int status;
+    logic [31:0] read_data;
+    old_value = scoreboard_value(address);
+    request_bytes(8'h02, address, data, bytes);
+    @(posedge ring_clk);
+    #(ring_period * 0.3);
+    ring_rst_n = 1'b0;
+    passing.delete();
+    repeat (3) @(posedge ring_clk);
+    #(ring_period * 0.3);
+    ring_rst_n = 1'b1;
+    responses.delete();
+
+    // Raise valid after edge lead + 1, away from the edge, so that edge lead + 2 is the first to see it
+    repeat (lead + 1) @(posedge ring_clk);
+    foreach (bytes[index]) begin
+      #(ring_period * 0.2);
+      ring_in_valid = 1'b1;
+      ring_in_data = bytes[index];
+      @(posedge ring_clk);
+    end
+    #(ring_period * 0.2);
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'h00;
+    wait_response(address, 80, status, read_data);
+    if (lead < 2 && status != STATUS_NONE)
+      fail($sformatf("response to a frame first seen %0d edges after the ring reset was released", lead + 2));
+    if (lead >= 2 && status != STATUS_DONE)
+      fail($sformatf("frame first seen %0d edges after the ring reset was released answered status %0d", lead + 2,
+                     status));
+    repeat (10) @(posedge ring_clk);
+    allowed = {lead < 2 ? old_value : data};
     settle_word(address, allowed);
   endtask
 
@@ -1052,6 +1105,26 @@ module pca_tb;
           if (status != STATUS_DONE || (read_data & mask) !== data)
             fail($sformatf("read of %h beside a passing frame gave status %0d data %h", address, status, read_data));
         end
+        OP_READ_TRAIN: begin
+          // Send passing frames back to back, so that the response is inserted in the train and the rest queue
+          logic [7:0] frame [$];
+          request_bytes(8'h01, address, 0, bytes);
+          if (responses.size() != 0)
+            fail("stray response before a read");
+          ring_send(bytes);
+          for (int index = 0; index < (argument & 8'hFF); index++) begin
+            passing_bytes(8'(argument >> 16), $urandom_range(3, 16), frame);
+            passing.push_back(frame);
+            ring_send(frame);
+          end
+          wait_response(address, 200, status, read_data);
+          if (status != STATUS_DONE || (read_data & mask) !== data)
+            fail($sformatf("read of %h within a train of passing frames gave status %0d data %h", address, status,
+                           read_data));
+          repeat (20) @(posedge ring_clk);
+          if (passing.size() != 0)
+            fail($sformatf("%0d passing frames of a train never left the node", passing.size()));
+        end
         OP_BAD_FRAME: begin
           request_bytes(8'h02, address, data, bytes);
           case (argument)
@@ -1059,14 +1132,21 @@ module pca_tb;
             1: void'(bytes.pop_back());
             2: bytes.push_back(8'h77);
             3: bytes[2] = 8'h03;
-            default: bytes[2] = 8'h00;
+            4: bytes[2] = 8'h00;
+            default: begin
+              // Run 16 bytes past a whole request and repeat its last 8 bytes there, so a byte counter that
+              // wrapped would take the frame as a request of 9 bytes
+              repeat (8) bytes.push_back(8'($urandom));
+              for (int index = 1; index <= 8; index++)
+                bytes.push_back(bytes[index]);
+            end
           endcase
           responses.delete();
           ring_send(bytes);
           wait_response(address, 80, status, read_data);
-          if (argument >= 3 && status != STATUS_BAD_COMMAND)
+          if ((argument == 3 || argument == 4) && status != STATUS_BAD_COMMAND)
             fail($sformatf("bad command answered status %0d", status));
-          if (argument < 3 && status != STATUS_NONE)
+          if ((argument < 3 || argument > 4) && status != STATUS_NONE)
             fail($sformatf("frame of the wrong length (case %0d) answered status %0d", argument, status));
         end
         OP_CHECK_SCOREBOARD: check_scoreboard();
@@ -1076,8 +1156,18 @@ module pca_tb;
             check_scoreboard_word(16'(register));
         end
         OP_RESET_TRIAL: reset_trial(argument & 3, argument[2], address, data, (argument >> 8) & 8'hFF);
-        OP_RING_RESET_FRAME: ring_reset_at_byte(argument & 4'hF, argument[4], argument[5], address, data);
+        OP_RING_RESET_FRAME: begin
+          if (argument[6])
+            ring_release_before_frame(argument & 4'hF, address, data);
+          else
+            ring_reset_at_byte(argument & 4'hF, argument[4], argument[5], address, data);
+        end
         OP_CLK_RESET_TRAFFIC: clk_reset_in_traffic(argument & 3, argument[4], (argument >> 8) & 16'hFFFF);
+        OP_TEST_MODE: begin
+          repeat (4) @(posedge ring_clk);
+          test_mode = data[0];
+          repeat (4) @(posedge ring_clk);
+        end
         OP_COHERENT: coherent_amplitude = int'(data);
         OP_SWEEP_CHECK: check_sweep(argument);
         OP_FIGURES: begin

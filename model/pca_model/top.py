@@ -21,7 +21,7 @@ class Pca:
     from any pulse start or end that it could race.
     """
 
-    def __init__(self, acc_count=16, reference=None):
+    def __init__(self, acc_count=8, reference=None):
         self.acc_count = acc_count
         self.reference = reference if reference is not None else RefStore()
         self.reset_clk()
