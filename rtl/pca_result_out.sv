@@ -54,6 +54,7 @@ module pca_result_out (
   logic [5:0]  record_beats;
   logic        admit;
   logic [5:0]  count;
+  logic        output_last;
   logic [5:0]  count_kept;
   logic [5:0]  count_taken;
   logic [4:0]  write_row;
@@ -225,13 +226,17 @@ module pca_result_out (
   // Register the beat, and the length of a record at its first beat
   always_ff @(posedge output_gclk) begin
     m_axis_tdata <= head;
-    m_axis_tlast <= head_last;
+    output_last <= head_last;
     if (read_phase == 2'd0)
       two_beat_record <= head[61];
   end
 
   // Present no beat while in reset
   assign m_axis_tvalid = output_valid & ~clk_rst;
+
+  // Hold the last-beat flag low without a beat
+  // The output register has no reset, so the flag is qualified to be known from reset on.
+  assign m_axis_tlast = output_last & m_axis_tvalid;
 
   // Report a dropped record to the status and the count
   assign record_dropped_set = dropped;
