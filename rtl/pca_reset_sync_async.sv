@@ -22,6 +22,13 @@ module pca_reset_sync_async (
   end
 
   // Bypass the synchronizer in test mode
-  assign rst_out = test_mode ? ~rst_n_in : ~release_stage;
+  // The kit's inverting mux is instantiated, because synthesis otherwise builds the select from
+  // gates with a consensus term that lets rst_n_in through with test_mode low.
+  sky130_fd_sc_hd__mux2i_1 u_bypass (
+    .A0 (release_stage),
+    .A1 (rst_n_in),
+    .S  (test_mode),
+    .Y  (rst_out)
+  );
 
 endmodule
