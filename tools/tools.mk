@@ -42,4 +42,11 @@ comma = ,
 space = $(empty) $(empty)
 
 # Versions for the record
-TOOL_VERSIONS = $(SYNTHESIS_EXE) --version; $(LAYOUT_EXE) -version; $(EQUIVALENCE_EXE) --version
+TOOL_VERSIONS = $(SYNTHESIS_EXE) --version; $(LAYOUT_EXE) -version; $(EQUIVALENCE_EXE) --version; $(SIMULATOR) --version
+
+# Simulation of the final netlist
+# The simulator runs in four states from X, with the kit's functional cell models and no delays.
+SIMULATOR ?= poppy
+CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+NETLIST_SIMULATION = $(SIMULATOR) sim --build-threads 4 --threads 1 -DFUNCTIONAL -DUNIT_DELAY= -nospecify \
+	$(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(CURDIR)/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
