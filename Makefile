@@ -61,9 +61,11 @@ do-place:
 	$(FLOW_COMMAND) do-place
 	$(MAKE) --no-print-directory save STEP=3_place AS=place
 
-# Clock tree
+# Clock tree, with timing repair behind it
+CTS_INPUTS = $(BUILD)/place.def $(BUILD)/place.sdc flow/config.mk flow/back_end.mk flow/cts_prepare.tcl \
+	flow/cts_repair.tcl constraints/pca_func.sdc
 cts: place
-	@$(STAGE) $(STAMPS)/cts "$(BUILD)/place.def $(BUILD)/place.sdc flow/config.mk" "" -- $(MAKE) --no-print-directory do-cts
+	@$(STAGE) $(STAMPS)/cts "$(CTS_INPUTS)" "" -- $(MAKE) --no-print-directory do-cts
 
 .PHONY: do-cts
 do-cts:
@@ -71,9 +73,11 @@ do-cts:
 	$(FLOW_COMMAND) do-cts
 	$(MAKE) --no-print-directory save STEP=4_cts AS=cts
 
-# Routing
+# Global routing with repair and antenna repair, then detailed routing
+ROUTE_INPUTS = $(BUILD)/cts.def $(BUILD)/cts.sdc flow/config.mk flow/back_end.mk flow/route_prepare.tcl flow/route_repair.tcl \
+	tools/routed_repair.tcl
 route: cts
-	@$(STAGE) $(STAMPS)/route "$(BUILD)/cts.def $(BUILD)/cts.sdc flow/config.mk" "" -- $(MAKE) --no-print-directory do-route
+	@$(STAGE) $(STAMPS)/route "$(ROUTE_INPUTS)" "" -- $(MAKE) --no-print-directory do-route
 
 .PHONY: do-route
 do-route:
@@ -81,14 +85,24 @@ do-route:
 	$(FLOW_COMMAND) do-route
 	$(MAKE) --no-print-directory save STEP=5_route AS=route
 
-# Final reports and GDS
+# Layer map for the GDS
+# The platform's technology file maps no fill layers, so metal fill would be streamed to wrong
+# layers. This copy puts each metal's fill on its fill datatype.
+FILL_LAYERS = 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28'
+LAYER_MAP = $(BUILD)/layers/pca.lyt
+$(LAYER_MAP): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+	mkdir -p $(dir $@)
+	sed "s|layer_map('areaid.analog|layer_map($(FILL_LAYERS);'areaid.analog|" $< > $@
+
+# Metal fill, final reports, GDS and the DEF for sign-off
+GDS_INPUTS = $(BUILD)/route.def $(BUILD)/route.sdc flow/config.mk flow/back_end.mk
 gds: route
-	@$(STAGE) $(STAMPS)/gds "$(BUILD)/route.def $(BUILD)/route.sdc flow/config.mk" "" -- $(MAKE) --no-print-directory do-gds
+	@$(STAGE) $(STAMPS)/gds "$(GDS_INPUTS)" "" -- $(MAKE) --no-print-directory do-gds
 
 .PHONY: do-gds
-do-gds:
+do-gds: $(LAYER_MAP)
 	$(MAKE) --no-print-directory restore FROM=route STEP=5_route
-	$(FLOW_COMMAND) do-finish do-gds
+	$(FLOW_COMMAND) KLAYOUT_TECH_FILE=$(LAYER_MAP) do-finish do-gds
 	$(MAKE) --no-print-directory save STEP=6_final AS=final
 	cp $(FLOW_RESULTS)/6_final.gds $(BUILD)/final.gds
 
@@ -156,8 +170,38 @@ picture:
 latency:
 	tests/latency/run.sh
 
+# Checks of the final netlist
+# They read the routed database as it stands and build no stage, so point FINAL_ODB at any routed database.
+FINAL_ODB ?= $(BUILD)/final.odb
+NETLIST_CHECKS ?= $(BUILD)/netlist_checks
+FINAL_NETLIST = $(NETLIST_CHECKS)/final.v
+STITCH_LOG ?= $(BUILD)/flow/logs/sky130hd/pca/base/3_1_place_gp_skip_io.log
+
+.PHONY: scan-sim xcheck latency-netlist test-scan-sim test-xcheck test-latency-netlist
+$(FINAL_NETLIST): $(FINAL_ODB) scripts/final_netlist.tcl
+	mkdir -p $(dir $@)
+	env DATABASE=$(FINAL_ODB) NETLIST=$@ $(LAYOUT_SCRIPT) scripts/final_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+scan-sim: $(FINAL_NETLIST)
+	scripts/scan_sim.sh "$(NETLIST_SIMULATION)" $(FINAL_NETLIST) $(NETLIST_CHECKS)/scan "$(wildcard $(STITCH_LOG))"
+
+xcheck: $(FINAL_NETLIST)
+	scripts/xcheck.sh "$(NETLIST_SIMULATION)" $(FINAL_NETLIST) $(NETLIST_CHECKS)/xcheck
+
+latency-netlist: $(FINAL_NETLIST)
+	tests/latency/netlist_run.sh "$(NETLIST_SIMULATION)" $(FINAL_NETLIST) $(NETLIST_CHECKS)/latency
+
+test-scan-sim: $(FINAL_NETLIST)
+	tests/scan/run.sh "$(NETLIST_SIMULATION)" $(FINAL_NETLIST) $(NETLIST_CHECKS)/tests/scan "$(wildcard $(STITCH_LOG))"
+
+test-xcheck: $(FINAL_NETLIST)
+	tests/xcheck/run.sh "$(NETLIST_SIMULATION)" $(FINAL_NETLIST) $(NETLIST_CHECKS)/tests/xcheck
+
+test-latency-netlist: $(FINAL_NETLIST)
+	tests/latency/netlist_test.sh "$(NETLIST_SIMULATION)" $(FINAL_NETLIST) $(NETLIST_CHECKS)/tests/latency
+
 ci:
-	signoff run signoff/pca.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run signoff/pca.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 	$(MAKE) --no-print-directory latency
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory test-withdrawn-macro

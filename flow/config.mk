@@ -56,3 +56,6 @@ export MAX_ROUTING_LAYER = met4
 
 # Save every stage
 export WRITE_ODB_AND_SDC_EACH_STAGE = 1
+
+# Clock tree, routing and finishing
+include $(PROJECT_ROOT)/flow/back_end.mk
