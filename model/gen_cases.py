@@ -700,6 +700,8 @@ def run_stats():
 
 def stats_stream(case, pulses=24, length=32, stride=16):
     """Continuous 2,048-sample pulses, with statistics reads and re-arms at random points."""
+    # Load every reference word that the pulses read, since the memories start unknown
+    case.load_reference(random_reference(case, 2048)[128:])
     case.configure(length, stride)
     case.write(STATS_PULSES, 5)
     case.write(CONTROL, 3)

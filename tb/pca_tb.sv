@@ -364,16 +364,22 @@ module pca_tb;
   endfunction
 
   // Collect beats and hold the stream rules
+  bit reset_acted;
+
   always @(posedge clk) begin
     skip_markers();
     if (rst_n === 1'b0)
       reset_low_clocks++;
     else
       reset_low_clocks = 0;
-    if (reset_low_clocks > 3 && m_axis_tvalid === 1'b1)
-      fail("m_axis_tvalid high while the sample domain is in reset");
+    if (reset_low_clocks > 3) begin
+      reset_acted = 1'b1;
+      if (m_axis_tvalid === 1'b1)
+        fail("m_axis_tvalid high while the sample domain is in reset");
+    end
 
-    if (held_valid && rst_n === 1'b1 && reset_low_clocks == 0) begin
+    // Judge no beat before the first reset has acted, since the block may start in any state
+    if (reset_acted && held_valid && rst_n === 1'b1 && reset_low_clocks == 0) begin
       if (m_axis_tvalid !== 1'b1 || m_axis_tdata !== held_data || m_axis_tlast !== held_last)
         fail("m_axis beat changed while it waited for ready");
     end
@@ -381,7 +387,7 @@ module pca_tb;
     held_data = m_axis_tdata;
     held_last = m_axis_tlast;
 
-    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+    if (reset_acted && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
       if ($isunknown(m_axis_tdata) || $isunknown(m_axis_tlast))
         fail("unknown bits in an output beat");
       record_beats[beats_in_record] = m_axis_tdata;
@@ -1190,7 +1196,7 @@ module pca_tb;
     longint limit_ns;
     limit_ns = 4_000_000;
     #1;
-    if (test_name == "collision")
+    if (test_name == "collision" || test_name == "stats")
       limit_ns = 12_000_000;
     #(limit_ns);
     $display("ERROR: watchdog at %0d ns, sample mark %0d, control mark %0d, record line %0d", limit_ns, sample_mark,
