@@ -78,9 +78,11 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Bound the resets
 # With test mode high the resets reach the registers directly. They stay released through the shift,
-# so each keeps a bound of 12.5 ns and no hold check.
+# so each keeps a bound of 12.5 ns to the registers and no hold check. The bound stops at the
+# registers, because rst_n also reaches m_axis_tvalid through the bypass, and that path keeps the
+# output's own budget.
 set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_input_delay 0.0 -clock ring_clk [get_ports ring_rst_n]
 set asynchronous_inputs [get_ports {rst_n ring_rst_n}]
-set_max_delay 12.5 -ignore_clock_latency -from $asynchronous_inputs
+set_max_delay 12.5 -ignore_clock_latency -from $asynchronous_inputs -to [all_registers]
 set_false_path -hold -from $asynchronous_inputs
