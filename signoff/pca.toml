@@ -3,10 +3,14 @@
 include = "signoff/pca.limits.toml"
 design = "design.json"
 
+# Build folder, as the Makefile's BUILD
+[vars]
+build = "build/pca"
+
 [files]
-synth = "build/pca/synth/pca.v"
-def = "build/pca/final.def"
-gds = "build/pca/final.gds"
+synth = "$build/synth/pca.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
@@ -30,12 +34,18 @@ modes = ["func"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
+# Unused sample bits
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]", "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
+reason = "I and Q are 12 bits each, so the interface ignores bits 15 to 12 and 31 to 28 of every sample beat."
+
 # SRAM views are the setup step's run-time copies of the kit's
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/pca/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$build/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
-lib = { slow = "build/pca/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lib", typical = "build/pca/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lib", fast = "build/pca/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lib" }
+lib = { slow = "$build/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lib", typical = "$build/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lib", fast = "$build/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lib" }
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[timing.macro_pin]]
@@ -89,5 +99,11 @@ reason = "Address, data, command and read data are held, and load only while req
 # Supply feed points at both ends of every met5 strap, as the floorplan step lists them
 [power]
 mode = "func"
-sources.VDD = [["met5", 5.00, 1190.88], ["met5", 4286.34, 1190.88], ["met5", 5.00, 1140.88], ["met5", 4286.34, 1140.88], ["met5", 5.00, 1090.88], ["met5", 4286.34, 1090.88], ["met5", 5.00, 1040.88], ["met5", 4286.34, 1040.88], ["met5", 5.00, 990.88], ["met5", 4286.34, 990.88], ["met5", 5.00, 940.88], ["met5", 4286.34, 940.88], ["met5", 5.00, 890.88], ["met5", 4286.34, 890.88], ["met5", 5.00, 840.88], ["met5", 4286.34, 840.88], ["met5", 5.00, 790.88], ["met5", 4286.34, 790.88], ["met5", 5.00, 740.88], ["met5", 4286.34, 740.88], ["met5", 5.00, 690.88], ["met5", 4286.34, 690.88], ["met5", 5.00, 640.88], ["met5", 4286.34, 640.88], ["met5", 5.00, 590.88], ["met5", 4286.34, 590.88], ["met5", 5.00, 540.88], ["met5", 4286.34, 540.88], ["met5", 5.00, 490.88], ["met5", 4286.34, 490.88], ["met5", 5.00, 440.88], ["met5", 4286.34, 440.88], ["met5", 5.00, 390.88], ["met5", 4286.34, 390.88], ["met5", 5.00, 340.88], ["met5", 4286.34, 340.88], ["met5", 5.00, 290.88], ["met5", 4286.34, 290.88], ["met5", 5.00, 240.88], ["met5", 4286.34, 240.88], ["met5", 5.00, 190.88], ["met5", 4286.34, 190.88], ["met5", 5.00, 140.88], ["met5", 4286.34, 140.88], ["met5", 5.00, 90.88], ["met5", 4286.34, 90.88], ["met5", 5.00, 40.88], ["met5", 4286.34, 40.88]]
-sources.VSS = [["met5", 5.00, 1215.88], ["met5", 4286.34, 1215.88], ["met5", 5.00, 1165.88], ["met5", 4286.34, 1165.88], ["met5", 5.00, 1115.88], ["met5", 4286.34, 1115.88], ["met5", 5.00, 1065.88], ["met5", 4286.34, 1065.88], ["met5", 5.00, 1015.88], ["met5", 4286.34, 1015.88], ["met5", 5.00, 965.88], ["met5", 4286.34, 965.88], ["met5", 5.00, 915.88], ["met5", 4286.34, 915.88], ["met5", 5.00, 865.88], ["met5", 4286.34, 865.88], ["met5", 5.00, 815.88], ["met5", 4286.34, 815.88], ["met5", 5.00, 765.88], ["met5", 4286.34, 765.88], ["met5", 5.00, 715.88], ["met5", 4286.34, 715.88], ["met5", 5.00, 665.88], ["met5", 4286.34, 665.88], ["met5", 5.00, 615.88], ["met5", 4286.34, 615.88], ["met5", 5.00, 565.88], ["met5", 4286.34, 565.88], ["met5", 5.00, 515.88], ["met5", 4286.34, 515.88], ["met5", 5.00, 465.88], ["met5", 4286.34, 465.88], ["met5", 5.00, 415.88], ["met5", 4286.34, 415.88], ["met5", 5.00, 365.88], ["met5", 4286.34, 365.88], ["met5", 5.00, 315.88], ["met5", 4286.34, 315.88], ["met5", 5.00, 265.88], ["met5", 4286.34, 265.88], ["met5", 5.00, 215.88], ["met5", 4286.34, 215.88], ["met5", 5.00, 165.88], ["met5", 4286.34, 165.88], ["met5", 5.00, 115.88], ["met5", 4286.34, 115.88], ["met5", 5.00, 65.88], ["met5", 4286.34, 65.88], ["met5", 5.00, 15.88], ["met5", 4286.34, 15.88]]
+sources.VDD = [["met5", 5.00, 1190.88], ["met5", 4218.72, 1190.88], ["met5", 5.00, 1140.88], ["met5", 4218.72, 1140.88], ["met5", 5.00, 1090.88], ["met5", 4218.72, 1090.88], ["met5", 5.00, 1040.88], ["met5", 4218.72, 1040.88], ["met5", 5.00, 990.88], ["met5", 4218.72, 990.88], ["met5", 5.00, 940.88], ["met5", 4218.72, 940.88], ["met5", 5.00, 890.88], ["met5", 4218.72, 890.88], ["met5", 5.00, 840.88], ["met5", 4218.72, 840.88], ["met5", 5.00, 790.88], ["met5", 4218.72, 790.88], ["met5", 5.00, 740.88], ["met5", 4218.72, 740.88], ["met5", 5.00, 690.88], ["met5", 4218.72, 690.88], ["met5", 5.00, 640.88], ["met5", 4218.72, 640.88], ["met5", 5.00, 590.88], ["met5", 4218.72, 590.88], ["met5", 5.00, 540.88], ["met5", 4218.72, 540.88], ["met5", 5.00, 490.88], ["met5", 4218.72, 490.88], ["met5", 5.00, 440.88], ["met5", 4218.72, 440.88], ["met5", 5.00, 390.88], ["met5", 4218.72, 390.88], ["met5", 5.00, 340.88], ["met5", 4218.72, 340.88], ["met5", 5.00, 290.88], ["met5", 4218.72, 290.88], ["met5", 5.00, 240.88], ["met5", 4218.72, 240.88], ["met5", 5.00, 190.88], ["met5", 4218.72, 190.88], ["met5", 5.00, 140.88], ["met5", 4218.72, 140.88], ["met5", 5.00, 90.88], ["met5", 4218.72, 90.88], ["met5", 5.00, 40.88], ["met5", 4218.72, 40.88]]
+sources.VSS = [["met5", 5.00, 1165.88], ["met5", 4218.72, 1165.88], ["met5", 5.00, 1115.88], ["met5", 4218.72, 1115.88], ["met5", 5.00, 1065.88], ["met5", 4218.72, 1065.88], ["met5", 5.00, 1015.88], ["met5", 4218.72, 1015.88], ["met5", 5.00, 965.88], ["met5", 4218.72, 965.88], ["met5", 5.00, 915.88], ["met5", 4218.72, 915.88], ["met5", 5.00, 865.88], ["met5", 4218.72, 865.88], ["met5", 5.00, 815.88], ["met5", 4218.72, 815.88], ["met5", 5.00, 765.88], ["met5", 4218.72, 765.88], ["met5", 5.00, 715.88], ["met5", 4218.72, 715.88], ["met5", 5.00, 665.88], ["met5", 4218.72, 665.88], ["met5", 5.00, 615.88], ["met5", 4218.72, 615.88], ["met5", 5.00, 565.88], ["met5", 4218.72, 565.88], ["met5", 5.00, 515.88], ["met5", 4218.72, 515.88], ["met5", 5.00, 465.88], ["met5", 4218.72, 465.88], ["met5", 5.00, 415.88], ["met5", 4218.72, 415.88], ["met5", 5.00, 365.88], ["met5", 4218.72, 365.88], ["met5", 5.00, 315.88], ["met5", 4218.72, 315.88], ["met5", 5.00, 265.88], ["met5", 4218.72, 265.88], ["met5", 5.00, 215.88], ["met5", 4218.72, 215.88], ["met5", 5.00, 165.88], ["met5", 4218.72, 165.88], ["met5", 5.00, 115.88], ["met5", 4218.72, 115.88], ["met5", 5.00, 65.88], ["met5", 4218.72, 65.88], ["met5", 5.00, 15.88], ["met5", 4218.72, 15.88]]
+
+# Sample bits outside the 12 significant bits of I and Q
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]", "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
+reason = "I and Q are 12-bit numbers in bits 11:0 and 27:16 of the sample word. The interface description states that bits 15:12 and 31:28 are ignored."
