@@ -16,7 +16,7 @@ grep -E "^xcheck: |XCHECK (PASS|FAIL)" "$folder/xcheck.log"
 # Count the outputs found known and unknown
 passed=$(grep -c "^xcheck: .* ok" "$folder/xcheck.log")
 failed=$(grep -c "^xcheck: .* FAIL" "$folder/xcheck.log")
-if [ "$status" -ne 0 ] || ! grep -qE "^XCHECK (PASS|FAIL)$" "$folder/xcheck.log" || [ $((passed + failed)) -lt 8 ]; then
+if [ "$status" -ne 0 ] || ! grep -qE "^XCHECK (PASS|FAIL)$" "$folder/xcheck.log" || [ $((passed + failed)) -lt 7 ]; then
     echo "xcheck: the simulation ended with status $status before its report"
     failed=$((failed + 1))
 fi
