@@ -100,7 +100,8 @@ Beat   Bits      Field
 1      [31:0]    Last phase estimate of the pulse, 0 if it had no window
 ====== ========= =================================================================================
 
-``m_axis_tdata`` and ``m_axis_tlast`` hold while ``m_axis_tvalid`` is high and ``m_axis_tready`` low. The output FIFO holds 32 beats.
+``m_axis_tdata`` and ``m_axis_tlast`` hold while ``m_axis_tvalid`` is high and ``m_axis_tready`` low, and ``m_axis_tlast`` is low
+while ``m_axis_tvalid`` is low. The output FIFO holds 32 beats.
 A record enters it only if all its beats fit, three for a window record and two for a pulse record. The beats are counted at the
 start of the clock in which the record is offered, so a beat that leaves in that clock makes no room. Otherwise the whole record is
 dropped, STATUS.record_dropped is set and DROP_COUNT increments. The pipeline never waits for the host, so a host that stops reading
