@@ -13,10 +13,13 @@ create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.35 [get_clocks ring_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
 
-# Hold the test mode and the shift
-# The tester holds test mode high and the scan enable high for the whole shift.
+# Hold the test mode, the shift and the resets
+# The tester holds test mode high, the scan enable high and both resets released for the whole
+# shift. With the synchronizers bypassed, a reset that moved would clear the chains it shifts.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports ring_rst_n]
 
 # Drive and load every port
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
@@ -75,14 +78,3 @@ set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-
-# Bound the resets
-# With test mode high the resets reach the registers directly. They stay released through the shift,
-# so each keeps a bound of 12.5 ns to the registers and no hold check. The bound stops at the
-# registers, because rst_n also reaches m_axis_tvalid through the bypass, and that path keeps the
-# output's own budget.
-set_input_delay 0.0 -clock clk [get_ports rst_n]
-set_input_delay 0.0 -clock ring_clk [get_ports ring_rst_n]
-set asynchronous_inputs [get_ports {rst_n ring_rst_n}]
-set_max_delay 12.5 -ignore_clock_latency -from $asynchronous_inputs -to [all_registers]
-set_false_path -hold -from $asynchronous_inputs

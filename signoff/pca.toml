@@ -71,12 +71,6 @@ from = ["ring_rst_n"]
 modes = ["func"]
 reason = "The ring clock's reset is asserted at once and released through its two-flop synchronizer."
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "In test mode the resets bypass their synchronizers and drive the registers directly, and the tester holds them released through the shift."
-
 # Scan enable
 [[crossing]]
 scheme = "static"
