@@ -15,7 +15,7 @@ include tools/tools.mk
 export MACRO_LIBS
 
 .PHONY: all setup synth floorplan place cts route gds ci ci-flow flow-checks equivalence early-signoff \
-	check-floorplan test-withdrawn-macro test-floorplan-check latency picture signoff versions clean
+	check-floorplan test-withdrawn-macro test-floorplan-check latency picture signoff north-row-ir versions clean
 
 all: gds
 
@@ -157,6 +157,13 @@ test-floorplan-check: place
 # Whole sign-off of the built block
 signoff: gds
 	signoff run signoff/pca.toml --out $(BUILD)/signoff/full
+
+# Supply drop along the bank row, from the whole sign-off's IR run
+# The row's south edge lies 45 + 397.5 um below the core's north edge, at about 770 um on the frozen die.
+NORTH_ROW_BOTTOM ?= 770
+north-row-ir:
+	python3 scripts/north_row_ir.py $(BUILD)/signoff/full/ir $(NORTH_ROW_BOTTOM) \
+		$$(python3 -c 'import json; print(json.load(open("$(BUILD)/signoff/full/report.json"))["figures"]["die_width_um"])') 1.60
 
 # Picture of a saved stage for the documents
 PICTURE_STAGE ?= place

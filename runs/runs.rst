@@ -1,0 +1,34 @@
+Runs
+====
+
+All runs are of the whole block at ACC_COUNT = 8, and every run from ``cts-1`` on starts from the
+placed design of ``place-2``. Setup and hold slack are the flow's own figures on its estimated or
+extracted wires, except where the stage reached is sign-off, whose figures come from extraction at
+each corner (setup at ss_100C_1v60 and hold at ff_n40C_1v95, functional mode). Overflow counts
+global-routing tracks over the reduced capacity. DRC counts the router's violations at the end of
+detailed routing. Area is that of the standard cells and the ten SRAMs together. Blank cells were
+not read.
+
+========== =============== ========= ========= ========= ========== ===== =========== =======================
+Run        Stage reached   WNS (ns)  TNS (ns)  Hold (ns) Overflow   DRC   Area (um2)  Record
+========== =============== ========= ========= ========= ========== ===== =========== =======================
+synth-1    synthesis       +0.08                                          2,319,881   synth-1
+place-1    placement       -1.14     -2.68     +0.12                                  place-1
+place-2    placement       +0.77     0                                    2,544,712   place-1
+cts-1      clock tree      +1.16     0         +0.10                      2,566,782   clock_tree
+grt-a      global route    +0.75     0                   6,113                        global_route_capacity
+grt-b      global route                                  2,037                        global_route_capacity
+grt-c      global route                                  118                          global_route_capacity
+grt-d      global route                                  2,048                        global_route_capacity
+grt-e      global route                                  42                           global_route_capacity
+grt-f      global route                                  623                          global_route_capacity
+grt-g      global route    +0.86     0         met       0                2,563,733   global_route_capacity
+route-1    sign-off, part  +1.090    0         +0.077    42         0     2,563,969   routed_slew
+route-2    sign-off, part  +0.95     0         met       0          0     2,563,959   routed_slew
+route-3    sign-off        +1.075    0         +0.080    0          0     2,564,281   signoff_full
+route-4    sign-off        +1.231    0         +0.088    0          0     2,563,800   signoff_frozen
+========== =============== ========= ========= ========= ========== ===== =========== =======================
+
+``route-4`` is the main build (``make gds``) of the frozen RTL and carries the last whole sign-off runs. ``route-3``, of the RTL
+before the last two fixes, carried the first one. ``runs/signoff.csv`` holds the figures of the last whole run for the sign-off's record
+check.
