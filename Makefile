@@ -15,7 +15,7 @@ include tools/tools.mk
 export MACRO_LIBS
 
 .PHONY: all setup synth floorplan place cts route gds ci ci-flow flow-checks equivalence early-signoff \
-	check-floorplan test-withdrawn-macro test-floorplan-check latency picture signoff north-row-ir versions clean
+	check-floorplan test-withdrawn-macro test-floorplan-check latency picture signoff north-row-ir handoff versions clean
 
 all: gds
 
@@ -157,6 +157,20 @@ test-floorplan-check: place
 # Whole sign-off of the built block
 signoff: gds
 	signoff run signoff/pca.toml --out $(BUILD)/signoff/full
+
+# Hand-off views: GDS, abstract, netlist, parasitics, timing views and constraints
+# Each corner's timing view is written in a session of its own, so that the fast view keeps the fast delays.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_FAST_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+handoff: gds
+	mkdir -p $(HANDOFF)
+	env DATABASE=$(BUILD)/final.odb HANDOFF=$(HANDOFF) CORNER=ss CORNER_LIB=$(SYNTH_SLOW_LIB) \
+		$(LAYOUT_SCRIPT) flow/handoff.tcl > $(HANDOFF)/ss.log 2>&1 || { tail -20 $(HANDOFF)/ss.log; exit 1; }
+	env DATABASE=$(BUILD)/final.odb HANDOFF=$(HANDOFF) CORNER=ff CORNER_LIB=$(HANDOFF_FAST_LIB) \
+		$(LAYOUT_SCRIPT) flow/handoff.tcl > $(HANDOFF)/ff.log 2>&1 || { tail -20 $(HANDOFF)/ff.log; exit 1; }
+	cp $(BUILD)/final.gds $(HANDOFF)/pca.gds
+	cp constraints/pca_func.sdc constraints/pca_shift.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
 
 # Supply drop along the bank row, from the whole sign-off's IR run
 # The row's south edge lies 45 + 397.5 um below the core's north edge, at about 770 um on the frozen die.

@@ -12,13 +12,16 @@ View                 Use
 ``pca_ss.lib``       Timing view at ss_100C_1v60, from the routed block
 ``pca_ff.lib``       Timing view at ff_n40C_1v95, from the routed block
 ``pca.v``            Routed netlist, with the scan chains stitched
-``pca.spef``         Parasitics of the routed block at each corner
+``pca_ss.spef``      Parasitics of the routed block, with ``pca_ff.spef`` beside it
 ``pca_func.sdc``     Functional-mode constraints of the block
 ``pca_shift.sdc``    Scan-shift constraints of the block
 ==================== ====================================================================================
 
 Each timing view is written in a session of its own with one corner loaded, from constraints without driving cells, so that the fast
 view carries the fast corner's clock-to-output delays.
+Both parasitics files come from the flow's own extraction rules, which have one RC corner. The sign-off timing of the block uses the
+kit's maximum and minimum RC rules at the slow and fast corners, so time the block at the chip level from its own sign-off figures
+where the two differ.
 
 Placement
 ---------
