@@ -157,6 +157,8 @@ test-floorplan-check: place
 # Whole sign-off of the built block
 signoff: gds
 	signoff run signoff/pca.toml --out $(BUILD)/signoff/full
+	$(MAKE) --no-print-directory scan-sim xcheck latency-netlist north-row-ir
+	$(MAKE) --no-print-directory test-scan-sim test-xcheck test-latency-netlist
 
 # Hand-off views: GDS, abstract, netlist, parasitics, timing views and constraints
 # Each corner's timing view is written in a session of its own, so that the fast view keeps the fast delays.
