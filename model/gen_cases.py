@@ -491,6 +491,8 @@ def run_reset(name, kind, seed):
         case.op(OP_CLK_RESET_TRAFFIC, argument=RESET_KIND_BOTH | (20 << 8))
         case.model.reset_clk()
         case.op(OP_CHECK_REGISTERS)
+        case.op(OP_RING_RESET_FRAME, REFERENCE + 1220, case.random.getrandbits(32), argument=4)
+        case.op(OP_CHECK_SCOREBOARD)
         case.read(WINDOW_LENGTH)
         case.read(PULSE_COUNT)
         case.op(OP_TEST_MODE, data=0)
