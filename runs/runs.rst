@@ -27,8 +27,10 @@ route-1    sign-off, part  +1.090    0         +0.077    42         0     2,563,
 route-2    sign-off, part  +0.95     0         met       0          0     2,563,959   routed_slew
 route-3    sign-off        +1.075    0         +0.080    0          0     2,564,281   signoff_full
 route-4    sign-off        +1.231    0         +0.088    0          0     2,563,800   signoff_frozen
+signoff-3  sign-off pass   +1.231    0         +0.088    0          0     2,563,800   signoff_frozen
 ========== =============== ========= ========= ========= ========== ===== =========== =======================
 
-``route-4`` is the main build (``make gds``) of the frozen RTL and carries the last whole sign-off runs. ``route-3``, of the RTL
+``route-4`` is the main build (``make gds``) of the frozen RTL and carries the last whole sign-off runs: signoff-2, whose
+figures stand in its row, and signoff-3 on the same layout with the shift constraints fixed, which passed. ``route-3``, of the RTL
 before the last two fixes, carried the first one. ``runs/signoff.csv`` holds the figures of the last whole run for the sign-off's record
 check.

@@ -23,27 +23,44 @@ released through the shift, so the shift constraints now hold them at 1 by case 
 ``scan_en``, and the crossing entry of the resets in shift was removed. A run of sdc, constrained, exceptions, slack and crossings on
 the same layout then passed every item.
 
-============================================= ====================== ======================
-Figure                                         route-3, signoff-1     route-4, signoff-2
-============================================= ====================== ======================
-Setup slack, func, ss / tt / ff (ns)           +1.075 / +3.535 / +4.433  +1.231 / +3.478 / +4.341
-Setup slack, shift, ss (ns)                    -12.059                +4.027
-Hold slack, ss / tt / ff (ns)                  +0.292 / +0.143 / +0.080  +0.421 / +0.199 / +0.088
-Clock skew, port skew (ns)                     0.62, 0.26             0.45, 0.25
-Mean clk arrival at ss (ns)                    3.97                   3.93
-Router violations, DRC, LVS faults, antennas   0, 0, 0, 0             0, 0, 0, 0
-Placed cells, logic cells                      57,596, 39,665         57,774, 39,615
-Utilization (cells, taps and macros)           50.8%                  50.7%
-Power at ss, of it SRAMs (mW)                  103.7, 80.8            104.5, 80.8
-Static IR drop, worst rail                     0.41% (6.5 mV)         0.41% (6.5 mV)
-Mutants caught, all / control                  29 of 30, 18 of 20     28 of 30, 18 of 20
-Lines, branches covered                        98.6%, 98.1%           98.5%, 97.5%
-Checks failed                                  gatesim, structure,    sdc, constrained
-                                               crossings, slack
-============================================= ====================== ======================
+============================================ ==================================== ========================
+Figure                                       route-3, signoff-1                   route-4, signoff-2
+============================================ ==================================== ========================
+Setup slack, func, ss / tt / ff (ns)         +1.075 / +3.535 / +4.433             +1.231 / +3.478 / +4.341
+Setup slack, shift, ss (ns)                  -12.059                              +4.027
+Hold slack, ss / tt / ff (ns)                +0.292 / +0.143 / +0.080             +0.421 / +0.199 / +0.088
+Clock skew, port skew (ns)                   0.62, 0.26                           0.45, 0.25
+Mean clk arrival at ss (ns)                  3.97                                 3.93
+Router violations, DRC, LVS faults, antennas 0, 0, 0, 0                           0, 0, 0, 0
+Placed cells, logic cells                    57,596, 39,665                       57,774, 39,615
+Utilization (cells, taps and macros)         50.8%                                50.7%
+Power at ss, of it SRAMs (mW)                103.7, 80.8                          104.5, 80.8
+Static IR drop, worst rail                   0.41% (6.5 mV)                       0.41% (6.5 mV)
+Mutants caught, all / control                29 of 30, 18 of 20                   28 of 30, 18 of 20
+Lines, branches covered                      98.6%, 98.1%                         98.5%, 97.5%
+Checks failed                                gatesim, structure, crossings, slack sdc, constrained
+============================================ ==================================== ========================
 
 SRAM timing and power rest on the SRAMs' typical-only views with 5 mW a bank added, so the SRAM paths, the power and the IR drop are
 estimates. DRC ran the kit's KLayout deck without the density rules, which no limit asks for.
+
+signoff-3
+---------
+
+The second whole run, on the same layout at commit 98726d9 with the shift constraints holding the resets, took 55 minutes and passed
+every check::
+
+    PASS  slack        42 of 42 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          10 of 10 items passed
+    SIGNOFF PASS pca: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures equal those of signoff-2 for the layout, and the scan-shift setup slack is now +9.822 / +11.174 / +11.683 ns at ss / tt /
+ff. The run was made with ``--record``, and ``runs/signoff.csv`` holds its figures.
 
 Drop along the bank row
 -----------------------
