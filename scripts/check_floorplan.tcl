@@ -90,6 +90,50 @@ foreach inst [concat [dict values $banks] [dict values $statistics]] {
 }
 pass "macros checked for MX and the manufacturing grid"
 
+# Report and check the SRAM pin sides
+# MX splits each port over several edges, so the gaps and the channel carry what the plan counted.
+proc pin_side {inst pin_name} {
+    set box [$inst getBBox]
+    set pin [$inst findITerm $pin_name]
+    if {$pin eq "NULL"} {
+        return missing
+    }
+    set shape [$pin getBBox]
+    set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+    set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    set distances [list \
+        south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}] \
+        west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}]]
+    set side ""
+    set nearest ""
+    foreach {name distance} $distances {
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set side $name
+        }
+    }
+    return $side
+}
+set expected_sides {
+    dout1[0] south clk1 south addr1[0] south csb1 east addr1[1] east addr1[3] east addr1[4] north addr1[7] north
+    din0[0] north wmask0[0] north clk0 north addr0[0] north csb0 west web0 west addr0[1] west addr0[7] west
+}
+foreach bank [lsort -integer [dict keys $banks]] {
+    set inst [dict get $banks $bank]
+    set found {}
+    foreach {pin_name side} $expected_sides {
+        set actual [pin_side $inst $pin_name]
+        lappend found "$pin_name $actual"
+        if {$actual ne $side} {
+            fail "bank $bank pin $pin_name is on the $actual side, expected $side"
+        }
+    }
+    if {$bank == 0} {
+        pass "bank 0 pin sides: [join $found {, }]"
+    }
+}
+pass "SRAM pin sides checked on every reference bank"
+
 # Check the bank row
 set previous ""
 set row_y ""
