@@ -91,3 +91,15 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_throughput_pct"
 min = 100.0
+
+# outline fixed at RTL freeze: a 3.5:1 strip at 46% utilization of the frozen netlist
+# (414,650 um2 of cells and 1,907,126 um2 of SRAMs over a core of 5.05 mm2, with its pin margin)
+[[goal]]
+figure = "die_area_um2"
+max = 5180000.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 3.48
+max = 3.52

@@ -34,12 +34,6 @@ modes = ["func"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
-# Unused sample bits
-[[allow]]
-what = "unread_input"
-names = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]", "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
-reason = "I and Q are 12 bits each, so the interface ignores bits 15 to 12 and 31 to 28 of every sample beat."
-
 # SRAM views are the setup step's run-time copies of the kit's
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
