@@ -7,14 +7,22 @@ EQUIVALENCE_EXE ?= eqcheck
 # Synthesis
 SYNTH_SLOW_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SYNTH_DONT_USE = $(shell $(FLOW_COMMAND) print-DONT_USE_CELLS | sed -n "s/^DONT_USE_CELLS: //p")
-SYNTH_COMMAND = env SYNTH_TOP=pca SYNTH_OUTPUT=$(BUILD)/synth SYNTH_THREADS=$(NUM_CORES) \
+SYNTH_ENVIRONMENT = env SYNTH_TOP=pca SYNTH_THREADS=$(NUM_CORES) \
 	SYNTH_SLOW_LIB=$(SYNTH_SLOW_LIB) SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
 	SYNTH_TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	SYNTH_CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	SYNTH_MACRO_LEFS="$(MACRO_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_CLOCK_GATE=sky130_fd_sc_hd__sdlclkp_1 ACC_COUNT=$(ACC_COUNT) SYNTH_RTL="$(RTL_FILES)" \
-	SYNTH_SDC_DIR=/opt/signoff SYNTH_SDC=$(CURDIR)/constraints/pca_func.sdc \
-	$(SYNTHESIS_EXE) $(CURDIR)/tools/synth.tcl
+	SYNTH_SDC_DIR=/opt/signoff SYNTH_SDC=$(CURDIR)/constraints/pca_func.sdc
+SYNTH_COMMAND = $(SYNTH_ENVIRONMENT) SYNTH_OUTPUT=$(BUILD)/synth $(SYNTHESIS_EXE) $(CURDIR)/tools/synth.tcl
+
+# Registers kept only by the register policy
+# The synthesis script runs once under each policy, given as the argument, and the list compares the records.
+KEPT_REGISTERS = $(BUILD)/kept_registers
+KEPT_REGISTERS_SYNTH = $(SYNTH_ENVIRONMENT) SYNTH_OUTPUT=$(KEPT_REGISTERS)/$(1) \
+	$(SYNTHESIS_EXE) $(CURDIR)/tools/kept_registers.tcl $(1)
+KEPT_REGISTERS_LIST = python3 $(CURDIR)/tools/kept_registers.py $(KEPT_REGISTERS)/keep/registers.tsv \
+	$(KEPT_REGISTERS)/free/registers.tsv
 
 # Layout flow
 # The stock flow runs on the layout tool and takes the synthesized netlist as it stands.
