@@ -32,7 +32,7 @@ module pca #(
   logic        cfg_enable;
   logic [8:0]  cfg_length;
   logic [8:0]  cfg_stride;
-  logic [16:0] cfg_stride_sq;
+  logic [16:2] cfg_stride_sq;
   logic        config_error_set;
   logic        marker_error_set;
   logic        pulse_ended;
@@ -74,7 +74,7 @@ module pca #(
   logic [7:0]  cor_start_pulse;
   logic [8:0]  cor_start_length;
   logic [8:0]  cor_start_stride;
-  logic [16:0] cor_start_stride_sq;
+  logic [16:2] cor_start_stride_sq;
   logic        cor_end;
   logic [7:0]  cor_end_pulse;
   logic [11:0] cor_end_samples;
@@ -92,7 +92,7 @@ module pca #(
   logic [7:0]  prod_start_pulse;
   logic [8:0]  prod_start_length;
   logic [8:0]  prod_start_stride;
-  logic [16:0] prod_start_stride_sq;
+  logic [16:2] prod_start_stride_sq;
   logic        prod_end;
   logic [7:0]  prod_end_pulse;
   logic [11:0] prod_end_samples;
@@ -108,7 +108,7 @@ module pca #(
   logic        win_start;
   logic [7:0]  win_start_pulse;
   logic [8:0]  win_start_stride;
-  logic [16:0] win_start_stride_sq;
+  logic [16:2] win_start_stride_sq;
   logic        win_end;
   logic [7:0]  win_end_pulse;
   logic [11:0] win_end_samples;
@@ -125,7 +125,7 @@ module pca #(
   logic        res_start;
   logic [7:0]  res_start_pulse;
   logic [8:0]  res_start_stride;
-  logic [16:0] res_start_stride_sq;
+  logic [16:2] res_start_stride_sq;
   logic        res_end;
   logic [7:0]  res_end_pulse;
   logic [11:0] res_end_samples;
@@ -170,7 +170,7 @@ module pca #(
   assign scan_out = 8'h00;
 
   // Synchronize the resets
-  pca_reset_sync u_clk_reset (
+  pca_reset_sync_async u_clk_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),

@@ -17,7 +17,7 @@ module pca_correlator (
   input  logic [7:0]         cor_start_pulse,
   input  logic [8:0]         cor_start_length,
   input  logic [8:0]         cor_start_stride,
-  input  logic [16:0]        cor_start_stride_sq,
+  input  logic [16:2]        cor_start_stride_sq,
   input  logic               cor_end,
   input  logic [7:0]         cor_end_pulse,
   input  logic [11:0]        cor_end_samples,
@@ -36,7 +36,7 @@ module pca_correlator (
   output logic [7:0]         prod_start_pulse,
   output logic [8:0]         prod_start_length,
   output logic [8:0]         prod_start_stride,
-  output logic [16:0]        prod_start_stride_sq,
+  output logic [16:2]        prod_start_stride_sq,
   output logic               prod_end,
   output logic [7:0]         prod_end_pulse,
   output logic [11:0]        prod_end_samples,
@@ -71,15 +71,32 @@ module pca_correlator (
   logic signed [19:0] im_low_qi;
   logic signed [19:0] im_high_iq;
   logic signed [19:0] im_low_iq;
-  logic signed [17:0] es_high_i;
-  logic signed [17:0] es_low_i;
-  logic signed [17:0] es_high_q;
-  logic signed [17:0] es_low_q;
+  logic [16:0]        es_high_i;
+  logic [16:0]        es_low_i;
+  logic [16:0]        es_high_q;
+  logic [16:0]        es_low_q;
   logic signed [23:0] er_high_i;
-  logic signed [23:0] er_low_i;
+  logic [22:0]        er_low_i;
   logic signed [23:0] er_high_q;
-  logic signed [23:0] er_low_q;
+  logic [22:0]        er_low_q;
   logic [10:0]        index_1;
+
+  // Form the energy products
+  // A word times its own low bits ends in the square of those bits, so bit 1 of a low product is always 0.
+  // A sample times its own high part is never negative and stays below 2^17. Neither bit is stored.
+  logic signed [17:0] es_high_i_product;
+  logic signed [17:0] es_low_i_product;
+  logic signed [17:0] es_high_q_product;
+  logic signed [17:0] es_low_q_product;
+  logic signed [23:0] er_low_i_product;
+  logic signed [23:0] er_low_q_product;
+
+  assign es_high_i_product = cor_i * sample_i_high;
+  assign es_low_i_product = cor_i * sample_i_low;
+  assign es_high_q_product = cor_q * sample_q_high;
+  assign es_low_q_product = cor_q * sample_q_low;
+  assign er_low_i_product = ref_i * ref_i_low;
+  assign er_low_q_product = ref_q * ref_q_low;
 
   always_ff @(posedge clk) begin
     re_high_i <= cor_i * ref_i_high;
@@ -90,14 +107,14 @@ module pca_correlator (
     im_low_qi <= cor_q * ref_i_low;
     im_high_iq <= cor_i * ref_q_high;
     im_low_iq <= cor_i * ref_q_low;
-    es_high_i <= cor_i * sample_i_high;
-    es_low_i <= cor_i * sample_i_low;
-    es_high_q <= cor_q * sample_q_high;
-    es_low_q <= cor_q * sample_q_low;
+    es_high_i <= es_high_i_product[16:0];
+    es_low_i <= {es_low_i_product[17:2], es_low_i_product[0]};
+    es_high_q <= es_high_q_product[16:0];
+    es_low_q <= {es_low_q_product[17:2], es_low_q_product[0]};
     er_high_i <= ref_i * ref_i_high;
-    er_low_i <= ref_i * ref_i_low;
+    er_low_i <= {er_low_i_product[23:2], er_low_i_product[0]};
     er_high_q <= ref_q * ref_q_high;
-    er_low_q <= ref_q * ref_q_low;
+    er_low_q <= {er_low_q_product[23:2], er_low_q_product[0]};
     index_1 <= cor_index;
   end
 
@@ -112,6 +129,17 @@ module pca_correlator (
   assign es_high_sum = 19'(es_high_i) + 19'(es_high_q);
   assign er_high_sum = 25'(er_high_i) + 25'(er_high_q);
 
+  // Restore bit 1 of the low energy products
+  logic signed [17:0] es_low_i_word;
+  logic signed [17:0] es_low_q_word;
+  logic signed [23:0] er_low_i_word;
+  logic signed [23:0] er_low_q_word;
+
+  assign es_low_i_word = {es_low_i[16:1], 1'b0, es_low_i[0]};
+  assign es_low_q_word = {es_low_q[16:1], 1'b0, es_low_q[0]};
+  assign er_low_i_word = {er_low_i[22:1], 1'b0, er_low_i[0]};
+  assign er_low_q_word = {er_low_q[22:1], 1'b0, er_low_q[0]};
+
   // Add the low parts
   logic signed [28:0] re_sum;
   logic signed [28:0] im_sum;
@@ -120,8 +148,8 @@ module pca_correlator (
 
   assign re_sum = (29'(re_high_sum) <<< 8) + 29'(re_low_i) + 29'(re_low_q);
   assign im_sum = (29'(im_high_sum) <<< 8) + 29'(im_low_qi) - 29'(im_low_iq);
-  assign es_sum = (24'(es_high_sum) <<< 6) + 24'(es_low_i) + 24'(es_low_q);
-  assign er_sum = (32'(er_high_sum) <<< 8) + 32'(er_low_i) + 32'(er_low_q);
+  assign es_sum = (24'(es_high_sum) <<< 6) + 24'(es_low_i_word) + 24'(es_low_q_word);
+  assign er_sum = (32'(er_high_sum) <<< 8) + 32'(er_low_i_word) + 32'(er_low_q_word);
 
   // Register the products
   always_ff @(posedge clk) begin
@@ -160,7 +188,7 @@ module pca_correlator (
   logic [7:0]  start_pulse_1;
   logic [8:0]  start_length_1;
   logic [8:0]  start_stride_1;
-  logic [16:0] start_stride_sq_1;
+  logic [16:2] start_stride_sq_1;
   logic        end_1;
   logic [7:0]  end_pulse_1;
   logic [11:0] end_samples_1;

@@ -10,7 +10,7 @@ module pca_freq_fit (
   input  logic        res_start,
   input  logic [7:0]  res_start_pulse,
   input  logic [8:0]  res_start_stride,
-  input  logic [16:0] res_start_stride_sq,
+  input  logic [16:2] res_start_stride_sq,
   input  logic        res_end,
   input  logic [7:0]  res_end_pulse,
   input  logic [11:0] res_end_samples,
@@ -51,15 +51,16 @@ module pca_freq_fit (
   // Fit state
   logic [18:0]         weight;
   logic [30:0]         moment1;
+  logic [41:0]         moment2_high;
   logic [49:0]         moment2;
   logic [65:0]         determinant;
   logic [31:0]         phase;
   logic [31:0]         prediction;
   logic [31:0]         freq;
   logic [8:0]          stride;
-  logic [16:0]         stride_sq;
+  logic [16:2]         stride_sq;
   logic [8:0]          next_stride;
-  logic [16:0]         next_stride_sq;
+  logic [16:2]         next_stride_sq;
 
   // Mantissas of the state, the top 16 bits and the shift that gives them
   logic [15:0]         determinant_mantissa;
@@ -69,7 +70,9 @@ module pca_freq_fit (
   logic [5:0]          moment2_shift;
   logic [6:0]          moment2_length;
   logic [15:0]         moment1_mantissa;
-  logic [5:0]          moment1_shift;
+
+  // The first moment has 31 bits, so its shift stays below 16
+  logic [3:0]          moment1_shift;
 
   // Stage markers, stage[k] is high in the k-th clock after res_valid
   logic [LATENCY-1:1]  stage;
@@ -93,6 +96,7 @@ module pca_freq_fit (
 
   // Determinant update, one amplitude digit per clock
   logic [11:0]         amplitude_digits;
+  logic [51:0]         moment2_high_shifted;
   logic [59:0]         moment2_shifted;
   logic                determinant_step;
 
@@ -143,7 +147,8 @@ module pca_freq_fit (
 
   // Shift of origin, one stride digit per clock
   logic [17:0]         stride_digits;
-  logic [17:0]         square_digits;
+  logic [17:2]         square_digits;
+  logic [1:0]          square_digit;
   logic                origin_step;
   logic [27:0]         moment1_step;
   logic [41:0]         moment2_step;
@@ -201,13 +206,19 @@ module pca_freq_fit (
       dividend <= res_amplitude << (7'd12 - amplitude_length);
       amplitude_zero <= (res_amplitude == 12'd0);
       amplitude_digits <= res_amplitude;
-      moment2_shifted <= 60'(moment2);
+      moment2_high_shifted <= 52'(moment2_high);
     end
     else if (determinant_step) begin
       amplitude_digits <= amplitude_digits >> 2;
-      moment2_shifted <= moment2_shifted << 2;
+      moment2_high_shifted <= moment2_high_shifted << 2;
     end
   end
+
+  // Rebuild the second moment at the place of the step
+  // The 1 in its low byte moves two places a step and stands where the stage marker of the step says.
+  // Results come at least 16 clocks apart, so one marker at most is high.
+  assign moment2_shifted = {moment2_high_shifted, 8'd0}
+                           | 60'({stage[6], 1'b0, stage[5], 1'b0, stage[4], 1'b0, stage[3], 1'b0, stage[2], 1'b0, stage[1]});
 
   // Estimate the new determinant from the mantissas
   assign determinant_aligned = {determinant_mantissa, 17'd0, 17'd0} >> determinant_offset;
@@ -385,6 +396,11 @@ module pca_freq_fit (
     end
   end
 
+  // Take the last digit of the square from the stride
+  // Bits 16 to 2 of the square are stored. Its bit 1 is always 0 and its bit 0 is bit 0 of the stride, which
+  // the stride digits hold in the last step.
+  assign square_digit = {square_digits[17], square_digits[16] | (stage[10] & stride_digits[16])};
+
   always_ff @(posedge clk) begin
     if (stage[1]) begin
       stride_digits <= {9'd0, stride};
@@ -397,8 +413,8 @@ module pca_freq_fit (
                       + (stride_digits[17] ? 28'(weight) << 1 : 28'd0)
                       + (stride_digits[16] ? 28'(weight) : 28'd0);
       moment2_step <= moment2_step_base
-                      + (square_digits[17] ? 42'(weight) << 1 : 42'd0)
-                      + (square_digits[16] ? 42'(weight) : 42'd0)
+                      + (square_digit[1] ? 42'(weight) << 1 : 42'd0)
+                      + (square_digit[0] ? 42'(weight) : 42'd0)
                       + (stride_digits[17] ? 42'(moment1) << 2 : 42'd0)
                       + (stride_digits[16] ? 42'(moment1) << 1 : 42'd0);
     end
@@ -414,16 +430,20 @@ module pca_freq_fit (
     if (fit_start) begin
       prediction <= 32'd0;
       moment1 <= 31'd0;
-      moment2 <= 50'd1;
+      moment2_high <= 42'd0;
       stride <= next_stride;
       stride_sq <= next_stride_sq;
     end
     else if (stage[13]) begin
       prediction <= phase + stride_freq;
       moment1 <= moment1 + 31'(moment1_step);
-      moment2 <= moment2 + {moment2_step, 8'd0};
+      moment2_high <= moment2_high + moment2_step;
     end
   end
+
+  // Add the constant low byte of the second moment
+  // The moment starts at 1 and every step is a multiple of 256, so its low byte is always 1 and is not stored.
+  assign moment2 = {moment2_high, 8'd1};
 
   // Hold the stride of the pulse that starts next
   always_ff @(posedge clk) begin
@@ -466,14 +486,14 @@ module pca_freq_fit (
       moment2_shift <= 6'd0;
       moment2_length <= 7'd1;
       moment1_mantissa <= 16'd0;
-      moment1_shift <= 6'd0;
+      moment1_shift <= 4'd0;
     end
     else if (stage[14]) begin
       moment2_mantissa <= normalize_mantissa;
       moment2_shift <= normalize_shift;
       moment2_length <= normalize_length;
       moment1_mantissa <= 16'(moment1 >> moment1_shift_next);
-      moment1_shift <= moment1_shift_next;
+      moment1_shift <= 4'(moment1_shift_next);
     end
   end
 

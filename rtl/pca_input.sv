@@ -12,7 +12,7 @@ module pca_input #(
   input  logic        cfg_enable,
   input  logic [8:0]  cfg_length,
   input  logic [8:0]  cfg_stride,
-  input  logic [16:0] cfg_stride_sq,
+  input  logic [16:2] cfg_stride_sq,
   output logic        rd_valid,
   output logic [10:0] rd_index,
   output logic        cor_valid,
@@ -25,7 +25,7 @@ module pca_input #(
   output logic [7:0]  cor_start_pulse,
   output logic [8:0]  cor_start_length,
   output logic [8:0]  cor_start_stride,
-  output logic [16:0] cor_start_stride_sq,
+  output logic [16:2] cor_start_stride_sq,
   output logic        cor_end,
   output logic [7:0]  cor_end_pulse,
   output logic [11:0] cor_end_samples,
@@ -36,11 +36,11 @@ module pca_input #(
 );
 
   localparam int SAMPLE_BITS = 37;
-  localparam int START_BITS = 43;
+  localparam int START_BITS = 41;
   localparam int END_BITS = 22;
   localparam logic [8:0] RESET_LENGTH = 9'd64;
   localparam logic [8:0] RESET_STRIDE = 9'd32;
-  localparam logic [16:0] RESET_STRIDE_SQ = 17'd1024;
+  localparam logic [16:2] RESET_STRIDE_SQ = 15'(17'd1024 >> 2);
 
   // Input register
   logic        in_valid;
@@ -51,7 +51,7 @@ module pca_input #(
   logic        in_enable;
   logic [8:0]  in_length;
   logic [8:0]  in_stride;
-  logic [16:0] in_stride_sq;
+  logic [16:2] in_stride_sq;
   logic        in_legal;
   logic [13:0] length_limit;
   logic        cfg_legal;
@@ -64,7 +64,7 @@ module pca_input #(
   logic [7:0]  pulse_number;
   logic [8:0]  pulse_length;
   logic [8:0]  pulse_stride;
-  logic [16:0] pulse_stride_sq;
+  logic [16:2] pulse_stride_sq;
 
   // Tracker decisions
   logic        start_marker;

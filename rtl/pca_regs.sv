@@ -24,7 +24,7 @@ module pca_regs (
   output logic        cfg_enable,
   output logic [8:0]  cfg_length,
   output logic [8:0]  cfg_stride,
-  output logic [16:0] cfg_stride_sq,
+  output logic [16:2] cfg_stride_sq,
   output logic        stats_arm,
   output logic [8:0]  stats_pulses,
   input  logic        config_error_set,
@@ -65,7 +65,8 @@ module pca_regs (
   logic        is_reference;
   logic        is_stats;
   logic [3:0]  register_index;
-  logic [16:0] wdata_square;
+  logic [16:0] stride_square;
+  logic [16:2] wdata_square;
   logic        select_control;
   logic        select_length;
   logic        select_stride;
@@ -110,6 +111,9 @@ module pca_regs (
   end
 
   // Decode the address and square the stride ahead of the write
+  // Bit 1 of a square is always 0 and bit 0 is bit 0 of the stride, so bits 16 to 2 are kept and carried.
+  assign stride_square = 17'(held_wdata[8:0] * held_wdata[8:0]);
+
   pca_clock_gate u_decode_gate (
     .clk         (clk),
     .enable      (state == DECODE),
@@ -122,7 +126,7 @@ module pca_regs (
     is_reference <= (held_addr[15:11] == 5'b00010);
     is_stats <= (held_addr[15:9] == 7'b0010000);
     register_index <= held_addr[3:0];
-    wdata_square <= 17'(held_wdata[8:0] * held_wdata[8:0]);
+    wdata_square <= stride_square[16:2];
   end
 
   // Name the writable registers
@@ -303,7 +307,7 @@ module pca_regs (
   always_ff @(posedge stride_gclk) begin
     if (clk_rst) begin
       cfg_stride <= 9'd32;
-      cfg_stride_sq <= 17'd1024;
+      cfg_stride_sq <= 15'(17'd1024 >> 2);
     end
     else begin
       cfg_stride <= held_wdata[8:0];

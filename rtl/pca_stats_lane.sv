@@ -17,17 +17,24 @@ module pca_stats_lane #(
   output logic [31:0] wdata
 );
 
-  logic               value_gclk;
-  logic               square_gclk;
-  logic               data_gclk;
-  logic               wdata_gclk;
-  logic signed [12:0] value;
-  logic [23:0]        square;
-  logic [31:0]        base;
-  logic [31:0]        addend;
-  logic [31:0]        sum;
+  // Stored square bits
+  // A signed value squares to at most 2^22, so its square needs one bit fewer.
+  localparam int SQUARE_BITS = SIGNED_VALUE ? 23 : 24;
 
-  // Capture the value as a signed 13-bit number
+  logic                   value_gclk;
+  logic                   square_gclk;
+  logic                   data_gclk;
+  logic                   wdata_gclk;
+  logic [11:0]            value_bits;
+  logic signed [12:0]     value;
+  logic [23:0]            value_square;
+  logic [SQUARE_BITS-2:0] square_bits;
+  logic [23:0]            square;
+  logic [31:0]            base;
+  logic [31:0]            addend;
+  logic [31:0]            sum;
+
+  // Capture the value
   pca_clock_gate u_value_gate (
     .clk         (clk),
     .enable      (capture),
@@ -36,10 +43,16 @@ module pca_stats_lane #(
   );
 
   always_ff @(posedge value_gclk) begin
-    value <= $signed({SIGNED_VALUE & value_in[11], value_in});
+    value_bits <= value_in;
   end
 
+  // Extend the value to a signed 13-bit number
+  assign value = $signed({SIGNED_VALUE & value_bits[11], value_bits});
+
   // Square the value in the clock after
+  // Bit 1 of a square is always 0, so it is not stored.
+  assign value_square = 24'(value * value);
+
   pca_clock_gate u_square_gate (
     .clk         (clk),
     .enable      (square_value),
@@ -48,8 +61,10 @@ module pca_stats_lane #(
   );
 
   always_ff @(posedge square_gclk) begin
-    square <= 24'(value * value);
+    square_bits <= {value_square[SQUARE_BITS-1:2], value_square[0]};
   end
+
+  assign square = 24'({square_bits[SQUARE_BITS-2:1], 1'b0, square_bits[0]});
 
   // Register the word read from port 0
   pca_clock_gate u_data_gate (

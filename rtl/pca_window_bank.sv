@@ -19,7 +19,7 @@ module pca_window_bank #(
   input  logic [7:0]         prod_start_pulse,
   input  logic [8:0]         prod_start_length,
   input  logic [8:0]         prod_start_stride,
-  input  logic [16:0]        prod_start_stride_sq,
+  input  logic [16:2]        prod_start_stride_sq,
   input  logic               prod_end,
   input  logic [7:0]         prod_end_pulse,
   input  logic [11:0]        prod_end_samples,
@@ -35,7 +35,7 @@ module pca_window_bank #(
   output logic               win_start,
   output logic [7:0]         win_start_pulse,
   output logic [8:0]         win_start_stride,
-  output logic [16:0]        win_start_stride_sq,
+  output logic [16:2]        win_start_stride_sq,
   output logic               win_end,
   output logic [7:0]         win_end_pulse,
   output logic [11:0]        win_end_samples,
@@ -309,10 +309,10 @@ module pca_window_bank #(
 
   logic [7:0]  start_pulse_1;
   logic [8:0]  start_stride_1;
-  logic [16:0] start_stride_sq_1;
+  logic [16:2] start_stride_sq_1;
   logic [7:0]  start_pulse_2;
   logic [8:0]  start_stride_2;
-  logic [16:0] start_stride_sq_2;
+  logic [16:2] start_stride_sq_2;
   logic        start_clk_1;
   logic        start_clk_2;
   logic        start_clk_3;

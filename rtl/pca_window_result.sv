@@ -14,7 +14,7 @@ module pca_window_result (
   input  logic               win_start,
   input  logic [7:0]         win_start_pulse,
   input  logic [8:0]         win_start_stride,
-  input  logic [16:0]        win_start_stride_sq,
+  input  logic [16:2]        win_start_stride_sq,
   input  logic               win_end,
   input  logic [7:0]         win_end_pulse,
   input  logic [11:0]        win_end_samples,
@@ -31,7 +31,7 @@ module pca_window_result (
   output logic               res_start,
   output logic [7:0]         res_start_pulse,
   output logic [8:0]         res_start_stride,
-  output logic [16:0]        res_start_stride_sq,
+  output logic [16:2]        res_start_stride_sq,
   output logic               res_end,
   output logic [7:0]         res_end_pulse,
   output logic [11:0]        res_end_samples,
@@ -270,7 +270,7 @@ module pca_window_result (
   // Delay the pulse events by the same latency
   logic [RES_LAT-1:0] start_pipe;
   logic [RES_LAT-1:0] end_pipe;
-  logic [33:0]        start_payload [RES_LAT];
+  logic [31:0]        start_payload [RES_LAT];
   logic [29:0]        end_payload [RES_LAT];
 
   always_ff @(posedge clk) begin
