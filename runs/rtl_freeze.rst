@@ -11,6 +11,7 @@ ac6201c   Output beat count formed ahead of ``m_axis_tready``: place-1 missed 12
 952d640   ACC_COUNT set to 8: synth-1 counted 47,797 logic cells at 16 and 39,345 at 8, against the planned 38,000
 a69684b   ``m_axis_tlast`` qualified with ``m_axis_tvalid``: the four-state check found it unknown after reset
 e09f61d   Reset bypass built from the kit's inverting mux: the crossing check found ``rst_n`` reaching 618 registers
+f6a9945   No register bit that is constant or equal from reset on: a synthesis free to drop registers found 60 of them
 ========= =============================================================================================================
 
 Synthesis of the frozen RTL (``make synth``) gives 39,635 cells, 10,550 of them registers, with a standard-cell area of 414,650 um2 and
