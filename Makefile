@@ -37,7 +37,7 @@ do-synth:
 	grep -h "cells" $(BUILD)/synth/cells.rpt | head -2
 
 # Floorplan, SRAM placement, taps, power grid and scan swap
-FLOORPLAN_INPUTS = $(BUILD)/synth/pca.v $(BUILD)/macros/macros.mk flow/config.mk constraints/pca_func.sdc flow/floorplan_size.tcl \
+FLOORPLAN_INPUTS = $(BUILD)/synth/pca.v $(BUILD)/macros/macros.mk flow/config.mk constraints/pca_func.sdc \
 	flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl
 floorplan: synth
 	@$(STAGE) $(STAMPS)/floorplan "$(FLOORPLAN_INPUTS)" "" -- $(MAKE) --no-print-directory do-floorplan
@@ -175,8 +175,8 @@ handoff: gds
 	ls -l $(HANDOFF)
 
 # Supply drop along the bank row, from the whole sign-off's IR run
-# The row's south edge lies 45 + 397.5 um below the core's north edge, at about 770 um on the frozen die.
-NORTH_ROW_BOTTOM ?= 770
+# The row's south edge lies 45 + 397.5 um below the core's north edge, snapped down to a row, at 761.6 um on the fixed die.
+NORTH_ROW_BOTTOM ?= 761.6
 north-row-ir:
 	python3 scripts/north_row_ir.py $(BUILD)/signoff/full/ir $(NORTH_ROW_BOTTOM) \
 		$$(python3 -c 'import json; print(json.load(open("$(BUILD)/signoff/full/report.json"))["figures"]["die_width_um"])') 1.60

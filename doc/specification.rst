@@ -246,15 +246,29 @@ Floorplan
 Outline
 ~~~~~~~
 
-The starting utilization counts the synthesized cell area A_c and the macro area A_m over the core area. One macro measures
-479.78 x 397.5 um, so A_m = 10 x 190,713 um2 = 1.907 mm2. With the 3.5:1 outline:
+The outline is the die, a 3.5:1 strip with its long side east-west, fixed at RTL freeze. The starting utilization counts the
+synthesized cell area A_c and the macro area A_m over the core area. One macro measures 479.78 x 397.5 um, so A_m = 10 x 190,713 um2
+= 1.907 mm2. The pin margin lies inside the die, so it is the die, not the core, that has the 3.5:1 aspect:
 
 .. math::
 
-   A_{core} = \frac{A_c + A_m}{0.46}, \qquad H = \sqrt{A_{core} / 3.5}, \qquad W = 3.5 H
+   W H = \frac{A_c + A_m}{0.46}, \qquad \frac{W + 2 m_x}{H + 2 m_y} = 3.5
 
-For the planned A_c = 0.43 mm2 this gives a core of about 4,217 x 1,205 um. The floorplan script computes W and H from the measured
-cell area of the netlist it is given, and the die is fixed at RTL freeze.
+W and H are the core's width and height. The margins are whole sites and rows of about 10 um, m_x = 22 x 0.46 = 10.12 um and
+m_y = 4 x 2.72 = 10.88 um. The frozen netlist has A_c = 414,650 um2, so the core needs 5.047 mm2, and the equations give
+H = 1,192.9 um (438.6 rows) and W = 4,231.1 um. The two nearest whole row counts, each with the whole number of sites that brings
+the die nearest 3.5:1, give two outlines:
+
+============= ====================== ================== ========================= ============
+Rows          Core (um)              Utilization        Die (um)                  Die aspect
+============= ====================== ================== ========================= ============
+438           4,225.56 x 1,191.36    46.1%              4,245.80 x 1,213.12       3.4999
+439           4,235.22 x 1,194.08    45.9%              4,255.46 x 1,215.84       3.5000
+============= ====================== ================== ========================= ============
+
+The outline of 439 rows is taken, since its utilization lies nearer 46%. Its core is 9,207 sites by 439 rows, 5.057 mm2, with its
+lower left corner at (10.12, 10.88) um, and the die measures 5,173,958 um2. The flow takes both as fixed numbers, so a later netlist
+changes the utilization and never the outline.
 
 Bank row
 ~~~~~~~~
@@ -266,8 +280,8 @@ halos at both ends. The gap between banks is what the core width leaves:
 
    g = \frac{W - 2 \cdot 15 - 8 \cdot 479.78}{7}
 
-At W = 4,217 um the gap is 49.8 um. The script stops when g falls under 30 um, which happens when W < 4,078 um, that is below about
-0.27 mm2 of cells. Soft blockages keep logic out of the gaps.
+At W = 4,235.22 um the gap is 52.43 um. The script stops when g falls under 30 um, which a core narrower than 4,078 um would give.
+Soft blockages keep logic out of the gaps.
 
 ===================================== =================================================================================
 Region                                Contents

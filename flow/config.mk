@@ -21,11 +21,12 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_LIBS)
 export FAST_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(MACRO_FAST_LIBS)
 
-# Floorplan
+# Outline
+# Fixed at RTL freeze from the frozen netlist, as the specification derives it: a core of 9,207 sites
+# by 439 rows at 45.9% and a die of 3.5:1 with a pin margin of 22 sites and 4 rows.
+export DIE_AREA = 0 0 4255.46 1215.84
+export CORE_AREA = 10.12 10.88 4245.34 1204.96
 export FLOORPLAN_UTILIZATION = 0.46
-export FLOORPLAN_ASPECT = 3.5
-export FLOORPLAN_MARGIN = 10
-export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan_size.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 
 # SRAM placement

@@ -35,16 +35,33 @@ set core_uy [um [$core yMax]]
 set core_width [expr {$core_ux - $core_lx}]
 set core_height [expr {$core_uy - $core_ly}]
 
-# Check the outline
-set aspect [expr {$core_width / $core_height}]
-if {abs($aspect - [dict get $settings FLOORPLAN_ASPECT]) > 0.02} {
-    fail [format "core aspect %.3f, expected %s" $aspect [dict get $settings FLOORPLAN_ASPECT]]
+# Check the outline against the fixed die and core
+set die [$block getDieArea]
+set die_box [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set core_box [list $core_lx $core_ly $core_ux $core_uy]
+foreach {name box} [list DIE_AREA $die_box CORE_AREA $core_box] {
+    set wanted [dict get $settings $name]
+    set equal [expr {[llength $wanted] == 4}]
+    foreach actual $box expected $wanted {
+        if {$expected eq "" || abs($actual - $expected) > 0.001} { set equal 0 }
+    }
+    if {!$equal} {
+        fail [format "%s is %s, expected %s" $name [lmap value $box {format %.3f $value}] $wanted]
+    }
+}
+set die_width [expr {[lindex $die_box 2] - [lindex $die_box 0]}]
+set die_height [expr {[lindex $die_box 3] - [lindex $die_box 1]}]
+set aspect [expr {$die_width / $die_height}]
+if {$aspect < 3.48 || $aspect > 3.52} {
+    fail [format "die aspect %.4f, expected 3.5:1 within 3.48 to 3.52" $aspect]
 } else {
-    pass [format "core %.2f x %.2f um, aspect %.3f, long side east-west" $core_width $core_height $aspect]
+    pass [format "die %.2f x %.2f um, %.0f um2, aspect %.4f, long side east-west" \
+        $die_width $die_height [expr {$die_width * $die_height}] $aspect]
 }
 
 # Check the utilization at the floorplan
-# Synthesized cells and macros over the core, as the floorplan script counts them.
+# Synthesized cells and macros over the fixed core. The outline was sized for 46% from the frozen
+# netlist, so a later netlist may move it by a point at most.
 set channel [open $::env(SYNTH_REPORT)]
 set report [read $channel]
 close $channel

@@ -87,8 +87,8 @@ reason = "Address, data, command and read data are held, and load only while req
 # Supply feed points at both ends of every met5 strap, as the floorplan step lists them
 [power]
 mode = "func"
-sources.VDD = [["met5", 5.00, 1190.88], ["met5", 4218.72, 1190.88], ["met5", 5.00, 1140.88], ["met5", 4218.72, 1140.88], ["met5", 5.00, 1090.88], ["met5", 4218.72, 1090.88], ["met5", 5.00, 1040.88], ["met5", 4218.72, 1040.88], ["met5", 5.00, 990.88], ["met5", 4218.72, 990.88], ["met5", 5.00, 940.88], ["met5", 4218.72, 940.88], ["met5", 5.00, 890.88], ["met5", 4218.72, 890.88], ["met5", 5.00, 840.88], ["met5", 4218.72, 840.88], ["met5", 5.00, 790.88], ["met5", 4218.72, 790.88], ["met5", 5.00, 740.88], ["met5", 4218.72, 740.88], ["met5", 5.00, 690.88], ["met5", 4218.72, 690.88], ["met5", 5.00, 640.88], ["met5", 4218.72, 640.88], ["met5", 5.00, 590.88], ["met5", 4218.72, 590.88], ["met5", 5.00, 540.88], ["met5", 4218.72, 540.88], ["met5", 5.00, 490.88], ["met5", 4218.72, 490.88], ["met5", 5.00, 440.88], ["met5", 4218.72, 440.88], ["met5", 5.00, 390.88], ["met5", 4218.72, 390.88], ["met5", 5.00, 340.88], ["met5", 4218.72, 340.88], ["met5", 5.00, 290.88], ["met5", 4218.72, 290.88], ["met5", 5.00, 240.88], ["met5", 4218.72, 240.88], ["met5", 5.00, 190.88], ["met5", 4218.72, 190.88], ["met5", 5.00, 140.88], ["met5", 4218.72, 140.88], ["met5", 5.00, 90.88], ["met5", 4218.72, 90.88], ["met5", 5.00, 40.88], ["met5", 4218.72, 40.88]]
-sources.VSS = [["met5", 5.00, 1165.88], ["met5", 4218.72, 1165.88], ["met5", 5.00, 1115.88], ["met5", 4218.72, 1115.88], ["met5", 5.00, 1065.88], ["met5", 4218.72, 1065.88], ["met5", 5.00, 1015.88], ["met5", 4218.72, 1015.88], ["met5", 5.00, 965.88], ["met5", 4218.72, 965.88], ["met5", 5.00, 915.88], ["met5", 4218.72, 915.88], ["met5", 5.00, 865.88], ["met5", 4218.72, 865.88], ["met5", 5.00, 815.88], ["met5", 4218.72, 815.88], ["met5", 5.00, 765.88], ["met5", 4218.72, 765.88], ["met5", 5.00, 715.88], ["met5", 4218.72, 715.88], ["met5", 5.00, 665.88], ["met5", 4218.72, 665.88], ["met5", 5.00, 615.88], ["met5", 4218.72, 615.88], ["met5", 5.00, 565.88], ["met5", 4218.72, 565.88], ["met5", 5.00, 515.88], ["met5", 4218.72, 515.88], ["met5", 5.00, 465.88], ["met5", 4218.72, 465.88], ["met5", 5.00, 415.88], ["met5", 4218.72, 415.88], ["met5", 5.00, 365.88], ["met5", 4218.72, 365.88], ["met5", 5.00, 315.88], ["met5", 4218.72, 315.88], ["met5", 5.00, 265.88], ["met5", 4218.72, 265.88], ["met5", 5.00, 215.88], ["met5", 4218.72, 215.88], ["met5", 5.00, 165.88], ["met5", 4218.72, 165.88], ["met5", 5.00, 115.88], ["met5", 4218.72, 115.88], ["met5", 5.00, 65.88], ["met5", 4218.72, 65.88], ["met5", 5.00, 15.88], ["met5", 4218.72, 15.88]]
+sources.VDD = [["met5", 5.00, 1190.88], ["met5", 4250.46, 1190.88], ["met5", 5.00, 1140.88], ["met5", 4250.46, 1140.88], ["met5", 5.00, 1090.88], ["met5", 4250.46, 1090.88], ["met5", 5.00, 1040.88], ["met5", 4250.46, 1040.88], ["met5", 5.00, 990.88], ["met5", 4250.46, 990.88], ["met5", 5.00, 940.88], ["met5", 4250.46, 940.88], ["met5", 5.00, 890.88], ["met5", 4250.46, 890.88], ["met5", 5.00, 840.88], ["met5", 4250.46, 840.88], ["met5", 5.00, 790.88], ["met5", 4250.46, 790.88], ["met5", 5.00, 740.88], ["met5", 4250.46, 740.88], ["met5", 5.00, 690.88], ["met5", 4250.46, 690.88], ["met5", 5.00, 640.88], ["met5", 4250.46, 640.88], ["met5", 5.00, 590.88], ["met5", 4250.46, 590.88], ["met5", 5.00, 540.88], ["met5", 4250.46, 540.88], ["met5", 5.00, 490.88], ["met5", 4250.46, 490.88], ["met5", 5.00, 440.88], ["met5", 4250.46, 440.88], ["met5", 5.00, 390.88], ["met5", 4250.46, 390.88], ["met5", 5.00, 340.88], ["met5", 4250.46, 340.88], ["met5", 5.00, 290.88], ["met5", 4250.46, 290.88], ["met5", 5.00, 240.88], ["met5", 4250.46, 240.88], ["met5", 5.00, 190.88], ["met5", 4250.46, 190.88], ["met5", 5.00, 140.88], ["met5", 4250.46, 140.88], ["met5", 5.00, 90.88], ["met5", 4250.46, 90.88], ["met5", 5.00, 40.88], ["met5", 4250.46, 40.88]]
+sources.VSS = [["met5", 5.00, 1165.88], ["met5", 4250.46, 1165.88], ["met5", 5.00, 1115.88], ["met5", 4250.46, 1115.88], ["met5", 5.00, 1065.88], ["met5", 4250.46, 1065.88], ["met5", 5.00, 1015.88], ["met5", 4250.46, 1015.88], ["met5", 5.00, 965.88], ["met5", 4250.46, 965.88], ["met5", 5.00, 915.88], ["met5", 4250.46, 915.88], ["met5", 5.00, 865.88], ["met5", 4250.46, 865.88], ["met5", 5.00, 815.88], ["met5", 4250.46, 815.88], ["met5", 5.00, 765.88], ["met5", 4250.46, 765.88], ["met5", 5.00, 715.88], ["met5", 4250.46, 715.88], ["met5", 5.00, 665.88], ["met5", 4250.46, 665.88], ["met5", 5.00, 615.88], ["met5", 4250.46, 615.88], ["met5", 5.00, 565.88], ["met5", 4250.46, 565.88], ["met5", 5.00, 515.88], ["met5", 4250.46, 515.88], ["met5", 5.00, 465.88], ["met5", 4250.46, 465.88], ["met5", 5.00, 415.88], ["met5", 4250.46, 415.88], ["met5", 5.00, 365.88], ["met5", 4250.46, 365.88], ["met5", 5.00, 315.88], ["met5", 4250.46, 315.88], ["met5", 5.00, 265.88], ["met5", 4250.46, 265.88], ["met5", 5.00, 215.88], ["met5", 4250.46, 215.88], ["met5", 5.00, 165.88], ["met5", 4250.46, 165.88], ["met5", 5.00, 115.88], ["met5", 4250.46, 115.88], ["met5", 5.00, 65.88], ["met5", 4250.46, 65.88], ["met5", 5.00, 15.88], ["met5", 4250.46, 15.88]]
 
 # Sample bits outside the 12 significant bits of I and Q
 [[allow]]
