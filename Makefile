@@ -37,7 +37,7 @@ do-synth:
 	grep -h "cells" $(BUILD)/synth/cells.rpt | head -2
 
 # Floorplan, SRAM placement, taps, power grid and scan swap
-FLOORPLAN_INPUTS = $(BUILD)/synth/pca.v $(BUILD)/macros/macros.mk flow/config.mk constraints/pca_func.sdc \
+FLOORPLAN_INPUTS = $(BUILD)/synth/pca.v $(BUILD)/macros/macros.mk flow/config.mk constraints/pca_func.sdc constraints/pca_flow.sdc \
 	flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl
 floorplan: synth
 	@$(STAGE) $(STAMPS)/floorplan "$(FLOORPLAN_INPUTS)" "" -- $(MAKE) --no-print-directory do-floorplan
@@ -63,7 +63,7 @@ do-place:
 
 # Clock tree, with timing repair behind it
 CTS_INPUTS = $(BUILD)/place.def $(BUILD)/place.sdc flow/config.mk flow/back_end.mk flow/cts_prepare.tcl \
-	flow/cts_repair.tcl constraints/pca_func.sdc
+	flow/cts_repair.tcl constraints/pca_func.sdc constraints/pca_flow.sdc
 cts: place
 	@$(STAGE) $(STAMPS)/cts "$(CTS_INPUTS)" "" -- $(MAKE) --no-print-directory do-cts
 

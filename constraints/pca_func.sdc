@@ -13,9 +13,11 @@ create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.35 [get_clocks ring_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
 
-# Hold the test mode off
-# The static test mode selects the reset bypass, which the functional mode never uses.
+# Hold the test mode and the scan enable off
+# The chip holds both low in the functional mode. The static test mode selects the reset bypass, and
+# the scan enable selects the chains and opens every clock gate.
 set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 # Drive and load every port
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
@@ -58,7 +60,8 @@ set_output_delay {*}$ring_clock -min 0.0 [get_ports {ring_out_valid ring_out_dat
 
 # Time the scan ports
 # Scan ports carry no functional data. Here each takes the budget of the data ports of its chain's
-# clock, so that the scan paths stay bounded and get hold repair while the scan enable is free.
+# clock, so that the scan paths stay bounded and get hold repair in the flow, whose constraints free
+# the scan enable.
 set sample_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set sample_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$sample_clock -max 5.0 $sample_scan_in
@@ -78,12 +81,11 @@ set_max_delay 12.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# Bound the asynchronous inputs
-# Both resets enter through synchronizers and the scan enable changes only while the clocks are
-# stopped, so each keeps a bound of one sample clock period and no hold check. The input delay of 0
-# only gives the bound a start.
-set_input_delay 0.0 -clock clk [get_ports {rst_n scan_en}]
+# Bound the asynchronous resets
+# Both resets enter through synchronizers, so each keeps a bound of one sample clock period and no
+# hold check. The input delay of 0 only gives the bound a start.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_input_delay 0.0 -clock ring_clk [get_ports ring_rst_n]
-set asynchronous_inputs [get_ports {rst_n ring_rst_n scan_en}]
+set asynchronous_inputs [get_ports {rst_n ring_rst_n}]
 set_max_delay 12.5 -ignore_clock_latency -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs

@@ -329,6 +329,11 @@ at 50 ns. Both modes use 0.35 ns setup and 0.05 ns hold uncertainty, a 5% derate
 SRAMs, whose views are typical only. Every input is driven by sky130_fd_sc_hd__buf_4 and every output carries 10 fF. Port budgets count
 from the mean clock arrival at the registers.
 
-Paths between the clocks, and from the asynchronous inputs, are bounded by a maximum delay of 12.5 ns and have no hold check. The SRAM
-Liberty's 0.04 ns transition limit on address and mask pins is met by no cell, so those pins are listed with their reason and held to
-the constraint file's own transition limit. SRAM timing and power rest on typical-only models and are estimates.
+Paths between the clocks, and from the asynchronous resets, are bounded by a maximum delay of 12.5 ns and have no hold check. In the
+functional mode ``test_mode`` and ``scan_en`` are held low by case analysis, as the chip holds them, and in scan shift both are held
+high with both resets released. These are the only exceptions, and the run record on timing exceptions gives the endpoints that each
+one covers. The layout flow reads constraints of its own, which free ``scan_en`` again under the same 12.5 ns bound, so that the
+shift paths get hold repair.
+
+The SRAM Liberty's 0.04 ns transition limit on address and mask pins is met by no cell, so those pins are listed with their reason
+and held to the constraint file's own transition limit. SRAM timing and power rest on typical-only models and are estimates.

@@ -6,7 +6,7 @@
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export PCA_CONSTRAINTS = $(PROJECT_ROOT)/constraints/pca_func.sdc
+export PCA_CONSTRAINTS = $(PROJECT_ROOT)/constraints/pca_flow.sdc
 
 # Hold margin
 # The flow drops HOLD_SLACK_MARGIN before detailed routing, so the repair there reads its own copy.

@@ -26,7 +26,7 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
         return $found
     }]
 }
-read_sdc $::env(PROJECT_ROOT)/constraints/pca_func.sdc
+read_sdc $::env(PROJECT_ROOT)/constraints/pca_flow.sdc
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename $query {}
     rename ${query}_as_read $query

@@ -5,7 +5,7 @@ export PLATFORM = sky130hd
 export DESIGN_NAME = pca
 export DESIGN_NICKNAME = pca
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
-export SDC_FILE = $(PROJECT_ROOT)/constraints/pca_func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/pca_flow.sdc
 
 # SRAM views made by the setup step
 include $(PCA_BUILD)/macros/macros.mk
