@@ -1,37 +1,153 @@
 # Hand-off views of the routed block
 
-# Read the layout and the corner's libraries
-read_db $::env(DATABASE)
-read_liberty $::env(CORNER_LIB)
-foreach lib $::env(MACRO_LIBS) {
-    read_liberty $lib
-}
 set out $::env(HANDOFF)
-set corner $::env(CORNER)
+set work $out/work
+set step $::env(HANDOFF_STEP)
+puts "handoff: step $step into $out"
 
-# Write the abstract and the netlist once
-if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $out/pca.lef
-    write_verilog $out/pca.v
-}
-
-# Read the constraints without the driving cells
-# A timing view counts the clock port's driver into every arc, so the view is written from a copy
-# of the functional constraints without set_driving_cell.
-set constraints [open $out/pca_func_view.sdc w]
-set source [open $::env(PROJECT_ROOT)/constraints/pca_func.sdc]
-foreach line [split [read $source] "\n"] {
-    if {![string match "set_driving_cell*" $line]} {
-        puts $constraints $line
+# Read the cells of the named corner
+proc read_corner_libraries {corner_lib {corner ""}} {
+    set option [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    read_liberty {*}$option $corner_lib
+    foreach lib $::env(MACRO_LIBS) {
+        read_liberty {*}$option $lib
     }
 }
-close $source
-close $constraints
-read_sdc $out/pca_func_view.sdc
-set_propagated_clock [all_clocks]
 
-# Extract the routed wires at this corner and write the views
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-write_spef $out/pca_$corner.spef
-write_timing_model $out/pca_$corner.lib
+# List the cells that carry no signal
+# Taps, decaps and fill have supply pins only, and are left out of both netlists.
+proc physical_masters {} {
+    set names {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set signals 0
+            foreach pin [$master getMTerms] {
+                if {[$pin getSigType] ni {POWER GROUND}} {
+                    incr signals
+                }
+            }
+            if {!$signals} {
+                lappend names [$master getName]
+            }
+        }
+    }
+    return $names
+}
+
+switch $step {
+
+    parasitics {
+        foreach lef $::env(LEFS) {
+            read_lef $lef
+        }
+        read_def $::env(DEF)
+
+        # Take the via resistances from the kit's technology LEF
+        # The platform's technology LEF gives the cut layers no resistance, so each via would be a
+        # short. The kit's nominal LEF gives one value a cut, which every RC corner then uses.
+        set channel [open $::env(KIT_TECH_LEF)]
+        set layer ""
+        set cuts 0
+        foreach line [split [read $channel] \n] {
+            if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+                set layer $name
+            } elseif {[regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line -> ohms] && $layer ne ""} {
+                set cut [[ord::get_db_tech] findLayer $layer]
+                if {$cut ne "NULL" && [$cut getType] eq "CUT"} {
+                    $cut setResistance $ohms
+                    puts "handoff: via layer $layer at $ohms ohm"
+                    incr cuts
+                }
+            }
+        }
+        close $channel
+        if {$cuts != 5} {
+            error "handoff: $cuts of the 5 via layers have a resistance in $::env(KIT_TECH_LEF)"
+        }
+
+        # Extract with the kit's rules of this RC corner
+        define_process_corner -ext_model_index 0 $::env(RC_CORNER)
+        extract_parasitics -ext_model_file $::env(RC_RULES)
+        write_spef $out/pca_$::env(RC_CORNER).spef
+    }
+
+    constraints {
+        # Load every corner, so that the reference pin of each port budget suits them all
+        set corners [dict keys $::env(CORNER_LIBS)]
+        define_corners {*}$corners
+        foreach corner $corners {
+            read_corner_libraries [dict get $::env(CORNER_LIBS) $corner] $corner
+        }
+        read_db $::env(DATABASE)
+        foreach corner $corners {
+            read_spef -corner $corner [dict get $::env(CORNER_SPEFS) $corner]
+        }
+
+        # Read the mode's constraints on the built tree and write them out resolved
+        set ::clock_tree_built 1
+        read_sdc $::env(PROJECT_ROOT)/constraints/pca_$::env(MODE).sdc
+        set_propagated_clock [all_clocks]
+        write_sdc -digits 6 $work/pca_$::env(MODE)_written.sdc
+
+        # Free the driving cell from the first corner's library
+        # The source names the cell alone, so that each corner drives the ports with its own view.
+        set source [open $work/pca_$::env(MODE)_written.sdc]
+        set target [open $out/pca_$::env(MODE).sdc w]
+        foreach line [split [read $source] \n] {
+            if {[string match "set_driving_cell *" $line]} {
+                regsub { -library \S+} $line {} line
+            }
+            puts $target $line
+        }
+        close $source
+        close $target
+    }
+
+    view {
+        read_corner_libraries $::env(CORNER_LIB)
+        read_db $::env(DATABASE)
+        read_spef $::env(CORNER_SPEF)
+
+        # Read the functional constraints without driving cells and uncertainty
+        # The view would count the clock port's driver into every arc, so a chip that drives the
+        # port with its own tree would see that delay twice. The chip's constraints give the
+        # uncertainty of its own clocks.
+        set view_constraints $work/pca_func_view_$::env(CORNER).sdc
+        set source [open $out/pca_func.sdc]
+        set target [open $view_constraints w]
+        foreach line [split [read $source] \n] {
+            if {![string match "set_driving_cell*" $line] && ![string match "set_clock_uncertainty*" $line]} {
+                puts $target $line
+            }
+        }
+        close $source
+        close $target
+        read_sdc $view_constraints
+        set_propagated_clock [all_clocks]
+
+        # Write the view of this corner alone
+        write_timing_model -library_name pca_$::env(CORNER) -cell_name pca $out/pca_$::env(CORNER).lib
+
+        # Measure the interface of the flat block for the comparison
+        source $::env(PROJECT_ROOT)/scripts/handoff_interface.tcl
+        measure_interface $work/flat_$::env(CORNER).tsv
+        write_view_wrapper $work/pca_view.v
+    }
+
+    abstract {
+        read_db $::env(DATABASE)
+        write_abstract_lef -bloat_occupied_layers $work/pca_raw.lef
+    }
+
+    netlist {
+        read_db $::env(DATABASE)
+        set physical [physical_masters]
+        write_verilog -remove_cells $physical $out/pca.v
+        write_verilog -include_pwr_gnd -remove_cells $physical $out/pca_pg.v
+    }
+
+    default {
+        error "handoff: unknown step $step"
+    }
+}
+puts "handoff: step $step done"
