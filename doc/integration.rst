@@ -1,56 +1,294 @@
-Integration notes
-=================
+Ankara-PCA integration notes
+============================
 
-Ankara-PCA is delivered as a hard block for the measurement ASIC, placed between the digital down-converter and the host interface.
-You integrate it from the views that ``make handoff`` writes into ``build/pca/handoff``:
+Ankara-PCA is delivered as a hard block for the measurement ASIC. It sits between the digital down-converter, which abuts its west
+edge, and the host interface to the east, with the register ring along its south edge and neighbouring blocks above and below. These
+notes are written for you as the engineer who places the block, feeds its supplies and closes its timing at the chip level. The ports
+and their behaviour are given in the interface description.
 
-==================== ====================================================================================
-View                 Use
-==================== ====================================================================================
-``pca.gds``          Layout, with the SRAM macros merged in
-``pca.lef``          Abstract for placement and routing at the chip level
-``pca_ss.lib``       Timing view at ss_100C_1v60, from the routed block
-``pca_ff.lib``       Timing view at ff_n40C_1v95, from the routed block
-``pca.v``            Routed netlist, with the scan chains stitched
-``pca_ss.spef``      Parasitics of the routed block, with ``pca_ff.spef`` beside it
-``pca_func.sdc``     Functional-mode constraints of the block
-``pca_shift.sdc``    Scan-shift constraints of the block
-==================== ====================================================================================
+Views
+-----
 
-Each timing view is written in a session of its own with one corner loaded, from constraints without driving cells, so that the fast
-view carries the fast corner's clock-to-output delays.
-Both parasitics files come from the flow's own extraction rules, which have one RC corner. The sign-off timing of the block uses the
-kit's maximum and minimum RC rules at the slow and fast corners, so time the block at the chip level from its own sign-off figures
-where the two differ.
+``make handoff`` writes every view from the routed database into ``build/pca/handoff``. Each name gives the block and, where it
+applies, the corner.
 
-Placement
----------
+=========================== ==============================================================================================
+File                        Content
+=========================== ==============================================================================================
+``pca.gds``                 Layout with metal fill and the SRAMs merged, the file that sign-off reads
+``pca.lef``                 Abstract for placement and routing
+``pca.v``                   Routed netlist without supply pins, for simulation and timing
+``pca_pg.v``                Routed netlist with the supply pins ``VDD`` and ``VSS``, for LVS
+``pca_rcmax.spef``          Parasitics at the maximum RC corner
+``pca_rcnom.spef``          Parasitics at the nominal RC corner
+``pca_rcmin.spef``          Parasitics at the minimum RC corner
+``pca_ss_100C_1v60.lib``    Timing view at ss, 1.60 V, 100 C, built with ``pca_rcmax.spef``
+``pca_tt_025C_1v80.lib``    Timing view at tt, 1.80 V, 25 C, built with ``pca_rcnom.spef``
+``pca_ff_n40C_1v95.lib``    Timing view at ff, 1.95 V, -40 C, built with ``pca_rcmin.spef``
+``pca_func.sdc``            Constraints of the functional mode
+``pca_shift.sdc``           Constraints of the scan shift mode
+``pca_views.txt``           Comparison of each timing view with the flat timing of the block
+=========================== ==============================================================================================
 
-The block is a 3.5:1 strip, long side east-west, meant to sit between neighbours above and below. The sample port and ``clk`` face
-west toward the down-converter, which abuts. The record port faces east toward the host interface. The ring, ``test_mode`` and the scan
-ports face south. Do not rotate or mirror the block, because the port budgets assume these sides.
+Figures given for route-4 were measured on the layout of that run, signed off with a die of 4,223.72 x 1,224.00 um before the
+outline below was fixed. ``make handoff`` measures them again on the layout that it reads and writes them to ``pca_views.txt``.
+
+Both netlists leave out the tap, decap and fill cells, which have supply pins only, in the same way as sign-off's LVS netlist. The
+parasitics are extracted with the PDK's maximum, nominal and minimum rules and via resistances, in the same way and with the same
+extractor as sign-off, and on layout route-4 they equal sign-off's own parasitics net by net.
+
+The constraints were read on the routed block with its parasitics at all three corners and written out again by the timing tool.
+Every port budget therefore names its reference register by pin, and the files read in any SDC reader without the procedures that the
+project's own constraint files source. On route-4, read into OpenROAD with the matching parasitics, they gave sign-off's worst setup
+and hold slack in both modes within 2 ps at ss and ff.
+
+Outline and placement
+---------------------
+
+The die is the block's outline, 4,255.46 x 1,215.84 um, a 3.5:1 strip with its long side east-west. Its lower left corner is the
+origin of the layout and of the abstract. The core runs from (10.12, 10.88) to (4,245.34, 1,204.96) um, so every cell of the block
+stands at least 10.12 um inside the west and east edges and 10.88 um inside the south and north edges.
+
+Place the block unrotated and unmirrored (R0). The abstract gives no symmetry, and the pin budgets assume the sides below. The north
+edge has no pins, so the neighbour above can abut it.
+
+Keep-outs and halos
+~~~~~~~~~~~~~~~~~~~
+
+The abstract obstructs li1 and met1 to met4 over the whole outline, because the block's cells, signals and met4 stripes use them.
+Met5 holds only the supply straps, which are pins. You can route chip signals across the block on met5 between the straps, at the
+PDK's spacing from them. No further placement halo is needed, since the block's own rows end 10 um inside the outline. Chip cells
+can stand right up to the edge, and their rows need their own taps.
+
+The abstract carries the antenna areas of every signal pin, the gate area behind each input and the diffusion area behind each
+output, so that the chip's router can check and repair the nets that it joins to the block.
+
+Pins
+----
+
+Signal pins are 0.8 um deep on met3 at the west and east edges and 0.485 um deep on met2 at the south edge. The abstract gives the
+place of each pin. The budgets are those of the functional mode. An input budget says how late (max) and how early (min) the chip's data
+may reach the pin, after the mean arrival of the clock at the block's registers. An output budget says how much of the period (max) the
+chip's receiving register needs before the next edge, and how much hold (min) it needs after the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 8 8 12 30
+
+   * - Ports
+     - Dir
+     - Edge
+     - Layer
+     - Clock
+     - Budget max / min (ns)
+   * - ``clk``
+     - in
+     - west
+     - met3
+     -
+     - Clock, 12.5 ns period
+   * - ``rst_n``
+     - in
+     - west
+     - met3
+     - async
+     - Bounded at 12.5 ns, no hold check
+   * - ``s_axis_tvalid``, ``s_axis_tdata[31:0]``, ``s_axis_tuser[1:0]``
+     - in
+     - west
+     - met3
+     - ``clk``
+     - Input 5.0 / 0.0
+   * - ``m_axis_tready``
+     - in
+     - east
+     - met3
+     - ``clk``
+     - Input 6.25 / 0.0
+   * - ``m_axis_tvalid``, ``m_axis_tdata[63:0]``, ``m_axis_tlast``
+     - out
+     - east
+     - met3
+     - ``clk``
+     - Output 6.25 / 0.0
+   * - ``ring_clk``
+     - in
+     - south
+     - met2
+     -
+     - Clock, 50 ns period
+   * - ``ring_rst_n``
+     - in
+     - south
+     - met2
+     - async
+     - Bounded at 12.5 ns, no hold check
+   * - ``ring_in_valid``, ``ring_in_data[7:0]``
+     - in
+     - south
+     - met2
+     - ``ring_clk``
+     - Input 20.0 / 0.0
+   * - ``ring_out_valid``, ``ring_out_data[7:0]``
+     - out
+     - south
+     - met2
+     - ``ring_clk``
+     - Output 20.0 / 0.0
+   * - ``test_mode``, ``scan_en``
+     - in
+     - south
+     - met2
+     - static
+     - Held at 0 in the functional mode
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - in, out
+     - south
+     - met2
+     - ``clk``
+     - 20.0 / 0.0 in scan shift
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - in, out
+     - south
+     - met2
+     - ``ring_clk``
+     - 20.0 / 0.0 in scan shift
+
+Bits 15:12 and 31:28 of ``s_axis_tdata`` are not read, so no timing arc reaches them. The constraints drive every input with
+sky130_fd_sc_hd__buf_4 and load every output with 10 fF.
 
 Power
 -----
 
-The supply pins are the met5 straps of ``VPWR`` and ``VGND``. Join each strap at both its west and its east end, where the chip's
-trunks run. The block's IR budget of 2% at the slow corner assumes feeds at both ends of every strap. A chip-level drop comes on top
-of it, so the chip's own budget must leave room for the block's.
+The supply pins are ``VDD`` and ``VSS``. Each is a set of 24 met5 straps, 10 um wide, that run the full width of the block, with a
+strap of each net every 50 um and the two nets 25 um apart. Feed every strap at both its west and its east end, where the chip's
+trunks run. The block's IR analysis takes both ends of every strap as its sources. Fed at one end only, a strap drops four times as
+much along its length, which the block's share below does not cover.
 
-Signals route on met1 to met4 inside the block. You may route over the block on met5 only between the straps, where the abstract
-shows no obstruction.
+The block takes the specification's static drop of 2% of each rail at the slow corner, 32 mV at 1.60 V, counted from the strap ends
+to its cells. Drops add through the hierarchy, so the chip's own grid, from its supply pads to the strap ends, must stay within the
+chip's total budget less these 2%. With a total budget of 5%, for example, the chip may drop at most 3% (48 mV) on the way to the
+block. On route-4 the block dropped 0.41% (6.5 mV) on ``VDD`` and 0.30% on ``VSS`` and drew 104.5 mW at ss on the bench's sustained
+workload, about 65 mA a rail. The eight reference SRAMs along the north edge draw 40 mA of it, so the straps that cross the north row
+carry the most current.
 
-Clocks and resets
------------------
+Clocks
+------
 
-``clk`` runs at 80 MHz and ``ring_clk`` at 20 MHz, and the two are asynchronous. Both resets are asynchronous inputs with minimum
-lengths given in the interface description. The block's input budgets assume that the down-converter launches samples 5.0 ns before
-the block's mean ``clk`` arrival, and that the host samples results 6.25 ns after it, so balance the chip's ``clk`` tree to the block's
-clock pin with the block's insertion delay from its timing view.
+``clk`` runs at 80 MHz and ``ring_clk`` at 20 MHz, and the two are asynchronous. Every crossing between them is inside the block,
+through two-flop synchronizers or held data, so the chip needs no constraint between the two clocks for the block's sake. The block's
+own constraints use 0.35 ns setup and 0.05 ns hold uncertainty.
+
+The port budgets count from the mean clock arrival at the block's registers. To give the budgets their full value, balance the chip's
+tree so that the block's registers and the neighbours' registers see the edge together, which means driving the block's clock pin
+earlier by the block's insertion delay. The timing views give that delay as the clock tree path of each clock pin:
+
+============ ============================= =============================
+Corner       ``clk`` min / max (ns)        ``ring_clk`` min / max (ns)
+============ ============================= =============================
+ss           3.66 / 4.12                   1.40 / 1.52
+tt           2.04 / 2.26                   0.75 / 0.84
+ff           1.37 / 1.52                   0.50 / 0.57
+============ ============================= =============================
+
+The delay differs from corner to corner, so a tree balanced at one corner leaves some skew at the others. Close the ports with the
+timing views at every corner.
+
+Timing views
+~~~~~~~~~~~~
+
+Each view is written in a session with its own corner alone, since with several corners loaded the fast view would take the slow
+corner's clock-to-output delays and hide hold misses at the chip level. The views are written from the functional constraints without
+the driving cells, which would otherwise count the driver of the clock port into every arc, and without the clock uncertainty, which
+the chip's own constraints give.
+
+The views hold the functional mode. Scan shift runs at 20 MHz on both clocks, and its ports keep the budgets of the table above,
+which the block's own sign-off holds in its shift mode.
+
+The views' setup and hold checks already hold the block's 5% derate, and the 10% on the SRAMs. Their delay arcs (clock to output and
+the clock tree paths) hold none, so derate the block's instance by 5% early and late like every other cell. The comparison below was
+made in that way.
+
+Agreement with the flat block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` times the interface ports of the flat block at each corner, and then the same ports on the timing view alone, with a
+delay of 0 at each port from its clock's edge at the clock pin and no uncertainty. The views pass when every port agrees within 20 ps,
+less than half the hold uncertainty. On route-4 the largest difference was 6.2 ps, on a result output at ss. The table gives the worst
+port of each group on the flat block. A negative setup time means that the data can reach the pin after the clock edge reaches the clock
+pin.
+
+===================================== ========= ========= ========= ===================
+Arc, worst port                       ss (ns)   tt (ns)   ff (ns)   Largest difference
+===================================== ========= ========= ========= ===================
+Sample input setup time               -0.895    -0.588    -0.395    0.1 ps
+Sample input hold time                3.169     1.771     1.192     0.1 ps
+``m_axis_tready`` setup time          0.284     0.011     -0.065    0.0 ps
+``m_axis_tready`` hold time           2.291     1.317     0.895     0.0 ps
+Result output, longest delay          7.805     4.255     2.798     6.2 ps
+Result output, shortest delay         5.332     2.964     1.984     5.8 ps
+Ring input setup time                 0.092     -0.028    -0.062    0.1 ps
+Ring input hold time                  0.945     0.549     0.376     0.0 ps
+Ring output, longest delay            3.625     1.929     1.259     2.7 ps
+Ring output, shortest delay           2.374     1.275     0.838     4.0 ps
+===================================== ========= ========= ========= ===================
+
+No interface path passes an SRAM. The comparison covers the sample, result and ring ports. It does not cover ``rst_n``,
+``ring_rst_n`` and the scan ports, whose checks in the views were not compared. The bounds between the two clocks are internal to the
+block and appear in no view.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, and a reset of one domain alone clears only that domain. The interface description
+gives what each reset does to accesses in flight.
+
+================ ============================= =====================================================================================
+Reset            Minimum length                Clocks
+================ ============================= =====================================================================================
+``rst_n``        4 ``clk`` periods (50 ns)     The reset acts at ``clk`` edges, so ``clk`` must run while ``rst_n`` is low. It
+                                               takes effect at the second edge after ``rst_n`` falls and ends at the second edge
+                                               after it rises.
+``ring_rst_n``   3 ``ring_clk`` periods        The reset asserts at once, without a clock, and ends at the second ``ring_clk``
+                 (150 ns)                      edge after ``ring_rst_n`` rises, so ``ring_clk`` must run for the release.
+================ ============================= =====================================================================================
+
+The two resets need no order between them. Both reset inputs pass a two-flop synchronizer, so you can drive them from any clock or none.
 
 Test
 ----
 
-Hold ``test_mode`` high in every test mode. It bypasses both reset synchronizers, so the tester drives the resets directly. Raise
-``scan_en`` to shift, and clock both ``clk`` and ``ring_clk`` at 20 MHz. Chains 0 to 6 are on ``clk`` and chain 7 on ``ring_clk``.
-``scan_en`` is also the test enable of every clock gate, so every flop is clocked during shift.
+``test_mode`` is static. Hold it low in functional use and high in every test mode, where it bypasses both reset synchronizers so
+that the tester drives the resets directly. ``scan_en`` selects the chains and is also the test enable of every clock gate, so every
+flop is clocked during shift. Change it only while both clocks are stopped. In scan shift, hold ``test_mode`` and ``scan_en`` high and
+both resets high (released), and run ``clk`` and ``ring_clk`` at 20 MHz.
+
+The eight chains are stitched by location after the first placement. No chain crosses a clock, so none needs a lockup latch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 18 54
+
+   * - Chain
+     - Clock
+     - Flops
+     - Ports
+   * - 0 to 6
+     - ``clk``
+     - 1,436 or 1,437
+     - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
+   * - 7
+     - ``ring_clk``
+     - 493
+     - ``scan_in[7]``, ``scan_out[7]``
+
+The lengths are those of route-4 (chains 0 and 3 hold 1,436 flops). The floorplan check prints the lengths of every new layout, and
+the scan shift simulation of the routed netlist shifts through every chain.
+
+Estimates
+---------
+
+The SRAMs have typical views only, which every corner uses with a derate of 10% in place of 5%. SRAM timing inside the block, the
+block's power and its IR drop are therefore estimates, and so are the power and the drop given above, which also take each SRAM at
+5 mW beyond its view. The interface arcs of the timing views do not pass an SRAM, so they rest on the standard cells' views at each
+corner alone.
