@@ -9,7 +9,6 @@
     "rtl/pca_ref_bank.sv",
     "rtl/pca_ref_store.sv",
     "rtl/pca_regs.sv",
-    "rtl/pca_reset_sync.sv",
     "rtl/pca_reset_sync_async.sv",
     "rtl/pca_result_divider.sv",
     "rtl/pca_result_out.sv",
@@ -71,7 +70,8 @@
       "+test=stats",
       "+test=ring",
       "+test=macro_reset",
-      "+test=config"
+      "+test=config",
+      "+test=power_on +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -923,6 +923,34 @@ def run_config():
     case.save()
 
 
+def run_power_on():
+    case = Case("power_on", 12)
+
+    # Registers at their reset values, statistics marked and no beat from the output
+    case.op(OP_CHECK_REGISTERS)
+    for address in (STATUS, DROP_COUNT, PULSE_COUNT, STATS_COUNT):
+        case.read(address)
+    for address in (0, 1, 0x7E, 0xFF, 0x100, 0x1FF):
+        case.read(STATS + address)
+    case.op(OP_WAIT_CLK, argument=200)
+
+    # Run a short statistics run to show the pipeline and the output FIFO start empty
+    case.load_reference(random_reference(case, 128))
+    case.configure(32, 16)
+    case.write(STATS_PULSES, 4)
+    case.write(CONTROL, 3)
+    case.sync()
+    pool = pulse_pool(case, 4, 96)
+    traffic_block(case, 6, pool)
+    case.sample_point()
+    case.drain()
+    case.read(STATUS)
+    case.read(PULSE_COUNT)
+    for address in (0, 1, 0x100, 0x101, 8, 0x109):
+        case.read(STATS + address)
+    case.save()
+
+
 RUNS = {
     "workload": run_workload,
     "coherent": run_coherent,
@@ -935,6 +963,7 @@ RUNS = {
     "ring": run_ring,
     "macro_reset": run_macro_reset,
     "config": run_config,
+    "power_on": run_power_on,
 }
 
 

@@ -170,7 +170,7 @@ module pca #(
   assign scan_out = 8'h00;
 
   // Synchronize the resets
-  pca_reset_sync u_clk_reset (
+  pca_reset_sync_async u_clk_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),

@@ -62,6 +62,7 @@ module pca_ring_cdc (
   logic          ack;
   logic [2:0]    hold_count;
   logic          clk_reset_hold;
+  logic          clk_reset_seen;
   logic [1:0]    answer_status;
   logic [31:0]   answer_rdata;
   logic          copy_clock;
@@ -86,7 +87,7 @@ module pca_ring_cdc (
   ) u_sync_clk_reset (
     .clk (ring_clk),
     .rst (ring_rst),
-    .d   (clk_reset_hold),
+    .d   (clk_reset_seen),
     .q   (clk_in_reset)
   );
 
@@ -100,6 +101,7 @@ module pca_ring_cdc (
 
   // Run the ring side of the handshake
   // After a reset or an answer the ring side waits for the acknowledge low before it raises a new request.
+  // While the sample domain is in reset its acknowledge means nothing, and no request is raised then.
   always_ff @(posedge ring_clk or posedge ring_rst) begin
     if (ring_rst) begin
       ring_state      <= RING_WAIT;
@@ -113,7 +115,7 @@ module pca_ring_cdc (
           if (ring_req_start) begin
             pending <= 1'b1;
           end
-          if (!ack_seen) begin
+          if (!ack_seen || clk_in_reset) begin
             ring_state <= RING_IDLE;
           end
         end
@@ -275,5 +277,10 @@ module pca_ring_cdc (
       clk_reset_hold <= (hold_count != 3'd0);
     end
   end
+
+  // Show the reset to the ring side at once
+  // The reset output is high from the moment rst_n falls, also while clk is stopped, and the stretch
+  // takes over at the first clk edge, so the OR is glitch-free.
+  assign clk_reset_seen = clk_rst | clk_reset_hold;
 
 endmodule

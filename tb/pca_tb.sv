@@ -140,11 +140,19 @@ module pca_tb;
   endfunction
 
   // Clocks
+  // The power-on run holds clk still until after the reset, as a down-converter in its own reset does.
+  localparam real POWER_ON_RESET_NS = 10000.0;
+  localparam real POWER_ON_CLOCK_NS = 13000.0;
+  bit clk_started = 1'b0;
+
   initial begin
     string text;
     if ($value$plusargs("period_ns=%s", text))
       clk_period = text.atoreal();
     clk = 1'b0;
+    if ($value$plusargs("test=%s", text) && text == "power_on")
+      #(POWER_ON_CLOCK_NS);
+    clk_started = 1'b1;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
@@ -364,7 +372,7 @@ module pca_tb;
   endfunction
 
   // Collect beats and hold the stream rules
-  bit reset_acted;
+  bit reset_acted = 1'b0;
 
   always @(posedge clk) begin
     skip_markers();
@@ -712,7 +720,7 @@ module pca_tb;
   // The main sequence starts it by an event, because the simulator's code for a fork in a
   // long initial block fails to compile when its functions are split.
   event traffic_start;
-  bit sample_driver_done;
+  bit sample_driver_done = 1'b0;
 
   initial begin
     @(traffic_start);
@@ -722,7 +730,7 @@ module pca_tb;
 
   // Pulse the ring reset beside a sample reset
   event ring_reset_request;
-  bit ring_reset_busy;
+  bit ring_reset_busy = 1'b0;
 
   initial begin
     forever begin
@@ -959,6 +967,62 @@ module pca_tb;
         allowed = {old_values[index], new_values[index]};
       settle_word(addresses[index], allowed);
     end
+  endtask
+
+  // Power-on reset that ends before clk starts
+  task automatic check_output_quiet(input string when);
+    if (m_axis_tvalid !== 1'b0 || m_axis_tlast !== 1'b0)
+      fail($sformatf("m_axis_tvalid %b and m_axis_tlast %b %s", m_axis_tvalid, m_axis_tlast, when));
+  endtask
+
+  // Read ID while clk is still, which the ring side answers at once with status 1
+  task automatic access_without_clk(input string when);
+    logic [7:0] bytes [$];
+    int status;
+    logic [31:0] read_data;
+    responses.delete();
+    request_bytes(8'h01, ADDR_ID, 32'h0, bytes);
+    ring_send(bytes);
+    wait_response(ADDR_ID, 30, status, read_data);
+    if (status != STATUS_IN_RESET)
+      fail($sformatf("read of ID %s answered status %0d within 30 ring clocks, expected 1", when, status));
+  endtask
+
+  task automatic power_on_reset();
+    // Let both resets fall as the supply comes up
+    // In simulation an asynchronous clear acts on the falling edge, which a reset low from time 0 lacks.
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #0.5;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #1;
+    check_output_quiet("with rst_n low before clk has started");
+
+    // Release the ring reset and access the block while clk is still
+    repeat (4) @(posedge ring_clk);
+    #(ring_period * 0.3);
+    ring_rst_n = 1'b1;
+    repeat (8) @(posedge ring_clk);
+    access_without_clk("with rst_n low and clk still");
+    check_output_quiet("with rst_n low before clk has started");
+
+    // End the reset while clk is still
+    while ($realtime < POWER_ON_RESET_NS)
+      @(posedge ring_clk);
+    #(ring_period * 0.3);
+    rst_n = 1'b1;
+    $display("rst_n released at %0t, clk starts at %0.0f ns", $time, POWER_ON_CLOCK_NS);
+    repeat (4) @(posedge ring_clk);
+    access_without_clk("after the reset with clk still");
+    check_output_quiet("after the reset with clk still");
+    if (clk_started)
+      fail("clk started before the accesses without clk were answered");
+
+    // Judge the output from the first clk edge on
+    wait (clk_started);
+    reset_acted = 1'b1;
+    repeat (8) @(posedge ring_clk);
   endtask
 
   // Control thread
@@ -1233,11 +1297,16 @@ module pca_tb;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = 8'h00;
-    repeat (8) @(posedge clk);
-    #(clk_period * 0.3);
-    rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    repeat (8) @(posedge ring_clk);
+    if (test_name == "power_on") begin
+      power_on_reset();
+    end
+    else begin
+      repeat (8) @(posedge clk);
+      #(clk_period * 0.3);
+      rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      repeat (8) @(posedge ring_clk);
+    end
 
     -> traffic_start;
     control_thread();

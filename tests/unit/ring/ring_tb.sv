@@ -53,7 +53,7 @@ module ring_tb;
   bit          dumping = 1'b0;
 
   // Design under test
-  pca_reset_sync u_clk_reset (
+  pca_reset_sync_async u_clk_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
