@@ -47,6 +47,7 @@ OP_RESET_TRIAL = 0x40
 OP_RING_RESET_FRAME = 0x41
 OP_CLK_RESET_TRAFFIC = 0x42
 OP_TEST_MODE = 0x43
+OP_RESET_MID_RECORD = 0x44
 OP_COHERENT = 0x60
 OP_SWEEP_CHECK = 0x61
 OP_FIGURES = 0x62
@@ -525,6 +526,27 @@ def run_backpressure():
         case.pulse(case.random.choice(pool), gap=case.random.randrange(0, 10))
     case.sample_point()
     case.op(OP_READY, data=100)
+    case.drain(256)
+    case.check_drops()
+    case.read(PULSE_COUNT)
+
+    # Reset the sample domain alone while the host has taken beat 0 of a window record and beat 1 waits
+    case.op(OP_READY, data=0)
+    case.sync()
+    scratch = case.model
+    case.model = Pca(reference=scratch.reference)
+    case.pulse(case.random.choice(pool), gap=10)
+    case.model = scratch
+    case.lenient(1)
+    case.sample_point()
+    case.op(OP_WAIT_CLK, argument=100)
+    case.op(OP_RESET_MID_RECORD)
+    case.model.reset_clk()
+    case.configure(32, 16)
+    case.sync()
+    for _ in range(4):
+        case.pulse(case.random.choice(pool), gap=case.random.randrange(0, 10))
+    case.sample_point()
     case.drain(256)
     case.check_drops()
     case.read(PULSE_COUNT)

@@ -41,6 +41,7 @@ module pca_tb;
   localparam logic [7:0] OP_RING_RESET_FRAME = 8'h41;
   localparam logic [7:0] OP_CLK_RESET_TRAFFIC = 8'h42;
   localparam logic [7:0] OP_TEST_MODE = 8'h43;
+  localparam logic [7:0] OP_RESET_MID_RECORD = 8'h44;
   localparam logic [7:0] OP_COHERENT = 8'h60;
   localparam logic [7:0] OP_SWEEP_CHECK = 8'h61;
   localparam logic [7:0] OP_FIGURES = 8'h62;
@@ -224,6 +225,7 @@ module pca_tb;
   // Output stream checker
 
   int     ready_percent = 100;
+  bit     ready_once = 1'b0;
   int     record_position = 0;
   int     checker_sync = 0;
   bit     drops_allowed = 0;
@@ -419,7 +421,8 @@ module pca_tb;
       idle_clocks = 0;
     else
       idle_clocks++;
-    m_axis_tready <= ($urandom_range(99) < ready_percent);
+    m_axis_tready <= ($urandom_range(99) < ready_percent) || ready_once;
+    ready_once = 1'b0;
   end
 
   // A sample-domain reset empties the output, so drop any half record
@@ -969,6 +972,49 @@ module pca_tb;
     end
   endtask
 
+  // Reset the sample domain alone between two beats of a record
+  // The host's stream interface shares rst_n, so the checker drops the taken beat at the reset.
+  task automatic reset_mid_record();
+    int edges;
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!(m_axis_tvalid === 1'b1 && beats_in_record == 0 && m_axis_tdata[63:60] == 4'h1) && waited < 2000);
+    if (waited >= 2000)
+      fail("no window record waited at the output for the reset in mid-record");
+
+    // Take beat 0 only
+    ready_once = 1'b1;
+    repeat (4) @(negedge clk);
+    if (beats_in_record != 1 || m_axis_tvalid !== 1'b1 || m_axis_tready !== 1'b0)
+      fail($sformatf("%0d beats taken and m_axis_tvalid %b before the reset, expected beat 1 waiting", beats_in_record,
+                     m_axis_tvalid));
+
+    // Reset with beat 1 waiting
+    rst_n = 1'b0;
+    #1;
+    edges = 0;
+    while (m_axis_tvalid === 1'b1 && edges < 4) begin
+      @(posedge clk);
+      #1;
+      edges++;
+    end
+    $display("beat 0 of a window record taken, m_axis_tvalid fell %0d clk edges after rst_n with beat 1 untaken", edges);
+    if (edges > 2)
+      fail($sformatf("m_axis_tvalid still high %0d clk edges after rst_n fell", edges));
+    repeat (4) @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+    checker_sync++;
+    scoreboard_reset_registers();
+    ready_percent = 100;
+    repeat (40) @(posedge clk);
+    if (beats_in_record != 0)
+      fail("a beat of the record cut by the reset reached the host after it");
+  endtask
+
   // Power-on reset that ends before clk starts
   task automatic check_output_quiet(input string when);
     if (m_axis_tvalid !== 1'b0 || m_axis_tlast !== 1'b0)
@@ -1233,6 +1279,7 @@ module pca_tb;
             ring_reset_at_byte(argument & 4'hF, argument[4], argument[5], address, data);
         end
         OP_CLK_RESET_TRAFFIC: clk_reset_in_traffic(argument & 3, argument[4], (argument >> 8) & 16'hFFFF);
+        OP_RESET_MID_RECORD: reset_mid_record();
         OP_TEST_MODE: begin
           repeat (4) @(posedge ring_clk);
           test_mode = data[0];
