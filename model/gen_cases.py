@@ -51,6 +51,7 @@ OP_RESET_MID_RECORD = 0x44
 OP_COHERENT = 0x60
 OP_SWEEP_CHECK = 0x61
 OP_FIGURES = 0x62
+OP_CHECK_SPREAD = 0x63
 OP_END = 0xFF
 
 # Record file lines: tag, then beats 2, 1 and 0, with beat 2 zero in a pulse record
@@ -381,6 +382,7 @@ def run_coherent():
                 assert min(phase, 65536 - phase) <= 2 and abs(magnitude - expected) <= 2, (phase, magnitude)
                 assert beat2 == ((amplitude * amplitude * length) << 32) | ((scale * scale * length) >> 8), hex(beat2)
     case.op(OP_COHERENT, data=0)
+    coherent_spread(case, codes, units, scale)
 
     # Send weak signals against a weak reference, so the correlation sums stay below 2^17 and normalize far
     case.load_reference(random_reference(case, 64, scale=300))
@@ -391,6 +393,31 @@ def run_coherent():
     case.sample_point()
     case.drain()
     case.save()
+
+
+def coherent_spread(case, codes, units, scale):
+    """Pulses coherent at 180 and at 0 degrees, plus or minus 1, whose position 0 must report about 1 degree rms."""
+    amplitude = 1000
+    case.configure(64, 32)
+    for offset, pulses in ((180.0, 256), (0.0, 64)):
+        # Draw the jitter from a pool, so that the pulses repeat from the library
+        pool = []
+        for _ in range(16):
+            angle = math.radians(offset + case.random.uniform(-1.0, 1.0))
+            rotation = complex(math.cos(angle), math.sin(angle))
+            pool.append([(amplitude * (complex(*units[code]) * rotation).real,
+                          amplitude * (complex(*units[code]) * rotation).imag) for code in codes[:64]])
+        case.write(STATS_PULSES, pulses)
+        case.write(CONTROL, 3)
+        case.sync()
+        for _ in range(pulses):
+            case.pulse(case.random.choice(pool), gap=case.random.randrange(0, 8))
+        case.sample_point()
+        case.drain()
+        case.read(STATUS)
+        case.read(STATS + 0)
+        case.read(STATS + 1)
+        case.op(OP_CHECK_SPREAD, STATS + 0, data=300, argument=pulses)
 
 
 def reset_trials(case, kind, span, safe):

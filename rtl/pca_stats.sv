@@ -66,6 +66,10 @@ module pca_stats (
   logic [31:0]  wdata_amplitude;
   logic [31:0]  unused_p1_phase;
   logic [31:0]  unused_p1_amplitude;
+  logic         reference_load;
+  logic         reference_gclk;
+  logic [11:0]  run_reference;
+  logic [11:0]  phase_value;
 
   // Order the events of one clock as window, end, arm, start
   assign accumulate = fit_valid & stats_running;
@@ -237,6 +241,32 @@ module pca_stats (
     end
   end
 
+  // Refer position 0 to the run's first window 0
+  // Window 0's residual is its absolute phase, since the fit has no prediction at a pulse start. The first
+  // update of position 0 in a run keeps that residual, and every update of position 0 then adds its
+  // residual minus the kept one, modulo a full turn.
+  assign reference_load = accumulate & (fit_position == 7'd0) & marks[0];
+
+  pca_clock_gate u_reference_gate (
+    .clk         (clk),
+    .enable      (reference_load),
+    .test_enable (scan_en),
+    .gclk        (reference_gclk)
+  );
+
+  always_ff @(posedge reference_gclk) begin
+    run_reference <= fit_residual;
+  end
+
+  always_comb begin
+    if (fit_position != 7'd0)
+      phase_value = fit_residual;
+    else if (marks[0])
+      phase_value = 12'd0;
+    else
+      phase_value = fit_residual - run_reference;
+  end
+
   // Phase residual bank
   pca_sram_bank u_sram_phase (
     .clk       (clk),
@@ -257,7 +287,7 @@ module pca_stats (
     .scan_en      (scan_en),
     .capture      (accumulate),
     .square_value (job_read),
-    .value_in     (fit_residual),
+    .value_in     (phase_value),
     .first        (job_first),
     .load_data    (load_phase),
     .write_value  (job_write_value),

@@ -45,6 +45,7 @@ module pca_tb;
   localparam logic [7:0] OP_COHERENT = 8'h60;
   localparam logic [7:0] OP_SWEEP_CHECK = 8'h61;
   localparam logic [7:0] OP_FIGURES = 8'h62;
+  localparam logic [7:0] OP_CHECK_SPREAD = 8'h63;
   localparam logic [7:0] OP_END = 8'hFF;
 
   // Record file tags
@@ -1144,6 +1145,22 @@ module pca_tb;
       fail("the sweep did not reach the clock where the write meets the read");
   endtask
 
+  // Hold the rms of a position's residual phase to a limit in hundredths of a degree
+  task automatic check_spread(input logic [15:0] address, input int pulses, input int limit);
+    int status;
+    logic [31:0] sum;
+    logic [31:0] square;
+    real rms;
+    ring_access(0, address, 0, status, sum);
+    ring_access(0, address + 16'd1, 0, status, square);
+    rms = $sqrt(real'(square) / real'(pulses)) * 360.0 / 4096.0;
+    $display("position %0d: residual phase sum %0d, rms %0.2f degrees over %0d pulses", (address & 16'hFF) >> 1,
+             $signed(sum), rms, pulses);
+    if (rms * 100.0 > real'(limit))
+      fail($sformatf("position %0d reports an rms phase of %0.2f degrees, above %0.2f", (address & 16'hFF) >> 1, rms,
+                     real'(limit) / 100.0));
+  endtask
+
   task automatic control_thread();
     int position;
     logic [111:0] word;
@@ -1287,6 +1304,7 @@ module pca_tb;
         end
         OP_COHERENT: coherent_amplitude = int'(data);
         OP_SWEEP_CHECK: check_sweep(argument);
+        OP_CHECK_SPREAD: check_spread(address, argument, int'(data));
         OP_FIGURES: begin
           if (argument == 1)
             $display("FIGURE longest_ring_access_clk %0d", longest_access);

@@ -6,6 +6,9 @@ Events are applied in pipeline order. Within one clock the hardware
 takes a window result first, then a pulse end, then an arm request from
 the registers, then a pulse start.
 
+Window 0's residual is its absolute phase, so position 0 sums each
+residual minus the one of its first update in the run, modulo 4,096.
+
 Each bank holds 256 words of 32 bits, word 2w holding the sum of a value
 at window position w and word 2w+1 the sum of its square. Sums wrap
 modulo 2**32, and read() returns the word as an unsigned number.
@@ -30,6 +33,7 @@ class Stats:
         self.phase = [0] * WORDS
         self.amplitude = [0] * WORDS
         self.marks = [True] * POSITIONS
+        self.reference = 0
         self.limit = PULSE_LIMIT
         self._armed = False
         self._running = False
@@ -69,6 +73,12 @@ class Stats:
         amplitude &= 0xFFF
         first = self.marks[position]
         self.marks[position] = False
+
+        # Refer position 0 to the residual of its first update in the run
+        if position == 0:
+            if first:
+                self.reference = residual
+            residual = _signed(residual - self.reference, 12)
         self._fold(self.phase, position, residual, first)
         self._fold(self.amplitude, position, amplitude, first)
 
