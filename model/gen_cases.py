@@ -65,8 +65,7 @@ TAG_END = 0xE0
 
 # Register addresses
 CONTROL = 0x0001
-WINDOW_LENGTH = 0x0002
-WINDOW_STRIDE = 0x0003
+WINDOW = 0x0002
 STATS_PULSES = 0x0004
 STATUS = 0x0005
 DROP_COUNT = 0x0006
@@ -80,6 +79,10 @@ RESET_KIND_RING = 2
 RESET_KIND_BOTH = 3
 
 FULL_MASK = 0xFFFFFFFF
+
+
+def window_pair(length, stride):
+    return (stride << 16) | length
 
 
 def pack_sample(tvalid, tuser, tdata):
@@ -246,8 +249,7 @@ class Case:
             self.write(REFERENCE + address, value)
 
     def configure(self, length, stride, enable=1):
-        self.write(WINDOW_LENGTH, length)
-        self.write(WINDOW_STRIDE, stride)
+        self.write(WINDOW, window_pair(length, stride))
         self.write(CONTROL, enable)
 
     def begin_alternatives(self):
@@ -424,17 +426,17 @@ def reset_trials(case, kind, span, safe):
     """Emit one reset trial per clock of a read and of a write handshake."""
     trials = []
     for offset in range(span):
-        trials.append((offset, 0, case.random.choice((WINDOW_LENGTH, STATS_PULSES, CONTROL, REFERENCE + 5))))
+        trials.append((offset, 0, case.random.choice((WINDOW, STATS_PULSES, CONTROL, REFERENCE + 5))))
         if safe:
-            targets = (WINDOW_LENGTH, STATS_PULSES, REFERENCE + 1000, REFERENCE + 200 + offset)
+            targets = (WINDOW, STATS_PULSES, REFERENCE + 1000, REFERENCE + 200 + offset)
         else:
-            targets = (WINDOW_LENGTH, WINDOW_STRIDE, CONTROL, STATS_PULSES, REFERENCE + 100, REFERENCE + 200 + offset)
+            targets = (WINDOW, CONTROL, STATS_PULSES, REFERENCE + 100, REFERENCE + 200 + offset)
         trials.append((offset, 1, case.random.choice(targets)))
     case.random.shuffle(trials)
     for offset, write, address in trials:
         data = case.random.getrandbits(32)
-        if address == WINDOW_LENGTH and safe:
-            data = 32
+        if address == WINDOW and safe:
+            data = window_pair(32, 16)
         if address == CONTROL:
             data &= 1
         case.op(OP_RESET_TRIAL, address, data, argument=kind | (write << 2) | (offset << 8))
@@ -514,18 +516,18 @@ def run_reset(name, kind, seed):
 
         # Reset both domains in test mode, where the resets bypass their synchronizers
         case.op(OP_TEST_MODE, data=1)
-        case.write(WINDOW_LENGTH, 40)
-        case.read(WINDOW_LENGTH)
+        case.write(WINDOW, window_pair(40, 16))
+        case.read(WINDOW)
         case.op(OP_CLK_RESET_TRAFFIC, argument=RESET_KIND_BOTH | (20 << 8))
         case.model.reset_clk()
         case.op(OP_CHECK_REGISTERS)
         case.op(OP_RING_RESET_FRAME, REFERENCE + 1220, case.random.getrandbits(32), argument=4)
         case.op(OP_CHECK_SCOREBOARD)
-        case.read(WINDOW_LENGTH)
+        case.read(WINDOW)
         case.read(PULSE_COUNT)
         case.op(OP_TEST_MODE, data=0)
-        case.write(WINDOW_STRIDE, 48)
-        case.read(WINDOW_STRIDE)
+        case.write(WINDOW, window_pair(64, 48))
+        case.read(WINDOW)
     case.save()
 
 
@@ -841,10 +843,11 @@ def run_ring():
 
     # Single reads with passing frames at minimum gaps
     for index in range(120):
-        case.read(case.random.choice((WINDOW_LENGTH, WINDOW_STRIDE, STATS_PULSES, REFERENCE + index)))
+        case.read(case.random.choice((WINDOW, CONTROL, STATS_PULSES, REFERENCE + index)))
         case.op(OP_PASS, case.random.choice((0x01, 0x11, 0x5B, 0xFF)), argument=case.random.randrange(3, 17))
 
     # Bad addresses, bad commands and frames of the wrong length
+    case.read(0x0003)
     case.read(0x0009)
     case.read(0x3000)
     case.read(0x1800)
@@ -857,11 +860,11 @@ def run_ring():
 
     # Read inside trains of passing frames, which queue while the response is sent
     for index in range(12):
-        address = case.random.choice((WINDOW_LENGTH, WINDOW_STRIDE, STATS_PULSES, REFERENCE + 1500,
+        address = case.random.choice((WINDOW, CONTROL, STATS_PULSES, REFERENCE + 1500,
                                       REFERENCE + index))
         status, data = case.model.read(address)
         case.op(OP_READ_TRAIN, address, data, argument=(case.random.choice((0x01, 0x11, 0x33)) << 16) | 8)
-    case.read(WINDOW_LENGTH)
+    case.read(WINDOW)
     case.save()
 
 
@@ -895,11 +898,10 @@ def run_config():
         signal = case.signal(300)
         case.pulse(signal[:40], last=False)
         case.sample_point()
-        case.write(WINDOW_LENGTH, length)
-        case.write(WINDOW_STRIDE, stride)
+        case.write(WINDOW, window_pair(length, stride))
         case.pulse(signal[40:], first=False)
         case.sync()
-        case.read(WINDOW_LENGTH)
+        case.read(WINDOW)
         case.pulse(case.signal(200), gap=20)
         case.sample_point()
         case.read(STATUS)
@@ -969,7 +971,44 @@ def run_config():
     case.drain()
     case.read(STATUS)
     case.read(PULSE_COUNT)
+    window_pair_change(case)
     case.save()
+
+
+def window_pair_change(case):
+    """Change (256, 32) to (128, 16) by one write inside a pulse, during a statistics run."""
+    case.configure(256, 32)
+    case.write(STATS_PULSES, 8)
+    case.write(CONTROL, 3)
+    case.write(STATUS, 0x700)
+    case.sync()
+    first_record = len(case.records)
+    for index in range(8):
+        signal = case.signal(300)
+        if index == 3:
+            case.pulse(signal[:100], last=False)
+            case.sample_point()
+            case.write(WINDOW, window_pair(128, 16))
+            case.pulse(signal[100:], first=False, gap=20)
+            case.sync()
+        else:
+            case.pulse(signal, gap=20)
+    case.sample_point()
+    case.drain()
+    case.read(STATUS)
+    case.read(STATS_COUNT)
+    case.read(WINDOW)
+    for address in (0, 1, 2, 3, 0x100, 0x101, 20, 21):
+        case.read(STATS + address)
+
+    # Check the model: no pair error, and each pulse record names the pair its windows used
+    assert not case.model.read(STATUS)[1] & (1 << 9)
+    pairs = []
+    for word in case.records[first_record:]:
+        beat0 = word & ((1 << 64) - 1)
+        if beat0 >> 60 == 2:
+            pairs.append((((beat0 >> 16) & 0x1FF, (beat0 >> 4) & 0x1FF), (beat0 >> 44) & 0xFF))
+    assert pairs == [((256, 32), 2)] * 4 + [((128, 16), 11)] * 4, pairs
 
 
 def run_power_on():

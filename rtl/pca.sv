@@ -107,6 +107,7 @@ module pca #(
   logic [40:0] win_er;
   logic        win_start;
   logic [7:0]  win_start_pulse;
+  logic [8:0]  win_start_length;
   logic [8:0]  win_start_stride;
   logic [16:2] win_start_stride_sq;
   logic        win_end;
@@ -124,6 +125,7 @@ module pca #(
   logic [40:0] res_er;
   logic        res_start;
   logic [7:0]  res_start_pulse;
+  logic [8:0]  res_start_length;
   logic [8:0]  res_start_stride;
   logic [16:2] res_start_stride_sq;
   logic        res_end;
@@ -142,6 +144,8 @@ module pca #(
   logic [31:0] fit_freq;
   logic        fit_start;
   logic [7:0]  fit_start_pulse;
+  logic [8:0]  fit_start_length;
+  logic [8:0]  fit_start_stride;
   logic        fit_end;
   logic [7:0]  fit_end_pulse;
   logic [11:0] fit_end_samples;
@@ -308,6 +312,7 @@ module pca #(
     .win_er               (win_er),
     .win_start            (win_start),
     .win_start_pulse      (win_start_pulse),
+    .win_start_length     (win_start_length),
     .win_start_stride     (win_start_stride),
     .win_start_stride_sq  (win_start_stride_sq),
     .win_end              (win_end),
@@ -329,6 +334,7 @@ module pca #(
     .win_er              (win_er),
     .win_start           (win_start),
     .win_start_pulse     (win_start_pulse),
+    .win_start_length    (win_start_length),
     .win_start_stride    (win_start_stride),
     .win_start_stride_sq (win_start_stride_sq),
     .win_end             (win_end),
@@ -344,6 +350,7 @@ module pca #(
     .res_er              (res_er),
     .res_start           (res_start),
     .res_start_pulse     (res_start_pulse),
+    .res_start_length    (res_start_length),
     .res_start_stride    (res_start_stride),
     .res_start_stride_sq (res_start_stride_sq),
     .res_end             (res_end),
@@ -363,6 +370,7 @@ module pca #(
     .res_amplitude       (res_amplitude),
     .res_start           (res_start),
     .res_start_pulse     (res_start_pulse),
+    .res_start_length    (res_start_length),
     .res_start_stride    (res_start_stride),
     .res_start_stride_sq (res_start_stride_sq),
     .res_end             (res_end),
@@ -379,6 +387,8 @@ module pca #(
     .fit_freq            (fit_freq),
     .fit_start           (fit_start),
     .fit_start_pulse     (fit_start_pulse),
+    .fit_start_length    (fit_start_length),
+    .fit_start_stride    (fit_start_stride),
     .fit_end             (fit_end),
     .fit_end_pulse       (fit_end_pulse),
     .fit_end_samples     (fit_end_samples),
@@ -428,6 +438,8 @@ module pca #(
     .fit_freq           (fit_freq),
     .fit_start          (fit_start),
     .fit_start_pulse    (fit_start_pulse),
+    .fit_start_length   (fit_start_length),
+    .fit_start_stride   (fit_start_stride),
     .fit_end            (fit_end),
     .fit_end_pulse      (fit_end_pulse),
     .fit_end_samples    (fit_end_samples),

@@ -9,6 +9,7 @@ module pca_freq_fit (
   input  logic [11:0] res_amplitude,
   input  logic        res_start,
   input  logic [7:0]  res_start_pulse,
+  input  logic [8:0]  res_start_length,
   input  logic [8:0]  res_start_stride,
   input  logic [16:2] res_start_stride_sq,
   input  logic        res_end,
@@ -25,6 +26,8 @@ module pca_freq_fit (
   output logic [31:0] fit_freq,
   output logic        fit_start,
   output logic [7:0]  fit_start_pulse,
+  output logic [8:0]  fit_start_length,
+  output logic [8:0]  fit_start_stride,
   output logic        fit_end,
   output logic [7:0]  fit_end_pulse,
   output logic [11:0] fit_end_samples,
@@ -166,7 +169,7 @@ module pca_freq_fit (
 
   // Event delay lines
   logic [LATENCY-1:1]  start_delay;
-  logic [7:0]          start_pulse_delay [LATENCY-1:1];
+  logic [25:0]         start_payload_delay [LATENCY-1:1];
   logic [LATENCY-1:1]  end_delay;
   logic [END_BITS-1:0] end_payload_delay [LATENCY-1:1];
 
@@ -510,10 +513,10 @@ module pca_freq_fit (
   end
 
   always_ff @(posedge clk) begin
-    start_pulse_delay[1] <= res_start_pulse;
+    start_payload_delay[1] <= {res_start_pulse, res_start_length, res_start_stride};
     end_payload_delay[1] <= {res_end_pulse, res_end_samples, res_end_windows, res_end_flags};
     for (int i = 2; i < LATENCY; i++) begin
-      start_pulse_delay[i] <= start_pulse_delay[i-1];
+      start_payload_delay[i] <= start_payload_delay[i-1];
       end_payload_delay[i] <= end_payload_delay[i-1];
     end
   end
@@ -533,7 +536,7 @@ module pca_freq_fit (
   end
 
   always_ff @(posedge clk) begin
-    fit_start_pulse <= start_pulse_delay[LATENCY-1];
+    {fit_start_pulse, fit_start_length, fit_start_stride} <= start_payload_delay[LATENCY-1];
     {fit_end_pulse, fit_end_samples, fit_end_windows, fit_end_flags} <= end_payload_delay[LATENCY-1];
   end
 

@@ -68,8 +68,7 @@ module pca_regs (
   logic [16:0] stride_square;
   logic [16:2] wdata_square;
   logic        select_control;
-  logic        select_length;
-  logic        select_stride;
+  logic        select_window;
   logic        select_pulses;
   logic        select_status;
   logic        select_drop_count;
@@ -80,8 +79,7 @@ module pca_regs (
   logic [31:0] complete_rdata;
   logic [1:0]  complete_status;
   logic        rdata_gclk;
-  logic        length_gclk;
-  logic        stride_gclk;
+  logic        window_gclk;
   logic        pulses_gclk;
   logic        record_dropped;
   logic        config_error;
@@ -112,7 +110,7 @@ module pca_regs (
 
   // Decode the address and square the stride ahead of the write
   // Bit 1 of a square is always 0 and bit 0 is bit 0 of the stride, so bits 16 to 2 are kept and carried.
-  assign stride_square = 17'(held_wdata[8:0] * held_wdata[8:0]);
+  assign stride_square = 17'(held_wdata[24:16] * held_wdata[24:16]);
 
   pca_clock_gate u_decode_gate (
     .clk         (clk),
@@ -122,7 +120,7 @@ module pca_regs (
   );
 
   always_ff @(posedge decode_gclk) begin
-    is_register <= (held_addr[15:4] == 12'h000) & (held_addr[3:0] <= 4'h8);
+    is_register <= (held_addr[15:4] == 12'h000) & (held_addr[3:0] <= 4'h8) & (held_addr[3:0] != 4'h3);
     is_reference <= (held_addr[15:11] == 5'b00010);
     is_stats <= (held_addr[15:9] == 7'b0010000);
     register_index <= held_addr[3:0];
@@ -131,13 +129,12 @@ module pca_regs (
 
   // Name the writable registers
   assign select_control = is_register & (register_index == 4'h1);
-  assign select_length = is_register & (register_index == 4'h2);
-  assign select_stride = is_register & (register_index == 4'h3);
+  assign select_window = is_register & (register_index == 4'h2);
   assign select_pulses = is_register & (register_index == 4'h4);
   assign select_status = is_register & (register_index == 4'h5);
   assign select_drop_count = is_register & (register_index == 4'h6);
 
-  assign write_allowed = select_control | select_length | select_stride | select_pulses | select_status | select_drop_count;
+  assign write_allowed = select_control | select_window | select_pulses | select_status | select_drop_count;
   // Finish register accesses and bad addresses in the execute clock
   assign register_done = (state == EXECUTE) & ~is_reference & ~(is_stats & ~held_write);
 
@@ -219,8 +216,7 @@ module pca_regs (
     case (register_index)
       4'h0: register_value = ID_VALUE;
       4'h1: register_value = {30'd0, stats_armed, cfg_enable};
-      4'h2: register_value = {23'd0, cfg_length};
-      4'h3: register_value = {23'd0, cfg_stride};
+      4'h2: register_value = {7'd0, cfg_stride, 7'd0, cfg_length};
       4'h4: register_value = {23'd0, stats_pulses};
       4'h5: register_value = {21'd0, marker_error, config_error, record_dropped, 5'd0, stats_armed, stats_running, stats_done};
       4'h6: register_value = {16'd0, drop_count};
@@ -281,36 +277,24 @@ module pca_regs (
     end
   end
 
-  // Write the window length
-  pca_clock_gate u_length_gate (
+  // Write the window length, the stride and its square together
+  // One write carries the pair, so a pulse never starts on half of a change.
+  pca_clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (clk_rst | (register_done & held_write & select_length)),
+    .enable      (clk_rst | (register_done & held_write & select_window)),
     .test_enable (scan_en),
-    .gclk        (length_gclk)
+    .gclk        (window_gclk)
   );
 
-  always_ff @(posedge length_gclk) begin
-    if (clk_rst)
-      cfg_length <= 9'd64;
-    else
-      cfg_length <= held_wdata[8:0];
-  end
-
-  // Write the stride together with its square
-  pca_clock_gate u_stride_gate (
-    .clk         (clk),
-    .enable      (clk_rst | (register_done & held_write & select_stride)),
-    .test_enable (scan_en),
-    .gclk        (stride_gclk)
-  );
-
-  always_ff @(posedge stride_gclk) begin
+  always_ff @(posedge window_gclk) begin
     if (clk_rst) begin
+      cfg_length <= 9'd64;
       cfg_stride <= 9'd32;
       cfg_stride_sq <= 15'(17'd1024 >> 2);
     end
     else begin
-      cfg_stride <= held_wdata[8:0];
+      cfg_length <= held_wdata[8:0];
+      cfg_stride <= held_wdata[24:16];
       cfg_stride_sq <= wdata_square;
     end
   end

@@ -16,6 +16,8 @@ module pca_result_out (
   input  logic [31:0] fit_freq,
   input  logic        fit_start,
   input  logic [7:0]  fit_start_pulse,
+  input  logic [8:0]  fit_start_length,
+  input  logic [8:0]  fit_start_stride,
   input  logic        fit_end,
   input  logic [7:0]  fit_end_pulse,
   input  logic [11:0] fit_end_samples,
@@ -39,10 +41,15 @@ module pca_result_out (
   logic [31:0] window_er;
   logic        pulse_gclk;
   logic [7:0]  pulse_number;
+  logic [8:0]  pulse_length;
+  logic [8:0]  pulse_stride;
+  logic        same_pulse;
   logic        pending_gclk;
   logic        pending_valid;
   logic [7:0]  pending_pulse;
   logic [7:0]  pending_windows;
+  logic [8:0]  pending_length;
+  logic [8:0]  pending_stride;
   logic [11:0] pending_samples;
   logic [1:0]  pending_flags;
   logic [31:0] pending_phase;
@@ -85,7 +92,7 @@ module pca_result_out (
     window_er <= res_er[39:8];
   end
 
-  // Latch the pulse number for the window records
+  // Latch the pulse number for the window records, and the window pair for the pulse record
   pca_clock_gate u_pulse_gate (
     .clk         (clk),
     .enable      (fit_start),
@@ -95,9 +102,15 @@ module pca_result_out (
 
   always_ff @(posedge pulse_gclk) begin
     pulse_number <= fit_start_pulse;
+    pulse_length <= fit_start_length;
+    pulse_stride <= fit_start_stride;
   end
 
   // Stage the pulse record for one clock
+  // A pulse that starts and ends in one clock takes its pair from the start event. An end that meets a
+  // start with flag 1 set closes the pulse before, whose pair is still latched.
+  assign same_pulse = fit_start & ~fit_end_flags[1];
+
   pca_clock_gate u_pending_gate (
     .clk         (clk),
     .enable      (fit_end),
@@ -108,6 +121,8 @@ module pca_result_out (
   always_ff @(posedge pending_gclk) begin
     pending_pulse <= fit_end_pulse;
     pending_windows <= fit_end_windows;
+    pending_length <= same_pulse ? fit_start_length : pulse_length;
+    pending_stride <= same_pulse ? fit_start_stride : pulse_stride;
     pending_samples <= fit_end_samples;
     pending_flags <= fit_end_flags;
     pending_phase <= fit_end_phase;
@@ -131,7 +146,8 @@ module pca_result_out (
       second_beat = {fit_freq, fit_phase};
     end
     else begin
-      first_beat = {4'h2, pending_pulse, pending_windows, pending_samples, 30'd0, pending_flags};
+      first_beat = {4'h2, pending_pulse, pending_windows, pending_samples, 7'd0, pending_length, 3'd0, pending_stride,
+                    2'd0, pending_flags};
       second_beat = {pending_freq, pending_phase};
     end
   end

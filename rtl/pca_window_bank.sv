@@ -34,6 +34,7 @@ module pca_window_bank #(
 
   output logic               win_start,
   output logic [7:0]         win_start_pulse,
+  output logic [8:0]         win_start_length,
   output logic [8:0]         win_start_stride,
   output logic [16:2]        win_start_stride_sq,
   output logic               win_end,
@@ -308,9 +309,11 @@ module pca_window_bank #(
   end
 
   logic [7:0]  start_pulse_1;
+  logic [8:0]  start_length_1;
   logic [8:0]  start_stride_1;
   logic [16:2] start_stride_sq_1;
   logic [7:0]  start_pulse_2;
+  logic [8:0]  start_length_2;
   logic [8:0]  start_stride_2;
   logic [16:2] start_stride_sq_2;
   logic        start_clk_1;
@@ -340,18 +343,21 @@ module pca_window_bank #(
 
   always_ff @(posedge start_clk_1) begin
     start_pulse_1 <= prod_start_pulse;
+    start_length_1 <= prod_start_length;
     start_stride_1 <= prod_start_stride;
     start_stride_sq_1 <= prod_start_stride_sq;
   end
 
   always_ff @(posedge start_clk_2) begin
     start_pulse_2 <= start_pulse_1;
+    start_length_2 <= start_length_1;
     start_stride_2 <= start_stride_1;
     start_stride_sq_2 <= start_stride_sq_1;
   end
 
   always_ff @(posedge start_clk_3) begin
     win_start_pulse <= start_pulse_2;
+    win_start_length <= start_length_2;
     win_start_stride <= start_stride_2;
     win_start_stride_sq <= start_stride_sq_2;
   end

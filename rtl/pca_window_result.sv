@@ -13,6 +13,7 @@ module pca_window_result (
 
   input  logic               win_start,
   input  logic [7:0]         win_start_pulse,
+  input  logic [8:0]         win_start_length,
   input  logic [8:0]         win_start_stride,
   input  logic [16:2]        win_start_stride_sq,
   input  logic               win_end,
@@ -30,6 +31,7 @@ module pca_window_result (
 
   output logic               res_start,
   output logic [7:0]         res_start_pulse,
+  output logic [8:0]         res_start_length,
   output logic [8:0]         res_start_stride,
   output logic [16:2]        res_start_stride_sq,
   output logic               res_end,
@@ -270,7 +272,7 @@ module pca_window_result (
   // Delay the pulse events by the same latency
   logic [RES_LAT-1:0] start_pipe;
   logic [RES_LAT-1:0] end_pipe;
-  logic [31:0]        start_payload [RES_LAT];
+  logic [40:0]        start_payload [RES_LAT];
   logic [29:0]        end_payload [RES_LAT];
 
   always_ff @(posedge clk) begin
@@ -284,7 +286,7 @@ module pca_window_result (
   end
 
   always_ff @(posedge clk) begin
-    start_payload[0] <= {win_start_pulse, win_start_stride, win_start_stride_sq};
+    start_payload[0] <= {win_start_pulse, win_start_length, win_start_stride, win_start_stride_sq};
     end_payload[0] <= {win_end_pulse, win_end_samples, win_end_windows, win_end_flags};
     for (int stage = 1; stage < RES_LAT; stage++) begin
       start_payload[stage] <= start_payload[stage-1];
@@ -293,7 +295,7 @@ module pca_window_result (
   end
 
   assign res_start = start_pipe[RES_LAT-1];
-  assign {res_start_pulse, res_start_stride, res_start_stride_sq} = start_payload[RES_LAT-1];
+  assign {res_start_pulse, res_start_length, res_start_stride, res_start_stride_sq} = start_payload[RES_LAT-1];
   assign res_end = end_pipe[RES_LAT-1];
   assign {res_end_pulse, res_end_samples, res_end_windows, res_end_flags} = end_payload[RES_LAT-1];
 

@@ -58,7 +58,8 @@ module pca_tb;
 
   // Registers
   localparam logic [15:0] ADDR_ID = 16'h0000;
-  localparam logic [15:0] ADDR_WINDOW_LENGTH = 16'h0002;
+  localparam logic [15:0] ADDR_WINDOW = 16'h0002;
+  localparam logic [15:0] ADDR_UNASSIGNED = 16'h0003;
   localparam logic [15:0] ADDR_STATS_PULSES = 16'h0004;
   localparam logic [15:0] ADDR_STATUS = 16'h0005;
   localparam logic [15:0] ADDR_DROP_COUNT = 16'h0006;
@@ -608,6 +609,7 @@ module pca_tb;
     case (address)
       0: return 32'hFFFF_FFFF;
       1: return 32'h0000_0001;
+      2: return 32'h01FF_01FF;
       default: return 32'h0000_01FF;
     endcase
   endfunction
@@ -616,8 +618,7 @@ module pca_tb;
     case (address)
       0: return 32'h5043_4131;
       1: return 32'h0;
-      2: return 32'd64;
-      3: return 32'd32;
+      2: return 32'h0020_0040;
       default: return 32'd256;
     endcase
   endfunction
@@ -628,7 +629,8 @@ module pca_tb;
   endfunction
 
   function automatic bit tracked(logic [15:0] address);
-    return address <= ADDR_STATS_PULSES || (address >= ADDR_REFERENCE && address < ADDR_REFERENCE + 2048);
+    return (address <= ADDR_STATS_PULSES && address != ADDR_UNASSIGNED) ||
+           (address >= ADDR_REFERENCE && address < ADDR_REFERENCE + 2048);
   endfunction
 
   function automatic logic [31:0] tracked_mask(logic [15:0] address);
@@ -667,7 +669,8 @@ module pca_tb;
 
   task automatic check_scoreboard();
     for (int address = 0; address <= 4; address++)
-      check_scoreboard_word(16'(address));
+      if (tracked(16'(address)))
+        check_scoreboard_word(16'(address));
     for (int word = 0; word < 2048; word++)
       if (reference_written[word])
         check_scoreboard_word(ADDR_REFERENCE + 16'(word));
@@ -821,8 +824,8 @@ module pca_tb;
         allowed = {old_value, data};
     end
     settle_word(address, allowed);
-    if (clk_reset && address != ADDR_WINDOW_LENGTH)
-      check_scoreboard_word(ADDR_WINDOW_LENGTH);
+    if (clk_reset && address != ADDR_WINDOW)
+      check_scoreboard_word(ADDR_WINDOW);
   endtask
 
   // Release or assert the ring reset at one byte of a frame
@@ -1286,7 +1289,8 @@ module pca_tb;
         OP_CHECK_DROPS: check_drops();
         OP_CHECK_REGISTERS: begin
           for (int register = 0; register <= 4; register++)
-            check_scoreboard_word(16'(register));
+            if (tracked(16'(register)))
+              check_scoreboard_word(16'(register));
         end
         OP_RESET_TRIAL: reset_trial(argument & 3, argument[2], address, data, (argument >> 8) & 8'hFF);
         OP_RING_RESET_FRAME: begin

@@ -14,8 +14,7 @@ ID_VALUE = 0x50434131
 
 ADDR_ID = 0x0000
 ADDR_CONTROL = 0x0001
-ADDR_WINDOW_LENGTH = 0x0002
-ADDR_WINDOW_STRIDE = 0x0003
+ADDR_WINDOW = 0x0002
 ADDR_STATS_PULSES = 0x0004
 ADDR_STATUS = 0x0005
 ADDR_DROP_COUNT = 0x0006
@@ -100,11 +99,9 @@ class Regs:
             if data & 2:
                 self.stats.arm(self.pulses)
             return STATUS_OK
-        if addr == ADDR_WINDOW_LENGTH:
+        if addr == ADDR_WINDOW:
             self.length = data & 0x1FF
-            return STATUS_OK
-        if addr == ADDR_WINDOW_STRIDE:
-            self.stride = data & 0x1FF
+            self.stride = (data >> 16) & 0x1FF
             self.stride_sq = (self.stride * self.stride) & 0x1FFFF
             return STATUS_OK
         if addr == ADDR_STATS_PULSES:
@@ -127,8 +124,7 @@ class Regs:
         values = {
             ADDR_ID: ID_VALUE,
             ADDR_CONTROL: self.enable | (int(bool(self.stats.armed)) << 1),
-            ADDR_WINDOW_LENGTH: self.length,
-            ADDR_WINDOW_STRIDE: self.stride,
+            ADDR_WINDOW: (self.stride << 16) | self.length,
             ADDR_STATS_PULSES: self.pulses,
             ADDR_STATUS: self.status(),
             ADDR_DROP_COUNT: self.drop_count,

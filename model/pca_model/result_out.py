@@ -29,11 +29,13 @@ def window_record(pulse, position, measured, amplitude, residual, phase, freq, e
     return [beat0, beat1, beat2]
 
 
-def pulse_record(pulse, windows, samples, flags, end_phase, end_freq):
+def pulse_record(pulse, windows, samples, flags, end_phase, end_freq, length, stride):
     beat0 = (PULSE_TYPE << 60) \
         | ((pulse & 0xFF) << 52) \
         | ((windows & 0xFF) << 44) \
         | ((samples & 0xFFF) << 32) \
+        | ((length & 0x1FF) << 16) \
+        | ((stride & 0x1FF) << 4) \
         | (flags & 0x3)
     beat1 = ((end_freq & 0xFFFFFFFF) << 32) | (end_phase & 0xFFFFFFFF)
     return [beat0, beat1]

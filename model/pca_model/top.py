@@ -95,7 +95,8 @@ class Pca:
         end_phase = estimate["phase"] if estimate else 0
         end_freq = estimate["freq"] if estimate else 0
         records.append(tuple(result_out.pulse_record(
-            event["pulse"], len(windows), event["samples"], event["flags"], end_phase, end_freq)))
+            event["pulse"], len(windows), event["samples"], event["flags"], end_phase, end_freq,
+            pulse["length"], pulse["stride"])))
         self.regs.pulse_ended()
         self.pulse = None
         return records

@@ -181,8 +181,7 @@ module latency_netlist_tb;
   endtask
 
   task automatic measure_fit(input int length, input int stride, input int samples);
-    ring_write(16'h0002, length);
-    ring_write(16'h0003, stride);
+    ring_write(16'h0002, (stride << 16) | length);
     fit_count = 0;
     fit_min = 1000;
     fit_max = -1;
@@ -210,8 +209,7 @@ module latency_netlist_tb;
     $display("latency: loading %0d reference words", REFERENCE_WORDS);
     for (int index = 0; index < REFERENCE_WORDS; index++)
       ring_write(16'h1000 + 16'(index), reference_word(index));
-    ring_write(16'h0002, 32);
-    ring_write(16'h0003, 16);
+    ring_write(16'h0002, (16 << 16) | 32);
     ring_write(16'h0001, 1);
 
     $display("latency: path | stride | count | min | max | expected | result");
