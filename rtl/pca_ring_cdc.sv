@@ -62,7 +62,8 @@ module pca_ring_cdc (
   logic          ack;
   logic [2:0]    hold_count;
   logic          clk_reset_hold;
-  logic          clk_reset_seen;
+  logic          hold_seen;
+  logic          reset_seen;
   logic [1:0]    answer_status;
   logic [31:0]   answer_rdata;
   logic          copy_clock;
@@ -72,7 +73,7 @@ module pca_ring_cdc (
   logic          answer;
 
   // Synchronize the acknowledge and the sample-clock reset
-  // Both read as high during a ring reset, so the ring side waits for two low samples of each.
+  // All read as high during a ring reset, so the ring side waits for two low samples of each.
   pca_sync #(
     .RESET_VALUE (1'b1)
   ) u_sync_ack (
@@ -87,9 +88,23 @@ module pca_ring_cdc (
   ) u_sync_clk_reset (
     .clk (ring_clk),
     .rst (ring_rst),
-    .d   (clk_reset_seen),
-    .q   (clk_in_reset)
+    .d   (clk_reset_hold),
+    .q   (hold_seen)
   );
+
+  // Synchronize the reset itself as well
+  // It is high from the moment rst_n falls, also while clk is stopped, when the stretch below cannot
+  // follow it yet. The stretch then keeps the ring side waiting after the release.
+  pca_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_sync_clk_rst (
+    .clk (ring_clk),
+    .rst (ring_rst),
+    .d   (clk_rst),
+    .q   (reset_seen)
+  );
+
+  assign clk_in_reset = hold_seen | reset_seen;
 
   // Decode the ring-side events
   assign new_request    = ring_req_start | pending;
@@ -277,10 +292,5 @@ module pca_ring_cdc (
       clk_reset_hold <= (hold_count != 3'd0);
     end
   end
-
-  // Show the reset to the ring side at once
-  // The reset output is high from the moment rst_n falls, also while clk is stopped, and the stretch
-  // takes over at the first clk edge, so the OR is glitch-free.
-  assign clk_reset_seen = clk_rst | clk_reset_hold;
 
 endmodule

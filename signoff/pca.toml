@@ -57,7 +57,7 @@ reason = "The scan chains are stitched by location after the first global placem
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "The sample clock's reset is asserted and released through its two-flop synchronizer."
+reason = "The sample clock's reset is asserted at once and released through its two-flop synchronizer, whose output every flop of the domain takes as a synchronous reset."
 
 [[crossing]]
 scheme = "reset"
@@ -75,9 +75,9 @@ reason = "The scan enable changes only while the tester has stopped both clocks.
 # Ring access handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_cdc.*"]
-to = ["u_ring_cdc.u_sync_req.*", "u_ring_cdc.u_sync_ack.*", "u_ring_cdc.u_sync_clk_reset.*"]
-reason = "Four-phase request and acknowledge, and the sample clock's reset seen by the ring, each through a two-flop synchronizer."
+from = ["u_ring_cdc.*", "u_clk_reset.*"]
+to = ["u_ring_cdc.u_sync_req.*", "u_ring_cdc.u_sync_ack.*", "u_ring_cdc.u_sync_clk_reset.*", "u_ring_cdc.u_sync_clk_rst.*"]
+reason = "Four-phase request and acknowledge, and the sample clock's reset and its stretch seen by the ring, each through a two-flop synchronizer."
 
 [[crossing]]
 scheme = "qualified"
