@@ -1,9 +1,13 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, by reading alone, before the RTL was written. Each row gives the failing case,
-its severity, the change made to the plan (or the reason for none) and the test or run in this repository that covers it. Bench runs
-are named by their plusargs (``pca_tb +test=NAME``). A row whose test has not passed yet is listed under "Open" in the README.
+The design was reviewed three times against the requirements, each time by reading alone and with nothing run. The plan was reviewed
+twice before the RTL was written. For the third review, the changes made after the first review were read against the requirements
+once more: three-beat window records with energies, ACC_COUNT = 8, the synchronous sample-clock reset, the output FIFO's drop rule,
+zero reads of unreached statistics positions, pulse markers through the pipeline, L and S taken at pulse start, and the ring node's
+FIFO. Each row gives the failing case, its severity, the change made (or the reason for none) and the test or run in this repository
+that covers it. Bench runs are named by their plusargs (``pca_tb +test=NAME``). A row whose test has not passed yet is listed under
+"Open" in the README.
 
 First review
 ------------
@@ -65,7 +69,8 @@ First review
    * - 8
      - An asynchronous reset at a macro's port-0 flops could write a wrong word, because timing checks only the release.
      - medium
-     - The sample domain's reset is synchronous in both directions (second review, case 1), so macro pins change only at clock edges.
+     - Every flop of the sample domain takes a synchronous reset (second review, case 1, and third review, case 4), so macro pins
+       change only at clock edges.
        SRAM contents survive a reset of either domain.
      - ``macro_reset``, and the timing report through every macro input pin
    * - 9
@@ -102,8 +107,10 @@ Second review
      - A reset that asserts asynchronously reaches the macro-pin flops at an untimed moment along the strip, so address and select flops
        can disagree for one edge and write a wrong word.
      - high
-     - Every control flop of the sample domain takes a synchronous reset whose assertion is synchronized too, timed as an ordinary path.
-       The minimum length of ``rst_n`` includes the synchronizer.
+     - Every control flop of the sample domain takes a synchronous reset, timed as an ordinary path. Its assertion was synchronized too
+       until the third review (case 4) let the synchronizer clear at once. An edge that the assertion reaches at some flops and not at
+       others then makes a whole SRAM access or none, because the address and data flops of every macro port have no reset and its
+       select and write flops reset to no access. The minimum length of ``rst_n`` includes the synchronizer.
      - ``macro_reset``, and timing of the reset as a ``clk`` path
    * - 2
      - The plan left open what happens when the output FIFO fills while the host holds ``m_axis_tready`` low.
@@ -135,3 +142,51 @@ Second review
      - Responses are as long as their requests, passing frames wait in a 32-byte FIFO, responses go only between frames, and the longest
        pass-through delay is specified.
      - ``ring``
+
+Third review
+------------
+
+Each case was first run as a directed test on the design as it stood. The figures before and after the fix are those of that test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Window 0's residual is its absolute phase, because the fit predicts 0 at a pulse start. A train of 256 pulses coherent at
+       180 degrees plus or minus 1 wrapped position 0 between about +2,036 and -2,036 and reported 179.42 degrees rms, where the same
+       pulses at 0 degrees reported 0.68 degrees.
+     - medium
+     - Position 0 of the statistics takes the residual of its first update in a run as the run's reference, and sums every residual
+       minus it, modulo a full turn. Window records keep the fit's residual. Position 0 now reports 1.10 and 1.03 degrees rms.
+     - ``coherent`` (position 0 at 180 and at 0 degrees, held to 3 degrees rms)
+   * - 2
+     - L and S took two ring writes. Writing S first made a pair that was illegal for the pulses in between and set
+       STATUS.config_error for a correct procedure, and writing L first gave them an unintended legal pair. No record named the pair of
+       a pulse, so a statistics run across the change summed two geometries at one position unseen.
+     - medium
+     - L and S share the WINDOW register and change in one write, with the stride's square. Each pulse record carries the pair its
+       pulse used. The specification tells you to arm a new run after a change.
+     - ``config`` (one write from (256, 32) to (128, 16) inside a pulse during a run), latency record
+   * - 3
+     - A reset of the sample domain alone withdrew ``m_axis_tvalid`` two edges after ``rst_n`` fell, with beat 0 of a record taken and
+       beat 1 waiting. A host not reset with it then saw four beats and one ``tlast``.
+     - medium
+     - None in the logic, since a reset cannot wait for a host that may never take a beat. ``rst_n`` is the reset of the stream at both
+       ends, as AXI4-Stream has one reset for master and slave. The interface description tells you to reset the host's receiver with
+       it and to discard the partial record. ``m_axis_tvalid`` now falls as soon as ``rst_n`` does (case 4).
+     - ``backpressure`` (beat 0 taken, reset with beat 1 waiting, whole records after the release)
+   * - 4
+     - The synchronous sample-domain reset needed ``clk`` to run. A power-on reset that ended before the first ``clk`` edge reset no
+       flop, so ``m_axis_tvalid`` could be high in reset, ring reads went unanswered, and the output sent beats from its power-up
+       state.
+     - medium
+     - The synchronizer clears as soon as ``rst_n`` falls and releases at the second ``clk`` edge after it rises. Every flop behind it
+       keeps its synchronous reset, so macro pins still change only on clock edges. The ring side synchronizes the reset itself beside
+       its stretch, so it answers status 0x01 while ``clk`` is stopped.
+     - ``power_on`` (``clk`` held still through a 10 us reset, from a random start)

@@ -51,9 +51,10 @@ A beat is accepted in every clock with ``s_axis_tvalid`` high. ``s_axis_tuser`` 
 * Markers on a beat with ``s_axis_tvalid`` low have no effect.
 * The enable is read only at a pulse start, so a pulse that started runs to its end.
 
-The window length, stride and stride square that stand in the registers when a pulse starts are used for the whole pulse. A pair is
-legal when 32 <= L <= 256, 16 <= S <= 256 and L <= ACC_COUNT x S. If the pair is illegal when a pulse starts, that pulse uses the last
-legal pair and STATUS.config_error is set. The pair after reset, L = 64 and S = 32, is legal.
+The window length L and the stride S that stand in WINDOW when a pulse starts are used for the whole pulse, together with the
+stride's square. One write sets both, so a pulse always uses a pair that was written as a pair. A pair is legal when 32 <= L <= 256,
+16 <= S <= 256 and L <= ACC_COUNT x S. If the pair is illegal when a pulse starts, that pulse uses the last legal pair and
+STATUS.config_error is set. The pair after reset, L = 64 and S = 32, is legal. The pulse record names the pair that its pulse used.
 
 Records
 -------
@@ -72,7 +73,7 @@ Beat   Bits      Field
 0      [51]      0
 0      [50:44]   Window position w
 0      [43:32]   Amplitude, unsigned
-0      [31:20]   Residual phase, signed, full turn 4,096
+0      [31:20]   Residual phase, signed, full turn 4,096 (for window 0, its measured phase)
 0      [19:16]   0
 0      [15:0]    Measured window phase, full turn 65,536
 1      [63:32]   Frequency estimate omega, signed, full turn 2^32 per sample
@@ -93,7 +94,11 @@ Beat   Bits      Field
 0      [59:52]   Pulse number
 0      [51:44]   Windows produced
 0      [43:32]   Samples taken, 1 to 2,048
-0      [31:2]    0
+0      [31:25]   0
+0      [24:16]   Window length L of the pulse
+0      [15:13]   0
+0      [12:4]    Stride S of the pulse
+0      [3:2]     0
 0      [1]       The pulse was ended by a start marker
 0      [0]       Samples past 2,048 were dropped
 1      [63:32]   Last frequency estimate of the pulse, 0 if it had no window
@@ -105,7 +110,7 @@ while ``m_axis_tvalid`` is low. The output FIFO holds 32 beats.
 A record enters it only if all its beats fit, three for a window record and two for a pulse record. The beats are counted at the
 start of the clock in which the record is offered, so a beat that leaves in that clock makes no room. Otherwise the whole record is
 dropped, STATUS.record_dropped is set and DROP_COUNT increments. The pipeline never waits for the host, so a host that stops reading
-loses whole records and never a part of one.
+loses whole records and never a part of one. A reset of the sample domain is the one exception, described under Resets.
 
 Register ring
 -------------
@@ -150,8 +155,7 @@ Address         Name              Access   Reset       Content
 =============== ================= ======== =========== ================================================================================
 0x0000          ID                RO       0x50434131  Block identifier
 0x0001          CONTROL           RW       0           [0] enable; [1] arm a statistics run (reads 1 while armed)
-0x0002          WINDOW_LENGTH     RW       64          L in [8:0]
-0x0003          WINDOW_STRIDE     RW       32          S in [8:0]; the write also computes S squared
+0x0002          WINDOW            RW       0x00200040  L in [8:0], S in [24:16]; one write sets both and computes S squared
 0x0004          STATS_PULSES      RW       256         N in [8:0], 1 to 256; 0 or more than 256 counts as 256
 0x0005          STATUS            RO, W1C  0           [0] stats done, [1] stats running, [2] stats armed, [8] record dropped,
                                                        [9] config error, [10] marker error; bits 8 to 10 clear when written with 1
@@ -159,12 +163,18 @@ Address         Name              Access   Reset       Content
 0x0007          PULSE_COUNT       RO       0           Pulses ended since reset, wrapping
 0x0008          STATS_COUNT       RO       0           Pulses accumulated in the current or last statistics run
 0x1000-0x17FF   REFERENCE         RW       kept        Reference sample k at 0x1000 + k: I in [15:0], Q in [31:16], signed
-0x2000-0x20FF   STATS_PHASE       RO       0           Position w: 0x2000 + 2w sum of residual phase (signed), 0x2001 + 2w sum of squares
+0x2000-0x20FF   STATS_PHASE       RO       0           Position w: 0x2000 + 2w sum of residual phase (signed), 0x2001 + 2w sum of
+                                                       squares; position 0 sums the phase relative to the run's first window 0
 0x2100-0x21FF   STATS_AMPLITUDE   RO       0           Position w: 0x2100 + 2w sum of amplitude, 0x2101 + 2w sum of squares
 =============== ================= ======== =========== ================================================================================
 
-An access to any other address, or a write to a read-only address other than STATUS and DROP_COUNT, answers status 0x02 and changes
-nothing. Bits of a register that are not listed read 0 and ignore writes.
+An access to any other address, 0x0003 included, or a write to a read-only address other than STATUS and DROP_COUNT, answers status
+0x02 and changes nothing. Bits of a register that are not listed read 0 and ignore writes.
+
+Window 0 has no prediction, because the fit starts each pulse afresh, so its residual is its measured phase. The statistics refer it to
+the run instead: the first update of position 0 in a run keeps its residual as the run's reference and adds 0, and every later update of
+position 0 adds its residual minus the reference, modulo a full turn of 4,096. Position 0 therefore sums the pulse-to-pulse phase of
+window 0 whatever its absolute phase. The reference is taken again in every run.
 
 Where requests meet
 -------------------
@@ -193,8 +203,11 @@ Where requests meet
      - Arms a new run, which starts at the next pulse start that reaches the statistics unit and clears the old run's sums.
    * - Ring read of statistics during a run
      - Returns sums that may cover different pulse counts. Positions not yet updated in the run read 0.
-   * - Ring write of WINDOW_LENGTH, WINDOW_STRIDE or CONTROL.enable during a pulse
+   * - Ring write of WINDOW or CONTROL.enable during a pulse
      - Takes effect at the next pulse start.
+   * - Ring write of WINDOW during a statistics run
+     - The run goes on, and its positions sum windows of both pairs from the next pulse start on. The pulse records show where the
+       pair changed. Arm a new run after changing the pair.
    * - Output FIFO full while records are due
      - The record is dropped whole, with STATUS.record_dropped and DROP_COUNT.
    * - Window record and pulse record due in the same clock
@@ -213,12 +226,23 @@ Reset            Effect
 ================ ===================================================================================================================
 ``rst_n``        Clears the sample domain: pulses in progress, the pipeline, the output FIFO, the statistics run state and the
                  registers, which return to their reset values. Every statistics position is marked, so statistics read 0 until a new
-                 run updates them. The reference words are kept. The reset takes effect at the second ``clk`` edge after ``rst_n``
-                 falls and ends at the second edge after it rises. In between, samples are ignored and ``m_axis_tvalid`` is low.
+                 run updates them. The reference words are kept. The reset asserts as soon as ``rst_n`` falls, and
+                 ``m_axis_tvalid`` falls with it. Every flop that it clears does so at the first or second ``clk`` edge after the
+                 fall. The reset ends at the second ``clk`` edge after ``rst_n`` rises. In between, samples are ignored and
+                 ``m_axis_tvalid`` is low.
 ``ring_rst_n``   Clears the ring node and the ring side of the access handshake. It asserts at once and ends at the second
                  ``ring_clk`` edge after ``ring_rst_n`` rises. ``ring_out_valid`` is low during the reset, a frame in flight is lost,
                  and after the reset the node ignores input until ``ring_in_valid`` has been low for one clock.
 ================ ===================================================================================================================
+
+``clk`` need not run while ``rst_n`` is low. A reset that ends before ``clk`` starts, as at power-on while the down-converter is itself
+in reset, holds the sample domain in reset until the second ``clk`` edge. ``m_axis_tvalid`` is low from the moment ``rst_n`` falls, ring
+accesses are answered at once with status 0x01, and every flop that the reset clears does so at the first ``clk`` edge. The reference
+words are unknown after power-on, so load them once ``clk`` runs.
+
+``rst_n`` is also the reset of the record stream at both of its ends, since AXI4-Stream has one reset for master and slave. Reset the
+host's receiving interface with ``rst_n`` as well. A reset withdraws ``m_axis_tvalid`` also between two beats of a record, and the beats
+of that record that the host has already taken must be discarded. The first beat after the reset is the first beat of a record.
 
 Accesses in flight:
 
@@ -233,10 +257,11 @@ Accesses in flight:
 
 Minimum lengths:
 
-* ``rst_n`` must stay low for at least 4 ``clk`` periods (50 ns). The synchronizer's first stage needs ``rst_n`` low across one clock
-  edge with setup and hold met, which takes just over one period. Once the synchronized reset is high, every control flop of the domain
-  clears at the next edge, and the ring side catches even a one-clock reset because of the stretch above. The four periods leave a
-  margin of two periods on the edge that samples the reset.
+* ``rst_n`` must stay low for at least 4 ``clk`` periods (50 ns), with ``clk`` running or not. The synchronizer clears as soon as
+  ``rst_n`` falls and keeps the reset high until the second ``clk`` edge after ``rst_n`` rises, so every control flop of the domain sees
+  the reset at two edges at least, where one clears it. The ring side sees the reset at once, and for 6 ``clk`` periods after it ends by
+  the stretch above, which is longer than one ``ring_clk`` period. The clear needs far less than 50 ns, and the four periods are kept as
+  its margin.
 * ``ring_rst_n`` must stay low for at least 3 ``ring_clk`` periods (150 ns), which is at least two ring clocks plus three sample clocks.
   The reset asserts asynchronously, so one ring period would clear the domain. After the release the ring side keeps its request low for
   at least 150 ns (two release edges and two samples of the acknowledge), which the sample side sees within three of its clocks, so the

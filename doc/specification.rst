@@ -42,6 +42,7 @@ A sample holds a signed 12-bit I and Q. A pulse begins at a sample marked first 
 pulse is the k-th accepted sample after its first, counting from 0. A pulse holds at most 2,048 samples, and later samples of the
 same pulse are dropped and flagged. The window length L, the stride S and the stride's square are copied together when a pulse
 starts and stay with that pulse through the whole pipeline, so configuration writes during traffic take effect at the next pulse.
+L and S share one register, so one write changes both, and the pulse record names the pair that its pulse used.
 The interface description gives the outcome of missing, doubled and misplaced markers.
 
 Correlation
@@ -111,8 +112,9 @@ For each window result:
    M_2 += 2 S M_1 + S^2 W and M_1 += S W, which is where S squared is used.
 
 The state is cleared at each pulse start. With the prior, the first window sets phi0 exactly and omega to 0, and the second sets
-omega to the step between the two windows within 2^-15 of a turn per sample. The residual that enters the statistics is e shifted
-right by 4, a signed 12-bit number with a full turn equal to 4,096. The estimates leave as phi0 with a full turn equal to 2^32 and
+omega to the step between the two windows within 2^-15 of a turn per sample. The residual is e shifted right by 4, a signed 12-bit
+number with a full turn equal to 4,096. The prediction for window 0 is 0, so its residual is its measured phase, and the statistics
+refer it to the run. The estimates leave as phi0 with a full turn equal to 2^32 and
 omega in the same unit per sample.
 
 Fit arithmetic
@@ -152,13 +154,19 @@ statistics run covers a programmed count N of 1 to 256 pulses:
    marked.
 #. A position's first update in the run writes its value and square in place of the old sums and clears the mark. Later updates
    add.
+#. Position 0 takes the residual of its first update in the run as the run's reference. Each of its updates enters the residual minus
+   the reference, modulo 4,096, so the first enters 0 and position 0 sums the pulse-to-pulse phase of window 0.
 #. The end marker of each pulse that started inside the run increments the count. When the count reaches N the run stops and the
    done status is set.
 
 The markers travel through the pipeline in order with the window results, so a window of a pulse always belongs to the run in which
 its pulse started, whatever the gap between pulses. A read of a word whose position is still marked returns 0, so a position that
 a run never reached reads 0 and not an older run's sum. Marks are set by reset. Reads are meant for after done. A read during a run
-returns sums that may cover different pulse counts.
+returns sums that may cover different pulse counts. A run that spans a change of L and S sums windows of both pairs at one position,
+so arm a new run after a change.
+
+The reference of position 0 matters because window 0 has no prediction. Without it, a train coherent at 180 degrees wraps window 0
+between +2,048 and -2,048 and reports about 180 degrees rms at position 0, however small its jitter.
 
 Each window costs each statistics bank two reads and two writes on port 0 within the 16 clocks that the window occupies. Ring reads
 use the clocks left over. Port 1 of the statistics banks is deselected.
@@ -226,10 +234,14 @@ Clocks, resets and test
 asynchronous. A ring access crosses to ``clk`` by a four-phase request and acknowledge handshake through two-flop synchronizers.
 Its held address, data, command and read-data registers have no reset and load only while request and acknowledge are both low.
 
-The sample domain's reset is synchronous. ``rst_n`` is sampled by a two-flop synchronizer, and its output resets every control flop
-of the domain at a clock edge, both when it asserts and when it releases. No flop that drives a macro pin, and no flop that feeds
-one, can therefore change between clock edges, and a reset can never write a wrong SRAM word. The reset takes effect 2 clocks after
-``rst_n`` falls. The ring domain's reset asserts asynchronously and releases through a two-flop synchronizer. With ``test_mode``
+The sample domain's control flops take a synchronous reset. Its synchronizer clears both of its flops as soon as ``rst_n`` falls and
+releases through them at the second ``clk`` edge after ``rst_n`` rises, and its output resets every control flop at a clock edge. No
+flop that drives a macro pin, and no flop that feeds one, can therefore change between clock edges. Where the assertion reaches some
+flops one edge before others, each of them takes either its reset value or its normal next value. The select and write flops of every
+macro port reset to no access and the address and data flops have no reset, so that edge makes either a whole access or none, and a
+reset can never write a wrong SRAM word. The reset needs no running ``clk`` while ``rst_n`` is low. A reset that ends before ``clk``
+starts still holds the domain in reset until the second edge, and the ring side and ``m_axis_tvalid`` see it from the moment ``rst_n``
+falls. The ring domain's reset asserts asynchronously and releases through a two-flop synchronizer. With ``test_mode``
 high both synchronizers are bypassed and the ports drive the resets directly.
 
 A reset of one domain alone clears only that domain. The interface description gives what each reset does to accesses in flight,
