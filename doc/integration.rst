@@ -33,13 +33,13 @@ File                        Content
 Figures given for route-4 were measured on the layout of that run, signed off with a die of 4,223.72 x 1,224.00 um before the
 outline below was fixed. ``make handoff`` measures them again on the layout that it reads and writes them to ``pca_views.txt``.
 
-Both netlists leave out the tap, decap and fill cells, which have supply pins only, in the same way as sign-off's LVS netlist. The
+Both netlists leave out the tap, decap and fill cells, which have supply pins only, as the netlists that sign-off writes from the layout do. The
 parasitics are extracted with the PDK's maximum, nominal and minimum rules and via resistances, in the same way and with the same
 extractor as sign-off, and on layout route-4 they equal sign-off's own parasitics net by net.
 
 The constraints were read on the routed block with its parasitics at all three corners and written out again by the timing tool.
-Every port budget therefore names its reference register by pin, and the files read in any SDC reader without the procedures that the
-project's own constraint files source. On route-4, read into OpenROAD with the matching parasitics, they gave sign-off's worst setup
+Every port budget therefore names its reference register by pin, and the files need none of the procedures that the project's own
+constraint files source. On route-4, read into OpenROAD with the matching parasitics, they gave sign-off's worst setup
 and hold slack in both modes within 2 ps at ss and ff.
 
 Outline and placement
@@ -246,14 +246,20 @@ gives what each reset does to accesses in flight.
 ================ ============================= =====================================================================================
 Reset            Minimum length                Clocks
 ================ ============================= =====================================================================================
-``rst_n``        4 ``clk`` periods (50 ns)     The reset acts at ``clk`` edges, so ``clk`` must run while ``rst_n`` is low. It
-                                               takes effect at the second edge after ``rst_n`` falls and ends at the second edge
-                                               after it rises.
+``rst_n``        4 ``clk`` periods (50 ns)     ``clk`` need not run while ``rst_n`` is low. The reset asserts as soon as ``rst_n``
+                                               falls, with ``m_axis_tvalid`` low from that moment, and ends at the second ``clk``
+                                               edge after ``rst_n`` rises.
 ``ring_rst_n``   3 ``ring_clk`` periods        The reset asserts at once, without a clock, and ends at the second ``ring_clk``
                  (150 ns)                      edge after ``ring_rst_n`` rises, so ``ring_clk`` must run for the release.
 ================ ============================= =====================================================================================
 
-The two resets need no order between them. Both reset inputs pass a two-flop synchronizer, so you can drive them from any clock or none.
+A reset that ends before ``clk`` starts, as at power-on while the down-converter is itself in reset, holds the sample domain in reset
+until the second ``clk`` edge. The SRAM contents are unknown after power-on, so load the reference over the ring once ``clk`` runs.
+The two resets need no order between them, and each passes a synchronizer of its own domain, so you can drive them from any clock or
+none.
+
+``rst_n`` is also the reset of the record stream at both of its ends, so reset the host's receiving interface with it. A reset can
+withdraw ``m_axis_tvalid`` between two beats of a record, and the host must then discard the beats of that record that it has taken.
 
 Test
 ----
