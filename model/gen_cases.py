@@ -991,6 +991,10 @@ def window_pair_change(case):
             case.write(WINDOW, window_pair(128, 16))
             case.pulse(signal[100:], first=False, gap=20)
             case.sync()
+
+            # Start the new pair with a one-sample pulse, whose record takes the pair from its own start
+            case.beat(1, 3, 0x00170017)
+            case.idle(40)
         else:
             case.pulse(signal, gap=20)
     case.sample_point()
@@ -1008,7 +1012,7 @@ def window_pair_change(case):
         beat0 = word & ((1 << 64) - 1)
         if beat0 >> 60 == 2:
             pairs.append((((beat0 >> 16) & 0x1FF, (beat0 >> 4) & 0x1FF), (beat0 >> 44) & 0xFF))
-    assert pairs == [((256, 32), 2)] * 4 + [((128, 16), 11)] * 4, pairs
+    assert pairs == [((256, 32), 2)] * 4 + [((128, 16), 0)] + [((128, 16), 11)] * 4, pairs
 
 
 def run_power_on():
