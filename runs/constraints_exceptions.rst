@@ -55,6 +55,11 @@ Timed endpoints, sign-off's count        54,813 (signoff-3, route-4)      43,604
 Endpoints behind ``scan_en``, func       10,749                           none
 ======================================== ================================ ================================
 
+The sign-off configuration no longer lists ``scan_en`` as a static crossing, since both modes now hold it constant. The crossing
+check (``signoff run signoff/pca.toml --only crossings``), run on route-4's layout with the present constraints, found no crossing
+from ``scan_en`` without the entry and took the entry on its reason alone with it. Its one failure in both runs was the
+synchronizer entry of the access crossing, whose reset synchronizer the later RTL renamed, so that layout no longer matches it.
+
 The sign-off figures before and after come from different runs. The early run
 (``signoff run signoff/pca.toml --early build/phys/place.def``) reads the constraints with ideal clocks and no parasitics, and its
 exceptions, constrained and sdc checks passed. The whole run on the routed layout was not made here.

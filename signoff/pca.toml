@@ -65,13 +65,6 @@ from = ["ring_rst_n"]
 modes = ["func"]
 reason = "The ring clock's reset is asserted at once and released through its two-flop synchronizer."
 
-# Scan enable
-[[crossing]]
-scheme = "static"
-from = ["scan_en"]
-modes = ["func"]
-reason = "The scan enable changes only while the tester has stopped both clocks."
-
 # Ring access handshake
 [[crossing]]
 scheme = "synchroniser"
