@@ -646,16 +646,20 @@ def run_collision():
     case.drain()
     case.op(OP_FIGURES, argument=1)
 
-    # Write word k on the clock that its read reaches the bank
-    sweep = 28
-    for word in (0, 255, 256, 2047):
+    # Write word k on the clock that its read reaches the bank, in every bank
+    # Windows of 32 samples at a stride of 256 end just past a word near the head of banks 1 to 6, so those pulses stay
+    # short and give few records. Word 255 needs the stride of 16, and word 2047 a window that ends on it.
+    sweep = 20
+    for word in (0, 255, 256, 514, 771, 1028, 1285, 1542, 2047):
         if word == 2047:
             case.configure(256, 256)
-        else:
+        elif word == 255:
             case.configure(32, 16)
+        else:
+            case.configure(32, 256)
         signal = case.signal(min(2048, word + 32))
         for step in range(sweep):
-            collision_attempt(case, word, signal, step, word + 24)
+            collision_attempt(case, word, signal, 4 + step, word + 24)
         case.op(OP_SWEEP_CHECK, argument=sweep)
         case.read(REFERENCE + word)
 
