@@ -728,6 +728,17 @@ def run_stats():
     for address in (0, 1, 0x100, 0x101, 2, 0x102):
         case.read(STATS + address)
 
+    # A run length of 264 counts as 256, so the run stops after 256 of 260 short pulses
+    case.write(STATS_PULSES, 264)
+    case.write(CONTROL, 3)
+    case.sync()
+    for index in range(260):
+        case.pulse([(100 + index, -100 - index)] * 4)
+    case.sample_point()
+    case.drain()
+    case.read(STATUS)
+    case.read(STATS_COUNT)
+
     # Pulses 32 clocks apart across run boundaries
     case.write(STATS_PULSES, 5)
     case.write(CONTROL, 3)
