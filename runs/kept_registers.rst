@@ -96,7 +96,9 @@ Bench (15 runs)                                          pass               pass
 Placed netlist proved equal to the RTL                   yes                yes
 ======================================================== ================== ==================
 
-The block now stores 99 fewer register bits and 2,093 um2 less cell area. The cell count rose by 32, since synthesis draws the
+The block now stores 99 fewer register bits and 2,093 um2 less cell area. Besides the 60 bits of the two lists, 39 went with
+them: bit 0 of the stride square at its 35 places, and the four even bits of the shifted second moment's low byte, which the
+stage markers now give. The cell count rose by 32, since synthesis draws the
 logic anew after any change of the text. After the first removal alone, the kept netlist held 39,489 cells and 10,520
 registers.
 
@@ -110,9 +112,10 @@ What failed or was not checked
 
 - ``make equivalence`` failed once in each new build folder: the make call reads the list of SRAM views before its own setup
   step writes it, so the reference was written without the SRAM views. The second call in the same folder passed.
-- The bench and the equivalence check show that the new RTL does what it did. A direct proof of the new netlist against the
-  frozen RTL was tried and ended with no answer, because the registers that were removed leave the two designs without a
-  pairing of their registers.
+- The bench and the equivalence check show that the new RTL does what it did. A direct proof of the new placed netlist against
+  the frozen RTL was tried twice and ended with no answer both times. From free start states it found no pairing of the
+  registers, since the removed bits leave registers of the frozen RTL without a partner. From both resets held for 8 clocks it
+  ran out of its 25-minute budget with no difference found.
 - By reading, bit 23 of ``er_high_i`` and ``er_high_q`` in the correlator is always 0 too, since a 16-bit word times its own
   high byte is never negative and below 2^23. The search did not find it, so it was left as it stands.
 - The 95 register bits that nothing reads have no cell under either policy and were not part of this search.
