@@ -50,7 +50,15 @@ def random_address(rng):
 
 def random_data(rng):
     return rng.choice([0, 0xFFFFFFFF, 1, 2, 3, 0x100, 0x200, 0x400, 0x700, 16, 32, 256, 257, 511,
-                       rng.randrange(512), rng.getrandbits(32)])
+                       rng.randrange(512), rng.getrandbits(32), window_pair(rng), window_pair(rng)])
+
+
+# Give a WINDOW word, S in bits 24:16 and L in bits 8:0, with other bits set at times
+def window_pair(rng):
+    length = rng.choice([32, 64, 256, rng.randrange(512)])
+    stride = rng.choice([16, 17, 255, 256, 511, rng.randrange(512)])
+    noise = rng.choice([0, 0, rng.getrandbits(32) & 0xFE00FE00])
+    return (stride << 16) | length | noise
 
 
 def scenario_random(rng):
@@ -76,6 +84,14 @@ def scenario_random(rng):
             operations.append((RESET, rng.randint(1, 5), int(rng.random() < 0.5), random_address(rng), 0))
         else:
             operations.append((WAIT, rng.randint(1, 20), 0, 0, 0))
+
+    # Write pairs to WINDOW and check that 0x0003 answers bad address and changes neither
+    for _ in range(40):
+        operations.append((WRITE, 2, window_pair(rng), 0, 0))
+        operations.append((READ, 2, 0, 0, 0))
+        operations.append((WRITE, 3, window_pair(rng), 0, 0))
+        operations.append((READ, 3, 0, 0, 0))
+        operations.append((READ, 2, 0, 0, 0))
 
     # Saturate the drop count, read it, clear it
     operations.append((EVENTS, 3, 65540, 0, 0))
@@ -132,7 +148,8 @@ def check(stimulus_path, trace_path):
         write, address, data, status, rdata, enable, length, stride, stride_sq, pulses = response
         if (status, rdata) != (expected_status, expected_data):
             errors.append(f"{operation}: status {status} data {rdata:#x}, expected {expected_status} {expected_data:#x}")
-        configuration = (model.enable, model.length, model.stride, model.stride_sq, model.pulses)
+        # Compare the square on bits 16 to 2, which are all that the unit sends on
+        configuration = (model.enable, model.length, model.stride, model.stride_sq >> 2, model.pulses)
         if (enable, length, stride, stride_sq, pulses) != configuration:
             errors.append(f"{operation}: configuration {(enable, length, stride, stride_sq, pulses)} "
                           f"expected {configuration}")

@@ -26,7 +26,7 @@ module regs_tb;
   logic        cfg_enable;
   logic [8:0]  cfg_length;
   logic [8:0]  cfg_stride;
-  logic [16:0] cfg_stride_sq;
+  logic [16:2] cfg_stride_sq;
   logic        stats_arm;
   logic [8:0]  stats_pulses;
   logic        config_error_set;
