@@ -16,7 +16,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "model"))
 from pca_model.result_out import OutputFifo  # noqa: E402
 
 FIELDS = ("reset", "valid", "position", "measured", "amplitude", "residual", "phase", "freq", "start", "start_pulse",
-          "end", "end_pulse", "samples", "windows", "flags", "end_phase", "end_freq", "tready", "res_valid", "es", "er")
+          "end", "end_pulse", "samples", "windows", "flags", "end_phase", "end_freq", "tready", "res_valid", "es", "er", "start_length", "start_stride")
 FIT_LATENCY = 16
 
 
@@ -43,11 +43,20 @@ def word(rng, bits):
     return rng.choice([0, (1 << bits) - 1, rng.getrandbits(bits), rng.getrandbits(bits)])
 
 
-# Place one pulse and return the clock of its end
-def add_pulse(schedule, rng, begin, number, windows, spacing):
-    line = schedule.at(begin)
+# Mark a pulse start with its window pair, which reaches every bit of both fields
+def add_start(schedule, rng, cycle, number):
+    line = schedule.at(cycle)
     line["start"] = 1
     line["start_pulse"] = number
+    line["start_length"] = rng.choice([32, 64, 256, rng.randrange(512)])
+    line["start_stride"] = rng.choice([16, 32, 256, rng.randrange(512)])
+
+
+# Place one pulse and return the clock of its end
+# A pulse with no window ends in the clock of its start, so its end flag 1 is clear. An end in the clock of
+# the next start is the end by a start marker, with end flag 1 set.
+def add_pulse(schedule, rng, begin, number, windows, spacing, by_start=False):
+    add_start(schedule, rng, begin, number)
     cycle = begin + rng.randint(16, 40)
     for index in range(windows):
         line = schedule.at(cycle)
@@ -72,7 +81,9 @@ def add_pulse(schedule, rng, begin, number, windows, spacing):
     line["end_pulse"] = number
     line["samples"] = rng.randint(1, 2048) & 0xFFF
     line["windows"] = windows & 0xFF
-    line["flags"] = rng.randrange(4)
+    line["flags"] = rng.randrange(2) if end == begin else rng.randrange(4)
+    if by_start:
+        line["flags"] |= 2
     line["end_phase"] = word(rng, 32)
     line["end_freq"] = word(rng, 32)
     return end
@@ -87,6 +98,8 @@ def scenario_stall(rng):
     for pulse in range(60):
         if rng.random() < 0.15:
             # Send a burst of one-sample pulses, one end per clock
+            if schedule.at(cycle)["end"]:
+                cycle += 1
             for _ in range(rng.randint(2, 12)):
                 end = add_pulse(schedule, rng, cycle, number, 0, lambda: 16)
                 number = (number + 1) & 0xFF
@@ -94,9 +107,10 @@ def scenario_stall(rng):
             continue
         windows = rng.choice([1, 2, 5, 16, 40])
         spacing = (lambda: 16) if rng.random() < 0.6 else (lambda: rng.randint(16, 30))
-        end = add_pulse(schedule, rng, cycle, number, windows, spacing)
+        gap = rng.choice([0, 0, 1, 1, 3, 20])
+        end = add_pulse(schedule, rng, cycle, number, windows, spacing, by_start=gap == 0)
         number = (number + 1) & 0xFF
-        cycle = end + rng.choice([0, 1, 1, 3, 20])
+        cycle = end + gap
         if pulse == 40:
             for offset in range(2):
                 schedule.at(end - 9 + offset)["reset"] = 1
@@ -162,9 +176,7 @@ def scenario_fill(rng):
             if not 26 <= held <= 32:
                 continue
             for window_first in (True, False):
-                line = schedule.at(cycle)
-                line["start"] = 1
-                line["start_pulse"] = number
+                add_start(schedule, rng, cycle, number)
                 cycle += FIT_LATENCY
                 last_window = cycle - FIT_LATENCY
                 for index in range(windows):
@@ -223,6 +235,7 @@ def check(stimulus_path, trace_path):
     held = None
     record_beat = 0
     record_length = 0
+    pairs = {}
     for cycle, line in enumerate(lines):
         # Compare the port with the model after earlier clocks
         port = None if line["reset"] else model.port()
@@ -267,10 +280,23 @@ def check(stimulus_path, trace_path):
         if line["valid"]:
             window = {name: line[name] for name in ("position", "measured", "amplitude", "residual", "phase", "freq")}
             offered += 1
+        # Name in the pulse record the pair of its own start, which comes in the clock of its end for a pulse
+        # with no window
+        start_pair = (line["start_length"], line["start_stride"]) if line["start"] else None
         if line["end"]:
+            if start_pair is not None and (line["start_pulse"] == line["end_pulse"]) == bool(line["flags"] & 2):
+                errors.append(f"clock {cycle}: stimulus ends pulse {line['end_pulse']} with flags {line['flags']} "
+                              f"at the start of pulse {line['start_pulse']}")
+            if start_pair is not None and line["start_pulse"] == line["end_pulse"]:
+                length, stride = start_pair
+            else:
+                length, stride = pairs[line["end_pulse"]]
             end = {"pulse": line["end_pulse"], "windows": line["windows"], "samples": line["samples"],
-                   "flags": line["flags"], "end_phase": line["end_phase"], "end_freq": line["end_freq"]}
+                   "flags": line["flags"], "end_phase": line["end_phase"], "end_freq": line["end_freq"],
+                   "length": length, "stride": stride}
             offered += 1
+        if start_pair is not None:
+            pairs[line["start_pulse"]] = start_pair
         taken += int(model.clock(line["tready"], window, end, line["start_pulse"] if line["start"] else None,
                                  energies))
         expected_drop = model.dropped

@@ -18,6 +18,8 @@ module result_out_tb;
   logic [31:0] fit_freq;
   logic        fit_start;
   logic [7:0]  fit_start_pulse;
+  logic [8:0]  fit_start_length;
+  logic [8:0]  fit_start_stride;
   logic        fit_end;
   logic [7:0]  fit_end_pulse;
   logic [11:0] fit_end_samples;
@@ -36,7 +38,7 @@ module result_out_tb;
   int          trace;
   int          fields;
   int          cycle;
-  longint      value [21];
+  longint      value [23];
   string       stimulus_path;
   string       trace_path;
 
@@ -56,6 +58,8 @@ module result_out_tb;
     .fit_freq           (fit_freq),
     .fit_start          (fit_start),
     .fit_start_pulse    (fit_start_pulse),
+    .fit_start_length   (fit_start_length),
+    .fit_start_stride   (fit_start_stride),
     .fit_end            (fit_end),
     .fit_end_pulse      (fit_end_pulse),
     .fit_end_samples    (fit_end_samples),
@@ -93,11 +97,11 @@ module result_out_tb;
 
     // Apply one stimulus line per clock, between the edges
     while (!$feof(stimulus)) begin
-      fields = $fscanf(stimulus, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d\n",
+      fields = $fscanf(stimulus, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d\n",
                        value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7], value[8],
                        value[9], value[10], value[11], value[12], value[13], value[14], value[15], value[16], value[17],
-                       value[18], value[19], value[20]);
-      if (fields != 21)
+                       value[18], value[19], value[20], value[21], value[22]);
+      if (fields != 23)
         break;
       @(negedge clk);
 
@@ -123,6 +127,8 @@ module result_out_tb;
       res_valid = value[18][0];
       res_es = 33'(value[19]);
       res_er = 41'(value[20]);
+      fit_start_length = 9'(value[21]);
+      fit_start_stride = 9'(value[22]);
       #1;
 
       // Record the port of this clock
