@@ -14,7 +14,7 @@ module freq_fit_tb;
 
   // Load the stimulus and the expected outputs
   logic [127:0] stimulus [DEPTH];
-  logic [223:0] expected [DEPTH];
+  logic [255:0] expected [DEPTH];
   string        folder;
 
   initial begin
@@ -33,8 +33,9 @@ module freq_fit_tb;
   logic [11:0] res_amplitude;
   logic        res_start;
   logic [7:0]  res_start_pulse;
+  logic [8:0]  res_start_length;
   logic [8:0]  res_start_stride;
-  logic [16:0] res_start_stride_sq;
+  logic [16:2] res_start_stride_sq;
   logic        res_end;
   logic [7:0]  res_end_pulse;
   logic [11:0] res_end_samples;
@@ -49,6 +50,8 @@ module freq_fit_tb;
   logic [31:0] fit_freq;
   logic        fit_start;
   logic [7:0]  fit_start_pulse;
+  logic [8:0]  fit_start_length;
+  logic [8:0]  fit_start_stride;
   logic        fit_end;
   logic [7:0]  fit_end_pulse;
   logic [11:0] fit_end_samples;
@@ -109,7 +112,7 @@ module freq_fit_tb;
 
   // Drive at the falling edge and check the registered outputs there
   logic [127:0] word;
-  logic [223:0] want;
+  logic [255:0] want;
   int           cycle;
   logic         done;
 
@@ -148,6 +151,8 @@ module freq_fit_tb;
       if (want[112] && fit_start === 1'b1) begin
         starts_out++;
         check("fit_start_pulse", cycle, 32'(fit_start_pulse), 32'(want[120:113]));
+        check("fit_start_length", cycle, 32'(fit_start_length), 32'(want[225:217]));
+        check("fit_start_stride", cycle, 32'(fit_start_stride), 32'(want[234:226]));
       end
       if (want[121] && fit_end === 1'b1) begin
         ends_out++;
@@ -168,7 +173,8 @@ module freq_fit_tb;
       res_start = word[37];
       res_start_pulse = word[45:38];
       res_start_stride = word[54:46];
-      res_start_stride_sq = word[71:55];
+      res_start_stride_sq = word[71:57];
+      res_start_length = word[121:113];
       res_end = word[72];
       res_end_pulse = word[80:73];
       res_end_samples = word[92:81];

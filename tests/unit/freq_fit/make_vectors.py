@@ -34,10 +34,10 @@ class Schedule:
         assert "window" not in slot
         slot["window"] = (position, phase, amplitude, stride)
 
-    def start(self, cycle, pulse, stride):
+    def start(self, cycle, pulse, length, stride):
         slot = self.slot(cycle)
         assert "start" not in slot
-        slot["start"] = (pulse, stride, stride * stride)
+        slot["start"] = (pulse, length, stride, stride * stride)
 
     def end(self, cycle, pulse, samples, windows, flags):
         slot = self.slot(cycle)
@@ -92,15 +92,13 @@ def build(seed, pulses):
 
         # Start, windows every stride, end with or after the last window
         start = cycle
-        schedule.start(start, number, stride)
+        schedule.start(start, number, length, stride)
         first = start + length - 1 + rng.randint(0, 3)
         for w in range(count):
             schedule.window(first + w * stride, w, phases[w], weights[w], stride)
         last = first + (count - 1) * stride if count else start + rng.randint(0, 40)
         end = last + rng.choice([0, 0, 1, 2, 17])
         samples = min(2048, end - start + 1)
-        schedule.end(end, number, samples, count, rng.randint(0, 3))
-        number = (number + 1) & 0xFF
 
         # Pick the gap to the next start: same clock as the end, one clock
         # after the last window, or further
@@ -112,13 +110,24 @@ def build(seed, pulses):
         else:
             cycle = end + rng.randint(1, 40)
 
-        # Burst of short pulses without windows
+        # End the pulse, by the next start marker when that start comes in the same clock
+        flags = rng.randint(0, 3)
+        if cycle == end:
+            flags |= 2
+        schedule.end(end, number, samples, count, flags)
+        number = (number + 1) & 0xFF
+
+        # Burst of short pulses without windows, the first one a one-sample pulse
+        # The one-sample pulse follows a pulse with windows, whose estimate it must not report.
         if index % 7 == 3:
-            for _ in range(3):
-                schedule.start(cycle, number, rng.choice([16, 256]))
-                schedule.end(cycle + 1, number, 2, 0, 0)
+            if cycle == end:
+                cycle += 1
+            for burst in range(3):
+                schedule.start(cycle, number, rng.randrange(512), rng.choice([16, 256]))
+                end = cycle if burst == 0 else cycle + 1
+                schedule.end(end, number, end - cycle + 1, 0, rng.randint(0, 1))
                 number = (number + 1) & 0xFF
-                cycle += 2
+                cycle = end + 1
 
         # Reset between pulses once
         if index == pulses // 2:
@@ -140,13 +149,17 @@ def simulate(schedule, total):
             estimate = fit.update(phase, amplitude)
             last = estimate
             outputs.setdefault(cycle + LATENCY, {})["window"] = (position, estimate)
-        if "end" in slot:
+        # Close a one-sample pulse after its own start, and any other pulse before the start
+        one_sample = "end" in slot and "start" in slot and slot["end"][0] == slot["start"][0]
+        if "end" in slot and not one_sample:
             outputs.setdefault(cycle + LATENCY, {})["end"] = (slot["end"], last["phase"], last["freq"])
         if "start" in slot:
-            pulse, stride, stride_sq = slot["start"]
+            pulse, length, stride, stride_sq = slot["start"]
             fit.start(stride, stride_sq)
             last = {"phase": 0, "freq": 0}
-            outputs.setdefault(cycle + LATENCY, {})["start"] = pulse
+            outputs.setdefault(cycle + LATENCY, {})["start"] = (pulse, length, stride)
+        if one_sample:
+            outputs.setdefault(cycle + LATENCY, {})["end"] = (slot["end"], last["phase"], last["freq"])
 
     # Drop what a reset clears in flight
     for cycle in list(outputs):
@@ -169,8 +182,9 @@ def write(folder, schedule, outputs, total):
                 word |= field(1, 1, 1) | field(position, 7, 2) | field(phase, 16, 9)
                 word |= field(amplitude, 12, 25) | field(stride, 9, 104)
             if "start" in slot:
-                pulse, stride, stride_sq = slot["start"]
+                pulse, length, stride, stride_sq = slot["start"]
                 word |= field(1, 1, 37) | field(pulse, 8, 38) | field(stride, 9, 46) | field(stride_sq, 17, 55)
+                word |= field(length, 9, 113)
             if "end" in slot:
                 pulse, samples, windows, flags = slot["end"]
                 word |= field(1, 1, 72) | field(pulse, 8, 73) | field(samples, 12, 81)
@@ -186,13 +200,15 @@ def write(folder, schedule, outputs, total):
                 word |= field(estimate["amplitude"], 12, 24) | field(estimate["residual"], 12, 36)
                 word |= field(estimate["phase"], 32, 48) | field(estimate["freq"], 32, 80)
             if "start" in out:
-                word |= field(1, 1, 112) | field(out["start"], 8, 113)
+                pulse, length, stride = out["start"]
+                word |= field(1, 1, 112) | field(pulse, 8, 113)
+                word |= field(length, 9, 217) | field(stride, 9, 226)
             if "end" in out:
                 (pulse, samples, windows, flags), phase, freq = out["end"]
                 word |= field(1, 1, 121) | field(pulse, 8, 122) | field(samples, 12, 130)
                 word |= field(windows, 8, 142) | field(flags, 2, 150)
                 word |= field(phase, 32, 152) | field(freq, 32, 184)
-            expected.write("%056x\n" % word)
+            expected.write("%064x\n" % word)
 
 
 def main():
