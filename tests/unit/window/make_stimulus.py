@@ -153,7 +153,7 @@ def stimulus_word(beat):
         (beat.get("start", 0), 1), (beat.get("end", 0), 1), (beat.get("index", 0), 11),
         (beat.get("i", 0), 12), (beat.get("q", 0), 12), (beat.get("ri", 0), 16), (beat.get("rq", 0), 16),
         (beat.get("start_pulse", 0), 8), (beat.get("length", 0), 9), (beat.get("stride", 0), 9),
-        (beat.get("stride_sq", 0), 17), (beat.get("end_pulse", 0), 8), (beat.get("samples", 0) & 0xFFF, 12),
+        (beat.get("stride_sq", 0) >> 2, 15), (beat.get("end_pulse", 0), 8), (beat.get("samples", 0) & 0xFFF, 12),
         (beat.get("flags", 0), 2)])
 
 
@@ -166,7 +166,7 @@ def product_word(cycle, beat):
         (cycle, 32), (valid, 1), (beat.get("first", 0) * valid, 1), (beat.get("last", 0) * valid, 1),
         (beat.get("index", 0) * valid, 11), (result["re"], 29), (result["im"], 29), (result["es"], 24),
         (result["er"], 32), (start, 1), (beat.get("start_pulse", 0) * start, 8), (beat.get("length", 0) * start, 9),
-        (beat.get("stride", 0) * start, 9), (beat.get("stride_sq", 0) * start, 17), (end, 1),
+        (beat.get("stride", 0) * start, 9), ((beat.get("stride_sq", 0) >> 2) * start, 15), (end, 1),
         (beat.get("end_pulse", 0) * end, 8), ((beat.get("samples", 0) & 0xFFF) * end, 12),
         (beat.get("flags", 0) * end, 2)])
 
@@ -179,7 +179,8 @@ def window_word(cycle, result, beat):
     return pack([
         (cycle, 32), (valid, 1), (result["position"], 7), (result["re"], 37), (result["im"], 37),
         (result["es"], 33), (result["er"], 41), (start, 1), (beat.get("start_pulse", 0) * start, 8),
-        (beat.get("stride", 0) * start, 9), (beat.get("stride_sq", 0) * start, 17), (end, 1),
+        (beat.get("length", 0) * start, 9), (beat.get("stride", 0) * start, 9),
+        ((beat.get("stride_sq", 0) >> 2) * start, 15), (end, 1),
         (beat.get("end_pulse", 0) * end, 8), ((beat.get("samples", 0) & 0xFFF) * end, 12),
         (beat.get("windows", 0) * end, 8), (beat.get("flags", 0) * end, 2)])
 
@@ -217,7 +218,7 @@ def main():
 
     write_memory(args.out / "stimulus.hex", stimulus, 35)
     write_memory(args.out / "products.hex", products, 57)
-    write_memory(args.out / "windows.hex", results, 64)
+    write_memory(args.out / "windows.hex", results, 66)
     print(f"make_stimulus: {len(cycles)} clocks, {len(products)} product beats, "
           f"{len(expected_windows)} windows, ACC_COUNT {args.acc_count}, seed {args.seed}")
 

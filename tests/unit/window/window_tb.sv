@@ -18,7 +18,7 @@ module window_tb #(
   // Load the stimulus and the expected beats
   logic [139:0] stimulus [DEPTH];
   logic [227:0] expected_products [DEPTH];
-  logic [255:0] expected_windows [DEPTH];
+  logic [263:0] expected_windows [DEPTH];
   string        folder;
 
   initial begin
@@ -44,11 +44,11 @@ module window_tb #(
   logic [7:0]         cor_start_pulse;
   logic [8:0]         cor_start_length;
   logic [8:0]         cor_start_stride;
-  logic [16:0]        cor_start_stride_sq;
+  logic [16:2]        cor_start_stride_sq;
   logic [7:0]         cor_end_pulse;
   logic [11:0]        cor_end_samples;
   logic [1:0]         cor_end_flags;
-  logic [136:0]       beat;
+  logic [134:0]       beat;
 
   assign {cor_end_flags, cor_end_samples, cor_end_pulse, cor_start_stride_sq, cor_start_stride, cor_start_length,
           cor_start_pulse, ref_q, ref_i, cor_q, cor_i, cor_index, cor_end, cor_start, cor_last, cor_first,
@@ -67,7 +67,7 @@ module window_tb #(
   logic [7:0]         prod_start_pulse;
   logic [8:0]         prod_start_length;
   logic [8:0]         prod_start_stride;
-  logic [16:0]        prod_start_stride_sq;
+  logic [16:2]        prod_start_stride_sq;
   logic               prod_end;
   logic [7:0]         prod_end_pulse;
   logic [11:0]        prod_end_samples;
@@ -84,8 +84,9 @@ module window_tb #(
   logic [40:0]        win_er;
   logic               win_start;
   logic [7:0]         win_start_pulse;
+  logic [8:0]         win_start_length;
   logic [8:0]         win_start_stride;
-  logic [16:0]        win_start_stride_sq;
+  logic [16:2]        win_start_stride_sq;
   logic               win_end;
   logic [7:0]         win_end_pulse;
   logic [11:0]        win_end_samples;
@@ -96,20 +97,20 @@ module window_tb #(
 
   // Pack the outputs as the stimulus script does, with idle fields zero
   logic [227:0] product_beat;
-  logic [255:0] window_beat;
+  logic [263:0] window_beat;
   int           cycle;
 
   always_comb begin
     product_beat = {
-      1'b0,
+      3'b0,
       prod_end ? {prod_end_flags, prod_end_samples, prod_end_pulse} : 22'd0, prod_end,
-      prod_start ? {prod_start_stride_sq, prod_start_stride, prod_start_length, prod_start_pulse} : 43'd0, prod_start,
+      prod_start ? {prod_start_stride_sq, prod_start_stride, prod_start_length, prod_start_pulse} : 41'd0, prod_start,
       prod_valid ? {prod_er, prod_es, prod_im, prod_re, prod_index, prod_last, prod_first} : 127'd0, prod_valid,
       32'(cycle)};
     window_beat = {
-      2'd0,
+      3'd0,
       win_end ? {win_end_flags, win_end_windows, win_end_samples, win_end_pulse} : 30'd0, win_end,
-      win_start ? {win_start_stride_sq, win_start_stride, win_start_pulse} : 34'd0, win_start,
+      win_start ? {win_start_stride_sq, win_start_stride, win_start_length, win_start_pulse} : 41'd0, win_start,
       win_valid ? {win_er, win_es, win_im, win_re, win_position} : 155'd0, win_valid,
       32'(cycle)};
   end
@@ -135,7 +136,7 @@ module window_tb #(
 
     for (cycle = 0; cycle < int'(stimulus[0]) + 8; cycle++) begin
       @(negedge clk);
-      beat = (cycle < int'(stimulus[0])) ? stimulus[cycle + 1][136:0] : '0;
+      beat = (cycle < int'(stimulus[0])) ? stimulus[cycle + 1][134:0] : '0;
       #1;
       if ($isunknown({prod_valid, prod_start, prod_end, win_valid, win_start, win_end})) begin
         errors++;
