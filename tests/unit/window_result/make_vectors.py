@@ -130,9 +130,10 @@ def main():
 
         # Events in bursts of every clock and at random
         burst = (cycle // 200) % 4 == 1
+        # Give the stride square as its bits 16 to 2, which are all that the unit carries
         if burst or rng.random() < 0.1:
-            beat.update(start=1, start_pulse=rng.randint(0, 255), stride=rng.randint(0, 511),
-                        stride_sq=rng.randint(0, (1 << 17) - 1))
+            beat.update(start=1, start_pulse=rng.randint(0, 255), length=rng.randint(0, 511),
+                        stride=rng.randint(0, 511), stride_sq=rng.randint(0, (1 << 15) - 1))
         if burst or rng.random() < 0.1:
             beat.update(end=1, end_pulse=rng.randint(0, 255), samples=rng.randint(0, 4095),
                         windows=rng.randint(0, 255), flags=rng.randint(0, 3))
@@ -151,8 +152,8 @@ def main():
         stimulus.append(pack([
             (beat["reset"], 1), (beat["valid"], 1), (beat.get("position", 0), 7), (beat.get("re", 0), 37),
             (beat.get("im", 0), 37), (beat.get("es", 0), 33), (beat.get("er", 0), 41),
-            (beat["start"], 1), (beat.get("start_pulse", 0), 8), (beat.get("stride", 0), 9),
-            (beat.get("stride_sq", 0), 17), (beat["end"], 1), (beat.get("end_pulse", 0), 8),
+            (beat["start"], 1), (beat.get("start_pulse", 0), 8), (beat.get("length", 0), 9),
+            (beat.get("stride", 0), 9), (beat.get("stride_sq", 0), 15), (beat["end"], 1), (beat.get("end_pulse", 0), 8),
             (beat.get("samples", 0), 12), (beat.get("windows", 0), 8), (beat.get("flags", 0), 2)]))
 
     # Write the expected output beats with their clock, idle fields zero
@@ -170,10 +171,11 @@ def main():
             result = compute(beat["re"], beat["im"], beat["es"], beat["er"])
             data = pack([(beat["position"], 7), (result["phase"], 16), (result["amplitude"], 12),
                          (beat["es"], 33), (beat["er"], 41)])
-        start_data = pack([(beat["start_pulse"], 8), (beat["stride"], 9), (beat["stride_sq"], 17)]) if start else 0
+        start_data = pack([(beat["start_pulse"], 8), (beat["length"], 9), (beat["stride"], 9),
+                           (beat["stride_sq"], 15)]) if start else 0
         end_data = pack([(beat["end_pulse"], 8), (beat["samples"], 12), (beat["windows"], 8),
                          (beat["flags"], 2)]) if end else 0
-        expected.append(pack([(index + RES_LAT, 32), (valid, 1), (data, 109), (start, 1), (start_data, 34),
+        expected.append(pack([(index + RES_LAT, 32), (valid, 1), (data, 109), (start, 1), (start_data, 41),
                               (end, 1), (end_data, 30)]))
     expected.insert(0, len(expected))
 

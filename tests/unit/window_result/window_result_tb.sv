@@ -14,8 +14,8 @@ module window_result_tb;
   end
 
   // Load the stimulus and the expected beats
-  logic [222:0] stimulus [DEPTH];
-  logic [207:0] expected [DEPTH];
+  logic [229:0] stimulus [DEPTH];
+  logic [214:0] expected [DEPTH];
   string        folder;
 
   initial begin
@@ -36,17 +36,18 @@ module window_result_tb;
   logic [40:0]        win_er;
   logic               win_start;
   logic [7:0]         win_start_pulse;
+  logic [8:0]         win_start_length;
   logic [8:0]         win_start_stride;
-  logic [16:0]        win_start_stride_sq;
+  logic [16:2]        win_start_stride_sq;
   logic               win_end;
   logic [7:0]         win_end_pulse;
   logic [11:0]        win_end_samples;
   logic [7:0]         win_end_windows;
   logic [1:0]         win_end_flags;
-  logic [222:0]       beat;
+  logic [229:0]       beat;
 
   assign {win_end_flags, win_end_windows, win_end_samples, win_end_pulse, win_end, win_start_stride_sq,
-          win_start_stride, win_start_pulse, win_start, win_er, win_es, win_im, win_re, win_position,
+          win_start_stride, win_start_length, win_start_pulse, win_start, win_er, win_es, win_im, win_re, win_position,
           win_valid, beat_reset} = beat;
 
   assign clk_rst = startup | beat_reset;
@@ -60,8 +61,9 @@ module window_result_tb;
   logic [40:0] res_er;
   logic        res_start;
   logic [7:0]  res_start_pulse;
+  logic [8:0]  res_start_length;
   logic [8:0]  res_start_stride;
-  logic [16:0] res_start_stride_sq;
+  logic [16:2] res_start_stride_sq;
   logic        res_end;
   logic [7:0]  res_end_pulse;
   logic [11:0] res_end_samples;
@@ -71,13 +73,13 @@ module window_result_tb;
   pca_window_result u_result (.*);
 
   // Pack the outputs as the stimulus script does, with idle fields zero
-  logic [207:0] output_beat;
+  logic [214:0] output_beat;
   int           cycle;
 
   always_comb begin
     output_beat = {
       res_end ? {res_end_flags, res_end_windows, res_end_samples, res_end_pulse} : 30'd0, res_end,
-      res_start ? {res_start_stride_sq, res_start_stride, res_start_pulse} : 34'd0, res_start,
+      res_start ? {res_start_stride_sq, res_start_stride, res_start_length, res_start_pulse} : 41'd0, res_start,
       res_valid ? {res_er, res_es, res_amplitude, res_phase, res_position} : 109'd0, res_valid,
       32'(cycle)};
   end
