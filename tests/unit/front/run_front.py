@@ -149,7 +149,7 @@ def expected_input(stim):
                 out.update(cor_start=1, start_pulse=event['pulse'],
                            start_length=event['length'],
                            start_stride=event['stride'],
-                           start_stride_sq=event['stride_sq'])
+                           start_stride_sq=event['stride_sq'] >> 2)
             else:
                 first_line['pulse_ended'] = 1
                 totals['ended by a start'] += event['flags'] >> 1
@@ -640,7 +640,8 @@ def build_verilator(work, gate):
     command = ['verilator', '--binary', '--timing', '-j', '4',
                '--x-assign', 'unique', '--x-initial', 'unique',
                '--top-module', 'tb_front', '-Wno-fatal',
-               '--Mdir', os.path.join(work, 'verilator'), gate] + sources()
+               '-DFUNCTIONAL', '-DUNIT_DELAY=',
+               '--Mdir', os.path.join(work, 'verilator')] + gate + sources()
     print('building the bench with Verilator')
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
     return binary
@@ -669,8 +670,9 @@ def main():
                         'the clock gate model and the plusargs; Verilator '
                         'runs when it is not given')
     parser.add_argument('--work', default='/tmp/front_unit')
-    parser.add_argument('--gate', required=True,
-                        help='clock gate model for simulation')
+    parser.add_argument('--gate', required=True, nargs='+',
+                        help='clock gate model for simulation, with the '
+                        'cell models that it needs')
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--replace', action='append', default=[],
                         help='use this file in place of the unit of '
@@ -687,7 +689,7 @@ def main():
         binary = build_verilator(args.work, args.gate)
         simulator = 'Verilator'
     else:
-        SOURCES_FIRST.append(os.path.abspath(args.gate))
+        SOURCES_FIRST.extend(os.path.abspath(path) for path in args.gate)
 
     passed = failed = 0
     if check_model_rules():
