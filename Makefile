@@ -51,7 +51,7 @@ do-floorplan:
 		> $(BUILD)/power_sources.log 2>&1
 
 # Placement, with the scan chains stitched after the first global placement
-PLACE_INPUTS = $(BUILD)/floorplan.def $(BUILD)/floorplan.sdc flow/config.mk flow/io_pins.tcl flow/scan_stitch.tcl
+PLACE_INPUTS = $(BUILD)/floorplan.def $(BUILD)/floorplan.sdc flow/config.mk flow/regions.tcl flow/io_pins.tcl flow/scan_stitch.tcl
 place: floorplan
 	@$(STAGE) $(STAMPS)/place "$(PLACE_INPUTS)" "" -- $(MAKE) --no-print-directory do-place
 
@@ -175,8 +175,8 @@ handoff: gds
 	ls -l $(HANDOFF)
 
 # Supply drop along the bank row, from the whole sign-off's IR run
-# The row's south edge lies 45 + 397.5 um below the core's north edge, snapped down to a row, at 761.6 um on the fixed die.
-NORTH_ROW_BOTTOM ?= 761.6
+# The row's south edge lies 60 + 397.5 um below the core's north edge, snapped down to a row, at 745.28 um on the fixed die.
+NORTH_ROW_BOTTOM ?= 745.28
 north-row-ir:
 	python3 scripts/north_row_ir.py $(BUILD)/signoff/full/ir $(NORTH_ROW_BOTTOM) \
 		$$(python3 -c 'import json; print(json.load(open("$(BUILD)/signoff/full/report.json"))["figures"]["die_width_um"])') 1.60

@@ -286,26 +286,28 @@ Bank row
 ~~~~~~~~
 
 The eight reference banks stand in one row along the north edge, banks 0 to 7 from west to east, in orientation MX, with 15 um
-halos at both ends. The gap between banks is what the core width leaves:
+halos at both ends and a channel of 60 um above them. The gap between banks is what the core width leaves:
 
 .. math::
 
    g = \frac{W - 2 \cdot 15 - 8 \cdot 479.78}{7}
 
 At W = 4,235.22 um the gap is 52.43 um. The script stops when g falls under 30 um, which a core narrower than 4,078 um would give.
-Soft blockages keep logic out of the gaps.
+Soft blockages keep logic out of the gaps and out of a strip of 10 um under the row.
 
 ===================================== =================================================================================
 Region                                Contents
 ===================================== =================================================================================
-North channel, about 45 um            Port-0 write registers and repeaters of the reference banks
+North channel, 60 um                  Port-0 registers of the reference banks, and the repeaters of the ring's write bus
+                                      above the gap east of bank 5
 North row                             Reference banks 0 to 7, west to east, MX
-Under each bank and in its east gap   Bank-local read-address and read-data registers, the OR chain of read data
-Logic band, west                      Input stage and sample delay line
-Logic band, centre                    Reference reader, correlator and window bank, under banks 3 and 4
-Logic band, east                      Window result, frequency fit, statistics unit and output
+Strip under the row, 10 um            No cells, for the routes into the read ports' south pins
+Under each bank                       Bank-local read-address and read-data registers, the OR chain of read data
+Logic band                            Input stage, reference reader, correlator, window bank, window result, frequency
+                                      fit, statistics unit and output, from west to east as the placer spreads them
 South-east                            Statistics banks, MX, lifted 20 um off the south core edge
-South edge, west of the statistics    Ring node, registers and handshake, beside the ring pins
+South edge, under bank 5, 40 um       Fenced: ring node, registers and handshake, and the reference store's read-back
+west of the statistics                registers with their selection of the banks' read data, beside the ring pins
 ===================================== =================================================================================
 
 No orientation gives a whole port to one edge. In MX the read port has ``dout1``, ``clk1`` and ``addr1[0]`` on the south edge,
@@ -313,11 +315,47 @@ No orientation gives a whole port to one edge. In MX the read port has ``dout1``
 on the north edge and ``csb0``, ``web0`` and ``addr0[7:1]`` on the west edge. Each gap therefore carries the read address bits of the
 bank to its west and the port-0 controls of the bank to its east.
 
+Crossing the bank row
+~~~~~~~~~~~~~~~~~~~~~
+
+Signals cross the row only in the seven gaps and the two end halos, since the banks block met1 to met4. A gap of 52.43 um holds
+about 100 vertical routes on met2 and met4 with the 20% reserve that the router keeps on those layers. The RTL fixes most of the
+wires that must cross:
+
+================================================ ============ ===============================================================
+Wires                                            Count        Crossing
+================================================ ============ ===============================================================
+Port-0 data register to the bank's read-data     32 a bank    In a gap beside the bank, for the forwarding of a deferred write
+selection and the ring's read-back
+Port-0 address against the correlator's address  8 a bank     In a gap beside the bank
+Read address to ``addr1[7:4]`` on the north edge 4 a bank     In the gap beside the bank
+Ring write bus: data, address, command           45           Once, in the gap east of bank 5, then along the north channel
+Ring read-back of the banks                      none         Taken from the forwarding wires south of the row
+================================================ ============ ===============================================================
+
+This is about 400 crossings, about half of what the gaps hold. The forwarding wires are the largest share and cannot be planned
+away without an RTL change. The ring's write bus is planned: each of its 45 nets is split by a repeater in the north channel above
+the gap east of bank 5, so that it crosses once there and fans out to the eight banks along the channel. The ring region sits
+under bank 5, and the reference store's read-back registers and their selection stand in it, so that the read data of every bank
+are taken south of the row from the wires that already cross for forwarding, and no read-back bus crosses the row. A channel of
+60 um carries the write bus and the port-0 registers' own wiring along the row with room to spare.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The logic may use the band south of the row, less the statistics banks with their gap, lift and halo: 4,235.22 x 734.40 um less
+1,026.99 x 419.26 um, about 2.68 mm2. After routing the block holds about 604,000 um2 of cells and 45,000 um2 of taps in that band
+(route-4), 24% of it. The placer packs cells to its target density, so the logic covers the band in the ratio of that figure to the
+target. A target density of 0.30 lets the routed logic cover 80% of the band and leaves the rest at its ends and beside the macros
+for the tree and for repair. At 0.60 the logic covered 40% of the band, packed between 1,700 and 3,100 um, and left the west third
+empty.
+
 Pins
 ~~~~
 
-Samples, ``clk`` and ``rst_n`` enter on the west edge, results leave on the east edge, both in the logic band. The ring, ``test_mode``,
-``scan_en`` and the scan ports sit on the south edge west of the statistics banks. Signal pins use met2 and met3.
+Samples, ``clk`` and ``rst_n`` enter on the west edge, results leave on the east edge, both in the logic band. The ring pins sit on
+the south edge under the ring region, and ``test_mode``, ``scan_en`` and the scan ports on the south edge west of the statistics
+banks. Signal pins use met2 and met3.
 
 Power grid
 ----------

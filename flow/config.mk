@@ -32,7 +32,10 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 # SRAM placement
 export BANK_END_HALO = 15
 export BANK_MIN_GAP = 30
-export BANK_NORTH_CHANNEL = 45
+# The channel carries the write bus and the port-0 registers' wiring along the row, and the strip
+# under the row keeps cells away from the read ports' south pins.
+export BANK_NORTH_CHANNEL = 60
+export BANK_SOUTH_STRIP = 10
 export STATS_LIFT = 20
 export MACRO_PLACE_HALO = 5 5
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macro_place.tcl
@@ -45,8 +48,19 @@ export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/io_pins.tcl
 
+# Ring region and its crossing of the bank row
+# A fence at the south edge under reference bank 5, west of the statistics banks, beside the ring pins.
+# The ring's write bus crosses the bank row through repeaters in the channel above the gap east of that bank.
+export RING_REGION_SIZE = 560 160
+export RING_REGION_BANK = 5
+export RING_REGION_CLEARANCE = 40
+export WRITE_BUS_BUFFER = sky130_fd_sc_hd__buf_8
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/regions.tcl
+
 # Placement and scan chains
-export PLACE_DENSITY = 0.60
+# The routed cells and taps fill 24% of the band south of the bank row, so a density of 0.30 spreads
+# them over about 80% of it, as the specification derives.
+export PLACE_DENSITY = 0.30
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 
 # Routing layers

@@ -73,6 +73,12 @@ foreach kind {amplitude phase} {
     set x [expr {$x - $gap - $width}]
 }
 
+# Keep a strip under the bank row free of cells
+# The banks' read ports have their data, clock and low address pins on the south edge, and the
+# routes into them need the strip's tracks.
+set strip [expr {ceil($::env(BANK_SOUTH_STRIP) / $row_height) * $row_height}]
+create_blockage -soft -region [list $core_lx [expr {$row_y - $strip}] $core_ux $row_y]
+
 # Keep the placer out of the bank row's ends
 # The end halos hold well taps, so the blockages are soft and legalization may still use them.
 set row_top [expr {$row_y + $height}]

@@ -5,11 +5,10 @@
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Set the routing capacity
-# Wires crowd the bank gaps and the north channel above the centre of the logic band, where the
-# platform's 20% reserve on every layer left over 600 tracks of overflow. Only met1, where the cell
-# pins lie, keeps a reserve. These are set here and not at the floorplan, where the placer would read them.
+# met2 to met4 keep the platform's 20% reserve for later changes, and met1, where the cell pins lie,
+# keeps 10%. These are set here and not at the floorplan, where the placer would read them.
 set_global_routing_layer_adjustment met1 0.1
-set_global_routing_layer_adjustment met2-met4 0.0
+set_global_routing_layer_adjustment met2-met4 0.2
 
 # Repair slew and capacitance with a margin
 # Extracted wires at sign-off read some slews a few percent above the global routes' estimate. The

@@ -17,7 +17,7 @@ and 438 rows give 46.1%, and 439 rows were taken. The flow sets ``DIE_AREA`` and
 sized the core is gone, and the floorplan check compares the placed die and core with the flow's numbers and holds the die aspect
 within 3.48 to 3.52. The bank-row gap follows from the wider core. The supply feed points in the sign-off configuration were copied
 from the floorplan step's list for the new die, in which only the east strap ends moved, and the bank row's south edge used by the
-drop check along the row moved to 761.6 um.
+drop check along the row moved to 761.6 um. A wider north channel later moved it to 745.28 um (see the record on routability).
 
 The floorplan check on the placed design of run ``place-4`` printed::
 
@@ -43,7 +43,7 @@ Die area (um2), limit 5,180,000      5,169,833                    5,173,958
 Die aspect, limits 3.48 to 3.52      3.4507                       3.5000
 Utilization of the frozen netlist    45.9%                        45.9%
 Bank-row gap (um)                    47.89                        52.43
-Bank row's south edge (um)           769.76                       761.60
+Bank row's south edge (um)           769.76                       761.60, 745.28 from place-5
 East feed points at x (um)           4,218.72                     4,250.46
 ==================================== ============================ ============================
 

@@ -1,8 +1,10 @@
 Runs
 ====
 
-All runs are of the whole block at ACC_COUNT = 8, and every run from ``cts-1`` on starts from the
-placed design of ``place-2``. Setup and hold slack are the flow's own figures on its estimated or
+All runs are of the whole block at ACC_COUNT = 8. Every run from ``cts-1`` to ``route-4`` starts from
+the placed design of ``place-2``, and the runs from ``grt-h`` on place the block again on the fixed
+outline, with the platform's 20% reserve on met2 to met4; their overflow is given after the first
+route and after the repairs at global routing. Setup and hold slack are the flow's own figures on its estimated or
 extracted wires, except where the stage reached is sign-off, whose figures come from extraction at
 each corner (setup at ss_100C_1v60 and hold at ff_n40C_1v95, functional mode). Overflow counts
 global-routing tracks over the reduced capacity. DRC counts the router's violations at the end of
@@ -28,6 +30,18 @@ route-2    sign-off, part  +0.95     0         met       0          0     2,563,
 route-3    sign-off        +1.075    0         +0.080    0          0     2,564,281   signoff_full
 route-4    sign-off        +1.231    0         +0.088    0          0     2,563,800   signoff_frozen
 signoff-3  sign-off pass   +1.231    0         +0.088    0          0     2,563,800   signoff_frozen
+grt-h      global route                                  49                           routability
+grt-i      global route    +0.80     0                   13 / 83                      routability
+grt-j      global route    +1.01     0                   172 / 1,500                  routability
+grt-k      global route                                  4,844                        routability
+grt-l      global route    +1.22     0                   47 / 449                     routability
+grt-m      global route    +1.10     0                   8 / 4                        routability
+grt-n      global route                                  6 / 6                        routability
+grt-o      global route    +1.12     0                   63 / 3                       routability
+grt-p      global route    +1.36     0                   17 / 16                      routability
+grt-q      global route    +0.63     0                   2 / 24                       routability
+grt-r      global route    +1.17     0                   31 / 1,343                   routability
+route-5    detailed route  +0.494    0         +0.093    2 / 24     0     2,624,586   routability
 ========== =============== ========= ========= ========= ========== ===== =========== =======================
 
 ``route-4`` is the main build (``make gds``) of the frozen RTL and carries the last whole sign-off runs: signoff-2, whose

@@ -208,14 +208,51 @@ foreach kind [dict keys $statistics] {
     }
 }
 
+# Check the ring region and the write bus's crossing
+# The ring logic must lie inside its fence, and the write bus's repeaters in the north channel.
+set region [$block findRegion ring]
+if {$region eq "NULL"} {
+    fail "no ring region"
+} else {
+    set box [lindex [$region getBoundaries] 0]
+    set outside 0
+    set members 0
+    foreach inst [[$block findGroup ring] getInsts] {
+        incr members
+        set cell [$inst getBBox]
+        if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
+            incr outside
+        }
+    }
+    if {$outside || !$members} {
+        fail "$outside of $members cells of the ring group lie outside its region"
+    } else {
+        pass [format "ring region %.2f to %.2f um at the south edge, %d cells inside" [um [$box xMin]] [um [$box xMax]] $members]
+    }
+}
+set repeaters 0
+set misplaced 0
+foreach inst [$block getInsts] {
+    if {![string match write_bus_* [$inst getName]]} continue
+    incr repeaters
+    if {[[$inst getBBox] yMin] < $row_y + [[[dict get $banks 0] getMaster] getHeight]} {
+        incr misplaced
+    }
+}
+if {!$repeaters || $misplaced} {
+    fail "$repeaters write bus repeaters, $misplaced of them outside the north channel"
+} else {
+    pass "$repeaters write bus repeaters in the north channel"
+}
+
 # Check the keep-outs
 set soft 0
 set hard 0
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} { incr soft } else { incr hard }
 }
-if {$soft < 9} {
-    fail "$soft soft blockages, expected the 7 gaps, the 2 row ends and the statistics gap"
+if {$soft < 10} {
+    fail "$soft soft blockages, expected the 7 gaps, the 2 row ends, the strip under the row and the statistics gap"
 } else {
     pass "$soft soft and $hard hard blockages"
 }

@@ -1,0 +1,114 @@
+Routability with the platform's reserve
+========================================
+
+The runs below place and route the block on the fixed outline with the platform's 20% reserve on met2 to met4 and 10% on met1
+(``flow/route_prepare.tcl``). Route-4 routed only with no reserve on met2 to met4 (see the record on global-route capacity). Each run
+was judged at placement and at global routing before any detailed routing. Overflow counts tracks over the reduced capacity, once
+after the first global route and once after the repairs that follow it in the flow (setup and hold repair, antenna repair and the
+last slew repair, each with an incremental reroute). Slack is the flow's own, at ss_100C_1v60 in the flow's constraints.
+
+Cause
+-----
+
+Only the seven bank gaps and the two end halos let wires cross the bank row, since the banks block met1 to met4. The congestion
+report of ``grt-h``, with route-4's settings on the new outline, put every overflowing gcell in the north channel above bank 5 and
+in the gap between banks 4 and 5, and listed the ring's write data (``u_regs.held_wdata``, ``u_ring_cdc.acc_wdata``) and the port-0
+registers of bank 5 there. The placement picture showed the logic between 1,700 and 3,100 um and the ring node, the access crossing
+and the register file in the north channel, where the write bus to the eight banks' port-0 registers had pulled them. Their other
+wires, to the logic band, then crossed the row in the gaps near bank 5.
+
+Counting the nets in each gap from the global routes showed three more things. The forwarding wires from each bank's port-0 data
+register to its read-data selection cross the row once for every bit, 256 in all, and are fixed by the RTL. The ring's read-back
+selection of the banks' port-0 data (an AND-OR tree into ``u_ref_store.ref_rdata``) was placed in the north channel beside the gap
+between banks 4 and 5, so port-0 data of every bank ran along the channel to it and its result crossed the row again. The ring's
+write bus split into buffered branches that crossed in several gaps.
+
+Fix
+---
+
+The fixes follow the cause, one at a time, and the specification's floorplan section gives the plan and the count of crossings.
+
+* ``place-4``: the ring logic is fenced at the south edge, west of the statistics banks, beside its pins (``flow/regions.tcl``),
+  and the placement density is derived from the band that the logic may use (0.30 in place of 0.60). The overflow fell from 49 to
+  13 tracks at the first route, all of it now in the gap between banks 4 and 5, where the ring's traffic crossed.
+* ``place-5``: the region under bank 4 and a north channel of 60 um. The channel's horizontal overflow went, but the ring's
+  traffic then crowded gap 4-5 from both sides, and overflow rose to 172 tracks.
+* ``place-6``: port-0 registers and the read-back fenced in the north channel. Repair and tree buffers, which join no fence, were
+  pushed into the gaps, and global routing stopped with 4,844 tracks of overflow. The fence was dropped.
+* ``place-7``: the region under bank 5 with the 60 um channel. 47 tracks, all in gap 4-5, where the read-back tree stood.
+* ``place-8`` to ``place-10``: the read-back registers join the ring fence, so that their selection takes each bank's port-0 data
+  south of the row from the forwarding wires, and the write bus is planned: repeaters in the channel above the gap east of bank 5
+  take over the bank-side loads of every net from the ring into port-0 logic, 36 nets at first and all 45 from ``place-10``
+  (data, address, command). The region keeps 40 um clear of the statistics banks from ``place-9``, after ``place-8``'s overflow at
+  the corner of the statistics bank beside it. The overflow fell to 3 to 8 tracks.
+* ``place-11``: the write bus split over both gaps beside bank 5. 16 to 17 tracks, at the top of both gaps.
+* ``place-12``: a soft blockage of 10 um under the row for the routes into the read ports' south pins. 2 tracks at the first
+  route, the fewest of all runs.
+* ``place-13``: the write bus in the gap west of bank 5. 31 tracks at the first route, so the gap east of it stays.
+
+Results
+-------
+
+========== ======================================================= ========= ========= ================ =========
+Run        Change                                                  WNS place WNS tree  Overflow, first  WNS grt
+                                                                   (ns)      (ns)      route / after    (ns)
+                                                                                       repair (tracks)
+========== ======================================================= ========= ========= ================ =========
+grt-h      route-4's settings on the new outline (place-3)         +0.99     +1.83     49 / not run
+grt-i      ring fence, density 0.30 (place-4)                      +0.53     +0.88     13 / 83          +0.80
+grt-j      fence under bank 4, channel 60 um (place-5)             +0.48     +1.17     172 / 1,500      +1.01
+grt-k      port-0 fence in the channel (place-6)                   +0.79     +0.61     4,844, stopped
+grt-l      fence under bank 5, channel 60 um (place-7)                                 47 / 449         +1.22
+grt-m      read-back in the fence, 36 nets planned (place-8)       +0.48     +0.94     8 / 4            +1.10
+grt-n      40 um clear of the statistics banks (place-9)                               6 / 6
+grt-o      all 45 nets of the write bus planned (place-10)         +0.64     +1.04     63 / 3           +1.12
+grt-p      write bus split over two gaps (place-11)                                    17 / 16          +1.36
+grt-q      strip under the row (place-12)                                              2 / 24           +0.63
+grt-r      write bus west of bank 5 (place-13)                     +0.49     +0.69     31 / 1,343       +1.17
+========== ======================================================= ========= ========= ================ =========
+
+``grt-h`` was routed in a session of its own on the placed design, before any repair. Blank cells were not read. The figures after
+repair move by tens of tracks from run to run with the same settings: the hold repair at global routing pads about 700 paths to the
+flow's 0.1 ns margin (``grt-q``: 703 hold buffers for 181 endpoints under the margin, none under 0), and the incremental reroutes
+after each repair do not remove what they add. In ``grt-r`` the last incremental reroute after the slew repair ended with 1,343
+tracks, where the same step in the other runs added at most a few tens.
+
+route-5
+-------
+
+Run ``route-5`` is ``make gds`` with the settings of ``grt-q``: the ring fence under bank 5, 40 um clear of the statistics banks,
+with the read-back registers in it, the 45 nets of the write bus through repeaters above the gap east of bank 5, a north channel
+of 60 um, a strip of 10 um under the row and a placement density of 0.30. Its global routing is that of ``grt-q``. Detailed
+routing started from 824 violations and ended with none after its sixth pass, and the antenna and routed-wire repairs left none::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO RCX-0933] Kept, with 0 such net(s) left: setup slack 0.494, total 0.000, hold slack 0.093, pins at or over limits 0.
+
+``signoff run signoff/pca.toml -D build=build/phys --only slack,electrical -j 4`` on its final layout passed both checks::
+
+    PASS  electrical   19 of 19 items passed, 367 s
+    PASS  slack        42 of 42 items passed, 367 s
+    figures: period_ns=12.5 setup_slack_ns=0.69053 hold_slack_ns=0.075341
+
+========================================== ======================== ============================
+Figure                                     route-4                  route-5
+========================================== ======================== ============================
+Reserve on met1 / met2 to met4             10% / none               10% / 20%
+Overflow at that reserve, first / repaired 0 / 0                    2 / 24
+Router violations                          0                        0
+Setup slack, func, ss / tt / ff (ns)       +1.231 / +3.478 / +4.341 +0.691 / +3.403 / +4.327
+Setup slack, shift, ss (ns)                +9.822                   +9.712
+Hold slack, ss / tt / ff (ns)              +0.421 / +0.199 / +0.088 +0.333 / +0.151 / +0.075
+Cells and SRAMs with taps (um2)            2,563,800                2,624,586
+========================================== ======================== ============================
+
+What failed or was not checked
+------------------------------
+
+The target of no overflow at the 20% reserve after repair is missed by 24 tracks on 23 gcell edges, all beside the gap east of
+bank 5, after three different attempts at the cause (the fence and density, the planned write bus, the strip under the row) and
+their variants above. The tracks are part of the reserve, and detailed routing used them without a violation. The forwarding
+wires, 256 crossings that the RTL fixes, are the largest load on the gaps; removing them needs an RTL change and was not made.
+route-5's setup slack at ss fell by 0.54 ns against route-4, since the logic now spreads over most of the band. Route-5 was built
+from the RTL of the working tree at the time, after the freeze, and only slack and electrical were checked on it; the whole sign-off
+of the final layout was not run here.
