@@ -45,6 +45,8 @@ The fixes follow the cause, one at a time, and the specification's floorplan sec
 * ``place-12``: a soft blockage of 10 um under the row for the routes into the read ports' south pins. 2 tracks at the first
   route, the fewest of all runs.
 * ``place-13``: the write bus in the gap west of bank 5. 31 tracks at the first route, so the gap east of it stays.
+* ``place-14``: the write bus in the gap between banks 6 and 7, away from the ring region's read-back. 7 tracks at the first
+  route, but the repairs at global routing added 1,174 hold buffers and left 206 tracks, so the gap east of bank 5 stays.
 
 Results
 -------
@@ -65,6 +67,7 @@ grt-o      all 45 nets of the write bus planned (place-10)         +0.64     +1.
 grt-p      write bus split over two gaps (place-11)                                    17 / 16          +1.36
 grt-q      strip under the row (place-12)                                              2 / 24           +0.63
 grt-r      write bus west of bank 5 (place-13)                     +0.49     +0.69     31 / 1,343       +1.17
+grt-s      write bus between banks 6 and 7 (place-14)              +0.58     +0.86     7 / 206          +0.65
 ========== ======================================================= ========= ========= ================ =========
 
 ``grt-h`` was routed in a session of its own on the placed design, before any repair. Blank cells were not read. The figures after

@@ -41,6 +41,7 @@ grt-o      global route    +1.12     0                   63 / 3                 
 grt-p      global route    +1.36     0                   17 / 16                      routability
 grt-q      global route    +0.63     0                   2 / 24                       routability
 grt-r      global route    +1.17     0                   31 / 1,343                   routability
+grt-s      global route    +0.65     0                   7 / 206                      routability
 route-5    detailed route  +0.494    0         +0.093    2 / 24     0     2,624,586   routability
 ========== =============== ========= ========= ========= ========== ===== =========== =======================
 
