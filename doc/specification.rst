@@ -186,8 +186,8 @@ Edge  Stage
 1     Index k registered as the address of reference k (the reader's address register)
 2     Address and read enable registered beside the target bank
 3     The macro captures the address, and read data follow the falling edge
-4     Read data registered beside the bank, zero when that bank did not read
-5     The eight bank outputs, OR-ed along the strip, registered at the correlator input
+4     Read data registered beside the bank, zero when that bank did not read or forwarded the read
+5     The eight bank outputs, OR-ed along the strip, registered at the correlator input with a forwarded word
 ===== ===================================================================================================
 
 The reference read takes exactly 4 clocks, from edge 1 to edge 5. Sample k passes five registers after the input register and meets
@@ -198,6 +198,12 @@ compared with the read address of the same clock. A write that meets a read of t
 the old word. A read is never followed by a read of the same word in the next clock except for back-to-back one-sample pulses,
 whose second read takes the new word from the waiting write. A write therefore never waits longer than one clock, and a reference
 load cannot starve.
+
+The forwarded word does not cross the bank row. Ring accesses come one at a time, since the register file issues the next only after
+the store has answered the last, so one register of the store south of the row holds the write data of every bank. It is loaded in
+the clock in which the bank takes the write. A bank that forwards a read leaves its read data zero at edge 4 and sets a flag beside
+them. The flags are OR-ed along the strip with the read data, and at edge 5 the held word is OR-ed in where the flag is set, as the
+last gate before the register.
 
 Window rate
 ~~~~~~~~~~~

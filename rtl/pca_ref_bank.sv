@@ -14,7 +14,8 @@ module pca_ref_bank #(
   input  logic [31:0] ref_wdata,
   output logic        access_done,
   output logic [31:0] access_rdata,
-  output logic [31:0] read_data
+  output logic [31:0] read_data,
+  output logic        read_forwarded
 );
 
   logic        read_here;
@@ -42,6 +43,7 @@ module pca_ref_bank #(
   logic        p1_captured;
   logic        forward_pending;
   logic        forward_captured;
+  logic        forward_held;
   logic        read_held;
   logic [31:0] read_word;
   logic        read_enable;
@@ -62,6 +64,8 @@ module pca_ref_bank #(
   // A write that has already waited goes ahead. If port 1 is given the
   // same word again in that clock, the read is taken from the write data
   // instead of the macro, because a same-word read during a write is undefined.
+  // The store holds that write data south of the bank row and adds it at the
+  // correlator input, so this bank only flags the forwarded read.
   assign forward = write_meets_read & p0_waited;
   assign issue = p0_pending & ~defer;
 
@@ -158,15 +162,15 @@ module pca_ref_bank #(
 
   // Register the read data, zero when the bank did not read. The
   // register clears once after a read and is then gated off, and the
-  // reset clears it.
+  // reset clears it. A forwarded read leaves it zero.
   always_ff @(posedge clk) begin
     if (clk_rst)
       read_held <= 1'b1;
     else
-      read_held <= p1_captured | forward_captured;
+      read_held <= p1_captured;
   end
 
-  assign read_enable = p1_captured | forward_captured | read_held;
+  assign read_enable = p1_captured | read_held;
 
   pca_clock_gate u_read_word_gate (
     .clk         (clk),
@@ -178,14 +182,21 @@ module pca_ref_bank #(
   always_ff @(posedge read_word_gclk) begin
     if (p1_captured)
       read_word <= p1_rdata;
-    else if (forward_captured)
-      read_word <= p0_data;
     else
       read_word <= 32'h0000_0000;
   end
 
+  // Flag a forwarded read beside the read data
+  always_ff @(posedge clk) begin
+    if (clk_rst)
+      forward_held <= 1'b0;
+    else
+      forward_held <= forward_captured;
+  end
+
   // Drive the bank outputs
   assign read_data = read_word;
+  assign read_forwarded = forward_held;
   assign access_done = p0_finished;
   assign access_rdata = p0_data & {32{p0_finished & ~p0_write}};
 
