@@ -304,16 +304,20 @@ Soft blockages keep logic out of the gaps and out of a strip of 10 um under the 
 ===================================== =================================================================================
 Region                                Contents
 ===================================== =================================================================================
-North channel, 60 um                  Port-0 registers of the reference banks, and the repeaters of the ring's write bus
-                                      above the gap east of bank 5
+North channel, 60 um                  Port-0 registers of the reference banks, the reference store's read-back register
+                                      with its selection of the banks' port-0 data, and the repeaters of the ring's write
+                                      bus above the gap east of bank 5
 North row                             Reference banks 0 to 7, west to east, MX
 Strip under the row, 10 um            No cells, for the routes into the read ports' south pins
-Under each bank                       Bank-local read-address and read-data registers, the OR chain of read data
+Under each bank                       Bank-local read-address and read-data registers with the forwarded-read flag, the
+                                      OR chain of read data and flags
 Logic band                            Input stage, reference reader, correlator, window bank, window result, frequency
-                                      fit, statistics unit and output, from west to east as the placer spreads them
+                                      fit, statistics unit and output, from west to east as the placer spreads them, and
+                                      the reference store's forward register between the ring region and the correlator
+                                      input
 South-east                            Statistics banks, MX, lifted 20 um off the south core edge
-South edge, under bank 5, 40 um       Fenced: ring node, registers and handshake, and the reference store's read-back
-west of the statistics                registers with their selection of the banks' read data, beside the ring pins
+South edge, under bank 5, 40 um       Fenced: ring node, registers and handshake, and the reference store's answer flag,
+west of the statistics                beside the ring pins
 ===================================== =================================================================================
 
 No orientation gives a whole port to one edge. In MX the read port has ``dout1``, ``clk1`` and ``addr1[0]`` on the south edge,
@@ -331,20 +335,20 @@ wires that must cross:
 ================================================ ============ ===============================================================
 Wires                                            Count        Crossing
 ================================================ ============ ===============================================================
-Port-0 data register to the bank's read-data     32 a bank    In a gap beside the bank, for the forwarding of a deferred write
-selection and the ring's read-back
+Read-back word to the register file              32           Once, from the north channel above bank 5 to the ring region
 Port-0 address against the correlator's address  8 a bank     In a gap beside the bank
 Read address to ``addr1[7:4]`` on the north edge 4 a bank     In the gap beside the bank
 Ring write bus: data, address, command           45           Once, in the gap east of bank 5, then along the north channel
-Ring read-back of the banks                      none         Taken from the forwarding wires south of the row
+Forwarded write data                             none         Held by the reference store south of the row
 ================================================ ============ ===============================================================
 
-This is about 400 crossings, about half of what the gaps hold. The forwarding wires are the largest share and cannot be planned
-away without an RTL change. The ring's write bus is planned: each of its 45 nets is split by a repeater in the north channel above
-the gap east of bank 5, so that it crosses once there and fans out to the eight banks along the channel. The ring region sits
-under bank 5, and the reference store's read-back registers and their selection stand in it, so that the read data of every bank
-are taken south of the row from the wires that already cross for forwarding, and no read-back bus crosses the row. A channel of
-60 um carries the write bus and the port-0 registers' own wiring along the row with room to spare.
+This is about 170 crossings, about a fifth of what the gaps hold. The ring's write bus is planned: each of its 45 nets is split by
+a repeater in the north channel above the gap east of bank 5, so that it crosses once there and fans out to the eight banks along
+the channel. The port-0 data registers stay north of the row. The read-back register and its selection of the banks' port-0 data
+are left out of the ring fence and stand in the north channel, so that only the read-back word crosses the row. A forwarded read
+takes the write data from the store's forward register south of the row (see Frozen latencies), so no forwarding wire crosses
+either. Before this, each bank's port-0 data crossed the row for forwarding and read-back, 256 wires in all. A channel of 60 um
+carries the write bus, the read-back selection and the port-0 registers' own wiring along the row.
 
 Placement density
 ~~~~~~~~~~~~~~~~~
