@@ -115,3 +115,68 @@ wires, 256 crossings that the RTL fixes, are the largest load on the gaps; remov
 route-5's setup slack at ss fell by 0.54 ns against route-4, since the logic now spreads over most of the band. Route-5 was built
 from the RTL of the working tree at the time, after the freeze, and only slack and electrical were checked on it; the whole sign-off
 of the final layout was not run here.
+
+Forwarding south of the row (grt-t, route-6)
+--------------------------------------------
+
+Each bank's port-0 data register stands by the north-edge data pins. In route-5 it fed two loads south of the row, its bank's
+read-data register for the forwarding of a deferred write and the read-back selection in the ring fence, so its 32 wires a bank
+crossed the row. The RTL change after the freeze (commit ``def5e52``) removes both. The reference store holds the ring's write data in one
+register south of the row, since ring accesses come one at a time, and a bank that forwards a read only flags it. The flags are
+OR-ed along the strip and add the held word at the correlator input register, where synthesis made the AND-OR the last gate
+(``a211o``) before it. The read-back register was renamed so that the ring fence no longer takes it, and the placer put it with its
+selection in the north channel above banks 5 and 6 (y 1,158 to 1,197 um), so that only its 32 bits cross. The forward register
+stands in the logic band, 26 of its 32 bits among the correlator input registers (x 878 to 2,028 um) and the rest towards the ring
+region.
+
+The function is unchanged. Design, bench and coverage pass (``--out build/forward/fn``), as do ``make latency`` (4 and 16 clocks),
+the seven unit runs at ACC_COUNT 8 and 16, and the equivalence of the placed netlist with the new RTL. A side-by-side run of the old
+and new reference store, not kept in the repository, drove 200,000 ring accesses against reads aimed at the accessed word for
+1,569,556 clocks and found no output bit apart, with 2,592 to 2,698 forwarded reads in each bank. It reported mismatches at once with
+the forwarded word left out. The bench's collision case defers a write in every bank but forwards none, and the front unit run
+forwards once, in bank 0. Only back-to-back one-sample pulses read one word in consecutive clocks, and that word is word 0.
+
+Run ``grt-t`` is ``make route`` on the new RTL with the settings of ``grt-q``, and ``route-6`` its detailed routing. The first global
+route stopped at extra iteration 8 with the warning that the tracks cannot carry the wires, and routed again from the start::
+
+    [INFO GRT-9010] 15 gcell edges exceed the adjusted capacity by 16 tracks; all have free tracks.
+    [INFO GRT-9010] 11 gcell edges exceed the adjusted capacity by 12 tracks; all have free tracks.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO RCX-0933] Kept, with 0 such net(s) left: setup slack 1.068, total 0.000, hold slack 0.093, pins at or over limits 0.
+
+=============================================================== ========================== ==========================
+Figure                                                          route-5                    route-6
+=============================================================== ========================== ==========================
+Nets with pins both north and south of the row, placed          433                        248
+Worst setup slack after placement (ns)                          +0.66                      +0.33
+Overflow at the 20% reserve, first route / after repair         2 / 24 tracks              16 / 12 tracks
+Hold buffers at global routing                                  703                        963
+Router violations, first pass / last                            824 / 0                    2,590 / 0
+Setup / hold slack after routing, the flow's (ns)               +0.494 / +0.093            +1.068 / +0.093
+Setup slack, func, ss / tt / ff (ns)                            +0.691 / +3.403 / +4.327   +1.317 / +3.712 / +4.490
+Setup slack, shift, ss (ns)                                     +9.712                     +9.651
+Hold slack, ss / tt / ff (ns)                                   +0.333 / +0.151 / +0.075   +0.271 / +0.165 / +0.094
+=============================================================== ========================== ==========================
+
+The nets of the first row are counted on the placed database, power and clock nets aside, as those with pins on both sides of the
+middle of the bank row. Route-5's figures come from its own build. The sign-off slacks of route-6 come from ``make gds`` and
+``signoff run signoff/pca.toml -D build=build/forward --only slack,electrical -j 4``, which passed both checks::
+
+    PASS  electrical   19 of 19 items passed, 423 s
+    PASS  slack        42 of 42 items passed, 424 s
+    figures: period_ns=12.5 setup_slack_ns=1.3165 hold_slack_ns=0.09448
+
+On its final netlist ``make scan-sim``, ``make xcheck`` and ``make latency-netlist`` passed (eight chains of 1,503 to 1,504 flops
+and 495, all control outputs known, 4 and 16 clocks).
+
+What failed or was not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The target of no overflow at the 20% reserve after repair is still missed, by 12 tracks on 11 gcell edges. The last congestion
+report of global routing, written after the power recovery, lists 12 tracks on 10 edges. 8 of them lie in the gap east of bank 5
+and at its top, where the write bus crosses, 1 at the top of the gap west of bank 5, 2 in the north channel above bank 6 and 1 in
+the ring region. After its restart the first route ends with 16 tracks where route-5's ended with 2, and the hold repair added 260
+more buffers than in route-5. The read-back word is left to the router,
+which may take it through the gap that the write bus uses. The ring fence's pattern in the flow still names the read-back register
+and its clock gate by their old names, which no cell now has. The whole sign-off of route-6 was not run, and forwarding in banks 1
+to 7 was checked only by the side-by-side run above, since no bench reaches it.
