@@ -110,10 +110,10 @@ proc fence {name pattern ports boxes} {
 }
 
 # Fence the ring logic at the south edge, under one reference bank
-# The ring node, the access crossing, the register file and the ring reset stand beside the ring
-# pins, and so do the reference store's read-back registers with the selection of the read data,
-# which then meets each bank's read data south of the row. The region's top stands on a row
-# boundary, and its east edge keeps clear of the statistics banks, whose port-0 pins face it.
+# The ring node, the access crossing, the register file, the ring reset and the reference store's
+# access-done flag stand beside the ring pins. The read-back word stays out of the fence, so that
+# the placer keeps it by the banks' port-0 pins in the north channel. The region's top stands on a
+# row boundary, and its east edge keeps clear of the statistics banks, whose port-0 pins face it.
 set bank_box [dict get $banks $::env(RING_REGION_BANK)]
 lassign $::env(RING_REGION_SIZE) width height
 set centre [expr {([$bank_box xMin] + [$bank_box xMax]) / 2}]
@@ -124,7 +124,7 @@ set north [expr {$south + int(ceil($height * $dbu / $row_height)) * $row_height}
 if {$west < [$core xMin]} {
     utl::error FLW 31 "ring region reaches past the west core edge"
 }
-fence ring {^(u_ring_node|u_ring_cdc|u_regs|u_ring_reset|u_ref_store\.(ref_rdata|ref_done|u_rdata_gate))} ring_* [list [list $west $south $east $north]]
+fence ring {^(u_ring_node|u_ring_cdc|u_regs|u_ring_reset|u_ref_store\.ref_done)} ring_* [list [list $west $south $east $north]]
 
 # Find the gap east of the ring region's bank
 # The gap west of that bank also carries read data of the banks to the west on their way to the ring
