@@ -155,8 +155,10 @@ test-floorplan-check: place
 	tests/floorplan_check/run.sh "$(LAYOUT_SCRIPT)" $(BUILD)/place.odb $(BUILD)/synth/cells.rpt $(BUILD)/tests/floorplan_check
 
 # Whole sign-off of the built block
+# SIGNOFF_FLAGS takes --record to renew runs/signoff.csv, or --release for the release bars.
+SIGNOFF_FLAGS ?=
 signoff: gds
-	signoff run signoff/pca.toml --out $(BUILD)/signoff/full
+	signoff run signoff/pca.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory scan-sim xcheck latency-netlist north-row-ir
 	$(MAKE) --no-print-directory test-scan-sim test-xcheck test-latency-netlist
 
