@@ -25,7 +25,7 @@ MUTANTS = {
                   "p0_select_phase <= 1'b1 | (read_issue & ~stats_addr[8]);"),
 
     # Draw of seed 2: an accumulator kept active across a pulse start
-    "accumulator_active": ("unit:pca_window_bank", "rtl/pca_window_bank.sv",
+    "accumulator_active": ("unit:pca_window_bank:prod_start == (prod_valid && prod_first)", "rtl/pca_window_bank.sv",
                  "(sample_next && active[a] && !finish_select[a])",
                  "(1'b1 && active[a] && !finish_select[a])"),
 
@@ -85,7 +85,8 @@ def main():
         with open(path, "w") as handle:
             handle.write(rename(side.replace("module stats_side (", "module stats_side_mutant ("), names))
         written.append(path)
-    print(harness, " ".join(written))
+    print(harness)
+    print(" ".join(written))
 
 
 if __name__ == "__main__":

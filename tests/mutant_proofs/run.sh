@@ -78,8 +78,8 @@ for proof in $PROOFS; do
       failed=1
       continue
     fi
-    harness=$(cut -d' ' -f1 "$folder/mutant.txt")
-    copies=$(cut -d' ' -f2- "$folder/mutant.txt")
+    harness=$(sed -n 1p "$folder/mutant.txt")
+    copies=$(sed -n 2p "$folder/mutant.txt")
     case $harness in
       stats)
         write_script "$folder" stats_equivalence "-D SAME_WRITES" "$HERE/models.sv $STATS_FILES $copies $HERE/stats_equivalence.sv" ""
@@ -91,8 +91,10 @@ for proof in $PROOFS; do
         write_script "$folder" block_equivalence "" "$HERE/models.sv $RTL_FILES $copies $HERE/block_equivalence.sv" ""
         ;;
       unit:*)
-        unit=${harness#unit:}
-        python3 "$HERE/unit_pair.py" "$ROOT/rtl/$unit.sv" "$unit" "$folder/unit_equivalence.sv" || { failed=1; continue; }
+        unit=$(echo "$harness" | cut -d: -f2)
+        rule=$(echo "$harness" | cut -d: -f3-)
+        python3 "$HERE/unit_pair.py" "$ROOT/rtl/$unit.sv" "$unit" "$folder/unit_equivalence.sv" ${rule:+"$rule"} ||
+          { failed=1; continue; }
         write_script "$folder" unit_equivalence "" "$HERE/models.sv $RTL_FILES $copies $folder/unit_equivalence.sv" ""
         ;;
     esac

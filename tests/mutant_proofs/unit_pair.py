@@ -22,6 +22,7 @@ def ports_of(path, module):
 
 def main():
     path, module, target = sys.argv[1:4]
+    rules = sys.argv[4:]
     ports, takes_count = ports_of(path, module)
     if not ports:
         sys.exit(f"unit_pair: no ports found for {module} in {path}")
@@ -43,6 +44,10 @@ def main():
         if direction == "input" and name not in (clock, "scan_en"):
             lines.append(f"    {name} <= free_{name};")
     lines += ["  end", ""]
+
+    # Take the rules that the window rate proof shows of the unit's inputs in the block
+    for rule in rules:
+        lines += ["  always @*", f"    assume({rule});", ""]
 
     # Both units, compared at every output in every clock
     for side, kind in (("a", module), ("b", module + "_mutant")):

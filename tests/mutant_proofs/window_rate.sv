@@ -79,9 +79,12 @@ module window_rate;
     reset_gap <= dut.clk_rst ? 5'd0 : (reset_gap == 5'd16 ? 5'd16 : reset_gap + 5'd1);
   end
 
-  // Show the rule that the equivalence proofs assume of their inputs
-  always @*
+  // Show the rules that the equivalence proofs assume of their inputs
+  // Window results keep their distance, and a pulse's shape reaches the window bank with its first sample.
+  always @* begin
     if (dut.fit_valid)
       assert(valid_gap >= 5'd15 && reset_gap >= 5'd15);
+    assert(dut.prod_start == (dut.prod_valid && dut.prod_first));
+  end
 
 endmodule
