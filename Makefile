@@ -15,7 +15,7 @@ include tools/tools.mk
 export MACRO_LIBS
 
 .PHONY: all setup synth floorplan place cts route gds ci ci-flow flow-checks equivalence early-signoff \
-	check-floorplan test-withdrawn-macro test-floorplan-check latency picture signoff north-row-ir handoff versions clean
+	check-floorplan test-withdrawn-macro test-floorplan-check test-abstract-check latency picture signoff north-row-ir handoff versions clean
 
 all: gds
 
@@ -154,6 +154,9 @@ test-withdrawn-macro:
 test-floorplan-check: place
 	tests/floorplan_check/run.sh "$(LAYOUT_SCRIPT)" $(BUILD)/place.odb $(BUILD)/synth/cells.rpt $(BUILD)/tests/floorplan_check
 
+test-abstract-check: place
+	tests/floorplan_check/abstract_run.sh "$(LAYOUT_SCRIPT)" $(BUILD)/place.odb $(BUILD)/tests/abstract_check
+
 # Whole sign-off of the built block
 # SIGNOFF_FLAGS takes --record to renew runs/signoff.csv, or --release for the release bars.
 SIGNOFF_FLAGS ?=
@@ -162,18 +165,71 @@ signoff: gds
 	$(MAKE) --no-print-directory scan-sim xcheck latency-netlist north-row-ir
 	$(MAKE) --no-print-directory test-scan-sim test-xcheck test-latency-netlist
 
-# Hand-off views: GDS, abstract, netlist, parasitics, timing views and constraints
-# Each corner's timing view is written in a session of its own, so that the fast view keeps the fast delays.
-HANDOFF = $(BUILD)/handoff
-HANDOFF_FAST_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+# Hand-off views: GDS, abstract, netlists, parasitics, constraints and timing views
+# Parasitics are extracted in OpenROAD from the DEF with the kit's rules of each RC corner, as sign-off
+# extracts them. Each corner's timing view is written in a session of its own, so that the fast view
+# keeps the fast corner's delays, and its interface is compared with the flat block's at that corner.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_BOUND_PS = 20
+HANDOFF_CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+KIT_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+KIT_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+PLATFORM_LEF = $(FLOW_HOME)/platforms/sky130hd/lef
+HANDOFF_THREADS ?= 4
+HANDOFF_SCRIPT = env PROJECT_ROOT=$(CURDIR) HANDOFF=$(HANDOFF) DATABASE=$(BUILD)/final.odb
+HANDOFF_LAYOUT = $(LAYOUT_SCRIPT) -threads $(HANDOFF_THREADS)
+EXTRACTION_SCRIPT = openroad -no_splash -exit -threads $(HANDOFF_THREADS)
+
+.PHONY: do-handoff
 handoff: gds
-	mkdir -p $(HANDOFF)
-	env DATABASE=$(BUILD)/final.odb HANDOFF=$(HANDOFF) CORNER=ss CORNER_LIB=$(SYNTH_SLOW_LIB) \
-		$(LAYOUT_SCRIPT) flow/handoff.tcl > $(HANDOFF)/ss.log 2>&1 || { tail -20 $(HANDOFF)/ss.log; exit 1; }
-	env DATABASE=$(BUILD)/final.odb HANDOFF=$(HANDOFF) CORNER=ff CORNER_LIB=$(HANDOFF_FAST_LIB) \
-		$(LAYOUT_SCRIPT) flow/handoff.tcl > $(HANDOFF)/ff.log 2>&1 || { tail -20 $(HANDOFF)/ff.log; exit 1; }
+	$(MAKE) --no-print-directory do-handoff
+
+do-handoff:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF_WORK)
+	@echo "handoff: layout, as sign-off reads it"
 	cp $(BUILD)/final.gds $(HANDOFF)/pca.gds
-	cp constraints/pca_func.sdc constraints/pca_shift.sdc $(HANDOFF)/
+	@echo "handoff: abstract"
+	$(HANDOFF_SCRIPT) HANDOFF_STEP=abstract $(HANDOFF_LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
+	python3 scripts/handoff_abstract.py $(HANDOFF_WORK)/pca_raw.lef $(HANDOFF)/pca.lef
+	scripts/check_floorplan.sh --lef "$(LAYOUT_SCRIPT)" $(BUILD)/final.odb $(HANDOFF)/pca.lef
+	@echo "handoff: netlists"
+	$(HANDOFF_SCRIPT) HANDOFF_STEP=netlist $(HANDOFF_LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/netlist.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/netlist.log; exit 1; }
+	for pair in $(HANDOFF_CORNERS); do \
+		rc=$${pair##*:}; \
+		echo "handoff: parasitics at the $$rc RC corner"; \
+		$(HANDOFF_SCRIPT) HANDOFF_STEP=parasitics RC_CORNER=rc$$rc RC_RULES=$(KIT_RULES).$$rc.calibre \
+			KIT_TECH_LEF=$(KIT_CELLS)/techlef/sky130_fd_sc_hd__nom.tlef DEF=$(BUILD)/final.def \
+			LEFS="$(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(MACRO_LEFS)" \
+			$(EXTRACTION_SCRIPT) flow/handoff.tcl > $(HANDOFF_WORK)/rc$$rc.log 2>&1 \
+			|| { tail -20 $(HANDOFF_WORK)/rc$$rc.log; exit 1; }; \
+		libs="$$libs $${pair%%:*} $(KIT_CELLS)/lib/sky130_fd_sc_hd__$${pair%%:*}.lib"; \
+		spefs="$$spefs $${pair%%:*} $(HANDOFF)/pca_rc$$rc.spef"; \
+	done; \
+	for mode in func shift; do \
+		echo "handoff: constraints of the $$mode mode"; \
+		$(HANDOFF_SCRIPT) HANDOFF_STEP=constraints MODE=$$mode CORNER_LIBS="$$libs" CORNER_SPEFS="$$spefs" \
+			$(HANDOFF_LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/$$mode.log 2>&1 \
+			|| { tail -20 $(HANDOFF_WORK)/$$mode.log; exit 1; }; \
+	done
+	for pair in $(HANDOFF_CORNERS); do \
+		corner=$${pair%%:*}; \
+		echo "handoff: timing view at $$corner"; \
+		$(HANDOFF_SCRIPT) HANDOFF_STEP=view CORNER=$$corner CORNER_LIB=$(KIT_CELLS)/lib/sky130_fd_sc_hd__$$corner.lib \
+			CORNER_SPEF=$(HANDOFF)/pca_rc$${pair##*:}.spef \
+			$(HANDOFF_LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF_WORK)/$$corner.log; exit 1; }; \
+		env PROJECT_ROOT=$(CURDIR) VIEW=$(HANDOFF)/pca_$$corner.lib WRAPPER=$(HANDOFF_WORK)/pca_view.v \
+			CONSTRAINTS=$(HANDOFF)/pca_func.sdc TABLE=$(HANDOFF_WORK)/view_$$corner.tsv \
+			$(HANDOFF_LAYOUT) scripts/handoff_view.tcl > $(HANDOFF_WORK)/view_$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF_WORK)/view_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/handoff_compare.py $(HANDOFF_WORK) $(HANDOFF_BOUND_PS) $(foreach pair,$(HANDOFF_CORNERS),$(firstword $(subst :, ,$(pair)))) \
+		> $(HANDOFF)/pca_views.txt; status=$$?; cat $(HANDOFF)/pca_views.txt; exit $$status
+	tests/handoff/compare_run.sh $(HANDOFF_WORK) $(HANDOFF_WORK)/tests $(HANDOFF_BOUND_PS)
 	ls -l $(HANDOFF)
 
 # Supply drop along the bank row, from the whole sign-off's IR run
@@ -194,6 +250,16 @@ picture:
 # Latency record of the RTL
 latency:
 	tests/latency/run.sh
+
+# Equivalence proofs of the mutants that the benches cannot catch
+.PHONY: mutant-proofs
+mutant-proofs:
+	tests/mutant_proofs/run.sh $(BUILD)/mutant_proofs
+
+# Unit benches, with the window bank at the built ACC_COUNT and at 16
+.PHONY: unit
+unit:
+	tests/unit/run_all.sh $(CURDIR)/build/unit "$(sort $(ACC_COUNT) 16)"
 
 # Checks of the final netlist
 # They read the routed database as it stands and build no stage, so point FINAL_ODB at any routed database.
@@ -231,6 +297,7 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory test-withdrawn-macro
 	$(MAKE) --no-print-directory test-floorplan-check
+	$(MAKE) --no-print-directory test-abstract-check
 
 versions:
 	@$(TOOL_VERSIONS)
