@@ -1,0 +1,179 @@
+Mutant draws
+============
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic, and the benches must
+catch 26 and 14 of them. CI runs the default draw. The draws of seeds 2 and 3 were run once each outside CI, for review,
+each into a folder of its own::
+
+    signoff run signoff/pca.toml --only mutants -j 4 --out build/mutants/final/default
+    signoff run signoff/pca.toml --only mutants -j 4 --seed 2 --out build/mutants/final/2
+    signoff run signoff/pca.toml --only mutants -j 4 --seed 3 --out build/mutants/final/3
+
+A first pass ran on the RTL before the third design review's changes, and its survivors got the tests and proofs below. The
+three draws then ran again on the frozen RTL, at commit e5dccc6, whose last RTL change is def5e52. Each of these runs
+was made in an export of that commit, since the work tree held other uncommitted changes. A draw takes 7 to 9 minutes.
+
+Draws
+-----
+
+A mutant that makes a run hang counts as caught. Mutants that a proof of the command shows equal, or that it sets aside by
+its rule, are redrawn and do not count.
+
+========= ================================ =========== ============ ============
+Draw      RTL                              All         Control      Survivors
+========= ================================ =========== ============ ============
+Default   73d57e2, before                  29 of 30    18 of 20     17, 107, 108
+Seed 2    work tree near f6a9945, before   28 of 30    20 of 20     24, 27
+Seed 3    work tree near f6a9945, before   29 of 30    20 of 20     6
+Default   e5dccc6, final                   29 of 30    18 of 20     17, 106, 107
+Seed 2    e5dccc6, final                   28 of 30    20 of 20     24, 28
+Seed 3    e5dccc6, final                   30 of 30    19 of 20     102
+========= ================================ =========== ============ ============
+
+The first pass of seeds 2 and 3 ran on the work tree while the register removals of commit f6a9945 were being made, with the
+new collision run already in place. The draw takes each mutant from the text of its own expression, so the numbers of a
+mutant can move between RTL versions: the default draw's 107 and 108 are 106 and 107 on the frozen RTL.
+
+Survivors
+---------
+
+Every survivor of both passes is below, with its number in the first pass and on the frozen RTL. The default draw's three
+survivors, and the two of seed 2, are the same mutants in both passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 26 26 26
+
+   * - Draw
+     - Number
+     - Place
+     - Change
+     - Outcome
+   * - Default
+     - 17, 17
+     - ``pca_stats_lane``, phase lane, clock gate ``u_data_gate``
+     - Test enable stuck at 1, so the read-data register loads in every clock
+     - Equal to the design, proof ``data_gate_test_enable``
+   * - Default
+     - 107, 106
+     - ``pca_stats``, ``job_read`` under ``clk_rst``
+     - Reset value 1, so each reset starts a read-modify-write of the last position
+     - Open, proof ``job_read_reset`` undecided
+   * - Default
+     - 108, 107
+     - ``pca_stats``, ``p0_select_phase``
+     - The job steps' term stuck at 1, so the phase bank's port 0 reads in every clock
+     - Equal to the design, proof ``phase_select``
+   * - Seed 2
+     - 6, none
+     - ``pca_ref_bank``, bank 3, ``same_word``
+     - Bit 5 of the read address inverted in the comparison with the waiting write
+     - Caught by the ``collision`` run's sweep of all banks (e2e49bf)
+   * - Seed 2
+     - 24, 24
+     - ``pca_window_bank``, ``active_next``
+     - ``sample_next`` stuck at 1, so an accumulator stays active across a pulse start
+     - Open, proof ``accumulator_active`` undecided
+   * - Seed 2
+     - 27, 28
+     - ``pca_freq_fit``, ``held_position``
+     - Bit 6 inverted in every clock, so it toggles between window results
+     - Open, proof ``held_position_bit6`` undecided
+   * - Seed 3
+     - 6, none
+     - ``pca_stats``, ``run_limit``
+     - Bit 3 of ``stats_pulses`` stuck at 0 in the test for lengths over 256
+     - Caught by the ``stats`` run's length of 264 (e89f299)
+   * - Seed 3
+     - none, 102
+     - ``pca_ring_fifo``, gate of entry 31
+     - ``write_enable`` stuck at 1, so entry 31 loads whenever the write pointer stands on it
+     - Open, proof ``fifo_last_entry`` undecided
+
+Seed 2's mutant 6 was caught in the first pass already, because the new collision run was in place. The earlier run of seed 2
+that caught 24 of 30, with only banks 0, 1 and 7 swept, had left the same mutant alive. Seed 3's mutant 102 is new on the
+frozen RTL.
+
+None of the open four was caught by a change to the bench: by reading, none of them shows at a port. Mutant 106 writes only
+words of positions that the reset has marked, and a marked position reads 0 until an update writes both its words again.
+Mutant 24 keeps an accumulator running that is reloaded before any window it serves ends. Mutant 28 inverts bit 6 of the held
+position in every clock, and the fit puts the position out 15 clocks after it is loaded, when the bit is right again. Mutant 102
+loads entry 31 only while it is free, since the FIFO never holds more than 10 bytes. Reading is not a proof, so they stay
+open.
+
+Tests that were added
+---------------------
+
+- The collision run swept the reference read and write collision only in banks 0, 1 and 7. It now writes word k on the clock
+  of its read in every bank (words 0, 255, 256, 514, 771, 1028, 1285, 1542 and 2047, 20 clocks each), with windows of 32 at a
+  stride of 256 for banks 1 to 6, so that the pulses stay short (commit e2e49bf). It catches mutant 6 of seed 2's first
+  pass, an inverted address bit in bank 3's comparison of the write with the read.
+- The stats run arms a run of length 264, which counts as 256, sends 260 short pulses and expects done with a count of 256
+  (commit e89f299). It catches mutant 6 of seed 3's first pass, which held bit 3 of STATS_PULSES at 0 in the test for lengths
+  over 256, so that the run went on to 264.
+
+The bench's twelve runs pass on the frozen RTL and take 22.8 s together in the simulator, the collision run 7.1 s of it.
+
+Proofs
+------
+
+The survivors that no test catches are checked against the design by ``tests/mutant_proofs/run.sh``, with Yosys and ABC:
+
+- Both copies start from zero and run on the same free inputs, with the scan enable low. The SRAMs give free read words, and
+  the mutant's SRAM gives the original's word where both read the same address and their contents are equal. Where both
+  copies must write the same words, the proof shows that too. For mutant 106, which writes other words after a reset, the
+  harness marks each position that the two copies wrote differently until both write its four words alike.
+- Flops behind the kit's clock gates become flops on the gate's clock with the gate's enable, and the ring clock's edges are
+  any subset of the sample clock's edges.
+- The statistics proofs compare the statistics unit and the register file, the unit's only neighbour, at every port in every
+  clock. The window bank and ring node proofs compare the one unit in the same way, and the proof of mutant 28 the whole
+  block. They assume that window results come at least 16 clocks apart and never in the 16 clocks after a reset. The window
+  rate proof shows this on the whole block with the register file's outputs free, and also that a pulse's shape reaches the
+  window bank with its first sample, which the window bank proof assumes.
+- ABC merges the equal signals of the two copies (``scorr``) and proves the rest (``dprove``, or ``int`` for the window
+  rate). An undecided proof counts as a failure. A mutant that the bench catches, a statistics read answered one clock early,
+  is checked the same way and gives a counterexample at clock 8.
+
+The runs on the frozen RTL (scripts of commits 0521440 and 273d53c, whose RTL is that of e5dccc6) gave::
+
+    proof window_rate: PASS, proved in 197 s (Property proved.  Time =   193.64 sec)
+    proof data_gate_test_enable: PASS, proved in 72 s (Networks are equivalent.  Time =    56.06 sec)
+    proof phase_select: PASS, proved in 115 s (Networks are equivalent.  Time =    91.14 sec)
+    proof observable: PASS, counterexample in 28 s (Output 14 of miter ... was asserted in frame 8. ...)
+    proof job_read_reset: FAIL, undecided in 1324 s where proved was expected (Networks are UNDECIDED. ...)
+    proof accumulator_active: FAIL, undecided in 1262 s where proved was expected (Networks are UNDECIDED. ...)
+    proof held_position_bit6: FAIL, undecided in 1914 s where proved was expected (), see ...
+    proof fifo_last_entry: FAIL, undecided in 922 s where proved was expected (Networks are UNDECIDED. ...)
+
+=========================== ======================= ================= ===================
+Proof                       Survivor                Before            After
+=========================== ======================= ================= ===================
+``data_gate_test_enable``   Default 17              Traced only       Equal
+``phase_select``            Default 107 (108)       Traced only       Equal
+``job_read_reset``          Default 106 (107)       Traced only       Undecided
+``accumulator_active``      Seed 2, 24              Not checked       Undecided
+``held_position_bit6``      Seed 2, 28 (27)         Not checked       Undecided
+``fifo_last_entry``         Seed 3, 102             Not checked       Undecided
+``observable``              None, the bench's       Not checked       Counterexample
+``window_rate``             Rules of the others     Not checked       Proved
+=========================== ======================= ================= ===================
+
+What failed or was not checked
+------------------------------
+
+- Four survivors stay open: default 106, seed 2's 24 and 28 and seed 3's 102. No proof decided them, and by reading none of
+  them shows at a port, so no test was added for them. Mutant 106 was also tried as a 20-clock induction with invariants in
+  the harness, which was undecided too.
+- Without the rule that a pulse's shape comes with its first sample, the window bank proof found a difference at clock 9, for a
+  shape event in the middle of a pulse, which changes the stride there. The block never gives such an event, as the window
+  rate proof shows, so this is not a difference of the block.
+- The proof of mutant 28 pairs two whole blocks (22,745 flops in the model). ABC's merging of their equal signals did not end
+  within 27 minutes on the RTL of the first pass, nor within 30 minutes on the frozen RTL. A proof of the fit alone would need the fit's own window rate and a proof that the
+  statistics and output units read the window position only with a window result, and was not written.
+- The proofs start both copies from zero, as the sign-off command's own proofs do, and cover no other start state. They hold
+  the scan enable low, free the SRAM read data, put the ring clock's edges on the sample clock's grid, and treat a clock gate
+  as an enable, which holds while the gate's enable is stable at the rising edge. The output unit's own assertion is left to
+  the bench.
+- The first pass of seeds 2 and 3 ran on a work tree that was being changed, not on a commit.
+- The bench time was measured with the machine lightly loaded. With other runs on it (load 18 on 15 cores) the twelve runs took
+  41.7 s.
