@@ -127,7 +127,9 @@ for proof in $PROOFS; do
       engine="scorr; dprove -T $LIMIT"
       ;;
   esac
-  timeout $((LIMIT * 3)) yosys-abc -c "read_aiger $folder/model.aig; fold; strash; $engine" > "$folder/abc.log" 2>&1
+
+  # Run in the proof's folder, where an undecided run leaves its reduced model
+  (cd "$folder" && timeout $((LIMIT * 3)) yosys-abc -c "read_aiger $folder/model.aig; fold; strash; $engine" > "$folder/abc.log" 2>&1)
   seconds=$(( $(date +%s) - start ))
   if grep -q "^Property proved\|^Networks are equivalent" "$folder/abc.log"; then
     verdict=proved
