@@ -43,9 +43,20 @@ grt-q      global route    +0.63     0                   2 / 24                 
 grt-r      global route    +1.17     0                   31 / 1,343                   routability
 grt-s      global route    +0.65     0                   7 / 206                      routability
 route-5    detailed route  +0.494    0         +0.093    2 / 24     0     2,624,586   routability
+route-r    sign-off        +0.745    0         +0.096    1          0                 signoff_closure
+signoff-4  sign-off, fail  +0.745    0         +0.096    1          0                 signoff_closure
+grt-t      global route                                  16 / 12                      routability
+route-6    detailed route  +1.068    0         +0.093    16 / 12    0                 routability
+route-7    sign-off        +1.317    0         +0.094    16 / 12    0     2,551,159   signoff_closure
+signoff-5  sign-off pass   +1.317    0         +0.094    16 / 12    0     2,551,159   signoff_closure
 ========== =============== ========= ========= ========= ========== ===== =========== =======================
 
-``route-4`` is the main build (``make gds``) of the frozen RTL and carries the last whole sign-off runs: signoff-2, whose
+``route-7`` is the main build (``make gds``) at commit e5dccc6 and carries signoff-5, the whole sign-off that passed on the fixed
+outline and renewed ``runs/signoff.csv``. ``route-r`` is the build of commit 2af618e, on the fixed outline before the placement
+work, and carries signoff-4, which failed only on the record. Their rows give the sign-off's slack at ss for setup and at ff for
+hold; the overflow of ``route-r`` is that of its last global route at the reserve of route-4.
+
+``route-4`` was the main build (``make gds``) of the frozen RTL and carries the last whole sign-off runs: signoff-2, whose
 figures stand in its row, and signoff-3 on the same layout with the shift constraints fixed, which passed. ``route-3``, of the RTL
 before the last two fixes, carried the first one. ``runs/signoff.csv`` holds the figures of the last whole run for the sign-off's record
 check.
