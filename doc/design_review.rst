@@ -41,7 +41,8 @@ First review
      - high
      - Beside each bank the write address is compared with the read address, and a matching write waits one clock. Idle read ports are
        deselected.
-     - ``collision`` (words 0, 255, 256, 2047, and a full reload during 32-sample pulses)
+     - ``collision`` (words 0, 255, 256, 514, 771, 1028, 1285, 1542 and 2047, one or more in each bank, and a full reload during
+       32-sample pulses)
    * - 4
      - Statistics clears in mid-pulse split positions, two reads could straddle an update, and sums overflowed after 256 pulses.
      - high

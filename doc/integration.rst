@@ -30,17 +30,17 @@ File                        Content
 ``pca_views.txt``           Comparison of each timing view with the flat timing of the block
 =========================== ==============================================================================================
 
-Figures given for route-4 were measured on the layout of that run, signed off with a die of 4,223.72 x 1,224.00 um before the
-outline below was fixed. ``make handoff`` measures them again on the layout that it reads and writes them to ``pca_views.txt``.
+Figures given for route-7 were measured on the signed-off layout of that run, at commit e5dccc6. ``make handoff`` measures them
+again on the layout that it reads and writes them to ``pca_views.txt``.
 
 Both netlists leave out the tap, decap and fill cells, which have supply pins only, as the netlists that sign-off writes from the layout do. The
 parasitics are extracted with the PDK's maximum, nominal and minimum rules and via resistances, in the same way and with the same
-extractor as sign-off, and on layout route-4 they equal sign-off's own parasitics net by net.
+extractor as sign-off. On layout route-4 they equalled sign-off's own parasitics net by net.
 
 The constraints were read on the routed block with its parasitics at all three corners and written out again by the timing tool.
 Every port budget therefore names its reference register by pin, and the files need none of the procedures that the project's own
 constraint files source. On route-4, read into OpenROAD with the matching parasitics, they gave sign-off's worst setup
-and hold slack in both modes within 2 ps at ss and ff.
+and hold slack in both modes within 2 ps at ss and ff. That comparison was not repeated on route-7.
 
 Outline and placement
 ---------------------
@@ -168,8 +168,8 @@ much along its length, which the block's share below does not cover.
 The block takes the specification's static drop of 2% of each rail at the slow corner, 32 mV at 1.60 V, counted from the strap ends
 to its cells. Drops add through the hierarchy, so the chip's own grid, from its supply pads to the strap ends, must stay within the
 chip's total budget less these 2%. With a total budget of 5%, for example, the chip may drop at most 3% (48 mV) on the way to the
-block. On route-4 the block dropped 0.41% (6.5 mV) on ``VDD`` and 0.30% on ``VSS`` and drew 104.5 mW at ss on the bench's sustained
-workload, about 65 mA a rail. The eight reference SRAMs along the north edge draw 40 mA of it, so the straps that cross the north row
+block. On route-7 the block dropped 0.40% (6.4 mV) on its worse rail and drew 108.4 mW at ss on the bench's sustained
+workload, about 68 mA a rail. The eight reference SRAMs along the north edge draw 40 mA of it, so the straps that cross the north row
 carry the most current.
 
 Clocks
@@ -186,9 +186,9 @@ earlier by the block's insertion delay. The timing views give that delay as the 
 ============ ============================= =============================
 Corner       ``clk`` min / max (ns)        ``ring_clk`` min / max (ns)
 ============ ============================= =============================
-ss           3.66 / 4.12                   1.40 / 1.52
-tt           2.04 / 2.26                   0.75 / 0.84
-ff           1.37 / 1.52                   0.50 / 0.57
+ss           3.66 / 4.36                   1.51 / 1.62
+tt           2.02 / 2.42                   0.82 / 0.89
+ff           1.34 / 1.61                   0.55 / 0.59
 ============ ============================= =============================
 
 The delay differs from corner to corner, so a tree balanced at one corner leaves some skew at the others. Close the ports with the
@@ -214,23 +214,23 @@ Agreement with the flat block
 
 ``make handoff`` times the interface ports of the flat block at each corner, and then the same ports on the timing view alone, with a
 delay of 0 at each port from its clock's edge at the clock pin and no uncertainty. The views pass when every port agrees within 20 ps,
-less than half the hold uncertainty. On route-4 the largest difference was 6.2 ps, on a result output at ss. The table gives the worst
+less than half the hold uncertainty. On route-7 the largest difference was 7.7 ps, on a result output at ss. The table gives the worst
 port of each group on the flat block. A negative setup time means that the data can reach the pin after the clock edge reaches the clock
 pin.
 
 ===================================== ========= ========= ========= ===================
 Arc, worst port                       ss (ns)   tt (ns)   ff (ns)   Largest difference
 ===================================== ========= ========= ========= ===================
-Sample input setup time               -0.895    -0.588    -0.395    0.1 ps
-Sample input hold time                3.169     1.771     1.192     0.1 ps
-``m_axis_tready`` setup time          0.284     0.011     -0.065    0.0 ps
-``m_axis_tready`` hold time           2.291     1.317     0.895     0.0 ps
-Result output, longest delay          7.805     4.255     2.798     6.2 ps
-Result output, shortest delay         5.332     2.964     1.984     5.8 ps
-Ring input setup time                 0.092     -0.028    -0.062    0.1 ps
-Ring input hold time                  0.945     0.549     0.376     0.0 ps
-Ring output, longest delay            3.625     1.929     1.259     2.7 ps
-Ring output, shortest delay           2.374     1.275     0.838     4.0 ps
+Sample input setup time               -1.482    -0.866    -0.616    0.1 ps
+Sample input hold time                3.345     1.891     1.282     0.1 ps
+``m_axis_tready`` setup time          -0.312    -0.270    -0.218    0.0 ps
+``m_axis_tready`` hold time           3.164     1.722     1.147     0.1 ps
+Result output, longest delay          8.441     4.516     2.932     5.9 ps
+Result output, shortest delay         5.368     2.929     1.935     7.7 ps
+Ring input setup time                 -0.195    -0.202    -0.175    0.0 ps
+Ring input hold time                  1.040     0.597     0.415     0.0 ps
+Ring output, longest delay            3.304     1.766     1.158     1.0 ps
+Ring output, shortest delay           2.452     1.313     0.862     1.8 ps
 ===================================== ========= ========= ========= ===================
 
 No interface path passes an SRAM. The comparison covers the sample, result and ring ports. It does not cover ``rst_n``,
@@ -281,14 +281,14 @@ The eight chains are stitched by location after the first placement. No chain cr
      - Ports
    * - 0 to 6
      - ``clk``
-     - 1,436 or 1,437
+     - 1,503 or 1,504
      - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
    * - 7
      - ``ring_clk``
-     - 493
+     - 495
      - ``scan_in[7]``, ``scan_out[7]``
 
-The lengths are those of route-4 (chains 0 and 3 hold 1,436 flops). The floorplan check prints the lengths of every new layout, and
+The lengths are those of route-7 (chains 3 and 6 hold 1,504 flops). The floorplan check prints the lengths of every new layout, and
 the scan shift simulation of the routed netlist shifts through every chain.
 
 Estimates
