@@ -49,10 +49,12 @@ grt-t      global route                                  16 / 12                
 route-6    detailed route  +1.068    0         +0.093    16 / 12    0                 routability
 route-7    sign-off        +1.317    0         +0.094    16 / 12    0     2,551,159   signoff_closure
 signoff-5  sign-off pass   +1.317    0         +0.094    16 / 12    0     2,551,159   signoff_closure
+signoff-6  release pass    +1.317    0         +0.094    16 / 12    0     2,551,159   release
 ========== =============== ========= ========= ========= ========== ===== =========== =======================
 
 ``route-7`` is the main build (``make gds``) at commit e5dccc6 and carries signoff-5, the whole sign-off that passed on the fixed
-outline and renewed ``runs/signoff.csv``. ``route-r`` is the build of commit 2af618e, on the fixed outline before the placement
+outline and renewed ``runs/signoff.csv``. ``signoff-6`` is the release run of release 1.0, ``make signoff`` with the release bars on
+a clean clone of commit 2bf0439, whose build repeated route-7 byte for byte. ``route-r`` is the build of commit 2af618e, on the fixed outline before the placement
 work, and carries signoff-4, which failed only on the record. Their rows give the sign-off's slack at ss for setup and at ff for
 hold; the overflow of ``route-r`` is that of its last global route at the reserve of route-4.
 
