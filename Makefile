@@ -11,6 +11,7 @@ STAGE = scripts/stage.sh
 KIT_SRAM = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
 include tools/tools.mk
+include eco/eco.mk
 -include $(BUILD)/macros/macros.mk
 export MACRO_LIBS
 
