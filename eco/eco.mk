@@ -2,7 +2,7 @@
 
 ECO_BUILD ?= $(CURDIR)/build/pca-eco
 ECO_SOURCE = $(ECO_BUILD)/source
-ECO_PATCH = eco/pca_eco.patch
+ECO_PATCH = $(sort $(wildcard eco/*.patch))
 
 .PHONY: eco-source eco-synth
 
@@ -10,7 +10,7 @@ ECO_PATCH = eco/pca_eco.patch
 # The build path must lie inside the project, since design.json names files from its root.
 eco-source:
 	@$(STAGE) $(ECO_BUILD)/stamps/source "$(ECO_PATCH) scripts/eco_source.py design.json $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/*/*.v)" \
-		"$(ECO_BUILD)" -- python3 scripts/eco_source.py $(CURDIR) $(ECO_PATCH) $(ECO_SOURCE)
+		"$(ECO_BUILD)" -- python3 scripts/eco_source.py $(CURDIR) $(ECO_SOURCE) $(ECO_PATCH)
 
 # Synthesis of the patched RTL, with the build's own settings
 eco-synth: eco-source

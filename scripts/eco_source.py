@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # Patched source of the ECO
-"""Copy the RTL, bench and design.json into a folder, apply the ECO patch and point design.json at the copy."""
+"""Copy the RTL, bench and design.json into a folder, apply the ECO patches in order and point design.json at the copy."""
 
 import json
 import os
@@ -8,7 +8,10 @@ import shutil
 import subprocess
 import sys
 
-root, patch, folder = sys.argv[1:4]
+root, folder = sys.argv[1:3]
+patches = sys.argv[3:]
+if not patches:
+    sys.exit("eco source: no patch given")
 
 # Copy the sources as they stand
 print(f"eco source: copying rtl, tb and design.json into {folder}")
@@ -18,14 +21,15 @@ for name in ("rtl", "tb"):
     shutil.copytree(os.path.join(root, name), os.path.join(folder, name))
 shutil.copy(os.path.join(root, "design.json"), folder)
 
-# Apply the patch, which must apply cleanly
-print(f"eco source: applying {os.path.relpath(patch, root)}")
-result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-d", folder, "-i", os.path.abspath(patch)],
-                        capture_output=True, text=True)
-print(result.stdout, end="")
-if result.returncode != 0 or "FAILED" in result.stdout or "fuzz" in result.stdout.lower():
-    print(result.stderr, end="")
-    sys.exit("eco source: the patch does not apply cleanly")
+# Apply the patches, each of which must apply cleanly
+for patch in patches:
+    print(f"eco source: applying {os.path.relpath(patch, root)}")
+    result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-d", folder, "-i", os.path.abspath(patch)],
+                            capture_output=True, text=True)
+    print(result.stdout, end="")
+    if result.returncode != 0 or "FAILED" in result.stdout or "fuzz" in result.stdout.lower():
+        print(result.stderr, end="")
+        sys.exit(f"eco source: {patch} does not apply cleanly")
 
 # Point design.json at the copy, relative to the project's root
 prefix = os.path.relpath(folder, root)
