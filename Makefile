@@ -16,7 +16,7 @@ include eco/eco.mk
 export MACRO_LIBS
 
 .PHONY: all setup synth floorplan place cts route gds ci ci-flow flow-checks equivalence early-signoff \
-	check-floorplan test-withdrawn-macro test-floorplan-check test-abstract-check latency picture signoff north-row-ir handoff versions clean
+	check-floorplan check-route7 test-withdrawn-macro test-floorplan-check test-abstract-check latency picture signoff north-row-ir handoff versions clean
 
 all: gds
 
@@ -147,6 +147,19 @@ ci-flow: place
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early-signoff
 	$(MAKE) --no-print-directory check-floorplan
+
+# Rebuild of route-7
+# The DEF must equal route-7's byte for byte, and the GDS too apart from its time stamps.
+ROUTE7_DIGEST = runs/route7.digest
+check-route7: gds
+	@python3 scripts/layout_digest.py $(BUILD)/final.def $(BUILD)/final.gds > $(BUILD)/route7.digest.log
+	@cat $(BUILD)/route7.digest.log
+	@for kind in def gds; do \
+		expected=$$(sed -n "s/^$$kind //p" $(ROUTE7_DIGEST)); \
+		built=$$(awk -v name=final.$$kind '$$2 ~ name "$$" {print $$1}' $(BUILD)/route7.digest.log); \
+		if [ -n "$$expected" ] && [ "$$expected" = "$$built" ]; then echo "route-7 $$kind: rebuilt byte for byte (a GDS with its time stamps zeroed)"; \
+		else echo "route-7 $$kind: differs from route-7 ($$built, expected $$expected)"; exit 1; fi; \
+	done
 
 # Own tests of the build
 test-withdrawn-macro:
