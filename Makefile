@@ -157,7 +157,7 @@ check-route7: gds
 	@for kind in def gds; do \
 		expected=$$(sed -n "s/^$$kind //p" $(ROUTE7_DIGEST)); \
 		built=$$(awk -v name=final.$$kind '$$2 ~ name "$$" {print $$1}' $(BUILD)/route7.digest.log); \
-		if [ -n "$$expected" ] && [ "$$expected" = "$$built" ]; then echo "route-7 $$kind: rebuilt byte for byte (a GDS with its time stamps zeroed)"; \
+		if [ -n "$$expected" ] && [ "$$expected" = "$$built" ]; then echo "route-7 $$kind: equal to the recorded digest"; \
 		else echo "route-7 $$kind: differs from route-7 ($$built, expected $$expected)"; exit 1; fi; \
 	done
 
@@ -171,11 +171,26 @@ test-floorplan-check: place
 test-abstract-check: place
 	tests/floorplan_check/abstract_run.sh "$(LAYOUT_SCRIPT)" $(BUILD)/place.odb $(BUILD)/tests/abstract_check
 
-# Whole sign-off of the built block
-# SIGNOFF_FLAGS takes --record to renew runs/signoff.csv, or --release for the release bars.
+# Whole sign-off of release 1.1
+# It rebuilds route-7 and checks it against its digest, runs the ECO and spare stages on it, and signs off the
+# ECO's layout with the project's own checks of its netlist. SIGNOFF_FLAGS takes --record to renew the
+# ECO's rows of runs/signoff.csv, or --release for the release bars.
 SIGNOFF_FLAGS ?=
-signoff: gds
+ROUTE7_STITCH_LOG = $(CURDIR)/build/pca/flow/logs/sky130hd/pca/base/3_1_place_gp_skip_io.log
+ECO_STITCH_LOG ?= $(ROUTE7_STITCH_LOG)
+signoff: eco
+	$(MAKE) --no-print-directory check-route7
+	signoff run signoff/pca_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff/full
+	$(MAKE) --no-print-directory own-checks BUILD=$(ECO_BUILD) STITCH_LOG=$(ECO_STITCH_LOG)
+
+# Whole sign-off of release 1.0 on route-7
+signoff-1.0: gds
 	signoff run signoff/pca.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
+	$(MAKE) --no-print-directory own-checks
+
+# Own checks of a signed-off layout, and their tests on bad inputs
+.PHONY: own-checks signoff-1.0
+own-checks:
 	$(MAKE) --no-print-directory scan-sim xcheck latency-netlist north-row-ir
 	$(MAKE) --no-print-directory test-scan-sim test-xcheck test-latency-netlist
 
@@ -307,6 +322,8 @@ test-latency-netlist: $(FINAL_NETLIST)
 
 ci:
 	signoff run signoff/pca.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	$(MAKE) --no-print-directory eco-source
+	signoff run signoff/pca_eco.toml --only lock,design,bench,coverage,mutants --out $(ECO_BUILD)/signoff/function
 	$(MAKE) --no-print-directory latency
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory test-withdrawn-macro
