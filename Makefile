@@ -197,7 +197,8 @@ own-checks:
 # Hand-off views: GDS, abstract, netlists, parasitics, constraints and timing views
 # Parasitics are extracted in OpenROAD from the DEF with the kit's rules of each RC corner, as sign-off
 # extracts them. Each corner's timing view is written in a session of its own, so that the fast view
-# keeps the fast corner's delays, and its interface is compared with the flat block's at that corner.
+# keeps the fast corner's delays, and its interface is compared with the flat block's at that corner,
+# in the functional mode on every port and in scan shift on the scan ports.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_BOUND_PS = 20
@@ -251,6 +252,10 @@ do-handoff:
 			CORNER_SPEF=$(HANDOFF)/pca_rc$${pair##*:}.spef \
 			$(HANDOFF_LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/$$corner.log 2>&1 \
 			|| { tail -20 $(HANDOFF_WORK)/$$corner.log; exit 1; }; \
+		$(HANDOFF_SCRIPT) HANDOFF_STEP=shift CORNER=$$corner CORNER_LIB=$(KIT_CELLS)/lib/sky130_fd_sc_hd__$$corner.lib \
+			CORNER_SPEF=$(HANDOFF)/pca_rc$${pair##*:}.spef \
+			$(HANDOFF_LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/shift_$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF_WORK)/shift_$$corner.log; exit 1; }; \
 		env PROJECT_ROOT=$(CURDIR) VIEW=$(HANDOFF)/pca_$$corner.lib WRAPPER=$(HANDOFF_WORK)/pca_view.v \
 			CONSTRAINTS=$(HANDOFF)/pca_func.sdc TABLE=$(HANDOFF_WORK)/view_$$corner.tsv \
 			$(HANDOFF_LAYOUT) scripts/handoff_view.tcl > $(HANDOFF_WORK)/view_$$corner.log 2>&1 \
