@@ -14,6 +14,24 @@ proc read_corner_libraries {corner_lib {corner ""}} {
     }
 }
 
+# Read a mode's written constraints without driving cells and uncertainty
+# A view would count the clock port's driver into every arc, so a chip that drives the port with its
+# own tree would see that delay twice. The chip's constraints give the uncertainty of its own clocks.
+proc read_view_constraints {mode} {
+    set view_constraints $::work/pca_${mode}_view_$::env(CORNER).sdc
+    set source [open $::out/pca_$mode.sdc]
+    set target [open $view_constraints w]
+    foreach line [split [read $source] \n] {
+        if {![string match "set_driving_cell*" $line] && ![string match "set_clock_uncertainty*" $line]} {
+            puts $target $line
+        }
+    }
+    close $source
+    close $target
+    read_sdc $view_constraints
+    set_propagated_clock [all_clocks]
+}
+
 # List the cells that carry no signal
 # Taps, decaps and fill have supply pins only, and are left out of both netlists.
 proc physical_masters {} {
@@ -107,31 +125,38 @@ switch $step {
         read_corner_libraries $::env(CORNER_LIB)
         read_db $::env(DATABASE)
         read_spef $::env(CORNER_SPEF)
+        read_view_constraints func
 
-        # Read the functional constraints without driving cells and uncertainty
-        # The view would count the clock port's driver into every arc, so a chip that drives the
-        # port with its own tree would see that delay twice. The chip's constraints give the
-        # uncertainty of its own clocks.
-        set view_constraints $work/pca_func_view_$::env(CORNER).sdc
-        set source [open $out/pca_func.sdc]
-        set target [open $view_constraints w]
-        foreach line [split [read $source] \n] {
-            if {![string match "set_driving_cell*" $line] && ![string match "set_clock_uncertainty*" $line]} {
-                puts $target $line
-            }
-        }
-        close $source
-        close $target
-        read_sdc $view_constraints
-        set_propagated_clock [all_clocks]
+        # Free the resets
+        # The chip decides how it times them, so the view carries their checks against the clocks.
+        # The bound and the false hold path of the constraints would leave the removal checks out.
+        unset_path_exceptions -from [get_ports {rst_n ring_rst_n}]
 
-        # Write the view of this corner alone
-        write_timing_model -library_name pca_$::env(CORNER) -cell_name pca $out/pca_$::env(CORNER).lib
+        # Write the view of this corner alone, with the scan enable held, and a model with it free
+        # Held by case analysis, the scan enable has no arc. Freed, it also moves the model's hold arc
+        # of m_axis_tready by up to 20 ps, which no path of the block shows, so the view takes the
+        # enable's arcs alone from the second model. The test mode stays held, since it is static.
+        write_timing_model -library_name pca_$::env(CORNER) -cell_name pca $work/pca_$::env(CORNER)_held.lib
+        unset_case_analysis [get_ports scan_en]
+        write_timing_model -library_name pca_$::env(CORNER) -cell_name pca $work/pca_$::env(CORNER)_free.lib
+        puts [exec python3 $::env(PROJECT_ROOT)/scripts/handoff_view_edit.py $work/pca_$::env(CORNER)_held.lib \
+            $work/pca_$::env(CORNER)_free.lib $out/pca_$::env(CORNER).lib scan_en rst_n,ring_rst_n]
 
         # Measure the interface of the flat block for the comparison
         source $::env(PROJECT_ROOT)/scripts/handoff_interface.tcl
         measure_interface $work/flat_$::env(CORNER).tsv
         write_view_wrapper $work/pca_view.v
+    }
+
+    shift {
+        read_corner_libraries $::env(CORNER_LIB)
+        read_db $::env(DATABASE)
+        read_spef $::env(CORNER_SPEF)
+        read_view_constraints shift
+
+        # Measure the scan ports in scan shift, for the comparison
+        source $::env(PROJECT_ROOT)/scripts/handoff_interface.tcl
+        measure_interface $work/flat_shift_$::env(CORNER).tsv $shift_groups
     }
 
     abstract {
