@@ -212,29 +212,55 @@ made in that way.
 Agreement with the flat block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` times the interface ports of the flat block at each corner, and then the same ports on the timing view alone, with a
-delay of 0 at each port from its clock's edge at the clock pin and no uncertainty. The views pass when every port agrees within 20 ps,
-less than half the hold uncertainty. On route-7 the largest difference was 7.7 ps, on a result output at ss. The table gives the worst
-port of each group on the flat block. A negative setup time means that the data can reach the pin after the clock edge reaches the clock
-pin.
+``make handoff`` times every port of the flat block at each corner, and then the same ports on the timing view alone, with a
+delay of 0 at each port from its clock's edge at the clock pin and no uncertainty. Both sides use the functional constraints with two
+changes, which the views carry as well. The resets keep no bound and no false hold path, so that the views give the recovery and
+removal checks of ``rst_n`` and ``ring_rst_n`` against their own clocks. ``scan_en`` is free, so that the views give its setup and
+hold checks against both clocks. It changes only while both clocks are stopped, so hold it by case analysis in the chip's functional
+and shift modes, as the block's constraints do, and its arcs drop out. The scan ports are also timed on the flat block in scan shift,
+with the shift constraints that ``make handoff`` writes, and compared with the same views. ``test_mode`` is static in every mode and
+must start no timed path on either side.
 
-===================================== ========= ========= ========= ===================
-Arc, worst port                       ss (ns)   tt (ns)   ff (ns)   Largest difference
-===================================== ========= ========= ========= ===================
-Sample input setup time               -1.482    -0.866    -0.616    0.1 ps
-Sample input hold time                3.345     1.891     1.282     0.1 ps
-``m_axis_tready`` setup time          -0.312    -0.270    -0.218    0.0 ps
-``m_axis_tready`` hold time           3.164     1.722     1.147     0.1 ps
-Result output, longest delay          8.441     4.516     2.932     5.9 ps
-Result output, shortest delay         5.368     2.929     1.935     7.7 ps
-Ring input setup time                 -0.195    -0.202    -0.175    0.0 ps
-Ring input hold time                  1.040     0.597     0.415     0.0 ps
-Ring output, longest delay            3.304     1.766     1.158     1.0 ps
-Ring output, shortest delay           2.452     1.313     0.862     1.8 ps
-===================================== ========= ========= ========= ===================
+The views pass when every arc of every port agrees within 20 ps, less than half the hold uncertainty. A port whose arc exists on one
+side only fails. ``pca_views.txt`` gives a row for each group and arc at every corner. On route-7 the largest difference was 7.7 ps,
+on a result output at ss, and no reset or scan arc differed by more than 4.7 ps. The table gives the worst port of each group on the
+flat block, and the largest difference over the three corners and both modes. A negative setup or recovery time means that the data
+can reach the pin after the clock edge reaches the clock pin.
 
-No interface path passes an SRAM. The comparison covers the sample, result and ring ports. It does not cover ``rst_n``,
-``ring_rst_n`` and the scan ports, whose checks in the views were not compared. The bounds between the two clocks are internal to the
+======================================== ========= ========= ========= ===================
+Arc, worst port                          ss (ns)   tt (ns)   ff (ns)   Largest difference
+======================================== ========= ========= ========= ===================
+Sample input setup time                  -1.482    -0.866    -0.616    0.1 ps
+Sample input hold time                   3.345     1.891     1.282     0.1 ps
+``m_axis_tready`` setup time             -0.312    -0.270    -0.218    0.0 ps
+``m_axis_tready`` hold time              3.164     1.722     1.147     0.1 ps
+Result output, longest delay             8.441     4.516     2.932     5.9 ps
+Result output, shortest delay            5.368     2.929     1.935     7.7 ps
+Ring input setup time                    -0.195    -0.202    -0.175    0.1 ps
+Ring input hold time                     1.040     0.597     0.415     0.0 ps
+Ring output, longest delay               3.304     1.766     1.158     1.8 ps
+Ring output, shortest delay              2.452     1.313     0.862     1.8 ps
+``rst_n`` recovery time                  -0.820    -0.434    -0.287    0.0 ps
+``rst_n`` removal time                   1.812     0.963     0.634     0.0 ps
+``ring_rst_n`` recovery time             -1.562    -0.847    -0.555    0.0 ps
+``ring_rst_n`` removal time              2.049     1.095     0.716     0.0 ps
+``scan_en`` setup time to ``clk``        5.830     3.173     2.029     0.0 ps
+``scan_en`` hold time to ``clk``         3.223     1.820     1.224     0.0 ps
+``scan_en`` setup time to ``ring_clk``   2.154     1.129     0.733     0.0 ps
+``scan_en`` hold time to ``ring_clk``    0.675     0.400     0.290     0.0 ps
+``scan_in[6:0]`` setup time              -1.949    -1.207    -0.830    0.1 ps
+``scan_in[6:0]`` hold time               3.337     1.879     1.264     0.1 ps
+``scan_out[6:0]``, longest delay         5.853     3.159     2.079     2.4 ps
+``scan_out[6:0]``, shortest delay        4.735     2.581     1.710     4.7 ps
+``scan_in[7]`` setup time                -0.309    -0.241    -0.204    0.0 ps
+``scan_in[7]`` hold time                 0.882     0.540     0.377     0.1 ps
+``scan_out[7]``, longest delay           2.906     1.521     0.987     1.8 ps
+``scan_out[7]``, shortest delay          2.511     1.331     0.870     1.5 ps
+======================================== ========= ========= ========= ===================
+
+The scan ports gave the same figures in scan shift as in the functional mode. The other ports carry no data in scan shift, where the
+mode's constants cut some paths to ``m_axis_tvalid`` and ``m_axis_tlast``, so their longest delay there is up to 0.53 ns shorter than
+the views give, which errs on the safe side. No interface path passes an SRAM. The bounds between the two clocks are internal to the
 block and appear in no view.
 
 Resets
