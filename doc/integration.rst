@@ -317,6 +317,35 @@ The eight chains are stitched by location after the first placement. No chain cr
 The lengths are those of route-7 (chains 3 and 6 hold 1,504 flops). The floorplan check prints the lengths of every new layout, and
 the scan shift simulation of the routed netlist shifts through every chain.
 
+Spare cells
+-----------
+
+From release 1.1 the block holds 405 spare cells in 45 groups, 43 on a grid over the logic band and 2 in the ring region at the
+south edge, so that a later fix can be made in the metal and via masks alone. The specification gives their count and placement
+under Spare cells.
+
+=========================== ============ ============ ========
+Kind and cell               Logic band   Ring region  Total
+=========================== ============ ============ ========
+Scan flip-flop, sdfxtp_1    43           2            45
+2-input multiplexer, mux2_2 43           2            45
+Buffer, buf_4               43           2            45
+2-input NAND, nand2_2       86           4            90
+2-input NOR, nor2_2         86           4            90
+Inverter, inv_2             86           4            90
+Tie cells, conb_1           86           4            90
+=========================== ============ ============ ========
+
+Each name gives the region, the group and the kind (``spare_band_07_nand2_1``, ``spare_ring_01_flop_0``). Every input is tied,
+NAND2 inputs high and all others low, the flop's clock pin included, and every output is open. Both netlists list the spares, and
+no timing arc passes them. The timing tools report the 45 spare flops as unclocked registers.
+
+To use a spare in a metal-only change, take the nearest group of the kind that you need, clear dont-touch on the spare and its tie
+net, move the inputs that the fix needs from the tie net to the logic nets, and connect the output. A spare flop takes its clock
+from the nearest leaf net of the tree, and its scan pins stay tied unless it joins a chain. Then route only the nets whose pins
+changed, with an incremental global route and a detailed route. The router uses met1 to met4, so only the contact, via and metal
+masks change. Inputs left on the tie net keep the gate working, since each sits at its non-controlling value.
+
 Estimates
 ---------
 

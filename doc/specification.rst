@@ -367,6 +367,47 @@ Samples, ``clk`` and ``rst_n`` enter on the west edge, results leave on the east
 the south edge under the ring region, and ``test_mode``, ``scan_en`` and the scan ports on the south edge west of the statistics
 banks. Signal pins use met2 and met3.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.1 adds spare cells, so that a later change can be made in the metal and via masks alone. The ECO script counts the logic
+cells of the routed database as the standard cells with two or more inputs, which leaves out every buffer, inverter and tie, most
+of which the tree and the repairs add. Route-7 has 38,435 of them. The spares come to 1% of that count, in groups of nine cells,
+so 43 groups are needed. A metal-only change most often adds a gate or two to a cone or gives a register a new enable, so each
+group holds two NAND2 and two NOR2 gates, from which any function can be built, two inverters, a buffer for drive or hold, a
+2-input multiplexer for an enable and a scan flip-flop. The gates have drive 2 and the buffer drive 4, because a spare is rarely
+beside its loads and drives a longer wire than the gate that it replaces.
+
+Each region gets groups in proportion to its logic cells, at least one. The ring region holds 1,949 logic cells, so it gets 2
+groups in one line along the fence, 280 um apart. The band south of the bank row needs the other 41. It gets a grid of 18 by 3
+points, 235 um by 245 um apart, and every point within 20 um of the statistics banks or the ring region is dropped, which leaves
+43. The block therefore holds 45 groups, 405 spares, 1.05% of its logic cells. Detailed placement moves each group to free sites
+near its point, with every start cell locked, and on route-7 no start cell moved and no spare stood more than 25 um from its point.
+
+Every input is tied to the value at which it does not control its gate, so a gate that gets one input rewired works at once. NAND2
+inputs are tied high and all others low, the flop's clock pin included, so no spare is on the clock tree or on a scan chain.
+Outputs are left open. Each group has two sky130_fd_sc_hd__conb_1 tie cells with one free site on either side, since a conb_1 that
+abuts some cells breaks the npc.2 rule. One drives the flop, the multiplexer and the buffer (8 pins), and the other drives the
+NAND2 inputs high and the NOR2 and inverter inputs low (4 and 6 pins). The spares and their tie nets are dont-touch, so that no
+repair sizes, buffers or removes them. Their names begin with ``spare_``, then the region, the group and the kind
+(``spare_band_07_nand2_1``).
+
+====================================== ============ ============ ========
+Kind and cell                          Logic band   Ring region  Total
+====================================== ============ ============ ========
+Scan flip-flop, sdfxtp_1               43           2            45
+2-input multiplexer, mux2_2            43           2            45
+Buffer, buf_4                          43           2            45
+2-input NAND, nand2_2                  86           4            90
+2-input NOR, nor2_2                    86           4            90
+Inverter, inv_2                        86           4            90
+Spares                                 387          18           405
+Tie cells, conb_1                      86           4            90
+====================================== ============ ============ ========
+
+The figures are those of route-7's routed database. The script derives them again from the database that it is given, so the cells
+that the functional ECO adds can change the count.
+
 Power grid
 ----------
 
