@@ -1,7 +1,7 @@
 Design review
 =============
 
-The design was reviewed three times against the requirements, each time by reading alone and with nothing run. The plan was reviewed
+The design was reviewed four times against the requirements, each time by reading alone and with nothing run. The plan was reviewed
 twice before the RTL was written. For the third review, the changes made after the first review were read against the requirements
 once more: three-beat window records with energies, ACC_COUNT = 8, the synchronous sample-clock reset, the output FIFO's drop rule,
 zero reads of unreached statistics positions, pulse markers through the pipeline, L and S taken at pulse start, and the ring node's
@@ -191,3 +191,50 @@ Each case was first run as a directed test on the design as it stood. The figure
        keeps its synchronous reset, so macro pins still change only on clock edges. The ring side synchronizes the reset itself beside
        its stretch, so it answers status 0x01 while ``clk`` is stopped.
      - ``power_on`` (``clk`` held still through a 10 us reset, from a random start)
+
+Fourth review
+-------------
+
+The changes made after the third review were read once more: the shared forward register and its flags, the moved read-back
+register, position 0 against the run's first window-0 residual, the WINDOW register and the sample reset that asserts at once. The
+forwarding held in every bank. The review found one case, and two places where the interface description did not say what the RTL
+does. Release 1.1 mends the case as a change to release 1.0's layout. The case was first run as a directed test on release 1.0's
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A ring write whose request the ring side took at the second ``ring_clk`` edge after ``rst_n`` fell, with ``rst_n`` low for its
+       minimum of 50 ns, reached the sample domain only after its first clock out of reset. The sample domain executed it, and the
+       ring side, which by then saw the reset, answered 0x01. A retry repeated the write (a DROP_COUNT clear twice). Any ``rst_n``
+       shorter than about 100 ns could hit it. In the directed test on release 1.0, 10 of the 10 writes taken at that edge were
+       executed and answered 0x01.
+     - medium
+     - After its reset the sample domain serves no request until its stretch of the reset has ended and it has seen the request low.
+       One condition more in the next state of one register of the access crossing. The interface description derives why 50 ns
+       suffices. No write is both executed and answered 0x01 now.
+     - ``reset_clk +short_reset=120`` (120 writes with ``rst_n`` at 50 ns, loaded at each ring edge from 3 before its fall to 8 after
+       it, at random phases of the two clocks, each read back)
+   * - 2
+     - The interface description said that the ring side sees the sample reset at once, and derived the minimum length of ``rst_n``
+       from that. It sees the reset through a two-flop synchronizer on ``ring_clk``, up to two ring clocks late, and takes requests
+       meanwhile.
+     - medium
+     - The description now says so, gives the rule for those requests and derives the minimum length from the ring side's delay, the
+       stretch and the sample domain's own synchronizer (case 1).
+     - ``reset_clk +short_reset=120``, whose loads at the first and second edges after the fall are answered 0x01 and not executed
+   * - 3
+     - The interface description said that after a ring reset the ring side raises no new request until it has seen the acknowledge
+       low. It leaves its wait state on the reset values of its synchronizers, without seeing the acknowledge.
+     - low
+     - None in the logic. The request falls as the ring reset asserts, the sample domain drops its acknowledge within 3 ``clk``
+       periods, and the next request needs a whole frame after the release, at least 10 ``ring_clk`` periods. The description now
+       says so.
+     - ``reset_ring`` and ``reset_both`` (a ring reset at each byte of a frame and in each clock of a handshake, each word read back)

@@ -246,26 +246,58 @@ of that record that the host has already taken must be discarded. The first beat
 
 Accesses in flight:
 
-* A ring access that arrives while the sample domain is in reset is answered at once with status 0x01 and is not executed. The ring side
-  holds the sample domain's reset for 6 ``clk`` periods after it ends, plus up to 3 ``ring_clk`` periods of synchronization, so an
-  access in that time is also answered with 0x01. Retry it.
+* A ring access that arrives while the sample domain is in reset is answered with status 0x01 and is not executed. The ring side sees
+  ``rst_n`` fall through a two-flop synchronizer on ``ring_clk``, so it can still take a request at the first two ``ring_clk`` edges
+  after the fall. It answers that request with 0x01 at the third edge, and the sample domain never executes it (see the derivation
+  below). The ring side also holds the sample domain's reset for 6 ``clk`` periods after it ends, plus up to 3 ``ring_clk`` periods of
+  synchronization, so an access in that time is answered with 0x01 at once. Retry it.
 * A ring access under way when the sample domain is reset is answered with status 0x01. It has been executed once or not at all.
-* A request that the sample domain still sees in the first clock after its reset is not executed, because it may have been executed
-  before the reset.
-* When the ring domain is reset during an access, the sample domain completes that access once and raises no acknowledge. After its
-  reset the ring side raises no new request until it has seen the acknowledge low.
+* After its reset the sample domain serves no request until its stretch of the reset has ended and it has seen the request low. A
+  request that it sees before then is not executed, because it may have been executed before the reset, or the ring side took it
+  before it saw the reset and answers it 0x01.
+* When the ring domain is reset during an access, the sample domain completes that access once and raises no acknowledge. The request
+  falls as the ring reset asserts, and the sample domain sees it low and drops any acknowledge within 3 ``clk`` periods. After its
+  reset the ring side leaves its wait state on the reset values of its synchronizers, without seeing the acknowledge low. This is
+  harmless, because its next request needs a whole request frame after the release, at least 10 ``ring_clk`` periods, by which time
+  the acknowledge has long fallen.
+
+Release 1.0 differs in the third rule. Its sample domain served requests again from the first clock after its reset in which it saw
+the request low. A request that the ring side took at the second ``ring_clk`` edge after the fall of an ``rst_n`` shorter than about
+100 ns reached the sample domain only after that clock, so it was executed and still answered 0x01, and a retry repeated it.
 
 Minimum lengths:
 
 * ``rst_n`` must stay low for at least 4 ``clk`` periods (50 ns), with ``clk`` running or not. The synchronizer clears as soon as
   ``rst_n`` falls and keeps the reset high until the second ``clk`` edge after ``rst_n`` rises, so every control flop of the domain sees
-  the reset at two edges at least, where one clears it. The ring side sees the reset at once, and for 6 ``clk`` periods after it ends by
-  the stretch above, which is longer than one ``ring_clk`` period. The clear needs far less than 50 ns, and the four periods are kept as
-  its margin.
+  the reset at two edges at least, where one clears it. The clear needs far less than 50 ns. The length is set by the ring side, which
+  sees the reset up to two ``ring_clk`` periods late, and by the stretch, which lasts 6 ``clk`` periods after the reset ends, longer
+  than one ``ring_clk`` period, so that the ring side sees even the shortest reset.
 * ``ring_rst_n`` must stay low for at least 3 ``ring_clk`` periods (150 ns), which is at least two ring clocks plus three sample clocks.
-  The reset asserts asynchronously, so one ring period would clear the domain. After the release the ring side keeps its request low for
-  at least 150 ns (two release edges and two samples of the acknowledge), which the sample side sees within three of its clocks, so the
-  acknowledge has fallen before the next request.
+  The reset asserts asynchronously, so one ring period would clear the domain. The request falls as the reset asserts, and the
+  sample domain sees it low and drops its acknowledge within three of its clocks, so the acknowledge is low before the reset ends.
+
+The rule for a request that the ring side takes just after ``rst_n`` falls follows from these times, with ``rst_n`` low for L, the
+``clk`` period T (12.5 ns) and the ``ring_clk`` period P (50 ns). Times count from the fall of ``rst_n``.
+
+============================================================== ===================== ==================
+Event                                                          Time                  At L = 50 ns
+============================================================== ===================== ==================
+Last request that the ring side takes before it sees the reset at most 2P            at most 100 ns
+Ring side answers that request 0x01, and the request falls     at most 3P            at most 150 ns
+Sample domain's reset ends, second ``clk`` edge after the rise more than L + T       more than 62.5 ns
+Stretch ends, 6 ``clk`` periods later                          more than L + 7T      more than 137.5 ns
+Earliest clock at which the sample domain serves again         more than L + 8T      more than 150 ns
+Sample of the request that this clock reads                    more than L + 6T      more than 125 ns
+First request that the ring side takes after the stretch       more than L + 7T + 2P more than 237.5 ns
+============================================================== ===================== ==================
+
+The sample domain reads the request through its own two-flop synchronizer, so its first chance to serve again reads the request as it
+stood more than L + 6T after the fall. The last request taken before the ring side saw the reset rose at most 2P after the fall, so
+the sample domain sees it, as long as L + 6T is at least 2P + T, that is L of 37.5 ns or more. The four periods meet this with one
+``clk`` period to spare. The request is then either still high, and the sample domain waits until it falls after the ring side's
+answer of 0x01, or it has fallen already after that answer. In both cases it is not executed. The sample domain sees the request low
+again at most 3P + 3T (187.5 ns) after the fall, well before the ring side can take a new request, so no new request meets a sample
+domain that still waits.
 
 Ring pass-through
 -----------------

@@ -127,8 +127,8 @@ if {$west < [$core xMin]} {
 fence ring {^(u_ring_node|u_ring_cdc|u_regs|u_ring_reset|u_ref_store\.ref_done)} ring_* [list [list $west $south $east $north]]
 
 # Find the gap east of the ring region's bank
-# The gap west of that bank also carries read data of the banks to the west on their way to the ring
-# region's read-back selection, so the write bus takes the gap east of it.
+# The write bus crosses the row there once. The banks' port-0 data stays north of the row, where the
+# read-back selection stands, so only the read-back word crosses to the ring.
 set ring_bank $::env(RING_REGION_BANK)
 set gap_west [[dict get $banks $ring_bank] xMax]
 set gap_east [[dict get $banks [expr {$ring_bank + 1}]] xMin]
