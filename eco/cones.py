@@ -441,7 +441,8 @@ def main():
         for load, _ in new.loads.get(new.pins[name].get("Q", ""), []):
             near.add(base_name(load))
         siblings = [other for other in sorted(old_registers, key=lambda other: (other not in near, other))
-                    if other in new_registers and other not in added and clocks[0] in new.pins[new_registers[other]]
+                    if other in new_registers and other not in added and "D" in old.pins[old_registers[other]]
+                    and clocks[0] in new.pins[new_registers[other]]
                     and new.clock_source(new.pins[new_registers[other]][clocks[0]]) == source][:16]
         if not siblings:
             raise SystemExit(f"cones: no kept register shares the clock {source} of {name}")

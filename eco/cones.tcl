@@ -77,6 +77,14 @@ set plan [lmap line [split [string trimright [read $channel] \n] \n] {split $lin
 close $channel
 puts "eco cones: [llength $plan] lines in the plan"
 
+# Choose a prefix for new names
+# A database that an earlier ECO made holds its cells, so each round takes a prefix of its own.
+set prefix eco_
+for {set round 2} {[llength [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] ${prefix}*]]} {incr round} {
+    set prefix eco${round}_
+}
+puts "eco cones: new cells and nets named ${prefix}*"
+
 # Remove the registers that the new netlist lacks
 # The register's successor in its scan chain takes the register's own scan input.
 foreach line $plan {
@@ -150,7 +158,7 @@ foreach line $plan {
     set scan_in [[$sibling findITerm SCD] getNet]
     [$sibling findITerm SCD] disconnect
     [$inst findITerm SCD] connect $scan_in
-    set output [odb::dbNet_create $block "eco_net_[string map {[ _ ] _ . _ $ _} $name]"]
+    set output [odb::dbNet_create $block "${prefix}net_[string map {[ _ ] _ . _ $ _} $name]"]
     [$inst findITerm Q] connect $output
     [$sibling findITerm SCD] connect $output
     foreach net [list $clock $scan_in $output] {
@@ -188,7 +196,7 @@ proc resolve {reference anchor} {
     switch $kind {
         net {
             if {![dict exists $::new_nets $name]} {
-                dict set ::new_nets $name [odb::dbNet_create $::block "eco_net_$name"]
+                dict set ::new_nets $name [odb::dbNet_create $::block "${::prefix}net_$name"]
             }
             return [dict get $::new_nets $name]
         }
@@ -214,16 +222,16 @@ proc resolve {reference anchor} {
             set pin [$inst findITerm [expr {$kind eq "q" ? "Q" : "Q_N"}]]
             if {$pin eq "NULL"} {
                 # Invert the true output where the register has no complement
-                set inverter [odb::dbInst_create $::block [find_master sky130_fd_sc_hd__inv_2] "eco_qn_[llength $::added]"]
+                set inverter [odb::dbInst_create $::block [find_master sky130_fd_sc_hd__inv_2] "${::prefix}qn_[llength $::added]"]
                 [$inverter findITerm A] connect [resolve q:$name $anchor]
-                set net [odb::dbNet_create $::block "eco_net_qn_[llength $::added]"]
+                set net [odb::dbNet_create $::block "${::prefix}net_qn_[llength $::added]"]
                 [$inverter findITerm Y] connect $net
                 lappend ::added [list [$inverter getName] sky130_fd_sc_hd__inv_2 "complement of $name"]
                 dict set ::location [$inverter getName] [center $inst]
                 return $net
             }
             if {[$pin getNet] eq "NULL"} {
-                $pin connect [odb::dbNet_create $::block "eco_net_q_[llength $::added]_[$inst getId]"]
+                $pin connect [odb::dbNet_create $::block "${::prefix}net_q_[llength $::added]_[$inst getId]"]
             }
             return [$pin getNet]
         }
@@ -257,7 +265,7 @@ proc resolve {reference anchor} {
 # its drivers, and detailed placement then finds it a free site.
 foreach line $plan {
     if {[lindex $line 0] ne "cell"} continue
-    set name [lindex $line 1]
+    set name $prefix[string range [lindex $line 1] 4 end]
     set anchor [lindex $line 3]
     if {[$block findInst $name] ne "NULL"} {
         utl::error ECO 9 "cell $name is in the database already"

@@ -63,6 +63,7 @@ do-eco-spares:
 		env DATABASE_IN=$(ECO_BUILD)/cones.odb DATABASE_OUT=$(ECO_BUILD)/spares.odb NETS_OUT=$(ECO_BUILD)/spares/nets.txt \
 			$(ECO_LAYOUT) $(ECO_SPARES_SCRIPT) > $(ECO_BUILD)/spares/spares.log 2>&1 \
 			|| { tail -20 $(ECO_BUILD)/spares/spares.log; exit 1; }; \
+		tail -3 $(ECO_BUILD)/spares/spares.log; \
 	else \
 		echo "eco spares: no spare script, database passed through"; \
 		cp $(ECO_BUILD)/cones.odb $(ECO_BUILD)/spares.odb; \
