@@ -18,7 +18,28 @@ gds = "$build/final.gds"
 [frozen]
 start = "build/pca/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-reason = "Release 1.1 is a functional ECO with spare cells on route-7's routed database, so no pin, outline or start cell may move."
+except = ["_50831_", "_50832_", "_50833_"]
+reason = "Release 1.1 is a functional ECO with spare cells on route-7's routed database, so no pin, outline or start cell may move. The three gates under except formed the old next-state logic of u_ring_cdc.access_state[0], and the ECO removes them because they drive nothing once that register takes its new cone."
+
+# Size of the ECO, set from the patch before its first sign-off run
+# The patch changes the next state of one register, whose new cone takes 6 cells in place of 3. The spare
+# stage adds 45 groups of nine spares with two tie cells each (495 cells and 135 tie nets). The 15 nets whose
+# pins change and the tie nets are routed again, and the router may move up to 100 neighbouring wires.
+[[goal]]
+figure = "cells_added"
+max = 501
+
+[[goal]]
+figure = "cells_removed"
+max = 3
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 250
 
 [[mode]]
 name = "func"
