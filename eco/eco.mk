@@ -105,3 +105,11 @@ do-eco-gds: $(LAYER_MAP)
 	env DATABASE=$(ECO_BUILD)/final.odb DEF=$(ECO_BUILD)/final.def $(LAYOUT_SCRIPT) flow/write_def.tcl \
 		> $(ECO_BUILD)/final.def.log 2>&1
 	cp $(ECO_FLOW_RESULTS)/6_final.gds $(ECO_BUILD)/final.gds
+
+# Hand-off views and picture of the ECO's layout
+.PHONY: eco-handoff eco-picture
+eco-handoff: eco
+	$(MAKE) --no-print-directory do-handoff BUILD=$(ECO_BUILD)
+
+eco-picture: eco
+	$(MAKE) --no-print-directory picture BUILD=$(ECO_BUILD) PICTURE_STAGE=final
