@@ -273,6 +273,23 @@ north-row-ir:
 	python3 scripts/north_row_ir.py $(BUILD)/signoff/full/ir $(NORTH_ROW_BOTTOM) \
 		$$(python3 -c 'import json; print(json.load(open("$(BUILD)/signoff/full/report.json"))["figures"]["die_width_um"])') 1.60
 
+# Global-routing overflow of a routed database
+# A fresh global route at the flow's reserve, in a session that writes nothing back, counts two layouts alike.
+# DATABASE names the routed database, and CONGESTION_SDC its constraints.
+CONGESTION_FOLDER ?= $(BUILD)/congestion
+CONGESTION_NAME = $(notdir $(patsubst %/,%,$(dir $(DATABASE))))-$(basename $(notdir $(DATABASE)))
+CONGESTION_SDC ?= $(dir $(DATABASE))final.sdc
+.PHONY: congestion
+congestion:
+	@test -f "$(DATABASE)" || { echo "congestion: no database at DATABASE=$(DATABASE)"; exit 1; }
+	@test -f "$(CONGESTION_SDC)" || { echo "congestion: no constraints at CONGESTION_SDC=$(CONGESTION_SDC)"; exit 1; }
+	mkdir -p $(CONGESTION_FOLDER)
+	env DATABASE=$(DATABASE) SDC=$(CONGESTION_SDC) FAST_LIB=$(ECO_FAST_LIB) MACRO_FAST_LIBS="$(MACRO_FAST_LIBS)" \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd GLOBAL_ROUTE_ARGS="$(call ECO_FLOW_SETTING,GLOBAL_ROUTE_ARGS)" \
+		REPORT=$(CONGESTION_FOLDER)/$(CONGESTION_NAME).rpt $(LAYOUT_SCRIPT) -threads $(NUM_CORES) scripts/congestion.tcl \
+		> $(CONGESTION_FOLDER)/$(CONGESTION_NAME).log 2>&1 || { tail -20 $(CONGESTION_FOLDER)/$(CONGESTION_NAME).log; exit 1; }
+	grep -h "GRT-9010\|^congestion" $(CONGESTION_FOLDER)/$(CONGESTION_NAME).log
+
 # Picture of a saved stage for the documents
 PICTURE_STAGE ?= place
 picture:
