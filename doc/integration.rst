@@ -6,11 +6,26 @@ edge, and the host interface to the east, with the register ring along its south
 notes are written for you as the engineer who places the block, feeds its supplies and closes its timing at the chip level. The ports
 and their behaviour are given in the interface description.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's layout, route-7, with one functional fix made in place and 405 spare cells added. Its layout is that of
+run eco-1. The pins, the outline, the supply grid, the clock trees and every cell of route-7 stay where they were, so the abstract and
+the pin placement are those of release 1.0.
+
+* A ring access whose request frame ended within the first two ``ring_clk`` periods after a short ``rst_n`` could be executed and
+  still answered with status 0x01, so a retry repeated it. The sample domain now serves no request after its reset until the stretch
+  of the reset has ended and it has seen the request low. Such an access is answered 0x01 and is not executed, as the interface
+  description states. The minimum length of ``rst_n`` stays at 4 ``clk`` periods, and no other rule or latency changes.
+* The fix changes the next-state logic of one register, which 6 new cells in the ring region now drive in place of 3 removed ones.
+* Spare cells lie on a grid over the logic band and the ring region, as listed under Spare cells below.
+
 Views
 -----
 
-``make handoff`` writes every view from the routed database into ``build/pca/handoff``. Each name gives the block and, where it
-applies, the corner.
+``make eco-handoff`` writes every view of release 1.1 from the ECO's routed database into ``build/pca-eco/handoff``, and
+``make handoff`` writes those of release 1.0 from route-7 into ``build/pca/handoff``. Each name gives the block and, where it applies,
+the corner.
 
 =========================== ==============================================================================================
 File                        Content
@@ -30,8 +45,9 @@ File                        Content
 ``pca_views.txt``           Comparison of each timing view with the flat timing of the block
 =========================== ==============================================================================================
 
-Figures given for route-7 were measured on the signed-off layout of that run, at commit e5dccc6. ``make handoff`` measures them
-again on the layout that it reads and writes them to ``pca_views.txt``.
+The figures below were measured on the layout of eco-1, which the sign-off run signoff-7 passed, and where they name route-7, on
+release 1.0's layout. ``make eco-handoff`` and ``make handoff`` measure them again on the layout that they read and write them to
+``pca_views.txt``.
 
 Both netlists leave out the tap, decap and fill cells, which have supply pins only, as the netlists that sign-off writes from the layout do. The
 parasitics are extracted with the PDK's maximum, nominal and minimum rules and via resistances, in the same way and with the same
@@ -181,7 +197,8 @@ own constraints use 0.35 ns setup and 0.05 ns hold uncertainty.
 
 The port budgets count from the mean clock arrival at the block's registers. To give the budgets their full value, balance the chip's
 tree so that the block's registers and the neighbours' registers see the edge together, which means driving the block's clock pin
-earlier by the block's insertion delay. The timing views give that delay as the clock tree path of each clock pin:
+earlier by the block's insertion delay. The timing views give that delay as the clock tree path of each clock pin. The ECO of release
+1.1 left both trees as they were, and the figures are route-7's:
 
 ============ ============================= =============================
 Corner       ``clk`` min / max (ns)        ``ring_clk`` min / max (ns)
@@ -222,40 +239,40 @@ with the shift constraints that ``make handoff`` writes, and compared with the s
 must start no timed path on either side.
 
 The views pass when every arc of every port agrees within 20 ps, less than half the hold uncertainty. A port whose arc exists on one
-side only fails. ``pca_views.txt`` gives a row for each group and arc at every corner. On route-7 the largest difference was 7.7 ps,
-on a result output at ss, and no reset or scan arc differed by more than 4.7 ps. The table gives the worst port of each group on the
+side only fails. ``pca_views.txt`` gives a row for each group and arc at every corner. On eco-1, as on route-7, the largest difference
+was 7.7 ps, on a result output at ss, and no reset or scan arc differed by more than 4.7 ps. The table gives the worst port of each group on the
 flat block, and the largest difference over the three corners and both modes. A negative setup or recovery time means that the data
 can reach the pin after the clock edge reaches the clock pin.
 
 ======================================== ========= ========= ========= ===================
 Arc, worst port                          ss (ns)   tt (ns)   ff (ns)   Largest difference
 ======================================== ========= ========= ========= ===================
-Sample input setup time                  -1.482    -0.866    -0.616    0.1 ps
-Sample input hold time                   3.345     1.891     1.282     0.1 ps
+Sample input setup time                  -1.481    -0.865    -0.616    0.1 ps
+Sample input hold time                   3.348     1.892     1.283     0.1 ps
 ``m_axis_tready`` setup time             -0.312    -0.270    -0.218    0.0 ps
-``m_axis_tready`` hold time              3.164     1.722     1.147     0.1 ps
+``m_axis_tready`` hold time              3.164     1.722     1.147     0.0 ps
 Result output, longest delay             8.441     4.516     2.932     5.9 ps
 Result output, shortest delay            5.368     2.929     1.935     7.7 ps
 Ring input setup time                    -0.195    -0.202    -0.175    0.1 ps
-Ring input hold time                     1.040     0.597     0.415     0.0 ps
+Ring input hold time                     1.040     0.597     0.415     0.1 ps
 Ring output, longest delay               3.304     1.766     1.158     1.8 ps
 Ring output, shortest delay              2.452     1.313     0.862     1.8 ps
-``rst_n`` recovery time                  -0.820    -0.434    -0.287    0.0 ps
+``rst_n`` recovery time                  -0.820    -0.434    -0.288    0.0 ps
 ``rst_n`` removal time                   1.812     0.963     0.634     0.0 ps
-``ring_rst_n`` recovery time             -1.562    -0.847    -0.555    0.0 ps
+``ring_rst_n`` recovery time             -1.562    -0.846    -0.555    0.0 ps
 ``ring_rst_n`` removal time              2.049     1.095     0.716     0.0 ps
-``scan_en`` setup time to ``clk``        5.830     3.173     2.029     0.0 ps
-``scan_en`` hold time to ``clk``         3.223     1.820     1.224     0.0 ps
+``scan_en`` setup time to ``clk``        5.828     3.173     2.029     0.0 ps
+``scan_en`` hold time to ``clk``         3.222     1.819     1.224     0.1 ps
 ``scan_en`` setup time to ``ring_clk``   2.154     1.129     0.733     0.0 ps
 ``scan_en`` hold time to ``ring_clk``    0.675     0.400     0.290     0.0 ps
-``scan_in[6:0]`` setup time              -1.949    -1.207    -0.830    0.1 ps
-``scan_in[6:0]`` hold time               3.337     1.879     1.264     0.1 ps
-``scan_out[6:0]``, longest delay         5.853     3.159     2.079     2.4 ps
-``scan_out[6:0]``, shortest delay        4.735     2.581     1.710     4.7 ps
+``scan_in[6:0]`` setup time              -1.950    -1.207    -0.831    0.1 ps
+``scan_in[6:0]`` hold time               3.338     1.879     1.264     0.1 ps
+``scan_out[6:0]``, longest delay         5.854     3.159     2.079     2.4 ps
+``scan_out[6:0]``, shortest delay        4.735     2.582     1.710     4.7 ps
 ``scan_in[7]`` setup time                -0.309    -0.241    -0.204    0.0 ps
-``scan_in[7]`` hold time                 0.882     0.540     0.377     0.1 ps
-``scan_out[7]``, longest delay           2.906     1.521     0.987     1.8 ps
-``scan_out[7]``, shortest delay          2.511     1.331     0.870     1.5 ps
+``scan_in[7]`` hold time                 0.882     0.540     0.377     0.0 ps
+``scan_out[7]``, longest delay           2.906     1.521     0.987     1.9 ps
+``scan_out[7]``, shortest delay          2.511     1.331     0.870     1.4 ps
 ======================================== ========= ========= ========= ===================
 
 The scan ports gave the same figures in scan shift as in the functional mode. The other ports carry no data in scan shift, where the
@@ -314,7 +331,7 @@ The eight chains are stitched by location after the first placement. No chain cr
      - 495
      - ``scan_in[7]``, ``scan_out[7]``
 
-The lengths are those of route-7 (chains 3 and 6 hold 1,504 flops). The floorplan check prints the lengths of every new layout, and
+The lengths are those of route-7 (chains 3 and 6 hold 1,504 flops), which the ECO of release 1.1 left unchanged. The floorplan check prints the lengths of every new layout, and
 the scan shift simulation of the routed netlist shifts through every chain.
 
 Spare cells
