@@ -246,12 +246,21 @@ flop that drives a macro pin, and no flop that feeds one, can therefore change b
 flops one edge before others, each of them takes either its reset value or its normal next value. The select and write flops of every
 macro port reset to no access and the address and data flops have no reset, so that edge makes either a whole access or none, and a
 reset can never write a wrong SRAM word. The reset needs no running ``clk`` while ``rst_n`` is low. A reset that ends before ``clk``
-starts still holds the domain in reset until the second edge, and the ring side and ``m_axis_tvalid`` see it from the moment ``rst_n``
-falls. The ring domain's reset asserts asynchronously and releases through a two-flop synchronizer. With ``test_mode``
+starts still holds the domain in reset until the second edge. ``m_axis_tvalid`` falls as soon as ``rst_n`` falls, and the ring side
+sees the reset through a two-flop synchronizer on ``ring_clk``, up to two ring clocks later, and for 6 ``clk`` periods after it ends
+through a stretch of the reset. The ring domain's reset asserts asynchronously and releases through a two-flop synchronizer. With ``test_mode``
 high both synchronizers are bypassed and the ports drive the resets directly.
 
 A reset of one domain alone clears only that domain. The interface description gives what each reset does to accesses in flight,
 and each reset's minimum length.
+
+In release 1.1 the sample side of the access handshake serves no request after its reset until the stretch has ended and it has seen
+the request low. The ring side can take a request in the two ring clocks before it sees a reset, and answers it 0x01 once it does.
+The sample side then sees that request high when it could first serve again, for every ``rst_n`` of at least 37.5 ns, so it never
+executes it. Release 1.0 served again at the first clock in which it saw the request low, which after a short ``rst_n`` could come
+before the request reached it. The fix changes the next-state logic of the handshake's state register alone. It was made as a
+functional ECO on route-7's routed database: the cone of that register, synthesized from the patched RTL, was copied in as 6 cells
+placed in free sites beside it, the 3 gates of its old cone were removed, and only the nets whose pins changed were routed again.
 
 Clock gating is instantiated through ``pca_clock_gate`` (sky130_fd_sc_hd__sdlclkp) for every register group with an enable, with its
 test enable on ``scan_en``. Every accumulator has its own gate. All flops become scan flops after the floorplan, and eight chains
@@ -406,7 +415,8 @@ Tie cells, conb_1                      86           4            90
 ====================================== ============ ============ ========
 
 The figures are those of route-7's routed database. The script derives them again from the database that it is given, so the cells
-that the functional ECO adds can change the count.
+that the functional ECO adds can change the count. On the ECO's database of release 1.1 it counted 38,437 logic cells and placed the
+same 45 groups.
 
 Power grid
 ----------
