@@ -16,3 +16,20 @@ pca,setup_slack_ns,1.31653
 pca,synth_cells,40349
 pca,timed_endpoints,45875
 pca,wire_length_um,3.56997e+06
+pca_eco,bench_cycles,35783
+pca_eco,bench_longest_ring_access_clk,124
+pca_eco,bench_throughput_pct,100
+pca_eco,cell_area_um2,647878
+pca_eco,core_area_um2,5.05719e+06
+pca_eco,die_area_um2,5.17396e+06
+pca_eco,die_aspect,3.50002
+pca_eco,excepted_endpoints,358
+pca_eco,exceptions,16
+pca_eco,hold_slack_ns,0.094828
+pca_eco,max_delays_ns,12.5
+pca_eco,period_ns,12.5
+pca_eco,power_mw,108.449
+pca_eco,setup_slack_ns,1.31655
+pca_eco,synth_cells,40746
+pca_eco,timed_endpoints,45875
+pca_eco,wire_length_um,3.57444e+06
