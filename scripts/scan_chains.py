@@ -37,8 +37,30 @@ for index in range(CHAINS):
     print(f"scan chains: chain {index} traced, {len(flops)} flops, {'inverting' if inverted else 'not inverting'}"
           + ("" if error is None else " (broken)"))
 
-# Every scan flop on exactly one chain
-missing = [flop for flop in scan_flops if flop not in seen]
+# Set aside spare flops
+# A spare flop is off every chain by design. It counts as one only when its clock, data and scan pins all
+# come from tie cells and its output drives nothing, so a functional flop left off a chain still fails.
+TIE = re.compile(r"sky130_fd_sc_hd__conb_\d+$")
+
+
+def tied(net):
+    driver = netlist.driver.get(net)
+    return driver is not None and TIE.match(netlist.cells[driver[0]]) is not None
+
+
+def spare(flop):
+    pins = netlist.pins[flop]
+    inputs_tied = all(tied(pins.get(pin, "")) for pin in ("CLK", "D", "SCD", "SCE"))
+    return inputs_tied and "Q" not in pins and "Q_N" not in pins
+
+
+unchained = [flop for flop in scan_flops if flop not in seen]
+spares = [flop for flop in unchained if spare(flop)]
+if spares:
+    print(f"scan chains: {len(spares)} spare flops with tied inputs and clock, off the chains, first {spares[0]}")
+
+# Every other scan flop on exactly one chain
+missing = [flop for flop in unchained if flop not in spares]
 if missing:
     errors.append(f"{len(missing)} scan flops are on no chain, first {missing[0]}")
 

@@ -33,5 +33,21 @@ else
     failures=$((failures + 1))
 fi
 
-echo "$(( 2 - failures )) passed, $failures failed"
+# Expect a flop off the chains to fail unless it is a spare with every input tied
+for kind in tied clocked; do
+    python3 tests/scan/add_flop.py "$netlist" "$folder/$kind.v" "$kind" \
+        || { echo "scan-sim test: FAIL could not add the $kind flop"; failures=$((failures + 1)); continue; }
+    python3 scripts/scan_chains.py "$folder/$kind.v" "$folder/$kind.args" > "$folder/$kind.log" 2>&1
+    status=$?
+    if [ "$kind" = tied ] && [ "$status" -eq 0 ] && grep -q "spare flops with tied inputs" "$folder/$kind.log"; then
+        echo "scan-sim test: ok   a spare flop with every input tied is set aside"
+    elif [ "$kind" = clocked ] && [ "$status" -ne 0 ] && grep -q "scan flops are on no chain, first test_spare_flop" "$folder/$kind.log"; then
+        echo "scan-sim test: ok   a flop off the chains on a running clock fails"
+    else
+        echo "scan-sim test: FAIL the $kind flop off the chains was judged wrongly, see $folder/$kind.log"
+        failures=$((failures + 1))
+    fi
+done
+
+echo "$(( 4 - failures )) passed, $failures failed"
 [ "$failures" -eq 0 ]
