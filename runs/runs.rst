@@ -11,46 +11,52 @@ global-routing tracks over the reduced capacity. DRC counts the router's violati
 detailed routing. Area is that of the standard cells and the ten SRAMs together. Blank cells were
 not read.
 
-========== =============== ========= ========= ========= ========== ===== =========== =======================
-Run        Stage reached   WNS (ns)  TNS (ns)  Hold (ns) Overflow   DRC   Area (um2)  Record
-========== =============== ========= ========= ========= ========== ===== =========== =======================
-synth-1    synthesis       +0.08                                          2,319,881   synth-1
-place-1    placement       -1.14     -2.68     +0.12                                  place-1
-place-2    placement       +0.77     0                                    2,544,712   place-1
-cts-1      clock tree      +1.16     0         +0.10                      2,566,782   clock_tree
-grt-a      global route    +0.75     0                   6,113                        global_route_capacity
-grt-b      global route                                  2,037                        global_route_capacity
-grt-c      global route                                  118                          global_route_capacity
-grt-d      global route                                  2,048                        global_route_capacity
-grt-e      global route                                  42                           global_route_capacity
-grt-f      global route                                  623                          global_route_capacity
-grt-g      global route    +0.86     0         met       0                2,563,733   global_route_capacity
-route-1    sign-off, part  +1.090    0         +0.077    42         0     2,563,969   routed_slew
-route-2    sign-off, part  +0.95     0         met       0          0     2,563,959   routed_slew
-route-3    sign-off        +1.075    0         +0.080    0          0     2,564,281   signoff_full
-route-4    sign-off        +1.231    0         +0.088    0          0     2,563,800   signoff_frozen
-signoff-3  sign-off pass   +1.231    0         +0.088    0          0     2,563,800   signoff_frozen
-grt-h      global route                                  49                           routability
-grt-i      global route    +0.80     0                   13 / 83                      routability
-grt-j      global route    +1.01     0                   172 / 1,500                  routability
-grt-k      global route                                  4,844                        routability
-grt-l      global route    +1.22     0                   47 / 449                     routability
-grt-m      global route    +1.10     0                   8 / 4                        routability
-grt-n      global route                                  6 / 6                        routability
-grt-o      global route    +1.12     0                   63 / 3                       routability
-grt-p      global route    +1.36     0                   17 / 16                      routability
-grt-q      global route    +0.63     0                   2 / 24                       routability
-grt-r      global route    +1.17     0                   31 / 1,343                   routability
-grt-s      global route    +0.65     0                   7 / 206                      routability
-route-5    detailed route  +0.494    0         +0.093    2 / 24     0     2,624,586   routability
-route-r    sign-off        +0.745    0         +0.096    1          0                 signoff_closure
-signoff-4  sign-off, fail  +0.745    0         +0.096    1          0                 signoff_closure
-grt-t      global route                                  16 / 12                      routability
-route-6    detailed route  +1.068    0         +0.093    16 / 12    0                 routability
-route-7    sign-off        +1.317    0         +0.094    16 / 12    0     2,551,159   signoff_closure
-signoff-5  sign-off pass   +1.317    0         +0.094    16 / 12    0     2,551,159   signoff_closure
-signoff-6  release pass    +1.317    0         +0.094    16 / 12    0     2,551,159   release
-========== =============== ========= ========= ========= ========== ===== =========== =======================
+========== =============== ========= ========= ========= =========== ===== =========== =======================
+Run        Stage reached   WNS (ns)  TNS (ns)  Hold (ns) Overflow    DRC   Area (um2)  Record
+========== =============== ========= ========= ========= =========== ===== =========== =======================
+synth-1    synthesis       +0.08                                           2,319,881   synth-1
+place-1    placement       -1.14     -2.68     +0.12                                   place-1
+place-2    placement       +0.77     0                                     2,544,712   place-1
+cts-1      clock tree      +1.16     0         +0.10                       2,566,782   clock_tree
+grt-a      global route    +0.75     0                   6,113                         global_route_capacity
+grt-b      global route                                  2,037                         global_route_capacity
+grt-c      global route                                  118                           global_route_capacity
+grt-d      global route                                  2,048                         global_route_capacity
+grt-e      global route                                  42                            global_route_capacity
+grt-f      global route                                  623                           global_route_capacity
+grt-g      global route    +0.86     0         met       0                 2,563,733   global_route_capacity
+route-1    sign-off, part  +1.090    0         +0.077    42          0     2,563,969   routed_slew
+route-2    sign-off, part  +0.95     0         met       0           0     2,563,959   routed_slew
+route-3    sign-off        +1.075    0         +0.080    0           0     2,564,281   signoff_full
+route-4    sign-off        +1.231    0         +0.088    0           0     2,563,800   signoff_frozen
+signoff-3  sign-off pass   +1.231    0         +0.088    0           0     2,563,800   signoff_frozen
+grt-h      global route                                  49                            routability
+grt-i      global route    +0.80     0                   13 / 83                       routability
+grt-j      global route    +1.01     0                   172 / 1,500                   routability
+grt-k      global route                                  4,844                         routability
+grt-l      global route    +1.22     0                   47 / 449                      routability
+grt-m      global route    +1.10     0                   8 / 4                         routability
+grt-n      global route                                  6 / 6                         routability
+grt-o      global route    +1.12     0                   63 / 3                        routability
+grt-p      global route    +1.36     0                   17 / 16                       routability
+grt-q      global route    +0.63     0                   2 / 24                        routability
+grt-r      global route    +1.17     0                   31 / 1,343                    routability
+grt-s      global route    +0.65     0                   7 / 206                       routability
+route-5    detailed route  +0.494    0         +0.093    2 / 24      0     2,624,586   routability
+route-r    sign-off        +0.745    0         +0.096    1           0                 signoff_closure
+signoff-4  sign-off, fail  +0.745    0         +0.096    1           0                 signoff_closure
+grt-t      global route                                  16 / 12                       routability
+route-6    detailed route  +1.068    0         +0.093    16 / 12     0                 routability
+route-7    sign-off        +1.317    0         +0.094    16 / 12     0     2,551,159   signoff_closure
+signoff-5  sign-off pass   +1.317    0         +0.094    16 / 12     0     2,551,159   signoff_closure
+signoff-6  release pass    +1.317    0         +0.094    16 / 12     0     2,551,159   release
+eco-1      sign-off        +1.317    0         +0.095    15          0     2,555,003   eco-1
+signoff-7  sign-off pass   +1.317    0         +0.095    15          0     2,555,003   eco-1
+========== =============== ========= ========= ========= =========== ===== =========== =======================
+
+``eco-1`` is the layout of release 1.1, made by the ECO and spare stages (``make eco``) on route-7 at commit e42fc03, and carries
+signoff-7, the whole sign-off with ``signoff/pca_eco.toml`` that renewed the configuration's rows of ``runs/signoff.csv``. Its overflow
+is that of a fresh global route at the reserve (``make congestion``), which gives 12 for route-7.
 
 ``route-7`` is the main build (``make gds``) at commit e5dccc6 and carries signoff-5, the whole sign-off that passed on the fixed
 outline and renewed ``runs/signoff.csv``. ``signoff-6`` is the release run of release 1.0, ``make signoff`` with the release bars on
