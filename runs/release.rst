@@ -1,11 +1,14 @@
+Releases
+========
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the layout of route-7 and the repository at commit 2bf0439, released by the commit that adds this record. That
 commit changes only the README, this record and the runs table.
 
-Release run
------------
+Release run of 1.0
+~~~~~~~~~~~~~~~~~~
 
 Run ``signoff-6`` is ``make signoff`` with the release bars, on a clean clone of commit 2bf0439 with an empty build folder::
 
@@ -34,8 +37,8 @@ The project's own checks of the routed netlist that ``make signoff`` runs after 
 
 Each of the three checks with a test on a bad input then passed that test (``2 passed, 0 failed`` three times).
 
-Hand-off views
---------------
+Hand-off views of 1.0
+~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` on the same clone wrote the views into ``build/pca/handoff``. They equal those written from route-7 by the build of
 commit e5dccc6, file for file, apart from the date line of each parasitics file. The abstract passed the floorplan check, and every
@@ -47,9 +50,78 @@ timing view agreed with the flat block within the bound of 20 ps::
     results   output shortest delay             66      5.368      5.367              7.7
     handoff compare: passed
 
-What is open at the release
----------------------------
+What was open at release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 signoff/pending is empty. The README lists the points that stay open: the 12 tracks over the routing reserve, the four mutant
 survivors whose proofs did not decide, forwarding in banks 1 to 7 that no bench reaches, the bench's time under full load, the
 changes made after the third review, and the parts of the timing views that were not compared.
+
+Release 1.1
+-----------
+
+Release 1.1 is layout eco-1, route-7 with the functional ECO of the short-reset fix and 405 spare cells (``runs/eco-1.rst``), and
+the repository at commit fd6e408, released by the commit that adds this section. That commit changes only the README, this record
+and the runs table.
+
+Release run of 1.1
+~~~~~~~~~~~~~~~~~~
+
+Run ``signoff-8`` is ``make signoff`` with the release bars, on a clean clone of commit d457c89 with an empty build folder::
+
+    make signoff SIGNOFF_FLAGS="--release -j 10" NUM_CORES=8
+
+The commits between d457c89 and fd6e408 change only documents and the tools' notes. The build rebuilt route-7 and checked it against
+its digests, then ran the ECO and spare stages on it::
+
+    route-7 def: equal to the recorded digest
+    route-7 gds: equal to the recorded digest
+
+Its ECO layout's DEF is byte for byte that of signoff-7's build, and its GDS equal apart from time stamps. The sign-off then read it
+with ``signoff/pca_eco.toml`` and the release bars, under which no item may be open::
+
+    PASS  slack        42 of 42 items passed, 402 s
+    PASS  frozen       5 of 5 items passed, 601 s
+    PASS  drc          3 of 3 items passed, 3374 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... setup_slack_ns=1.3165 hold_slack_ns=0.094828 timed_endpoints=45875 exceptions=16 excepted_endpoints=358 ...
+    SIGNOFF PASS pca_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The whole run took 63 minutes. Every figure equals signoff-7's, so the record check passed against the rows that signoff-7 wrote. The
+project's own checks of the ECO's netlist then passed::
+
+    SCAN PASS                          (8 chains, 1,503 or 1,504 flops on clk and 495 on ring_clk, 45 spare flops set aside)
+    XCHECK PASS
+    LATENCY PASS
+    north row: VSS worst 6.42 mV, 0.40% of the supply, over 55556 pins
+
+and each check with a test on a bad input passed that test (``4 passed``, ``2 passed`` and ``2 passed``, none failed).
+
+Hand-off views of 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-handoff`` on the same clone wrote the views into ``build/pca-eco/handoff``. They equal those written from eco-1 by the
+build of signoff-7, file for file, apart from the date line of each parasitics file and the GDS's time stamps. The abstract is the
+same as release 1.0's, since the ECO moved no pin and changed no outline. Every timing view agreed with the flat block on every port,
+resets and scan ports included, within the bound of 20 ps::
+
+    handoff compare: largest difference at ss_100C_1v60 7.7 ps
+    handoff compare: largest difference at tt_025C_1v80 3.0 ps
+    handoff compare: largest difference at ff_n40C_1v95 3.0 ps
+    handoff compare: passed
+
+The comparison's test on bad views gave ``10 passed, 0 failed``.
+
+Release 1.0 stays signable
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pca.toml`` and route-7's scripts are as release 1.0 left them, and ``make gds`` rebuilds route-7 as the digests above show.
+``make signoff-1.0`` signs it off. It was not run again for release 1.1.
+
+What is open at release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+signoff/pending is empty. The README lists the points that stay open: the tracks over the routing reserve in the gap east of bank 5,
+route-7's worst setup path through the write bus repeater, the mutant survivors without a decided proof, forwarding in banks 1 to 7
+that no bench reaches, the bench's time under full load, and the fix and spares not reviewed again by reading.
