@@ -177,3 +177,25 @@ What failed or was not checked
 - The first pass of seeds 2 and 3 ran on a work tree that was being changed, not on a commit.
 - The bench time was measured with the machine lightly loaded. With other runs on it (load 18 on 15 cores) the twelve runs took
   41.7 s.
+
+Draws on release 1.1
+--------------------
+
+The ECO configuration (``signoff/pca_eco.toml``) draws from the patched RTL and bench. The default draw ran in signoff-7 and
+signoff-8, and seeds 2 and 3 once each on the final patch, outside CI::
+
+    signoff run signoff/pca_eco.toml --only mutants -j 3 --seed 2 --out build/eco-lead/mut-seed2
+    signoff run signoff/pca_eco.toml --only mutants -j 3 --seed 3 --out build/eco-lead/mut-seed3
+
+========= =========== ============ ============
+Draw      All         Control      Survivors
+========= =========== ============ ============
+Default   29 of 30    18 of 20     17, 106, 107
+Seed 2    28 of 30    20 of 20     24, 28
+Seed 3    30 of 30    19 of 20     102
+========= =========== ============ ============
+
+The survivors are release 1.0's, with the same outcomes as above: 17 and 107 are equal to the design by their proofs, and 106, 24, 28
+and 102 stay open with undecided proofs. An earlier seed-3 draw, on the patch before its directed test was added, left mutant 104
+(``request_seen`` stuck at 0 in the new condition of the access crossing's disarmed state) alive. The short-reset writes of
+``reset_clk`` catch it, and it does not survive the draw on the final patch.
