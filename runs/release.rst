@@ -61,8 +61,8 @@ Release 1.1
 -----------
 
 Release 1.1 is layout eco-1, route-7 with the functional ECO of the short-reset fix and 405 spare cells (``runs/eco-1.rst``), and
-the repository at commit fd6e408, released by the commit that adds this section. That commit changes only the README, this record
-and the runs table.
+the repository as the release run read it at commit d457c89. The commits after it, up to the release commit, change only documents,
+the runs table and records, and the tools' notes, none of which the build or the sign-off reads.
 
 Release run of 1.1
 ~~~~~~~~~~~~~~~~~~
