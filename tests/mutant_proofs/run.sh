@@ -6,17 +6,22 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 HERE=$ROOT/tests/mutant_proofs
 
 # Take the build folder, then the proofs to run, by default all of them
-# The mutant named observable is one that the bench catches, and its proof must give a counterexample.
+# The mutant named observable is one that the bench catches, and its proof must give a counterexample. The proofs
+# window_rate and ring_bound show rules of one copy that the pair proofs assume.
 OUT=${1:-$ROOT/build/mutants/proofs}
 [ $# -gt 0 ] && shift
-PROOFS=${*:-window_rate data_gate_test_enable job_read_reset phase_select accumulator_active held_position_bit6 fifo_last_entry observable}
+PROOFS=${*:-window_rate ring_bound data_gate_test_enable phase_select job_read_reset accumulator_active held_position_fit held_position_stats held_position_output fifo_last_entry fifo_head_use observable}
 ACC_COUNT=${ACC_COUNT:-8}
 LIMIT=${PROOF_SECONDS:-900}
 mkdir -p "$OUT"
 OUT=$(cd "$OUT" && pwd)
 
-RTL_FILES=$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[1] + "/design.json"))["files"]))' "$ROOT")
-STATS_FILES="$ROOT/rtl/pca_clock_gate.sv $ROOT/rtl/pca_sram_bank.sv $ROOT/rtl/pca_stats_lane.sv $ROOT/rtl/pca_stats.sv $ROOT/rtl/pca_regs.sv"
+# Take the RTL from a folder that holds rtl/ and design.json, by default the project's own
+# The ECO's patched copy is one such folder.
+SOURCE=$(cd "${PROOF_SOURCE:-$ROOT}" && pwd)
+echo "mutant proofs: RTL of $SOURCE"
+RTL_FILES=$(python3 -c 'import json, os, sys; print(" ".join(sys.argv[1] + "/rtl/" + os.path.basename(f) for f in json.load(open(sys.argv[1] + "/design.json"))["files"]))' "$SOURCE")
+STATS_FILES="$SOURCE/rtl/pca_clock_gate.sv $SOURCE/rtl/pca_sram_bank.sv $SOURCE/rtl/pca_stats_lane.sv $SOURCE/rtl/pca_stats.sv $SOURCE/rtl/pca_regs.sv"
 
 # Write the model script of one proof
 # Both sides start with every register at zero, and undriven signals become free inputs of the model. The design's
@@ -70,16 +75,21 @@ for proof in $PROOFS; do
   echo "proof $proof: starting in $folder"
 
   # Choose the harness and write the mutant's copy of the source
+  # The proofs of rules of one copy have a harness of their own and no mutant
   if [ "$proof" = window_rate ]; then
     write_script "$folder" window_rate "" "$HERE/models.sv $RTL_FILES $HERE/window_rate.sv" "cutpoint w:dut.u_regs.cfg_*"
+  elif [ "$proof" = ring_bound ]; then
+    write_script "$folder" ring_bound "" "$HERE/models.sv $RTL_FILES $HERE/ring_bound.sv" \
+      "cutpoint w:u_cdc.ack w:u_cdc.clk_reset_hold w:u_cdc.answer_status w:u_cdc.answer_rdata"
   else
-    if ! python3 "$HERE/mutants.py" "$ROOT" "$folder" "$proof" > "$folder/mutant.txt"; then
+    if ! python3 "$HERE/mutants.py" "$SOURCE" "$folder" "$proof" > "$folder/mutant.txt"; then
       echo "proof $proof: FAIL, the mutant could not be written"
       failed=1
       continue
     fi
     harness=$(sed -n 1p "$folder/mutant.txt")
     copies=$(sed -n 2p "$folder/mutant.txt")
+    rules=$(sed -n 3p "$folder/mutant.txt")
     case $harness in
       stats)
         write_script "$folder" stats_equivalence "-D SAME_WRITES" "$HERE/models.sv $STATS_FILES $copies $HERE/stats_equivalence.sv" ""
@@ -87,14 +97,13 @@ for proof in $PROOFS; do
       stats_differing_writes)
         write_script "$folder" stats_equivalence "" "$HERE/models.sv $STATS_FILES $copies $HERE/stats_equivalence.sv" ""
         ;;
-      block)
-        write_script "$folder" block_equivalence "" "$HERE/models.sv $RTL_FILES $copies $HERE/block_equivalence.sv" ""
+      stats_position)
+        write_script "$folder" stats_equivalence "-D SAME_WRITES -D POSITION_FREE" "$HERE/models.sv $STATS_FILES $copies $HERE/stats_equivalence.sv" ""
         ;;
       unit:*)
         unit=$(echo "$harness" | cut -d: -f2)
-        rule=$(echo "$harness" | cut -d: -f3-)
-        python3 "$HERE/unit_pair.py" "$ROOT/rtl/$unit.sv" "$unit" "$folder/unit_equivalence.sv" ${rule:+"$rule"} ||
-          { failed=1; continue; }
+        python3 "$HERE/unit_pair.py" "$SOURCE/rtl/$unit.sv" "$unit" "$folder/unit_equivalence.sv" "$rules" ||
+          { echo "proof $proof: FAIL, the harness could not be written"; failed=1; continue; }
         write_script "$folder" unit_equivalence "" "$HERE/models.sv $RTL_FILES $copies $folder/unit_equivalence.sv" ""
         ;;
     esac
@@ -111,8 +120,10 @@ for proof in $PROOFS; do
   echo "proof $proof: model built, $(yosys-abc -c "read_aiger $folder/model.aig; print_stats" 2>&1 | grep -o 'lat = *[0-9]*') latches"
 
   # Search the observable change by bounded model checking, which reaches deep counterexamples faster
-  # Interpolation proves the window rate sooner than the default sequence. The mutant that writes differently has
-  # equal signals that a four-clock induction finds.
+  # Interpolation proves the window rate sooner than the default sequence. The proofs whose harness states the
+  # invariants that carry an induction take a bounded check of the first frames and a k-step induction over all
+  # outputs. The window bank pair runs without the merging of equal signals, since its harness names them, and the
+  # induction then closes in four frames where it stays open after the merging.
   case $proof in
     observable)
       engine="scorr; bmc3 -F 60 -T $LIMIT"
@@ -120,24 +131,52 @@ for proof in $PROOFS; do
     window_rate)
       engine="scorr; int -T $LIMIT"
       ;;
-    job_read_reset)
-      engine="scorr -F 4; dprove -T $LIMIT"
+    ring_bound)
+      engine="orpos; bmc3 -F 32 -T $LIMIT; ind -F 32 -T $LIMIT"
+      ;;
+    job_read_reset|fifo_last_entry)
+      engine="scorr -F 4; orpos; bmc3 -F 32 -T $LIMIT; ind -F 32 -T $LIMIT"
+      ;;
+    accumulator_active)
+      engine="orpos; bmc3 -F 8 -T $LIMIT; ind -F 8 -T $((LIMIT * 2))"
       ;;
     *)
       engine="scorr; dprove -T $LIMIT"
       ;;
   esac
 
+  # Let the caller try another engine
+  engine=${PROOF_ENGINE:-$engine}
+
   # Run in the proof's folder, where an undecided run leaves its reduced model
   (cd "$folder" && timeout $((LIMIT * 3)) yosys-abc -c "read_aiger $folder/model.aig; fold; strash; $engine" > "$folder/abc.log" 2>&1)
+
+  # Decide at once a model that the merging leaves without flops, which the induction's engines refuse
+  combinational=no
+  if grep -q "The network is combinational" "$folder/abc.log"; then
+    combinational=yes
+    (cd "$folder" && timeout $((LIMIT * 3)) yosys-abc -c "read_aiger $folder/model.aig; fold; strash; scorr -F 4; orpos; dprove -T $LIMIT" >> "$folder/abc.log" 2>&1)
+  fi
   seconds=$(( $(date +%s) - start ))
-  if grep -q "^Property proved\|^Networks are equivalent" "$folder/abc.log"; then
-    verdict=proved
-  elif grep -q "was asserted in frame\|^Networks are NOT EQUIVALENT" "$folder/abc.log"; then
+  # A counterexample of the first frames, which the induction's engine does not look for, outweighs its proof
+  if grep -q "was asserted in frame\|^Networks are NOT EQUIVALENT\|^Networks are not equivalent" "$folder/abc.log"; then
     verdict=counterexample
+  elif grep -q "^Property proved\|^Networks are equivalent\|^UNSATISFIABLE" "$folder/abc.log"; then
+    verdict=proved
   else
     verdict=undecided
   fi
+
+  # An induction proves nothing unless the bounded check covered all its first frames
+  case $engine in
+    *"ind -F"*)
+      depth=$(echo "$engine" | sed -n 's/.*ind -F \([0-9]*\).*/\1/p')
+      frames=$(grep -o "^No output asserted in [0-9]*" "$folder/abc.log" | grep -o "[0-9]*$" | tail -1)
+      if [ $verdict = proved ] && [ $combinational = no ] && [ "${frames:-0}" -lt "$depth" ]; then
+        verdict=undecided
+      fi
+      ;;
+  esac
 
   # Judge the outcome, the observable change being the one that must fail
   if [ "$proof" = observable ]; then
@@ -145,7 +184,7 @@ for proof in $PROOFS; do
   else
     expected=proved
   fi
-  detail=$(grep -h "^Property\|^Networks\|was asserted in frame\|UNDECIDED" "$folder/abc.log" | tail -1)
+  detail=$(grep -h "^Property\|^Networks\|was asserted in frame\|UNDECIDED\|^UNSATISFIABLE\|^SATISFIABLE" "$folder/abc.log" | tail -1)
   if [ $verdict = $expected ]; then
     echo "proof $proof: PASS, $verdict in $seconds s ($detail)"
   else

@@ -143,6 +143,16 @@ module stats_equivalence;
     if (fit_valid)
       assume(valid_gap >= 5'd15 && reset_gap >= 5'd15);
 
+  // Give the mutant side a free window position in the clocks without a window result, where the fit's own copy differs
+  logic [6:0] b_fit_position;
+`ifdef POSITION_FREE
+  logic [6:0] any_fit_position;
+
+  assign b_fit_position = fit_valid ? fit_position : any_fit_position;
+`else
+  assign b_fit_position = fit_position;
+`endif
+
   // Original and mutant
   logic        a_acc_ack;
   logic [1:0]  a_acc_status;
@@ -228,7 +238,7 @@ module stats_equivalence;
     .record_dropped_set (record_dropped_set),
     .drop_count_inc     (drop_count_inc),
     .fit_valid          (fit_valid),
-    .fit_position       (fit_position),
+    .fit_position       (b_fit_position),
     .fit_residual       (fit_residual),
     .fit_amplitude      (fit_amplitude),
     .fit_start          (fit_start),

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Harness of one unit against its mutant
 
+import os
 import re
 import sys
 
@@ -22,12 +23,40 @@ def ports_of(path, module):
 
 def main():
     path, module, target = sys.argv[1:4]
-    rules = sys.argv[4:]
+    rules = [rule.strip() for text in sys.argv[4:] for rule in text.split(";;") if rule.strip()]
     ports, takes_count = ports_of(path, module)
     if not ports:
         sys.exit(f"unit_pair: no ports found for {module} in {path}")
     lines = [f"// {module} against its mutant, written by tests/mutant_proofs/unit_pair.py", "",
              "module unit_equivalence #(", "  parameter int ACC_COUNT = 8", ");", ""]
+
+    # Sort the rules
+    # "assume EXPR" holds of the inputs in every clock. "gap SIGNAL RESET N" keeps rises of an input at least N
+    # clocks apart unless the reset input lies between them. "compare OUTPUT CONDITION" compares one output only while
+    # the condition holds. "free INPUT CONDITION" gives the mutant a free value of that input while the condition holds.
+    # "helpers FILE" adds the invariants in that file of this folder, which carry an induction over the pair.
+    assumed, gaps, compared, freed, helpers = [], [], {}, {}, []
+    for rule in rules:
+        kind, _, rest = rule.partition(" ")
+        if kind == "assume":
+            assumed.append(rest)
+        elif kind == "gap":
+            signal, reset, count = rest.split()
+            gaps.append((signal, reset, int(count)))
+        elif kind == "compare":
+            name, condition = rest.split(None, 1)
+            compared[name] = condition
+        elif kind == "free":
+            name, condition = rest.split(None, 1)
+            freed[name] = condition
+        elif kind == "helpers":
+            helpers.append(rest)
+        else:
+            sys.exit(f"unit_pair: unknown rule {rule}")
+    names = {name for direction, width, name in ports}
+    for name in list(compared) + list(freed):
+        if name not in names:
+            sys.exit(f"unit_pair: {name} is no port of {module}")
 
     # Step the unit's clock at every second global step
     clock = next(name for direction, width, name in ports if direction == "input" and name.endswith("clk"))
@@ -46,8 +75,19 @@ def main():
     lines += ["  end", ""]
 
     # Take the rules that the window rate proof shows of the unit's inputs in the block
-    for rule in rules:
+    for rule in assumed:
         lines += ["  always @*", f"    assume({rule});", ""]
+    for signal, reset, count in gaps:
+        lines += [f"  logic [7:0] gap_{signal} = 8'd{count};", "", f"  always @(posedge {clock})",
+                  f"    gap_{signal} <= {reset} ? 8'd{count} : ({signal} ? 8'd0 : (gap_{signal} == 8'd{count} ? "
+                  f"8'd{count} : gap_{signal} + 8'd1));", "", "  always @*", f"    if ({signal})",
+                  f"      assume(gap_{signal} >= 8'd{count - 1});", ""]
+
+    # Give the mutant a free value of an input where the rule allows it
+    for name, condition in freed.items():
+        width = next(width for direction, width, port in ports if port == name)
+        lines += [f"  logic {width} any_{name};", f"  logic {width} b_in_{name};", "",
+                  f"  assign b_in_{name} = ({condition}) ? any_{name} : {name};", ""]
 
     # Both units, compared at every output in every clock
     for side, kind in (("a", module), ("b", module + "_mutant")):
@@ -58,13 +98,26 @@ def main():
         lines.append(f"  {kind}{parameters} u_{side} (")
         connections = []
         for direction, width, name in ports:
-            connections.append(f"    .{name} ({side + '_' + name if direction == 'output' else name})")
+            if direction == "output":
+                signal = side + "_" + name
+            elif side == "b" and name in freed:
+                signal = "b_in_" + name
+            else:
+                signal = name
+            connections.append(f"    .{name} ({signal})")
         lines += [",\n".join(connections), "  );", ""]
     lines.append("  always @* begin")
     for direction, width, name in ports:
         if direction == "output":
-            lines.append(f"    assert(a_{name} == b_{name});")
-    lines += ["  end", "", "endmodule", ""]
+            if name in compared:
+                lines.append(f"    if ({compared[name]})")
+                lines.append(f"      assert(a_{name} == b_{name});")
+            else:
+                lines.append(f"    assert(a_{name} == b_{name});")
+    lines += ["  end", ""]
+    for name in helpers:
+        lines += open(os.path.join(os.path.dirname(os.path.abspath(__file__)), name)).read().splitlines() + [""]
+    lines += ["endmodule", ""]
     open(target, "w").write("\n".join(lines))
 
 

@@ -71,19 +71,25 @@ module window_rate;
   );
 
   // Count the clocks since the last window result and the last reset clock
+  // The count at the fit's input starts again full at each reset, since a reset empties the fit.
   logic [4:0] valid_gap = 5'd0;
   logic [4:0] reset_gap = 5'd0;
+  logic [4:0] result_gap = 5'd16;
 
   always @(posedge clk) begin
     valid_gap <= dut.fit_valid ? 5'd0 : (valid_gap == 5'd16 ? 5'd16 : valid_gap + 5'd1);
     reset_gap <= dut.clk_rst ? 5'd0 : (reset_gap == 5'd16 ? 5'd16 : reset_gap + 5'd1);
+    result_gap <= dut.clk_rst ? 5'd16 : (dut.res_valid ? 5'd0 : (result_gap == 5'd16 ? 5'd16 : result_gap + 5'd1));
   end
 
   // Show the rules that the equivalence proofs assume of their inputs
-  // Window results keep their distance, and a pulse's shape reaches the window bank with its first sample.
+  // Window results keep their distance, at the fit's input too, and a pulse's shape reaches the window bank with its
+  // first sample.
   always @* begin
     if (dut.fit_valid)
       assert(valid_gap >= 5'd15 && reset_gap >= 5'd15);
+    if (dut.res_valid)
+      assert(result_gap >= 5'd15);
     assert(dut.prod_start == (dut.prod_valid && dut.prod_first));
   end
 
