@@ -181,21 +181,136 @@ What failed or was not checked
 Draws on release 1.1
 --------------------
 
-The ECO configuration (``signoff/pca_eco.toml``) draws from the patched RTL and bench. The default draw ran in signoff-7 and
-signoff-8, and seeds 2 and 3 once each on the final patch, outside CI::
+The ECO configuration (``signoff/pca_eco.toml``) draws from the patched RTL and bench. Its default draw ran in signoff-7 and
+signoff-8, and seeds 2 and 3 ran once each on the final patch, outside CI::
 
     signoff run signoff/pca_eco.toml --only mutants -j 3 --seed 2 --out build/eco-lead/mut-seed2
     signoff run signoff/pca_eco.toml --only mutants -j 3 --seed 3 --out build/eco-lead/mut-seed3
 
-========= =========== ============ ============
-Draw      All         Control      Survivors
-========= =========== ============ ============
-Default   29 of 30    18 of 20     17, 106, 107
-Seed 2    28 of 30    20 of 20     24, 28
-Seed 3    30 of 30    19 of 20     102
-========= =========== ============ ============
+The three draws also ran once each on the patch that held only the RTL fix, before the short-reset writes of ``reset_clk``
+were added, and seed 3 once more on the final patch. These runs used a copy of ``signoff/pca.toml`` that named the patched
+copy's ``design.json``, with the same bench and mutant settings, and 4 threads, which take 5 to 8 minutes a draw.
 
-The survivors are release 1.0's, with the same outcomes as above: 17 and 107 are equal to the design by their proofs, and 106, 24, 28
-and 102 stay open with undecided proofs. An earlier seed-3 draw, on the patch before its directed test was added, left mutant 104
-(``request_seen`` stuck at 0 in the new condition of the access crossing's disarmed state) alive. The short-reset writes of
-``reset_clk`` catch it, and it does not survive the draw on the final patch.
+========= ============================== =========== ============ ============
+Draw      Patch                          All         Control      Survivors
+========= ============================== =========== ============ ============
+Default   RTL fix only                   29 of 30    18 of 20     17, 106, 107
+Seed 2    RTL fix only                   28 of 30    20 of 20     24, 28
+Seed 3    RTL fix only                   30 of 30    18 of 20     102, 104
+Default   Final, signoff-8               29 of 30    18 of 20     17, 106, 107
+Seed 2    Final                          28 of 30    20 of 20     24, 28
+Seed 3    Final, two runs                30 of 30    19 of 20     102
+========= ============================== =========== ============ ============
+
+The survivors of release 1.0 survive again with the same numbers. The patch adds one control mutant that survives without the
+new bench run, mutant 104 of seed 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 26 26 26
+
+   * - Draw
+     - Number
+     - Place
+     - Change
+     - Outcome on release 1.1
+   * - Default
+     - 17
+     - ``pca_stats_lane``, phase lane, clock gate ``u_data_gate``
+     - Test enable stuck at 1
+     - Equal to the design, proof ``data_gate_test_enable``
+   * - Default
+     - 106
+     - ``pca_stats``, ``job_read`` under ``clk_rst``
+     - Reset value 1
+     - Equal to the design, proof ``job_read_reset``, now decided
+   * - Default
+     - 107
+     - ``pca_stats``, ``p0_select_phase``
+     - The job steps' term stuck at 1
+     - Equal to the design, proof ``phase_select``
+   * - Seed 2
+     - 24
+     - ``pca_window_bank``, ``active_next``
+     - ``sample_next`` stuck at 1
+     - Equal to the design, proof ``accumulator_active``, now decided
+   * - Seed 2
+     - 28
+     - ``pca_freq_fit``, ``held_position``
+     - Bit 6 inverted in every clock
+     - Equal to the design, proofs ``held_position_fit``, ``held_position_stats`` and ``held_position_output``
+   * - Seed 3
+     - 102
+     - ``pca_ring_fifo``, gate of entry 31
+     - ``write_enable`` stuck at 1
+     - Equal to the design, proofs ``ring_bound``, ``fifo_last_entry`` and ``fifo_head_use``
+   * - Seed 3
+     - 104
+     - ``pca_ring_cdc``, ``access_state`` in ACCESS_DISARMED
+     - ``request_seen`` stuck at 0 in the new condition, so the sample side leaves the disarmed state when the stretch ends
+     - Caught by ``reset_clk``, whose short-reset writes find writes answered 0x01 that were executed (3 of its 120 trials)
+
+No bench change was needed for release 1.1, so the bench is the patch's own. Every survivor that the bench does not catch is
+equal to the design by a proof that decides. On the final patch the bench check passes, its twelve runs taking 30.7 s together
+in the simulator (with three proofs running beside them), the short-reset run 2.8 s of it, and the coverage check passes its
+3 items.
+
+Proofs on release 1.1
+---------------------
+
+The four proofs that stayed undecided in release 1.0 were formulated again so that they decide. Each proof that a harness
+carries by induction states the invariants that close it, and runs a bounded check of its first frames as the base.
+
+- ``job_read_reset`` keeps its harness. ABC merges the equal signals by a four-clock induction and then proves all outputs
+  together by a 32-frame induction, after a 32-frame bounded check. The extra steps of the mutant last four clocks after a
+  reset, and the induction spans them.
+- ``accumulator_active`` pairs the window bank alone, with invariants in the harness: the pair's controls agree, the mutant's
+  extra active accumulators are ones that the pulse has not loaded yet, sums differ only in an accumulator that is followed
+  from its differing enable until a load starts it again, and a window finishes only on an accumulator that the pulse has
+  loaded. The last rests on the distance between the next start and the next finish, which stays fixed through a pulse. An
+  8-frame induction closes in four frames. The merging of equal signals leaves it open, so this proof runs without it.
+- ``held_position_fit``, ``held_position_stats`` and ``held_position_output`` replace the whole-block proof of mutant 28, which
+  did not end. The fit alone gives every output alike, and the window position alike in every clock with a window result,
+  when window results reach the fit at least 16 clocks apart or with a reset between them. The statistics unit with the
+  register file, and the output unit, give every output alike when the window position is free in every clock without a
+  result. The window rate proof now shows the rule at the fit's input as well.
+- ``ring_bound``, ``fifo_last_entry`` and ``fifo_head_use`` replace the ring node proof of mutant 102, whose free answers could
+  fill the FIFO. The first shows on the node with the ring side of its crossing, the crossing's sample-side signals free, that
+  the output clocks that the node owes stay at 13 or less, so that the FIFO never holds 32 bytes. The second shows that the
+  mutant's FIFO, below full, gives the same head whenever it holds a byte. The third shows that the node reads the head only
+  then, with a free head while the FIFO is empty.
+
+``tests/mutant_proofs/run.sh`` takes the RTL of the ECO's patched copy when ``PROOF_SOURCE`` names it. The runs on the final
+patch (scripts of commit 35eb81c, each proof in its own process, four at a time) gave::
+
+    proof window_rate: PASS, proved in 179 s (Property proved.  Time =   177.11 sec)
+    proof ring_bound: PASS, proved in 62 s (Networks are equivalent.  Time =    18.06 sec)
+    proof data_gate_test_enable: PASS, proved in 63 s (Networks are equivalent.  Time =    47.59 sec)
+    proof phase_select: PASS, proved in 78 s (Networks are equivalent.  Time =    60.58 sec)
+    proof job_read_reset: PASS, proved in 580 s (Networks are equivalent.  Time =   230.03 sec)
+    proof accumulator_active: PASS, proved in 1135 s (Networks are equivalent.  Time =  1084.70 sec)
+    proof held_position_fit: PASS, proved in 38 s (Networks are equivalent.  Time =     0.22 sec)
+    proof held_position_stats: PASS, proved in 16 s (UNSATISFIABLE  Time =     0.01 sec)
+    proof held_position_output: PASS, proved in 22 s (UNSATISFIABLE  Time =     0.01 sec)
+    proof fifo_last_entry: PASS, proved in 3 s (UNSATISFIABLE  Time =     0.01 sec)
+    proof fifo_head_use: PASS, proved in 3 s (UNSATISFIABLE  Time =     0.01 sec)
+    proof observable: PASS, counterexample in 25 s (Output 14 of miter ... was asserted in frame 8. ...)
+
+UNSATISFIABLE means that the merging of equal signals left no flop and that no output can rise, so the property holds in every
+state that the design reaches. Each new harness was seen to fail once on a bad input: with the window position free in every
+clock the statistics and output harnesses give counterexamples (frames 36 and 3), the node with its FIFO's head free in every
+clock gives one, and the FIFO pair without the bound stays undecided. A helper invariant that was wrong, the last entry alike
+except where the write pointer stands, was refuted at frame 33 by a ring reset.
+
+What stays open on release 1.1
+------------------------------
+
+- The proofs keep release 1.0's limits: a start from zero, the scan enable low, free SRAM read data, the ring clock's edges on
+  the sample clock's grid, clock gates as enables. ``ring_bound`` runs the ring side alone with the sample clock still and
+  the crossing's sample-side signals free at every ring clock, which allows more than the block does.
+- The compositions are argued in the harnesses' comments: a pair proof that assumes a rule rests on the proof that shows it,
+  ``window_rate`` for the window rate and the shape with the first sample, ``ring_bound`` for the FIFO's fill.
+- ``make mutant-proofs`` runs the proofs on the project's own RTL, that of release 1.0. The same twelve proofs, run there by
+  the script of commit 35eb81c (each in its own process, three at a time), all pass: ``accumulator_active`` in 1485 s,
+  ``job_read_reset`` in 585 s, the others within 211 s. The make target itself was not run. It has no variable for the ECO's
+  copy, so the runs on the final patch were started with ``PROOF_SOURCE``.
