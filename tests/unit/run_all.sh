@@ -33,6 +33,7 @@ bench back env WORK="$work/back" sh "$here/back/run.sh"
 bench freq_fit env WORK="$work/freq_fit" sh "$here/freq_fit/run.sh"
 bench front env WORK="$work/front" sh "$here/front/run.sh"
 bench ring env BUILD_DIR="$work/ring" sh "$here/ring/run.sh"
+bench ring_sync env BUILD_DIR="$work/ring_sync" sh "$here/ring_sync/run.sh"; grep -h "^known miss" "$work/ring_sync.log"
 for acc_count in $acc_counts; do
   bench "window_acc$acc_count" env WORK="$work/window/acc$acc_count" sh "$here/window/run.sh" "$acc_count"
 done
