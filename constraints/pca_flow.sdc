@@ -9,5 +9,5 @@ source $::env(PROJECT_ROOT)/constraints/pca_func.sdc
 # of one sample clock period and no hold check.
 unset_case_analysis [get_ports scan_en]
 set_input_delay 0.0 -clock clk [get_ports scan_en]
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports scan_en]
+set_max_delay $sample_period -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]

@@ -3,8 +3,17 @@
 # Read the port budget procedures
 source /opt/signoff/sdc.tcl
 
+# Choose the sample clock period
+# The 100 MHz grade sets SAMPLE_PERIOD_NS to 10.0 in its modes and its flow. Without it the
+# constraints are those of the 80 MHz part.
+if {[info exists ::env(SAMPLE_PERIOD_NS)]} {
+  set sample_period $::env(SAMPLE_PERIOD_NS)
+} else {
+  set sample_period 12.5
+}
+
 # Clock the samples
-create_clock -name clk -period 12.5 [get_ports clk]
+create_clock -name clk -period $sample_period [get_ports clk]
 set_clock_uncertainty -setup 0.35 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -76,8 +85,8 @@ set_output_delay {*}$ring_clock -min 0.0 [get_ports scan_out[7]]
 # Bound the crossings between the clocks
 # The clocks are asynchronous. Every crossing is a synchronizer or held data, so each direction
 # keeps a bound of one sample clock period in place of a clock group, and no hold check.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $sample_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $sample_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
@@ -87,5 +96,5 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_input_delay 0.0 -clock ring_clk [get_ports ring_rst_n]
 set asynchronous_inputs [get_ports {rst_n ring_rst_n}]
-set_max_delay 12.5 -ignore_clock_latency -from $asynchronous_inputs
+set_max_delay $sample_period -ignore_clock_latency -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs

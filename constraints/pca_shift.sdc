@@ -3,6 +3,15 @@
 # Read the port budget procedures
 source /opt/signoff/sdc.tcl
 
+# Choose the functional sample clock period
+# It bounds the crossings here as in the functional mode. The 100 MHz grade sets SAMPLE_PERIOD_NS
+# to 10.0, and the 80 MHz part takes 12.5.
+if {[info exists ::env(SAMPLE_PERIOD_NS)]} {
+  set sample_period $::env(SAMPLE_PERIOD_NS)
+} else {
+  set sample_period 12.5
+}
+
 # Clock the samples at the shift rate
 create_clock -name clk -period 50.0 [get_ports clk]
 set_clock_uncertainty -setup 0.35 [get_clocks clk]
@@ -73,8 +82,9 @@ set_output_delay {*}$ring_clock -min 0.0 [get_ports scan_out[7]]
 
 # Bound the crossings between the clocks
 # No chain crosses a clock, and the functional crossings are synchronizers or held data, so each
-# direction keeps a bound of 12.5 ns in place of a clock group, and no hold check.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# direction keeps a bound of one functional sample clock period in place of a clock group, and no
+# hold check.
+set_max_delay $sample_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $sample_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
