@@ -188,6 +188,33 @@ signoff-1.0: gds
 	signoff run signoff/pca.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory own-checks
 
+# 100 MHz grade
+# Its design description is release 1.1's with the sample clock at 10 ns, and its sign-off times
+# release 1.1's layout until the grade has a layout of its own.
+GRADE_BUILD = $(CURDIR)/build/pca-100
+.PHONY: source-100 timing-100
+source-100: eco-source
+	python3 scripts/grade_design.py $(ECO_SOURCE)/design.json $(GRADE_BUILD)/design.json clk=10.0
+
+timing-100: source-100 eco
+	signoff run signoff/pca_100.toml --only design,frozen,timing --out $(GRADE_BUILD)/signoff/timing \
+		|| echo "timing-100: release 1.1 does not pass at 10 ns; its failing endpoints are sorted below"
+	$(MAKE) --no-print-directory classes-100
+
+# Failing endpoints of the timing run at 10 ns, sorted into the plan's classes
+# It reads the sign-off run's layout and slow-corner parasitics, and fails if that run left none.
+GRADE_TIMING = $(GRADE_BUILD)/signoff/timing
+.PHONY: classes-100
+classes-100:
+	mkdir -p $(GRADE_BUILD)/classes
+	env LIBERTY="$(SYNTH_SLOW_LIB) $(ECO_BUILD)/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lib" \
+		DATABASE=$(GRADE_TIMING)/layout/final.odb SPEF=$(GRADE_TIMING)/parasitics/ss_100C_1v60.spef \
+		SDC=constraints/pca_func.sdc SAMPLE_PERIOD_NS=10.0 PATHS=$(GRADE_BUILD)/classes/func_ss.json \
+		$(EXTRACTION_SCRIPT) scripts/period_paths.tcl > $(GRADE_BUILD)/classes/paths.log 2>&1 \
+		|| { tail -20 $(GRADE_BUILD)/classes/paths.log; exit 1; }
+	grep "worst slack\|period paths" $(GRADE_BUILD)/classes/paths.log
+	python3 scripts/period_classes.py $(GRADE_BUILD)/classes/func_ss.json $(GRADE_BUILD)/classes/func_ss_classes.json
+
 # Own checks of a signed-off layout, and their tests on bad inputs
 .PHONY: own-checks signoff-1.0
 own-checks:
