@@ -53,12 +53,17 @@ signoff-6  release pass    +1.317    0         +0.094    16 / 12     0     2,551
 eco-1      sign-off        +1.317    0         +0.095    15          0     2,555,003   eco-1
 signoff-7  sign-off pass   +1.317    0         +0.095    15          0     2,555,003   eco-1
 signoff-8  release pass    +1.317    0         +0.095    15          0     2,555,003   release
+timing-100 timing, 10 ns   -1.184    -318.0    +0.095                        2,555,003   eco1_10ns
 ========== =============== ========= ========= ========= =========== ===== =========== =======================
 
 ``eco-1`` is the layout of release 1.1, made by the ECO and spare stages (``make eco``) on route-7 at commit e42fc03, and carries
 signoff-7, the whole sign-off with ``signoff/pca_eco.toml`` that renewed the configuration's rows of ``runs/signoff.csv``.
 ``signoff-8`` is the release run of release 1.1 on a clean clone of commit d457c89, which rebuilt eco-1 byte for byte. The overflow of the three
 rows is that of a fresh global route at the reserve (``make congestion``), which gives 12 for route-7.
+
+``timing-100`` times eco-1 unchanged with the sample clock at 10 ns (``make timing-100`` at commit 57b3b86), the first run of the
+100 MHz grade. Its TNS adds the 5 output endpoints (-1.538 ns) to the 597 register endpoints (-316.5 ns). Only the slow corner of
+the functional mode fails.
 
 ``route-7`` is the main build (``make gds``) at commit e5dccc6 and carries signoff-5, the whole sign-off that passed on the fixed
 outline and renewed ``runs/signoff.csv``. ``signoff-6`` is the release run of release 1.0, ``make signoff`` with the release bars on
