@@ -80,6 +80,17 @@ RESET_KIND_BOTH = 3
 
 FULL_MASK = 0xFFFFFFFF
 
+# Clock periods of the runs: the ring clock, and the sample clock of release 1.x and of the 100 MHz grade
+# The bench turns ring-timed steps, given in ring clocks, into sample clocks at its own periods. A bound on a ring access
+# in sample clocks takes the most sample clocks that one ring clock can hold.
+RING_PERIOD_NS = 50.0
+CLK_PERIODS_NS = (12.5, 10.0)
+MOST_CLOCKS_PER_RING = math.ceil(RING_PERIOD_NS / min(CLK_PERIODS_NS))
+
+# A ring write reaches its bank about 12 ring clocks after its frame starts, and any access is answered within 40
+RING_WRITE_CLOCKS = 12
+ACCESS_RING_CLOCKS = 40
+
 
 def window_pair(length, stride):
     return (stride << 16) | length
@@ -422,24 +433,35 @@ def coherent_spread(case, codes, units, scale):
         case.op(OP_CHECK_SPREAD, STATS + 0, data=300, argument=pulses)
 
 
-def reset_trials(case, kind, span, safe):
-    """Emit one reset trial per clock of a read and of a write handshake."""
+def reset_points(kind):
+    """Return the (ring clock, sample clock) after the frame at which each trial's reset falls."""
+    if kind == RESET_KIND_RING:
+        return [(ring, 0) for ring in range(5, 29)]
+
+    # Every sample clock from ring clock 4 to 17, across the request, the acknowledge and the answer, at either period,
+    # then every second ring clock until the response has left
+    points = [(ring, clock) for ring in range(4, 18) for clock in range(1, MOST_CLOCKS_PER_RING + 1)]
+    return points + [(ring, 1) for ring in range(18, 33, 2)]
+
+
+def reset_trials(case, kind, safe):
+    """Emit a read and a write reset trial at each point of the handshake."""
     trials = []
-    for offset in range(span):
-        trials.append((offset, 0, case.random.choice((WINDOW, STATS_PULSES, CONTROL, REFERENCE + 5))))
+    for index, point in enumerate(reset_points(kind)):
+        trials.append((point, 0, case.random.choice((WINDOW, STATS_PULSES, CONTROL, REFERENCE + 5))))
         if safe:
-            targets = (WINDOW, STATS_PULSES, REFERENCE + 1000, REFERENCE + 200 + offset)
+            targets = (WINDOW, STATS_PULSES, REFERENCE + 1000, REFERENCE + 200 + index)
         else:
-            targets = (WINDOW, CONTROL, STATS_PULSES, REFERENCE + 100, REFERENCE + 200 + offset)
-        trials.append((offset, 1, case.random.choice(targets)))
+            targets = (WINDOW, CONTROL, STATS_PULSES, REFERENCE + 100, REFERENCE + 200 + index % 48)
+        trials.append((point, 1, case.random.choice(targets)))
     case.random.shuffle(trials)
-    for offset, write, address in trials:
+    for (ring, clock), write, address in trials:
         data = case.random.getrandbits(32)
         if address == WINDOW and safe:
             data = window_pair(32, 16)
         if address == CONTROL:
             data &= 1
-        case.op(OP_RESET_TRIAL, address, data, argument=kind | (write << 2) | (offset << 8))
+        case.op(OP_RESET_TRIAL, address, data, argument=kind | (write << 2) | (ring << 8) | (clock << 16))
     case.op(OP_CHECK_SCOREBOARD)
 
 
@@ -485,7 +507,7 @@ def run_reset(name, kind, seed):
     if kind == RESET_KIND_RING:
         # Ring reset sweeps while samples keep flowing and records stay exact
         case.sample_point()
-        reset_trials(case, kind, 24, True)
+        reset_trials(case, kind, True)
         for byte in range(10):
             for release in (0, 1):
                 for passing in (0, 1):
@@ -503,7 +525,7 @@ def run_reset(name, kind, seed):
         case.read(PULSE_COUNT)
     else:
         # Sweeps over the handshake with the sample side quiet
-        reset_trials(case, kind, 40, False)
+        reset_trials(case, kind, False)
         case.model.reset_clk()
         reset_in_traffic(case, kind, 3, pool, 150)
         case.configure(32, 16)
@@ -593,7 +615,7 @@ def model_pulse(case, signal):
     return produced
 
 
-def collision_attempt(case, word, signal, step, delay):
+def collision_attempt(case, word, signal, step, land):
     """Write word k while a pulse reads it, the pulse starting step clocks later each time."""
     old = case.model.reference.read(word)
     new = case.random.getrandbits(32)
@@ -601,7 +623,8 @@ def collision_attempt(case, word, signal, step, delay):
     # Start both threads from a ring clock edge, so the ring-to-sample timing repeats
     case.op(OP_WAIT_RING, argument=1)
     case.sync()
-    case.op(OP_WRITE, REFERENCE + word, new, argument=(1 << 23) | delay)
+    # Aim the write at sample clock land after the mark, so the bench starts its frame that many ring clocks earlier
+    case.op(OP_WRITE, REFERENCE + word, new, argument=(1 << 23) | (RING_WRITE_CLOCKS << 16) | land)
     case.idle(60 + step)
 
     # Records with the old word and with the new word
@@ -649,6 +672,7 @@ def run_collision():
     # Write word k on the clock that its read reaches the bank, in every bank
     # Windows of 32 samples at a stride of 256 end just past a word near the head of banks 1 to 6, so those pulses stay
     # short and give few records. Word 255 needs the stride of 16, and word 2047 a window that ends on it.
+    # A write aimed at sample clock k + 72 meets the read of word k near step 14 at either period, inside steps 4 to 23.
     sweep = 20
     for word in (0, 255, 256, 514, 771, 1028, 1285, 1542, 2047):
         if word == 2047:
@@ -659,8 +683,8 @@ def run_collision():
             case.configure(32, 256)
         signal = case.signal(min(2048, word + 32))
         for step in range(sweep):
-            collision_attempt(case, word, signal, 4 + step, word + 24)
-        case.op(OP_SWEEP_CHECK, argument=sweep)
+            collision_attempt(case, word, signal, 4 + step, word + 72)
+        case.op(OP_SWEEP_CHECK, REFERENCE + word, 4, argument=sweep)
         case.read(REFERENCE + word)
 
     # Pulses past 2048 samples
@@ -802,7 +826,7 @@ def stats_stream(case, pulses=24, length=32, stride=16):
 
                 # A read sees the sum before or after this pulse's window at its position, as the timing allows
                 window_end = position * stride + length - 1
-                latest = point + 200 * (accesses + order + 1)
+                latest = point + ACCESS_RING_CLOCKS * MOST_CLOCKS_PER_RING * (accesses + order + 1)
                 if position >= windows or window_end > latest + 50:
                     count = 1
                 elif window_end + 150 < point:

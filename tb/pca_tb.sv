@@ -178,6 +178,16 @@ module pca_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // Convert ring clocks to sample clocks at the run's periods
+  function automatic int sample_clocks(input int ring_clocks);
+    return int'($floor(real'(ring_clocks) * ring_period / clk_period + 0.5));
+  endfunction
+
+  // Count the sample clocks that start in one ring period
+  function automatic int sample_clocks_per_ring();
+    return int'($ceil(ring_period / clk_period - 0.001));
+  endfunction
+
   // Sample driver
 
   longint first_valid_cycle = -1;
@@ -456,9 +466,15 @@ module pca_tb;
   int          trial_outcomes [4];
   longint      longest_access = 0;
   event        frame_started;
+  realtime     frame_time;
+  realtime     frame_out_first;
+  realtime     frame_out_last;
+  realtime     response_first;
+  realtime     response_last;
 
   task automatic ring_send(input logic [7:0] bytes [$]);
     @(posedge ring_clk);
+    frame_time = $realtime;
     -> frame_started;
     foreach (bytes[index]) begin
       ring_in_valid <= 1'b1;
@@ -496,6 +512,9 @@ module pca_tb;
         frame_cut = 1;
     end
     else if (ring_out_valid === 1'b1) begin
+      if (frame_out.size() == 0)
+        frame_out_first = $realtime;
+      frame_out_last = $realtime;
       frame_out.push_back(ring_out_data);
     end
     else if (frame_out.size() > 0) begin
@@ -542,6 +561,8 @@ module pca_tb;
       response.address = {frame_out[3], frame_out[4]};
       response.data = {frame_out[5], frame_out[6], frame_out[7], frame_out[8]};
       responses.push_back(response);
+      response_first = frame_out_first;
+      response_last = frame_out_last;
     end
     else if (passing.size() == 0) begin
       fail($sformatf("passing frame to %h that was never sent", frame_out[0]));
@@ -766,18 +787,109 @@ module pca_tb;
     wait (!ring_reset_busy);
   endtask
 
+  // Handshake phases
+  // Phases are placed against an undisturbed access of the same kind, in ring periods after its frame's first edge. The
+  // node raises the request at edge 11, and the ring side takes the answer three edges before the bench samples the
+  // response's first byte. The acknowledge crosses two flops, so it rises in the ring period that ends two edges before
+  // the answer, and no port shows where in that period.
+  localparam int REQUEST_EDGE = 11;
+  localparam int RESPONSE_LEAD = 3;
+  localparam int PHASES = 6;
+  localparam int PHASE_AFTER = 5;
+
+  bit      timeline_known [4];
+  real     answer_edge [4];
+  real     response_end [4];
+  int      phase_trials [PHASES];
+  int      phase_outcomes [PHASES][4];
+  real     phase_first [PHASES];
+  real     phase_last [PHASES];
+  int      trials_run = 0;
+  int      trials_skipped = 0;
+  realtime clk_reset_fall;
+  realtime ring_reset_fall;
+
+  always @(negedge rst_n)
+    clk_reset_fall = $realtime;
+
+  always @(negedge ring_rst_n)
+    ring_reset_fall = $realtime;
+
+  function automatic string phase_name(input int phase);
+    case (phase)
+      0: return "before the request";
+      1: return "request up";
+      2: return "acknowledge rising";
+      3: return "acknowledge up";
+      4: return "answer under way";
+      default: return "after the answer";
+    endcase
+  endfunction
+
+  function automatic string access_name(input bit write, input logic [15:0] address);
+    string name;
+    if (write)
+      name = "write of ";
+    else
+      name = "read of ";
+    if (address >= ADDR_REFERENCE)
+      return {name, "a reference word"};
+    return {name, "a register"};
+  endfunction
+
+  function automatic int handshake_phase(input int key, input real fall);
+    if (fall < real'(REQUEST_EDGE))
+      return 0;
+    if (fall < answer_edge[key] - 3.0)
+      return 1;
+    if (fall < answer_edge[key] - 2.0)
+      return 2;
+    if (fall < answer_edge[key])
+      return 3;
+    if (fall < response_end[key])
+      return 4;
+    return PHASE_AFTER;
+  endfunction
+
+  // Time an undisturbed access of a trial's kind, writing the word's own value back
+  task automatic time_handshake(input int key, input bit write, input logic [15:0] address);
+    int status;
+    logic [31:0] read_data;
+    if (write && !scoreboard_known(address))
+      fail($sformatf("no known value of %h to time a write with", address));
+    ring_access(write, address, scoreboard_value(address), status, read_data);
+    answer_edge[key] = $floor((response_first - frame_time) / ring_period + 0.5) - real'(RESPONSE_LEAD);
+    response_end[key] = $floor((response_last - frame_time) / ring_period + 0.5);
+    timeline_known[key] = 1;
+    $display("handshake of a %s: request at ring edge %0d, answer at %0.0f, response out by %0.0f",
+             access_name(write, address), REQUEST_EDGE, answer_edge[key], response_end[key]);
+  endtask
+
   // One reset in a chosen clock of a read or write handshake
+  // The reset falls after the given ring clocks from the frame's first edge and, for the sample domain's, the given
+  // sample clocks after that. A trial past the last sample clock of a ring period at this run's periods is skipped.
   task automatic reset_trial(input int kind, input bit write, input logic [15:0] address, input logic [31:0] data,
-                             input int offset);
+                             input int ring_clocks, input int clocks);
     logic [7:0] bytes [$];
     logic [31:0] old_value;
     logic [31:0] read_data;
     logic [31:0] allowed [$];
     int status;
+    int outcome;
+    int key;
+    int phase;
+    real fall;
     bit clk_reset;
     bit ring_reset;
     clk_reset = (kind & RESET_KIND_CLK) != 0;
     ring_reset = (kind & RESET_KIND_RING) != 0;
+    if (clk_reset && clocks > sample_clocks_per_ring()) begin
+      trials_skipped++;
+      return;
+    end
+    key = 2 * int'(write) + int'(address >= ADDR_REFERENCE);
+    if (!timeline_known[key])
+      time_handshake(key, write, address);
     old_value = scoreboard_value(address);
     repeat ($urandom_range(0, 7)) @(posedge clk);
     responses.delete();
@@ -788,18 +900,33 @@ module pca_tb;
       ring_send(bytes);
       begin
         @(frame_started);
+        repeat (ring_clocks) @(posedge ring_clk);
         if (clk_reset) begin
-          repeat (36 + offset - 8) @(posedge clk);
+          repeat (clocks) @(posedge clk);
           pulse_both_resets(ring_reset);
         end
         else begin
-          repeat (9 + offset - 4) @(posedge ring_clk);
           pulse_ring_reset();
         end
       end
     join
     wait_response(address, 120, status, read_data);
-    trial_outcomes[status == STATUS_NONE ? 3 : (status == STATUS_IN_RESET ? 1 : (status == STATUS_DONE ? 0 : 2))]++;
+    outcome = status == STATUS_NONE ? 3 : (status == STATUS_IN_RESET ? 1 : (status == STATUS_DONE ? 0 : 2));
+    trial_outcomes[outcome]++;
+
+    // Place the reset's fall in the handshake
+    fall = ((clk_reset ? clk_reset_fall : ring_reset_fall) - frame_time) / ring_period;
+    phase = handshake_phase(key, fall);
+    if (phase_trials[phase] == 0 || fall < phase_first[phase])
+      phase_first[phase] = fall;
+    if (phase_trials[phase] == 0 || fall > phase_last[phase])
+      phase_last[phase] = fall;
+    phase_trials[phase]++;
+    phase_outcomes[phase][outcome]++;
+    trials_run++;
+    $display("reset trial %0d: %s %h, reset %0d ring and %0d sample clocks after the frame (%0.2f ring clocks): %s, %s",
+             trials_run, access_name(write, address), address, ring_clocks, clocks, fall, phase_name(phase),
+             status == STATUS_NONE ? "no answer" : $sformatf("answered 0x%02h", status));
     if (!ring_reset && status == STATUS_NONE)
       fail($sformatf("no response to an access to %h across a sample-domain reset", address));
     if (status != STATUS_NONE && status != STATUS_DONE && status != STATUS_IN_RESET)
@@ -1243,7 +1370,7 @@ module pca_tb;
     dropped_records = 0;
   endtask
 
-  task automatic check_sweep(input int attempts);
+  task automatic check_sweep(input int attempts, input logic [15:0] address, input int first_step);
     int first_new;
     int count;
     string pattern;
@@ -1257,9 +1384,29 @@ module pca_tb;
       if (sweep_outcomes[index] == 0 && first_new >= 0)
         fail("a read after the write returned the old word");
     end
-    $display("collision sweep (o old word, n new word): %s", pattern);
+    $display("collision sweep of word %0d, steps %0d to %0d (o old word, n new word): %s", address - ADDR_REFERENCE,
+             first_step, first_step + attempts - 1, pattern);
     if (first_new <= count - attempts || first_new < 0)
-      fail("the sweep did not reach the clock where the write meets the read");
+      fail($sformatf("the sweep of word %0d did not reach the clock where the write meets the read",
+                     address - ADDR_REFERENCE));
+    else
+      $display("collision word %0d switches from the old to the new word at step %0d", address - ADDR_REFERENCE,
+               first_step + first_new - (count - attempts));
+  endtask
+
+  // Report the handshake phases that the reset trials hit, each of which a sweep must reach
+  task automatic report_phases();
+    $display("reset trials: %0d run, %0d skipped past the last sample clock of a ring period", trials_run,
+             trials_skipped);
+    for (int phase = 0; phase < PHASES; phase++) begin
+      if (phase_trials[phase] == 0) begin
+        fail($sformatf("no reset trial in the phase %s", phase_name(phase)));
+        continue;
+      end
+      $display("reset phase %s: %0d trials from %0.2f to %0.2f ring clocks after the frame, %0d done, %0d in reset, %0d lost",
+               phase_name(phase), phase_trials[phase], phase_first[phase], phase_last[phase],
+               phase_outcomes[phase][0], phase_outcomes[phase][1], phase_outcomes[phase][3]);
+    end
   endtask
 
   // Hold the rms of a position's residual phase to a limit in hundredths of a degree
@@ -1301,8 +1448,9 @@ module pca_tb;
       argument = int'(word[23:0]);
       case (op)
         OP_WRITE, OP_WRITE_BAD: begin
+          // Start a timed write its ring clocks ahead of the sample clock at which it should land
           if (argument[23])
-            repeat (argument[15:0]) @(posedge clk);
+            repeat (int'(argument[15:0]) - sample_clocks(int'(argument[22:16]))) @(posedge clk);
           ring_access(1, address, data, status, read_data);
           if (op == OP_WRITE && status != STATUS_DONE)
             fail($sformatf("write of %h to %h answered status %0d", data, address, status));
@@ -1406,7 +1554,8 @@ module pca_tb;
             if (tracked(16'(register)))
               check_scoreboard_word(16'(register));
         end
-        OP_RESET_TRIAL: reset_trial(argument & 3, argument[2], address, data, (argument >> 8) & 8'hFF);
+        OP_RESET_TRIAL: reset_trial(argument & 3, argument[2], address, data, (argument >> 8) & 8'hFF,
+                                    (argument >> 16) & 8'hFF);
         OP_RING_RESET_FRAME: begin
           if (argument[6])
             ring_release_before_frame(argument & 4'hF, address, data);
@@ -1421,7 +1570,7 @@ module pca_tb;
           repeat (4) @(posedge ring_clk);
         end
         OP_COHERENT: coherent_amplitude = int'(data);
-        OP_SWEEP_CHECK: check_sweep(argument);
+        OP_SWEEP_CHECK: check_sweep(argument, address, int'(data));
         OP_CHECK_SPREAD: check_spread(address, argument, int'(data));
         OP_FIGURES: begin
           if (argument == 1)
@@ -1508,6 +1657,8 @@ module pca_tb;
     if (trial_outcomes[0] + trial_outcomes[1] + trial_outcomes[3] > 0)
       $display("reset trials answered: %0d done, %0d sample domain in reset, %0d lost with the ring reset",
                trial_outcomes[0], trial_outcomes[1], trial_outcomes[3]);
+    if (trials_run > 0)
+      report_phases();
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
