@@ -438,10 +438,12 @@ def reset_points(kind):
     if kind == RESET_KIND_RING:
         return [(ring, 0) for ring in range(5, 29)]
 
-    # Every sample clock from ring clock 4 to 17, across the request, the acknowledge and the answer, at either period,
-    # then every second ring clock until the response has left
-    points = [(ring, clock) for ring in range(4, 18) for clock in range(1, MOST_CLOCKS_PER_RING + 1)]
-    return points + [(ring, 1) for ring in range(18, 33, 2)]
+    # Every sample clock, at either period, of ring clocks 4 to 6, where a request after the reset is first served again,
+    # and of ring clocks 10 to 17, across the request, the acknowledge and the answer. Ring clocks 7 to 9, where the ring
+    # side answers at once, and every second ring clock from 18 until the response has left take one trial each.
+    dense = list(range(4, 7)) + list(range(10, 18))
+    points = [(ring, clock) for ring in dense for clock in range(1, MOST_CLOCKS_PER_RING + 1)]
+    return points + [(ring, 1) for ring in range(7, 10)] + [(ring, 1) for ring in range(18, 33, 2)]
 
 
 def reset_trials(case, kind, safe):
