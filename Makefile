@@ -369,10 +369,23 @@ test-xcheck: $(FINAL_NETLIST)
 test-latency-netlist: $(FINAL_NETLIST)
 	tests/latency/netlist_test.sh "$(NETLIST_SIMULATION)" $(FINAL_NETLIST) $(NETLIST_CHECKS)/tests/latency
 
+# Continuous integration
+# The function checks, the unit benches and the layout's tests use separate build folders, so they
+# run side by side, each printing its output when it ends. The patched source is written first,
+# since the unit benches read it too.
+.PHONY: ci-function ci-layout
 ci:
+	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function unit ci-layout
+
+ci-function:
 	signoff run signoff/pca.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 	$(MAKE) --no-print-directory eco-source
 	signoff run signoff/pca_eco.toml --only lock,design,bench,coverage,mutants --out $(ECO_BUILD)/signoff/function
+	$(MAKE) --no-print-directory source-100
+	signoff run signoff/pca_100.toml --only lock,design,bench --out $(GRADE_BUILD)/signoff/function
+
+ci-layout:
 	$(MAKE) --no-print-directory latency
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory test-withdrawn-macro
