@@ -910,7 +910,9 @@ module pca_tb;
         end
       end
     join
-    wait_response(address, 120, status, read_data);
+
+    // Wait twice the longest access for the answer, which a ring reset loses for good
+    wait_response(address, 60, status, read_data);
     outcome = status == STATUS_NONE ? 3 : (status == STATUS_IN_RESET ? 1 : (status == STATUS_DONE ? 0 : 2));
     trial_outcomes[outcome]++;
 
