@@ -372,7 +372,8 @@ test-latency-netlist: $(FINAL_NETLIST)
 # Continuous integration
 # The function checks, the unit benches and the layout's tests use separate build folders, so they
 # run side by side, each printing its output when it ends. The patched source is written first,
-# since the unit benches read it too.
+# since the unit benches read it too. Each part calls make one job at a time, since the stock flow's
+# stage targets assume that order.
 .PHONY: ci-function ci-layout
 ci:
 	$(MAKE) --no-print-directory eco-source
@@ -380,17 +381,17 @@ ci:
 
 ci-function:
 	signoff run signoff/pca.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
-	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory -j 1 eco-source
 	signoff run signoff/pca_eco.toml --only lock,design,bench,coverage,mutants --out $(ECO_BUILD)/signoff/function
-	$(MAKE) --no-print-directory source-100
+	$(MAKE) --no-print-directory -j 1 source-100
 	signoff run signoff/pca_100.toml --only lock,design,bench --out $(GRADE_BUILD)/signoff/function
 
 ci-layout:
-	$(MAKE) --no-print-directory latency
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory test-withdrawn-macro
-	$(MAKE) --no-print-directory test-floorplan-check
-	$(MAKE) --no-print-directory test-abstract-check
+	$(MAKE) --no-print-directory -j 1 latency
+	$(MAKE) --no-print-directory -j 1 ci-flow
+	$(MAKE) --no-print-directory -j 1 test-withdrawn-macro
+	$(MAKE) --no-print-directory -j 1 test-floorplan-check
+	$(MAKE) --no-print-directory -j 1 test-abstract-check
 
 versions:
 	@$(TOOL_VERSIONS)
