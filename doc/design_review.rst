@@ -1,7 +1,7 @@
 Design review
 =============
 
-The design was reviewed four times against the requirements, each time by reading alone and with nothing run. The plan was reviewed
+The design was reviewed five times against the requirements, each time by reading alone and with nothing run. The plan was reviewed
 twice before the RTL was written. For the third review, the changes made after the first review were read against the requirements
 once more: three-beat window records with energies, ACC_COUNT = 8, the synchronous sample-clock reset, the output FIFO's drop rule,
 zero reads of unreached statistics positions, pulse markers through the pipeline, L and S taken at pulse start, and the ring node's
@@ -238,3 +238,66 @@ RTL.
        periods, and the next request needs a whole frame after the release, at least 10 ``ring_clk`` periods. The description now
        says so.
      - ``reset_ring`` and ``reset_both`` (a ring reset at each byte of a frame and in each clock of a handshake, each word read back)
+
+Fifth review
+------------
+
+The plan of the 100 MHz grade (a drop-in at 10 ns, the ring and scan shift unchanged, the latencies frozen in clocks) was read
+against the requirements, the interface description, the ring crossing's RTL, the constraints and the bench, for what breaks at the
+new clock ratio, at resets and against the port budgets. The review found five cases. The bench and the constraints were changed
+for them before the bench is locked for release 2.0, and the grade's own sign-off covers the rest. Release 1.1 is the 80 MHz part
+and stays as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The bench's collision sweep counted the ring write in sample clocks at four a ring clock. At 10 ns the 12 ring clocks of the
+       write take 60 sample clocks, not 48, so the write landed after the whole sweep, every attempt read the old word and the
+       ``collision`` run would fail on any design at 10 ns.
+     - high
+     - The case generator aims each write at a sample clock and gives its ring clocks, which the bench turns into sample clocks
+       at the run's own periods. The cases were generated again, and every word now switches within its sweep at both periods.
+     - ``collision`` at 12.5 ns and 10 ns, with the step at which each word switches recorded at both (record "Testbench at
+       12.5 ns and 10 ns")
+   * - 2
+     - The ``reset_clk`` trials started a fixed count of sample clocks after the frame. At 10 ns they fell before the request or in
+       its first clocks, and none fell while the acknowledge was up and the answer under way.
+     - medium
+     - Each trial falls at a ring clock and a sample clock counted from the frame, across the request, the acknowledge and the
+       answer at either period, and a sweep that misses a phase fails.
+     - ``reset_clk``, ``reset_both`` and ``reset_ring`` at both periods, with the handshake phase of each trial recorded (record
+       "Testbench at 12.5 ns and 10 ns")
+   * - 3
+     - The short-reset writes cannot show the reset case at 10 ns. In a zero-delay simulation the deciding sample edge lies after
+       the last request that the ring side can take, so release 1.1 passes, while a synchronizer that resolves one clock late lets
+       a request taken at the second or third ring edge after the fall be executed and answered 0x01 with ``rst_n`` low for 4
+       periods.
+     - medium
+     - Left to release 2.0's RTL, which must make the 4-period minimum hold at both periods. A unit bench of the crossing models
+       each synchronizer's late capture near an edge.
+     - The unit bench ``tests/unit/ring_sync`` (record "Ring crossing at a short sample reset, with late synchronizer
+       captures"): it fails on release 1.1 at 10 ns, a listed miss, and passes at 12.5 ns. The same bench on release 2.0 at both
+       periods.
+   * - 4
+     - Port delays scaled with the clock (4.0 and 5.0 ns) would sign off a result path that fails in the chip, since the
+       down-converter's output delay and the wire to the host do not shrink.
+     - high
+     - The constraints of both grades keep 5.0 ns for the samples and 6.25 ns for the results and ``m_axis_tready``, as the
+       limits do.
+     - ``timing-100`` (release 1.1 at 10 ns, whose port paths miss by up to 0.74 ns against these budgets); release 2.0's
+       sign-off
+   * - 5
+     - Nothing held the grade to the 80 MHz part's outline and pins, and the shift constraints bounded the crossings at 12.5 ns,
+       over the 10 ns limit.
+     - medium
+     - ``signoff/pca_100.toml`` has a frozen table that starts from route-7's routed DEF and keeps pins, pin order and outline,
+       and takes route-7's supply feed points. One period in the constraints bounds every crossing and asynchronous input in
+       both modes.
+     - ``timing-100`` (frozen check passed on eco-1, longest max delay 10 ns); release 2.0's sign-off

@@ -6,8 +6,9 @@ minimum of 4 ``clk`` periods (50 ns), is executed on release 1.0 and still answe
 two-flop synchronizer, so it can take requests at the first two edges after it. A request taken at the second edge reaches the
 sample side only after the first clock at which that side is out of reset, and the sample side left its disarmed state at that
 clock, because it still saw the request low. It then served the request, and the ring side, which saw the reset at the third edge,
-answered 0x01 and dropped the request. The change of release 1.1 and its test stand in the patch ``eco/pca_eco.patch``, which
-``make eco-source`` applies to a copy of the RTL, the bench and ``design.json``. The interface description's Resets section gives
+answered 0x01 and dropped the request. The change of release 1.1 stands in the patch ``eco/pca_eco.patch``, which
+``make eco-source`` applies to a copy of the RTL and ``design.json``. Its test stood in the patch too at the release, and has been
+part of the bench itself since commit 953376a, still switched on only by ``+short_reset=N``. The interface description's Resets section gives
 the new rule and its timing.
 
 Test

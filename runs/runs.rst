@@ -65,6 +65,12 @@ rows is that of a fresh global route at the reserve (``make congestion``), which
 100 MHz grade. Its TNS adds the 5 output endpoints (-1.538 ns) to the 597 register endpoints (-316.5 ns). Only the slow corner of
 the functional mode fails.
 
+``bench-periods`` ran the bench, changed to take its ring-timed steps from both clock periods, at commit 0cef613: the lock,
+design, bench, coverage and mutant checks of ``signoff/pca.toml`` and ``signoff/pca_eco.toml`` at 12.5 ns, and the design and
+bench checks of ``signoff/pca_100.toml`` at 10 ns on release 1.1's RTL. Every check passed, the mutant draws caught 29 of 30 and
+18 of 20 on both releases, as before the change, and the twelve runs took 23 to 37 s (record ``bench_periods``). The unit bench of
+the ring crossing at a short sample reset fails on release 1.1 at 10 ns and passes at 12.5 ns (record ``ring_sync_unit``).
+
 ``route-7`` is the main build (``make gds``) at commit e5dccc6 and carries signoff-5, the whole sign-off that passed on the fixed
 outline and renewed ``runs/signoff.csv``. ``signoff-6`` is the release run of release 1.0, ``make signoff`` with the release bars on
 a clean clone of commit 2bf0439, whose build repeated route-7 byte for byte. ``route-r`` is the build of commit 2af618e, on the fixed outline before the placement
