@@ -3,7 +3,7 @@ Testbench at 12.5 ns and 10 ns
 
 The testbench and its case generator counted ring-timed events in sample clocks at four per ring clock, which holds only with
 ``clk`` at 12.5 ns. The 100 MHz grade runs ``clk`` at 10 ns with the ring at 50 ns, five sample clocks per ring clock, and the
-design review of the speed grade plan found two runs that then stop judging the design (cases 17 and 18). Both now take their
+fifth design review, of the speed grade plan, found two runs that then stop judging the design (its cases 1 and 2). Both now take their
 timing from the two periods, which the bench reads from ``+period_ns`` and its own ring clock, so the same case files cross the
 same events at either period. The short-reset writes of ``reset_clk`` moved from ``eco/pca_eco.patch`` into the bench, where
 ``+short_reset=N`` still switches them on, and the patch keeps its RTL and ``design.json`` hunks alone.
@@ -180,7 +180,7 @@ Every run passes at 10 ns, so no run fails there, neither for the bench nor for 
 
 The bench check also finds that the runs applied 10.0 ns to ``clk`` and 50.0 ns to ``ring_clk``. The longest ring access takes 150
 sample clocks at 10 ns against 124 at 12.5 ns, 1.50 us against 1.55 us. The short-reset writes of ``reset_clk`` pass at 10 ns as
-the plan expects (case 19): loads at edges -1 to 4 are answered 0x01 and not executed, edge 5 either way, and from edge 6 every
+the plan expects (case 3 of the fifth design review): loads at edges -1 to 4 are answered 0x01 and not executed, edge 5 either way, and from edge 6 every
 write lands. That case shows only where a synchronizer takes a change one clock late, which the unit bench of the crossing does
 (``runs/ring_sync_unit.rst``), so the bench of the block does not show it.
 

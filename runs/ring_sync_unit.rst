@@ -4,7 +4,7 @@ Ring crossing at a short sample reset, with late synchronizer captures
 The ring crossing decides in a few nanoseconds whether a request that the ring side takes just after ``rst_n`` falls is served or
 answered 0x01. In a zero-delay simulation every synchronizer takes a change at the first edge after it, so the full-chip short-reset
 writes pass on release 1.1 also at a ``clk`` period of 10 ns, although the margin there is smaller than a synchronizer's uncertainty
-(case 19 of the design review of the 100 MHz speed grade plan). The unit bench in ``tests/unit/ring_sync`` shows that case. It runs
+(case 3 of the fifth design review, of the 100 MHz speed grade plan). The unit bench in ``tests/unit/ring_sync`` shows that case. It runs
 ``pca_ring_cdc``, ``pca_reset_sync_async`` and ``pca_clock_gate`` from an RTL folder of your choice, with a model of the two-flop
 synchronizer in place of ``pca_sync``, and drives the crossing's ring-side request directly, without the ring node.
 
