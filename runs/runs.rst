@@ -53,6 +53,8 @@ signoff-6  release pass    +1.317    0         +0.094    16 / 12     0     2,551
 eco-1      sign-off        +1.317    0         +0.095    15          0     2,555,003   eco-1
 signoff-7  sign-off pass   +1.317    0         +0.095    15          0     2,555,003   eco-1
 signoff-8  release pass    +1.317    0         +0.095    15          0     2,555,003   release
+signoff-9  sign-off pass   +1.317    0         +0.095    15          0     2,555,003   bench_periods
+signoff-10 sign-off pass   +1.317    0         +0.094    16 / 12     0     2,551,159   bench_periods
 timing-100 timing, 10 ns   -1.184    -318.0    +0.095                        2,555,003   eco1_10ns
 ========== =============== ========= ========= ========= =========== ===== =========== =======================
 
@@ -60,6 +62,11 @@ timing-100 timing, 10 ns   -1.184    -318.0    +0.095                        2,5
 signoff-7, the whole sign-off with ``signoff/pca_eco.toml`` that renewed the configuration's rows of ``runs/signoff.csv``.
 ``signoff-8`` is the release run of release 1.1 on a clean clone of commit d457c89, which rebuilt eco-1 byte for byte. The overflow of the three
 rows is that of a fresh global route at the reserve (``make congestion``), which gives 12 for route-7.
+
+``signoff-9`` (``make signoff``) and ``signoff-10`` (``make signoff-1.0``) ran at commit 4481815, after the constraints took their
+period from one source and the bench took its ring-timed steps from both periods. signoff-9 rebuilt route-7 against its digests and
+eco-1, and ended in SIGNOFF PASS pca_eco with 31 checks, its record included. signoff-10 ended in SIGNOFF PASS pca with 30 checks.
+The own checks passed on both netlists. Neither renewed ``runs/signoff.csv``.
 
 ``timing-100`` times eco-1 unchanged with the sample clock at 10 ns (``make timing-100`` at commit 57b3b86), the first run of the
 100 MHz grade. Its TNS adds the 5 output endpoints (-1.538 ns) to the 597 register endpoints (-316.5 ns). Only the slow corner of
