@@ -64,8 +64,8 @@ signoff-7, the whole sign-off with ``signoff/pca_eco.toml`` that renewed the con
 rows is that of a fresh global route at the reserve (``make congestion``), which gives 12 for route-7.
 
 ``signoff-9`` (``make signoff``) and ``signoff-10`` (``make signoff-1.0``) ran at commit 4481815, after the constraints took their
-period from one source and the bench took its ring-timed steps from both periods. signoff-9 checked route-7 against its digests and
-eco-1, and ended in SIGNOFF PASS pca_eco with 31 checks, its record included. signoff-10 ended in SIGNOFF PASS pca with 30 checks.
+period from one source and the bench took its ring-timed steps from both periods. signoff-9 checked route-7 against its digests,
+signed off eco-1 and ended in SIGNOFF PASS pca_eco with 31 checks, its record included. signoff-10 ended in SIGNOFF PASS pca with 30 checks.
 The own checks passed on both netlists. Neither renewed ``runs/signoff.csv``.
 
 ``timing-100`` times eco-1 unchanged with the sample clock at 10 ns (``make timing-100`` at commit 57b3b86), the first run of the
