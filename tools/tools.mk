@@ -27,7 +27,7 @@ KEPT_REGISTERS_LIST = python3 $(CURDIR)/tools/kept_registers.py $(KEPT_REGISTERS
 # Layout flow
 # The stock flow runs on the layout tool and takes the synthesized netlist as it stands.
 FLOW_COMMAND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_ROOT=$(CURDIR) PCA_BUILD=$(BUILD) \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_DIR)/config.mk PROJECT_ROOT=$(CURDIR) PCA_BUILD=$(BUILD) \
 	WORK_HOME=$(BUILD)/flow OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) \
 	SYNTH_NETLIST_FILES=$(BUILD)/synth/pca.v
 FLOW_RESULTS = $(BUILD)/flow/results/sky130hd/pca/base
