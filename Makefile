@@ -2,6 +2,7 @@
 
 DESIGN_JSON ?= design.json
 BUILD ?= $(CURDIR)/build/pca
+FLOW_DIR ?= flow
 ACC_COUNT ?= 8
 NUM_CORES ?= 8
 
@@ -12,6 +13,7 @@ KIT_SRAM = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
 include tools/tools.mk
 include eco/eco.mk
+include v2/v2.mk
 -include $(BUILD)/macros/macros.mk
 export MACRO_LIBS
 
@@ -22,13 +24,13 @@ all: gds
 
 # Run-time SRAM views without the withdrawn macro
 setup:
-	@$(STAGE) $(STAMPS)/setup "flow/setup_macros.tcl $(wildcard $(KIT_SRAM)/lef/*.lef $(KIT_SRAM)/lib/*TT_1p8V_25C.lib)" \
-		"$(wildcard $(KIT_SRAM)/lef/*.lef)" -- tclsh flow/setup_macros.tcl $(BUILD)/macros
+	@$(STAGE) $(STAMPS)/setup "$(FLOW_DIR)/setup_macros.tcl $(wildcard $(KIT_SRAM)/lef/*.lef $(KIT_SRAM)/lib/*TT_1p8V_25C.lib)" \
+		"$(wildcard $(KIT_SRAM)/lef/*.lef)" -- tclsh $(FLOW_DIR)/setup_macros.tcl $(BUILD)/macros
 
 # Synthesis
 synth: setup
 	@$(STAGE) $(STAMPS)/synth "$(BUILD)/macros/macros.mk $(MACRO_LIBS) $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/pca_func.sdc" \
-		"ACC_COUNT=$(ACC_COUNT)" -- $(MAKE) --no-print-directory do-synth
+		"ACC_COUNT=$(ACC_COUNT) SAMPLE_PERIOD_NS=$(SAMPLE_PERIOD_NS)" -- $(MAKE) --no-print-directory do-synth
 
 .PHONY: do-synth
 do-synth:
@@ -38,8 +40,8 @@ do-synth:
 	grep -h "cells" $(BUILD)/synth/cells.rpt | head -2
 
 # Floorplan, SRAM placement, taps, power grid and scan swap
-FLOORPLAN_INPUTS = $(BUILD)/synth/pca.v $(BUILD)/macros/macros.mk flow/config.mk constraints/pca_func.sdc constraints/pca_flow.sdc \
-	flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl
+FLOORPLAN_INPUTS = $(BUILD)/synth/pca.v $(BUILD)/macros/macros.mk $(FLOW_DIR)/config.mk constraints/pca_func.sdc constraints/pca_flow.sdc \
+	$(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/macro_place.tcl $(FLOW_DIR)/pdn.tcl
 floorplan: synth
 	@$(STAGE) $(STAMPS)/floorplan "$(FLOORPLAN_INPUTS)" "" -- $(MAKE) --no-print-directory do-floorplan
 
@@ -48,11 +50,11 @@ do-floorplan:
 	rm -rf $(FLOW_RESULTS) $(BUILD)/flow/logs $(BUILD)/flow/reports
 	$(FLOW_COMMAND) do-yosys do-1_synth do-floorplan
 	$(MAKE) --no-print-directory save STEP=2_floorplan AS=floorplan
-	env DATABASE=$(BUILD)/floorplan.odb SOURCES=$(BUILD)/power_sources.toml $(LAYOUT_SCRIPT) flow/power_sources.tcl \
+	env DATABASE=$(BUILD)/floorplan.odb SOURCES=$(BUILD)/power_sources.toml $(LAYOUT_SCRIPT) $(FLOW_DIR)/power_sources.tcl \
 		> $(BUILD)/power_sources.log 2>&1
 
 # Placement, with the scan chains stitched after the first global placement
-PLACE_INPUTS = $(BUILD)/floorplan.def $(BUILD)/floorplan.sdc flow/config.mk flow/regions.tcl flow/io_pins.tcl flow/scan_stitch.tcl
+PLACE_INPUTS = $(BUILD)/floorplan.def $(BUILD)/floorplan.sdc $(FLOW_DIR)/config.mk $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/io_pins.tcl $(FLOW_DIR)/scan_stitch.tcl
 place: floorplan
 	@$(STAGE) $(STAMPS)/place "$(PLACE_INPUTS)" "" -- $(MAKE) --no-print-directory do-place
 
@@ -63,8 +65,8 @@ do-place:
 	$(MAKE) --no-print-directory save STEP=3_place AS=place
 
 # Clock tree, with timing repair behind it
-CTS_INPUTS = $(BUILD)/place.def $(BUILD)/place.sdc flow/config.mk flow/back_end.mk flow/cts_prepare.tcl \
-	flow/cts_repair.tcl constraints/pca_func.sdc constraints/pca_flow.sdc
+CTS_INPUTS = $(BUILD)/place.def $(BUILD)/place.sdc $(FLOW_DIR)/config.mk $(FLOW_DIR)/back_end.mk $(FLOW_DIR)/cts_prepare.tcl \
+	$(FLOW_DIR)/cts_repair.tcl constraints/pca_func.sdc constraints/pca_flow.sdc
 cts: place
 	@$(STAGE) $(STAMPS)/cts "$(CTS_INPUTS)" "" -- $(MAKE) --no-print-directory do-cts
 
@@ -75,7 +77,7 @@ do-cts:
 	$(MAKE) --no-print-directory save STEP=4_cts AS=cts
 
 # Global routing with repair and antenna repair, then detailed routing
-ROUTE_INPUTS = $(BUILD)/cts.def $(BUILD)/cts.sdc flow/config.mk flow/back_end.mk flow/route_prepare.tcl flow/route_repair.tcl \
+ROUTE_INPUTS = $(BUILD)/cts.def $(BUILD)/cts.sdc $(FLOW_DIR)/config.mk $(FLOW_DIR)/back_end.mk $(FLOW_DIR)/route_prepare.tcl $(FLOW_DIR)/route_repair.tcl \
 	tools/routed_repair.tcl
 route: cts
 	@$(STAGE) $(STAMPS)/route "$(ROUTE_INPUTS)" "" -- $(MAKE) --no-print-directory do-route
@@ -96,7 +98,7 @@ $(LAYER_MAP): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 	sed "s|layer_map('areaid.analog|layer_map($(FILL_LAYERS);'areaid.analog|" $< > $@
 
 # Metal fill, final reports, GDS and the DEF for sign-off
-GDS_INPUTS = $(BUILD)/route.def $(BUILD)/route.sdc flow/config.mk flow/back_end.mk
+GDS_INPUTS = $(BUILD)/route.def $(BUILD)/route.sdc $(FLOW_DIR)/config.mk $(FLOW_DIR)/back_end.mk
 gds: route
 	@$(STAGE) $(STAMPS)/gds "$(GDS_INPUTS)" "" -- $(MAKE) --no-print-directory do-gds
 
@@ -120,11 +122,11 @@ restore:
 save:
 	cp $(FLOW_RESULTS)/$(STEP).odb $(BUILD)/$(AS).odb
 	cp $(FLOW_RESULTS)/$(STEP).sdc $(BUILD)/$(AS).sdc
-	env DATABASE=$(BUILD)/$(AS).odb DEF=$(BUILD)/$(AS).def $(LAYOUT_SCRIPT) flow/write_def.tcl > $(BUILD)/$(AS).def.log 2>&1
+	env DATABASE=$(BUILD)/$(AS).odb DEF=$(BUILD)/$(AS).def $(LAYOUT_SCRIPT) $(FLOW_DIR)/write_def.tcl > $(BUILD)/$(AS).def.log 2>&1
 
 # Checks of the placed design
 flow-checks: place
-	env DATABASE=$(BUILD)/place.odb $(LAYOUT_SCRIPT) flow/check_placed.tcl
+	env DATABASE=$(BUILD)/place.odb $(LAYOUT_SCRIPT) $(FLOW_DIR)/check_placed.tcl
 
 equivalence: place
 	rm -rf $(EQUIV_FOLDER)
@@ -248,12 +250,12 @@ do-handoff:
 	@echo "handoff: layout, as sign-off reads it"
 	cp $(BUILD)/final.gds $(HANDOFF)/pca.gds
 	@echo "handoff: abstract"
-	$(HANDOFF_SCRIPT) HANDOFF_STEP=abstract $(HANDOFF_LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
+	$(HANDOFF_SCRIPT) HANDOFF_STEP=abstract $(HANDOFF_LAYOUT) $(FLOW_DIR)/handoff.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
 	python3 scripts/handoff_abstract.py $(HANDOFF_WORK)/pca_raw.lef $(HANDOFF)/pca.lef
 	scripts/check_floorplan.sh --lef "$(LAYOUT_SCRIPT)" $(BUILD)/final.odb $(HANDOFF)/pca.lef
 	@echo "handoff: netlists"
-	$(HANDOFF_SCRIPT) HANDOFF_STEP=netlist $(HANDOFF_LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/netlist.log 2>&1 \
+	$(HANDOFF_SCRIPT) HANDOFF_STEP=netlist $(HANDOFF_LAYOUT) $(FLOW_DIR)/handoff.tcl > $(HANDOFF_WORK)/netlist.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/netlist.log; exit 1; }
 	for pair in $(HANDOFF_CORNERS); do \
 		rc=$${pair##*:}; \
@@ -261,7 +263,7 @@ do-handoff:
 		$(HANDOFF_SCRIPT) HANDOFF_STEP=parasitics RC_CORNER=rc$$rc RC_RULES=$(KIT_RULES).$$rc.calibre \
 			KIT_TECH_LEF=$(KIT_CELLS)/techlef/sky130_fd_sc_hd__nom.tlef DEF=$(BUILD)/final.def \
 			LEFS="$(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(MACRO_LEFS)" \
-			$(EXTRACTION_SCRIPT) flow/handoff.tcl > $(HANDOFF_WORK)/rc$$rc.log 2>&1 \
+			$(EXTRACTION_SCRIPT) $(FLOW_DIR)/handoff.tcl > $(HANDOFF_WORK)/rc$$rc.log 2>&1 \
 			|| { tail -20 $(HANDOFF_WORK)/rc$$rc.log; exit 1; }; \
 		libs="$$libs $${pair%%:*} $(KIT_CELLS)/lib/sky130_fd_sc_hd__$${pair%%:*}.lib"; \
 		spefs="$$spefs $${pair%%:*} $(HANDOFF)/pca_rc$$rc.spef"; \
@@ -269,7 +271,7 @@ do-handoff:
 	for mode in func shift; do \
 		echo "handoff: constraints of the $$mode mode"; \
 		$(HANDOFF_SCRIPT) HANDOFF_STEP=constraints MODE=$$mode CORNER_LIBS="$$libs" CORNER_SPEFS="$$spefs" \
-			$(HANDOFF_LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/$$mode.log 2>&1 \
+			$(HANDOFF_LAYOUT) $(FLOW_DIR)/handoff.tcl > $(HANDOFF_WORK)/$$mode.log 2>&1 \
 			|| { tail -20 $(HANDOFF_WORK)/$$mode.log; exit 1; }; \
 	done
 	for pair in $(HANDOFF_CORNERS); do \
@@ -277,11 +279,11 @@ do-handoff:
 		echo "handoff: timing view at $$corner"; \
 		$(HANDOFF_SCRIPT) HANDOFF_STEP=view CORNER=$$corner CORNER_LIB=$(KIT_CELLS)/lib/sky130_fd_sc_hd__$$corner.lib \
 			CORNER_SPEF=$(HANDOFF)/pca_rc$${pair##*:}.spef \
-			$(HANDOFF_LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/$$corner.log 2>&1 \
+			$(HANDOFF_LAYOUT) $(FLOW_DIR)/handoff.tcl > $(HANDOFF_WORK)/$$corner.log 2>&1 \
 			|| { tail -20 $(HANDOFF_WORK)/$$corner.log; exit 1; }; \
 		$(HANDOFF_SCRIPT) HANDOFF_STEP=shift CORNER=$$corner CORNER_LIB=$(KIT_CELLS)/lib/sky130_fd_sc_hd__$$corner.lib \
 			CORNER_SPEF=$(HANDOFF)/pca_rc$${pair##*:}.spef \
-			$(HANDOFF_LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/shift_$$corner.log 2>&1 \
+			$(HANDOFF_LAYOUT) $(FLOW_DIR)/handoff.tcl > $(HANDOFF_WORK)/shift_$$corner.log 2>&1 \
 			|| { tail -20 $(HANDOFF_WORK)/shift_$$corner.log; exit 1; }; \
 		env PROJECT_ROOT=$(CURDIR) VIEW=$(HANDOFF)/pca_$$corner.lib WRAPPER=$(HANDOFF_WORK)/pca_view.v \
 			CONSTRAINTS=$(HANDOFF)/pca_func.sdc TABLE=$(HANDOFF_WORK)/view_$$corner.tsv \

@@ -1,14 +1,12 @@
 # Sign-off configuration of the 100 MHz grade
 
 include = "signoff/pca_100.limits.toml"
-design = "build/pca-100/design.json"
+design = "v2/design.json"
 
 # Layout under sign-off
-# Until the grade has a layout of its own, these name release 1.1's netlist, DEF and GDS (eco-1), so
-# that the timing check times release 1.1 at 10 ns. The design is release 1.1's RTL and bench with
-# the sample clock at 10 ns, as make source-100 writes it.
+# Release 2.0's own build, from its RTL and layout scripts (make v2-gds).
 [vars]
-build = "build/pca-eco"
+build = "build/pca-2.0"
 
 [files]
 synth = "$build/synth/pca.v"

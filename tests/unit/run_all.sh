@@ -1,17 +1,23 @@
 #!/bin/sh
 # Run every unit bench
 #
-# Usage: run_all.sh [WORK [ACC_COUNTS]]
+# Usage: run_all.sh [WORK [ACC_COUNTS [RTL]]]
+#   RTL  folder of the RTL under test (default rtl, release 1.0, with release 1.1 for ring_sync)
 
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../.." && pwd)
 work=${1:-$repo/build/unit}
 acc_counts=${2:-"8 16"}
+if [ -n "$3" ]; then
+  RTL_DIR=$(cd "$3" && pwd)
+  export RTL_DIR
+fi
 
 mkdir -p "$work"
 failed=""
 passed=0
 began=$(date +%s)
+echo "run_all.sh: RTL from ${RTL_DIR:-$repo/rtl}"
 
 # Run one bench into its own log and folder, and note a miss
 bench() {
@@ -33,7 +39,7 @@ bench back env WORK="$work/back" sh "$here/back/run.sh"
 bench freq_fit env WORK="$work/freq_fit" sh "$here/freq_fit/run.sh"
 bench front env WORK="$work/front" sh "$here/front/run.sh"
 bench ring env BUILD_DIR="$work/ring" sh "$here/ring/run.sh"
-bench ring_sync env BUILD_DIR="$work/ring_sync" sh "$here/ring_sync/run.sh"; grep -h "^known miss" "$work/ring_sync.log"
+bench ring_sync env BUILD_DIR="$work/ring_sync" sh "$here/ring_sync/run.sh" ${RTL_DIR:+"$RTL_DIR"}; grep -h "^known miss" "$work/ring_sync.log"
 for acc_count in $acc_counts; do
   bench "window_acc$acc_count" env WORK="$work/window/acc$acc_count" sh "$here/window/run.sh" "$acc_count"
 done

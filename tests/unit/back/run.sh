@@ -7,11 +7,12 @@ seed=${1:-1}
 
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../../.." && pwd)
+rtl=${RTL_DIR:-$repo/rtl}
 work=${WORK:-$repo/build/unit/back}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 # Simulate the clock gate wrapper with the kit's functional cell model, or with CLOCK_GATE when given
-clock_gate=${CLOCK_GATE:-$repo/rtl/pca_clock_gate.sv}
+clock_gate=${CLOCK_GATE:-$rtl/pca_clock_gate.sv}
 cell_models="$cells/primitives.v $cells/sky130_fd_sc_hd.v"
 if [ -n "$CLOCK_GATE" ]; then
   cell_models=""
@@ -49,10 +50,10 @@ run() {
   python3 "$here/${name}_check.py" check "$case_path.txt" "$case_path.trace" || failed=1
 }
 
-build stats "$repo/rtl/pca_stats.sv" "$repo/rtl/pca_stats_lane.sv" "$repo/rtl/pca_sram_bank.sv" \
+build stats "$rtl/pca_stats.sv" "$rtl/pca_stats_lane.sv" "$rtl/pca_sram_bank.sv" \
   "$repo/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"
-build result_out "$repo/rtl/pca_result_out.sv"
-build regs "$repo/rtl/pca_regs.sv"
+build result_out "$rtl/pca_result_out.sv"
+build regs "$rtl/pca_regs.sv"
 
 run stats random "$seed"
 run stats random $((seed + 1))

@@ -10,6 +10,7 @@ pulses=${2:-30}
 
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../../.." && pwd)
+rtl=${RTL_DIR:-$repo/rtl}
 work=${WORK:-$repo/build/unit/freq_fit}
 
 mkdir -p "$work"
@@ -18,7 +19,7 @@ mkdir -p "$work"
 echo "run.sh: building in $work"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module freq_fit_tb --Mdir "$work/obj" -o freq_fit_tb \
-  "$repo/rtl/pca_freq_fit.sv" "$here/freq_fit_tb.sv" > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; exit 1; }
+  "$rtl/pca_freq_fit.sv" "$here/freq_fit_tb.sv" > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; exit 1; }
 
 # Write the vectors and run each seed
 failed=0

@@ -7,6 +7,7 @@ seed=${1:-1}
 
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../../.." && pwd)
+rtl=${RTL_DIR:-$repo/rtl}
 work=${WORK:-$repo/build/unit/front}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
@@ -14,7 +15,7 @@ cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 if [ -n "$CLOCK_GATE" ]; then
   gate="$CLOCK_GATE"
 else
-  gate="$repo/rtl/pca_clock_gate.sv $cells/primitives.v $cells/sky130_fd_sc_hd.v"
+  gate="$rtl/pca_clock_gate.sv $cells/primitives.v $cells/sky130_fd_sc_hd.v"
 fi
 
 mkdir -p "$work"

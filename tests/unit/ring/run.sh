@@ -4,6 +4,7 @@ set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/ring/unit}
+rtl=${RTL_DIR:-rtl}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 seeds=${SEEDS:-"1 2"}
 tests="traffic clk_reset ring_reset both_resets ring_reset_frames cdc_direct"
@@ -12,9 +13,10 @@ tests="traffic clk_reset ring_reset both_resets ring_reset_frames cdc_direct"
 echo "building the ring testbench in $build"
 mkdir -p "$build"
 cd "$root"
+sed "s#^rtl/#$rtl/#" tests/unit/ring/files.f > "$build/files.f"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SPECIFYIGN \
   -DFUNCTIONAL -DUNIT_DELAY= --x-assign unique --x-initial unique \
-  "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" -f tests/unit/ring/files.f \
+  "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" -f "$build/files.f" \
   --top-module ring_tb --Mdir "$build/obj" -o ring_sim -j 4 > "$build/build.log" 2>&1
 
 # Run every test from a random start state

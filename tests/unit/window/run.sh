@@ -9,11 +9,12 @@ pulses=${3:-60}
 
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../../.." && pwd)
+rtl=${RTL_DIR:-$repo/rtl}
 work=${WORK:-$repo/build/unit/window/acc$acc_count}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 # Simulate the clock gate wrapper with the kit's functional cell model, or with CLOCK_GATE when given
-clock_gate=${CLOCK_GATE:-$repo/rtl/pca_clock_gate.sv}
+clock_gate=${CLOCK_GATE:-$rtl/pca_clock_gate.sv}
 
 mkdir -p "$work"
 
@@ -26,7 +27,7 @@ echo "run.sh: building in $work"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
   --top-module window_tb -GACC_COUNT="$acc_count" --Mdir "$work/obj" -o window_tb \
   "$clock_gate" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
-  "$repo/rtl/pca_correlator.sv" "$repo/rtl/pca_window_accumulator.sv" "$repo/rtl/pca_window_bank.sv" \
+  "$rtl/pca_correlator.sv" "$rtl/pca_window_accumulator.sv" "$rtl/pca_window_bank.sv" \
   "$here/window_tb.sv" > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; exit 1; }
 
 # Run and look for the pass line

@@ -1,0 +1,266 @@
+# Ring region and its crossing of the bank row
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Find the reference banks and the statistics banks
+set banks {}
+set statistics_west ""
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[regexp {^u_ref_store\.g_bank\\?\[(\d+)\\?\]\.} $name -> bank]} {
+        dict set banks $bank [$inst getBBox]
+    } elseif {[string match u_stats.* $name]} {
+        set x [[$inst getBBox] xMin]
+        if {$statistics_west eq "" || $x < $statistics_west} {
+            set statistics_west $x
+        }
+    }
+}
+if {[dict size $banks] != 8 || $statistics_west eq ""} {
+    utl::error FLW 30 "found [dict size $banks] reference banks and no statistics bank west edge '$statistics_west'"
+}
+
+# Add the logic that feeds only a group's cells
+# Synthesis names only registers and instantiated cells after their module, so the gates between
+# them are found by their loads. A gate joins when every load is a member or one of the group's
+# ports, which keeps a fence's own logic out of the band around it.
+proc feeds_only_members {inst members ports} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+            if {![string match $ports [$bterm getName]]} {
+                return 0
+            }
+            incr loads
+        }
+        foreach load [$net getITerms] {
+            if {$load eq $iterm || ![$load isInputSignal]} continue
+            if {![dict exists $members [[$load getInst] getName]]} {
+                return 0
+            }
+            incr loads
+        }
+    }
+    return [expr {$loads > 0}]
+}
+
+proc drivers_of {inst} {
+    set drivers {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                lappend drivers [$other getInst]
+            }
+        }
+    }
+    return $drivers
+}
+
+# Fence the named cells and their own logic in the boxes given
+proc fence {name pattern ports boxes} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    set region_area 0.0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
+        set region_area [expr {$region_area + double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
+    }
+    set members {}
+    foreach inst [$block getInsts] {
+        if {[regexp $pattern [$inst getName]]} {
+            dict set members [$inst getName] 1
+        }
+    }
+    set named [dict size $members]
+    set pending {}
+    foreach member [dict keys $members] {
+        lappend pending {*}[drivers_of [$block findInst $member]]
+    }
+    while {[llength $pending]} {
+        set inst [lindex $pending end]
+        set pending [lreplace $pending end end]
+        if {[dict exists $members [$inst getName]] || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+        if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"} continue
+        if {[feeds_only_members $inst $members $ports]} {
+            dict set members [$inst getName] 1
+            lappend pending {*}[drivers_of $inst]
+        }
+    }
+    set group [odb::dbGroup_create $region $name]
+    set area 0.0
+    foreach member [dict keys $members] {
+        set inst [$block findInst $member]
+        $group addInst $inst
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    puts [format "floorplan: %s region of %d boxes, %.0f um2, %d cells (%d named), %.0f um2, %.0f%% of the region" \
+        $name [llength $boxes] $region_area [dict size $members] $named $area [expr {100 * $area / $region_area}]]
+}
+
+# Fence the ring logic at the south edge, under one reference bank
+# The ring node, the access crossing, the register file, the ring reset and the reference store's
+# access-done flag stand beside the ring pins. The read-back word stays out of the fence, so that
+# the placer keeps it by the banks' port-0 pins in the north channel. The region's top stands on a
+# row boundary, and its east edge keeps clear of the statistics banks, whose port-0 pins face it.
+set bank_box [dict get $banks $::env(RING_REGION_BANK)]
+lassign $::env(RING_REGION_SIZE) width height
+set centre [expr {([$bank_box xMin] + [$bank_box xMax]) / 2}]
+set east [expr {min($centre + round($width * $dbu / 2), $statistics_west - round($::env(RING_REGION_CLEARANCE) * $dbu))}]
+set west [expr {$east - round($width * $dbu)}]
+set south [$core yMin]
+set north [expr {$south + int(ceil($height * $dbu / $row_height)) * $row_height}]
+if {$west < [$core xMin]} {
+    utl::error FLW 31 "ring region reaches past the west core edge"
+}
+fence ring {^(u_ring_node|u_ring_cdc|u_regs|u_ring_reset|u_ref_store\.ref_done)} ring_* [list [list $west $south $east $north]]
+
+# Find the gap east of the ring region's bank
+# The write bus crosses the row there once. The banks' port-0 data stays north of the row, where the
+# read-back selection stands, so only the read-back word crosses to the ring.
+set ring_bank $::env(RING_REGION_BANK)
+set gap_west [[dict get $banks $ring_bank] xMax]
+set gap_east [[dict get $banks [expr {$ring_bank + 1}]] xMin]
+set channel_south [[dict get $banks $ring_bank] yMax]
+set channel_north [$core yMax]
+
+# Find the ring's nets into the banks' port-0 logic
+# A net qualifies when the ring fence drives it and some of its loads are port-0 cells of a bank or
+# gates that lead to one within three levels. Those loads move to a repeater in the north channel
+# above the gap, so that the write data, address and command cross the bank row there once and fan
+# out along the channel.
+set ring [$block findGroup ring]
+if {$ring eq "NULL"} {
+    utl::error FLW 40 "no ring group"
+}
+set ring_cells {}
+foreach inst [$ring getInsts] {
+    dict set ring_cells [$inst getName] 1
+}
+
+proc port0_side {iterm {depth 0}} {
+    set inst [$iterm getInst]
+    if {[string match {u_ref_store.g_bank*} [$inst getName]]} {
+        return 1
+    }
+    if {$depth >= 3 || [$inst findITerm CLK] ne "NULL"} {
+        return 0
+    }
+    foreach pin [$inst getITerms] {
+        if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+        foreach load [[$pin getNet] getITerms] {
+            if {[$load isInputSignal] && [port0_side $load [expr {$depth + 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+set crossing {}
+foreach inst [$ring getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set far {}
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal] || [dict exists $ring_cells [[$load getInst] getName]]} continue
+            if {[port0_side $load]} {
+                lappend far $load
+            }
+        }
+        if {[llength $far]} {
+            lappend crossing $net $far
+        }
+    }
+}
+
+# Find free places for the repeaters in the channel above the gap
+set master ""
+foreach lib [[ord::get_db] getLibs] {
+    set found [$lib findMaster $::env(WRITE_BUS_BUFFER)]
+    if {$found ne "NULL"} {
+        set master $found
+    }
+}
+set width [$master getWidth]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set count [expr {[llength $crossing] / 2}]
+set near {}
+foreach inst [$block getInsts] {
+    if {![$inst isFixed]} continue
+    set other [$inst getBBox]
+    if {[$other yMax] > $channel_south && [$other xMax] > $gap_west && [$other xMin] < $gap_east} {
+        lappend near $other
+    }
+}
+set places {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $channel_south || [$box yMax] > $channel_north} continue
+    set taken {}
+    foreach other $near {
+        if {[$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+            lappend taken [list [$other xMin] [$other xMax]]
+        }
+    }
+    set x [expr {[$box xMin] + (($gap_west - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+    while {$x + $width <= $gap_east} {
+        set clash 0
+        foreach span $taken {
+            if {$x < [lindex $span 1] + $site_width && $x + $width + $site_width > [lindex $span 0]} {
+                set clash 1
+            }
+        }
+        if {!$clash} {
+            lappend places [list $x [$box yMin] [$row getOrient]]
+            set x [expr {$x + $width + $site_width}]
+        } else {
+            set x [expr {$x + $site_width}]
+        }
+    }
+}
+if {[llength $places] < $count} {
+    utl::error FLW 41 "the channel above the gap east of bank $ring_bank holds [llength $places] repeaters, $count needed"
+}
+
+# Insert the repeaters
+# They are fixed and kept from removal, so that the placer and the repair leave the crossing where
+# it is planned. Repair may still buffer the channel side.
+set index 0
+foreach {net far} $crossing {
+    lassign [lindex $places $index] x y orient
+    set name "write_bus_$index"
+    set repeater [odb::dbInst_create $block $master $name]
+    set branch [odb::dbNet_create $block "${name}_out"]
+    foreach load $far {
+        $load disconnect
+        $load connect $branch
+    }
+    foreach pin [$repeater getITerms] {
+        if {[$pin isInputSignal]} {
+            $pin connect $net
+        } elseif {[$pin isOutputSignal]} {
+            $pin connect $branch
+        }
+    }
+    $repeater setOrient $orient
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus FIRM
+    set_dont_touch $name
+    incr index
+}
+global_connect
+puts [format "floorplan: %d ring nets cross the bank row in the gap east of bank %d, at %.1f um" \
+    $count $ring_bank [expr {($gap_west + $gap_east) / 2.0 / $dbu}]]

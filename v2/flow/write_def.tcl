@@ -1,0 +1,4 @@
+# Database to DEF
+
+read_db $::env(DATABASE)
+write_def $::env(DEF)

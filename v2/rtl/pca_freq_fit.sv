@@ -1,0 +1,566 @@
+// Release 2.0, the 100 MHz grade: Frequency fit
+
+module pca_freq_fit (
+  input  logic        clk,
+  input  logic        clk_rst,
+  input  logic        res_valid,
+  input  logic [6:0]  res_position,
+  input  logic [15:0] res_phase,
+  input  logic [11:0] res_amplitude,
+  input  logic        res_start,
+  input  logic [7:0]  res_start_pulse,
+  input  logic [8:0]  res_start_length,
+  input  logic [8:0]  res_start_stride,
+  input  logic [16:2] res_start_stride_sq,
+  input  logic        res_end,
+  input  logic [7:0]  res_end_pulse,
+  input  logic [11:0] res_end_samples,
+  input  logic [7:0]  res_end_windows,
+  input  logic [1:0]  res_end_flags,
+  output logic        fit_valid,
+  output logic [6:0]  fit_position,
+  output logic [15:0] fit_measured,
+  output logic [11:0] fit_amplitude,
+  output logic [11:0] fit_residual,
+  output logic [31:0] fit_phase,
+  output logic [31:0] fit_freq,
+  output logic        fit_start,
+  output logic [7:0]  fit_start_pulse,
+  output logic [8:0]  fit_start_length,
+  output logic [8:0]  fit_start_stride,
+  output logic        fit_end,
+  output logic [7:0]  fit_end_pulse,
+  output logic [11:0] fit_end_samples,
+  output logic [7:0]  fit_end_windows,
+  output logic [1:0]  fit_end_flags,
+  output logic [31:0] fit_end_phase,
+  output logic [31:0] fit_end_freq
+);
+
+  localparam int LATENCY = 16;
+  localparam int END_BITS = 30;
+
+  // Return the position of the highest set bit plus one
+  function automatic logic [6:0] bit_length(input logic [65:0] value);
+    logic [6:0] length;
+    length = 7'd0;
+    for (int i = 0; i < 66; i++) begin
+      if (value[i])
+        length = 7'(i + 1);
+    end
+    return length;
+  endfunction
+
+  // Fit state
+  logic [18:0]         weight;
+  logic [30:0]         moment1;
+  logic [41:0]         moment2_high;
+  logic [49:0]         moment2;
+  logic [65:0]         determinant;
+  logic [31:0]         phase;
+  logic [31:0]         prediction;
+  logic [31:0]         freq;
+  logic [8:0]          stride;
+  logic [16:2]         stride_sq;
+  logic [8:0]          next_stride;
+  logic [16:2]         next_stride_sq;
+
+  // Mantissas of the state, the top 16 bits and the shift that gives them
+  logic [15:0]         determinant_mantissa;
+  logic [5:0]          determinant_shift;
+  logic [6:0]          determinant_length;
+  logic [15:0]         moment2_mantissa;
+  logic [5:0]          moment2_shift;
+  logic [6:0]          moment2_length;
+  logic [15:0]         moment1_mantissa;
+
+  // The first moment has 31 bits, so its shift stays below 16
+  logic [3:0]          moment1_shift;
+
+  // Stage markers, stage[k] is high in the k-th clock after res_valid
+  logic [LATENCY-1:1]  stage;
+
+  // Unwrap stage
+  logic [15:0]         predicted;
+  logic [6:0]          amplitude_length;
+  logic [6:0]          sum_length;
+  logic [6:0]          top;
+  logic [6:0]          top_held;
+  logic [6:0]          held_position;
+  logic [15:0]         held_phase;
+  logic [11:0]         held_amplitude;
+  logic [15:0]         error;
+  logic [6:0]          determinant_offset;
+  logic [6:0]          moment2_offset;
+  logic [27:0]         weighted_mantissa;
+  logic [11:0]         dividend;
+  logic [3:0]          amplitude_shift;
+  logic                amplitude_zero;
+
+  // Determinant update, one amplitude digit per clock
+  logic [11:0]         amplitude_digits;
+  logic [51:0]         moment2_high_shifted;
+  logic [59:0]         moment2_shifted;
+  logic                determinant_step;
+
+  // Divisor estimate
+  logic [49:0]         determinant_aligned;
+  logic [44:0]         weighted_aligned;
+  logic [17:0]         divisor_window;
+
+  // Error products, one byte of the error per clock
+  logic signed [8:0]   error_digit;
+  logic signed [25:0]  moment2_error_digit;
+  logic signed [25:0]  moment1_error_digit;
+  logic signed [31:0]  moment2_error;
+  logic signed [31:0]  moment1_error;
+
+  // Division
+  logic [1:0]          divisor_shift;
+  logic [15:0]         divisor_first;
+  logic [16:0]         remainder_half;
+  logic [16:0]         remainder_full;
+  logic                half_next;
+  logic [15:0]         remainder_start;
+  logic [17:0]         trial_start;
+  logic [15:0]         divisor;
+  logic [15:0]         remainder;
+  logic [1:0]          quotient;
+  logic                half;
+  logic signed [7:0]   divisor_exponent;
+  logic [17:0]         trial1;
+  logic [15:0]         remainder1;
+  logic [17:0]         trial2;
+  logic [15:0]         remainder2;
+  logic                division_step;
+
+  // Gain products, one quotient digit per clock
+  logic [1:0]          quotient_digit;
+  logic                gain_step;
+  logic signed [47:0]  phase_product;
+  logic signed [47:0]  freq_product;
+  logic signed [47:0]  phase_product_base;
+  logic signed [47:0]  freq_product_base;
+  logic signed [9:0]   shift0_full;
+  logic signed [9:0]   shift1_full;
+  logic [5:0]          shift0;
+  logic [5:0]          shift1;
+  logic signed [48:0]  phase_step;
+  logic signed [47:0]  freq_step;
+
+  // Shift of origin, one stride digit per clock
+  logic [17:0]         stride_digits;
+  logic [17:2]         square_digits;
+  logic [1:0]          square_digit;
+  logic                origin_step;
+  logic [27:0]         moment1_step;
+  logic [41:0]         moment2_step;
+  logic [27:0]         moment1_step_base;
+  logic [41:0]         moment2_step_base;
+  logic [31:0]         stride_freq;
+
+  // Shared normalizer
+  logic [65:0]         normalize_value;
+  logic [6:0]          normalize_length;
+  logic [5:0]          normalize_shift;
+  logic [15:0]         normalize_mantissa;
+  logic [6:0]          moment1_length;
+  logic [5:0]          moment1_shift_next;
+
+  // Event delay lines
+  logic [LATENCY-1:1]  start_delay;
+  logic [25:0]         start_payload_delay [LATENCY-1:1];
+  logic [LATENCY-1:1]  end_delay;
+  logic [END_BITS-1:0] end_payload_delay [LATENCY-1:1];
+
+  // Step the stage markers
+  always_ff @(posedge clk) begin
+    if (clk_rst)
+      stage <= '0;
+    else
+      stage <= {stage[LATENCY-2:1], res_valid};
+  end
+
+  // Unwrap against the prediction
+  assign predicted = prediction[31:16] + {15'd0, prediction[15]};
+
+  // Bound the new determinant by bit lengths
+  assign amplitude_length = bit_length({54'd0, res_amplitude});
+  assign sum_length = amplitude_length + moment2_length;
+
+  always_comb begin
+    if (determinant_length > sum_length)
+      top = determinant_length;
+    else
+      top = sum_length;
+  end
+
+  always_ff @(posedge clk) begin
+    if (res_valid) begin
+      held_position <= res_position;
+      held_phase <= res_phase;
+      held_amplitude <= res_amplitude;
+      error <= res_phase - predicted;
+      top_held <= top;
+      determinant_offset <= top - 7'(determinant_shift);
+      moment2_offset <= top - 7'(moment2_shift);
+      weighted_mantissa <= 28'(res_amplitude) * 28'(moment2_mantissa);
+      amplitude_shift <= 4'(7'd12 - amplitude_length);
+      dividend <= res_amplitude << (7'd12 - amplitude_length);
+      amplitude_zero <= (res_amplitude == 12'd0);
+      amplitude_digits <= res_amplitude;
+      moment2_high_shifted <= 52'(moment2_high);
+    end
+    else if (determinant_step) begin
+      amplitude_digits <= amplitude_digits >> 2;
+      moment2_high_shifted <= moment2_high_shifted << 2;
+    end
+  end
+
+  // Rebuild the second moment at the place of the step
+  // The 1 in its low byte moves two places a step and stands where the stage marker of the step says.
+  // Results come at least 16 clocks apart, so one marker at most is high.
+  assign moment2_shifted = {moment2_high_shifted, 8'd0}
+                           | 60'({stage[6], 1'b0, stage[5], 1'b0, stage[4], 1'b0, stage[3], 1'b0, stage[2], 1'b0, stage[1]});
+
+  // Estimate the new determinant from the mantissas
+  assign determinant_aligned = {determinant_mantissa, 17'd0, 17'd0} >> determinant_offset;
+  assign weighted_aligned = {weighted_mantissa, 17'd0} >> moment2_offset;
+
+  always_ff @(posedge clk) begin
+    if (stage[1])
+      divisor_window <= determinant_aligned[34:17] + weighted_aligned[17:0];
+  end
+
+  // Multiply the error by the moment mantissas, high byte first
+  always_comb begin
+    if (stage[1])
+      error_digit = signed'({error[15], error[15:8]});
+    else
+      error_digit = signed'({1'b0, error[7:0]});
+  end
+
+  assign moment2_error_digit = error_digit * signed'({1'b0, moment2_mantissa});
+  assign moment1_error_digit = error_digit * signed'({1'b0, moment1_mantissa});
+
+  always_ff @(posedge clk) begin
+    if (stage[1]) begin
+      moment2_error <= 32'(moment2_error_digit);
+      moment1_error <= 32'(moment1_error_digit);
+    end
+    else if (stage[2]) begin
+      moment2_error <= (moment2_error <<< 8) + 32'(moment2_error_digit);
+      moment1_error <= (moment1_error <<< 8) + 32'(moment1_error_digit);
+    end
+  end
+
+  // Normalize the divisor to [2^15, 2^16)
+  always_comb begin
+    if (divisor_window[17])
+      divisor_shift = 2'd2;
+    else if (divisor_window[16])
+      divisor_shift = 2'd1;
+    else
+      divisor_shift = 2'd0;
+  end
+
+  assign divisor_first = 16'(divisor_window >> divisor_shift);
+
+  // Take the first two quotient bits. The top bit is always one because the
+  // dividend is aligned to at least half the divisor.
+  assign remainder_half = {1'b0, dividend, 4'd0} - {1'b0, divisor_first};
+  assign remainder_full = {dividend, 5'd0} - {1'b0, divisor_first};
+  assign half_next = ~remainder_half[16];
+
+  always_comb begin
+    if (half_next)
+      remainder_start = remainder_half[15:0];
+    else
+      remainder_start = remainder_full[15:0];
+  end
+
+  assign trial_start = {1'b0, remainder_start, 1'b0} - {2'd0, divisor_first};
+
+  // Take two quotient bits per clock
+  assign trial1 = {1'b0, remainder, 1'b0} - {2'd0, divisor};
+  assign remainder1 = trial1[17] ? {remainder[14:0], 1'b0} : trial1[15:0];
+  assign trial2 = {1'b0, remainder1, 1'b0} - {2'd0, divisor};
+  assign remainder2 = trial2[17] ? {remainder1[14:0], 1'b0} : trial2[15:0];
+  assign division_step = |stage[9:3];
+
+  always_ff @(posedge clk) begin
+    if (stage[2]) begin
+      divisor <= divisor_first;
+      half <= half_next;
+      divisor_exponent <= 8'(top_held) - 8'sd17 + 8'(divisor_shift);
+      quotient <= {1'b1, ~trial_start[17]};
+      remainder <= trial_start[17] ? {remainder_start[14:0], 1'b0} : trial_start[15:0];
+    end
+    else if (division_step) begin
+      quotient <= {~trial1[17], ~trial2[17]};
+      remainder <= remainder2;
+    end
+  end
+
+  // Find the gain shifts
+  assign shift0_full = 10'(divisor_exponent) + 10'(amplitude_shift) + 10'sd5 - 10'(half) - 10'(moment2_shift);
+  assign shift1_full = 10'(divisor_exponent) + 10'(amplitude_shift) - 10'sd4 - 10'(half) - 10'(moment1_shift);
+
+  always_ff @(posedge clk) begin
+    if (stage[3]) begin
+      if (shift0_full < 0)
+        shift0 <= 6'd0;
+      else if (shift0_full > 10'sd63)
+        shift0 <= 6'd63;
+      else
+        shift0 <= 6'(shift0_full);
+
+      if (shift1_full < 0)
+        shift1 <= 6'd0;
+      else if (shift1_full > 10'sd63)
+        shift1 <= 6'd63;
+      else
+        shift1 <= 6'(shift1_full);
+    end
+  end
+
+  // Multiply the weighted errors by the quotient, one digit behind the division
+  assign gain_step = |stage[10:3];
+  assign quotient_digit = amplitude_zero ? 2'd0 : quotient;
+
+  always_comb begin
+    if (stage[3]) begin
+      phase_product_base = 48'sd0;
+      freq_product_base = 48'sd0;
+    end
+    else begin
+      phase_product_base = phase_product <<< 2;
+      freq_product_base = freq_product <<< 2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gain_step) begin
+      phase_product <= phase_product_base
+                       + (quotient_digit[1] ? 48'(moment2_error) <<< 1 : 48'sd0)
+                       + (quotient_digit[0] ? 48'(moment2_error) : 48'sd0);
+      freq_product <= freq_product_base
+                      + (quotient_digit[1] ? 48'(moment1_error) <<< 1 : 48'sd0)
+                      + (quotient_digit[0] ? 48'(moment1_error) : 48'sd0);
+    end
+  end
+
+  // Scale the steps by the gain shifts
+  assign phase_step = signed'({phase_product, 1'b0}) >>> shift0;
+  assign freq_step = freq_product >>> shift1;
+
+  // Update the line
+  always_ff @(posedge clk) begin
+    if (fit_start) begin
+      phase <= 32'd0;
+      freq <= 32'd0;
+    end
+    else if (stage[11]) begin
+      phase <= prediction + phase_step[31:0];
+      freq <= freq + freq_step[31:0];
+    end
+  end
+
+  // Add the weighted second moment to the determinant, one digit per clock
+  assign determinant_step = |stage[6:1];
+
+  always_ff @(posedge clk) begin
+    if (fit_start) begin
+      weight <= 19'd0;
+      determinant <= 66'd0;
+    end
+    else begin
+      if (stage[1])
+        weight <= weight + 19'(held_amplitude);
+
+      if (determinant_step)
+        determinant <= determinant
+                       + (amplitude_digits[0] ? 66'(moment2_shifted) : 66'd0)
+                       + (amplitude_digits[1] ? 66'(moment2_shifted) << 1 : 66'd0);
+    end
+  end
+
+  // Multiply by the stride digits, high digit first
+  assign origin_step = |stage[10:2];
+
+  always_comb begin
+    if (stage[2]) begin
+      moment1_step_base = 28'd0;
+      moment2_step_base = 42'd0;
+    end
+    else begin
+      moment1_step_base = moment1_step << 2;
+      moment2_step_base = moment2_step << 2;
+    end
+  end
+
+  // Take the last digit of the square from the stride
+  // Bits 16 to 2 of the square are stored. Its bit 1 is always 0 and its bit 0 is bit 0 of the stride, which
+  // the stride digits hold in the last step.
+  assign square_digit = {square_digits[17], square_digits[16] | (stage[10] & stride_digits[16])};
+
+  always_ff @(posedge clk) begin
+    if (stage[1]) begin
+      stride_digits <= {9'd0, stride};
+      square_digits <= {1'b0, stride_sq};
+    end
+    else if (origin_step) begin
+      stride_digits <= stride_digits << 2;
+      square_digits <= square_digits << 2;
+      moment1_step <= moment1_step_base
+                      + (stride_digits[17] ? 28'(weight) << 1 : 28'd0)
+                      + (stride_digits[16] ? 28'(weight) : 28'd0);
+      moment2_step <= moment2_step_base
+                      + (square_digit[1] ? 42'(weight) << 1 : 42'd0)
+                      + (square_digit[0] ? 42'(weight) : 42'd0)
+                      + (stride_digits[17] ? 42'(moment1) << 2 : 42'd0)
+                      + (stride_digits[16] ? 42'(moment1) << 1 : 42'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage[12])
+      stride_freq <= freq * 32'(stride);
+  end
+
+  // Move the origin to the next window
+  always_ff @(posedge clk) begin
+    if (fit_start) begin
+      prediction <= 32'd0;
+      moment1 <= 31'd0;
+      moment2_high <= 42'd0;
+      stride <= next_stride;
+      stride_sq <= next_stride_sq;
+    end
+    else if (stage[13]) begin
+      prediction <= phase + stride_freq;
+      moment1 <= moment1 + 31'(moment1_step);
+      moment2_high <= moment2_high + moment2_step;
+    end
+  end
+
+  // Add the constant low byte of the second moment
+  // The moment starts at 1 and every step is a multiple of 256, so its low byte is always 1 and is not stored.
+  assign moment2 = {moment2_high, 8'd1};
+
+  // Hold the stride of the pulse that starts next
+  always_ff @(posedge clk) begin
+    if (res_start) begin
+      next_stride <= res_start_stride;
+      next_stride_sq <= res_start_stride_sq;
+    end
+  end
+
+  // Normalize the determinant after its update, the moments after the shift
+  always_comb begin
+    if (stage[7])
+      normalize_value = determinant;
+    else
+      normalize_value = 66'(moment2);
+  end
+
+  assign normalize_length = bit_length(normalize_value);
+  assign normalize_shift = (normalize_length > 7'd16) ? 6'(normalize_length - 7'd16) : 6'd0;
+  assign normalize_mantissa = 16'(normalize_value >> normalize_shift);
+  assign moment1_length = bit_length({35'd0, moment1});
+  assign moment1_shift_next = (moment1_length > 7'd16) ? 6'(moment1_length - 7'd16) : 6'd0;
+
+  always_ff @(posedge clk) begin
+    if (fit_start) begin
+      determinant_mantissa <= 16'd0;
+      determinant_shift <= 6'd0;
+      determinant_length <= 7'd0;
+    end
+    else if (stage[7]) begin
+      determinant_mantissa <= normalize_mantissa;
+      determinant_shift <= normalize_shift;
+      determinant_length <= normalize_length;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fit_start) begin
+      moment2_mantissa <= 16'd1;
+      moment2_shift <= 6'd0;
+      moment2_length <= 7'd1;
+      moment1_mantissa <= 16'd0;
+      moment1_shift <= 4'd0;
+    end
+    else if (stage[14]) begin
+      moment2_mantissa <= normalize_mantissa;
+      moment2_shift <= normalize_shift;
+      moment2_length <= normalize_length;
+      moment1_mantissa <= 16'(moment1 >> moment1_shift_next);
+      moment1_shift <= 4'(moment1_shift_next);
+    end
+  end
+
+  // Delay the events
+  always_ff @(posedge clk) begin
+    if (clk_rst) begin
+      start_delay <= '0;
+      end_delay <= '0;
+    end
+    else begin
+      start_delay <= {start_delay[LATENCY-2:1], res_start};
+      end_delay <= {end_delay[LATENCY-2:1], res_end};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_payload_delay[1] <= {res_start_pulse, res_start_length, res_start_stride};
+    end_payload_delay[1] <= {res_end_pulse, res_end_samples, res_end_windows, res_end_flags};
+    for (int i = 2; i < LATENCY; i++) begin
+      start_payload_delay[i] <= start_payload_delay[i-1];
+      end_payload_delay[i] <= end_payload_delay[i-1];
+    end
+  end
+
+  // Register the outputs
+  always_ff @(posedge clk) begin
+    if (clk_rst) begin
+      fit_valid <= 1'b0;
+      fit_start <= 1'b0;
+      fit_end <= 1'b0;
+    end
+    else begin
+      fit_valid <= stage[LATENCY-1];
+      fit_start <= start_delay[LATENCY-1];
+      fit_end <= end_delay[LATENCY-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    {fit_start_pulse, fit_start_length, fit_start_stride} <= start_payload_delay[LATENCY-1];
+    {fit_end_pulse, fit_end_samples, fit_end_windows, fit_end_flags} <= end_payload_delay[LATENCY-1];
+  end
+
+  // Keep the last estimate for the end event, and clear it after a start
+  always_ff @(posedge clk) begin
+    if (fit_start) begin
+      fit_phase <= 32'd0;
+      fit_freq <= 32'd0;
+    end
+    else if (stage[LATENCY-1]) begin
+      fit_phase <= phase;
+      fit_freq <= freq;
+    end
+  end
+
+  // Take the window fields from the registers that hold them until the next window
+  assign fit_position = held_position;
+  assign fit_measured = held_phase;
+  assign fit_amplitude = held_amplitude;
+  assign fit_residual = error[15:4];
+
+  // Report no estimate for a pulse that starts and ends in one clock; an end
+  // that meets a start with flag 1 set closes the pulse before and keeps its estimate
+  assign fit_end_phase = (fit_start && !fit_end_flags[1]) ? 32'd0 : fit_phase;
+  assign fit_end_freq = (fit_start && !fit_end_flags[1]) ? 32'd0 : fit_freq;
+
+endmodule

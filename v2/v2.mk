@@ -1,0 +1,18 @@
+# Release 2.0, the 100 MHz grade
+#
+# Release 2.0 has its own RTL (v2/rtl), design description (v2/design.json) and layout scripts
+# (v2/flow), and builds in build/pca-2.0. Each target v2-NAME runs the root Makefile's target NAME
+# on them, with the sample clock at 10 ns in every constraint that the build reads.
+
+V2_BUILD ?= $(CURDIR)/build/pca-2.0
+V2_PERIOD_NS = 10.0
+V2_MAKE = $(MAKE) --no-print-directory BUILD=$(V2_BUILD) DESIGN_JSON=v2/design.json FLOW_DIR=v2/flow \
+	SAMPLE_PERIOD_NS=$(V2_PERIOD_NS)
+
+v2-%:
+	$(V2_MAKE) $*
+
+# Unit benches on the 2.0 RTL
+.PHONY: unit-2.0
+unit-2.0:
+	tests/unit/run_all.sh $(CURDIR)/build/unit-2.0 "8 16" v2/rtl
