@@ -7,7 +7,7 @@
 V2_BUILD ?= $(CURDIR)/build/pca-2.0
 V2_PERIOD_NS = 10.0
 V2_MAKE = $(MAKE) --no-print-directory BUILD=$(V2_BUILD) DESIGN_JSON=v2/design.json FLOW_DIR=v2/flow \
-	SAMPLE_PERIOD_NS=$(V2_PERIOD_NS)
+	SAMPLE_PERIOD_NS=$(V2_PERIOD_NS) RTL_DIR=$(CURDIR)/v2/rtl
 
 v2-%:
 	$(V2_MAKE) $*
