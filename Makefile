@@ -41,7 +41,7 @@ do-synth:
 
 # Floorplan, SRAM placement, taps, power grid and scan swap
 FLOORPLAN_INPUTS = $(BUILD)/synth/pca.v $(BUILD)/macros/macros.mk $(FLOW_DIR)/config.mk constraints/pca_func.sdc constraints/pca_flow.sdc \
-	$(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/macro_place.tcl $(FLOW_DIR)/pdn.tcl
+	$(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/macro_place.tcl $(FLOW_DIR)/pdn.tcl $(wildcard $(FLOW_DIR)/pins.*)
 floorplan: synth
 	@$(STAGE) $(STAMPS)/floorplan "$(FLOORPLAN_INPUTS)" "" -- $(MAKE) --no-print-directory do-floorplan
 
@@ -54,7 +54,7 @@ do-floorplan:
 		> $(BUILD)/power_sources.log 2>&1
 
 # Placement, with the scan chains stitched after the first global placement
-PLACE_INPUTS = $(BUILD)/floorplan.def $(BUILD)/floorplan.sdc $(FLOW_DIR)/config.mk $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/io_pins.tcl $(FLOW_DIR)/scan_stitch.tcl
+PLACE_INPUTS = $(BUILD)/floorplan.def $(BUILD)/floorplan.sdc $(FLOW_DIR)/config.mk $(FLOW_DIR)/regions.tcl $(wildcard $(FLOW_DIR)/io_pins.tcl) $(FLOW_DIR)/scan_stitch.tcl
 place: floorplan
 	@$(STAGE) $(STAMPS)/place "$(PLACE_INPUTS)" "" -- $(MAKE) --no-print-directory do-place
 

@@ -46,7 +46,8 @@ export PDN_TCL = $(PROJECT_ROOT)/v2/flow/pdn.tcl
 # Pins
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
-export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/v2/flow/io_pins.tcl
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/v2/flow/pins.tcl
+export PIN_TABLE = $(PROJECT_ROOT)/v2/flow/pins.tsv
 
 # Ring region and its crossing of the bank row
 # A fence at the south edge under reference bank 5, west of the statistics banks, beside the ring pins.
@@ -55,6 +56,16 @@ export RING_REGION_SIZE = 560 160
 export RING_REGION_BANK = 5
 export RING_REGION_CLEARANCE = 40
 export WRITE_BUS_BUFFER = sky130_fd_sc_hd__buf_8
+
+# Unit regions along the data flow
+# Each region is sized from its cells' area at the utilization given. The front region holds the
+# sample delay line, the reference read data and the correlator under the centre of the bank row.
+# A strip under the row stays free for the banks' own logic.
+export UNIT_REGION_UTILIZATION = 0.5
+export UNIT_REGION_GAP = 10
+export BANK_PORT_STRIP = 40
+export FRONT_REGION_WIDTH = 700
+export INPUT_REGION_WIDTH = 100
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/v2/flow/regions.tcl
 
 # Placement and scan chains

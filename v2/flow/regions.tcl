@@ -1,4 +1,4 @@
-# Ring region and its crossing of the bank row
+# Unit regions, the ring region and its crossing of the bank row
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -8,15 +8,23 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 # Find the reference banks and the statistics banks
 set banks {}
 set statistics_west ""
+set statistics_east ""
+set statistics_north ""
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [$inst getName]
+    set box [$inst getBBox]
     if {[regexp {^u_ref_store\.g_bank\\?\[(\d+)\\?\]\.} $name -> bank]} {
-        dict set banks $bank [$inst getBBox]
+        dict set banks $bank $box
     } elseif {[string match u_stats.* $name]} {
-        set x [[$inst getBBox] xMin]
-        if {$statistics_west eq "" || $x < $statistics_west} {
-            set statistics_west $x
+        if {$statistics_west eq "" || [$box xMin] < $statistics_west} {
+            set statistics_west [$box xMin]
+        }
+        if {$statistics_east eq "" || [$box xMax] > $statistics_east} {
+            set statistics_east [$box xMax]
+        }
+        if {$statistics_north eq "" || [$box yMax] > $statistics_north} {
+            set statistics_north [$box yMax]
         }
     }
 }
@@ -64,21 +72,13 @@ proc drivers_of {inst} {
     return $drivers
 }
 
-# Fence the named cells and their own logic in the boxes given
-proc fence {name pattern ports boxes} {
+# Find the named cells and their own logic, with their area
+proc unit_members {pattern ports} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType EXCLUSIVE
-    set region_area 0.0
-    foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        odb::dbBox_create $region $x0 $y0 $x1 $y1
-        set region_area [expr {$region_area + double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
-    }
     set members {}
     foreach inst [$block getInsts] {
-        if {[regexp $pattern [$inst getName]]} {
+        if {[regexp $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
             dict set members [$inst getName] 1
         }
     }
@@ -97,16 +97,37 @@ proc fence {name pattern ports boxes} {
             lappend pending {*}[drivers_of $inst]
         }
     }
-    set group [odb::dbGroup_create $region $name]
     set area 0.0
     foreach member [dict keys $members] {
-        set inst [$block findInst $member]
-        $group addInst $inst
-        set master [$inst getMaster]
+        set master [[$block findInst $member] getMaster]
         set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
+    return [list [dict keys $members] $named $area]
+}
+
+# Fence a unit's cells in the boxes given
+proc fence_members {name unit boxes} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign $unit members named area
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    set region_area 0.0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
+        set region_area [expr {$region_area + double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach member $members {
+        $group addInst [$block findInst $member]
+    }
     puts [format "floorplan: %s region of %d boxes, %.0f um2, %d cells (%d named), %.0f um2, %.0f%% of the region" \
-        $name [llength $boxes] $region_area [dict size $members] $named $area [expr {100 * $area / $region_area}]]
+        $name [llength $boxes] $region_area [llength $members] $named $area [expr {100 * $area / $region_area}]]
+}
+
+proc fence {name pattern ports boxes} {
+    fence_members $name [unit_members $pattern $ports] $boxes
 }
 
 # Fence the ring logic at the south edge, under one reference bank
@@ -125,6 +146,71 @@ if {$west < [$core xMin]} {
     utl::error FLW 31 "ring region reaches past the west core edge"
 }
 fence ring {^(u_ring_node|u_ring_cdc|u_regs|u_ring_reset|u_ref_store\.ref_done)} ring_* [list [list $west $south $east $north]]
+
+# Lay the units out along the data flow under the bank row
+# The input register and the pulse tracker stand at the west pins. The reader's address register,
+# the sample delay line, the reference read data and the correlator stand under the centre of the
+# bank row, so that the read address and the read data reach either end bank in about 2 mm. The
+# window bank lies under them, the window result and the fit east of them above the ring region,
+# the statistics unit above its two banks, and the output unit at the east pins. Each region is
+# sized from its cells' area, and all stay clear of a strip under the row for the banks' own logic.
+set utilization $::env(UNIT_REGION_UTILIZATION)
+set gap [expr {round($::env(UNIT_REGION_GAP) * $dbu)}]
+set band_south [$core yMin]
+set band_north [expr {[[dict get $banks 0] yMin] - round(($::env(BANK_SOUTH_STRIP) + $::env(BANK_PORT_STRIP)) * $dbu)}]
+set band_north [expr {$band_south + (($band_north - $band_south) / $row_height) * $row_height}]
+set ring_north $north
+
+# Give the rows that a unit needs across a width
+proc rows_for {unit width} {
+    upvar dbu dbu row_height row_height utilization utilization
+    set area [expr {[lindex $unit 2] * $dbu * $dbu / $utilization}]
+    return [expr {int(ceil($area / $width / $row_height)) * $row_height}]
+}
+
+set input [unit_members {^u_input\.(?!(sample|start|end)_payload)} s_axis_*]
+set front [unit_members {^(u_input\.(sample|start|end)_payload|u_correlator\.|u_ref_store\.(ref_i|ref_q|forward_word))} ""]
+set window [unit_members {^u_window_bank\.} ""]
+set result [unit_members {^(u_window_result|u_freq_fit)\.} ""]
+set statistics [unit_members {^u_stats\.} ""]
+set output [unit_members {^u_result_out\.} m_axis_*]
+
+# Front under the centre of the bank row, the window bank under it
+set row_centre [expr {([[dict get $banks 0] xMin] + [[dict get $banks 7] xMax]) / 2}]
+set width [expr {round($::env(FRONT_REGION_WIDTH) * $dbu)}]
+set front_west [expr {$row_centre - $width / 2}]
+set front_east [expr {$front_west + $width}]
+set front_south [expr {$band_north - [rows_for $front $width]}]
+fence_members front $front [list [list $front_west $front_south $front_east $band_north]]
+set window_north [expr {$front_south - $row_height}]
+set window_south [expr {$window_north - [rows_for $window $width]}]
+if {$window_south < $band_south} {
+    utl::error FLW 32 "the window bank needs [expr {($band_south - $window_south) / $dbu}] um more under the front region"
+}
+fence_members window $window [list [list $front_west $window_south $front_east $window_north]]
+
+# Window result and fit east of the front, above the ring region
+set result_west [expr {$front_east + $gap}]
+set result_east [expr {$statistics_west - $gap}]
+set result_south [expr {$band_north - [rows_for $result [expr {$result_east - $result_west}]]}]
+if {$result_south < $ring_north + $row_height} {
+    utl::error FLW 33 "the window result and the fit reach into the ring region"
+}
+fence_members result $result [list [list $result_west $result_south $result_east $band_north]]
+
+# Statistics above its banks, the output unit east of it at the east pins
+set east_south [expr {$band_south + int(ceil(($statistics_north - $band_south + $gap) / double($row_height))) * $row_height}]
+set height [expr {$band_north - $east_south}]
+set statistics_east [expr {$statistics_west + round([lindex $statistics 2] * $dbu * $dbu / $utilization / $height)}]
+fence_members statistics $statistics [list [list $statistics_west $east_south $statistics_east $band_north]]
+fence_members output $output [list [list [expr {$statistics_east + $gap}] $east_south [$core xMax] $band_north]]
+
+# Input stage at the west pins, beside the sample valid pin
+set pin [[lindex [[$block findBTerm s_axis_tvalid] getBPins] 0] getBBox]
+set width [expr {round($::env(INPUT_REGION_WIDTH) * $dbu)}]
+set height [rows_for $input $width]
+set input_south [expr {$band_south + max(0, (([$pin yMin] - $band_south - $height / 2) / $row_height)) * $row_height}]
+fence_members input $input [list [list [$core xMin] $input_south [expr {[$core xMin] + $width}] [expr {$input_south + $height}]]]
 
 # Find the gap east of the ring region's bank
 # The write bus crosses the row there once. The banks' port-0 data stays north of the row, where the
