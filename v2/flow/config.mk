@@ -53,7 +53,7 @@ export PIN_TABLE = $(PROJECT_ROOT)/v2/flow/pins.tsv
 # A fence at the south edge under reference bank 5, west of the statistics banks, beside the ring pins.
 # The ring's write bus crosses the bank row through repeaters in the channel above the gap east of that bank.
 export RING_REGION_SIZE = 560 160
-export RING_REGION_BANK = 5
+export RING_REGION_BANK = 3
 export RING_REGION_CLEARANCE = 40
 export WRITE_BUS_BUFFER = sky130_fd_sc_hd__buf_8
 

@@ -168,8 +168,8 @@ proc rows_for {unit width} {
     return [expr {int(ceil($area / $width / $row_height)) * $row_height}]
 }
 
-set input [unit_members {^u_input\.(?!(sample|start|end)_payload)} s_axis_*]
-set front [unit_members {^(u_input\.(sample|start|end)_payload|u_correlator\.|u_ref_store\.(ref_i|ref_q|forward_word))} ""]
+set input [unit_members {^u_input\.(?!(sample|start|end)_(payload|valid))} s_axis_*]
+set front [unit_members {^(u_input\.(sample|start|end)_(payload|valid)|u_correlator\.|u_ref_store\.(ref_i|ref_q|forward_word))} ""]
 set window [unit_members {^u_window_bank\.} ""]
 set result [unit_members {^(u_window_result|u_freq_fit)\.} ""]
 set statistics [unit_members {^u_stats\.} ""]
@@ -211,6 +211,25 @@ set width [expr {round($::env(INPUT_REGION_WIDTH) * $dbu)}]
 set height [rows_for $input $width]
 set input_south [expr {$band_south + max(0, (([$pin yMin] - $band_south - $height / 2) / $row_height)) * $row_height}]
 fence_members input $input [list [list [$core xMin] $input_south [expr {[$core xMin] + $width}] [expr {$input_south + $height}]]]
+
+# Keep each bank's port-0 registers above the bank
+# The write data, address and command registers of port 0 drive the pins on the bank's north edge, so
+# they stand in the channel above it. Left free, the placer pulls them under the row towards the
+# forward path and takes the write bus across the row twice.
+# The macro halos of the end banks reach the core's north edge as soft blockages, which would leave
+# their regions no rows, so those blockages go.
+set row_top [[dict get $banks 0] yMax]
+foreach blockage [$block getBlockages] {
+    if {[[$blockage getBBox] yMin] >= $row_top} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+foreach bank [lsort -integer [dict keys $banks]] {
+    set box [dict get $banks $bank]
+    set unit [unit_members "^u_ref_store\\.g_bank\\\\?\\\[$bank\\\\?\\\]\\.u_bank\\.(p0_|u_p0_)" ""]
+    set south [expr {[$core yMin] + int(ceil(double([$box yMax] - [$core yMin]) / $row_height + 1)) * $row_height}]
+    fence_members port0_$bank $unit [list [list [$box xMin] $south [$box xMax] [$core yMax]]]
+}
 
 # Find the gap east of the ring region's bank
 # The write bus crosses the row there once. The banks' port-0 data stays north of the row, where the
