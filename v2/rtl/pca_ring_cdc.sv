@@ -24,7 +24,7 @@ module pca_ring_cdc (
 
   localparam logic [1:0] STATUS_DONE  = 2'd0;
   localparam logic [1:0] STATUS_RESET = 2'd1;
-  localparam logic [2:0] RESET_HOLD   = 3'd5;
+  localparam logic [2:0] RESET_HOLD   = 3'd7;
 
   typedef enum logic [1:0] {
     RING_WAIT,
@@ -285,7 +285,9 @@ module pca_ring_cdc (
   end
 
   // Stretch the reset for the ring side
-  // The ring clock is four times slower, so a reset of one sample clock would otherwise go unseen.
+  // The ring clock is four or five times slower, so a reset of one sample clock would otherwise go unseen.
+  // The stretch lasts 8 clocks, the top of the count, so that at 10 ns the sample side first reads the request
+  // after a request loaded just before the ring side saw the reset has crossed, even at the crossing's max delay.
   always_ff @(posedge clk) begin
     if (clk_rst) begin
       hold_count     <= RESET_HOLD;
