@@ -9,6 +9,12 @@ package pca_sync_model;
   int    late_total = 0;
   int    near_total = 0;
 
+  // Directed captures
+  // While directed is set, a synchronizer named in forced_window takes every change within its window
+  // one clock late, and every other one behaves as two plain flops.
+  bit    directed = 1'b0;
+  real   forced_window [string];
+
 endpackage
 
 module pca_sync #(
@@ -20,6 +26,7 @@ module pca_sync #(
   output logic q
 );
 
+  string       instance_name;
   logic        first_stage;
   logic        last_value;
   logic        old_value;
@@ -50,6 +57,11 @@ module pca_sync #(
     last_value = d;
   end
 
+  // Name the instance for directed captures
+  initial begin
+    instance_name = $sformatf("%m");
+  end
+
   function automatic int unsigned next_random();
     random_state ^= random_state << 13;
     random_state ^= random_state >> 17;
@@ -72,6 +84,16 @@ module pca_sync #(
     if (rst) begin
       first_stage <= RESET_VALUE;
       q           <= RESET_VALUE;
+    end else if (pca_sync_model::directed) begin
+      first_stage <= d;
+      if (pca_sync_model::forced_window.exists(instance_name) &&
+          $realtime - changed_at < pca_sync_model::forced_window[instance_name] &&
+          d !== old_value && first_stage === old_value && late_change != changed_at) begin
+        first_stage <= old_value;
+        late_change = changed_at;
+        pca_sync_model::late_names.push_back($sformatf("%m at %0.3f ns", $realtime));
+      end
+      q <= first_stage;
     end else begin
       first_stage <= d;
       if ($realtime - changed_at < window_ns && d !== old_value && first_stage === old_value && late_change != changed_at) begin

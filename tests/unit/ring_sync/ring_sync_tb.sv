@@ -36,6 +36,7 @@ module ring_sync_tb;
   // Settings of the run
   int  seed = 1;
   int  trials = 11000;
+  int  directed_trials = 300;
   real clk_period = 12.5;
   real ring_period = 50.0;
   int  reset_periods = 4;
@@ -181,10 +182,11 @@ module ring_sync_tb;
   end
 
   // Count the outcomes per load edge
-  int done_count [EDGES];
-  int cleared_count [EDGES];
-  int reset_count [EDGES];
-  int fail_count [EDGES];
+  // The last slot takes the directed trials, which the table leaves out.
+  int done_count [EDGES + 1];
+  int cleared_count [EDGES + 1];
+  int reset_count [EDGES + 1];
+  int fail_count [EDGES + 1];
 
   function automatic void fail(input string message);
     errors++;
@@ -206,28 +208,42 @@ module ring_sync_tb;
   endtask
 
   // One write whose request the ring side takes at the given edge after the fall of rst_n
-  // Edge 1 is the first ring edge after the fall, and edges 0 and below come before it.
-  task automatic trial(input int number, input int load_edge);
+  // Edge 1 is the first ring edge after the fall, and edges 0 and below come before it. A directed trial
+  // puts a clk edge phase_ns after every ring edge and lets rst_n fall fall_ns after edge 0, where a
+  // random trial draws both.
+  task automatic trial(input int number, input int load_edge, input real phase_ns = -1.0, input real fall_ns = -1.0);
     real     fall_fraction;
     realtime fall_at;
     realtime rise_at;
-      realtime request_at;
+    realtime request_at;
     int      late_before;
     string   late_text;
     logic [31:0] value;
     bit      survived;
+    int      slot;
 
+    slot = (phase_ns < 0.0) ? load_edge - FIRST_EDGE : EDGES;
     trial_addr = 16'h1000 | 16'(number % 4096);
     trial_data = {16'(number), 16'($urandom_range(1, 65535))};
     landed = 0;
     stray = 0;
     answers = 0;
 
-    // Shift ring_clk against clk by a random part of its period
+    // Shift ring_clk against clk by a random or a chosen part of its period
+    // The ring period is a whole number of clk periods, so every later ring edge keeps the phase.
     @(posedge ring_clk);
-    ring_stretch = ring_period * real'($urandom_range(0, 9999)) / 10000.0;
+    if (phase_ns < 0.0) begin
+      ring_stretch = ring_period * real'($urandom_range(0, 9999)) / 10000.0;
+    end else begin
+      ring_stretch = clk_period / 2.0 - phase_ns - ($realtime + ring_period);
+      ring_stretch = ring_stretch - clk_period * $floor(ring_stretch / clk_period);
+    end
     @(posedge ring_clk);
-    fall_fraction = real'($urandom_range(1, 9999)) / 10000.0;
+    if (fall_ns < 0.0) begin
+      fall_fraction = real'($urandom_range(1, 9999)) / 10000.0;
+    end else begin
+      fall_fraction = fall_ns / ring_period;
+    end
     late_before = pca_sync_model::late_names.size();
 
     // Drive the request for one ring clock and pulse rst_n between edges 0 and 1
@@ -282,26 +298,26 @@ module ring_sync_tb;
                         number, trial_data, trial_addr, load_edge),
               $sformatf(" (fall at %0.3f ns, request %0.3f ns and landing %0.3f ns after it, late captures: %s)", fall_at,
                         request_at - fall_at, landed_at - fall_at, late_text)});
-        fail_count[load_edge - FIRST_EDGE]++;
+        fail_count[slot]++;
       end else begin
-        reset_count[load_edge - FIRST_EDGE]++;
+        reset_count[slot]++;
       end
     end else if (answer_status == STATUS_DONE) begin
       if (request_at > fall_at && request_at < rise_at) begin
         fail($sformatf("trial %0d: write taken at ring edge %0d while rst_n was low answered 0x00", number, load_edge));
-        fail_count[load_edge - FIRST_EDGE]++;
+        fail_count[slot]++;
       end else if (landed != 1 || answer_rdata != 32'd0) begin
         fail($sformatf("trial %0d: write of %h to %h taken at ring edge %0d answered 0x00 but executed %0d times", number,
                        trial_data, trial_addr, load_edge, landed));
-        fail_count[load_edge - FIRST_EDGE]++;
+        fail_count[slot]++;
       end else if (!survived && landed_at > fall_at) begin
         fail($sformatf("trial %0d: write of %h to %h taken at ring edge %0d answered 0x00 but lost (reads %h)", number,
                        trial_data, trial_addr, load_edge, value));
-        fail_count[load_edge - FIRST_EDGE]++;
+        fail_count[slot]++;
       end else if (!survived) begin
-        cleared_count[load_edge - FIRST_EDGE]++;
+        cleared_count[slot]++;
       end else begin
-        done_count[load_edge - FIRST_EDGE]++;
+        done_count[slot]++;
       end
     end else begin
       fail($sformatf("trial %0d: write taken at ring edge %0d answered status %0d", number, load_edge, answer_status));
@@ -311,6 +327,68 @@ module ring_sync_tb;
     end
     if (stray != 0) begin
       fail($sformatf("trial %0d: %0d accesses executed that were not sent", number, stray));
+    end
+  endtask
+
+  // Load the request and the ring side's reset flag at the same ring edge
+  // Every directed trial takes the request one clk period late, as it would arrive at the crossing's max
+  // delay of one period. Type 0 lets rst_n fall up to one clk period after ring edge 0, so the flag and the
+  // request load at edge 2. Type 1 lets it fall within 2.5 ns before edge 1 and takes it late at that edge,
+  // so both load at edge 3.
+  int directed_reset [2];
+  int directed_done [2];
+  int directed_failed [2];
+  int directed_same [2];
+  realtime loaded_at = 0.0;
+  realtime flag_at = 0.0;
+
+  // Note when the ring side raises the request and when it first sees the sample reset
+  always @(posedge u_cdc.request) begin
+    loaded_at = $realtime;
+  end
+
+  always @(posedge u_cdc.clk_in_reset) begin
+    flag_at = $realtime;
+  end
+
+  task automatic directed_trial(input int number, input int index);
+    int  kind;
+    int  step;
+    real phase_ns;
+    real fall_ns;
+    int  errors_before;
+
+    kind = index % 2;
+    step = index / 2;
+    phase_ns = clk_period * (real'(step % 20) + 0.5) / 20.0;
+    pca_sync_model::forced_window.delete();
+    pca_sync_model::forced_window["ring_sync_tb.u_cdc.u_sync_req"] = clk_period;
+    if (kind == 0) begin
+      fall_ns = clk_period * (real'((step / 20) % 10) + 0.5) / 10.0;
+    end else begin
+      pca_sync_model::forced_window["ring_sync_tb.u_cdc.u_sync_clk_rst"] = 2.5;
+      fall_ns = ring_period - 2.5 * (real'((step / 20) % 10) + 0.5) / 10.0;
+    end
+    pca_sync_model::directed = 1'b1;
+    errors_before = errors;
+    loaded_at = 0.0;
+    flag_at = 0.0;
+    trial(number, 2 + kind, phase_ns, fall_ns);
+    if (loaded_at > 0.0 && loaded_at == flag_at) begin
+      directed_same[kind]++;
+    end
+    pca_sync_model::directed = 1'b0;
+    pca_sync_model::forced_window.delete();
+    if (errors != errors_before) begin
+      directed_failed[kind]++;
+      if (error_lines < 20) begin
+        $display("ERROR directed trial %0d type %0d: clk edge %0.3f ns after each ring edge, fall %0.3f ns after edge 0",
+                 number, kind, phase_ns, fall_ns);
+      end
+    end else if (answer_status == STATUS_RESET) begin
+      directed_reset[kind]++;
+    end else begin
+      directed_done[kind]++;
     end
   endtask
 
@@ -355,12 +433,15 @@ module ring_sync_tb;
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("trials=%d", trials));
+    void'($value$plusargs("directed=%d", directed_trials));
     void'($value$plusargs("reset_periods=%d", reset_periods));
     drop_writes = $test$plusargs("drop_writes");
     void'($urandom(seed));
     #0;
     $display("ring sync: seed %0d, clk %0.2f ns, ring_clk %0.2f ns, rst_n low %0d clk periods (%0.1f ns), %0d trials at ring edges %0d to %0d",
              seed, clk_period, ring_period, reset_periods, real'(reset_periods) * clk_period, trials, FIRST_EDGE, LAST_EDGE);
+    $display("ring sync: %0d directed trials with the request and the ring side's reset flag loading at one ring edge",
+             directed_trials);
     if (drop_writes) begin
       $display("ring sync: the register model drops every other write on purpose");
     end
@@ -370,6 +451,20 @@ module ring_sync_tb;
       trial(number, FIRST_EDGE + number % EDGES);
       if ((number + 1) % 2000 == 0) begin
         $display("ring sync: %0d trials, %0d errors", number + 1, errors);
+      end
+    end
+
+    // Run the directed trials after the random ones, which then draw as before
+    for (int index = 0; index < directed_trials; index++) begin
+      directed_trial(trials + index, index);
+    end
+    for (int kind = 0; kind < 2; kind++) begin
+      $display("ring sync: directed type %0d at ring edge %0d: %0d with request and flag at one edge, %0d answered 0x01, %0d answered 0x00, %0d failed",
+               kind, 2 + kind, directed_same[kind], directed_reset[kind], directed_done[kind], directed_failed[kind]);
+    end
+    for (int kind = 0; kind < 2 && directed_trials >= 2; kind++) begin
+      if (directed_same[kind] == 0) begin
+        fail($sformatf("no directed trial of type %0d loaded the request and the flag at one ring edge", kind));
       end
     end
     final_write();
