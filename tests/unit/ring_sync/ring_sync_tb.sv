@@ -36,7 +36,7 @@ module ring_sync_tb;
   // Settings of the run
   int  seed = 1;
   int  trials = 11000;
-  int  directed_trials = 300;
+  int  directed_trials = 400;
   real clk_period = 12.5;
   real ring_period = 50.0;
   int  reset_periods = 4;
