@@ -60,6 +60,7 @@ module pca_regs (
   logic        held_write;
   logic [15:0] held_addr;
   logic [31:0] held_wdata;
+  logic [8:0]  held_stride;
   logic        decode_gclk;
   logic        is_register;
   logic        is_reference;
@@ -108,9 +109,16 @@ module pca_regs (
     held_wdata <= acc_wdata;
   end
 
+  // Hold the stride apart for its square
+  // This copy equals held_wdata[24:16] and is kept on purpose. The held write data net is buffered along the
+  // bank row, so a square fed from it would wait for that wire, while this copy sits beside the square.
+  always_ff @(posedge held_gclk) begin
+    held_stride <= acc_wdata[24:16];
+  end
+
   // Decode the address and square the stride ahead of the write
   // Bit 1 of a square is always 0 and bit 0 is bit 0 of the stride, so bits 16 to 2 are kept and carried.
-  assign stride_square = 17'(held_wdata[24:16] * held_wdata[24:16]);
+  assign stride_square = 17'(held_stride * held_stride);
 
   pca_clock_gate u_decode_gate (
     .clk         (clk),
