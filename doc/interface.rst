@@ -249,8 +249,9 @@ Accesses in flight:
 * A ring access that arrives while the sample domain is in reset is answered with status 0x01 and is not executed. The ring side sees
   ``rst_n`` fall through a two-flop synchronizer on ``ring_clk``, so it can still take a request at the first two ``ring_clk`` edges
   after the fall. It answers that request with 0x01 at the third edge, and the sample domain never executes it (see the derivation
-  below). The ring side also holds the sample domain's reset for 6 ``clk`` periods after it ends, plus up to 3 ``ring_clk`` periods of
-  synchronization, so an access in that time is answered with 0x01 at once. Retry it.
+  below). The ring side also holds the sample domain's reset for a stretch after it ends, plus up to 3 ``ring_clk`` periods of
+  synchronization, so an access in that time is answered with 0x01 at once. Retry it. The stretch lasts 6 ``clk`` periods in releases
+  1.0 and 1.1 and 8 in release 2.0.
 * A ring access under way when the sample domain is reset is answered with status 0x01. It has been executed once or not at all.
 * After its reset the sample domain serves no request until its stretch of the reset has ended and it has seen the request low. A
   request that it sees before then is not executed, because it may have been executed before the reset, or the ring side took it
@@ -267,17 +268,18 @@ the request low. A request that the ring side took at the second ``ring_clk`` ed
 
 Minimum lengths:
 
-* ``rst_n`` must stay low for at least 4 ``clk`` periods (50 ns), with ``clk`` running or not. The synchronizer clears as soon as
-  ``rst_n`` falls and keeps the reset high until the second ``clk`` edge after ``rst_n`` rises, so every control flop of the domain sees
-  the reset at two edges at least, where one clears it. The clear needs far less than 50 ns. The length is set by the ring side, which
-  sees the reset up to two ``ring_clk`` periods late, and by the stretch, which lasts 6 ``clk`` periods after the reset ends, longer
-  than one ``ring_clk`` period, so that the ring side sees even the shortest reset.
+* ``rst_n`` must stay low for at least 4 ``clk`` periods, with ``clk`` running or not. That is 50 ns for the 80 MHz part (releases 1.0
+  and 1.1) and 40 ns for the 100 MHz grade (release 2.0). The synchronizer clears as soon as ``rst_n`` falls and keeps the reset high
+  until the second ``clk`` edge after ``rst_n`` rises, so every control flop of the domain sees the reset at two edges at least, where
+  one clears it. The clear needs far less than 40 ns. The length is set by the ring side, which sees the reset up to two ``ring_clk``
+  periods late, and by the stretch, which lasts 6 ``clk`` periods after the reset ends in release 1.1 and 8 in release 2.0. Both are
+  longer than one ``ring_clk`` period, so that the ring side sees even the shortest reset.
 * ``ring_rst_n`` must stay low for at least 3 ``ring_clk`` periods (150 ns), which is at least two ring clocks plus three sample clocks.
   The reset asserts asynchronously, so one ring period would clear the domain. The request falls as the reset asserts, and the
   sample domain sees it low and drops its acknowledge within three of its clocks, so the acknowledge is low before the reset ends.
 
-The rule for a request that the ring side takes just after ``rst_n`` falls follows from these times, with ``rst_n`` low for L, the
-``clk`` period T (12.5 ns) and the ``ring_clk`` period P (50 ns). Times count from the fall of ``rst_n``.
+In release 1.1 the rule for a request that the ring side takes just after ``rst_n`` falls follows from these times, with ``rst_n``
+low for L, the ``clk`` period T (12.5 ns) and the ``ring_clk`` period P (50 ns). Times count from the fall of ``rst_n``.
 
 ============================================================== ===================== ==================
 Event                                                          Time                  At L = 50 ns
@@ -298,6 +300,34 @@ the sample domain sees it, as long as L + 6T is at least 2P + T, that is L of 37
 answer of 0x01, or it has fallen already after that answer. In both cases it is not executed. The sample domain sees the request low
 again at most 3P + 3T (187.5 ns) after the fall, well before the ring side can take a new request, so no new request meets a sample
 domain that still waits.
+
+The same rule at T = 10 ns needs L of at least 50 ns, against the 40 ns that 4 periods give. A request that the ring side takes at
+the second ring edge after the fall can then reach the sample domain after it has armed again, and is executed and answered 0x01.
+Release 1.1 is therefore specified for 80 MHz only.
+
+Release 2.0 stretches the reset by 8 ``clk`` periods instead, and the derivation counts the crossing's delay D as well. The request
+crosses from ``ring_clk`` to the sample domain's synchronizer on a path bounded by a max delay of one ``clk`` period. D is that
+bound, 10 ns at T = 10 ns, and is taken as 12.5 ns at T = 12.5 ns. Both columns take L at its minimum of 4T.
+
+============================================================== ===================== ============ ==============
+Event                                                          Time                  T = 10 ns    T = 12.5 ns
+============================================================== ===================== ============ ==============
+Last request that the ring side takes before it sees the reset at most 2P            100 ns       100 ns
+That request reaches the sample domain's synchronizer          at most 2P + D        110 ns       112.5 ns
+Ring side answers that request 0x01, and the request falls     at most 3P            150 ns       150 ns
+Sample domain's reset ends, second ``clk`` edge after the rise more than L + T       50 ns        62.5 ns
+Stretch ends, 8 ``clk`` periods later                          more than L + 9T      130 ns       162.5 ns
+Earliest clock at which the sample domain serves again         more than L + 10T     140 ns       175 ns
+Sample of the request that this clock reads                    more than L + 8T      120 ns       150 ns
+First request that the ring side takes after the stretch       more than L + 9T + 2P 230 ns       262.5 ns
+============================================================== ===================== ============ ==============
+
+The sample domain's first chance to serve again reads the request as it stood more than L + 8T after the fall. The last request
+taken before the ring side saw the reset has reached the synchronizer by 2P + D, so the sample domain sees it as long as L + 8T is
+at least 2P + D. That is L of 30 ns or more at T = 10 ns and of 12.5 ns or more at T = 12.5 ns. The four periods meet this with one
+``clk`` period to spare at T = 10 ns and three at T = 12.5 ns. As in release 1.1, the request is then still high or has fallen after the
+answer of 0x01, and it is not executed. The sample domain sees it low again at most 3P + D + 2T after the fall (180 ns at T = 10 ns,
+187.5 ns at T = 12.5 ns), well before the ring side can take a new request.
 
 Ring pass-through
 -----------------

@@ -230,7 +230,10 @@ Clock   Step
 ======= ===============================================================================================
 
 The estimate therefore appears exactly 16 clocks after the window result, and the prediction for the next window is ready when that
-window arrives. S squared is computed when the stride is written and is carried with the pulse. Products that would not close in
+window arrives. S squared is computed when the stride is written and is carried with the pulse. In release 2.0 the register file
+squares a 9-bit copy of the stride that it loads with the held write data and that nothing else reads, so the held write data, which
+run along the bank row to the reference banks, feed no arithmetic. The square is still registered in the decode clock and written
+with the stride. Products that would not close in
 one clock at the slow corner are formed one digit a clock while the division runs.
 
 Clocks, resets and test
@@ -247,8 +250,8 @@ flops one edge before others, each of them takes either its reset value or its n
 macro port reset to no access and the address and data flops have no reset, so that edge makes either a whole access or none, and a
 reset can never write a wrong SRAM word. The reset needs no running ``clk`` while ``rst_n`` is low. A reset that ends before ``clk``
 starts still holds the domain in reset until the second edge. ``m_axis_tvalid`` falls as soon as ``rst_n`` falls, and the ring side
-sees the reset through a two-flop synchronizer on ``ring_clk``, up to two ring clocks later, and for 6 ``clk`` periods after it ends
-through a stretch of the reset. The ring domain's reset asserts asynchronously and releases through a two-flop synchronizer. With ``test_mode``
+sees the reset through a two-flop synchronizer on ``ring_clk``, up to two ring clocks later, and after it ends through a stretch of
+the reset, 6 ``clk`` periods long in releases 1.0 and 1.1 and 8 in release 2.0. The ring domain's reset asserts asynchronously and releases through a two-flop synchronizer. With ``test_mode``
 high both synchronizers are bypassed and the ports drive the resets directly.
 
 A reset of one domain alone clears only that domain. The interface description gives what each reset does to accesses in flight,
@@ -261,6 +264,16 @@ executes it. Release 1.0 served again at the first clock in which it saw the req
 before the request reached it. The fix changes the next-state logic of the handshake's state register alone. It was made as a
 functional ECO on route-7's routed database: the cone of that register, synthesized from the patched RTL, was copied in as 6 cells
 placed in free sites beside it, the 3 gates of its old cone were removed, and only the nets whose pins changed were routed again.
+
+Release 2.0 keeps that handshake and lengthens the stretch to 8 ``clk`` periods, the top of its 3-bit count. At 10 ns the 6 periods
+of release 1.1 let the sample side read the request 100 ns after the fall of a 40 ns ``rst_n``, while a request that the ring side
+took just before it saw the reset can reach the sample side's synchronizer as late as 110 ns (two ring periods and the crossing's
+max delay of 10 ns). With 8 periods the sample side first reads it at 120 ns at 10 ns and at 150 ns at 12.5 ns, against 110 ns and
+112.5 ns. Re-arming the sample side on a synchronized copy of the ring side's reset flag would not do, because the flag and a request
+can load at the same ring edge and the request's synchronizer can resolve one clock after the flag's. A copy of the flag registered
+one ring clock later would, but the longer stretch changes one constant and no crossing. The ring crossing's unit bench
+(``tests/unit/ring_sync``) checks the rule with late synchronizer captures and with directed trials in which the request and the
+flag load at one ring edge.
 
 Clock gating is instantiated through ``pca_clock_gate`` (sky130_fd_sc_hd__sdlclkp) for every register group with an enable, with its
 test enable on ``scan_en``. Every accumulator has its own gate. All flops become scan flops after the floorplan, and eight chains
