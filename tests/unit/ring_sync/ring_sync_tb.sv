@@ -464,7 +464,8 @@ module ring_sync_tb;
     end
     for (int kind = 0; kind < 2 && directed_trials >= 2; kind++) begin
       if (directed_same[kind] == 0) begin
-        fail($sformatf("no directed trial of type %0d loaded the request and the flag at one ring edge", kind));
+        errors++;
+        $display("ERROR: no directed trial of type %0d loaded the request and the flag at one ring edge", kind);
       end
     end
     final_write();
