@@ -42,6 +42,16 @@ away from where the zero-delay simulation puts it. The crossings are bounded onl
 new layout can move them further. The same window at both periods keeps the two results comparable. The sweep below shows how the
 result depends on it.
 
+After the random trials come 400 directed trials, in which the request and the ring side's reset flag (``clk_in_reset``) load at
+the same ring edge (case 24 of the design review, section "Review of the 2.0 changes"). Each puts a ``clk`` edge at a chosen phase
+after every ring edge, 20 phases from 0.025 to 0.975 of a ``clk`` period, and lets ``rst_n`` fall at one of 10 chosen points. In
+type 0 the fall comes within one ``clk`` period after ring edge 0, so the flag and the request load at edge 2. In type 1 it comes
+within 2.5 ns before edge 1, the reset's synchronizer takes it a ring clock late, and both load at edge 3. The request's
+synchronizer takes every change one ``clk`` period late, as a request arriving at the crossing's max delay of one period would be
+taken, and every other synchronizer behaves as two plain flops. The bench watches the request and the flag rise and counts the
+trials in which they rose at the same edge. A run in which no trial of a type did fails, since its directed trials then test
+nothing. The random trials run first and draw exactly as before, and the per-edge table counts them alone.
+
 Commands
 --------
 
@@ -54,8 +64,8 @@ Name another RTL folder and other periods as arguments, for example the next rel
     tests/unit/ring_sync/run.sh path/to/rtl 10
 
 ``SEEDS`` (default ``1 2``), ``TRIALS`` (11000), ``WINDOW_NS`` (2.5), ``PLUSARGS`` and ``BUILD_DIR`` (``build/ring-sync``) change
-the run. The plusargs ``+sync_late_percent=N``, ``+reset_periods=N`` and ``+drop_writes`` (the register model loses every other
-write) serve the checks of the bench itself. The four simulations run four at a time, and Verilator builds with four threads.
+the run. The plusarg ``+directed=N`` sets the number of directed trials (400). The plusargs ``+sync_late_percent=N``,
+``+reset_periods=N`` and ``+drop_writes`` (the register model loses every other write) serve the checks of the bench itself. The four simulations run four at a time, and Verilator builds with four threads.
 
 The 10 ns failure of release 1.1 is a known miss, recorded in ``run.sh`` by the digest of the three RTL files and the period. In a
 run with no period argument the script prints it as ``known miss: FAIL ... (expected on release 1.1)``, ends with ``RING SYNC UNIT
@@ -105,6 +115,61 @@ sample side at least 25 ns after it rose, far outside the window. Edges 0 to 4 a
 way (86 kept, 914 answered 0x01) and every write from edge 6 on lands. The result holds up to a window of 12.5 ns, the crossings'
 ``set_max_delay``, and fails at 20 ns (4 errors in each seed, at edge 3).
 
+The runs above and the first rows of the checks below were made before the directed trials were added. The random trials still
+draw the same, and give the same errors. With the directed trials release 1.1 at 10 ns fails 275 more of them in each seed (282
+and 283 errors in all), and passes them all at 12.5 ns. The known miss shows as before.
+
+Release 2.0
+-----------
+
+Release 2.0 stretches the reset seen by the ring side to 8 ``clk`` periods (``RESET_HOLD`` of 7), so that after a 4-period
+``rst_n`` the sample side first reads the request at L + 8T, 120 ns at 10 ns and 150 ns at 12.5 ns. The latest request that the
+ring side took before it saw the reset reaches the sample side's synchronizer by 2P plus the crossing's max delay, 110 ns and
+112.5 ns. The interface description derives the rule for both periods. On its RTL the bench passes at both periods with its default
+seeds, trials and window::
+
+    $ tests/unit/ring_sync/run.sh v2/rtl
+    ring crossing from v2/rtl (digest 717071d3c4e8175fef47196cbc2373733adf9669871becdb404ea4a527fa2d48), seeds 1 2, 11000 trials, window 2.5 ns
+    pass clk 12.5 ns
+    pass clk 10 ns
+    RING SYNC UNIT PASS
+
+Each seed runs 11,000 random trials and 400 directed ones at each period with no error. Seed 1 at 10 ns took 3,271 changes late,
+and seed 2 took 3,351. Edges 0 to 4 are answered 0x01 and not executed at 10 ns, and every write from edge 6 on lands. All 400
+directed trials are answered 0x01 and not executed. The request and the flag rose at one ring edge in all 200 trials of type 0 and
+in 175 (10 ns) and 180 (12.5 ns) of type 1. In the others, the stretch reached the ring side a ring clock before the reset's
+synchronizer did, so the request was answered at once.
+
+========= =========== ======= ==== ====== ============= ======= ==== ======
+Ring edge Kept, 10 ns Cleared 0x01 Failed Kept, 12.5 ns Cleared 0x01 Failed
+========= =========== ======= ==== ====== ============= ======= ==== ======
+-2        0           765     235  0      0             451     549  0
+-1        0           71      929  0      0             40      960  0
+0 to 4    0           0       5000 0      0             0       5000 0
+5         266         0       734  0      0             0       1000 0
+6         1000        0       0    0      616           0       384  0
+7 to 8    2000        0       0    0      2000          0       0    0
+========= =========== ======= ==== ====== ============= ======= ==== ======
+
+The table is seed 1, with "Kept" and "Cleared" the writes answered 0x00 that were still there or cleared by the reset. Against
+release 1.1, edge 5 is answered 0x01 in 734 trials at 10 ns instead of 326, and at 12.5 ns every write at edge 5 is answered 0x01
+and edge 6 splits, since the stretch is two clocks longer.
+
+=========== ============ ============ ======================================================
+Window (ns) 12.5 ns      10 ns        Lines
+=========== ============ ============ ======================================================
+0           pass         pass         directed trials alone
+2.5         pass         pass         default
+5           pass         pass
+10          pass         pass         one ``clk`` period, the crossing's max delay at 10 ns
+12.5        pass         2 errors     seed 2, edge 3
+20          pass         10 and 14    edge 3
+=========== ============ ============ ======================================================
+
+The failures at windows of 12.5 and 20 ns are at edge 3, where ``rst_n`` fell 11 to 20 ns before ring edge 1 and the ring side
+still took it a ring clock late. That models a path from the sample reset to the ring side's synchronizer longer than its bound of
+10 ns, which the constraints do not allow.
+
 Checks of the bench
 -------------------
 
@@ -119,7 +184,28 @@ Known miss moved to 12.5 ns in a copy of ``run.sh`` fail, exit 1   ``FAIL clk 12
 Release 1.1, 10 ns alone (``run.sh "" 10``)         exit 1         ``RING SYNC UNIT FAIL, known miss at clk 10 ns``
 Release 1.1, late capture off, both periods         pass           edges 0 to 4 answered 0x01, as in the full-chip test
 Release 1.1, ``rst_n`` low 8 periods, both periods  pass           edge 6 is the first that lands, 870 of 1000 at 10 ns
+2.0 with release 1.1's stretch (6 periods)          fail, exit 1   10 ns only: 282 and 283 errors, 275 of them directed (type 0
+                                                                   100 of 200, type 1 all 175 at one edge), random 7 and 8
+The same, late capture off (``WINDOW_NS=0``)        fail, exit 1   10 ns only: 275 errors in each seed, all directed
+2.0 re-arming on the ring side's unregistered flag  fail, exit 1   both periods: 440 and 435 errors at 10 ns, 429 and 431 at 12.5 ns
+The same, late capture off                          fail, exit 1   375 errors at 10 ns and 380 at 12.5 ns, all directed, every trial
+                                                                   in which the request and the flag rose at one edge
+2.0 with the flag registered a ring clock later     fail, exit 1   ``no directed trial of type 0 loaded the request and the flag at
+                                                                   one ring edge`` in all four runs
 =================================================== ============== ==============================================================
+
+The two faulty crossings were copies of release 2.0's three files in the build folder, not committed. One sets ``RESET_HOLD`` back to
+5. The other synchronizes ``clk_in_reset`` into the sample domain through a third ``pca_sync`` and leaves the disarmed state when
+that copy is high and the request is low, in place of waiting for the stretch. The last row registers ``clk_in_reset`` one ring
+clock later while keeping the stretch of 8. Its type 0 trials then no longer meet the flag at the request's edge, which the bench
+reports, and its random trials fail as well (10 and 6 errors at 12.5 ns, at edges 3 and 4), because the ring side now takes
+requests up to three ring clocks after the fall, which the stretch was not sized for. Both fail in the way that case 24 describes::
+
+    ERROR at 4184.750 ns: trial 11000: write of 2af894fc to 1af8 taken at ring edge 2 after the fall answered 0x01 but executed (fall at 1435.250 ns, request 99.500 ns and landing 169.750 ns after it, late captures: ring_sync_tb.u_cdc.u_sync_req at 1535.000 ns, ring_sync_tb.u_cdc.u_sync_req at 1585.000 ns)
+    ERROR directed trial 11000 type 0: clk edge 0.250 ns after each ring edge, fall 0.500 ns after edge 0
+
+With release 1.1's stretch, type 0 fails exactly when ``rst_n`` falls before the ``clk`` edge that follows ring edge 0, 100 of the
+200 points, because the sample side then reads the request one clock before the late request reaches the first stage.
 
 A copy of release 1.1's crossing with a stretch of 8 ``clk`` periods in place of 6 (``RESET_HOLD`` of 7, made in the build folder
 and not committed) passed at both periods with the default window, so the bench can pass on a crossing with the margin restored.
@@ -144,6 +230,8 @@ A run of ``run.sh`` takes 20 to 23 s on this machine at a load average of 3 to 5
 for the four simulations of 11,000 trials (about 3.5 s each). The whole unit suite with this bench, ``tests/unit/run_all.sh`` with
 ACC_COUNT 8 and 16, took 216 s, of which the bench took 21 s.
 
+With 400 directed trials a run on release 2.0 took 12 s, 7 s for the build and 5 s for the four simulations.
+
 ========================= ========
 Unit bench                Time (s)
 ========================= ========
@@ -161,6 +249,9 @@ Total                     216
 What is weak or was not checked
 -------------------------------
 
+- The directed trials delay the request by whole ``clk`` periods through the synchronizer model, not by a real path delay, and they
+  cover only a request that meets the reset's fall at ring edges 2 and 3 of a 4-period ``rst_n``.
+- They watch ``request`` and ``clk_in_reset`` inside the crossing by name, so a crossing that renames them fails the bench.
 - The failure needs a phase that falls within the window, so it is rare: about 0.4% of the trials at edges 2 and 3 at 10 ns. The
   default of 11,000 trials in each of two seeds shows 7 or 8 errors, and every seed from 1 to 6 failed. A window under about 1 ns
   needs far more trials to show it.
