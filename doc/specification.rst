@@ -270,8 +270,9 @@ of release 1.1 let the sample side read the request 100 ns after the fall of a 4
 took just before it saw the reset can reach the sample side's synchronizer as late as 110 ns (two ring periods and the crossing's
 max delay of 10 ns). With 8 periods the sample side first reads it at 120 ns at 10 ns and at 150 ns at 12.5 ns, against 110 ns and
 112.5 ns. Re-arming the sample side on a synchronized copy of the ring side's reset flag would not do, because the flag and a request
-can load at the same ring edge and the request's synchronizer can resolve one clock after the flag's. A copy of the flag registered
-one ring clock later would, but the longer stretch changes one constant and no crossing. The ring crossing's unit bench
+can load at the same ring edge and the request's synchronizer can resolve one clock after the flag's. The design review names a copy
+of the flag registered one ring clock later as the other remedy. The stretch was taken, since it changes one constant and adds no
+crossing. The ring crossing's unit bench
 (``tests/unit/ring_sync``) checks the rule with late synchronizer captures and with directed trials in which the request and the
 flag load at one ring edge.
 

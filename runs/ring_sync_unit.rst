@@ -196,10 +196,7 @@ The same, late capture off                          fail, exit 1   375 errors at
 
 The two faulty crossings were copies of release 2.0's three files in the build folder, not committed. One sets ``RESET_HOLD`` back to
 5. The other synchronizes ``clk_in_reset`` into the sample domain through a third ``pca_sync`` and leaves the disarmed state when
-that copy is high and the request is low, in place of waiting for the stretch. The last row registers ``clk_in_reset`` one ring
-clock later while keeping the stretch of 8. Its type 0 trials then no longer meet the flag at the request's edge, which the bench
-reports, and its random trials fail as well (10 and 6 errors at 12.5 ns, at edges 3 and 4), because the ring side now takes
-requests up to three ring clocks after the fall, which the stretch was not sized for. Both fail in the way that case 24 describes::
+that copy is high and the request is low, in place of waiting for the stretch. Both fail in the way that case 24 describes::
 
     ERROR at 4184.750 ns: trial 11000: write of 2af894fc to 1af8 taken at ring edge 2 after the fall answered 0x01 but executed (fall at 1435.250 ns, request 99.500 ns and landing 169.750 ns after it, late captures: ring_sync_tb.u_cdc.u_sync_req at 1535.000 ns, ring_sync_tb.u_cdc.u_sync_req at 1585.000 ns)
     ERROR directed trial 11000 type 0: clk edge 0.250 ns after each ring edge, fall 0.500 ns after edge 0
@@ -207,21 +204,11 @@ requests up to three ring clocks after the fall, which the stretch was not sized
 With release 1.1's stretch, type 0 fails exactly when ``rst_n`` falls before the ``clk`` edge that follows ring edge 0, 100 of the
 200 points, because the sample side then reads the request one clock before the late request reaches the first stage.
 
-A copy of release 1.1's crossing with a stretch of 8 ``clk`` periods in place of 6 (``RESET_HOLD`` of 7, made in the build folder
-and not committed) passed at both periods with the default window, so the bench can pass on a crossing with the margin restored.
-
-==================== =============== =================
-Window (ns)          12.5 ns         10 ns
-==================== =============== =================
-0 (late capture off) pass            pass
-0.5                  pass            pass
-1                    pass            1 error, seed 1
-2.5 (default)        pass            7 and 8 errors
-5                    pass            44 and 33 errors
-10                   pass            94 and 82 errors
-12.5                 pass            not run
-20                   4 and 4 errors  139 and 154 errors
-==================== =============== =================
+The last row registers ``clk_in_reset`` one ring clock later and keeps the stretch of 8. Its type 0 trials then no longer meet the
+flag at the request's edge, which the bench reports. Its random trials fail as well (10 and 6 errors at 12.5 ns, at edges 3 and 4),
+because the ring side now takes requests up to three ring clocks after the fall, which the stretch was not sized for. This copy only
+tests the bench. It is not the remedy that the design review names, which registers only the copy of the flag that the sample side
+re-arms on.
 
 Run time
 --------
