@@ -425,6 +425,7 @@ module pca #(
   pca_result_out u_result_out (
     .clk                (clk),
     .clk_rst            (clk_rst),
+    .rst_n              (rst_n),
     .scan_en            (scan_en),
     .res_valid          (res_valid),
     .res_es             (res_es),

@@ -3,6 +3,7 @@
 module pca_result_out (
   input  logic        clk,
   input  logic        clk_rst,
+  input  logic        rst_n,
   input  logic        scan_en,
   input  logic        res_valid,
   input  logic [32:0] res_es,
@@ -59,22 +60,37 @@ module pca_result_out (
   logic [63:0] third_beat;
   logic        offer;
   logic [5:0]  record_beats;
+  logic        room;
   logic        admit;
   logic [5:0]  count;
   logic        output_last;
   logic [5:0]  count_kept;
-  logic [5:0]  count_taken;
+  logic [5:0]  count_held;
+  logic [5:0]  count_window;
+  logic [5:0]  count_pulse;
+  logic        filled;
+  logic        moved;
   logic [4:0]  write_row;
-  logic [4:0]  read_row;
+  logic [4:0]  next_row;
+  logic [4:0]  row_held;
   logic [63:0] lane_data [4];
   logic [63:0] row_data [ROWS];
+  logic        head_gclk;
+  logic        load_head;
   logic [63:0] head;
   logic [1:0]  read_phase;
+  logic [1:0]  phase_after;
+  logic [1:0]  phase_held;
+  logic [1:0]  phase_moved;
   logic        two_beat_record;
   logic        head_last;
   logic        load_output;
+  logic        last_ready;
+  logic        last_stalled;
   logic        output_valid;
   logic        output_gclk;
+  logic        release_first;
+  logic        release_copy;
   logic        dropped;
 
   // Hold the energies of the window until its fit is done. The fit takes
@@ -155,9 +171,11 @@ module pca_result_out (
   assign third_beat = {window_es, window_er};
 
   // Admit a record only when all its beats fit
+  // The count is the held count less the last clock's move, which the bound takes in its place.
   assign offer = fit_valid | pending_valid;
   assign record_beats = fit_valid ? 6'd3 : 6'd2;
-  assign admit = offer & (count <= BEATS - record_beats);
+  assign room = count_held <= BEATS - record_beats + {5'd0, moved};
+  assign admit = offer & room;
 
   // Steer the beats onto four lanes, since beat k of a record goes to row write_row + k
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -198,36 +216,75 @@ module pca_result_out (
     assign row_data[row] = data;
   end
 
-  // Select the head beat
-  assign head = row_data[read_row];
+  // Apply the last clock's move at the start of this one
+  // The host's ready arrives late in the clock, so beside the port's own flags it only sets the move
+  // register and two gate enables. The count, the next row and the beat phase take the move a clock
+  // later, ahead of admission, which therefore sees the count that an update at once would give.
+  assign count = count_held - {5'd0, moved};
+  assign next_row = row_held + {4'd0, moved};
+  assign read_phase = moved ? phase_moved : phase_held;
+  assign filled = (count != 6'd0);
+
+  // Register the FIFO's read side
+  // The head register holds a copy of the oldest row, and that row stays counted and written until
+  // its beat moves to the output register. Admission is therefore the one of a FIFO read straight
+  // from its rows, and the copy adds no clock to the port.
+  assign load_head = (~filled & offer) | load_output;
+
+  pca_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (load_head),
+    .test_enable (scan_en),
+    .gclk        (head_gclk)
+  );
+
+  // Load the first beat on offer into an empty or emptying FIFO, or else the next row
+  // A beat on offer is written at write_row, which is the next row whenever at most one beat is held.
+  always_ff @(posedge head_gclk) begin
+    if (count <= 6'd1)
+      head <= first_beat;
+    else
+      head <= row_data[next_row];
+  end
 
   // Mark the last beat, taking the record length from the type in the first beat
   assign head_last = (read_phase == 2'd2) | ((read_phase == 2'd1) & two_beat_record);
+  assign phase_after = head_last ? 2'd0 : read_phase + 2'd1;
 
-  // Count the beats with the host's take resolved last
-  // The host's ready arrives late in the clock, so both counts are formed ahead of it.
-  assign count_kept = count + (admit ? record_beats : 6'd0);
-  assign count_taken = count_kept - 6'd1;
+  // Count the admitted beats
+  // Both sums are formed from the held count at once, so that admission only selects one.
+  assign count_window = count_held + (moved ? 6'd2 : 6'd3);
+  assign count_pulse = count_held + (moved ? 6'd1 : 6'd2);
+  assign count_kept = admit ? (fit_valid ? count_window : count_pulse) : count;
 
   // Move the head beat into the output register when it is free
-  assign load_output = (count != 6'd0) & (~output_valid | m_axis_tready);
+  assign load_output = filled & (~output_valid | m_axis_tready);
+
+  // Mark the beat in the output register as last for either answer of the host
+  assign last_ready = filled & head_last;
+  assign last_stalled = output_valid ? output_last : filled & head_last;
 
   always_ff @(posedge clk) begin
     if (clk_rst) begin
-      count <= 6'd0;
+      count_held <= 6'd0;
       write_row <= 5'd0;
-      read_row <= 5'd0;
-      read_phase <= 2'd0;
+      row_held <= 5'd1;
+      phase_held <= 2'd0;
+      phase_moved <= 2'd0;
+      moved <= 1'b0;
       output_valid <= 1'b0;
+      output_last <= 1'b0;
       dropped <= 1'b0;
     end
     else begin
-      count <= load_output ? count_taken : count_kept;
+      count_held <= count_kept;
       write_row <= write_row + (admit ? record_beats[4:0] : 5'd0);
-      read_row <= read_row + (load_output ? 5'd1 : 5'd0);
-      if (load_output)
-        read_phase <= head_last ? 2'd0 : read_phase + 2'd1;
-      output_valid <= load_output | (output_valid & ~m_axis_tready);
+      row_held <= next_row;
+      phase_held <= read_phase;
+      phase_moved <= phase_after;
+      moved <= load_output;
+      output_valid <= filled | (output_valid & ~m_axis_tready);
+      output_last <= m_axis_tready ? last_ready : last_stalled;
       dropped <= offer & ~admit;
     end
   end
@@ -240,19 +297,34 @@ module pca_result_out (
   );
 
   // Register the beat, and the length of a record at its first beat
+  // The last-beat flag is registered with the valid flag above, and falls when its beat is taken.
   always_ff @(posedge output_gclk) begin
     m_axis_tdata <= head;
-    output_last <= head_last;
     if (read_phase == 2'd0)
       two_beat_record <= head[61];
   end
 
+  // Synchronize the reset's release again beside the ports
+  // The copy clears as soon as rst_n falls and releases through two flops of its own, so that the
+  // reset's wide fan-out stays off m_axis_tvalid and m_axis_tlast. Where rst_n rises near an edge the
+  // copy and the domain's synchronizer may release a clock apart. The port never shows it, because
+  // output_valid is held low until the domain's release and stays low for two clocks after it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_first <= 1'b0;
+      release_copy <= 1'b0;
+    end
+    else begin
+      release_first <= 1'b1;
+      release_copy <= release_first;
+    end
+  end
+
   // Present no beat while in reset
-  assign m_axis_tvalid = output_valid & ~clk_rst;
+  assign m_axis_tvalid = output_valid & release_copy;
 
   // Hold the last-beat flag low without a beat
-  // The output register has no reset, so the flag is qualified to be known from reset on.
-  assign m_axis_tlast = output_last & m_axis_tvalid;
+  assign m_axis_tlast = output_last & release_copy;
 
   // Report a dropped record to the status and the count
   assign record_dropped_set = dropped;
