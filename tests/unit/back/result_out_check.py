@@ -205,7 +205,116 @@ def scenario_fill(rng):
     return schedule
 
 
-SCENARIOS = {"stall": scenario_stall, "fill": scenario_fill}
+def scenario_host_stall(rng):
+    """Stall the host from an empty FIFO, then offer a pulse record P1, a pulse of
+    window records at the minimum stride and its pulse record P2. With ten windows,
+    one beat of P1 has moved to the output register, the FIFO counts 1 + 30 = 31
+    beats when P2 is offered, and P2 is dropped. With nine it counts 28 and P2 is
+    admitted. The clocks at which a drop is due are returned beside the schedule."""
+    schedule = Schedule()
+    drops = []
+    for cycle in range(4):
+        schedule.at(cycle)["reset"] = 1
+    cycle = 10
+    number = 0
+    for windows in (10, 9):
+        for end_delay in (0, 1, 5):
+            # Send P1 for a pulse with no window, into the empty FIFO
+            add_start(schedule, rng, cycle, number)
+            add_end(schedule, rng, cycle, number)
+            schedule.at(cycle)["flags"] &= 1
+            number = (number + 1) & 0xFF
+
+            # Send the window records at the minimum stride, with their energies a fit latency ahead
+            add_start(schedule, rng, cycle + 2, number)
+            window = cycle + 2 + 2 * FIT_LATENCY
+            for index in range(windows):
+                add_window(schedule, rng, window, index)
+                window += 16
+            last_window = window - 16
+
+            # Send P2, offered in the clock after its end
+            end = last_window + end_delay
+            add_end(schedule, rng, end, number)
+            schedule.at(end)["windows"] = windows
+            schedule.at(end)["flags"] &= 1
+            number = (number + 1) & 0xFF
+            if windows == 10:
+                drops.append(end + 2)
+
+            # Drain the FIFO with the host ready
+            cycle = end + 8
+            for offset in range(60):
+                schedule.at(cycle + offset)["tready"] = 1
+            cycle += 70
+
+    # Reset with a beat on the port and the host stalled, for two clocks and for one
+    # The port must drop the beat at once, and after the short reset the unit's own
+    # synchronizer releases a clock after the domain.
+    for length in (2, 1):
+        add_start(schedule, rng, cycle, number)
+        window = cycle + 2 * FIT_LATENCY
+        for index in range(3):
+            add_window(schedule, rng, window, index)
+            window += 16
+        for offset in range(length):
+            schedule.at(window + offset)["reset"] = 1
+        number = (number + 1) & 0xFF
+        cycle = window + length
+        add_start(schedule, rng, cycle, number)
+        add_end(schedule, rng, cycle, number)
+        schedule.at(cycle)["flags"] &= 1
+        for offset in range(2, 40):
+            schedule.at(cycle + offset)["tready"] = 1
+        number = (number + 1) & 0xFF
+        cycle += 50
+    return schedule, drops
+
+
+def scenario_stride16(rng):
+    """Send long pulses of window records at the minimum stride while the host
+    takes fewer beats than arrive, so that the FIFO fills and records are dropped
+    at every occupancy, with new energies in each window's clock."""
+    schedule = Schedule()
+    for cycle in range(4):
+        schedule.at(cycle)["reset"] = 1
+    cycle = 10
+    number = 0
+    for pulse in range(10):
+        windows = rng.randint(20, 60)
+        add_start(schedule, rng, cycle, number)
+        window = cycle + 2 * FIT_LATENCY
+        for index in range(windows):
+            add_window(schedule, rng, window, index)
+            window += 16
+        end = window - 16 + rng.choice([0, 0, 1, 2])
+        add_end(schedule, rng, end, number)
+        schedule.at(end)["windows"] = windows
+        schedule.at(end)["flags"] &= 1
+        number = (number + 1) & 0xFF
+        cycle = end + rng.choice([1, 3, 20])
+    last = cycle + 2 * FIT_LATENCY
+
+    # Take one beat in every few clocks, or stall, or take at random
+    cycle = 0
+    while cycle < last:
+        mode = rng.choice(["sparse", "sparse", "low", "random"])
+        length = rng.randint(40, 400)
+        period = rng.randint(4, 9)
+        for offset in range(length):
+            line = schedule.at(cycle + offset)
+            if mode == "sparse":
+                line["tready"] = int(offset % period == 0)
+            elif mode == "random":
+                line["tready"] = int(rng.random() < 0.3)
+        cycle += length
+    for offset in range(200):
+        schedule.at(cycle + offset)["tready"] = 1
+    return schedule
+
+
+SCENARIOS = {"stall": scenario_stall, "fill": scenario_fill, "host_stall": scenario_host_stall,
+             "stride16": scenario_stride16}
 
 
 def read_stimulus(path):
@@ -306,6 +415,15 @@ def check(stimulus_path, trace_path):
           f"{dropped} records dropped")
     if dropped == 0:
         errors.append("no record was dropped")
+
+    # Compare the drops with those that the scenario itself names
+    expect = Path(stimulus_path).with_suffix(".drops")
+    if expect.exists():
+        due = [int(word) for word in expect.read_text().split()]
+        seen = sorted(drops)
+        print(f"result_out_check: drops due at clocks {due}, seen at {seen}, DROP_COUNT {len(seen)}")
+        if seen != due:
+            errors.append(f"drops seen at {seen}, due at {due}")
     for error in errors[:20]:
         print("result_out_check: " + error)
     print("result_out_check: " + ("PASS" if not errors else f"FAIL ({len(errors)} errors)"))
@@ -315,7 +433,13 @@ def check(stimulus_path, trace_path):
 def main():
     if sys.argv[1] == "generate":
         rng = random.Random(int(sys.argv[3]))
-        SCENARIOS[sys.argv[2]](rng).write(sys.argv[4])
+        result = SCENARIOS[sys.argv[2]](rng)
+        expect = Path(sys.argv[4]).with_suffix(".drops")
+        expect.unlink(missing_ok=True)
+        if isinstance(result, tuple):
+            result, drops = result
+            expect.write_text(" ".join(str(cycle) for cycle in drops) + "\n")
+        result.write(sys.argv[4])
         return 0
     return check(sys.argv[2], sys.argv[3])
 

@@ -6,6 +6,7 @@ module result_out_tb;
 
   logic        clk = 1'b0;
   logic        clk_rst;
+  logic        rst_n;
   logic        res_valid;
   logic [32:0] res_es;
   logic [40:0] res_er;
@@ -36,15 +37,23 @@ module result_out_tb;
 
   int          stimulus;
   int          trace;
-  int          fields;
   int          cycle;
+  int          next_fields;
+  int          later_fields;
   longint      value [23];
+  longint      next_line [23];
+  longint      later_line [23];
+  logic        release_due;
+  logic        reset_before;
   string       stimulus_path;
   string       trace_path;
 
   pca_result_out dut (
     .clk                (clk),
     .clk_rst            (clk_rst),
+`ifdef RELEASE_COPY
+    .rst_n              (rst_n),
+`endif
     .scan_en            (1'b0),
     .res_valid          (res_valid),
     .res_es             (res_es),
@@ -78,6 +87,19 @@ module result_out_tb;
   // Run the clock at 80 MHz
   always #6.25 clk = ~clk;
 
+  // Read one stimulus line
+  function automatic int read_line(output longint line [23]);
+    int count;
+
+    if ($feof(stimulus))
+      return 0;
+    count = $fscanf(stimulus, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d\n",
+                    line[0], line[1], line[2], line[3], line[4], line[5], line[6], line[7], line[8], line[9],
+                    line[10], line[11], line[12], line[13], line[14], line[15], line[16], line[17], line[18],
+                    line[19], line[20], line[21], line[22]);
+    return count;
+  endfunction
+
   initial begin
     if (!$value$plusargs("stimulus=%s", stimulus_path) || !$value$plusargs("trace=%s", trace_path))
       $fatal(1, "result_out_tb: give +stimulus= and +trace=");
@@ -88,6 +110,8 @@ module result_out_tb;
     $display("result_out_tb: running %s", stimulus_path);
 
     clk_rst = 1'b1;
+    rst_n = 1'b0;
+    reset_before = 1'b0;
     res_valid = 1'b0;
     fit_valid = 1'b0;
     fit_start = 1'b0;
@@ -96,14 +120,27 @@ module result_out_tb;
     cycle = 0;
 
     // Apply one stimulus line per clock, between the edges
-    while (!$feof(stimulus)) begin
-      fields = $fscanf(stimulus, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d\n",
-                       value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7], value[8],
-                       value[9], value[10], value[11], value[12], value[13], value[14], value[15], value[16], value[17],
-                       value[18], value[19], value[20], value[21], value[22]);
-      if (fields != 23)
-        break;
+    // Two lines are read ahead, because the unit's own reset synchronizer must see rst_n rise two
+    // clocks before the release that the reset column gives.
+    next_fields = read_line(next_line);
+    later_fields = read_line(later_line);
+    while (next_fields == 23) begin
+      value = next_line;
+      next_line = later_line;
+      next_fields = later_fields;
+      later_fields = read_line(later_line);
+      release_due = next_fields != 23 || !next_line[0][0] || later_fields != 23 || !later_line[0][0];
       @(negedge clk);
+
+      // Pulse rst_n low at the start of a reset, and hold it low until two clocks before the release
+      // The synchronizer then releases at the edge after the last reset clock, like clk_rst, and is
+      // seen to withdraw m_axis_tvalid at once. After a reset of one clock it releases a clock late.
+      if (value[0][0] && !reset_before) begin
+        rst_n = 1'b0;
+        #0.5;
+      end
+      rst_n = !value[0][0] || release_due;
+      reset_before = value[0][0];
 
       // Drive the inputs of this clock
       clk_rst = value[0][0];
@@ -134,6 +171,8 @@ module result_out_tb;
       // Record the port of this clock
       if (clk_rst && m_axis_tvalid)
         $error("result_out_tb: beat presented in reset at clock %0d", cycle);
+      if (m_axis_tlast && !m_axis_tvalid)
+        $error("result_out_tb: last flag without a beat at clock %0d", cycle);
       if (!clk_rst && $isunknown({m_axis_tvalid, record_dropped_set, drop_count_inc}))
         $error("result_out_tb: unknown control output at clock %0d", cycle);
       if (record_dropped_set != drop_count_inc)
@@ -145,6 +184,7 @@ module result_out_tb;
       cycle++;
     end
 
+    $fclose(stimulus);
     $fclose(trace);
     $display("result_out_tb: %0d clocks applied", cycle);
     $finish;

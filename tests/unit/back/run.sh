@@ -52,7 +52,12 @@ run() {
 
 build stats "$rtl/pca_stats.sv" "$rtl/pca_stats_lane.sv" "$rtl/pca_sram_bank.sv" \
   "$repo/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"
-build result_out "$rtl/pca_result_out.sv"
+# Drive rst_n where the output unit synchronizes its own copy of the reset (release 2.0)
+release_copy=""
+if grep -Eq "input +logic +rst_n" "$rtl/pca_result_out.sv"; then
+  release_copy="-DRELEASE_COPY"
+fi
+build result_out $release_copy "$rtl/pca_result_out.sv"
 build regs "$rtl/pca_regs.sv"
 
 run stats random "$seed"
@@ -61,6 +66,9 @@ run stats long "$seed"
 run result_out stall "$seed"
 run result_out stall $((seed + 1))
 run result_out fill "$seed"
+run result_out host_stall "$seed"
+run result_out stride16 "$seed"
+run result_out stride16 $((seed + 1))
 run regs random "$seed"
 
 if [ "$failed" -ne 0 ]; then
