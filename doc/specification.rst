@@ -171,6 +171,26 @@ between +2,048 and -2,048 and reports about 180 degrees rms at position 0, howev
 Each window costs each statistics bank two reads and two writes on port 0 within the 16 clocks that the window occupies. Ring reads
 use the clocks left over. Port 1 of the statistics banks is deselected.
 
+Output
+~~~~~~
+
+Records leave through a FIFO of 32 beats and an output register that drives the ``m_axis_*`` ports. A window record is offered in
+the clock of its fit result and a pulse record in the clock after its end event. The FIFO admits a record when it holds at most 32
+minus the record's beats at the start of that clock, and otherwise drops it whole. The beat in the output register is not counted.
+With an empty FIFO and a free output register, the first beat of an admitted record is presented two clocks after the clock in which
+it was offered.
+
+In release 2.0 the FIFO's read side is registered. The head register holds a copy of the oldest row, and that row stays written and
+counted until its beat moves to the output register, so every admission and every drop is exactly that of release 1.1 and the port
+latency is unchanged. Beside the valid and last flags, ``m_axis_tready`` sets only a move register and the enables of two clock
+gates. The count, the next row to read and the beat's place in its record take the move at the start of the next clock, ahead of
+admission.
+``m_axis_tdata`` comes straight from the output register. ``m_axis_tvalid`` and ``m_axis_tlast`` each pass one AND gate with the
+release stage of a two-flop reset synchronizer of the output unit's own, which is cleared as soon as ``rst_n`` falls, so
+``m_axis_tvalid`` still falls at once. Where ``rst_n`` rises near a clock edge, this synchronizer and the domain's can release a
+clock apart. The port does not show it, because the valid flag is held low until the domain's release and stays low for two clocks
+after it. The unit's synchronizer is not bypassed in test mode.
+
 Pipeline
 --------
 
