@@ -158,7 +158,6 @@ module pca_window_bank #(
   // Register the controls and the product
   logic                 finish_1;
   logic [ACC_COUNT-1:0] enable_1;
-  logic [ACC_COUNT-1:0] load_1;
   logic [ACC_COUNT-1:0] finish_select_1;
   logic [6:0]           position_1;
 
@@ -173,7 +172,6 @@ module pca_window_bank #(
   end
 
   always_ff @(posedge clk) begin
-    load_1 <= load;
     finish_select_1 <= finish_select;
     position_1 <= finish_count[6:0];
   end
@@ -198,18 +196,30 @@ module pca_window_bank #(
     sample_er <= prod_er;
   end
 
-  // Accumulate the windows
-  logic signed [36:0] sum_re [ACC_COUNT];
-  logic signed [36:0] sum_im [ACC_COUNT];
-  logic [32:0]        sum_es [ACC_COUNT];
-  logic [40:0]        sum_er [ACC_COUNT];
+  // Accumulate the windows in split sums, each restarted by its own registered copies of load
+  localparam int RE_LOW = 18;
+  localparam int ES_LOW = 17;
+  localparam int ER_LOW = 21;
+
+  logic signed [36:0]   sum_re [ACC_COUNT];
+  logic signed [36:0]   sum_im [ACC_COUNT];
+  logic [32:0]          sum_es [ACC_COUNT];
+  logic [40:0]          sum_er [ACC_COUNT];
+  logic [ACC_COUNT-1:0] carry_re;
+  logic [ACC_COUNT-1:0] carry_im;
+  logic [ACC_COUNT-1:0] carry_es;
+  logic [ACC_COUNT-1:0] carry_er;
 
   for (genvar a = 0; a < ACC_COUNT; a++) begin : g_acc
-    pca_window_accumulator u_acc (
+    pca_window_accumulator #(
+      .RE_LOW (RE_LOW),
+      .ES_LOW (ES_LOW),
+      .ER_LOW (ER_LOW)
+    ) u_acc (
       .clk       (clk),
       .scan_en   (scan_en),
       .enable    (enable_1[a]),
-      .load      (load_1[a]),
+      .restart   (load[a]),
       .sample_re (sample_re),
       .sample_im (sample_im),
       .sample_es (sample_es),
@@ -217,13 +227,20 @@ module pca_window_bank #(
       .sum_re    (sum_re[a]),
       .sum_im    (sum_im[a]),
       .sum_es    (sum_es[a]),
-      .sum_er    (sum_er[a])
+      .sum_er    (sum_er[a]),
+      .carry_re  (carry_re[a]),
+      .carry_im  (carry_im[a]),
+      .carry_es  (carry_es[a]),
+      .carry_er  (carry_er[a])
     );
   end
 
-  // Follow the finished window to its accumulator
+  // Follow the finished window to its accumulator, with a select for each sum
   logic                 finish_2;
-  logic [ACC_COUNT-1:0] finish_select_2;
+  logic [ACC_COUNT-1:0] select_re_2;
+  logic [ACC_COUNT-1:0] select_im_2;
+  logic [ACC_COUNT-1:0] select_es_2;
+  logic [ACC_COUNT-1:0] select_er_2;
   logic [6:0]           position_2;
 
   always_ff @(posedge clk) begin
@@ -235,28 +252,54 @@ module pca_window_bank #(
   end
 
   always_ff @(posedge clk) begin
-    finish_select_2 <= finish_select_1;
+    select_re_2 <= finish_select_1;
+    select_im_2 <= finish_select_1;
+    select_es_2 <= finish_select_1;
+    select_er_2 <= finish_select_1;
     position_2 <= position_1;
   end
 
-  // Select the finished sums
+  // Select the finished sums with their pending carries
   logic signed [36:0] select_re;
   logic signed [36:0] select_im;
   logic [32:0]        select_es;
   logic [40:0]        select_er;
+  logic               select_carry_re;
+  logic               select_carry_im;
+  logic               select_carry_es;
+  logic               select_carry_er;
 
   always_comb begin
     select_re = '0;
     select_im = '0;
     select_es = '0;
     select_er = '0;
+    select_carry_re = 1'b0;
+    select_carry_im = 1'b0;
+    select_carry_es = 1'b0;
+    select_carry_er = 1'b0;
     for (int a = 0; a < ACC_COUNT; a++) begin
-      select_re = select_re | (sum_re[a] & {37{finish_select_2[a]}});
-      select_im = select_im | (sum_im[a] & {37{finish_select_2[a]}});
-      select_es = select_es | (sum_es[a] & {33{finish_select_2[a]}});
-      select_er = select_er | (sum_er[a] & {41{finish_select_2[a]}});
+      select_re = select_re | (sum_re[a] & {37{select_re_2[a]}});
+      select_im = select_im | (sum_im[a] & {37{select_im_2[a]}});
+      select_es = select_es | (sum_es[a] & {33{select_es_2[a]}});
+      select_er = select_er | (sum_er[a] & {41{select_er_2[a]}});
+      select_carry_re = select_carry_re | (carry_re[a] & select_re_2[a]);
+      select_carry_im = select_carry_im | (carry_im[a] & select_im_2[a]);
+      select_carry_es = select_carry_es | (carry_es[a] & select_es_2[a]);
+      select_carry_er = select_carry_er | (carry_er[a] & select_er_2[a]);
     end
   end
+
+  // Fold the carry of the last sample into the high half
+  logic signed [36:0] total_re;
+  logic signed [36:0] total_im;
+  logic [32:0]        total_es;
+  logic [40:0]        total_er;
+
+  assign total_re = {select_re[36:RE_LOW] + (37-RE_LOW)'(select_carry_re), select_re[RE_LOW-1:0]};
+  assign total_im = {select_im[36:RE_LOW] + (37-RE_LOW)'(select_carry_im), select_im[RE_LOW-1:0]};
+  assign total_es = {select_es[32:ES_LOW] + (33-ES_LOW)'(select_carry_es), select_es[ES_LOW-1:0]};
+  assign total_er = {select_er[40:ER_LOW] + (41-ER_LOW)'(select_carry_er), select_er[ER_LOW-1:0]};
 
   // Register the window result
   logic result_clk;
@@ -278,10 +321,10 @@ module pca_window_bank #(
 
   always_ff @(posedge result_clk) begin
     win_position <= position_2;
-    win_re <= select_re;
-    win_im <= select_im;
-    win_es <= select_es;
-    win_er <= select_er;
+    win_re <= total_re;
+    win_im <= total_im;
+    win_es <= total_es;
+    win_er <= total_er;
   end
 
   // Delay the events alike
