@@ -14,6 +14,10 @@ from pca_model.window_bank import windows  # noqa: E402
 CORR_LAT = 2
 BANK_LAT = 3
 
+# Low half widths of release 2.0's split accumulators, from the specification
+LOW_WIDTHS = {"re": 18, "im": 18, "es": 17, "er": 21}
+DIRECTED_WINDOWS = 24
+
 
 def pack(fields):
     """Pack (value, width) pairs, first pair in the low bits."""
@@ -50,11 +54,42 @@ def sample_values(style, rng):
             rng.randint(-32768, 32767), rng.randint(-32768, 32767))
 
 
+def directed_plans(acc_count):
+    """Pulses whose windows each restart their accumulator in the clock after they end."""
+    plans = []
+    for stride in (16, 32):
+        length = acc_count * stride
+        if length <= 256:
+            plans.append(dict(length=length, stride=stride, samples=length + (DIRECTED_WINDOWS - 1) * stride,
+                              style="carry", gaps=False, ending="last", idle=4))
+    return plans
+
+
+def carries(prior, value):
+    """Tell whether adding value to the prior sums carries out of every low half."""
+    for key, width in LOW_WIDTHS.items():
+        mask = (1 << width) - 1
+        if (prior[key] & mask) + (value[key] & mask) <= mask:
+            return False
+    return True
+
+
+def carry_sample(products, length, stride, index, rng):
+    """Draw a sample that ends its window with a carry pending in every sum."""
+    first = index - length + 1
+    prior = {key: sum(sample[key] for sample in products[first:index]) for key in LOW_WIDTHS}
+    for _ in range(100000):
+        values = sample_values("random", rng)
+        if carries(prior, product(*values)):
+            return values
+    raise RuntimeError(f"make_stimulus: no sample ends the window at index {index} with every carry pending")
+
+
 def plan_pulses(count, acc_count, rng):
     """Choose shape, size, gaps, values and ending of each pulse."""
     corners = corner_pairs(acc_count)
     pairs = legal_pairs(acc_count)
-    plans = []
+    plans = directed_plans(acc_count)
     for number in range(count):
         length, stride = corners[number % len(corners)] if number < 2 * len(corners) else rng.choice(pairs)
         kind = rng.random()
@@ -87,6 +122,7 @@ def build(count, acc_count, seed):
     cycles = [dict() for _ in range(8)]
     pending_end = None
     expected_windows = []
+    directed = 0
 
     for number, plan in enumerate(plans):
         pulse = number & 0xFF
@@ -106,7 +142,14 @@ def build(count, acc_count, seed):
             if plan["gaps"] and index > 0 and rng.random() < 0.15:
                 cycles.append(beat)
                 continue
-            si, sq, ri, rq = sample_values(plan["style"], rng)
+            # End each directed window with a carry pending in every low half
+            ends_window = (index >= plan["length"] - 1 and (index - plan["length"] + 1) % plan["stride"] == 0
+                           and (index - plan["length"] + 1) // plan["stride"] < 128)
+            if plan["style"] == "carry" and ends_window:
+                si, sq, ri, rq = carry_sample(products, plan["length"], plan["stride"], index, rng)
+                directed += 1
+            else:
+                si, sq, ri, rq = sample_values("random" if plan["style"] == "carry" else plan["style"], rng)
             beat.update(valid=1, index=index, i=si, q=sq, ri=ri, rq=rq,
                         first=int(index == 0), last=0)
             if index == 0:
@@ -144,7 +187,7 @@ def build(count, acc_count, seed):
 
     for _ in range(40):
         cycles.append(dict())
-    return cycles, expected_windows
+    return cycles, expected_windows, directed
 
 
 def stimulus_word(beat):
@@ -200,7 +243,7 @@ def main():
     parser.add_argument("--out", type=pathlib.Path, required=True)
     args = parser.parse_args()
 
-    cycles, expected_windows = build(args.pulses, args.acc_count, args.seed)
+    cycles, expected_windows, directed = build(args.pulses, args.acc_count, args.seed)
     args.out.mkdir(parents=True, exist_ok=True)
 
     # Write the stimulus and the expected correlator beats
@@ -221,6 +264,9 @@ def main():
     write_memory(args.out / "windows.hex", results, 66)
     print(f"make_stimulus: {len(cycles)} clocks, {len(products)} product beats, "
           f"{len(expected_windows)} windows, ACC_COUNT {args.acc_count}, seed {args.seed}")
+    print(f"make_stimulus: {directed} directed windows end with a carry pending in every low half "
+          f"({', '.join(f'{key} {width} bits' for key, width in LOW_WIDTHS.items())}), "
+          f"and all but the last of each pulse restart their accumulator in the next clock")
 
 
 if __name__ == "__main__":
