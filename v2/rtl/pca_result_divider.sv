@@ -2,6 +2,7 @@
 
 module pca_result_divider (
   input  logic        clk,
+  input  logic        load_parts,
   input  logic        load_fraction,
   input  logic        load_divisor,
   input  logic        load_triple,
@@ -12,17 +13,23 @@ module pca_result_divider (
   output logic [13:0] quotient
 );
 
-  // Scale the energy by the CORDIC gain, 1 + 2690 / 2**14, over two clocks
+  // Scale the energy by the CORDIC gain, 1 + 2694 / 2**14, over three clocks.
+  // 2694 is 21 x 2**7 + 6, and each part is summed in its own clock.
+  logic [20:0] part_high;
+  logic [18:0] part_low;
   logic [27:0] product;
   logic [13:0] fraction;
   logic [16:0] divisor;
   logic [18:0] triple;
 
-  assign product = ({12'd0, er_mantissa} << 11)
-                 + ({12'd0, er_mantissa} << 9)
-                 + ({12'd0, er_mantissa} << 7)
-                 + ({12'd0, er_mantissa} << 3)
-                 - ({12'd0, er_mantissa} << 1);
+  always_ff @(posedge clk) begin
+    if (load_parts) begin
+      part_high <= ({5'd0, er_mantissa} << 4) + ({5'd0, er_mantissa} << 2) + {5'd0, er_mantissa};
+      part_low <= ({3'd0, er_mantissa} << 2) + ({3'd0, er_mantissa} << 1);
+    end
+  end
+
+  assign product = ({7'd0, part_high} << 7) + {9'd0, part_low};
 
   always_ff @(posedge clk) begin
     if (load_fraction) begin

@@ -90,21 +90,54 @@ module pca_window_result (
     end
   end
 
-  // Normalize the energy
-  logic [5:0]  er_zeros_next;
-  logic [15:0] er_top;
-  logic [5:0]  er_zeros;
-  logic [15:0] er_mantissa;
-  logic        er_zero;
-
-  assign er_zeros_next = leading_zeros_41(win_er);
-  assign er_top = 16'((win_er << er_zeros_next) >> 25);
+  // Count the leading zeros of the energy
+  logic [5:0] er_zeros;
+  logic       er_zero;
 
   always_ff @(posedge clk) begin
     if (win_valid) begin
-      er_zeros <= er_zeros_next;
-      er_mantissa <= er_top;
+      er_zeros <= leading_zeros_41(win_er);
       er_zero <= ~|win_er;
+    end
+  end
+
+  // Count the leading zeros of the vector from the ones' complements. The
+  // magnitude is the complement plus the sign, so it can have one zero fewer.
+  logic [36:0] complement_re;
+  logic [36:0] complement_im;
+  logic [5:0]  zeros_estimate;
+
+  assign complement_re = win_re ^ {37{win_re[36]}};
+  assign complement_im = win_im ^ {37{win_im[36]}};
+
+  always_ff @(posedge clk) begin
+    if (win_valid) begin
+      zeros_estimate <= leading_zeros_37(complement_re | complement_im);
+    end
+  end
+
+  // Compare the magnitudes from the complements. With the signs added back,
+  // |im| > |re| needs a difference of the complements above 0, of at least 0
+  // where only im is negative, and above 1 where only re is negative.
+  logic [37:0] complement_difference;
+  logic        difference_positive;
+  logic        swap_next;
+  logic        swap;
+
+  assign complement_difference = {1'b0, complement_im} - {1'b0, complement_re};
+  assign difference_positive = ~complement_difference[37] & |complement_difference[36:0];
+
+  always_comb begin
+    case ({win_im[36], win_re[36]})
+      2'b10:   swap_next = ~complement_difference[37];
+      2'b01:   swap_next = ~complement_difference[37] & |complement_difference[36:1];
+      default: swap_next = difference_positive;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (win_valid) begin
+      swap <= swap_next;
     end
   end
 
@@ -144,20 +177,37 @@ module pca_window_result (
   assign res_es = stored_es[read_entry];
   assign res_er = stored_er[read_entry];
 
-  // Normalize the vector and fold it into the first octant
-  logic [36:0] magnitude_any;
-  logic [5:0]  vector_zeros_next;
+  // Normalize the energy one clock after its count. The entry just written
+  // serves as the energy's register, since the next window writes the other
+  // entry first.
+  logic [40:0] held_er;
+  logic [15:0] er_mantissa;
+
+  assign held_er = stored_er[~write_entry];
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[1]) begin
+      er_mantissa <= 16'((held_er << er_zeros) >> 25);
+    end
+  end
+
+  // Normalize the vector by the estimate, and by one place less where the top bit overflows
+  logic [18:0] wide_re;
+  logic [18:0] wide_im;
+  logic        overflow;
   logic [17:0] top_re;
   logic [17:0] top_im;
-  logic        swap;
+
+  assign wide_re = 19'(({1'b0, magnitude_re} << zeros_estimate) >> 19);
+  assign wide_im = 19'(({1'b0, magnitude_im} << zeros_estimate) >> 19);
+  assign overflow = wide_re[18] | wide_im[18];
+  assign top_re = overflow ? wide_re[18:1] : wide_re[17:0];
+  assign top_im = overflow ? wide_im[18:1] : wide_im[17:0];
+
+  // Fold the vector into the first octant
   logic [17:0] load_x;
   logic [17:0] load_y;
 
-  assign magnitude_any = magnitude_re | magnitude_im;
-  assign vector_zeros_next = leading_zeros_37(magnitude_any);
-  assign top_re = 18'((magnitude_re << vector_zeros_next) >> 19);
-  assign top_im = 18'((magnitude_im << vector_zeros_next) >> 19);
-  assign swap = magnitude_im > magnitude_re;
   assign load_x = swap ? top_im : top_re;
   assign load_y = swap ? top_re : top_im;
 
@@ -172,13 +222,13 @@ module pca_window_result (
 
   // Hold what the output needs of the vector. The next window can load these
   // at edge 18, the same edge that reads zero_vector for the result.
-  logic [5:0] vector_zeros;
-  logic       zero_vector;
+  logic vector_overflow;
+  logic zero_vector;
 
   always_ff @(posedge clk) begin
     if (stage_valid[1]) begin
-      vector_zeros <= vector_zeros_next;
-      zero_vector <= ~|magnitude_any;
+      vector_overflow <= overflow;
+      zero_vector <= ~|{magnitude_re, magnitude_im};
     end
   end
 
@@ -210,9 +260,10 @@ module pca_window_result (
 
   pca_result_divider u_divider (
     .clk           (clk),
-    .load_fraction (stage_valid[1]),
-    .load_divisor  (stage_valid[2]),
-    .load_triple   (stage_valid[3]),
+    .load_parts    (stage_valid[2]),
+    .load_fraction (stage_valid[3]),
+    .load_divisor  (stage_valid[4]),
+    .load_triple   (stage_valid[5]),
     .er_mantissa   (er_mantissa),
     .load_dividend (stage_valid[9]),
     .step          (divider_step),
@@ -220,14 +271,15 @@ module pca_window_result (
     .quotient      (quotient)
   );
 
-  // Find the amplitude shift, 1 + zeros(P) - zeros(Er)
+  // Find the amplitude shift, 1 + zeros(P) - zeros(Er), with zeros(P) the estimate less the overflow
   logic signed [7:0] shift_exact;
   logic              force_zero;
   logic              amplitude_clear;
   logic              amplitude_saturate;
   logic [3:0]        amplitude_shift;
 
-  assign shift_exact = 8'sd1 + $signed({2'b00, vector_zeros}) - $signed({2'b00, er_zeros});
+  assign shift_exact = 8'sd1 + $signed({2'b00, zeros_estimate}) - $signed({7'd0, vector_overflow})
+                     - $signed({2'b00, er_zeros});
   assign force_zero = er_zero | zero_vector;
 
   always_ff @(posedge clk) begin
