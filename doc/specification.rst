@@ -212,6 +212,48 @@ Windows of a pulse finish S >= 16 clocks apart, so the window result unit and th
 two pulses can finish closer only across a pulse boundary, where the last window of one pulse finishes on its last sample and the
 first window of the next pulse finishes at least 31 clocks later.
 
+Window bank and result
+~~~~~~~~~~~~~~~~~~~~~~
+
+The window bank registers the product and its controls at edge 1, adds it into every open accumulator at edge 2 and registers the
+finished window at edge 3. The window result takes 18 clocks from that register to its output. Both latencies are the same in every
+release. In release 2.0 every sum of an accumulator is split into a low and a high half, so that no clock carries a carry across the
+whole sum:
+
+===== ========== ========== ==========
+Sum   Bits       Low half   High half
+===== ========== ========== ==========
+re    37         18         19
+im    37         18         19
+E^s   33         17         16
+E^r   41         21         20
+===== ========== ========== ==========
+
+The low half adds the product's low bits and registers its carry out. The high half adds the product's upper bits and the carry
+registered in the clock before. A sum read at any clock is therefore its two halves plus a pending carry at the bottom of the high
+half. When a window finishes, the bank selects its accumulator and adds that pending carry into the high half before the window
+register. A restart loads the product alone and clears the pending carry, so an accumulator that restarts in the clock after its
+window ends (L = ACC_COUNT x S) takes nothing from the old window. Each half has its own register of the restart, and each sum its
+own copy of the finish select.
+
+The window result runs this schedule in release 2.0, with edges counted from the window register:
+
+======= ======================================================================================================
+Edge    Step
+======= ======================================================================================================
+1       Magnitudes of re and im. Leading zeros of the ones' complements of re and im, which the magnitudes have or
+        exceed by one. Octant fold decided from the complements and the signs. Leading zeros of E^r, energies stored
+2       Vector shifted by the estimated zeros, or by one place less where its top bit overflows, and loaded into the
+        CORDIC. Mantissa of E^r shifted
+3       Amplitude shift. The mantissa times 21 x 2^7 and times 6, the two parts of the gain 2,694 / 2^14
+4, 5, 6 Fraction of the gain, divisor, three times the divisor
+3-17    CORDIC iterations 1 to 15, x after iteration 7 at edge 9
+10-17   Dividend loaded from x, then radix-4 division at 2 quotient bits a clock
+18      Phase and amplitude registered
+======= ======================================================================================================
+
+Releases 1.0 and 1.1 add each sum whole, normalize the vector and E^r in a single clock each and scale the divisor over edges 2 to 4.
+
 Fit schedule
 ~~~~~~~~~~~~
 
