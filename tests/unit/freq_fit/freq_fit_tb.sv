@@ -110,6 +110,47 @@ module freq_fit_tb;
     end
   endtask
 
+  // Watch the state that the next window reads at its first clock
+  // A window may follow at the minimum stride, 16 clocks later, so every update that a window makes to the
+  // prediction or a mantissa must land within clocks 1 to 15 after it. Only a pulse start may change them
+  // at any other time.
+  localparam int READY_LAST = LATENCY - 1;
+
+  logic [31:0]  prediction_seen;
+  logic [47:0]  mantissas_seen;
+  logic         start_seen = 1'b0;
+  int           last_window = -1000;
+  int           prediction_ready = -1;
+  int           mantissas_ready = -1;
+  int           minimum_stride_pairs = 0;
+
+  task automatic note_change(input string name, input int cycle, inout int ready);
+    int clock;
+    clock = cycle - last_window - 1;
+    if (clock < 1 || clock > READY_LAST) begin
+      errors++;
+      if (errors <= 20)
+        $display("freq_fit_tb: cycle %0d %s changed at clock %0d after the window of cycle %0d, outside 1 to %0d",
+                 cycle, name, clock, last_window, READY_LAST);
+    end
+    else if (clock > ready)
+      ready = clock;
+  endtask
+
+  task automatic watch_state(input int cycle);
+    logic [47:0] mantissas;
+    mantissas = {u_fit.moment2_mantissa, u_fit.moment1_mantissa, u_fit.determinant_mantissa};
+    if (cycle > 0 && !start_seen) begin
+      if (u_fit.prediction !== prediction_seen)
+        note_change("prediction", cycle, prediction_ready);
+      if (mantissas !== mantissas_seen)
+        note_change("a mantissa", cycle, mantissas_ready);
+    end
+    prediction_seen = u_fit.prediction;
+    mantissas_seen = mantissas;
+    start_seen = (fit_start === 1'b1);
+  endtask
+
   // Drive at the falling edge and check the registered outputs there
   logic [127:0] word;
   logic [255:0] want;
@@ -133,6 +174,7 @@ module freq_fit_tb;
       end
 
       // Check the outputs of this clock
+      watch_state(cycle);
       if (want[216]) begin
         check("fit_valid", cycle, 32'(fit_valid), 32'(want[0]));
         check("fit_start", cycle, 32'(fit_start), 32'(want[112]));
@@ -187,6 +229,9 @@ module freq_fit_tb;
       else if (res_valid) begin
         pending_cycle.push_back(cycle);
         pending_stride.push_back(int'(word[112:104]));
+        if (cycle - last_window == LATENCY)
+          minimum_stride_pairs++;
+        last_window = cycle;
       end
       done = word[127];
       cycle++;
@@ -202,6 +247,12 @@ module freq_fit_tb;
     if (latency_count[0] == 0 || latency_count[1] == 0) begin
       errors++;
       $display("freq_fit_tb: a stride of 16 or 256 was not measured");
+    end
+    $display("freq_fit_tb: prediction ready at clock %0d, mantissas at clock %0d, used at clock %0d by %0d windows at the minimum stride",
+             prediction_ready, mantissas_ready, LATENCY, minimum_stride_pairs);
+    if (minimum_stride_pairs == 0 || prediction_ready < 0 || mantissas_ready < 0) begin
+      errors++;
+      $display("freq_fit_tb: no window followed another at the minimum stride, or the state never changed");
     end
     if (errors == 0)
       $display("freq_fit_tb: PASS");
