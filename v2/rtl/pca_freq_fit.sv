@@ -80,6 +80,24 @@ module pca_freq_fit (
   // Stage markers, stage[k] is high in the k-th clock after res_valid
   logic [LATENCY-1:1]  stage;
 
+  // Loads and step enables, each decoded from the markers a clock ahead
+  logic                window_load;
+  logic                origin_load;
+  logic                error_sum_load;
+  logic                division_load;
+  logic                phase_gain_load;
+  logic                freq_gain_load;
+  logic                line_load;
+  logic                stride_load;
+  logic                moment_load;
+  logic                output_load;
+  logic                determinant_run;
+  logic                origin_run;
+  logic                division_run;
+  logic                phase_gain_run;
+  logic                freq_gain_run;
+  logic [2:0]          normalize_determinant;
+
   // Unwrap stage
   logic [15:0]         predicted;
   logic [6:0]          amplitude_length;
@@ -99,9 +117,7 @@ module pca_freq_fit (
 
   // Determinant update, one amplitude digit per clock
   logic [11:0]         amplitude_digits;
-  logic [51:0]         moment2_high_shifted;
   logic [59:0]         moment2_shifted;
-  logic                determinant_step;
 
   // Divisor estimate
   logic [49:0]         determinant_aligned;
@@ -109,7 +125,8 @@ module pca_freq_fit (
   logic [17:0]         divisor_window;
 
   // Error products, one byte of the error per clock
-  logic signed [8:0]   error_digit;
+  logic [8:0]          error_digit;
+  logic [15:0]         error_next;
   logic signed [25:0]  moment2_error_digit;
   logic signed [25:0]  moment1_error_digit;
   logic signed [31:0]  moment2_error;
@@ -132,15 +149,11 @@ module pca_freq_fit (
   logic [15:0]         remainder1;
   logic [17:0]         trial2;
   logic [15:0]         remainder2;
-  logic                division_step;
 
   // Gain products, one quotient digit per clock
   logic [1:0]          quotient_digit;
-  logic                gain_step;
   logic signed [47:0]  phase_product;
   logic signed [47:0]  freq_product;
-  logic signed [47:0]  phase_product_base;
-  logic signed [47:0]  freq_product_base;
   logic signed [9:0]   shift0_full;
   logic signed [9:0]   shift1_full;
   logic [5:0]          shift0;
@@ -150,13 +163,9 @@ module pca_freq_fit (
 
   // Shift of origin, one stride digit per clock
   logic [17:0]         stride_digits;
-  logic [17:2]         square_digits;
-  logic [1:0]          square_digit;
-  logic                origin_step;
+  logic [17:0]         square_digits;
   logic [27:0]         moment1_step;
   logic [41:0]         moment2_step;
-  logic [27:0]         moment1_step_base;
-  logic [41:0]         moment2_step_base;
   logic [31:0]         stride_freq;
 
   // Shared normalizer
@@ -181,8 +190,50 @@ module pca_freq_fit (
       stage <= {stage[LATENCY-2:1], res_valid};
   end
 
+  // Decode the loads and step enables a clock ahead
+  // Each datapath gets its own register, so that no marker fans out into wide selects.
+  always_ff @(posedge clk) begin
+    if (clk_rst) begin
+      window_load <= 1'b0;
+      origin_load <= 1'b0;
+      error_sum_load <= 1'b0;
+      division_load <= 1'b0;
+      phase_gain_load <= 1'b0;
+      freq_gain_load <= 1'b0;
+      line_load <= 1'b0;
+      stride_load <= 1'b0;
+      moment_load <= 1'b0;
+      output_load <= 1'b0;
+      determinant_run <= 1'b0;
+      origin_run <= 1'b0;
+      division_run <= 1'b0;
+      phase_gain_run <= 1'b0;
+      freq_gain_run <= 1'b0;
+      normalize_determinant <= 3'd0;
+    end
+    else begin
+      window_load <= res_valid;
+      origin_load <= res_valid;
+      error_sum_load <= stage[1];
+      division_load <= stage[1];
+      phase_gain_load <= stage[1];
+      freq_gain_load <= stage[1];
+      line_load <= stage[10];
+      stride_load <= stage[11];
+      moment_load <= stage[12];
+      output_load <= stage[LATENCY-2];
+      determinant_run <= res_valid | (|stage[5:1]);
+      origin_run <= |stage[9:1];
+      division_run <= |stage[8:2];
+      phase_gain_run <= |stage[9:2];
+      freq_gain_run <= |stage[9:2];
+      normalize_determinant <= {3{stage[6]}};
+    end
+  end
+
   // Unwrap against the prediction
   assign predicted = prediction[31:16] + {15'd0, prediction[15]};
+  assign error_next = res_phase - predicted;
 
   // Bound the new determinant by bit lengths
   assign amplitude_length = bit_length({54'd0, res_amplitude});
@@ -200,7 +251,7 @@ module pca_freq_fit (
       held_position <= res_position;
       held_phase <= res_phase;
       held_amplitude <= res_amplitude;
-      error <= res_phase - predicted;
+      error <= error_next;
       top_held <= top;
       determinant_offset <= top - 7'(determinant_shift);
       moment2_offset <= top - 7'(moment2_shift);
@@ -209,46 +260,41 @@ module pca_freq_fit (
       dividend <= res_amplitude << (7'd12 - amplitude_length);
       amplitude_zero <= (res_amplitude == 12'd0);
       amplitude_digits <= res_amplitude;
-      moment2_high_shifted <= 52'(moment2_high);
+      moment2_shifted <= 60'(moment2);
     end
-    else if (determinant_step) begin
+    else if (determinant_run) begin
       amplitude_digits <= amplitude_digits >> 2;
-      moment2_high_shifted <= moment2_high_shifted << 2;
+      moment2_shifted <= moment2_shifted << 2;
     end
   end
-
-  // Rebuild the second moment at the place of the step
-  // The 1 in its low byte moves two places a step and stands where the stage marker of the step says.
-  // Results come at least 16 clocks apart, so one marker at most is high.
-  assign moment2_shifted = {moment2_high_shifted, 8'd0}
-                           | 60'({stage[6], 1'b0, stage[5], 1'b0, stage[4], 1'b0, stage[3], 1'b0, stage[2], 1'b0, stage[1]});
 
   // Estimate the new determinant from the mantissas
   assign determinant_aligned = {determinant_mantissa, 17'd0, 17'd0} >> determinant_offset;
   assign weighted_aligned = {weighted_mantissa, 17'd0} >> moment2_offset;
 
   always_ff @(posedge clk) begin
-    if (stage[1])
+    if (window_load)
       divisor_window <= determinant_aligned[34:17] + weighted_aligned[17:0];
   end
 
   // Multiply the error by the moment mantissas, high byte first
-  always_comb begin
-    if (stage[1])
-      error_digit = signed'({error[15], error[15:8]});
-    else
-      error_digit = signed'({1'b0, error[7:0]});
+  // The digit is a register, loaded with the high byte with the error and with the low byte a clock later.
+  always_ff @(posedge clk) begin
+    if (res_valid)
+      error_digit <= {error_next[15], error_next[15:8]};
+    else if (window_load)
+      error_digit <= {1'b0, error[7:0]};
   end
 
-  assign moment2_error_digit = error_digit * signed'({1'b0, moment2_mantissa});
-  assign moment1_error_digit = error_digit * signed'({1'b0, moment1_mantissa});
+  assign moment2_error_digit = signed'(error_digit) * signed'({1'b0, moment2_mantissa});
+  assign moment1_error_digit = signed'(error_digit) * signed'({1'b0, moment1_mantissa});
 
   always_ff @(posedge clk) begin
-    if (stage[1]) begin
+    if (window_load) begin
       moment2_error <= 32'(moment2_error_digit);
       moment1_error <= 32'(moment1_error_digit);
     end
-    else if (stage[2]) begin
+    else if (error_sum_load) begin
       moment2_error <= (moment2_error <<< 8) + 32'(moment2_error_digit);
       moment1_error <= (moment1_error <<< 8) + 32'(moment1_error_digit);
     end
@@ -286,17 +332,15 @@ module pca_freq_fit (
   assign remainder1 = trial1[17] ? {remainder[14:0], 1'b0} : trial1[15:0];
   assign trial2 = {1'b0, remainder1, 1'b0} - {2'd0, divisor};
   assign remainder2 = trial2[17] ? {remainder1[14:0], 1'b0} : trial2[15:0];
-  assign division_step = |stage[9:3];
-
   always_ff @(posedge clk) begin
-    if (stage[2]) begin
+    if (division_load) begin
       divisor <= divisor_first;
       half <= half_next;
       divisor_exponent <= 8'(top_held) - 8'sd17 + 8'(divisor_shift);
       quotient <= {1'b1, ~trial_start[17]};
       remainder <= trial_start[17] ? {remainder_start[14:0], 1'b0} : trial_start[15:0];
     end
-    else if (division_step) begin
+    else if (division_run) begin
       quotient <= {~trial1[17], ~trial2[17]};
       remainder <= remainder2;
     end
@@ -325,29 +369,25 @@ module pca_freq_fit (
   end
 
   // Multiply the weighted errors by the quotient, one digit behind the division
-  assign gain_step = |stage[10:3];
+  // Both products are cleared a clock before their first digit, so that no select stands before the adders.
   assign quotient_digit = amplitude_zero ? 2'd0 : quotient;
 
-  always_comb begin
-    if (stage[3]) begin
-      phase_product_base = 48'sd0;
-      freq_product_base = 48'sd0;
-    end
-    else begin
-      phase_product_base = phase_product <<< 2;
-      freq_product_base = freq_product <<< 2;
-    end
+  always_ff @(posedge clk) begin
+    if (phase_gain_load)
+      phase_product <= 48'sd0;
+    else if (phase_gain_run)
+      phase_product <= (phase_product <<< 2)
+                       + (quotient_digit[1] ? 48'(moment2_error) <<< 1 : 48'sd0)
+                       + (quotient_digit[0] ? 48'(moment2_error) : 48'sd0);
   end
 
   always_ff @(posedge clk) begin
-    if (gain_step) begin
-      phase_product <= phase_product_base
-                       + (quotient_digit[1] ? 48'(moment2_error) <<< 1 : 48'sd0)
-                       + (quotient_digit[0] ? 48'(moment2_error) : 48'sd0);
-      freq_product <= freq_product_base
+    if (freq_gain_load)
+      freq_product <= 48'sd0;
+    else if (freq_gain_run)
+      freq_product <= (freq_product <<< 2)
                       + (quotient_digit[1] ? 48'(moment1_error) <<< 1 : 48'sd0)
                       + (quotient_digit[0] ? 48'(moment1_error) : 48'sd0);
-    end
   end
 
   // Scale the steps by the gain shifts
@@ -360,14 +400,13 @@ module pca_freq_fit (
       phase <= 32'd0;
       freq <= 32'd0;
     end
-    else if (stage[11]) begin
+    else if (line_load) begin
       phase <= prediction + phase_step[31:0];
       freq <= freq + freq_step[31:0];
     end
   end
 
   // Add the weighted second moment to the determinant, one digit per clock
-  assign determinant_step = |stage[6:1];
 
   always_ff @(posedge clk) begin
     if (fit_start) begin
@@ -375,10 +414,10 @@ module pca_freq_fit (
       determinant <= 66'd0;
     end
     else begin
-      if (stage[1])
+      if (origin_load)
         weight <= weight + 19'(held_amplitude);
 
-      if (determinant_step)
+      if (determinant_run)
         determinant <= determinant
                        + (amplitude_digits[0] ? 66'(moment2_shifted) : 66'd0)
                        + (amplitude_digits[1] ? 66'(moment2_shifted) << 1 : 66'd0);
@@ -386,45 +425,31 @@ module pca_freq_fit (
   end
 
   // Multiply by the stride digits, high digit first
-  assign origin_step = |stage[10:2];
-
-  always_comb begin
-    if (stage[2]) begin
-      moment1_step_base = 28'd0;
-      moment2_step_base = 42'd0;
-    end
-    else begin
-      moment1_step_base = moment1_step << 2;
-      moment2_step_base = moment2_step << 2;
-    end
-  end
-
-  // Take the last digit of the square from the stride
-  // Bits 16 to 2 of the square are stored. Its bit 1 is always 0 and its bit 0 is bit 0 of the stride, which
-  // the stride digits hold in the last step.
-  assign square_digit = {square_digits[17], square_digits[16] | (stage[10] & stride_digits[16])};
-
+  // Bits 16 to 2 of the square are stored. Its bit 1 is always 0 and its bit 0 is bit 0 of the stride,
+  // so both are loaded below the stored bits and come up as the last digit.
   always_ff @(posedge clk) begin
-    if (stage[1]) begin
+    if (origin_load) begin
       stride_digits <= {9'd0, stride};
-      square_digits <= {1'b0, stride_sq};
+      square_digits <= {1'b0, stride_sq, 1'b0, stride[0]};
+      moment1_step <= 28'd0;
+      moment2_step <= 42'd0;
     end
-    else if (origin_step) begin
+    else if (origin_run) begin
       stride_digits <= stride_digits << 2;
       square_digits <= square_digits << 2;
-      moment1_step <= moment1_step_base
+      moment1_step <= (moment1_step << 2)
                       + (stride_digits[17] ? 28'(weight) << 1 : 28'd0)
                       + (stride_digits[16] ? 28'(weight) : 28'd0);
-      moment2_step <= moment2_step_base
-                      + (square_digit[1] ? 42'(weight) << 1 : 42'd0)
-                      + (square_digit[0] ? 42'(weight) : 42'd0)
+      moment2_step <= (moment2_step << 2)
+                      + (square_digits[17] ? 42'(weight) << 1 : 42'd0)
+                      + (square_digits[16] ? 42'(weight) : 42'd0)
                       + (stride_digits[17] ? 42'(moment1) << 2 : 42'd0)
                       + (stride_digits[16] ? 42'(moment1) << 1 : 42'd0);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage[12])
+    if (stride_load)
       stride_freq <= freq * 32'(stride);
   end
 
@@ -437,7 +462,7 @@ module pca_freq_fit (
       stride <= next_stride;
       stride_sq <= next_stride_sq;
     end
-    else if (stage[13]) begin
+    else if (moment_load) begin
       prediction <= phase + stride_freq;
       moment1 <= moment1 + 31'(moment1_step);
       moment2_high <= moment2_high + moment2_step;
@@ -457,11 +482,14 @@ module pca_freq_fit (
   end
 
   // Normalize the determinant after its update, the moments after the shift
+  // Each copy of the select drives a third of the bits
   always_comb begin
-    if (stage[7])
-      normalize_value = determinant;
-    else
-      normalize_value = 66'(moment2);
+    for (int i = 0; i < 66; i++) begin
+      if (normalize_determinant[i / 22])
+        normalize_value[i] = determinant[i];
+      else
+        normalize_value[i] = (i < 50) ? moment2[i % 50] : 1'b0;
+    end
   end
 
   assign normalize_length = bit_length(normalize_value);
@@ -546,7 +574,7 @@ module pca_freq_fit (
       fit_phase <= 32'd0;
       fit_freq <= 32'd0;
     end
-    else if (stage[LATENCY-1]) begin
+    else if (output_load) begin
       fit_phase <= phase;
       fit_freq <= freq;
     end
