@@ -59,6 +59,7 @@ module pca_freq_fit (
   logic [65:0]         determinant;
   logic [31:0]         phase;
   logic [31:0]         prediction;
+  logic [15:0]         prediction_rounded;
   logic [31:0]         freq;
   logic [8:0]          stride;
   logic [16:2]         stride_sq;
@@ -87,9 +88,12 @@ module pca_freq_fit (
   logic                division_load;
   logic                phase_gain_load;
   logic                freq_gain_load;
+  logic                step_load;
   logic                line_load;
   logic                stride_load;
   logic                moment_load;
+  logic                prediction_load;
+  logic                round_load;
   logic                output_load;
   logic                determinant_run;
   logic                origin_run;
@@ -99,7 +103,6 @@ module pca_freq_fit (
   logic [2:0]          normalize_determinant;
 
   // Unwrap stage
-  logic [15:0]         predicted;
   logic [6:0]          amplitude_length;
   logic [6:0]          sum_length;
   logic [6:0]          top;
@@ -107,7 +110,7 @@ module pca_freq_fit (
   logic [6:0]          held_position;
   logic [15:0]         held_phase;
   logic [11:0]         held_amplitude;
-  logic [15:0]         error;
+  logic [15:4]         error;
   logic [6:0]          determinant_offset;
   logic [6:0]          moment2_offset;
   logic [27:0]         weighted_mantissa;
@@ -123,32 +126,44 @@ module pca_freq_fit (
   logic [49:0]         determinant_aligned;
   logic [44:0]         weighted_aligned;
   logic [17:0]         divisor_window;
+  logic [1:0]          divisor_top;
 
-  // Error products, one byte of the error per clock
-  logic [8:0]          error_digit;
+  // Error products, both bytes of the error at once, from copies of the error for each moment
   logic [15:0]         error_next;
-  logic signed [25:0]  moment2_error_digit;
-  logic signed [25:0]  moment1_error_digit;
+  logic [15:0]         error_moment2;
+  logic [15:0]         error_moment1;
+  logic signed [25:0]  moment2_error_high;
+  logic signed [25:0]  moment2_error_low;
+  logic signed [25:0]  moment1_error_high;
+  logic signed [25:0]  moment1_error_low;
   logic signed [31:0]  moment2_error;
   logic signed [31:0]  moment1_error;
 
   // Division
   logic [1:0]          divisor_shift;
   logic [15:0]         divisor_first;
-  logic [16:0]         remainder_half;
-  logic [16:0]         remainder_full;
+  logic [17:0]         divisor_first_double;
+  logic [17:0]         divisor_first_triple;
+  logic [19:0]         first_half;
+  logic [19:0]         first_full;
+  logic [19:0]         first_half_trial;
+  logic [19:0]         first_full_trial;
   logic                half_next;
   logic [15:0]         remainder_start;
-  logic [17:0]         trial_start;
+  logic [19:0]         trial_start;
   logic [15:0]         divisor;
+  logic [17:0]         divisor_triple;
   logic [15:0]         remainder;
   logic [1:0]          quotient;
   logic                half;
   logic signed [7:0]   divisor_exponent;
-  logic [17:0]         trial1;
-  logic [15:0]         remainder1;
-  logic [17:0]         trial2;
-  logic [15:0]         remainder2;
+  logic [19:0]         trial_single;
+  logic [19:0]         trial_double;
+  logic [19:0]         trial_triple;
+  logic                quotient_high;
+  logic [19:0]         trial_second;
+  logic                quotient_low;
+  logic [15:0]         remainder_first;
 
   // Gain products, one quotient digit per clock
   logic [1:0]          quotient_digit;
@@ -158,8 +173,10 @@ module pca_freq_fit (
   logic signed [9:0]   shift1_full;
   logic [5:0]          shift0;
   logic [5:0]          shift1;
-  logic signed [48:0]  phase_step;
-  logic signed [47:0]  freq_step;
+  logic signed [48:0]  phase_shifted;
+  logic signed [47:0]  freq_shifted;
+  logic [31:0]         phase_step;
+  logic [31:0]         freq_step;
 
   // Shift of origin, one stride digit per clock
   logic [17:0]         stride_digits;
@@ -200,9 +217,12 @@ module pca_freq_fit (
       division_load <= 1'b0;
       phase_gain_load <= 1'b0;
       freq_gain_load <= 1'b0;
+      step_load <= 1'b0;
       line_load <= 1'b0;
       stride_load <= 1'b0;
       moment_load <= 1'b0;
+      prediction_load <= 1'b0;
+      round_load <= 1'b0;
       output_load <= 1'b0;
       determinant_run <= 1'b0;
       origin_run <= 1'b0;
@@ -218,9 +238,12 @@ module pca_freq_fit (
       division_load <= stage[1];
       phase_gain_load <= stage[1];
       freq_gain_load <= stage[1];
-      line_load <= stage[10];
-      stride_load <= stage[11];
+      step_load <= stage[10];
+      line_load <= stage[11];
+      stride_load <= stage[12];
       moment_load <= stage[12];
+      prediction_load <= stage[13];
+      round_load <= stage[14];
       output_load <= stage[LATENCY-2];
       determinant_run <= res_valid | (|stage[5:1]);
       origin_run <= |stage[9:1];
@@ -231,9 +254,8 @@ module pca_freq_fit (
     end
   end
 
-  // Unwrap against the prediction
-  assign predicted = prediction[31:16] + {15'd0, prediction[15]};
-  assign error_next = res_phase - predicted;
+  // Unwrap against the rounded prediction
+  assign error_next = res_phase - prediction_rounded;
 
   // Bound the new determinant by bit lengths
   assign amplitude_length = bit_length({54'd0, res_amplitude});
@@ -251,7 +273,9 @@ module pca_freq_fit (
       held_position <= res_position;
       held_phase <= res_phase;
       held_amplitude <= res_amplitude;
-      error <= error_next;
+      error <= error_next[15:4];
+      error_moment2 <= error_next;
+      error_moment1 <= error_next;
       top_held <= top;
       determinant_offset <= top - 7'(determinant_shift);
       moment2_offset <= top - 7'(moment2_shift);
@@ -272,77 +296,78 @@ module pca_freq_fit (
   assign determinant_aligned = {determinant_mantissa, 17'd0, 17'd0} >> determinant_offset;
   assign weighted_aligned = {weighted_mantissa, 17'd0} >> moment2_offset;
 
-  always_ff @(posedge clk) begin
-    if (window_load)
-      divisor_window <= determinant_aligned[34:17] + weighted_aligned[17:0];
-  end
-
-  // Multiply the error by the moment mantissas, high byte first
-  // The digit is a register, loaded with the high byte with the error and with the low byte a clock later.
-  always_ff @(posedge clk) begin
-    if (res_valid)
-      error_digit <= {error_next[15], error_next[15:8]};
-    else if (window_load)
-      error_digit <= {1'b0, error[7:0]};
-  end
-
-  assign moment2_error_digit = signed'(error_digit) * signed'({1'b0, moment2_mantissa});
-  assign moment1_error_digit = signed'(error_digit) * signed'({1'b0, moment1_mantissa});
-
+  // Add the aligned parts, and keep a copy of the top two bits
+  // The copy drives only the normalizing select, so the window's own bits are not slowed by its fanout.
   always_ff @(posedge clk) begin
     if (window_load) begin
-      moment2_error <= 32'(moment2_error_digit);
-      moment1_error <= 32'(moment1_error_digit);
+      divisor_window <= determinant_aligned[34:17] + weighted_aligned[17:0];
+      divisor_top <= 2'((determinant_aligned[34:17] + weighted_aligned[17:0]) >> 16);
     end
-    else if (error_sum_load) begin
-      moment2_error <= (moment2_error <<< 8) + 32'(moment2_error_digit);
-      moment1_error <= (moment1_error <<< 8) + 32'(moment1_error_digit);
+  end
+
+  // Multiply both error bytes by the moment mantissas, and add the two products a clock later
+  // Each moment takes its own copy of the error, which keeps the residual's register off these paths.
+  always_ff @(posedge clk) begin
+    if (window_load) begin
+      moment2_error_high <= signed'({error_moment2[15], error_moment2[15:8]}) * signed'({1'b0, moment2_mantissa});
+      moment2_error_low <= signed'({1'b0, error_moment2[7:0]}) * signed'({1'b0, moment2_mantissa});
+      moment1_error_high <= signed'({error_moment1[15], error_moment1[15:8]}) * signed'({1'b0, moment1_mantissa});
+      moment1_error_low <= signed'({1'b0, error_moment1[7:0]}) * signed'({1'b0, moment1_mantissa});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (error_sum_load) begin
+      moment2_error <= (32'(moment2_error_high) <<< 8) + 32'(moment2_error_low);
+      moment1_error <= (32'(moment1_error_high) <<< 8) + 32'(moment1_error_low);
     end
   end
 
   // Normalize the divisor to [2^15, 2^16)
   always_comb begin
-    if (divisor_window[17])
+    if (divisor_top[1])
       divisor_shift = 2'd2;
-    else if (divisor_window[16])
+    else if (divisor_top[0])
       divisor_shift = 2'd1;
     else
       divisor_shift = 2'd0;
   end
 
   assign divisor_first = 16'(divisor_window >> divisor_shift);
+  assign divisor_first_double = {1'b0, divisor_first, 1'b0};
+  assign divisor_first_triple = 18'(divisor_first) + divisor_first_double;
 
-  // Take the first two quotient bits. The top bit is always one because the
-  // dividend is aligned to at least half the divisor.
-  assign remainder_half = {1'b0, dividend, 4'd0} - {1'b0, divisor_first};
-  assign remainder_full = {dividend, 5'd0} - {1'b0, divisor_first};
-  assign half_next = ~remainder_half[16];
+  // Take the first two quotient bits, each trial from the dividend at once
+  // The top bit is always one because the dividend is aligned to at least half the divisor.
+  assign first_half = {4'd0, dividend, 4'd0} - {4'd0, divisor_first};
+  assign first_full = {3'd0, dividend, 5'd0} - {4'd0, divisor_first};
+  assign first_half_trial = {3'd0, dividend, 5'd0} - {4'd0, divisor_first} - {2'd0, divisor_first_double};
+  assign first_full_trial = {2'd0, dividend, 6'd0} - {4'd0, divisor_first} - {2'd0, divisor_first_double};
+  assign half_next = ~first_half[19];
+  assign remainder_start = half_next ? first_half[15:0] : first_full[15:0];
+  assign trial_start = half_next ? first_half_trial : first_full_trial;
 
-  always_comb begin
-    if (half_next)
-      remainder_start = remainder_half[15:0];
-    else
-      remainder_start = remainder_full[15:0];
-  end
+  // Take two quotient bits per clock, all three trials side by side
+  assign trial_single = {3'd0, remainder, 1'b0} - {4'd0, divisor};
+  assign trial_double = {2'd0, remainder, 2'd0} - {4'd0, divisor};
+  assign trial_triple = {2'd0, remainder, 2'd0} - {2'd0, divisor_triple};
+  assign quotient_high = ~trial_single[19];
+  assign trial_second = quotient_high ? trial_triple : trial_double;
+  assign quotient_low = ~trial_second[19];
+  assign remainder_first = quotient_high ? trial_single[15:0] : {remainder[14:0], 1'b0};
 
-  assign trial_start = {1'b0, remainder_start, 1'b0} - {2'd0, divisor_first};
-
-  // Take two quotient bits per clock
-  assign trial1 = {1'b0, remainder, 1'b0} - {2'd0, divisor};
-  assign remainder1 = trial1[17] ? {remainder[14:0], 1'b0} : trial1[15:0];
-  assign trial2 = {1'b0, remainder1, 1'b0} - {2'd0, divisor};
-  assign remainder2 = trial2[17] ? {remainder1[14:0], 1'b0} : trial2[15:0];
   always_ff @(posedge clk) begin
     if (division_load) begin
       divisor <= divisor_first;
+      divisor_triple <= divisor_first_triple;
       half <= half_next;
       divisor_exponent <= 8'(top_held) - 8'sd17 + 8'(divisor_shift);
-      quotient <= {1'b1, ~trial_start[17]};
-      remainder <= trial_start[17] ? {remainder_start[14:0], 1'b0} : trial_start[15:0];
+      quotient <= {1'b1, ~trial_start[19]};
+      remainder <= trial_start[19] ? {remainder_start[14:0], 1'b0} : trial_start[15:0];
     end
     else if (division_run) begin
-      quotient <= {~trial1[17], ~trial2[17]};
-      remainder <= remainder2;
+      quotient <= {quotient_high, quotient_low};
+      remainder <= quotient_low ? trial_second[15:0] : {remainder_first[14:0], 1'b0};
     end
   end
 
@@ -390,9 +415,16 @@ module pca_freq_fit (
                       + (quotient_digit[0] ? 48'(moment1_error) : 48'sd0);
   end
 
-  // Scale the steps by the gain shifts
-  assign phase_step = signed'({phase_product, 1'b0}) >>> shift0;
-  assign freq_step = freq_product >>> shift1;
+  // Scale the steps by the gain shifts, a clock before the line takes them
+  assign phase_shifted = signed'({phase_product, 1'b0}) >>> shift0;
+  assign freq_shifted = freq_product >>> shift1;
+
+  always_ff @(posedge clk) begin
+    if (step_load) begin
+      phase_step <= phase_shifted[31:0];
+      freq_step <= freq_shifted[31:0];
+    end
+  end
 
   // Update the line
   always_ff @(posedge clk) begin
@@ -401,8 +433,8 @@ module pca_freq_fit (
       freq <= 32'd0;
     end
     else if (line_load) begin
-      phase <= prediction + phase_step[31:0];
-      freq <= freq + freq_step[31:0];
+      phase <= prediction + phase_step;
+      freq <= freq + freq_step;
     end
   end
 
@@ -448,22 +480,37 @@ module pca_freq_fit (
     end
   end
 
+  // Advance the phase by the stride
   always_ff @(posedge clk) begin
     if (stride_load)
       stride_freq <= freq * 32'(stride);
   end
 
-  // Move the origin to the next window
+  // Round the prediction a clock after it is made
+  // The next window can come at clock 16, and takes only the rounded top half for its unwrap.
   always_ff @(posedge clk) begin
     if (fit_start) begin
       prediction <= 32'd0;
+      prediction_rounded <= 16'd0;
+    end
+    else begin
+      if (prediction_load)
+        prediction <= phase + stride_freq;
+
+      if (round_load)
+        prediction_rounded <= prediction[31:16] + {15'd0, prediction[15]};
+    end
+  end
+
+  // Move the origin to the next window
+  always_ff @(posedge clk) begin
+    if (fit_start) begin
       moment1 <= 31'd0;
       moment2_high <= 42'd0;
       stride <= next_stride;
       stride_sq <= next_stride_sq;
     end
     else if (moment_load) begin
-      prediction <= phase + stride_freq;
       moment1 <= moment1 + 31'(moment1_step);
       moment2_high <= moment2_high + moment2_step;
     end
