@@ -215,23 +215,35 @@ first window of the next pulse finishes at least 31 clocks later.
 Fit schedule
 ~~~~~~~~~~~~
 
-The fit closes its whole update within the 16 clocks between window results. Clocks count from the window result.
+The fit closes its whole update within the 16 clocks between window results. Clocks count from the window result. Release 2.0
+keeps the latency and the arithmetic of release 1.x, and moves steps into clocks that have room, for the 10 ns clock.
 
-======= ===============================================================================================
-Clock   Step
-======= ===============================================================================================
-0       Unwrap against the prediction, amplitude times the M_2 mantissa
-1       Gain denominator (the new determinant's mantissa), W updated
-2-9     Radix-4 division, 2 quotient bits a clock, 16 bits. The gain products follow one quotient digit
-        behind it (clocks 3 to 10), and the stride products one digit a clock
-10-12   Gain and parameter updates, phase and frequency updated at clock 11, S omega at clock 12
-13-14   Shift of origin, moment mantissas kept for the next window
-15      Output register
-======= ===============================================================================================
+======= ================================================== ==================================================================
+Clock   Release 1.x                                        Release 2.0
+======= ================================================== ==================================================================
+0       Unwrap against the prediction, amplitude times the Unwrap against the rounded prediction, amplitude times the M_2
+        M_2 mantissa                                       mantissa
+1       Gain denominator (the new determinant's mantissa), Gain denominator, both bytes of e times the M_1 and M_2
+        W updated                                          mantissas, W updated
+2-9     Radix-4 division, 2 quotient bits a clock, 16      Radix-4 division with the three trials of a step side by side.
+        bits. The gain products follow one quotient digit  The gain products follow one quotient digit behind it (clocks 3
+        behind it (clocks 3 to 10), and the stride         to 10), and the stride products one digit a clock
+        products one digit a clock
+10-12   Gain and parameter updates, phase and frequency    Gain shifts at clock 11, phase and frequency updated at clock 12
+        updated at clock 11, S omega at clock 12
+13-14   Shift of origin, moment mantissas kept for the     S omega and the moments at clock 13, prediction and moment
+        next window                                        mantissas at clock 14
+15      Output register                                    Rounded prediction, output register
+======= ================================================== ==================================================================
 
 The estimate therefore appears exactly 16 clocks after the window result, and the prediction for the next window is ready when that
 window arrives. S squared is computed when the stride is written and is carried with the pulse. Products that would not close in
 one clock at the slow corner are formed one digit a clock while the division runs.
+
+In release 2.0 every load and step enable of the fit is a register of its own, set one clock ahead from the stage markers, so that
+no marker fans out into wide selects. The prediction is ready at clock 14 (clock 13 in release 1.x) and its rounded top half at
+clock 15, one clock before a window at the minimum stride reads it. The fit's unit testbench checks that the prediction and the
+mantissas change only in clocks 1 to 15 after a window, or at a pulse start.
 
 Clocks, resets and test
 -----------------------
