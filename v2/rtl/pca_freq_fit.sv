@@ -86,6 +86,8 @@ module pca_freq_fit (
   logic                origin_load;
   logic                error_sum_load;
   logic                division_load;
+  logic                shift_load;
+  logic                determinant_load;
   logic                phase_gain_load;
   logic                freq_gain_load;
   logic                step_load;
@@ -94,6 +96,7 @@ module pca_freq_fit (
   logic                moment_load;
   logic                prediction_load;
   logic                round_load;
+  logic                mantissa_load;
   logic                output_load;
   logic                determinant_run;
   logic                origin_run;
@@ -215,6 +218,8 @@ module pca_freq_fit (
       origin_load <= 1'b0;
       error_sum_load <= 1'b0;
       division_load <= 1'b0;
+      shift_load <= 1'b0;
+      determinant_load <= 1'b0;
       phase_gain_load <= 1'b0;
       freq_gain_load <= 1'b0;
       step_load <= 1'b0;
@@ -223,6 +228,7 @@ module pca_freq_fit (
       moment_load <= 1'b0;
       prediction_load <= 1'b0;
       round_load <= 1'b0;
+      mantissa_load <= 1'b0;
       output_load <= 1'b0;
       determinant_run <= 1'b0;
       origin_run <= 1'b0;
@@ -236,6 +242,8 @@ module pca_freq_fit (
       origin_load <= res_valid;
       error_sum_load <= stage[1];
       division_load <= stage[1];
+      shift_load <= stage[2];
+      determinant_load <= stage[6];
       phase_gain_load <= stage[1];
       freq_gain_load <= stage[1];
       step_load <= stage[10];
@@ -244,6 +252,7 @@ module pca_freq_fit (
       moment_load <= stage[12];
       prediction_load <= stage[13];
       round_load <= stage[14];
+      mantissa_load <= stage[13];
       output_load <= stage[LATENCY-2];
       determinant_run <= res_valid | (|stage[5:1]);
       origin_run <= |stage[9:1];
@@ -376,7 +385,7 @@ module pca_freq_fit (
   assign shift1_full = 10'(divisor_exponent) + 10'(amplitude_shift) - 10'sd4 - 10'(half) - 10'(moment1_shift);
 
   always_ff @(posedge clk) begin
-    if (stage[3]) begin
+    if (shift_load) begin
       if (shift0_full < 0)
         shift0 <= 6'd0;
       else if (shift0_full > 10'sd63)
@@ -551,7 +560,7 @@ module pca_freq_fit (
       determinant_shift <= 6'd0;
       determinant_length <= 7'd0;
     end
-    else if (stage[7]) begin
+    else if (determinant_load) begin
       determinant_mantissa <= normalize_mantissa;
       determinant_shift <= normalize_shift;
       determinant_length <= normalize_length;
@@ -566,7 +575,7 @@ module pca_freq_fit (
       moment1_mantissa <= 16'd0;
       moment1_shift <= 4'd0;
     end
-    else if (stage[14]) begin
+    else if (mantissa_load) begin
       moment2_mantissa <= normalize_mantissa;
       moment2_shift <= normalize_shift;
       moment2_length <= normalize_length;
