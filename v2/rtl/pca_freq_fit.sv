@@ -97,6 +97,7 @@ module pca_freq_fit (
   logic                prediction_load;
   logic                round_load;
   logic                mantissa_load;
+  logic                length_load;
   logic                output_load;
   logic                determinant_run;
   logic                origin_run;
@@ -192,9 +193,7 @@ module pca_freq_fit (
   logic [65:0]         normalize_value;
   logic [6:0]          normalize_length;
   logic [5:0]          normalize_shift;
-  logic [15:0]         normalize_mantissa;
-  logic [6:0]          moment1_length;
-  logic [5:0]          moment1_shift_next;
+  logic [3:0]          moment1_shift_next;
 
   // Event delay lines
   logic [LATENCY-1:1]  start_delay;
@@ -229,6 +228,7 @@ module pca_freq_fit (
       prediction_load <= 1'b0;
       round_load <= 1'b0;
       mantissa_load <= 1'b0;
+      length_load <= 1'b0;
       output_load <= 1'b0;
       determinant_run <= 1'b0;
       origin_run <= 1'b0;
@@ -243,23 +243,24 @@ module pca_freq_fit (
       error_sum_load <= stage[1];
       division_load <= stage[1];
       shift_load <= stage[2];
-      determinant_load <= stage[6];
+      determinant_load <= stage[7];
       phase_gain_load <= stage[1];
       freq_gain_load <= stage[1];
       step_load <= stage[10];
       line_load <= stage[11];
       stride_load <= stage[12];
-      moment_load <= stage[12];
+      moment_load <= stage[10];
       prediction_load <= stage[13];
       round_load <= stage[14];
-      mantissa_load <= stage[13];
+      mantissa_load <= stage[12];
+      length_load <= stage[6] | stage[11];
       output_load <= stage[LATENCY-2];
       determinant_run <= res_valid | (|stage[5:1]);
       origin_run <= |stage[9:1];
       division_run <= |stage[8:2];
       phase_gain_run <= |stage[9:2];
       freq_gain_run <= |stage[9:2];
-      normalize_determinant <= {3{stage[6]}};
+      normalize_determinant <= {3{stage[6] | stage[7]}};
     end
   end
 
@@ -537,7 +538,7 @@ module pca_freq_fit (
     end
   end
 
-  // Normalize the determinant after its update, the moments after the shift
+  // Normalize the determinant after its update (clocks 7 and 8), the moments after the shift (12 and 13)
   // Each copy of the select drives a third of the bits
   always_comb begin
     for (int i = 0; i < 66; i++) begin
@@ -548,11 +549,21 @@ module pca_freq_fit (
     end
   end
 
-  assign normalize_length = bit_length(normalize_value);
-  assign normalize_shift = (normalize_length > 7'd16) ? 6'(normalize_length - 7'd16) : 6'd0;
-  assign normalize_mantissa = 16'(normalize_value >> normalize_shift);
-  assign moment1_length = bit_length({35'd0, moment1});
-  assign moment1_shift_next = (moment1_length > 7'd16) ? 6'(moment1_length - 7'd16) : 6'd0;
+  // Take the bit lengths in one clock and the mantissas in the next
+  always_ff @(posedge clk) begin
+    if (length_load) begin
+      normalize_length <= bit_length(normalize_value);
+      if (bit_length(normalize_value) > 7'd16)
+        normalize_shift <= 6'(bit_length(normalize_value) - 7'd16);
+      else
+        normalize_shift <= 6'd0;
+
+      if (bit_length({35'd0, moment1}) > 7'd16)
+        moment1_shift_next <= 4'(bit_length({35'd0, moment1}) - 7'd16);
+      else
+        moment1_shift_next <= 4'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (fit_start) begin
@@ -561,7 +572,7 @@ module pca_freq_fit (
       determinant_length <= 7'd0;
     end
     else if (determinant_load) begin
-      determinant_mantissa <= normalize_mantissa;
+      determinant_mantissa <= 16'(normalize_value >> normalize_shift);
       determinant_shift <= normalize_shift;
       determinant_length <= normalize_length;
     end
@@ -576,11 +587,11 @@ module pca_freq_fit (
       moment1_shift <= 4'd0;
     end
     else if (mantissa_load) begin
-      moment2_mantissa <= normalize_mantissa;
+      moment2_mantissa <= 16'(normalize_value >> normalize_shift);
       moment2_shift <= normalize_shift;
       moment2_length <= normalize_length;
       moment1_mantissa <= 16'(moment1 >> moment1_shift_next);
-      moment1_shift <= 4'(moment1_shift_next);
+      moment1_shift <= moment1_shift_next;
     end
   end
 
