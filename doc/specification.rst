@@ -227,12 +227,12 @@ Clock   Release 1.x                                        Release 2.0
         W updated                                          mantissas, W updated
 2-9     Radix-4 division, 2 quotient bits a clock, 16      Radix-4 division with the three trials of a step side by side.
         bits. The gain products follow one quotient digit  The gain products follow one quotient digit behind it (clocks 3
-        behind it (clocks 3 to 10), and the stride         to 10), and the stride products one digit a clock
-        products one digit a clock
-10-12   Gain and parameter updates, phase and frequency    Gain shifts at clock 11, phase and frequency updated at clock 12
-        updated at clock 11, S omega at clock 12
-13-14   Shift of origin, moment mantissas kept for the     S omega and the moments at clock 13, prediction and moment
-        next window                                        mantissas at clock 14
+        behind it (clocks 3 to 10), and the stride         to 10), the stride products run one digit a clock, and the
+        products one digit a clock                         determinant is normalized in clocks 7 and 8
+10-12   Gain and parameter updates, phase and frequency    Gain shifts and the moments at clock 11, phase and frequency
+        updated at clock 11, S omega at clock 12           updated and the moments' bit lengths at clock 12
+13-14   Shift of origin, moment mantissas kept for the     S omega and moment mantissas at clock 13, prediction at clock 14
+        next window
 15      Output register                                    Rounded prediction, output register
 ======= ================================================== ==================================================================
 
@@ -241,9 +241,9 @@ window arrives. S squared is computed when the stride is written and is carried 
 one clock at the slow corner are formed one digit a clock while the division runs.
 
 In release 2.0 every load and step enable of the fit is a register of its own, set one clock ahead from the stage markers, so that
-no marker fans out into wide selects. The prediction is ready at clock 14 (clock 13 in release 1.x) and its rounded top half at
-clock 15, one clock before a window at the minimum stride reads it. The fit's unit testbench checks that the prediction and the
-mantissas change only in clocks 1 to 15 after a window, or at a pulse start.
+no marker fans out into wide selects. The moment mantissas are ready at clock 13 (clock 14 in release 1.x), the prediction at clock
+14 (clock 13 in release 1.x) and its rounded top half at clock 15, one clock before a window at the minimum stride reads it. The
+fit's unit testbench checks that the prediction and the mantissas change only in clocks 1 to 15 after a window, or at a pulse start.
 
 Clocks, resets and test
 -----------------------
