@@ -59,6 +59,7 @@ module pca_freq_fit (
   logic [65:0]         determinant;
   logic [31:0]         phase;
   logic [31:0]         prediction;
+  logic [15:0]         prediction_rounded;
   logic [31:0]         freq;
   logic [8:0]          stride;
   logic [16:2]         stride_sq;
@@ -80,8 +81,32 @@ module pca_freq_fit (
   // Stage markers, stage[k] is high in the k-th clock after res_valid
   logic [LATENCY-1:1]  stage;
 
+  // Loads and step enables, each decoded from the markers a clock ahead
+  logic                window_load;
+  logic                origin_load;
+  logic                error_sum_load;
+  logic                division_load;
+  logic                shift_load;
+  logic                determinant_load;
+  logic                phase_gain_load;
+  logic                freq_gain_load;
+  logic                step_load;
+  logic                line_load;
+  logic                stride_load;
+  logic                moment_load;
+  logic                prediction_load;
+  logic                round_load;
+  logic                mantissa_load;
+  logic                length_load;
+  logic                output_load;
+  logic                determinant_run;
+  logic                origin_run;
+  logic                division_run;
+  logic                phase_gain_run;
+  logic                freq_gain_run;
+  logic [2:0]          normalize_determinant;
+
   // Unwrap stage
-  logic [15:0]         predicted;
   logic [6:0]          amplitude_length;
   logic [6:0]          sum_length;
   logic [6:0]          top;
@@ -89,7 +114,7 @@ module pca_freq_fit (
   logic [6:0]          held_position;
   logic [15:0]         held_phase;
   logic [11:0]         held_amplitude;
-  logic [15:0]         error;
+  logic [15:4]         error;
   logic [6:0]          determinant_offset;
   logic [6:0]          moment2_offset;
   logic [27:0]         weighted_mantissa;
@@ -99,73 +124,76 @@ module pca_freq_fit (
 
   // Determinant update, one amplitude digit per clock
   logic [11:0]         amplitude_digits;
-  logic [51:0]         moment2_high_shifted;
   logic [59:0]         moment2_shifted;
-  logic                determinant_step;
 
   // Divisor estimate
   logic [49:0]         determinant_aligned;
   logic [44:0]         weighted_aligned;
   logic [17:0]         divisor_window;
+  logic [1:0]          divisor_top;
 
-  // Error products, one byte of the error per clock
-  logic signed [8:0]   error_digit;
-  logic signed [25:0]  moment2_error_digit;
-  logic signed [25:0]  moment1_error_digit;
+  // Error products, both bytes of the error at once, from copies of the error for each moment
+  logic [15:0]         error_next;
+  logic [15:0]         error_moment2;
+  logic [15:0]         error_moment1;
+  logic signed [25:0]  moment2_error_high;
+  logic signed [25:0]  moment2_error_low;
+  logic signed [25:0]  moment1_error_high;
+  logic signed [25:0]  moment1_error_low;
   logic signed [31:0]  moment2_error;
   logic signed [31:0]  moment1_error;
 
   // Division
   logic [1:0]          divisor_shift;
   logic [15:0]         divisor_first;
-  logic [16:0]         remainder_half;
-  logic [16:0]         remainder_full;
+  logic [17:0]         divisor_first_double;
+  logic [17:0]         divisor_first_triple;
+  logic [19:0]         first_half;
+  logic [19:0]         first_full;
+  logic [19:0]         first_half_trial;
+  logic [19:0]         first_full_trial;
   logic                half_next;
   logic [15:0]         remainder_start;
-  logic [17:0]         trial_start;
+  logic [19:0]         trial_start;
   logic [15:0]         divisor;
+  logic [17:0]         divisor_triple;
   logic [15:0]         remainder;
   logic [1:0]          quotient;
   logic                half;
   logic signed [7:0]   divisor_exponent;
-  logic [17:0]         trial1;
-  logic [15:0]         remainder1;
-  logic [17:0]         trial2;
-  logic [15:0]         remainder2;
-  logic                division_step;
+  logic [19:0]         trial_single;
+  logic [19:0]         trial_double;
+  logic [19:0]         trial_triple;
+  logic                quotient_high;
+  logic [19:0]         trial_second;
+  logic                quotient_low;
+  logic [15:0]         remainder_first;
 
   // Gain products, one quotient digit per clock
   logic [1:0]          quotient_digit;
-  logic                gain_step;
   logic signed [47:0]  phase_product;
   logic signed [47:0]  freq_product;
-  logic signed [47:0]  phase_product_base;
-  logic signed [47:0]  freq_product_base;
   logic signed [9:0]   shift0_full;
   logic signed [9:0]   shift1_full;
   logic [5:0]          shift0;
   logic [5:0]          shift1;
-  logic signed [48:0]  phase_step;
-  logic signed [47:0]  freq_step;
+  logic signed [48:0]  phase_shifted;
+  logic signed [47:0]  freq_shifted;
+  logic [31:0]         phase_step;
+  logic [31:0]         freq_step;
 
   // Shift of origin, one stride digit per clock
   logic [17:0]         stride_digits;
-  logic [17:2]         square_digits;
-  logic [1:0]          square_digit;
-  logic                origin_step;
+  logic [17:0]         square_digits;
   logic [27:0]         moment1_step;
   logic [41:0]         moment2_step;
-  logic [27:0]         moment1_step_base;
-  logic [41:0]         moment2_step_base;
   logic [31:0]         stride_freq;
 
   // Shared normalizer
   logic [65:0]         normalize_value;
   logic [6:0]          normalize_length;
   logic [5:0]          normalize_shift;
-  logic [15:0]         normalize_mantissa;
-  logic [6:0]          moment1_length;
-  logic [5:0]          moment1_shift_next;
+  logic [3:0]          moment1_shift_next;
 
   // Event delay lines
   logic [LATENCY-1:1]  start_delay;
@@ -181,8 +209,63 @@ module pca_freq_fit (
       stage <= {stage[LATENCY-2:1], res_valid};
   end
 
-  // Unwrap against the prediction
-  assign predicted = prediction[31:16] + {15'd0, prediction[15]};
+  // Decode the loads and step enables a clock ahead
+  // Each datapath gets its own register, so that no marker fans out into wide selects.
+  always_ff @(posedge clk) begin
+    if (clk_rst) begin
+      window_load <= 1'b0;
+      origin_load <= 1'b0;
+      error_sum_load <= 1'b0;
+      division_load <= 1'b0;
+      shift_load <= 1'b0;
+      determinant_load <= 1'b0;
+      phase_gain_load <= 1'b0;
+      freq_gain_load <= 1'b0;
+      step_load <= 1'b0;
+      line_load <= 1'b0;
+      stride_load <= 1'b0;
+      moment_load <= 1'b0;
+      prediction_load <= 1'b0;
+      round_load <= 1'b0;
+      mantissa_load <= 1'b0;
+      length_load <= 1'b0;
+      output_load <= 1'b0;
+      determinant_run <= 1'b0;
+      origin_run <= 1'b0;
+      division_run <= 1'b0;
+      phase_gain_run <= 1'b0;
+      freq_gain_run <= 1'b0;
+      normalize_determinant <= 3'd0;
+    end
+    else begin
+      window_load <= res_valid;
+      origin_load <= res_valid;
+      error_sum_load <= stage[1];
+      division_load <= stage[1];
+      shift_load <= stage[2];
+      determinant_load <= stage[7];
+      phase_gain_load <= stage[1];
+      freq_gain_load <= stage[1];
+      step_load <= stage[10];
+      line_load <= stage[11];
+      stride_load <= stage[12];
+      moment_load <= stage[10];
+      prediction_load <= stage[13];
+      round_load <= stage[14];
+      mantissa_load <= stage[12];
+      length_load <= stage[6] | stage[11];
+      output_load <= stage[LATENCY-2];
+      determinant_run <= res_valid | (|stage[5:1]);
+      origin_run <= |stage[9:1];
+      division_run <= |stage[8:2];
+      phase_gain_run <= |stage[9:2];
+      freq_gain_run <= |stage[9:2];
+      normalize_determinant <= {3{stage[6] | stage[7]}};
+    end
+  end
+
+  // Unwrap against the rounded prediction
+  assign error_next = res_phase - prediction_rounded;
 
   // Bound the new determinant by bit lengths
   assign amplitude_length = bit_length({54'd0, res_amplitude});
@@ -200,7 +283,9 @@ module pca_freq_fit (
       held_position <= res_position;
       held_phase <= res_phase;
       held_amplitude <= res_amplitude;
-      error <= res_phase - predicted;
+      error <= error_next[15:4];
+      error_moment2 <= error_next;
+      error_moment1 <= error_next;
       top_held <= top;
       determinant_offset <= top - 7'(determinant_shift);
       moment2_offset <= top - 7'(moment2_shift);
@@ -209,96 +294,90 @@ module pca_freq_fit (
       dividend <= res_amplitude << (7'd12 - amplitude_length);
       amplitude_zero <= (res_amplitude == 12'd0);
       amplitude_digits <= res_amplitude;
-      moment2_high_shifted <= 52'(moment2_high);
+      moment2_shifted <= 60'(moment2);
     end
-    else if (determinant_step) begin
+    else if (determinant_run) begin
       amplitude_digits <= amplitude_digits >> 2;
-      moment2_high_shifted <= moment2_high_shifted << 2;
+      moment2_shifted <= moment2_shifted << 2;
     end
   end
-
-  // Rebuild the second moment at the place of the step
-  // The 1 in its low byte moves two places a step and stands where the stage marker of the step says.
-  // Results come at least 16 clocks apart, so one marker at most is high.
-  assign moment2_shifted = {moment2_high_shifted, 8'd0}
-                           | 60'({stage[6], 1'b0, stage[5], 1'b0, stage[4], 1'b0, stage[3], 1'b0, stage[2], 1'b0, stage[1]});
 
   // Estimate the new determinant from the mantissas
   assign determinant_aligned = {determinant_mantissa, 17'd0, 17'd0} >> determinant_offset;
   assign weighted_aligned = {weighted_mantissa, 17'd0} >> moment2_offset;
 
+  // Add the aligned parts, and keep a copy of the top two bits
+  // The copy drives only the normalizing select, so the window's own bits are not slowed by its fanout.
   always_ff @(posedge clk) begin
-    if (stage[1])
+    if (window_load) begin
       divisor_window <= determinant_aligned[34:17] + weighted_aligned[17:0];
+      divisor_top <= 2'((determinant_aligned[34:17] + weighted_aligned[17:0]) >> 16);
+    end
   end
 
-  // Multiply the error by the moment mantissas, high byte first
-  always_comb begin
-    if (stage[1])
-      error_digit = signed'({error[15], error[15:8]});
-    else
-      error_digit = signed'({1'b0, error[7:0]});
+  // Multiply both error bytes by the moment mantissas, and add the two products a clock later
+  // Each moment takes its own copy of the error, which keeps the residual's register off these paths.
+  always_ff @(posedge clk) begin
+    if (window_load) begin
+      moment2_error_high <= signed'({error_moment2[15], error_moment2[15:8]}) * signed'({1'b0, moment2_mantissa});
+      moment2_error_low <= signed'({1'b0, error_moment2[7:0]}) * signed'({1'b0, moment2_mantissa});
+      moment1_error_high <= signed'({error_moment1[15], error_moment1[15:8]}) * signed'({1'b0, moment1_mantissa});
+      moment1_error_low <= signed'({1'b0, error_moment1[7:0]}) * signed'({1'b0, moment1_mantissa});
+    end
   end
-
-  assign moment2_error_digit = error_digit * signed'({1'b0, moment2_mantissa});
-  assign moment1_error_digit = error_digit * signed'({1'b0, moment1_mantissa});
 
   always_ff @(posedge clk) begin
-    if (stage[1]) begin
-      moment2_error <= 32'(moment2_error_digit);
-      moment1_error <= 32'(moment1_error_digit);
-    end
-    else if (stage[2]) begin
-      moment2_error <= (moment2_error <<< 8) + 32'(moment2_error_digit);
-      moment1_error <= (moment1_error <<< 8) + 32'(moment1_error_digit);
+    if (error_sum_load) begin
+      moment2_error <= (32'(moment2_error_high) <<< 8) + 32'(moment2_error_low);
+      moment1_error <= (32'(moment1_error_high) <<< 8) + 32'(moment1_error_low);
     end
   end
 
   // Normalize the divisor to [2^15, 2^16)
   always_comb begin
-    if (divisor_window[17])
+    if (divisor_top[1])
       divisor_shift = 2'd2;
-    else if (divisor_window[16])
+    else if (divisor_top[0])
       divisor_shift = 2'd1;
     else
       divisor_shift = 2'd0;
   end
 
   assign divisor_first = 16'(divisor_window >> divisor_shift);
+  assign divisor_first_double = {1'b0, divisor_first, 1'b0};
+  assign divisor_first_triple = 18'(divisor_first) + divisor_first_double;
 
-  // Take the first two quotient bits. The top bit is always one because the
-  // dividend is aligned to at least half the divisor.
-  assign remainder_half = {1'b0, dividend, 4'd0} - {1'b0, divisor_first};
-  assign remainder_full = {dividend, 5'd0} - {1'b0, divisor_first};
-  assign half_next = ~remainder_half[16];
+  // Take the first two quotient bits, each trial from the dividend at once
+  // The top bit is always one because the dividend is aligned to at least half the divisor.
+  assign first_half = {4'd0, dividend, 4'd0} - {4'd0, divisor_first};
+  assign first_full = {3'd0, dividend, 5'd0} - {4'd0, divisor_first};
+  assign first_half_trial = {3'd0, dividend, 5'd0} - {4'd0, divisor_first} - {2'd0, divisor_first_double};
+  assign first_full_trial = {2'd0, dividend, 6'd0} - {4'd0, divisor_first} - {2'd0, divisor_first_double};
+  assign half_next = ~first_half[19];
+  assign remainder_start = half_next ? first_half[15:0] : first_full[15:0];
+  assign trial_start = half_next ? first_half_trial : first_full_trial;
 
-  always_comb begin
-    if (half_next)
-      remainder_start = remainder_half[15:0];
-    else
-      remainder_start = remainder_full[15:0];
-  end
-
-  assign trial_start = {1'b0, remainder_start, 1'b0} - {2'd0, divisor_first};
-
-  // Take two quotient bits per clock
-  assign trial1 = {1'b0, remainder, 1'b0} - {2'd0, divisor};
-  assign remainder1 = trial1[17] ? {remainder[14:0], 1'b0} : trial1[15:0];
-  assign trial2 = {1'b0, remainder1, 1'b0} - {2'd0, divisor};
-  assign remainder2 = trial2[17] ? {remainder1[14:0], 1'b0} : trial2[15:0];
-  assign division_step = |stage[9:3];
+  // Take two quotient bits per clock, all three trials side by side
+  assign trial_single = {3'd0, remainder, 1'b0} - {4'd0, divisor};
+  assign trial_double = {2'd0, remainder, 2'd0} - {4'd0, divisor};
+  assign trial_triple = {2'd0, remainder, 2'd0} - {2'd0, divisor_triple};
+  assign quotient_high = ~trial_single[19];
+  assign trial_second = quotient_high ? trial_triple : trial_double;
+  assign quotient_low = ~trial_second[19];
+  assign remainder_first = quotient_high ? trial_single[15:0] : {remainder[14:0], 1'b0};
 
   always_ff @(posedge clk) begin
-    if (stage[2]) begin
+    if (division_load) begin
       divisor <= divisor_first;
+      divisor_triple <= divisor_first_triple;
       half <= half_next;
       divisor_exponent <= 8'(top_held) - 8'sd17 + 8'(divisor_shift);
-      quotient <= {1'b1, ~trial_start[17]};
-      remainder <= trial_start[17] ? {remainder_start[14:0], 1'b0} : trial_start[15:0];
+      quotient <= {1'b1, ~trial_start[19]};
+      remainder <= trial_start[19] ? {remainder_start[14:0], 1'b0} : trial_start[15:0];
     end
-    else if (division_step) begin
-      quotient <= {~trial1[17], ~trial2[17]};
-      remainder <= remainder2;
+    else if (division_run) begin
+      quotient <= {quotient_high, quotient_low};
+      remainder <= quotient_low ? trial_second[15:0] : {remainder_first[14:0], 1'b0};
     end
   end
 
@@ -307,7 +386,7 @@ module pca_freq_fit (
   assign shift1_full = 10'(divisor_exponent) + 10'(amplitude_shift) - 10'sd4 - 10'(half) - 10'(moment1_shift);
 
   always_ff @(posedge clk) begin
-    if (stage[3]) begin
+    if (shift_load) begin
       if (shift0_full < 0)
         shift0 <= 6'd0;
       else if (shift0_full > 10'sd63)
@@ -325,34 +404,37 @@ module pca_freq_fit (
   end
 
   // Multiply the weighted errors by the quotient, one digit behind the division
-  assign gain_step = |stage[10:3];
+  // Both products are cleared a clock before their first digit, so that no select stands before the adders.
   assign quotient_digit = amplitude_zero ? 2'd0 : quotient;
 
-  always_comb begin
-    if (stage[3]) begin
-      phase_product_base = 48'sd0;
-      freq_product_base = 48'sd0;
-    end
-    else begin
-      phase_product_base = phase_product <<< 2;
-      freq_product_base = freq_product <<< 2;
-    end
+  always_ff @(posedge clk) begin
+    if (phase_gain_load)
+      phase_product <= 48'sd0;
+    else if (phase_gain_run)
+      phase_product <= (phase_product <<< 2)
+                       + (quotient_digit[1] ? 48'(moment2_error) <<< 1 : 48'sd0)
+                       + (quotient_digit[0] ? 48'(moment2_error) : 48'sd0);
   end
 
   always_ff @(posedge clk) begin
-    if (gain_step) begin
-      phase_product <= phase_product_base
-                       + (quotient_digit[1] ? 48'(moment2_error) <<< 1 : 48'sd0)
-                       + (quotient_digit[0] ? 48'(moment2_error) : 48'sd0);
-      freq_product <= freq_product_base
+    if (freq_gain_load)
+      freq_product <= 48'sd0;
+    else if (freq_gain_run)
+      freq_product <= (freq_product <<< 2)
                       + (quotient_digit[1] ? 48'(moment1_error) <<< 1 : 48'sd0)
                       + (quotient_digit[0] ? 48'(moment1_error) : 48'sd0);
-    end
   end
 
-  // Scale the steps by the gain shifts
-  assign phase_step = signed'({phase_product, 1'b0}) >>> shift0;
-  assign freq_step = freq_product >>> shift1;
+  // Scale the steps by the gain shifts, a clock before the line takes them
+  assign phase_shifted = signed'({phase_product, 1'b0}) >>> shift0;
+  assign freq_shifted = freq_product >>> shift1;
+
+  always_ff @(posedge clk) begin
+    if (step_load) begin
+      phase_step <= phase_shifted[31:0];
+      freq_step <= freq_shifted[31:0];
+    end
+  end
 
   // Update the line
   always_ff @(posedge clk) begin
@@ -360,14 +442,13 @@ module pca_freq_fit (
       phase <= 32'd0;
       freq <= 32'd0;
     end
-    else if (stage[11]) begin
-      phase <= prediction + phase_step[31:0];
-      freq <= freq + freq_step[31:0];
+    else if (line_load) begin
+      phase <= prediction + phase_step;
+      freq <= freq + freq_step;
     end
   end
 
   // Add the weighted second moment to the determinant, one digit per clock
-  assign determinant_step = |stage[6:1];
 
   always_ff @(posedge clk) begin
     if (fit_start) begin
@@ -375,10 +456,10 @@ module pca_freq_fit (
       determinant <= 66'd0;
     end
     else begin
-      if (stage[1])
+      if (origin_load)
         weight <= weight + 19'(held_amplitude);
 
-      if (determinant_step)
+      if (determinant_run)
         determinant <= determinant
                        + (amplitude_digits[0] ? 66'(moment2_shifted) : 66'd0)
                        + (amplitude_digits[1] ? 66'(moment2_shifted) << 1 : 66'd0);
@@ -386,59 +467,60 @@ module pca_freq_fit (
   end
 
   // Multiply by the stride digits, high digit first
-  assign origin_step = |stage[10:2];
-
-  always_comb begin
-    if (stage[2]) begin
-      moment1_step_base = 28'd0;
-      moment2_step_base = 42'd0;
-    end
-    else begin
-      moment1_step_base = moment1_step << 2;
-      moment2_step_base = moment2_step << 2;
-    end
-  end
-
-  // Take the last digit of the square from the stride
-  // Bits 16 to 2 of the square are stored. Its bit 1 is always 0 and its bit 0 is bit 0 of the stride, which
-  // the stride digits hold in the last step.
-  assign square_digit = {square_digits[17], square_digits[16] | (stage[10] & stride_digits[16])};
-
+  // Bits 16 to 2 of the square are stored. Its bit 1 is always 0 and its bit 0 is bit 0 of the stride,
+  // so both are loaded below the stored bits and come up as the last digit.
   always_ff @(posedge clk) begin
-    if (stage[1]) begin
+    if (origin_load) begin
       stride_digits <= {9'd0, stride};
-      square_digits <= {1'b0, stride_sq};
+      square_digits <= {1'b0, stride_sq, 1'b0, stride[0]};
+      moment1_step <= 28'd0;
+      moment2_step <= 42'd0;
     end
-    else if (origin_step) begin
+    else if (origin_run) begin
       stride_digits <= stride_digits << 2;
       square_digits <= square_digits << 2;
-      moment1_step <= moment1_step_base
+      moment1_step <= (moment1_step << 2)
                       + (stride_digits[17] ? 28'(weight) << 1 : 28'd0)
                       + (stride_digits[16] ? 28'(weight) : 28'd0);
-      moment2_step <= moment2_step_base
-                      + (square_digit[1] ? 42'(weight) << 1 : 42'd0)
-                      + (square_digit[0] ? 42'(weight) : 42'd0)
+      moment2_step <= (moment2_step << 2)
+                      + (square_digits[17] ? 42'(weight) << 1 : 42'd0)
+                      + (square_digits[16] ? 42'(weight) : 42'd0)
                       + (stride_digits[17] ? 42'(moment1) << 2 : 42'd0)
                       + (stride_digits[16] ? 42'(moment1) << 1 : 42'd0);
     end
   end
 
+  // Advance the phase by the stride
   always_ff @(posedge clk) begin
-    if (stage[12])
+    if (stride_load)
       stride_freq <= freq * 32'(stride);
+  end
+
+  // Round the prediction a clock after it is made
+  // The next window can come at clock 16, and takes only the rounded top half for its unwrap.
+  always_ff @(posedge clk) begin
+    if (fit_start) begin
+      prediction <= 32'd0;
+      prediction_rounded <= 16'd0;
+    end
+    else begin
+      if (prediction_load)
+        prediction <= phase + stride_freq;
+
+      if (round_load)
+        prediction_rounded <= prediction[31:16] + {15'd0, prediction[15]};
+    end
   end
 
   // Move the origin to the next window
   always_ff @(posedge clk) begin
     if (fit_start) begin
-      prediction <= 32'd0;
       moment1 <= 31'd0;
       moment2_high <= 42'd0;
       stride <= next_stride;
       stride_sq <= next_stride_sq;
     end
-    else if (stage[13]) begin
-      prediction <= phase + stride_freq;
+    else if (moment_load) begin
       moment1 <= moment1 + 31'(moment1_step);
       moment2_high <= moment2_high + moment2_step;
     end
@@ -456,19 +538,32 @@ module pca_freq_fit (
     end
   end
 
-  // Normalize the determinant after its update, the moments after the shift
+  // Normalize the determinant after its update (clocks 7 and 8), the moments after the shift (12 and 13)
+  // Each copy of the select drives a third of the bits
   always_comb begin
-    if (stage[7])
-      normalize_value = determinant;
-    else
-      normalize_value = 66'(moment2);
+    for (int i = 0; i < 66; i++) begin
+      if (normalize_determinant[i / 22])
+        normalize_value[i] = determinant[i];
+      else
+        normalize_value[i] = (i < 50) ? moment2[i % 50] : 1'b0;
+    end
   end
 
-  assign normalize_length = bit_length(normalize_value);
-  assign normalize_shift = (normalize_length > 7'd16) ? 6'(normalize_length - 7'd16) : 6'd0;
-  assign normalize_mantissa = 16'(normalize_value >> normalize_shift);
-  assign moment1_length = bit_length({35'd0, moment1});
-  assign moment1_shift_next = (moment1_length > 7'd16) ? 6'(moment1_length - 7'd16) : 6'd0;
+  // Take the bit lengths in one clock and the mantissas in the next
+  always_ff @(posedge clk) begin
+    if (length_load) begin
+      normalize_length <= bit_length(normalize_value);
+      if (bit_length(normalize_value) > 7'd16)
+        normalize_shift <= 6'(bit_length(normalize_value) - 7'd16);
+      else
+        normalize_shift <= 6'd0;
+
+      if (bit_length({35'd0, moment1}) > 7'd16)
+        moment1_shift_next <= 4'(bit_length({35'd0, moment1}) - 7'd16);
+      else
+        moment1_shift_next <= 4'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (fit_start) begin
@@ -476,8 +571,8 @@ module pca_freq_fit (
       determinant_shift <= 6'd0;
       determinant_length <= 7'd0;
     end
-    else if (stage[7]) begin
-      determinant_mantissa <= normalize_mantissa;
+    else if (determinant_load) begin
+      determinant_mantissa <= 16'(normalize_value >> normalize_shift);
       determinant_shift <= normalize_shift;
       determinant_length <= normalize_length;
     end
@@ -491,12 +586,12 @@ module pca_freq_fit (
       moment1_mantissa <= 16'd0;
       moment1_shift <= 4'd0;
     end
-    else if (stage[14]) begin
-      moment2_mantissa <= normalize_mantissa;
+    else if (mantissa_load) begin
+      moment2_mantissa <= 16'(normalize_value >> normalize_shift);
       moment2_shift <= normalize_shift;
       moment2_length <= normalize_length;
       moment1_mantissa <= 16'(moment1 >> moment1_shift_next);
-      moment1_shift <= 4'(moment1_shift_next);
+      moment1_shift <= moment1_shift_next;
     end
   end
 
@@ -546,7 +641,7 @@ module pca_freq_fit (
       fit_phase <= 32'd0;
       fit_freq <= 32'd0;
     end
-    else if (stage[LATENCY-1]) begin
+    else if (output_load) begin
       fit_phase <= phase;
       fit_freq <= freq;
     end
