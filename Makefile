@@ -3,6 +3,7 @@
 DESIGN_JSON ?= design.json
 BUILD ?= $(CURDIR)/build/pca
 FLOW_DIR ?= flow
+SIGNOFF_CONFIG ?= signoff/pca.toml
 ACC_COUNT ?= 8
 NUM_CORES ?= 8
 
@@ -139,7 +140,7 @@ equivalence: place
 	$(EQUIV_COMMAND)
 
 early-signoff: place
-	signoff run signoff/pca.toml --early $(BUILD)/place.def --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(BUILD)/signoff/early
 
 check-floorplan: place
 	scripts/check_floorplan.sh "$(LAYOUT_SCRIPT)" $(BUILD)/place.odb $(BUILD)/synth/cells.rpt
@@ -340,6 +341,32 @@ mutant-proofs:
 .PHONY: unit
 unit:
 	tests/unit/run_all.sh $(CURDIR)/build/unit "$(sort $(ACC_COUNT) 16)"
+
+# Placed timing by class
+# The placed DEF is timed at the slow corner in the functional mode, with OCV and uncertainty, on
+# wires estimated from the placement and ideal clocks, and its failing endpoints are sorted by class.
+SAMPLE_PERIOD_NS ?= 12.5
+PLACED_TIMING = $(BUILD)/placed_timing
+PLACED_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	$(BUILD)/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+.PHONY: placed-timing clock-tree
+placed-timing:
+	mkdir -p $(PLACED_TIMING)
+	env LEFS="$(PLACED_LEFS)" LIBERTY="$(SYNTH_SLOW_LIB) $(BUILD)/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lib" \
+		DEF=$(BUILD)/place.def RC_SCRIPT=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+		SDC=constraints/pca_func.sdc SAMPLE_PERIOD_NS=$(SAMPLE_PERIOD_NS) PATHS=$(PLACED_TIMING)/func_ss.json \
+		openroad -no_splash -exit -threads 4 scripts/placed_paths.tcl > $(PLACED_TIMING)/paths.log 2>&1 \
+		|| { tail -20 $(PLACED_TIMING)/paths.log; exit 1; }
+	grep "^worst slack\|^tns\|placed paths" $(PLACED_TIMING)/paths.log
+	python3 scripts/period_classes.py --none-failing-ok $(PLACED_TIMING)/func_ss.json $(PLACED_TIMING)/func_ss_classes.json
+
+# Insertion delay and skew of the clock trees, on the placement's wires
+clock-tree:
+	mkdir -p $(BUILD)/clock_tree
+	env DATABASE=$(BUILD)/cts.odb REPORT=$(BUILD)/clock_tree/cts.tsv SAMPLE_PERIOD_NS=$(SAMPLE_PERIOD_NS) \
+		$(LAYOUT_SCRIPT) scripts/clock_tree.tcl > $(BUILD)/clock_tree/cts.log 2>&1 \
+		|| { tail -20 $(BUILD)/clock_tree/cts.log; exit 1; }
+	grep "^clock tree" $(BUILD)/clock_tree/cts.log
 
 # Checks of the final netlist
 # They read the routed database as it stands and build no stage, so point FINAL_ODB at any routed database.

@@ -14,4 +14,4 @@ database=$2
 synth_report=$3
 
 echo "floorplan check: $database"
-env DATABASE="$database" SYNTH_REPORT="$synth_report" $layout scripts/check_floorplan.tcl
+env DATABASE="$database" SYNTH_REPORT="$synth_report" FLOW_DIR="${FLOW_DIR:-flow}" SIGNOFF_CONFIG="${SIGNOFF_CONFIG:-signoff/pca.toml}" $layout scripts/check_floorplan.tcl

@@ -20,7 +20,7 @@ proc um {value} {
 
 # Read the flow's settings
 set settings {}
-set channel [open $::env(PROJECT_ROOT)/flow/config.mk]
+set channel [open $::env(PROJECT_ROOT)/$::env(FLOW_DIR)/config.mk]
 foreach line [split [read $channel] \n] {
     if {[regexp {^export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
         dict set settings $name $value
@@ -325,14 +325,14 @@ foreach net [$block getNets] {
 pass "routing layers met1 to met4, met5 for supply only"
 
 # Check the sign-off feed points against the straps
-# signoff/pca.toml must list both ends of every met5 strap, as the floorplan step writes them.
-set channel [open $::env(PROJECT_ROOT)/signoff/pca.toml]
+# The sign-off configuration must list both ends of every met5 strap, as the floorplan step writes them.
+set channel [open $::env(PROJECT_ROOT)/$::env(SIGNOFF_CONFIG)]
 set configuration [read $channel]
 close $channel
 set channel [open $::env(PCA_BUILD)/power_sources.toml]
 foreach line [split [string trim [read $channel]] \n] {
     if {[string first $line $configuration] < 0} {
-        fail "signoff/pca.toml lacks '[string range $line 0 40]...' of $::env(PCA_BUILD)/power_sources.toml"
+        fail "$::env(SIGNOFF_CONFIG) lacks '[string range $line 0 40]...' of $::env(PCA_BUILD)/power_sources.toml"
     } else {
         pass "sign-off feed points [lindex $line 0] at the strap ends"
     }

@@ -55,7 +55,9 @@ def skew(check):
 
 
 def main():
-    paths, out = sys.argv[1:3]
+    arguments = sys.argv[1:]
+    none_ok = "--none-failing-ok" in arguments
+    paths, out = [argument for argument in arguments if argument != "--none-failing-ok"][:2]
     with open(paths) as handle:
         checks = json.load(handle)["checks"]
     print(f"period classes: {len(checks)} failing endpoints in {paths}")
@@ -71,6 +73,11 @@ def main():
         if entry["worst"] is None or check["slack"] < entry["worst"]["slack"]:
             entry["worst"] = check
     if not classes:
+        if none_ok and not checks:
+            with open(out, "w") as handle:
+                json.dump({}, handle)
+            print("period classes: no endpoint fails")
+            return
         sys.exit("period classes: no failing endpoint read")
     rows = []
     for name in [name for name, _ in CLASSES] + [OTHER]:

@@ -2,7 +2,7 @@
 
 # Place every signal pin where route-7 has it
 # The grade is a drop-in for the 80 MHz part, so its pins keep route-7's layers and shapes, and the
-# pin placer does not run.
+# pin placer leaves them where they are.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set table [open $::env(PIN_TABLE)]
@@ -19,7 +19,7 @@ while {[gets $table line] >= 0} {
     }
     set pin [odb::dbBPin_create $bterm]
     odb::dbBox_create $pin [$tech findLayer $layer] $x0 $y0 $x1 $y1
-    $pin setPlacementStatus PLACED
+    $pin setPlacementStatus FIRM
     incr count
 }
 close $table
