@@ -66,7 +66,7 @@ do-place:
 	$(MAKE) --no-print-directory save STEP=3_place AS=place
 
 # Clock tree, with timing repair behind it
-CTS_INPUTS = $(BUILD)/place.def $(BUILD)/place.sdc $(FLOW_DIR)/config.mk $(FLOW_DIR)/back_end.mk $(FLOW_DIR)/cts_prepare.tcl \
+CTS_INPUTS = $(BUILD)/place.def $(BUILD)/place.sdc $(FLOW_DIR)/config.mk $(FLOW_DIR)/back_end.mk $(FLOW_DIR)/cts_prepare.tcl $(wildcard $(FLOW_DIR)/spares.tcl) \
 	$(FLOW_DIR)/cts_repair.tcl constraints/pca_func.sdc constraints/pca_flow.sdc
 cts: place
 	@$(STAGE) $(STAMPS)/cts "$(CTS_INPUTS)" "" -- $(MAKE) --no-print-directory do-cts

@@ -6,6 +6,11 @@
 export PRE_CTS_TCL = $(PROJECT_ROOT)/v2/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/v2/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Skew bound of the tree
+# Left free, the tree builder spends up to a tenth of the period on skew, which the 10 ns clock
+# cannot give. The bound holds the gated branches to the free ones as well.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.25
 export PCA_CONSTRAINTS = $(PROJECT_ROOT)/constraints/pca_flow.sdc
 
 # Hold margin
