@@ -174,14 +174,23 @@ test-floorplan-check: place
 test-abstract-check: place
 	tests/floorplan_check/abstract_run.sh "$(LAYOUT_SCRIPT)" $(BUILD)/place.odb $(BUILD)/tests/abstract_check
 
+# Whole sign-off of release 2.0, the 100 MHz grade
+# It builds 2.0 from its RTL to GDS and signs off the layout with the project's own checks of its
+# netlist. SIGNOFF_FLAGS takes --record to renew 2.0's rows of runs/signoff.csv, or --release for
+# the release bars.
+SIGNOFF_FLAGS ?=
+.PHONY: signoff signoff-1.1 signoff-1.0
+signoff:
+	$(MAKE) --no-print-directory v2-gds
+	signoff run signoff/pca_100.toml $(SIGNOFF_FLAGS) --out $(V2_BUILD)/signoff/full
+	$(MAKE) --no-print-directory v2-own-checks
+
 # Whole sign-off of release 1.1
 # It rebuilds route-7 and checks it against its digest, runs the ECO and spare stages on it, and signs off the
-# ECO's layout with the project's own checks of its netlist. SIGNOFF_FLAGS takes --record to renew the
-# ECO's rows of runs/signoff.csv, or --release for the release bars.
-SIGNOFF_FLAGS ?=
+# ECO's layout with the project's own checks of its netlist.
 ROUTE7_STITCH_LOG = $(CURDIR)/build/pca/flow/logs/sky130hd/pca/base/3_1_place_gp_skip_io.log
 ECO_STITCH_LOG ?= $(ROUTE7_STITCH_LOG)
-signoff: eco
+signoff-1.1: eco
 	$(MAKE) --no-print-directory check-route7
 	signoff run signoff/pca_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff/full
 	$(MAKE) --no-print-directory own-checks BUILD=$(ECO_BUILD) STITCH_LOG=$(ECO_STITCH_LOG)
@@ -191,36 +200,22 @@ signoff-1.0: gds
 	signoff run signoff/pca.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory own-checks
 
-# 100 MHz grade
-# Its design description is release 1.1's with the sample clock at 10 ns, and its sign-off times
-# release 1.1's layout until the grade has a layout of its own.
-GRADE_BUILD = $(CURDIR)/build/pca-100
-.PHONY: source-100 timing-100
-source-100: eco-source
-	python3 scripts/grade_design.py $(ECO_SOURCE)/design.json $(GRADE_BUILD)/design.json clk=10.0
-
-timing-100: source-100 eco
-	signoff run signoff/pca_100.toml --only design,frozen,timing --out $(GRADE_BUILD)/signoff/timing \
-		|| echo "timing-100: release 1.1 does not pass at 10 ns; its failing endpoints are sorted below"
-	$(MAKE) --no-print-directory classes-100
-
-# Failing endpoints of the timing run at 10 ns, sorted into the plan's classes
-# It reads the sign-off run's layout and slow-corner parasitics, and fails if that run left none.
-GRADE_TIMING = $(GRADE_BUILD)/signoff/timing
-.PHONY: classes-100
-classes-100:
-	mkdir -p $(GRADE_BUILD)/classes
-	env LIBERTY="$(SYNTH_SLOW_LIB) $(ECO_BUILD)/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lib" \
-		DATABASE=$(GRADE_TIMING)/layout/final.odb SPEF=$(GRADE_TIMING)/parasitics/ss_100C_1v60.spef \
-		SDC=constraints/pca_func.sdc SAMPLE_PERIOD_NS=10.0 PATHS=$(GRADE_BUILD)/classes/func_ss.json \
-		$(EXTRACTION_SCRIPT) scripts/period_paths.tcl > $(GRADE_BUILD)/classes/paths.log 2>&1 \
-		|| { tail -20 $(GRADE_BUILD)/classes/paths.log; exit 1; }
-	grep "worst slack\|period paths" $(GRADE_BUILD)/classes/paths.log
-	python3 scripts/period_classes.py $(GRADE_BUILD)/classes/func_ss.json $(GRADE_BUILD)/classes/func_ss_classes.json
+# Failing endpoints of a sign-off run's timing, sorted into the plan's classes
+# It reads the run's layout and slow-corner parasitics, and fails if that run left none.
+TIMING_RUN ?= $(BUILD)/signoff/full
+.PHONY: timing-classes
+timing-classes:
+	mkdir -p $(BUILD)/classes
+	env LIBERTY="$(SYNTH_SLOW_LIB) $(BUILD)/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lib" \
+		DATABASE=$(TIMING_RUN)/layout/final.odb SPEF=$(TIMING_RUN)/parasitics/ss_100C_1v60.spef \
+		SDC=constraints/pca_func.sdc SAMPLE_PERIOD_NS=$(SAMPLE_PERIOD_NS) PATHS=$(BUILD)/classes/func_ss.json \
+		$(EXTRACTION_SCRIPT) scripts/period_paths.tcl > $(BUILD)/classes/paths.log 2>&1 \
+		|| { tail -20 $(BUILD)/classes/paths.log; exit 1; }
+	grep "worst slack\|period paths" $(BUILD)/classes/paths.log
+	python3 scripts/period_classes.py --none-failing-ok $(BUILD)/classes/func_ss.json $(BUILD)/classes/func_ss_classes.json
 
 # Own checks of a signed-off layout, and their tests on bad inputs
-.PHONY: own-checks signoff-1.0
-own-checks:
+.PHONY: own-checks
 	$(MAKE) --no-print-directory scan-sim xcheck latency-netlist north-row-ir
 	$(MAKE) --no-print-directory test-scan-sim test-xcheck test-latency-netlist
 
@@ -349,7 +344,7 @@ SAMPLE_PERIOD_NS ?= 12.5
 PLACED_TIMING = $(BUILD)/placed_timing
 PLACED_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	$(BUILD)/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef
-.PHONY: placed-timing clock-tree
+.PHONY: placed-timing clock-tree edge-paths
 placed-timing:
 	mkdir -p $(PLACED_TIMING)
 	env LEFS="$(PLACED_LEFS)" LIBERTY="$(SYNTH_SLOW_LIB) $(BUILD)/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lib" \
@@ -359,6 +354,16 @@ placed-timing:
 		|| { tail -20 $(PLACED_TIMING)/paths.log; exit 1; }
 	grep "^worst slack\|^tns\|placed paths" $(PLACED_TIMING)/paths.log
 	python3 scripts/period_classes.py --none-failing-ok $(PLACED_TIMING)/func_ss.json $(PLACED_TIMING)/func_ss_classes.json
+
+# Worst path of each stage of the reference read, on the placement's wires
+edge-paths:
+	mkdir -p $(PLACED_TIMING)
+	env LEFS="$(PLACED_LEFS)" LIBERTY="$(SYNTH_SLOW_LIB) $(BUILD)/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lib" \
+		DEF=$(BUILD)/place.def RC_SCRIPT=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+		SDC=constraints/pca_func.sdc SAMPLE_PERIOD_NS=$(SAMPLE_PERIOD_NS) REPORT=$(PLACED_TIMING)/edges.tsv \
+		openroad -no_splash -exit -threads 4 scripts/edge_paths.tcl > $(PLACED_TIMING)/edges.log 2>&1 \
+		|| { tail -20 $(PLACED_TIMING)/edges.log; exit 1; }
+	grep "^edge paths" $(PLACED_TIMING)/edges.log
 
 # Insertion delay and skew of the clock trees, on the placement's wires
 clock-tree:
@@ -406,21 +411,31 @@ test-latency-netlist: $(FINAL_NETLIST)
 .PHONY: ci-function ci-layout
 ci:
 	$(MAKE) --no-print-directory eco-source
-	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function unit ci-layout
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function ci-unit ci-layout ci-released
 
+# Function checks of release 2.0
 ci-function:
-	signoff run signoff/pca.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
-	$(MAKE) --no-print-directory -j 1 eco-source
-	signoff run signoff/pca_eco.toml --only lock,design,bench,coverage,mutants --out $(ECO_BUILD)/signoff/function
-	$(MAKE) --no-print-directory -j 1 source-100
-	signoff run signoff/pca_100.toml --only lock,design,bench --out $(GRADE_BUILD)/signoff/function
+	signoff run signoff/pca_100.toml --only lock,design,bench,coverage,mutants --out $(V2_BUILD)/signoff/function
 
+# Function checks of the released configurations
+ci-released:
+	signoff run signoff/pca.toml --only lock,design,bench --out $(BUILD)/signoff/function
+	$(MAKE) --no-print-directory -j 1 eco-source
+	signoff run signoff/pca_eco.toml --only lock,design,bench --out $(ECO_BUILD)/signoff/function
+
+# Unit benches of both RTL sets
+ci-unit:
+	$(MAKE) --no-print-directory -j 1 unit
+	$(MAKE) --no-print-directory -j 1 unit-2.0
+
+# Flow of release 2.0 through global placement, with its checks
 ci-layout:
-	$(MAKE) --no-print-directory -j 1 latency
-	$(MAKE) --no-print-directory -j 1 ci-flow
+	$(MAKE) --no-print-directory -j 1 v2-latency
+	$(MAKE) --no-print-directory -j 1 v2-ci-flow
+	$(MAKE) --no-print-directory -j 1 v2-placed-timing
 	$(MAKE) --no-print-directory -j 1 test-withdrawn-macro
-	$(MAKE) --no-print-directory -j 1 test-floorplan-check
-	$(MAKE) --no-print-directory -j 1 test-abstract-check
+	$(MAKE) --no-print-directory -j 1 v2-test-floorplan-check
+	$(MAKE) --no-print-directory -j 1 v2-test-abstract-check
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -50,21 +50,29 @@ export FOOTPRINT_TCL = $(PROJECT_ROOT)/v2/flow/pins.tcl
 export PIN_TABLE = $(PROJECT_ROOT)/v2/flow/pins.tsv
 
 # Ring region and its crossing of the bank row
-# A fence at the south edge under reference bank 5, west of the statistics banks, beside the ring pins.
-# The ring's write bus crosses the bank row through repeaters in the channel above the gap east of that bank.
+# A fence at the south edge under reference bank 3, at the centre of the bank row, so that the ring's
+# accesses reach either end bank in about 2 mm. The write bus crosses the bank row through repeaters
+# in the channel above the gaps on either side of that bank.
 export RING_REGION_SIZE = 560 160
 export RING_REGION_BANK = 3
 export RING_REGION_CLEARANCE = 40
 export WRITE_BUS_BUFFER = sky130_fd_sc_hd__buf_8
 
 # Unit regions along the data flow
-# Each region is sized from its cells' area at the utilization given. The front region holds the
-# sample delay line, the reference read data and the correlator under the centre of the bank row.
-# A strip under the row stays free for the banks' own logic.
-export UNIT_REGION_UTILIZATION = 0.5
+# The input stage stands at the west pins, the sample delay line, the reference read data and the
+# correlator under the centre of the bank row, the output unit at the east pins, and each bank's
+# port-0 registers and the read-back word above the row. Each region is sized from its cells' area
+# at the utilization given and lets repair and clock buffers in. A strip under the row stays free for
+# the banks' own logic. The window bank, result, fit and statistics are left to the placer: with
+# regions of their own, global routing overflowed by thousands of tracks at the region edges.
+export UNIT_REGIONS = input front output port0 readback
+export UNIT_REGION_UTILIZATION = 0.35
+export UNIT_REGION_TYPE = INCLUSIVE
+export PORT0_REGION_WIDTH = 300
+export STATS_PIN_CHANNEL = 30
 export UNIT_REGION_GAP = 10
 export BANK_PORT_STRIP = 40
-export FRONT_REGION_WIDTH = 700
+export FRONT_REGION_WIDTH = 900
 export INPUT_REGION_WIDTH = 100
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/v2/flow/regions.tcl
 

@@ -73,7 +73,7 @@ proc drivers_of {inst} {
 }
 
 # Find the named cells and their own logic, with their area
-proc unit_members {pattern ports} {
+proc unit_members {pattern ports {closure 1}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set members {}
@@ -87,7 +87,7 @@ proc unit_members {pattern ports} {
     foreach member [dict keys $members] {
         lappend pending {*}[drivers_of [$block findInst $member]]
     }
-    while {[llength $pending]} {
+    while {$closure && [llength $pending]} {
         set inst [lindex $pending end]
         set pending [lreplace $pending end end]
         if {[dict exists $members [$inst getName]] || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
@@ -106,12 +106,17 @@ proc unit_members {pattern ports} {
 }
 
 # Fence a unit's cells in the boxes given
+# Units left out of UNIT_REGIONS get no region, and the placer places them by their connections.
 proc fence_members {name unit boxes} {
+    if {$name ne "ring" && $name ni $::env(UNIT_REGIONS) && ![string match port0_* $name]} {
+        puts "floorplan: $name left to the placer"
+        return
+    }
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     lassign $unit members named area
     set region [odb::dbRegion_create $block $name]
-    $region setRegionType EXCLUSIVE
+    $region setRegionType $::env(UNIT_REGION_TYPE)
     set region_area 0.0
     foreach box $boxes {
         lassign $box x0 y0 x1 y1
@@ -160,6 +165,7 @@ set band_south [$core yMin]
 set band_north [expr {[[dict get $banks 0] yMin] - round(($::env(BANK_SOUTH_STRIP) + $::env(BANK_PORT_STRIP)) * $dbu)}]
 set band_north [expr {$band_south + (($band_north - $band_south) / $row_height) * $row_height}]
 set ring_north $north
+set ring_east $east
 
 # Give the rows that a unit needs across a width
 proc rows_for {unit width} {
@@ -169,7 +175,12 @@ proc rows_for {unit width} {
 }
 
 set input [unit_members {^u_input\.(?!(sample|start|end)_(payload|valid))} s_axis_*]
-set front [unit_members {^(u_input\.(sample|start|end)_(payload|valid)|u_correlator\.|u_ref_store\.(ref_i|ref_q|forward_word))} ""]
+set front [unit_members {^(u_input\.(sample|start|end)_(payload|valid)|u_correlator\.|u_ref_store\.forward_word)} ""]
+# The read data registers join without their AND-OR tree, which then spreads along the row and
+# carries 32 bits between banks rather than 256 bits into the region.
+set read_data [unit_members {^u_ref_store\.(ref_i|ref_q)} "" 0]
+set front [list [concat [lindex $front 0] [lindex $read_data 0]] [expr {[lindex $front 1] + [lindex $read_data 1]}] \
+    [expr {[lindex $front 2] + [lindex $read_data 2]}]]
 set window [unit_members {^u_window_bank\.} ""]
 set result [unit_members {^(u_window_result|u_freq_fit)\.} ""]
 set statistics [unit_members {^u_stats\.} ""]
@@ -182,28 +193,30 @@ set front_west [expr {$row_centre - $width / 2}]
 set front_east [expr {$front_west + $width}]
 set front_south [expr {$band_north - [rows_for $front $width]}]
 fence_members front $front [list [list $front_west $front_south $front_east $band_north]]
+
+# The window bank fills the rows between the front region and the ring region
 set window_north [expr {$front_south - $row_height}]
-set window_south [expr {$window_north - [rows_for $window $width]}]
-if {$window_south < $band_south} {
-    utl::error FLW 32 "the window bank needs [expr {($band_south - $window_south) / $dbu}] um more under the front region"
-}
+set window_south [expr {$ring_north + $row_height}]
 fence_members window $window [list [list $front_west $window_south $front_east $window_north]]
 
-# Window result and fit east of the front, above the ring region
+# Window result and fit east of the front, and under the window bank east of the ring region
 set result_west [expr {$front_east + $gap}]
 set result_east [expr {$statistics_west - $gap}]
-set result_south [expr {$band_north - [rows_for $result [expr {$result_east - $result_west}]]}]
-if {$result_south < $ring_north + $row_height} {
-    utl::error FLW 33 "the window result and the fit reach into the ring region"
-}
-fence_members result $result [list [list $result_west $result_south $result_east $band_north]]
+fence_members result $result [list [list $result_west $band_south $result_east $band_north] \
+    [list [expr {$ring_east + $gap}] $band_south [expr {$front_east}] [expr {$window_south - $row_height}]]]
 
-# Statistics above its banks, the output unit east of it at the east pins
-set east_south [expr {$band_south + int(ceil(($statistics_north - $band_south + $gap) / double($row_height))) * $row_height}]
+# Statistics above its banks, the output unit east of it at the east pins, or above both banks
+# The regions stand clear of the statistics banks' north pins by a channel for their wiring.
+set clearance [expr {round($::env(STATS_PIN_CHANNEL) * $dbu)}]
+set east_south [expr {$band_south + int(ceil(($statistics_north - $band_south + $clearance) / double($row_height))) * $row_height}]
 set height [expr {$band_north - $east_south}]
-set statistics_east [expr {$statistics_west + round([lindex $statistics 2] * $dbu * $dbu / $utilization / $height)}]
-fence_members statistics $statistics [list [list $statistics_west $east_south $statistics_east $band_north]]
-fence_members output $output [list [list [expr {$statistics_east + $gap}] $east_south [$core xMax] $band_north]]
+set output_west $statistics_west
+if {"statistics" in $::env(UNIT_REGIONS)} {
+    set output_west [expr {$statistics_west + round([lindex $statistics 2] * $dbu * $dbu / $utilization / $height)}]
+    fence_members statistics $statistics [list [list $statistics_west $east_south $output_west $band_north]]
+    set output_west [expr {$output_west + $gap}]
+}
+fence_members output $output [list [list $output_west $east_south [$core xMax] $band_north]]
 
 # Input stage at the west pins, beside the sample valid pin
 set pin [[lindex [[$block findBTerm s_axis_tvalid] getBPins] 0] getBBox]
@@ -228,21 +241,32 @@ foreach bank [lsort -integer [dict keys $banks]] {
     set box [dict get $banks $bank]
     set unit [unit_members "^u_ref_store\\.g_bank\\\\?\\\[$bank\\\\?\\\]\\.u_bank\\.(p0_|u_p0_)" ""]
     set south [expr {[$core yMin] + int(ceil(double([$box yMax] - [$core yMin]) / $row_height + 1)) * $row_height}]
-    fence_members port0_$bank $unit [list [list [$box xMin] $south [$box xMax] [$core yMax]]]
+    set east [expr {[$box xMin] + round($::env(PORT0_REGION_WIDTH) * $dbu)}]
+    fence_members port0_$bank $unit [list [list [$box xMin] $south $east [$core yMax]]]
 }
 
-# Find the gap east of the ring region's bank
-# The write bus crosses the row there once. The banks' port-0 data stays north of the row, where the
+# Keep the read-back word above the bank row, east of bank 3's port-0 region
+# Left free, the ring's registers pull it under the row, and its AND-OR tree over the 32 bits of each
+# bank's port 0 follows, so that 256 bits cross the row. Its gates stay free, so that the OR tree
+# spreads along the channel and carries 32 bits between banks.
+set box [dict get $banks $::env(RING_REGION_BANK)]
+set unit [unit_members {^u_ref_store\.(readback_word|u_readback_gate)} "" 0]
+fence_members readback $unit [list [list [expr {[$box xMin] + round(($::env(PORT0_REGION_WIDTH) + $::env(UNIT_REGION_GAP)) * $dbu)}] $south [$box xMax] [$core yMax]]]
+
+# Find the gaps on either side of the ring region's bank
+# The write bus crosses the row there, half of its nets in each gap, so that neither gap nor the
+# channel above it takes the whole bus. The banks' port-0 data stays north of the row, where the
 # read-back selection stands, so only the read-back word crosses to the ring.
 set ring_bank $::env(RING_REGION_BANK)
-set gap_west [[dict get $banks $ring_bank] xMax]
-set gap_east [[dict get $banks [expr {$ring_bank + 1}]] xMin]
+set gaps [list [list [[dict get $banks [expr {$ring_bank - 1}]] xMax] [[dict get $banks $ring_bank] xMin]] \
+    [list [[dict get $banks $ring_bank] xMax] [[dict get $banks [expr {$ring_bank + 1}]] xMin]]]
 set channel_south [[dict get $banks $ring_bank] yMax]
 set channel_north [$core yMax]
 
 # Find the ring's nets into the banks' port-0 logic
-# A net qualifies when the ring fence drives it and some of its loads are port-0 cells of a bank or
-# gates that lead to one within three levels. Those loads move to a repeater in the north channel
+# A net qualifies when the ring fence drives it and some of its loads are cells of a bank's port-0
+# region or free gates that lead to one within three levels. Cells of the banks' read side, such as
+# the forward compare, stay on the net under the row. Those loads move to a repeater in the north channel
 # above the gap, so that the write data, address and command cross the bank row there once and fan
 # out along the channel.
 set ring [$block findGroup ring]
@@ -256,8 +280,12 @@ foreach inst [$ring getInsts] {
 
 proc port0_side {iterm {depth 0}} {
     set inst [$iterm getInst]
-    if {[string match {u_ref_store.g_bank*} [$inst getName]]} {
+    set group [$inst getGroup]
+    if {$group ne "NULL" && [string match port0_* [$group getName]]} {
         return 1
+    }
+    if {$group ne "NULL" || [[$inst getMaster] isBlock]} {
+        return 0
     }
     if {$depth >= 3 || [$inst findITerm CLK] ne "NULL"} {
         return 0
@@ -291,7 +319,7 @@ foreach inst [$ring getInsts] {
     }
 }
 
-# Find free places for the repeaters in the channel above the gap
+# Find free places for the repeaters in the channel above the gaps
 set master ""
 foreach lib [[ord::get_db] getLibs] {
     set found [$lib findMaster $::env(WRITE_BUS_BUFFER)]
@@ -302,42 +330,59 @@ foreach lib [[ord::get_db] getLibs] {
 set width [$master getWidth]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set count [expr {[llength $crossing] / 2}]
-set near {}
-foreach inst [$block getInsts] {
-    if {![$inst isFixed]} continue
-    set other [$inst getBBox]
-    if {[$other yMax] > $channel_south && [$other xMax] > $gap_west && [$other xMin] < $gap_east} {
-        lappend near $other
-    }
-}
-set places {}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] < $channel_south || [$box yMax] > $channel_north} continue
-    set taken {}
-    foreach other $near {
-        if {[$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
-            lappend taken [list [$other xMin] [$other xMax]]
+
+proc gap_places {gap_west gap_east width site_width channel_south channel_north} {
+    set block [ord::get_db_block]
+    set near {}
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed]} continue
+        set other [$inst getBBox]
+        if {[$other yMax] > $channel_south && [$other xMax] > $gap_west && [$other xMin] < $gap_east} {
+            lappend near $other
         }
     }
-    set x [expr {[$box xMin] + (($gap_west - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
-    while {$x + $width <= $gap_east} {
-        set clash 0
-        foreach span $taken {
-            if {$x < [lindex $span 1] + $site_width && $x + $width + $site_width > [lindex $span 0]} {
-                set clash 1
+    set places {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $channel_south || [$box yMax] > $channel_north} continue
+        set taken {}
+        foreach other $near {
+            if {[$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+                lappend taken [list [$other xMin] [$other xMax]]
             }
         }
-        if {!$clash} {
-            lappend places [list $x [$box yMin] [$row getOrient]]
-            set x [expr {$x + $width + $site_width}]
-        } else {
-            set x [expr {$x + $site_width}]
+        set x [expr {[$box xMin] + (($gap_west - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+        while {$x + $width <= $gap_east} {
+            set clash 0
+            foreach span $taken {
+                if {$x < [lindex $span 1] + $site_width && $x + $width + $site_width > [lindex $span 0]} {
+                    set clash 1
+                }
+            }
+            if {!$clash} {
+                lappend places [list $x [$box yMin] [$row getOrient]]
+                set x [expr {$x + $width + $site_width}]
+            } else {
+                set x [expr {$x + $site_width}]
+            }
+        }
+    }
+    return $places
+}
+
+# Take places from the two gaps in turn
+set west_places [gap_places {*}[lindex $gaps 0] $width $site_width $channel_south $channel_north]
+set east_places [gap_places {*}[lindex $gaps 1] $width $site_width $channel_south $channel_north]
+set places {}
+for {set i 0} {$i < max([llength $west_places], [llength $east_places])} {incr i} {
+    foreach side [list $west_places $east_places] {
+        if {$i < [llength $side]} {
+            lappend places [lindex $side $i]
         }
     }
 }
-if {[llength $places] < $count} {
-    utl::error FLW 41 "the channel above the gap east of bank $ring_bank holds [llength $places] repeaters, $count needed"
+if {[llength $west_places] < ($count + 1) / 2 || [llength $east_places] < ($count + 1) / 2} {
+    utl::error FLW 41 "the channel above the gaps beside bank $ring_bank holds [llength $west_places] and [llength $east_places] repeaters, $count needed"
 }
 
 # Insert the repeaters
@@ -367,5 +412,5 @@ foreach {net far} $crossing {
     incr index
 }
 global_connect
-puts [format "floorplan: %d ring nets cross the bank row in the gap east of bank %d, at %.1f um" \
-    $count $ring_bank [expr {($gap_west + $gap_east) / 2.0 / $dbu}]]
+puts [format "floorplan: %d ring nets cross the bank row in the gaps beside bank %d, at %.1f and %.1f um" \
+    $count $ring_bank [expr {[tcl::mathop::+ {*}[lindex $gaps 0]] / 2.0 / $dbu}] [expr {[tcl::mathop::+ {*}[lindex $gaps 1]] / 2.0 / $dbu}]]
