@@ -245,11 +245,12 @@ foreach bank [lsort -integer [dict keys $banks]] {
     fence_members port0_$bank $unit [list [list [$box xMin] $south $east [$core yMax]]]
 }
 
-# Keep the read-back word above the bank row, east of bank 3's port-0 region
+# Keep the read-back word above the bank row, east of a bank's port-0 region
 # Left free, the ring's registers pull it under the row, and its AND-OR tree over the 32 bits of each
-# bank's port 0 follows, so that 256 bits cross the row. Its gates stay free, so that the OR tree
+# bank's port 0 follows, so that 256 bits cross the row. It stands above the bank west of the ring's,
+# so that it crosses in the gap that takes the other half of the write bus. Its gates stay free, so that the OR tree
 # spreads along the channel and carries 32 bits between banks.
-set box [dict get $banks $::env(RING_REGION_BANK)]
+set box [dict get $banks $::env(READBACK_BANK)]
 set unit [unit_members {^u_ref_store\.(readback_word|u_readback_gate)} "" 0]
 fence_members readback $unit [list [list [expr {[$box xMin] + round(($::env(PORT0_REGION_WIDTH) + $::env(UNIT_REGION_GAP)) * $dbu)}] $south [$box xMax] [$core yMax]]]
 
