@@ -69,7 +69,7 @@ reason = "The scan chains are stitched by location after the first global placem
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "The sample clock's reset is asserted at once and released through its two-flop synchronizer, whose output every flop of the domain takes as a synchronous reset."
+reason = "The sample clock's reset is asserted at once and released through its two-flop synchronizer, whose output every flop of the domain takes as a synchronous reset. The output unit has a two-flop synchronizer of its own beside the east pins, which clears m_axis_tvalid and m_axis_tlast as soon as rst_n falls."
 
 [[crossing]]
 scheme = "reset"
