@@ -6,7 +6,7 @@ EQUIVALENCE_EXE ?= eqcheck
 
 # Synthesis
 SYNTH_SLOW_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-SYNTH_DONT_USE = $(shell $(FLOW_COMMAND) print-DONT_USE_CELLS | sed -n "s/^DONT_USE_CELLS: //p")
+SYNTH_DONT_USE = $(shell $(FLOW_COMMAND) print-DONT_USE_CELLS | sed -n "s/^DONT_USE_CELLS: //p") $(SYNTH_EXTRA_DONT_USE)
 SYNTH_ENVIRONMENT = env SYNTH_TOP=pca SYNTH_THREADS=$(NUM_CORES) \
 	SYNTH_SLOW_LIB=$(SYNTH_SLOW_LIB) SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
 	SYNTH_TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
