@@ -31,7 +31,7 @@ setup:
 # Synthesis
 synth: setup
 	@$(STAGE) $(STAMPS)/synth "$(BUILD)/macros/macros.mk $(MACRO_LIBS) $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/pca_func.sdc" \
-		"ACC_COUNT=$(ACC_COUNT) SAMPLE_PERIOD_NS=$(SAMPLE_PERIOD_NS)" -- $(MAKE) --no-print-directory do-synth
+		"ACC_COUNT=$(ACC_COUNT) SAMPLE_PERIOD_NS=$(SAMPLE_PERIOD_NS) SYNTH_EXTRA_DONT_USE=$(SYNTH_EXTRA_DONT_USE)" -- $(MAKE) --no-print-directory do-synth
 
 .PHONY: do-synth
 do-synth:

@@ -6,8 +6,15 @@
 
 V2_BUILD ?= $(CURDIR)/build/pca-2.0
 V2_PERIOD_NS = 10.0
+
+# Full adders out of the carry chains
+# The kit's full adder takes 0.8 to 1.2 ns a bit at ss, so a chain of them costs most of the period.
+# Barred, synthesis builds each sum from the carry networks that it picks for the clock.
+V2_DONT_USE = sky130_fd_sc_hd__fa_1 sky130_fd_sc_hd__fa_2 sky130_fd_sc_hd__fa_4 \
+	sky130_fd_sc_hd__ha_1 sky130_fd_sc_hd__ha_2 sky130_fd_sc_hd__ha_4
 V2_MAKE = $(MAKE) --no-print-directory BUILD=$(V2_BUILD) DESIGN_JSON=v2/design.json FLOW_DIR=v2/flow \
-	SAMPLE_PERIOD_NS=$(V2_PERIOD_NS) RTL_DIR=$(CURDIR)/v2/rtl SIGNOFF_CONFIG=signoff/pca_100.toml
+	SAMPLE_PERIOD_NS=$(V2_PERIOD_NS) RTL_DIR=$(CURDIR)/v2/rtl SIGNOFF_CONFIG=signoff/pca_100.toml \
+	SYNTH_EXTRA_DONT_USE="$(V2_DONT_USE)"
 
 v2-%:
 	$(V2_MAKE) $*
