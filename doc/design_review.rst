@@ -1,7 +1,7 @@
 Design review
 =============
 
-The design was reviewed five times against the requirements, each time by reading alone and with nothing run. The plan was reviewed
+The design was reviewed six times against the requirements, each time by reading alone and with nothing run. The plan was reviewed
 twice before the RTL was written. For the third review, the changes made after the first review were read against the requirements
 once more: three-beat window records with energies, ACC_COUNT = 8, the synchronous sample-clock reset, the output FIFO's drop rule,
 zero reads of unreached statistics positions, pulse markers through the pipeline, L and S taken at pulse start, and the ring node's
@@ -301,3 +301,54 @@ and stays as it is.
        and takes route-7's supply feed points. One period in the constraints bounds every crossing and asynchronous input in
        both modes.
      - ``timing-100`` (frozen check passed on eco-1, longest max delay 10 ns); release 2.0's sign-off
+
+Sixth review
+------------
+
+The changes of release 2.0, taken from release 1.1 timed at 10 ns (run ``timing-100``), were read against the requirements, the
+specification, the interface description and the RTL that they change, for faults at limits, errors and mode changes and against
+the budgets. The review found three cases, and the changes were made with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Moving only the correlator and the reference read data to the centre of the bank row leaves the reader's address register
+       (edge 1) and the sample delay line at the west pins. Edge 1 to 2 then runs up to 4.1 mm to bank 7, and edge 5 to 6
+       carries the sample about 1.9 mm into the correlator's products.
+     - high
+     - The input register and the pulse tracker stand in a region at the west pins. The delay line (stages 1 to 5 of the sample,
+       its markers and their valid bits), the reference read data and the correlator stand in the front region under the centre
+       of the bank row.
+     - The worst path of each edge pair on placement ``place-2.0-o`` (``make v2-edge-paths``): edge 0 to 1 over 2,066 um at
+       +2.63 ns, 1 to 2 over 2,234 um at -0.06 ns, 4 to 5 over 402 um at +3.65 ns, 5 to 6 over 701 um at +0.12 ns, on
+       placement wires with ideal clocks (record "Release 2.0: floorplan and placement at 10 ns"); sign-off timing of the
+       routed layout
+   * - 2
+     - A registered FIFO read side outside the FIFO's count changes which records a stalled host loses: with ``m_axis_tready``
+       low from empty, pulse record P1, ten window records and pulse record P2, 1.1 drops P2 and a read register outside the
+       count admits it. A clock added before admission fails the same way and, at the minimum stride, gives a window record the
+       energies of the next window.
+     - medium
+     - The read side holds a copy of the oldest row, which stays written and counted until its beat reaches the output register.
+       Admission is decided in the same clock and from the same count as in 1.1, and the port latency is unchanged.
+     - Unit bench ``tests/unit/back`` (output unit): the stalled host drops exactly P2 in each round at the clock the model
+       gives, and window records at stride 16 under backpressure match the model beat by beat. It fails on a copy whose read
+       register is outside the count (no drop seen, DROP_COUNT 0).
+   * - 3
+     - Re-arming the sample side on a synchronized copy of the ring side's reset flag lets a request that loads at the same ring
+       edge as the flag be executed and answered 0x01 with ``rst_n`` low for 4 periods at 10 ns, and a stretch with one clock of
+       margin leaves none once the crossing's 10 ns bound is counted.
+     - medium
+     - The reset stretch seen by the ring side lasts 8 sample clocks (``RESET_HOLD`` 7), so that the sample side first samples a
+       request at L + 8T, 120 ns at 10 ns and 150 ns at 12.5 ns, after the latest arrival of 110 ns and 112.5 ns. The interface
+       description derives the rule for both periods with the crossing's bound in it.
+     - Unit bench ``tests/unit/ring_sync`` on release 2.0 at 10 ns and 12.5 ns, with 400 directed trials a run in which the
+       request and the ring side's reset flag load at the same ring edge (record "Ring crossing at a short sample reset, with
+       late synchronizer captures"). It fails with 1.1's stretch and with re-arming on an unregistered synchronized flag.
