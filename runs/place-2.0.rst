@@ -20,15 +20,16 @@ place-2.0-g      2.0's RTL (all five changes)                    -0.12     -0.17
 place-2.0-h      regions open to buffers, read-back fenced      +0.01     0                                 39,983
 place-2.0-i      regions at 35%, result in two boxes            -0.94     -3.11     8                       6,880 (first)
 place-2.0-j      read data without its OR tree, port-0 repeaters -0.02    -0.02     1, a scan port          6,981
-place-2.0-k      regions only for input, front, output, banks   see below           0                       40
+place-2.0-k      regions only for input, front, output, banks   0 endpoints fail                          40
 place-2.0-l      as k, ring region under bank 5                                                            81
 place-2.0-m      write bus split over two gaps                                                             72
 place-2.0-n      output region 30 um over the statistics banks                                              30
-place-2.0-o      read-back above bank 2, 60 um channel                                                      19
+place-2.0-o      read-back above bank 2, 60 um channel          -0.19     -1.74     22, window bank        19
+place-2.0-p      full and half adders barred in synthesis       +0.14     0         0                       25
 ================ ============================================== ========= ========= ======================= ==========
 
-The layout of release 2.0 is place-2.0-o. Its cell count at the first synthesis of 2.0, its placed timing and the edges of the
-reference read are given at the end.
+The layout of release 2.0 is place-2.0-p, whose clock tree, routing and sign-off are in the record "Release 2.0: first full
+pass". Its placed timing, the edges of the reference read and its clock tree are given at the end.
 
 Placement: pins and the banks' own logic
 ----------------------------------------
@@ -76,11 +77,48 @@ north pins, under the output region. A 30 um channel over those pins (place-2.0-
 above bank 2, so that it crosses the row in the gap that takes the other half of the write bus (place-2.0-o), 19 tracks on 18
 gcell edges stay over the reserve, none over the full capacity, all along the statistics banks' north pins.
 
+Synthesis without full adders
+-----------------------------
+
+place-2.0-o missed by 0.19 ns on 22 endpoints, all accumulator sums of the window bank, whose worst path held 7.1 ns of logic: a
+carry through the kit's full adders. Barring the full and half adders in synthesis (place-2.0-p, record "synth-2.0") left no
+endpoint failing at placement, with the worst at +0.14 ns, for 2,871 more cells. Global routing then had 25 tracks over the
+reserve on 25 gcell edges, 6 more than place-2.0-o, along the statistics banks' north pins as before.
+
+Placed result
+-------------
+
+Reference read of place-2.0-p, worst path of each pair of edges with the distance between its registers (``make v2-edge-paths``):
+
+======== ============ ============== ==============================================================================
+Edges    Slack (ns)   Distance (um)  Path
+======== ============ ============== ==============================================================================
+0 to 1   +2.922       2,094          ``u_input.in_valid`` to ``u_input.end_payload[1][2]``
+1 to 2   +0.469       2,456          ``u_input.sample_payload[1][7]`` to ``u_ref_store.g_bank[7].u_bank.p1_select``
+4 to 5   +4.036       1,918          ``u_ref_store.g_bank[0].u_bank.read_word[18]`` to ``u_ref_store.ref_q[2]``
+5 to 6   +0.371       540            ``u_input.sample_payload[5][31]`` to ``u_correlator.es_high_i[16]``
+======== ============ ============== ==============================================================================
+
+Clock tree after its repair, on placement wires at ss (``make v2-clock-tree``):
+
+========= ============== ======= ============================= ========================================
+Clock     Branch         Sinks   Insertion, min to max (ns)    Mean (ns)
+========= ============== ======= ============================= ========================================
+clk       free           2,314   4.267 to 4.523                4.417
+clk       behind a gate  8,732   4.316 to 5.509                4.494
+clk       SRAM pins      20      4.236 to 5.232                4.494
+ring_clk  free           47      2.462 to 2.529                2.493
+ring_clk  behind a gate  448     2.478 to 2.572                2.523
+========= ============== ======= ============================= ========================================
+
+The gated branches of ``clk`` arrive 0.08 ns after the free ones on the mean, against 0.40 ns on release 1.1's failing paths. The
+insertion delay is not shorter than 1.1's 4 ns, and a few gated sinks and SRAM pins arrive up to 1 ns after the rest.
+
 What is open
 ------------
 
-- 19 tracks stay over the reserve at the statistics banks' north pins, where the port-0 wiring of both banks runs along the top of
-  the phase bank. The routed layout has no router violations.
+- 25 tracks on 25 gcell edges stay over the reserve, none over the full capacity, at the statistics banks' north pins, where the
+  port-0 wiring of both banks runs along the top of the phase bank.
 - The plan places the window bank, result and fit east of the front and the statistics unit by its banks. Fenced, they overflowed
   global routing, so the placer places them: the window bank lies west of the front region, the window result further west, the
   fit spread along the band and the statistics unit above and west of its banks.
