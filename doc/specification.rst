@@ -16,7 +16,7 @@ Targets
 ===================================== ==========================================================
 Item                                  Target
 ===================================== ==========================================================
-Sample clock ``clk``                  80 MHz (12.5 ns)
+Sample clock ``clk``                  80 MHz (12.5 ns), 100 MHz (10 ns) in release 2.0
 Register ring clock ``ring_clk``      20 MHz (50 ns), asynchronous to ``clk``
 Scan shift                            20 MHz on both clocks
 Timing corners                        ss_100C_1v60 for setup and hold, ff_n40C_1v95 for hold, 5% OCV
@@ -505,6 +505,38 @@ Tie cells, conb_1                      86           4            90
 The figures are those of route-7's routed database. The script derives them again from the database that it is given, so the cells
 that the functional ECO adds can change the count. On the ECO's database of release 1.1 it counted 38,437 logic cells and placed the
 same 45 groups.
+
+Release 2.0 floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 runs the sample clock at 10 ns in the same outline, with route-7's pins, bank row, statistics banks, power grid and
+feed points. The pins are placed from a table written from route-7's routed DEF before placement starts, and the pin placer leaves
+them where they are. The units whose place the timing depends on stand in regions sized from their cells' area at 35%, which
+repair and clock buffers may enter:
+
+======================================== ================================================================================
+Region                                   Place
+======================================== ================================================================================
+Input register and pulse tracker         100 um wide at the west edge, beside ``s_axis_tvalid``
+Delay line, reference read data,         900 um wide under the centre of the bank row, below a 40 um strip kept for the
+correlator                               banks' own logic. The read data registers stand there without their AND-OR tree
+Output unit                              above the statistics banks to the east edge, 60 um clear of their north pins
+Ring node, crossing, register file       560 x 160 um at the south edge under bank 3
+Port-0 registers of each bank            the west 300 um of the channel above the bank
+Read-back word                           the channel above bank 2, east of its port-0 region
+======================================== ================================================================================
+
+The delay line carries the sample about 2 mm once, from the input register to edge 1, and edge 1 reaches either end bank in about
+2.3 mm. The ring region under the centre of the row reaches either end bank's port-0 registers in about 2 mm. The write bus
+crosses the row in the gaps on both sides of bank 3, 23 nets west and 22 east, each through a repeater in the channel that drives
+only the port-0 regions. The read-back word stands above bank 2, so that its 32 bits cross in the gap that takes the western half
+of the bus. The window bank, result, fit and statistics are placed by the placer on their connections; with regions of their own,
+the region edges and the buffers around them overflowed global routing by thousands of tracks.
+
+Release 2.0 has spare cells from the same recipe, placed before the clock tree. The script counts 42,002 logic cells, 1,962 of them
+in the ring region, and places 49 groups: 2 along the ring region and 47 on a grid of 20 by 3 points, 212 um by 245 um apart, in the
+band. A group whose point falls in a region joins that region. The block holds 441 spares and 98 tie cells, and no spare stands more
+than 30 um from its point.
 
 Power grid
 ----------
