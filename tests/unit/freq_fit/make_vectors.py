@@ -137,8 +137,53 @@ def build(seed, pulses):
     return schedule, cycle + LATENCY + 8
 
 
-def simulate(schedule, total):
-    """Run the model over the schedule and return the expected outputs per clock."""
+def build_normalizer():
+    """Return a schedule whose state words take every bit length that the normalizer can see.
+
+    Each pulse starts with a window whose amplitude is swept over 0 and the powers of two with their
+    neighbours below, at a stride of 16 and of 256, and a second window of the same or twice that amplitude,
+    and goes on with amplitudes 1, 4095 and 7. Two windows of amplitude 0 leave the second moment at 1, its
+    length below the mantissa's 16 bits, and first amplitudes of 2 and 3 at a stride of 16 give it a length
+    of 18, where the shift is 2. Every window's phase misses the prediction, so that a wrong mantissa or
+    shift changes the estimate.
+    """
+    rng = random.Random(18)
+    schedule = Schedule()
+    cycle = 4
+    number = 0
+    leads = sorted({0} | {1 << k for k in range(12)} | {(1 << k) - 1 for k in range(2, 13)})
+    for stride in (16, 256):
+        length = 32 if stride == 16 else 256
+        for lead, second in [(lead, lead) for lead in leads] + [(lead, min(2 * lead, 4095)) for lead in leads[1:]]:
+            weights = [lead, second, 1, 4095, 7]
+            phases = window_phases(rng, len(weights), stride, "mid")
+            schedule.start(cycle, number, length, stride)
+            first = cycle + length - 1
+            for w, weight in enumerate(weights):
+                schedule.window(first + w * stride, w, phases[w], weight, stride)
+            end = first + (len(weights) - 1) * stride + 1
+            schedule.end(end, number, end - cycle + 1, len(weights), 0)
+            number = (number + 1) & 0xFF
+            cycle = end + 3
+    return schedule, cycle + LATENCY + 8
+
+
+# Bit lengths that the normalizer must see in the directed case
+# The determinant is the first nonzero amplitude alone until a second one adds at least 65,537 times its own
+# amplitude, so lengths 13 to 16 cannot occur. The second moment is 1 until the weight is nonzero, and then at least
+# 65,537.
+NORMALIZER_LENGTHS = {
+    "determinant": set(range(0, 13)) | set(range(17, 53)),
+    "second moment": {1} | set(range(17, 43)),
+}
+
+
+def simulate(schedule, total, lengths=None):
+    """Run the model over the schedule and return the expected outputs per clock.
+
+    Where lengths is a dictionary, the bit lengths of the determinant and the second moment after each update,
+    which the normalizer takes, are added to it.
+    """
     fit = FreqFit()
     last = {"phase": 0, "freq": 0}
     outputs = {}
@@ -148,6 +193,9 @@ def simulate(schedule, total):
             position, phase, amplitude, _ = slot["window"]
             estimate = fit.update(phase, amplitude)
             last = estimate
+            if lengths is not None:
+                lengths.setdefault("determinant", set()).add(fit.determinant.bit_length())
+                lengths.setdefault("second moment", set()).add(fit.moment2.bit_length())
             outputs.setdefault(cycle + LATENCY, {})["window"] = (position, estimate)
         # Close a one-sample pulse after its own start, and any other pulse before the start
         one_sample = "end" in slot and "start" in slot and slot["end"][0] == slot["start"][0]
@@ -215,14 +263,41 @@ def main():
     parser = argparse.ArgumentParser(description="Write fit unit vectors from the model")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--pulses", type=int, default=24)
+    parser.add_argument("--case", choices=["normalizer"], help="directed case in place of a random seed")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    # Write the directed case, and stop if it no longer reaches every length that it is meant to
+    if args.case == "normalizer":
+        schedule, total = build_normalizer()
+        lengths = {}
+        outputs = simulate(schedule, total, lengths)
+        for name, wanted in NORMALIZER_LENGTHS.items():
+            missing = sorted(wanted - lengths[name])
+            print("make_vectors: %s lengths %s" % (name, spans(lengths[name])))
+            if missing:
+                sys.exit("make_vectors: the normalizer case misses %s lengths %s" % (name, spans(missing)))
+        write(args.out, schedule, outputs, total)
+        windows = sum(1 for slot in schedule.cycles.values() if "window" in slot)
+        print("make_vectors: normalizer case, %d windows, %d clocks" % (windows, total))
+        return
 
     schedule, total = build(args.seed, args.pulses)
     outputs = simulate(schedule, total)
     write(args.out, schedule, outputs, total)
     windows = sum(1 for slot in schedule.cycles.values() if "window" in slot)
     print("make_vectors: seed %d, %d pulses, %d windows, %d clocks" % (args.seed, args.pulses, windows, total))
+
+
+def spans(values):
+    """Return sorted integers as runs, such as 0-12 17-52."""
+    runs = []
+    for value in sorted(values):
+        if runs and value == runs[-1][1] + 1:
+            runs[-1][1] = value
+        else:
+            runs.append([value, value])
+    return " ".join(str(low) if low == high else "%d-%d" % (low, high) for low, high in runs)
 
 
 if __name__ == "__main__":
