@@ -317,11 +317,12 @@ congestion:
 
 # Picture of a saved stage for the documents
 PICTURE_STAGE ?= place
+PICTURE_OUT ?= doc/$(PICTURE_STAGE).png
 picture:
 	env DEF_IN=$(BUILD)/$(PICTURE_STAGE).def SRAM_LEF=$(BUILD)/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
 		PNG_OUT=$(BUILD)/$(PICTURE_STAGE).png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl \
 		> $(BUILD)/$(PICTURE_STAGE).png.log 2>&1
-	convert $(BUILD)/$(PICTURE_STAGE).png -resize 1000x doc/$(PICTURE_STAGE).png
+	convert $(BUILD)/$(PICTURE_STAGE).png -resize 1000x $(PICTURE_OUT)
 
 # Latency record of the RTL
 latency:

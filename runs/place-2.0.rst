@@ -7,26 +7,26 @@ from the placement and with ideal clocks (``make v2-placed-timing``). Failing en
 plan by ``scripts/period_classes.py``. Overflow counts global-routing tracks over the 20% reserve on met2 to met4 (10% on met1), after
 the congestion iterations (``GRT-9038``); "short" counts gcell edges over their full capacity.
 
-================ ============================================== ========= ========= ======================= ==========
-Run              Change                                         WNS (ns)  TNS (ns)  Failing endpoints       Overflow
-================ ============================================== ========= ========= ======================= ==========
-place-2.0-a      1.1's RTL synthesized at 10 ns, 1.x floorplan   -1.02     -8.64     13, all ports
-place-2.0-b      every unit fenced over the whole band          -4.67     -683.5    338
-place-2.0-c      regions sized from area, pins from route-7     -0.83     -2.34     7
-place-2.0-d      ring region under bank 3                        -0.55     -0.59     2
-place-2.0-e      port-0 registers fenced above each bank         -1.15     -1.65     2
-place-2.0-f      delay line's valid bits in the front region     -0.28     -1.69     12, all fit loop
-place-2.0-g      2.0's RTL (all five changes)                    -0.12     -0.17     2, fit loop            5,250
-place-2.0-h      regions open to buffers, read-back fenced      +0.01     0                                 39,983
-place-2.0-i      regions at 35%, result in two boxes            -0.94     -3.11     8                       6,880 (first)
-place-2.0-j      read data without its OR tree, port-0 repeaters -0.02    -0.02     1, a scan port          6,981
-place-2.0-k      regions only for input, front, output, banks   0 endpoints fail                          40
-place-2.0-l      as k, ring region under bank 5                                                            81
-place-2.0-m      write bus split over two gaps                                                             72
-place-2.0-n      output region 30 um over the statistics banks                                              30
-place-2.0-o      read-back above bank 2, 60 um channel          -0.19     -1.74     22, window bank        19
-place-2.0-p      full and half adders barred in synthesis       +0.14     0         0                       25
-================ ============================================== ========= ========= ======================= ==========
+=========== =============================================== ======== ======== ================= =============
+Run         Change                                          WNS (ns) TNS (ns) Failing endpoints Overflow
+=========== =============================================== ======== ======== ================= =============
+place-2.0-a 1.1's RTL synthesized at 10 ns, 1.x floorplan   -1.02    -8.64    13, all ports
+place-2.0-b every unit fenced over the whole band           -4.67    -683.5   338
+place-2.0-c regions sized from area, pins from route-7      -0.83    -2.34    7
+place-2.0-d ring region under bank 3                        -0.55    -0.59    2
+place-2.0-e port-0 registers fenced above each bank         -1.15    -1.65    2
+place-2.0-f delay line's valid bits in the front region     -0.28    -1.69    12, all fit loop
+place-2.0-g 2.0's RTL (all five changes)                    -0.12    -0.17    2, fit loop       5,250
+place-2.0-h regions open to buffers, read-back fenced       +0.01    0        0                 39,983
+place-2.0-i regions at 35%, result in two boxes             -0.94    -3.11    8                 6,880 (first)
+place-2.0-j read data without its OR tree, port-0 repeaters -0.02    -0.02    1, a scan port    6,981
+place-2.0-k regions only for input, front, output, banks                      0                 40
+place-2.0-l as k, ring region under bank 5                                                      81
+place-2.0-m write bus split over two gaps                                                       72
+place-2.0-n output region 30 um over the statistics banks                                       30
+place-2.0-o read-back above bank 2, 60 um channel           -0.19    -1.74    22, window bank   19
+place-2.0-p full and half adders barred in synthesis        +0.14    0        0                 25
+=========== =============================================== ======== ======== ================= =============
 
 The layout of release 2.0 is place-2.0-p, whose clock tree, routing and sign-off are in the record "Release 2.0: first full
 pass". Its placed timing, the edges of the reference read and its clock tree are given at the end.

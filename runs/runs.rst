@@ -11,52 +11,60 @@ global-routing tracks over the reduced capacity. DRC counts the router's violati
 detailed routing. Area is that of the standard cells and the ten SRAMs together. Blank cells were
 not read.
 
-========== =============== ========= ========= ========= =========== ===== =========== =======================
-Run        Stage reached   WNS (ns)  TNS (ns)  Hold (ns) Overflow    DRC   Area (um2)  Record
-========== =============== ========= ========= ========= =========== ===== =========== =======================
-synth-1    synthesis       +0.08                                           2,319,881   synth-1
-place-1    placement       -1.14     -2.68     +0.12                                   place-1
-place-2    placement       +0.77     0                                     2,544,712   place-1
-cts-1      clock tree      +1.16     0         +0.10                       2,566,782   clock_tree
-grt-a      global route    +0.75     0                   6,113                         global_route_capacity
-grt-b      global route                                  2,037                         global_route_capacity
-grt-c      global route                                  118                           global_route_capacity
-grt-d      global route                                  2,048                         global_route_capacity
-grt-e      global route                                  42                            global_route_capacity
-grt-f      global route                                  623                           global_route_capacity
-grt-g      global route    +0.86     0         met       0                 2,563,733   global_route_capacity
-route-1    sign-off, part  +1.090    0         +0.077    42          0     2,563,969   routed_slew
-route-2    sign-off, part  +0.95     0         met       0           0     2,563,959   routed_slew
-route-3    sign-off        +1.075    0         +0.080    0           0     2,564,281   signoff_full
-route-4    sign-off        +1.231    0         +0.088    0           0     2,563,800   signoff_frozen
-signoff-3  sign-off pass   +1.231    0         +0.088    0           0     2,563,800   signoff_frozen
-grt-h      global route                                  49                            routability
-grt-i      global route    +0.80     0                   13 / 83                       routability
-grt-j      global route    +1.01     0                   172 / 1,500                   routability
-grt-k      global route                                  4,844                         routability
-grt-l      global route    +1.22     0                   47 / 449                      routability
-grt-m      global route    +1.10     0                   8 / 4                         routability
-grt-n      global route                                  6 / 6                         routability
-grt-o      global route    +1.12     0                   63 / 3                        routability
-grt-p      global route    +1.36     0                   17 / 16                       routability
-grt-q      global route    +0.63     0                   2 / 24                        routability
-grt-r      global route    +1.17     0                   31 / 1,343                    routability
-grt-s      global route    +0.65     0                   7 / 206                       routability
-route-5    detailed route  +0.494    0         +0.093    2 / 24      0     2,624,586   routability
-route-r    sign-off        +0.745    0         +0.096    1           0                 signoff_closure
-signoff-4  sign-off, fail  +0.745    0         +0.096    1           0                 signoff_closure
-grt-t      global route                                  16 / 12                       routability
-route-6    detailed route  +1.068    0         +0.093    16 / 12     0                 routability
-route-7    sign-off        +1.317    0         +0.094    16 / 12     0     2,551,159   signoff_closure
-signoff-5  sign-off pass   +1.317    0         +0.094    16 / 12     0     2,551,159   signoff_closure
-signoff-6  release pass    +1.317    0         +0.094    16 / 12     0     2,551,159   release
-eco-1      sign-off        +1.317    0         +0.095    15          0     2,555,003   eco-1
-signoff-7  sign-off pass   +1.317    0         +0.095    15          0     2,555,003   eco-1
-signoff-8  release pass    +1.317    0         +0.095    15          0     2,555,003   release
-signoff-9  sign-off pass   +1.317    0         +0.095    15          0     2,555,003   bench_periods
-signoff-10 sign-off pass   +1.317    0         +0.094    16 / 12     0     2,551,159   bench_periods
-timing-100 timing, 10 ns   -1.184    -318.0    +0.095                        2,555,003   eco1_10ns
-========== =============== ========= ========= ========= =========== ===== =========== =======================
+=========== ================ ========= ========= ========= =========== ===== =========== =======================
+Run         Stage reached    WNS (ns)  TNS (ns)  Hold (ns) Overflow    DRC   Area (um2)  Record
+=========== ================ ========= ========= ========= =========== ===== =========== =======================
+synth-1     synthesis        +0.08                                           2,319,881   synth-1
+place-1     placement        -1.14     -2.68     +0.12                                   place-1
+place-2     placement        +0.77     0                                     2,544,712   place-1
+cts-1       clock tree       +1.16     0         +0.10                       2,566,782   clock_tree
+grt-a       global route     +0.75     0                   6,113                         global_route_capacity
+grt-b       global route                                   2,037                         global_route_capacity
+grt-c       global route                                   118                           global_route_capacity
+grt-d       global route                                   2,048                         global_route_capacity
+grt-e       global route                                   42                            global_route_capacity
+grt-f       global route                                   623                           global_route_capacity
+grt-g       global route     +0.86     0         met       0                 2,563,733   global_route_capacity
+route-1     sign-off, part   +1.090    0         +0.077    42          0     2,563,969   routed_slew
+route-2     sign-off, part   +0.95     0         met       0           0     2,563,959   routed_slew
+route-3     sign-off         +1.075    0         +0.080    0           0     2,564,281   signoff_full
+route-4     sign-off         +1.231    0         +0.088    0           0     2,563,800   signoff_frozen
+signoff-3   sign-off pass    +1.231    0         +0.088    0           0     2,563,800   signoff_frozen
+grt-h       global route                                   49                            routability
+grt-i       global route     +0.80     0                   13 / 83                       routability
+grt-j       global route     +1.01     0                   172 / 1,500                   routability
+grt-k       global route                                   4,844                         routability
+grt-l       global route     +1.22     0                   47 / 449                      routability
+grt-m       global route     +1.10     0                   8 / 4                         routability
+grt-n       global route                                   6 / 6                         routability
+grt-o       global route     +1.12     0                   63 / 3                        routability
+grt-p       global route     +1.36     0                   17 / 16                       routability
+grt-q       global route     +0.63     0                   2 / 24                        routability
+grt-r       global route     +1.17     0                   31 / 1,343                    routability
+grt-s       global route     +0.65     0                   7 / 206                       routability
+route-5     detailed route   +0.494    0         +0.093    2 / 24      0     2,624,586   routability
+route-r     sign-off         +0.745    0         +0.096    1           0                 signoff_closure
+signoff-4   sign-off, fail   +0.745    0         +0.096    1           0                 signoff_closure
+grt-t       global route                                   16 / 12                       routability
+route-6     detailed route   +1.068    0         +0.093    16 / 12     0                 routability
+route-7     sign-off         +1.317    0         +0.094    16 / 12     0     2,551,159   signoff_closure
+signoff-5   sign-off pass    +1.317    0         +0.094    16 / 12     0     2,551,159   signoff_closure
+signoff-6   release pass     +1.317    0         +0.094    16 / 12     0     2,551,159   release
+eco-1       sign-off         +1.317    0         +0.095    15          0     2,555,003   eco-1
+signoff-7   sign-off pass    +1.317    0         +0.095    15          0     2,555,003   eco-1
+signoff-8   release pass     +1.317    0         +0.095    15          0     2,555,003   release
+signoff-9   sign-off pass    +1.317    0         +0.095    15          0     2,555,003   bench_periods
+signoff-10  sign-off pass    +1.317    0         +0.094    16 / 12     0     2,551,159   bench_periods
+timing-100  timing, 10 ns    -1.184    -318.0    +0.095                      2,555,003   eco1_10ns
+synth-2.0   synthesis, 10 ns +0.02                                           2,367,402   synth-2.0
+place-2.0-a placement, 10 ns -1.02     -8.64                                             place-2.0
+place-2.0-g placement, 10 ns -0.12     -0.17               5,250                         place-2.0
+place-2.0-k placement, 10 ns 0         0                   40                            place-2.0
+place-2.0-o placement, 10 ns -0.19     -1.74               19                            place-2.0
+place-2.0-p placement, 10 ns +0.14     0                   25                            place-2.0
+route-2.0   sign-off, 10 ns  +0.273    0         +0.100    25          0     2,634,942   route-2.0
+signoff-11  sign-off, fail   +0.273    0         +0.100    25          0     2,634,942   route-2.0
+=========== ================ ========= ========= ========= =========== ===== =========== =======================
 
 ``eco-1`` is the layout of release 1.1, made by the ECO and spare stages (``make eco``) on route-7 at commit e42fc03, and carries
 signoff-7, the whole sign-off with ``signoff/pca_eco.toml`` that renewed the configuration's rows of ``runs/signoff.csv``.
@@ -88,3 +96,9 @@ hold; the overflow of ``route-r`` is that of its last global route at the reserv
 figures stand in its row, and signoff-3 on the same layout with the shift constraints fixed, which passed. ``route-3``, of the RTL
 before the last two fixes, carried the first one. ``runs/signoff.csv`` holds the figures of the last whole run for the sign-off's record
 check.
+
+The runs from synth-2.0 on are release 2.0's, at 10 ns with the same targets (``signoff/pca_100.toml``). The placement runs are
+judged on placement wires with ideal clocks (``make v2-placed-timing``), and their overflow is that of the global route that
+followed, after its congestion iterations. place-2.0-p is the placement of route-2.0, which signoff-11 judged at commit 897323d:
+29 checks passed, slew failed on two clock-tree pins and the record has no row of release 2.0 yet (record "Release 2.0: first
+full pass").

@@ -1,0 +1,85 @@
+Release 2.0: first full pass
+============================
+
+Layout route-2.0 is ``make v2-gds`` at commit 897323d: placement place-2.0-p (record "Release 2.0: floorplan and placement at 10
+ns"), 49 spare groups added before the clock tree, the tree built with a 0.25 ns skew bound and repaired behind it at both corners
+with a hold margin of 0.1 ns, global routing with antenna repair and repair on its routes, detailed routing, and the repair on the
+extracted routed wires (``tools/routed_repair.tcl``) as the last stage on the routed database, then fill and GDS. The whole build
+from synthesis to GDS took 2 min 42 s at eight threads.
+
+Run signoff-11 is ``signoff run signoff/pca_100.toml -j 8`` on route-2.0, in 35 minutes:
+
+::
+
+    PASS  lock, design, size, bench, structure, crossings, antenna, equiv, coverage, grid, parasitics, corners, slack,
+          frozen, placement, macros, rtl, power, clocks, constrained, exceptions, sdc, lvs, ir, routing, gatesim,
+          mutants, drc, goals
+    FAIL  electrical   17 of 19 items passed
+            fail slew/func/ss_100C_1v60: 2 pins over; worst clkbuf_11_18_0_clk/A 0.6022 ns (at most 0.5),
+                 clkbuf_10_16_0_clk/X 0.6022 ns (at most 0.5)
+            fail slew/shift/ss_100C_1v60: 2 pins over; (the same pins)
+    ERROR record       runs/signoff.csv has no row for pca_100: run once with --record, and commit it
+    SIGNOFF FAIL pca_100 (not signed off): 29 passed; failed: electrical, record; not applicable: rebuilt, levels, faults
+
+Figures
+-------
+
+=================================================== ======================================= ===================================
+Item                                                Target                                  route-2.0 (signoff-11 unless named)
+=================================================== ======================================= ===================================
+Setup, ``func``, ss / tt / ff, 10 ns                slack >= 0                              +0.273 / +1.817 / +2.344 ns
+Setup, ``shift``, ss / tt / ff, 50 ns               slack >= 0                              +7.145 / +8.572 / +9.112 ns
+Hold, both modes, ss / tt / ff                      slack >= 0                              +0.468 / +0.201 / +0.100 ns
+Slew                                                0.5 ns                                  2 clock pins at 0.602 ns at ss
+Static IR drop per rail, 6.25 mW added per SRAM     2%                                      0.51% (8.13 mV), estimate
+Drop along the bank row (``make v2-north-row-ir``)  2%                                      VDD 6.22 mV (0.39%), VSS 8.13 mV
+                                                                                            (0.51%)
+Power at ss on the workload                                                                 136.7 mW, SRAMs 101.0 mW, clock
+                                                                                            15.0 mW, estimate
+Mean ``clk`` arrival at ss, clock skew, port skew   port skew 0.5 ns                        4.53 ns, 1.45 ns, 0.25 ns
+Router violations, DRC, LVS, antennas               none                                    0, 0, pass, 0
+Outline, pins, pin order (frozen from route-7)      kept                                    kept
+Cells (synthesis), registers                        76,000                                  44,720, 11,541
+Utilization after routing                                                                   53.1%
+Wire length                                                                                 4.88 m (route-7: 3.57 m)
+Global-route overflow over the 20% reserve          none                                    25 tracks on 25 gcell edges, none
+                                                                                            over the full capacity
+Throughput, bench at 10 ns                          100%                                    100%
+Mutants caught, all / control                       26 of 30, 14 of 20                      27 of 30, 18 of 20
+Coverage, lines / branches                          90%                                     99.2% / 98.7%
+=================================================== ======================================= ===================================
+
+SRAM timing and power rest on the SRAMs' typical-only views and are estimates. The clock skew that sign-off reports (1.45 ns)
+spans the whole tree; it is no limit of the specification, and the launch-to-capture skew on the worst paths is within the slack
+above.
+
+Own checks of the routed netlist
+--------------------------------
+
+========================================= ===================================================================================
+Check                                     Result on route-2.0
+========================================= ===================================================================================
+Scan shift (``make v2-scan-sim``)         PASS: 8 of 8 chains, 7 of 1,578 flops on ``clk`` and 495 on ``ring_clk``, 49 spare flops set aside
+Four states (``make v2-xcheck``)          PASS: every control output known after reset, from X
+Latency on the netlist                    PASS: reference read 4 clocks, fit 16 clocks at S = 16 and 256
+(``make v2-latency-netlist``)
+Drop along the bank row                   VDD 6.22 mV, VSS 8.13 mV worst, at 6.25 mW per SRAM
+Tests of the checks on bad inputs         each fails where it must: a broken chain, a running flop off the chains, a flop without reset, 5 and 17 clocks
+========================================= ===================================================================================
+
+Misses by class
+---------------
+
+Each miss stands in ``signoff/pending`` with its figure.
+
+- Slew: two pins of one clock-tree net, ``clknet_10_16_0_clk`` in the north channel, where a ``clkbuf_1`` drives a ``clkbuf_2``
+  134 um away and the routed wire reads 0.602 ns of slew at ss against the limit of 0.5 ns, in both modes. An earlier layout of
+  the same floorplan (before the full adders were barred) failed the same way on another ``clkbuf_1`` of the tree (0.956 ns).
+  The tree builder sizes its cells from the placement's wire estimate, and the repair on the routed wires does not resize clock
+  cells. The fix to try is a tree without ``clkbuf_1``.
+- Record: ``runs/signoff.csv`` has no row of release 2.0, which a passing run with ``--record`` writes.
+- Global-route overflow: 25 tracks on 25 gcell edges stay over the 20% reserve along the statistics banks' north pins; none is
+  over the full capacity, and detailed routing left no violation. Not a check of the sign-off command; the specification asks for
+  none over the reserve.
+- Mutants: the default draw's five survivors (17, 27, 28, 106, 107) pass the check's bar and are answered by tests and proofs in
+  the record "Mutant draws".
