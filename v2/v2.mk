@@ -23,3 +23,14 @@ v2-%:
 .PHONY: unit-2.0
 unit-2.0:
 	tests/unit/run_all.sh $(CURDIR)/build/unit-2.0 "8 16" v2/rtl
+
+# Answers to the surviving mutants of release 2.0, signoff/pca_100.toml, default draw
+# Mutants 17, 107 and 106 are decided by their proofs on 2.0's RTL, with the observable change that the proofs must
+# refute, and mutants 27 and 28 are caught by the fit unit bench's normalizer case. An undecided proof fails.
+MUTANTS_2_0 = $(CURDIR)/build/mutants-2.0
+
+.PHONY: mutant-proofs-2.0
+mutant-proofs-2.0:
+	PROOF_SOURCE=v2 tests/mutant_proofs/run.sh $(MUTANTS_2_0)/proofs \
+		data_gate_test_enable phase_select job_read_reset observable
+	RTL_DIR=$(CURDIR)/v2/rtl WORK=$(MUTANTS_2_0)/freq_fit sh tests/unit/freq_fit/run.sh "" 30 normalizer
