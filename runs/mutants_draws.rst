@@ -314,3 +314,112 @@ What stays open on release 1.1
   the script of commit 35eb81c (each in its own process, three at a time), all pass: ``accumulator_active`` in 1485 s,
   ``job_read_reset`` in 585 s, the others within 211 s. The make target itself was not run. It has no variable for the ECO's
   copy, so the runs on the final patch were started with ``PROOF_SOURCE``.
+
+Draws on release 2.0
+--------------------
+
+The 100 MHz configuration (``signoff/pca_100.toml``) draws from 2.0's RTL in ``v2/rtl`` with the same bench. Its default draw
+ran in CI at commit c4642e5, whose 2.0 RTL and bench are those of the work below, as part of::
+
+    signoff run signoff/pca_100.toml --only lock,design,bench,coverage,mutants --out build/pca-2.0/signoff/function
+
+========= ============================== =========== ============ ======================
+Draw      RTL                            All         Control      Survivors
+========= ============================== =========== ============ ======================
+Default   c4642e5                        27 of 30    18 of 20     17, 27, 28, 106, 107
+========= ============================== =========== ============ ======================
+
+One mutant of each draw was proved equal by the command, and two control mutants were set aside by its rule and redrawn. Mutants
+17, 106 and 107 are release 1.x's survivors of the same numbers, in the statistics unit, which 2.0 did not change. Mutants 27 and
+28 are new. They sit in the fit's two-clock normalizer, on the bit length of the word being normalized (the determinant at clocks
+7 and 8, the second moment at 12 and 13), where it is compared with 16 to pick the mantissa's shift. The draw mutates only the copy
+of the length that feeds this compare, past the test of bit 65, so the length stays right in ``normalize_length`` and in the shift
+itself.
+
+- Mutant 27 inverts bit 1 of the length. The compare then differs for lengths 16 and 18, and only 18 changes the shift, to 0 from 2,
+  so that the mantissa takes the word's low 16 bits.
+- Mutant 28 holds bit 5 of the length at 1. Every length then passes the compare, and a word shorter than 16 bits gets a shift of
+  its length plus 48 and a mantissa of 0. A second moment still at 1, after windows of amplitude 0 at the start of a pulse, then
+  gives the next window a gain of 0.
+
+Both change the fit's estimates, so each got a test. The fit unit bench's ``normalizer`` case starts each pulse with an amplitude
+swept over 0 and the powers of two and their neighbours below, at strides of 16 and 256, then its double or itself, then 1, 4095 and
+7, with phases that miss the prediction. The determinant takes every length from 0 to 12 and from 17 to 52, and the second moment 1
+and 17 to 42; the generator stops if the case no longer reaches them. Lengths 13 to 16 of the determinant and 2 to 16 of the second
+moment cannot occur. The case passes on the RTL of 1.x and 2.0, and was run on copies of ``v2/rtl`` under ``build/mutants-2.0``
+whose line ``if (bit_length(normalize_value) > 7'd16)`` took the draw's change (the length of bits 64 to 0 with bit 1 inverted, or
+bit 5 set, where bit 65 is 0). The case alone failed on both::
+
+    RTL_DIR=$PWD/build/mutants-2.0/m27/rtl WORK=$PWD/build/unit-fit-2.0/directed-m27 sh tests/unit/freq_fit/run.sh "" 30 normalizer
+    freq_fit_tb: cycle 265 fit_phase is ddb866a4, expected 445d0000
+    freq_fit_tb: FAIL, 59 errors
+
+    RTL_DIR=$PWD/build/mutants-2.0/m28/rtl WORK=$PWD/build/unit-fit-2.0/directed-m28 sh tests/unit/freq_fit/run.sh "" 30 normalizer
+    freq_fit_tb: cycle 83 fit_phase is 00000000, expected 78320000
+    freq_fit_tb: FAIL, 16 errors
+
+Mutant 28's first miss is the third window of the first pulse, the first with a nonzero amplitude after two of 0. The four random
+seeds of the same bench caught mutant 27 in two seeds and mutant 28 in three, which is why the case was made directed.
+
+=================================== ================================== ==================================
+Survivor                            Before                             After
+=================================== ================================== ==================================
+17, 106, 107                        1.x's proofs, not run on 2.0       Proved equal on 2.0's RTL
+27                                  2 of 4 fit unit seeds fail         The ``normalizer`` case fails too
+28                                  3 of 4 fit unit seeds fail         The ``normalizer`` case fails too
+=================================== ================================== ==================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Number
+     - Place
+     - Change
+     - Answer on release 2.0
+   * - 17
+     - ``pca_stats_lane``, phase lane, clock gate ``u_data_gate``
+     - Test enable stuck at 1 at the gate's SCE pin (the draw names the shared ``scan_en`` net by another of its gates)
+     - Equal to the design, proof ``data_gate_test_enable``
+   * - 27
+     - ``pca_freq_fit``, normalizer's length compare
+     - Bit 1 of the length inverted
+     - Caught by the fit unit bench's ``normalizer`` case
+   * - 28
+     - ``pca_freq_fit``, normalizer's length compare
+     - Bit 5 of the length stuck at 1
+     - Caught by the fit unit bench's ``normalizer`` case
+   * - 106
+     - ``pca_stats``, ``job_read`` under ``clk_rst``
+     - Reset value 1
+     - Equal to the design, proof ``job_read_reset``
+   * - 107
+     - ``pca_stats``, ``p0_select_phase``
+     - The job steps' term stuck at 1
+     - Equal to the design, proof ``phase_select``
+
+The statistics proofs run on 2.0's RTL unchanged, since the statistics unit and its lanes are 1.x's and the register file differs
+only by the stride's copy for its square. ``make mutant-proofs-2.0`` runs the three proofs and the observable change with
+``PROOF_SOURCE=v2``, then the ``normalizer`` case on ``v2/rtl``, and fails if a proof is undecided or the case fails. Its run at
+commit 6195806 took about six minutes and gave::
+
+    proof data_gate_test_enable: PASS, proved in 48 s (Networks are equivalent.  Time =    38.85 sec)
+    proof phase_select: PASS, proved in 31 s (Networks are equivalent.  Time =    23.94 sec)
+    proof job_read_reset: PASS, proved in 276 s (Networks are equivalent.  Time =   124.88 sec)
+    proof observable: PASS, counterexample in 12 s (Output 14 of miter ... was asserted in frame 8. ...)
+    MUTANT PROOFS PASS
+    freq_fit_tb: 64982 clocks, 470 windows, 94 starts, 94 ends, 198609 field checks
+    freq_fit_tb: PASS
+
+With ``PROOF_SECONDS=2`` every proof ended undecided and the target failed. The same three proofs on release 1.0's RTL, run
+beside the first runs on 2.0's, passed in 31 s, 38 s and 253 s, so ``make mutant-proofs`` keeps its harness.
+
+What stays open on release 2.0
+------------------------------
+
+- The sign-off command's own mutant check still counts 27 and 28 as survivors, since it runs only the top-level bench, which is
+  locked. The unit bench that catches them runs in ``make unit-2.0`` and ``make mutant-proofs-2.0``.
+- Only the default draw ran on 2.0. Seeds 2 and 3 were not drawn, and the proofs of their 1.x survivors were not run on 2.0's RTL.
+  The invariants of ``accumulator_active`` are written for 1.x's accumulators, whose sums 2.0 splits into halves with a pending
+  carry, so that proof would need new helpers there.
+- The proofs keep the limits of release 1.x's proofs listed above.
