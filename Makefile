@@ -79,7 +79,7 @@ do-cts:
 
 # Global routing with repair and antenna repair, then detailed routing
 ROUTE_INPUTS = $(BUILD)/cts.def $(BUILD)/cts.sdc $(FLOW_DIR)/config.mk $(FLOW_DIR)/back_end.mk $(FLOW_DIR)/route_prepare.tcl $(FLOW_DIR)/route_repair.tcl \
-	tools/routed_repair.tcl
+	tools/routed_repair.tcl $(wildcard $(FLOW_DIR)/route_finish.tcl)
 route: cts
 	@$(STAGE) $(STAMPS)/route "$(ROUTE_INPUTS)" "" -- $(MAKE) --no-print-directory do-route
 

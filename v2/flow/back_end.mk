@@ -24,11 +24,16 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/v2/flow/route_repair.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
 # Repair on the routed wires
-# The hook calls the router's own repair command, so it stands with the tool files. It extracts with
-# the kit's maximum rules, which give the slews that sign-off reads at the slow corner. The
-# platform's own rules read them up to 16% lower.
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/routed_repair.tcl
+# The hook mends the clock tree's own nets and then calls the router's own repair command, which stands
+# with the tool files. The repair extracts with the kit's maximum rules, which give the slews that sign-off
+# reads at the slow corner. The platform's own rules read them up to 16% lower.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/v2/flow/route_finish.tcl
 export PCA_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
+# Longest routed wire of a clock-tree net for each weak driver
+# A clkbuf_1 read 0.60 ns of slew on 137 um at sign-off, so at 80 um it keeps below 0.42 ns, the
+# repair's own aim under the 0.5 ns limit. A clkbuf_2 drives twice as far.
+export CLOCK_WIRE_BOUNDS = sky130_fd_sc_hd__clkbuf_1 80 sky130_fd_sc_hd__clkbuf_2 160
 
 # Metal fill
 export USE_FILL = 1
