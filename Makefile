@@ -176,8 +176,8 @@ test-abstract-check: place
 
 # Whole sign-off of release 2.0, the 100 MHz grade
 # It builds route-7, which the frozen check compares 2.0 with, checks it against its digests, builds 2.0
-# from its RTL to GDS and signs off the layout with the project's own checks of its netlist. SIGNOFF_FLAGS takes --record to renew 2.0's rows of runs/signoff.csv, or --release for
-# the release bars.
+# from its RTL to GDS and signs off the layout with the project's own checks of its netlist.
+# SIGNOFF_FLAGS takes --record to renew 2.0's rows of runs/signoff.csv, or --release for the release bars.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-1.1 signoff-1.0
 signoff:

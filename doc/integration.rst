@@ -6,6 +6,42 @@ edge, and the host interface to the east, with the register ring along its south
 notes are written for you as the engineer who places the block, feeds its supplies and closes its timing at the chip level. The ports
 and their behaviour are given in the interface description.
 
+Release 2.0, the 100 MHz grade
+------------------------------
+
+Release 2.0 runs ``clk`` at 100 MHz (10 ns) and takes the place of release 1.1 on the chip without change around it: the outline,
+every pin with its layer, shape and order, the supply feed points, the ports, the register map, the function and every latency in
+clocks are those of release 1.1. Its layout is new, route-2.0-b, and so are its netlist, parasitics and timing views. Release 1.1
+stays the part for 80 MHz.
+
+================================================ ======================================== ========================================
+Item                                             Release 1.1                              Release 2.0
+================================================ ======================================== ========================================
+``clk`` in the functional mode                   12.5 ns                                  10 ns
+``ring_clk``, scan shift                         50 ns                                    50 ns
+Input delay of the samples                       5.0 ns                                   5.0 ns
+Delay of the results and ``m_axis_tready``       6.25 ns                                  6.25 ns
+Ring ports, every port in shift                  20 ns                                    20 ns
+Crossings and asynchronous inputs bounded at     12.5 ns                                  10 ns
+Power at ss on the bench's workload              108.4 mW, SRAMs 80.8 mW                  136.7 mW, SRAMs 101.0 mW
+Static IR drop, SRAMs at 5 / 6.25 mW each        0.40% (6.4 mV)                           0.51% (8.13 mV)
+Minimum ``rst_n`` and the ring side's stretch    4 ``clk`` periods, stretch 6 periods     4 ``clk`` periods, stretch 8 periods
+================================================ ======================================== ========================================
+
+The port budgets are the neighbours' own and do not shrink with the clock, so a budget at a port of release 2.0 leaves the block
+4.65 ns of the period for the samples and 3.4 ns for the results and ``m_axis_tready`` after uncertainty. Power and IR drop rest on
+the SRAMs' typical-only views and are estimates.
+
+The minimum ``rst_n`` of 4 ``clk`` periods holds at both 10 ns and 12.5 ns in release 2.0, because the ring side sees the sample
+reset stretched by 8 periods. Release 1.1's rule needs at least 50 ns of ``rst_n`` at 10 ns, so run release 1.1 at 80 MHz only. The
+derivation for both periods is in the interface description, section on resets.
+
+From window result to record nothing changes that you can see: the window result, the fit and the output FIFO keep their clocks,
+the output FIFO admits and drops records in the same clock and from the same count, and the first beat of a record reaches
+``m_axis_tdata`` two clocks after it is offered, as in release 1.1. ``make v2-handoff`` writes release 2.0's views into
+``build/pca-2.0/handoff``, with the files listed under Views. On route-2.0-b every view agrees with the flat block on every port
+within 7.5 ps at ss, 5.1 ps at tt and 3.0 ps at ff.
+
 Release 1.1
 -----------
 

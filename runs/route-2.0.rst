@@ -83,3 +83,47 @@ Each miss stands in ``signoff/pending`` with its figure.
   none over the reserve.
 - Mutants: the default draw's five survivors (17, 27, 28, 106, 107) pass the check's bar and are answered by tests and proofs in
   the record "Mutant draws".
+
+Clock-tree slew on the routed database: route-2.0-b
+---------------------------------------------------
+
+The net that failed, ``clknet_10_16_0_clk``, runs 137 um along the north channel from a ``clkbuf_1``. Sign-off's extraction gives it
+29.7 fF, a third of it coupling to the wires around it in the channel, where the router's own extraction in the flow read 0.066 ns of
+slew on it, so the repair on the routed wires saw nothing to mend and leaves clock cells alone in any case.
+
+Three fixes were tried on trial builds and timed by sign-off's slack and electrical checks:
+
+======================================================== ================ ==================== =========================================
+Trial                                                    Slew             Setup at ss (ns)     Result
+======================================================== ================ ==================== =========================================
+Tree built without ``clkbuf_1`` (``-buf_list``)          passes           -0.268               ``m_axis_tready`` late into the output
+                                                                                               unit's read-side clock gate
+The repair's further rounds, which include clock rounds  2 pins at 0.602  +0.273               nothing changed
+Routed-database step: clkbuf_1 over 80 um and clkbuf_2   passes           -0.008               the stronger driver clocks bank 7's
+over 160 um of routed wire go up a size, after the                                             read registers earlier, edge 1 to 2
+repair                                                                                         misses
+The same step ahead of the repair                        passes           +0.116               kept
+======================================================== ================ ==================== =========================================
+
+The kept step (``v2/flow/route_finish.tcl``) resized two tree cells, ``clkbuf_10_16_0_clk`` (137 um) and ``clkbuf_leaf_42_clk``
+(89 um), from ``clkbuf_1`` to ``clkbuf_2``, legalized them, and routed 6 nets again with no router violation, before the repair on
+the routed wires. The layout built with it at commit 1dddd16 is route-2.0-b.
+
+Run signoff-12 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 1dddd16. It rebuilt 2.0 to the same DEF as the
+working build, byte for byte, and passed 29 checks, slew included. It failed the frozen check only, because the clean clone had no
+route-7 to compare with (``frozen.start: there is no file build/pca/final.def``), and ``make signoff`` now builds route-7 and checks
+its digests first (commit 9f7d89d).
+
+=================================================== ======================================= ===================================
+Item                                                Target                                  route-2.0-b (signoff-12)
+=================================================== ======================================= ===================================
+Setup, ``func``, ss / tt / ff, 10 ns                slack >= 0                              +0.116 / +1.818 / +2.345 ns
+Setup, ``shift``, ss / tt / ff, 50 ns               slack >= 0                              +7.145 / +8.572 / +9.112 ns
+Hold, both modes, ss / tt / ff                      slack >= 0                              +0.468 / +0.201 / +0.100 ns
+Slew, capacitance, fanout                           limits                                  pass
+Static IR drop per rail, 6.25 mW added per SRAM     2%                                      0.51% (8.13 mV), estimate
+Power at ss on the workload                                                                 136.7 mW, SRAMs 101.0 mW, clock
+                                                                                            15.0 mW, estimate
+Mean ``clk`` arrival at ss, clock skew, port skew   port skew 0.5 ns                        4.53 ns, 1.15 ns, 0.26 ns
+Router violations, DRC, LVS, antennas               none                                    0, 0, pass, 0
+=================================================== ======================================= ===================================
