@@ -6,8 +6,8 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 HERE=$ROOT/tests/mutant_proofs
 
 # Take the build folder, then the proofs to run, by default all of them
-# The mutant named observable is one that the bench catches, and its proof must give a counterexample. The proofs
-# window_rate and ring_bound show rules of one copy that the pair proofs assume.
+# The mutants named observable are ones that change an output, and their proofs must give a counterexample. The proofs
+# window_rate, window_start and ring_bound show rules of one copy that the pair proofs assume.
 OUT=${1:-$ROOT/build/mutants/proofs}
 [ $# -gt 0 ] && shift
 PROOFS=${*:-window_rate ring_bound data_gate_test_enable phase_select job_read_reset accumulator_active held_position_fit held_position_stats held_position_output fifo_last_entry fifo_head_use observable}
@@ -78,6 +78,8 @@ for proof in $PROOFS; do
   # The proofs of rules of one copy have a harness of their own and no mutant
   if [ "$proof" = window_rate ]; then
     write_script "$folder" window_rate "" "$HERE/models.sv $RTL_FILES $HERE/window_rate.sv" "cutpoint w:dut.u_regs.cfg_*"
+  elif [ "$proof" = window_start ]; then
+    write_script "$folder" window_rate "-D START_LEAD" "$HERE/models.sv $RTL_FILES $HERE/window_rate.sv" "cutpoint w:dut.u_regs.cfg_*"
   elif [ "$proof" = ring_bound ]; then
     write_script "$folder" ring_bound "" "$HERE/models.sv $RTL_FILES $HERE/ring_bound.sv" \
       "cutpoint w:u_cdc.ack w:u_cdc.clk_reset_hold w:u_cdc.answer_status w:u_cdc.answer_rdata"
@@ -125,10 +127,10 @@ for proof in $PROOFS; do
   # outputs. The window bank pair runs without the merging of equal signals, since its harness names them, and the
   # induction then closes in four frames where it stays open after the merging.
   case $proof in
-    observable)
+    observable*)
       engine="scorr; bmc3 -F 60 -T $LIMIT"
       ;;
-    window_rate)
+    window_rate|window_start)
       engine="scorr; int -T $LIMIT"
       ;;
     ring_bound)
@@ -137,7 +139,10 @@ for proof in $PROOFS; do
     job_read_reset|fifo_last_entry)
       engine="scorr -F 4; orpos; bmc3 -F 32 -T $LIMIT; ind -F 32 -T $LIMIT"
       ;;
-    accumulator_active)
+    line_load_reset)
+      engine="scorr; orpos; bmc3 -F 8 -T $LIMIT; ind -F 8 -T $LIMIT"
+      ;;
+    accumulator_active|accumulator_active_split)
       engine="orpos; bmc3 -F 8 -T $LIMIT; ind -F 8 -T $((LIMIT * 2))"
       ;;
     *)
@@ -179,11 +184,14 @@ for proof in $PROOFS; do
   esac
 
   # Judge the outcome, the observable change being the one that must fail
-  if [ "$proof" = observable ]; then
-    expected=counterexample
-  else
-    expected=proved
-  fi
+  case $proof in
+    observable*)
+      expected=counterexample
+      ;;
+    *)
+      expected=proved
+      ;;
+  esac
   detail=$(grep -h "^Property\|^Networks\|was asserted in frame\|UNDECIDED\|^UNSATISFIABLE\|^SATISFIABLE" "$folder/abc.log" | tail -1)
   if [ $verdict = $expected ]; then
     echo "proof $proof: PASS, $verdict in $seconds s ($detail)"

@@ -82,6 +82,26 @@ module window_rate;
     result_gap <= dut.clk_rst ? 5'd16 : (dut.res_valid ? 5'd0 : (result_gap == 5'd16 ? 5'd16 : result_gap + 5'd1));
   end
 
+`ifdef START_LEAD
+  // Count the clocks since the last pulse start at the fit's input, and note a start since the last reset clock
+  logic [2:0] start_gap = 3'd5;
+  logic       started = 1'b0;
+
+  always @(posedge clk) begin
+    start_gap <= dut.res_start ? 3'd0 : (start_gap == 3'd5 ? 3'd5 : start_gap + 3'd1);
+    started <= !dut.clk_rst && (started || dut.res_start);
+  end
+
+  // Show that a window result reaches the fit only after a pulse start since the reset, and 4 clocks or more after
+  // the last start
+  // A result can still come in the first clock of a reset, which the fit drops.
+  always @* begin
+    if (dut.res_valid && !dut.clk_rst) begin
+      assert(started);
+      assert(!dut.res_start && start_gap >= 3'd3);
+    end
+  end
+`else
   // Show the rules that the equivalence proofs assume of their inputs
   // Window results keep their distance, at the fit's input too, and a pulse's shape reaches the window bank with its
   // first sample.
@@ -92,5 +112,6 @@ module window_rate;
       assert(result_gap >= 5'd15);
     assert(dut.prod_start == (dut.prod_valid && dut.prod_first));
   end
+`endif
 
 endmodule
