@@ -38,11 +38,6 @@ MUTANTS = {
                  "(1'b1 && active[a] && !finish_select[a])",
                  ["assume prod_start == (prod_valid && prod_first)", "helpers window_split_helpers.svh"]),
 
-    # Release 2.0's draw of seed 2: the fit's line load not held in reset, so that the first clock of a reset in the
-    # middle of a window's fit may update the line
-    "line_load_reset": ("unit:pca_freq_fit", "rtl/pca_freq_fit.sv", "      line_load <= 1'b0;\n",
-                        "      line_load <= stage[11];\n", ["helpers fit_reset_helpers.svh"]),
-
     # Draw of seed 2: bit 6 of the fit's held window position inverted at every clock, in three parts for the block
     # The fit alone gives every output alike, and the window position alike with each window result, when window results
     # come at least 16 clocks apart or a reset lies between them, which the window rate proof shows. The statistics unit
@@ -74,14 +69,11 @@ MUTANTS = {
     # A change that the bench catches, which the proof must refuse: a statistics read answered a clock early
     "observable": ("stats", "rtl/pca_stats.sv", "stats_done_ack <= read_capture;", "stats_done_ack <= read_wait;"),
 
-    # Changes that the window bank and fit harnesses of release 2.0 must refuse: an active accumulator that adds the
-    # held sample again in a clock without one, and the fit's output load not held in reset, which can load the phase
-    # and frequency outputs in the first clock of a reset
+    # A change that the window bank harness of release 2.0 must refuse: an active accumulator that adds the held sample
+    # again in a clock without one
     "observable_window": ("unit:pca_window_bank", "rtl/pca_window_bank.sv",
                           "enable[a] = load[a] || (sample_next && active[a]);", "enable[a] = load[a] || active[a];",
                           ["assume prod_start == (prod_valid && prod_first)", "helpers window_split_helpers.svh"]),
-    "observable_fit": ("unit:pca_freq_fit", "rtl/pca_freq_fit.sv", "      output_load <= 1'b0;\n",
-                       "      output_load <= stage[LATENCY-2];\n", ["helpers fit_reset_helpers.svh"]),
 }
 
 

@@ -7,7 +7,8 @@ HERE=$ROOT/tests/mutant_proofs
 
 # Take the build folder, then the proofs to run, by default all of them
 # The mutants named observable are ones that change an output, and their proofs must give a counterexample. The proofs
-# window_rate, window_start and ring_bound show rules of one copy that the pair proofs assume.
+# window_rate, window_start and ring_bound show rules of one copy that the pair proofs assume, and fit_line_clear shows
+# on one copy of release 2.0's fit that no value written into the line in a reset clock is ever read.
 OUT=${1:-$ROOT/build/mutants/proofs}
 [ $# -gt 0 ] && shift
 PROOFS=${*:-window_rate ring_bound data_gate_test_enable phase_select job_read_reset accumulator_active held_position_fit held_position_stats held_position_output fifo_last_entry fifo_head_use observable}
@@ -80,6 +81,8 @@ for proof in $PROOFS; do
     write_script "$folder" window_rate "" "$HERE/models.sv $RTL_FILES $HERE/window_rate.sv" "cutpoint w:dut.u_regs.cfg_*"
   elif [ "$proof" = window_start ]; then
     write_script "$folder" window_rate "-D START_LEAD" "$HERE/models.sv $RTL_FILES $HERE/window_rate.sv" "cutpoint w:dut.u_regs.cfg_*"
+  elif [ "$proof" = fit_line_clear ]; then
+    write_script "$folder" fit_line_clear "" "$HERE/models.sv $RTL_FILES $HERE/fit_line_clear.sv" ""
   elif [ "$proof" = ring_bound ]; then
     write_script "$folder" ring_bound "" "$HERE/models.sv $RTL_FILES $HERE/ring_bound.sv" \
       "cutpoint w:u_cdc.ack w:u_cdc.clk_reset_hold w:u_cdc.answer_status w:u_cdc.answer_rdata"
@@ -139,8 +142,8 @@ for proof in $PROOFS; do
     job_read_reset|fifo_last_entry)
       engine="scorr -F 4; orpos; bmc3 -F 32 -T $LIMIT; ind -F 32 -T $LIMIT"
       ;;
-    line_load_reset)
-      engine="scorr; orpos; bmc3 -F 8 -T $LIMIT; ind -F 8 -T $LIMIT"
+    fit_line_clear)
+      engine="scorr; orpos; bmc3 -F 40 -T $LIMIT; ind -F 8 -T $LIMIT"
       ;;
     accumulator_active|accumulator_active_split)
       engine="orpos; bmc3 -F 8 -T $LIMIT; ind -F 8 -T $((LIMIT * 2))"
