@@ -24,13 +24,19 @@ v2-%:
 unit-2.0:
 	tests/unit/run_all.sh $(CURDIR)/build/unit-2.0 "8 16" v2/rtl
 
-# Answers to the surviving mutants of release 2.0, signoff/pca_100.toml, default draw
-# Mutants 17, 107 and 106 are decided by their proofs on 2.0's RTL, with the observable change that the proofs must
-# refute, and mutants 27 and 28 are caught by the fit unit bench's normalizer case. An undecided proof fails.
+# Answers to the surviving mutants of release 2.0, signoff/pca_100.toml, default draw and seeds 2 and 3
+# Default draw: mutants 17, 107 and 106 are decided by their proofs on 2.0's RTL, and mutants 27 and 28 are caught by
+# the fit unit bench's normalizer case. Seed 2: mutant 24 is decided by the window bank pair of 2.0's split sums,
+# control mutant 96 by the fit's line clear under the window start rule, and mutants 4 and 30 are caught by the output
+# unit's runs of the back unit bench. Seed 3: control mutant 103 is decided by the ring proofs. The window rate, window
+# start and ring bound proofs show the rules that the others assume, and each observable change must give a
+# counterexample. An undecided proof fails.
 MUTANTS_2_0 = $(CURDIR)/build/mutants-2.0
 
 .PHONY: mutant-proofs-2.0
 mutant-proofs-2.0:
 	PROOF_SOURCE=v2 tests/mutant_proofs/run.sh $(MUTANTS_2_0)/proofs \
-		data_gate_test_enable phase_select job_read_reset observable
+		window_rate window_start ring_bound data_gate_test_enable phase_select job_read_reset \
+		accumulator_active_split fit_line_clear fifo_last_entry fifo_head_use observable observable_window
 	RTL_DIR=$(CURDIR)/v2/rtl WORK=$(MUTANTS_2_0)/freq_fit sh tests/unit/freq_fit/run.sh "" 30 normalizer
+	RTL_DIR=$(CURDIR)/v2/rtl WORK=$(MUTANTS_2_0)/back sh tests/unit/back/run.sh
