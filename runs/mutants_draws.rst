@@ -414,12 +414,158 @@ commit 6195806 took about six minutes and gave::
 With ``PROOF_SECONDS=2`` every proof ended undecided and the target failed. The same three proofs on release 1.0's RTL, run
 beside the first runs on 2.0's, passed in 31 s, 38 s and 253 s, so ``make mutant-proofs`` keeps its harness.
 
+Seeds 2 and 3 on release 2.0
+----------------------------
+
+The draws of seeds 2 and 3 ran once each on 2.0's RTL, outside CI, one after the other from the work tree at commit 1dddd16,
+whose ``v2/rtl`` is that of 73e9c5d and held no uncommitted change::
+
+    signoff run signoff/pca_100.toml --only mutants -j 4 --seed 2 --out build/mutants-2.0/seed2
+    signoff run signoff/pca_100.toml --only mutants -j 4 --seed 3 --out build/mutants-2.0/seed3
+
+========= ============================== =========== ============ ======================
+Draw      RTL                            All         Control      Survivors
+========= ============================== =========== ============ ======================
+Seed 2    1dddd16                        27 of 30    19 of 20     4, 24, 30, 96
+Seed 3    1dddd16                        30 of 30    19 of 20     103
+========= ============================== =========== ============ ======================
+
+Both draws pass the command's limits (85% and 70%), in 373 s and 347 s. In seed 2 one mutant was set aside by the command's rule
+and two control mutants (98 and 100) were proved equal by it. In seed 3 two mutants (23 and 24) and one control mutant (106) were
+proved equal by it, and one was set aside. Mutant 24 of seed 2 and mutant 103 of seed 3 are release 1.x's survivors 24 and 102 of
+the same seeds, in units that 2.0 did not change or changed only in the accumulators' sums. Mutants 4, 30 and 96 are new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 26 28 28
+
+   * - Draw
+     - Number
+     - Place
+     - Change
+     - Answer on release 2.0
+   * - Seed 2
+     - 4
+     - ``pca_result_out``, ``output_last`` under ``clk_rst``
+     - Reset value 1, so that ``m_axis_tlast`` is high without a beat in the first clock after each reset
+     - Caught by the back unit bench, every output unit run
+   * - Seed 2
+     - 24
+     - ``pca_window_bank``, ``active_next``
+     - ``sample_next`` stuck at 1, so that an accumulator stays active across a pulse start
+     - Equal to the design, proof ``accumulator_active_split``
+   * - Seed 2
+     - 30
+     - ``pca_result_out``, ``room``
+     - ``moved`` stuck at 1 in the bound, so that a record is admitted with one beat more than the FIFO holds
+     - Caught by the back unit bench, every output unit run
+   * - Seed 2
+     - 96, control
+     - ``pca_freq_fit``, ``line_load`` under ``clk_rst``
+     - Reset condition stuck at 0, so that the first clock of a reset in the middle of a window's fit can update the line
+     - Equal to the design, proofs ``window_start`` and ``fit_line_clear``
+   * - Seed 3
+     - 103, control
+     - ``pca_ring_fifo``, gate of entry 31
+     - ``write_enable`` stuck at 1, so that entry 31 loads whenever the write pointer stands on it
+     - Equal to the design, proofs ``ring_bound``, ``fifo_last_entry`` and ``fifo_head_use``
+
+Mutants 4 and 30 show at the output port, so both are observable. The top-level bench does not see them because it never reads
+``m_axis_tlast`` without a beat and never fills the output FIFO to exactly 30 or 31 beats while no beat moves. The back unit
+bench, which ``make unit-2.0`` runs on ``v2/rtl``, already catches both, so no test was added. It was run on copies of ``v2/rtl``
+under ``build/mutants-2.0`` with the draw's change, ``output_last <= 1'b1`` in the reset branch, or ``{5'd0, 1'b1}`` in place of
+``{5'd0, moved}`` in ``room``. All six output unit runs failed on each copy, and the unchanged ``v2/rtl`` passes all ten runs::
+
+    RTL_DIR=$PWD/build/mutants-2.0/s2m4/rtl WORK=$PWD/build/mutants-2.0/s2m4/back sh tests/unit/back/run.sh
+    %Error: result_out_tb.sv:175: Assertion failed in result_out_tb: result_out_tb: last flag without a beat at clock 4
+
+    RTL_DIR=$PWD/build/mutants-2.0/s2m30/rtl WORK=$PWD/build/mutants-2.0/s2m30/back sh tests/unit/back/run.sh
+    result_out_check: clock 1632: drop False expected True
+    result_out_check: FAIL (2367 errors)
+
+The proofs of mutants 24 and 103 follow release 1.1's. ``fifo_last_entry``, ``fifo_head_use`` and ``ring_bound`` run on 2.0's RTL
+unchanged, since the ring node and its FIFO are 1.x's and the crossing's changes lie on its sample side, which ``ring_bound``
+frees. ``accumulator_active`` needed new helpers, ``window_split_helpers.svh``. They keep 1.x's invariants and name 2.0's
+accumulator. The registered load is each accumulator's own copy (eight per accumulator, all shown equal to one another and across
+the pair), the finished window has a select for each sum, and the pending carries must agree wherever the sums do.
+``observable_window``, an accumulator that adds its held sample again in a clock without one, runs in the same harness and must
+give a counterexample.
+
+Mutant 96 differs from the design only in the clock after a reset clock, when ``line_load`` holds ``stage[11]`` of the reset
+clock instead of 0. A window in its eleventh clock at the reset then updates the line, so that the mutant's phase and frequency
+differ from the design's, which are stale too, until the next pulse start clears both at clock 16 of the start. The line update
+writes nothing else. A window that reaches the fit 4 clocks or more after its start updates the line at clock 12, together with
+the start's clear (which wins) or after it, and loads the stride product at clock 13 from the cleared frequency, so no stale value
+is read. The proof has two parts, and the mutant follows from them:
+
+- ``window_start`` shows on the block, with the register file's outputs free, that every window result outside a reset clock
+  comes after a pulse start since the last reset, and 4 clocks or more after the last start.
+- ``fit_line_clear`` shows on one copy of the fit, with free inputs under that rule, that the phase and frequency are never read
+  (by the line update, the stride load, the prediction or the output load) from a reset clock until a start clears them, except
+  in the start's own clock, where the clear wins, and that the stride product is not read until a stride load has taken it from
+  the cleared frequency.
+
+A first form of the rule, with no window result in a reset clock either, was refuted at frame 61, since a result can still come in
+the first clock of a reset, which the fit drops. With windows allowed 3 clocks after their start, each of the three read checks of
+``fit_line_clear`` alone fails, at frames 17 to 19. Bounded checks of the block over 100 frames found no window result 4 clocks or
+less after its start, so the rule holds with room. A pair of the fit with its mutant, with the same invariants and the equality of
+every other register, stayed undecided by induction (the two copies' multipliers take the SAT solver no further), so the proof was
+made on one copy.
+
+The first runs of the new and reused proofs, one at a time beside other work, gave on 2.0's RTL::
+
+    proof window_rate: PASS, proved in 103 s (Property proved.  Time =   101.35 sec)
+    proof window_start: PASS, proved in 2 s (Property proved.  Time =     0.62 sec)
+    proof fit_line_clear: PASS, proved in 1 s (UNSATISFIABLE  Time =     0.01 sec)
+    proof ring_bound: PASS, proved in 23 s (Networks are equivalent.  Time =     7.56 sec)
+    proof fifo_last_entry: PASS, proved in 1 s (UNSATISFIABLE  Time =     0.01 sec)
+    proof fifo_head_use: PASS, proved in 2 s (UNSATISFIABLE  Time =     0.01 sec)
+    proof accumulator_active_split: PASS, proved in 629 s (Networks are equivalent.  Time =   588.23 sec)
+    proof observable_window: PASS, counterexample in 92 s (Output 73 of miter ... was asserted in frame 4. ...)
+
+``make mutant-proofs-2.0`` now also runs ``window_rate``, ``window_start``, ``ring_bound``, ``accumulator_active_split``,
+``fit_line_clear``, ``fifo_last_entry``, ``fifo_head_use`` and ``observable_window``, then the back unit bench on ``v2/rtl``
+after the fit unit bench's ``normalizer`` case. Its run, with the scripts of commit f285a38 and the target as committed in
+7c380f9, took about 27 minutes and gave::
+
+    proof window_rate: PASS, proved in 111 s (Property proved.  Time =   109.34 sec)
+    proof window_start: PASS, proved in 2 s (Property proved.  Time =     0.88 sec)
+    proof ring_bound: PASS, proved in 30 s (Networks are equivalent.  Time =     9.07 sec)
+    proof data_gate_test_enable: PASS, proved in 41 s (Networks are equivalent.  Time =    31.53 sec)
+    proof phase_select: PASS, proved in 31 s (Networks are equivalent.  Time =    23.95 sec)
+    proof job_read_reset: PASS, proved in 290 s (Networks are equivalent.  Time =   139.38 sec)
+    proof accumulator_active_split: PASS, proved in 651 s (Networks are equivalent.  Time =   620.95 sec)
+    proof fit_line_clear: PASS, proved in 0 s (UNSATISFIABLE  Time =     0.01 sec)
+    proof fifo_last_entry: PASS, proved in 1 s (UNSATISFIABLE  Time =     0.01 sec)
+    proof fifo_head_use: PASS, proved in 2 s (UNSATISFIABLE  Time =     0.01 sec)
+    proof observable: PASS, counterexample in 14 s (Output 14 of miter ... was asserted in frame 8. ...)
+    proof observable_window: PASS, counterexample in 97 s (Output 73 of miter ... was asserted in frame 4. ...)
+    MUTANT PROOFS PASS
+    freq_fit_tb: PASS
+    run.sh: PASS
+
+UNSATISFIABLE for ``fit_line_clear`` means that the merging of equal signals showed every check constant, so no state that the
+fit reaches fails one. The changed ``run.sh`` and ``window_rate.sv`` still pass on release 1.0's RTL, ``observable`` with its
+counterexample at frame 8 and ``window_rate`` proved in 106 s.
+
+=================================== ================================== ==================================
+Survivor                            Before                             After
+=================================== ================================== ==================================
+Seed 2, 4 and 30                    Not checked against the unit bench Caught by the output unit runs
+Seed 2, 24                          1.x's proof, 1.x names only        Proved equal on 2.0's RTL
+Seed 2, 96                          None                               Proved equal by two proofs
+Seed 3, 103                         1.x's proofs, not run on 2.0       Proved equal on 2.0's RTL
+=================================== ================================== ==================================
+
 What stays open on release 2.0
 ------------------------------
 
-- The sign-off command's own mutant check still counts 27 and 28 as survivors, since it runs only the top-level bench, which is
-  locked. The unit bench that catches them runs in ``make unit-2.0`` and ``make mutant-proofs-2.0``.
-- Only the default draw ran on 2.0. Seeds 2 and 3 were not drawn, and the proofs of their 1.x survivors were not run on 2.0's RTL.
-  The invariants of ``accumulator_active`` are written for 1.x's accumulators, whose sums 2.0 splits into halves with a pending
-  carry, so that proof would need new helpers there.
+- The sign-off command's own mutant check still counts 27 and 28 of the default draw, and 4 and 30 of seed 2, as survivors,
+  since it runs only the top-level bench, which is locked. The unit benches that catch them run in ``make unit-2.0`` and
+  ``make mutant-proofs-2.0``.
+- The answer to mutant 96 composes two proofs with an argument that no tool checks: the mutant differs from the design only by
+  a line update in the clock after a reset clock, which writes only the values that ``fit_line_clear`` shows are never read. The
+  rule that ``fit_line_clear`` assumes of the fit's input is the one that ``window_start`` shows on the block.
+- Seeds 2 and 3 ran once each. The command's own proofs of equal mutants and its rule for setting mutants aside were taken as
+  they are.
 - The proofs keep the limits of release 1.x's proofs listed above.
