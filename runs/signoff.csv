@@ -16,6 +16,23 @@ pca,setup_slack_ns,1.31653
 pca,synth_cells,40349
 pca,timed_endpoints,45875
 pca,wire_length_um,3.56997e+06
+pca_100,bench_cycles,40119
+pca_100,bench_longest_ring_access_clk,150
+pca_100,bench_throughput_pct,100
+pca_100,cell_area_um2,727831
+pca_100,core_area_um2,5.05719e+06
+pca_100,die_area_um2,5.17396e+06
+pca_100,die_aspect,3.50002
+pca_100,excepted_endpoints,362
+pca_100,exceptions,16
+pca_100,hold_slack_ns,0.099653
+pca_100,max_delays_ns,10
+pca_100,period_ns,10
+pca_100,power_mw,136.679
+pca_100,setup_slack_ns,0.115514
+pca_100,synth_cells,44720
+pca_100,timed_endpoints,48017
+pca_100,wire_length_um,4.88367e+06
 pca_eco,bench_cycles,35783
 pca_eco,bench_longest_ring_access_clk,124
 pca_eco,bench_throughput_pct,100
