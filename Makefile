@@ -217,6 +217,7 @@ timing-classes:
 
 # Own checks of a signed-off layout, and their tests on bad inputs
 .PHONY: own-checks
+own-checks:
 	$(MAKE) --no-print-directory scan-sim xcheck latency-netlist north-row-ir
 	$(MAKE) --no-print-directory test-scan-sim test-xcheck test-latency-netlist
 
