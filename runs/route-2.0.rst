@@ -127,3 +127,27 @@ Power at ss on the workload                                                     
 Mean ``clk`` arrival at ss, clock skew, port skew   port skew 0.5 ns                        4.53 ns, 1.15 ns, 0.26 ns
 Router violations, DRC, LVS, antennas               none                                    0, 0, pass, 0
 =================================================== ======================================= ===================================
+
+Sign-off: signoff-13
+--------------------
+
+Run signoff-13 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 9f7d89d. It rebuilt route-7 against its digests
+(DEF and GDS equal), rebuilt release 2.0 to route-2.0-b, the same DEF byte for byte as signoff-12's, and ended in 42 minutes::
+
+    route-7 def: equal to the recorded digest
+    route-7 gds: equal to the recorded digest
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  frozen       3 of 3 items passed
+    PASS  drc          3 of 3 items passed
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pca_100: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures are those of signoff-12 in the table above, and its rows stand in ``runs/signoff.csv``. The Makefile of that commit had
+lost the rule line of ``own-checks``, so ``make signoff`` ran no own check; with the line back (commit 6f49c98), ``make
+v2-own-checks`` on signoff-13's build passed: scan shift through all 8 chains with 49 spare flops set aside, every control output
+known after reset, the reference read in 4 clocks and the fit in 16 at S = 16 and 256 on the netlist, the drop along the bank row
+at most 8.13 mV (0.51%) at 6.25 mW per SRAM, and each check's test on a bad input.
+
+What stays open on route-2.0-b: 25 tracks over the routing reserve at the statistics banks' north pins (``signoff/pending``, not a
+check of the sign-off command), and the release run.

@@ -64,6 +64,9 @@ place-2.0-o placement, 10 ns -0.19     -1.74               19                   
 place-2.0-p placement, 10 ns +0.14     0                   25                            place-2.0
 route-2.0   sign-off, 10 ns  +0.273    0         +0.100    25          0     2,634,942   route-2.0
 signoff-11  sign-off, fail   +0.273    0         +0.100    25          0     2,634,942   route-2.0
+route-2.0-b sign-off, 10 ns  +0.116    0         +0.100    25          0     2,634,956   route-2.0
+signoff-12  sign-off, fail   +0.116    0         +0.100    25          0     2,634,956   route-2.0
+signoff-13  sign-off pass    +0.116    0         +0.100    25          0     2,634,956   route-2.0
 =========== ================ ========= ========= ========= =========== ===== =========== =======================
 
 ``eco-1`` is the layout of release 1.1, made by the ECO and spare stages (``make eco``) on route-7 at commit e42fc03, and carries
@@ -102,3 +105,6 @@ judged on placement wires with ideal clocks (``make v2-placed-timing``), and the
 followed, after its congestion iterations. place-2.0-p is the placement of route-2.0, which signoff-11 judged at commit 897323d:
 29 checks passed, slew failed on two clock-tree pins and the record has no row of release 2.0 yet (record "Release 2.0: first
 full pass").
+route-2.0-b adds the step that resizes weak clock-tree drivers on the routed database. signoff-12 judged it on a clean clone that
+lacked route-7 and failed only the frozen check; signoff-13, with route-7 built first, passed with 30 checks and wrote release 2.0's
+rows of ``runs/signoff.csv``.
