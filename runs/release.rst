@@ -125,3 +125,27 @@ What is open at release 1.1
 signoff/pending is empty. The README lists the points that stay open: the tracks over the routing reserve in the gap east of bank 5,
 route-7's worst setup path through the write bus repeater, the mutant survivors without a decided proof, forwarding in banks 1 to 7
 that no bench reaches, the bench's time under full load, and the fix and spares not reviewed again by reading.
+
+Release 2.0
+-----------
+
+Release run of 2.0
+~~~~~~~~~~~~~~~~~~
+
+Run ``signoff-14`` is ``make signoff SIGNOFF_FLAGS="--release -j 10"`` on a clean clone of commit 6f49c98 with an empty build folder.
+It built route-7 against its digests, built release 2.0 to route-2.0-b, the same DEF byte for byte as signoff-13's,
+and signed it off under the release bars in 52 minutes::
+
+    route-7 def: equal to the recorded digest
+    route-7 gds: equal to the recorded digest
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS pca_100: 31 passed; not applicable: rebuilt, levels, faults
+
+Its figures equal signoff-13's, so the record check passed against release 2.0's rows of ``runs/signoff.csv``. The project's own
+checks of the routed netlist then passed: ``SCAN PASS`` (8 chains, 49 spare flops set aside), ``XCHECK PASS``, ``LATENCY PASS``
+(4 and 16 clocks at both strides), and the drop along the bank row at most 8.13 mV (0.51%), with each check's test on a bad input
+passing.
+
+What is not done for the release of 2.0: ``make signoff-1.1`` and ``make signoff-1.0`` were not run again after release 2.0's
+changes to the Makefile (route-7 rebuilt to its digests in this run, and eco-1 to the same DEF), and the release commit, which
+makes the README open with release 2.0, is not made. Release 1.1 stays the released part until then.

@@ -67,6 +67,7 @@ signoff-11  sign-off, fail   +0.273    0         +0.100    25          0     2,6
 route-2.0-b sign-off, 10 ns  +0.116    0         +0.100    25          0     2,634,956   route-2.0
 signoff-12  sign-off, fail   +0.116    0         +0.100    25          0     2,634,956   route-2.0
 signoff-13  sign-off pass    +0.116    0         +0.100    25          0     2,634,956   route-2.0
+signoff-14  release pass     +0.116    0         +0.100    25          0     2,634,956   release
 =========== ================ ========= ========= ========= =========== ===== =========== =======================
 
 ``eco-1`` is the layout of release 1.1, made by the ECO and spare stages (``make eco``) on route-7 at commit e42fc03, and carries
