@@ -16,13 +16,13 @@ each of which saves a database:
 ============ =============================================================================================== =======
 Stage        Work                                                                                            Time
 ============ =============================================================================================== =======
-eco-cones    Compares the next state of every register, clock-gate enable, macro input and output port      25 s
+eco-cones    Compares the next state of every register, clock-gate enable, macro input and output port       25 s
              between the two synthesized netlists by random simulation of their cones, copies the cones
              that differ into route-7's database, removes the gates that then drive nothing, and places the
              new cells in free sites with every start cell locked
 eco-spares   Places 405 spare cells and 90 tie cells on a grid, with every start cell locked                 1 s
-eco-route    Destroys the wires of the nets whose pins changed and routes them again, incrementally         10 s
-eco-gds      Fills, runs the flow's final report and writes the GDS as a flow variant of its own            48 s
+eco-route    Destroys the wires of the nets whose pins changed and routes them again, incrementally          10 s
+eco-gds      Fills, runs the flow's final report and writes the GDS as a flow variant of its own             48 s
 ============ =============================================================================================== =======
 
 Flat synthesis of the patched RTL maps differently throughout (40,746 cells against 40,349, with every gate and net named

@@ -49,23 +49,23 @@ The project's own checks of the routed netlist that ``make signoff`` runs after 
 chains (1,503 or 1,504 flops on ``clk`` and 495 on ``ring_clk``), the four-state check of the control outputs, the latency record
 (4 and 16 clocks) and the drop along the bank row (VDD 4.91 mV, VSS 6.42 mV), each with its test on a bad input.
 
-==================================== ======================== ========================== ==========================
-Figure                               signoff-3, route-4       signoff-4, route-r         signoff-5, route-7
-==================================== ======================== ========================== ==========================
-Die (um), aspect                     4,223.72 x 1,224.00, 3.45 4,255.46 x 1,215.84, 3.50 4,255.46 x 1,215.84, 3.50
-Routing reserve, met1 / met2-met4    10% / none               10% / none                 10% / 20%
-Setup, func, ss / tt / ff (ns)       +1.231 / +3.478 / +4.341 +0.745 / +3.294 / +4.235   +1.317 / +3.712 / +4.490
-Setup, shift, ss (ns)                +9.822                   +9.562                     +9.651
-Hold, ss / tt / ff (ns)              +0.421 / +0.199 / +0.088 +0.450 / +0.197 / +0.096   +0.271 / +0.165 / +0.094
-Timed / excepted endpoints           54,813 / 23,122          45,713 / 358               45,875 / 358
-Clock skew, port skew (ns)           0.45, 0.25               0.62, 0.20                 0.53, 0.26
-IR drop, worst rail                  0.41%                    0.40%                      0.40% (6.4 mV)
-Power at ss on the workload (mW)     104.5                    104.5                      108.4
-Logic cells after synthesis          39,615                   40,251                     40,339
-Utilization after routing            50.7%                    50.9%                      51.5%
-Wire length (mm)                     2,904                    2,970                      3,570
-Verdict                              PASS                     FAIL (record only)         PASS
-==================================== ======================== ========================== ==========================
+================================= ========================= ========================= =========================
+Figure                            signoff-3, route-4        signoff-4, route-r        signoff-5, route-7
+================================= ========================= ========================= =========================
+Die (um), aspect                  4,223.72 x 1,224.00, 3.45 4,255.46 x 1,215.84, 3.50 4,255.46 x 1,215.84, 3.50
+Routing reserve, met1 / met2-met4 10% / none                10% / none                10% / 20%
+Setup, func, ss / tt / ff (ns)    +1.231 / +3.478 / +4.341  +0.745 / +3.294 / +4.235  +1.317 / +3.712 / +4.490
+Setup, shift, ss (ns)             +9.822                    +9.562                    +9.651
+Hold, ss / tt / ff (ns)           +0.421 / +0.199 / +0.088  +0.450 / +0.197 / +0.096  +0.271 / +0.165 / +0.094
+Timed / excepted endpoints        54,813 / 23,122           45,713 / 358              45,875 / 358
+Clock skew, port skew (ns)        0.45, 0.25                0.62, 0.20                0.53, 0.26
+IR drop, worst rail               0.41%                     0.40%                     0.40% (6.4 mV)
+Power at ss on the workload (mW)  104.5                     104.5                     108.4
+Logic cells after synthesis       39,615                    40,251                    40,339
+Utilization after routing         50.7%                     50.9%                     51.5%
+Wire length (mm)                  2,904                     2,970                     3,570
+Verdict                           PASS                      FAIL (record only)        PASS
+================================= ========================= ========================= =========================
 
 Blank cells were not read. Power and IR drop rest on the SRAMs' typical-only views and are estimates. The wire length rose by a
 fifth on route-7, since the logic now spreads over the band and the ring logic stands at the south edge. Clock power rose with it,
