@@ -238,8 +238,17 @@ HANDOFF_SCRIPT = env PROJECT_ROOT=$(CURDIR) HANDOFF=$(HANDOFF) DATABASE=$(BUILD)
 HANDOFF_LAYOUT = $(LAYOUT_SCRIPT) -threads $(HANDOFF_THREADS)
 EXTRACTION_SCRIPT = openroad -no_splash -exit -threads $(HANDOFF_THREADS)
 
-.PHONY: do-handoff
-handoff: gds
+# make handoff writes the views of release 2.0, the released part; handoff-1.1 and handoff-1.0 those of the
+# earlier releases. views writes them for whichever build the variables name.
+.PHONY: do-handoff views handoff-1.1 handoff-1.0
+handoff:
+	$(MAKE) --no-print-directory v2-views
+
+handoff-1.1: eco-handoff
+
+handoff-1.0: views
+
+views: gds
 	$(MAKE) --no-print-directory do-handoff
 
 do-handoff:

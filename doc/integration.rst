@@ -38,7 +38,7 @@ derivation for both periods is in the interface description, section on resets.
 
 From window result to record nothing changes that you can see: the window result, the fit and the output FIFO keep their clocks,
 the output FIFO admits and drops records in the same clock and from the same count, and the first beat of a record reaches
-``m_axis_tdata`` two clocks after it is offered, as in release 1.1. ``make v2-handoff`` writes release 2.0's views into
+``m_axis_tdata`` two clocks after it is offered, as in release 1.1. ``make handoff`` writes release 2.0's views into
 ``build/pca-2.0/handoff``, with the files listed under Views. On route-2.0-b every view agrees with the flat block on every port
 within 7.5 ps at ss, 5.1 ps at tt and 3.0 ps at ff.
 
@@ -59,8 +59,9 @@ the pin placement are those of release 1.0.
 Views
 -----
 
-``make eco-handoff`` writes every view of release 1.1 from the ECO's routed database into ``build/pca-eco/handoff``, and
-``make handoff`` writes those of release 1.0 from route-7 into ``build/pca/handoff``. Each name gives the block and, where it applies,
+``make handoff`` writes every view of release 2.0 into ``build/pca-2.0/handoff``, ``make handoff-1.1`` (or ``make eco-handoff``)
+those of release 1.1 from the ECO's routed database into ``build/pca-eco/handoff``, and ``make handoff-1.0`` those of release 1.0
+from route-7 into ``build/pca/handoff``. Each name gives the block and, where it applies,
 the corner.
 
 =========================== ==============================================================================================
@@ -82,7 +83,7 @@ File                        Content
 =========================== ==============================================================================================
 
 The figures below were measured on the layout of eco-1, which the sign-off run signoff-7 passed, and where they name route-7, on
-release 1.0's layout. ``make eco-handoff`` and ``make handoff`` measure them again on the layout that they read and write them to
+release 1.0's layout. ``make handoff-1.1`` and ``make handoff-1.0`` measure them again on the layout that they read and write them to
 ``pca_views.txt``.
 
 Both netlists leave out the tap, decap and fill cells, which have supply pins only, as the netlists that sign-off writes from the layout do. The
