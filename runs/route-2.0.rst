@@ -151,3 +151,51 @@ at most 8.13 mV (0.51%) at 6.25 mW per SRAM, and each check's test on a bad inpu
 
 What stays open on route-2.0-b: 25 tracks over the routing reserve at the statistics banks' north pins (``signoff/pending``, not a
 check of the sign-off command), and the release run.
+
+Third attempt on the routing reserve: route-2.0-c (trial, not kept)
+-------------------------------------------------------------------
+
+The 25 tracks over the reserve on route-2.0-b lie in the 60 um channel between the statistics banks' port-0 pins and the output
+region, and at the phase bank's north-west corner. The placement showed why the channel did not help more: the regions stand clear
+of it, but the placer had filled it with other logic: on route-2.0-b's placement, taps aside, 1,147 cells stand between the
+banks' top edge and the output region (457 gates that synthesis left at the top level, 502 repair buffers, 132 cells of the output
+unit and 56 of the statistics unit), whose pins and wires take the horizontal tracks that the banks' pin wiring needs. The trial, on a working tree of commit 668cb2a, changed two things:
+
+- ``v2/flow/macro_place.tcl`` soft-blocks the channel over both statistics banks, from their top edge to the height of
+  ``STATS_PIN_CHANNEL``, so that only repair and clock buffers may stand in it, as the gaps of the bank row already are.
+- ``CLOCK_WIRE_BOUNDS`` also names ``buf_1`` (80 um) and ``buf_2`` (160 um). The new placement gave a different tree, in which the
+  tree builder's fanout split drove 167 to 249 um of routed wire from ``buf_1`` cells, 0.86 ns of slew in the flow's final report.
+  With the bound, four of them went up a size and the flow's report showed no slew miss.
+
+It was built to GDS with ``make v2-gds NUM_CORES=8`` (about 3 minutes) and timed with the sign-off command's layout and timing checks
+alone (``signoff run signoff/pca_100.toml --only corners,parasitics,slack,clocks,electrical,routing,antenna``, no sign-off):
+
+=================================================== ================================== ==================================
+Item                                                route-2.0-b                         route-2.0-c (trial)
+=================================================== ================================== ==================================
+Global route, over the reserve after its iterations 25 tracks on 25 gcell edges         12 tracks on 11 gcell edges
+Global route, over the reserve after the repairs    24 tracks on 23 gcell edges         7 tracks on 6 gcell edges
+Setup, ``func``, ss                                 +0.116 ns                           +0.508 ns
+Hold, worst mode and corner                         +0.100 ns                           +0.097 ns
+Slew at ss, both modes                              pass                                15 pins over, worst 0.554 ns
+Port skew, ``clk`` at ss                            0.26 ns                             0.769 ns (1 of 109 port registers)
+Wire length                                         4.88 m                              4.98 m
+Routing, antennas                                   pass                                pass
+=================================================== ================================== ==================================
+
+The channel block did what it was meant to: the tracks over the reserve at the statistics banks fell from 25 to 2, on one gcell
+edge at the phase bank's north-west corner. The other 5 are spread thin, each one track over: four at the south-west corner of the front
+region and one in the north channel. The setup margin also rose, to +0.508 ns; the path by path cause of that was not read.
+
+It is not kept, because the new tree fails two sign-off checks that route-2.0-b passes, both in the output unit's gated branches.
+The root inverter of each FIFO row's gated tree (``clkbuf_0__000760_``, an ``inv_12``, and three more) stands in the channel, below
+its row gate, and drives level-2 buffers some 330 um away in the output region: 0.55 ns of slew on 15 pins, which the routed-wire
+step does not catch, since it resizes only cells below a size and these roots are near the largest. The read side's clock gate,
+``u_result_out.u_head_gate``, is fed by an ``inv_1`` leaf and its branch runs through a slow ``bufbuf_8`` that the tree builder's
+net repair inserted, so ``u_result_out.head[45]`` is clocked 0.77 ns after the mean of the port registers. Both follow from the
+tree that the new placement gave, and neither has a fix that would not change the tree's construction (its net repair and its
+buffer list) and so call for a new round of placement, tree and sign-off. The release keeps route-2.0-b, whose sign-off and
+release run have passed, and the 25 tracks stay open in ``signoff/pending``.
+
+What the trial shows for a later layout of 2.0: block the statistics channel, bound the tree builder's fanout-split buffers on
+routed wire as the clock buffers are, and keep the output unit's clock gates and their root cells inside its region.
