@@ -68,6 +68,7 @@ route-2.0-b sign-off, 10 ns  +0.116    0         +0.100    25          0     2,6
 signoff-12  sign-off, fail   +0.116    0         +0.100    25          0     2,634,956   route-2.0
 signoff-13  sign-off pass    +0.116    0         +0.100    25          0     2,634,956   route-2.0
 signoff-14  release pass     +0.116    0         +0.100    25          0     2,634,956   release
+route-2.0-c partial, fail    +0.508    0         +0.097    12 / 7      0                 route-2.0
 =========== ================ ========= ========= ========= =========== ===== =========== =======================
 
 ``eco-1`` is the layout of release 1.1, made by the ECO and spare stages (``make eco``) on route-7 at commit e42fc03, and carries
@@ -108,4 +109,7 @@ followed, after its congestion iterations. place-2.0-p is the placement of route
 full pass").
 route-2.0-b adds the step that resizes weak clock-tree drivers on the routed database. signoff-12 judged it on a clean clone that
 lacked route-7 and failed only the frozen check; signoff-13, with route-7 built first, passed with 30 checks and wrote release 2.0's
-rows of ``runs/signoff.csv``.
+rows of ``runs/signoff.csv``. route-2.0-c is a trial of the routing reserve on a working tree of commit 668cb2a (the statistics
+channel soft-blocked, ``buf_1`` and ``buf_2`` bounded on routed clock wire), timed by the sign-off command's layout and timing checks
+alone: its overflow is that after the congestion iterations and after the repairs, and it failed slew and port skew, so it was
+not kept.
