@@ -146,6 +146,38 @@ checks of the routed netlist then passed: ``SCAN PASS`` (8 chains, 49 spare flop
 (4 and 16 clocks at both strides), and the drop along the bank row at most 8.13 mV (0.51%), with each check's test on a bad input
 passing.
 
-What is not done for the release of 2.0: ``make signoff-1.1`` and ``make signoff-1.0`` were not run again after release 2.0's
-changes to the Makefile (route-7 rebuilt to its digests in this run, and eco-1 to the same DEF), and the release commit, which
-makes the README open with release 2.0, is not made. Release 1.1 stays the released part until then.
+Releases 1.0 and 1.1 signed off again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 changed the Makefile that builds and signs off 1.0 and 1.1 (``FLOW_DIR``, ``SIGNOFF_CONFIG``, the ``signoff-1.1`` and
+``signoff-1.0`` targets). Both were run again, one after the other, on a clean clone of commit 668cb2a, with an empty
+build folder: ``make signoff-1.1`` (run ``signoff-15``, 41 minutes) and then ``make signoff-1.0`` (run ``signoff-16``, 29 minutes)::
+
+    route-7 def: equal to the recorded digest
+    route-7 gds: equal to the recorded digest
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pca_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pca: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+eco-1 was rebuilt to the same DEF byte for byte as the working build's. The figures of both equal those of signoff-7 and
+signoff-10 (setup +1.317 ns at ss, hold +0.095 and +0.094 ns, power 108.4 mW), so the record check passed against their rows of
+``runs/signoff.csv``. The own checks passed on both netlists: ``SCAN PASS`` (8 chains, 45 spare flops set aside on eco-1),
+``XCHECK PASS``, ``LATENCY PASS`` and the drop along the bank row (VDD 4.91 mV, VSS 6.42 mV), each with its test on a bad input.
+
+The release commit of 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With release 2.0's sign-off (signoff-13) and release run (signoff-14) passed, and 1.0 and 1.1 rebuilt to their digests and signed
+off again (signoff-15 and signoff-16), the README opens with release 2.0 and keeps release 1.1 as the 80 MHz part. The release
+commit is the one that adds this section; it changes only documents and the layout picture, made from route-2.0-b, after the
+commits that signoff-14 ran.
+
+What is open at release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` holds one own row: 25 global-route tracks over the 20% routing reserve along the statistics banks' north pins,
+none over the full capacity, after three attempts (``runs/place-2.0.rst``, ``runs/route-2.0.rst``). The README lists the rest that
+stays open: the setup margin of 0.116 ns at ss on edge 1 to 2 of the reference read, the units that the placer places outside the
+plan's regions, the clock tree's insertion delay, and the mutant survivors that only the unit benches catch.

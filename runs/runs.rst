@@ -69,6 +69,8 @@ signoff-12  sign-off, fail   +0.116    0         +0.100    25          0     2,6
 signoff-13  sign-off pass    +0.116    0         +0.100    25          0     2,634,956   route-2.0
 signoff-14  release pass     +0.116    0         +0.100    25          0     2,634,956   release
 route-2.0-c partial, fail    +0.508    0         +0.097    12 / 7      0                 route-2.0
+signoff-15  sign-off pass    +1.317    0         +0.095    15          0     2,555,003   release
+signoff-16  sign-off pass    +1.317    0         +0.094    16 / 12     0     2,551,159   release
 =========== ================ ========= ========= ========= =========== ===== =========== =======================
 
 ``eco-1`` is the layout of release 1.1, made by the ECO and spare stages (``make eco``) on route-7 at commit e42fc03, and carries
@@ -108,8 +110,9 @@ followed, after its congestion iterations. place-2.0-p is the placement of route
 29 checks passed, slew failed on two clock-tree pins and the record has no row of release 2.0 yet (record "Release 2.0: first
 full pass").
 route-2.0-b adds the step that resizes weak clock-tree drivers on the routed database. signoff-12 judged it on a clean clone that
-lacked route-7 and failed only the frozen check; signoff-13, with route-7 built first, passed with 30 checks and wrote release 2.0's
-rows of ``runs/signoff.csv``. route-2.0-c is a trial of the routing reserve on a working tree of commit 668cb2a (the statistics
-channel soft-blocked, ``buf_1`` and ``buf_2`` bounded on routed clock wire), timed by the sign-off command's layout and timing checks
-alone: its overflow is that after the congestion iterations and after the repairs, and it failed slew and port skew, so it was
-not kept.
+lacked route-7 and failed only the frozen check; signoff-13, with route-7 built first, passed with 30 checks and wrote release
+2.0's rows of ``runs/signoff.csv``. route-2.0-c is a trial of the routing reserve on a working tree of commit 668cb2a (the
+statistics channel soft-blocked, ``buf_1`` and ``buf_2`` bounded on routed clock wire), timed by the sign-off command's layout and
+timing checks alone: its overflow is that after the congestion iterations and after the repairs, and it failed slew and port skew,
+so it was not kept. signoff-15 and signoff-16 are ``make signoff-1.1`` and ``make signoff-1.0`` on a clean clone of commit 668cb2a,
+which signed off eco-1 and route-7 again with the Makefile of release 2.0 (record "release").
