@@ -1,10 +1,10 @@
-# Release 2.0, the 100 MHz grade
+# Release 2.1, the 100 MHz grade
 #
-# Release 2.0 has its own RTL (v2/rtl), design description (v2/design.json) and layout scripts
-# (v2/flow), and builds in build/pca-2.0. Each target v2-NAME runs the root Makefile's target NAME
-# on them, with the sample clock at 10 ns in every constraint that the build reads.
+# The 100 MHz grade has its own RTL (v2/rtl), design description (v2/design.json) and layout scripts
+# (v2/flow), which hold release 2.1, and builds in build/pca-2.1. Each target v2-NAME runs the root
+# Makefile's target NAME on them, with the sample clock at 10 ns in every constraint that the build reads.
 
-V2_BUILD ?= $(CURDIR)/build/pca-2.0
+V2_BUILD ?= $(CURDIR)/build/pca-2.1
 V2_PERIOD_NS = 10.0
 
 # Full adders out of the carry chains
@@ -13,7 +13,7 @@ V2_PERIOD_NS = 10.0
 V2_DONT_USE = sky130_fd_sc_hd__fa_1 sky130_fd_sc_hd__fa_2 sky130_fd_sc_hd__fa_4 \
 	sky130_fd_sc_hd__ha_1 sky130_fd_sc_hd__ha_2 sky130_fd_sc_hd__ha_4
 V2_MAKE = $(MAKE) --no-print-directory BUILD=$(V2_BUILD) DESIGN_JSON=v2/design.json FLOW_DIR=v2/flow \
-	SAMPLE_PERIOD_NS=$(V2_PERIOD_NS) RTL_DIR=$(CURDIR)/v2/rtl SIGNOFF_CONFIG=signoff/pca_100.toml \
+	SAMPLE_PERIOD_NS=$(V2_PERIOD_NS) RTL_DIR=$(CURDIR)/v2/rtl SIGNOFF_CONFIG=signoff/pca_21.toml \
 	SYNTH_EXTRA_DONT_USE="$(V2_DONT_USE)"
 
 v2-%:

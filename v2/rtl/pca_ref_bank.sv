@@ -1,4 +1,4 @@
-// Release 2.0, the 100 MHz grade: Reference bank
+// Release 2.1, the 100 MHz grade: Reference bank
 
 module pca_ref_bank #(
   parameter logic [2:0] BANK = 3'd0
@@ -149,15 +149,19 @@ module pca_ref_bank #(
 
   // Connect the macro
   pca_sram_bank u_sram (
-    .clk       (clk),
-    .p0_select (p0_select),
-    .p0_write  (p0_write),
-    .p0_addr   (p0_addr),
-    .p0_wdata  (p0_data),
-    .p0_rdata  (p0_rdata),
-    .p1_select (p1_select),
-    .p1_addr   (p1_addr),
-    .p1_rdata  (p1_rdata)
+    .clk        (clk),
+    .clk_rst    (clk_rst),
+    .scan_en    (scan_en),
+    .p0_select  (p0_select),
+    .p0_closing (p0_captured),
+    .p0_write   (p0_write),
+    .p0_addr    (p0_addr),
+    .p0_wdata   (p0_data),
+    .p0_rdata   (p0_rdata),
+    .p1_select  (p1_select),
+    .p1_closing (p1_captured),
+    .p1_addr    (p1_addr),
+    .p1_rdata   (p1_rdata)
   );
 
   // Register the read data, zero when the bank did not read. The

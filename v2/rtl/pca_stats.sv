@@ -1,4 +1,4 @@
-// Release 2.0, the 100 MHz grade: Statistics unit
+// Release 2.1, the 100 MHz grade: Statistics unit
 
 module pca_stats (
   input  logic        clk,
@@ -52,6 +52,8 @@ module pca_stats (
   logic         read_bank;
   logic         p0_select_phase;
   logic         p0_select_amplitude;
+  logic         p0_closing_phase;
+  logic         p0_closing_amplitude;
   logic         p0_write;
   logic [7:0]   p0_addr;
   logic         address_load;
@@ -241,6 +243,18 @@ module pca_stats (
     end
   end
 
+  // Keep each bank's port-0 clock for the edge after an access
+  always_ff @(posedge clk) begin
+    if (clk_rst) begin
+      p0_closing_phase <= 1'b0;
+      p0_closing_amplitude <= 1'b0;
+    end
+    else begin
+      p0_closing_phase <= p0_select_phase;
+      p0_closing_amplitude <= p0_select_amplitude;
+    end
+  end
+
   // Refer position 0 to the run's first window 0
   // Window 0's residual is its absolute phase, since the fit has no prediction at a pulse start. The first
   // update of position 0 in a run keeps that residual, and every update of position 0 then adds its
@@ -268,16 +282,22 @@ module pca_stats (
   end
 
   // Phase residual bank
-  pca_sram_bank u_sram_phase (
-    .clk       (clk),
-    .p0_select (p0_select_phase),
-    .p0_write  (p0_write),
-    .p0_addr   (p0_addr),
-    .p0_wdata  (wdata_phase),
-    .p0_rdata  (rdata_phase),
-    .p1_select (1'b0),
-    .p1_addr   (8'd0),
-    .p1_rdata  (unused_p1_phase)
+  pca_sram_bank #(
+    .PORT1_USED (1'b0)
+  ) u_sram_phase (
+    .clk        (clk),
+    .clk_rst    (clk_rst),
+    .scan_en    (scan_en),
+    .p0_select  (p0_select_phase),
+    .p0_closing (p0_closing_phase),
+    .p0_write   (p0_write),
+    .p0_addr    (p0_addr),
+    .p0_wdata   (wdata_phase),
+    .p0_rdata   (rdata_phase),
+    .p1_select  (1'b0),
+    .p1_closing (1'b0),
+    .p1_addr    (8'd0),
+    .p1_rdata   (unused_p1_phase)
   );
 
   pca_stats_lane #(
@@ -298,16 +318,22 @@ module pca_stats (
   );
 
   // Amplitude bank
-  pca_sram_bank u_sram_amplitude (
-    .clk       (clk),
-    .p0_select (p0_select_amplitude),
-    .p0_write  (p0_write),
-    .p0_addr   (p0_addr),
-    .p0_wdata  (wdata_amplitude),
-    .p0_rdata  (rdata_amplitude),
-    .p1_select (1'b0),
-    .p1_addr   (8'd0),
-    .p1_rdata  (unused_p1_amplitude)
+  pca_sram_bank #(
+    .PORT1_USED (1'b0)
+  ) u_sram_amplitude (
+    .clk        (clk),
+    .clk_rst    (clk_rst),
+    .scan_en    (scan_en),
+    .p0_select  (p0_select_amplitude),
+    .p0_closing (p0_closing_amplitude),
+    .p0_write   (p0_write),
+    .p0_addr    (p0_addr),
+    .p0_wdata   (wdata_amplitude),
+    .p0_rdata   (rdata_amplitude),
+    .p1_select  (1'b0),
+    .p1_closing (1'b0),
+    .p1_addr    (8'd0),
+    .p1_rdata   (unused_p1_amplitude)
   );
 
   pca_stats_lane #(
