@@ -47,11 +47,12 @@ run() {
     grep "Error" "$case_path.log" | head -5
     failed=1
   fi
+  grep -h "macro clocks" "$case_path.log" || true
   python3 "$here/${name}_check.py" check "$case_path.txt" "$case_path.trace" || failed=1
 }
 
 build stats "$rtl/pca_stats.sv" "$rtl/pca_stats_lane.sv" "$rtl/pca_sram_bank.sv" \
-  "$repo/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"
+  "$repo/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v" "$here/../front/macro_clock_check.sv"
 # Drive rst_n where the output unit synchronizes its own copy of the reset (release 2.0)
 release_copy=""
 if grep -Eq "input +logic +rst_n" "$rtl/pca_result_out.sv"; then

@@ -68,6 +68,76 @@ module stats_tb;
   // Run the clock at 80 MHz
   always #6.25 clk = ~clk;
 
+  // Check the clock pins of both macros, phase then amplitude
+  int closed_writes [4];
+  int closed_reads [4];
+  int closed_in_reset [4];
+  int reset_clocks [4];
+  int clocks [4];
+
+  macro_clock_check #(
+    .NAME ("phase bank clk0")
+  ) u_phase_port0 (
+    .clk             (clk),
+    .reset           (clk_rst),
+    .macro_clk       (dut.u_sram_phase.u_macro.clk0),
+    .csb             (dut.u_sram_phase.u_macro.csb0),
+    .web             (dut.u_sram_phase.u_macro.web0),
+    .closed_writes   (closed_writes[0]),
+    .closed_reads    (closed_reads[0]),
+    .closed_in_reset (closed_in_reset[0]),
+    .reset_clocks    (reset_clocks[0]),
+    .clocks          (clocks[0])
+  );
+
+  macro_clock_check #(
+    .NAME ("amplitude bank clk0")
+  ) u_amplitude_port0 (
+    .clk             (clk),
+    .reset           (clk_rst),
+    .macro_clk       (dut.u_sram_amplitude.u_macro.clk0),
+    .csb             (dut.u_sram_amplitude.u_macro.csb0),
+    .web             (dut.u_sram_amplitude.u_macro.web0),
+    .closed_writes   (closed_writes[1]),
+    .closed_reads    (closed_reads[1]),
+    .closed_in_reset (closed_in_reset[1]),
+    .reset_clocks    (reset_clocks[1]),
+    .clocks          (clocks[1])
+  );
+
+  // Check that port 1 is never selected
+  macro_clock_check #(
+    .NAME   ("phase bank clk1"),
+    .UNUSED (1'b1)
+  ) u_phase_port1 (
+    .clk             (clk),
+    .reset           (clk_rst),
+    .macro_clk       (dut.u_sram_phase.u_macro.clk1),
+    .csb             (dut.u_sram_phase.u_macro.csb1),
+    .web             (1'b1),
+    .closed_writes   (closed_writes[2]),
+    .closed_reads    (closed_reads[2]),
+    .closed_in_reset (closed_in_reset[2]),
+    .reset_clocks    (reset_clocks[2]),
+    .clocks          (clocks[2])
+  );
+
+  macro_clock_check #(
+    .NAME   ("amplitude bank clk1"),
+    .UNUSED (1'b1)
+  ) u_amplitude_port1 (
+    .clk             (clk),
+    .reset           (clk_rst),
+    .macro_clk       (dut.u_sram_amplitude.u_macro.clk1),
+    .csb             (dut.u_sram_amplitude.u_macro.csb1),
+    .web             (1'b1),
+    .closed_writes   (closed_writes[3]),
+    .closed_reads    (closed_reads[3]),
+    .closed_in_reset (closed_in_reset[3]),
+    .reset_clocks    (reset_clocks[3]),
+    .clocks          (clocks[3])
+  );
+
   initial begin
     if (!$value$plusargs("stimulus=%s", stimulus_path) || !$value$plusargs("trace=%s", trace_path))
       $fatal(1, "stats_tb: give +stimulus= and +trace=");
@@ -143,6 +213,9 @@ module stats_tb;
 
     $fclose(trace);
     $display("stats_tb: %0d clocks applied", cycle);
+    $display("stats_tb: macro clocks over %0d clocks: %0d writes and %0d reads on port 0 closed one clock later (%0d in reset), an edge at both port-0 pins in %0d clocks in reset, port 1 of both banks never selected",
+             clocks[0], closed_writes[0] + closed_writes[1], closed_reads[0] + closed_reads[1],
+             closed_in_reset[0] + closed_in_reset[1], reset_clocks[0]);
     $finish;
   end
 

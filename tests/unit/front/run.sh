@@ -19,5 +19,5 @@ else
 fi
 
 mkdir -p "$work"
-echo "run.sh: front unit, seed $seed, in $work"
-python3 "$here/run_front.py" --work "$work" --seed "$seed" --gate $gate
+echo "run.sh: front unit, seed $seed, RTL from $rtl, in $work"
+python3 "$here/run_front.py" --work "$work" --seed "$seed" --rtl "$rtl" --gate $gate

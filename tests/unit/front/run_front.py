@@ -487,7 +487,8 @@ def scenario_tracking(rng):
         elif kind < 0.97:
             stim.clock(tuser=rng.getrandbits(2))
         elif kind < 0.99:
-            stim.reset(rng.choice([1, 2, 4]))
+            # Keep each reset to two clocks at least, as the synchronizer gives
+            stim.reset(rng.choice([2, 3, 4]))
         else:
             count = rng.choice([2047, 2048, 2049, 2060])
             stim.pulse(count)
@@ -559,6 +560,52 @@ def scenario_collision(rng):
     return stim
 
 
+def scenario_resets(rng):
+    """Resets in each clock of ring writes, ring reads and sample reads."""
+    stim = Stimulus(rng)
+    stim.reset()
+    for addr in range(40):
+        cycle = stim.clock()
+        stim.write(cycle, addr, rng.getrandbits(32) | 1)
+        stim.idle(5)
+
+    for offset in range(8):
+        length = rng.choice([2, 3, 4])
+        after = rng.choice([0, 2])
+
+        # Cut a ring write, then write the word whole and read it back
+        addr = rng.randrange(2048)
+        cycle = stim.clock()
+        stim.write(cycle, addr, rng.getrandbits(32) | 1)
+        stim.idle(offset)
+        stim.reset(length)
+        stim.idle(after)
+        cycle = stim.clock()
+        stim.write(cycle, addr, rng.getrandbits(32) | 1)
+        stim.idle(6)
+        cycle = stim.clock()
+        stim.read(cycle, addr)
+        stim.idle(6)
+
+        # Cut a ring read
+        cycle = stim.clock()
+        stim.read(cycle, addr)
+        stim.idle(offset)
+        stim.reset(length)
+        stim.idle(after)
+
+        # Cut a pulse, then read a whole one
+        stim.beat(first=True)
+        for _ in range(8 + offset):
+            stim.beat()
+        stim.reset(length)
+        stim.idle(after)
+        stim.pulse(40)
+        stim.idle(8)
+    stim.idle(10)
+    return stim
+
+
 def scenario_reload(rng):
     """Full reloads while 32-sample pulses run, with timed collisions."""
     stim = Stimulus(rng)
@@ -618,19 +665,22 @@ SCENARIOS = {
     'align': scenario_align,
     'collision': scenario_collision,
     'reload': scenario_reload,
+    'resets': scenario_resets,
 }
 
 
 REPLACEMENTS = {}
 SOURCES_FIRST = []
+RTL = [os.environ.get('RTL_DIR', os.path.join(ROOT, 'rtl'))]
 
 
 def sources():
-    files = SOURCES_FIRST + [REPLACEMENTS.get(name, os.path.join(ROOT, 'rtl', name))
+    files = SOURCES_FIRST + [REPLACEMENTS.get(name, os.path.join(RTL[0], name))
              for name in ['pca_input.sv', 'pca_sram_bank.sv',
                           'pca_ref_bank.sv', 'pca_ref_store.sv']]
     files.append(os.path.join(ROOT, 'tb', 'models',
                               'sky130_sram_1kbyte_1rw1r_32x256_8.v'))
+    files.append(os.path.join(HERE, 'macro_clock_check.sv'))
     files.append(os.path.join(HERE, 'tb_front.sv'))
     return files
 
@@ -661,6 +711,7 @@ def run_simulator(command_text, binary, stim_path, trace_path, cycles,
         print(result.stdout[-3000:])
         print(result.stderr[-3000:])
         raise SystemExit('the simulator exited with %d' % result.returncode)
+    return result.stdout
 
 
 def main():
@@ -674,6 +725,8 @@ def main():
                         help='clock gate model for simulation, with the '
                         'cell models that it needs')
     parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--rtl', default=RTL[0],
+                        help='folder of the RTL under test')
     parser.add_argument('--replace', action='append', default=[],
                         help='use this file in place of the unit of '
                         'the same name')
@@ -681,6 +734,7 @@ def main():
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
+    RTL[0] = os.path.abspath(args.rtl)
     for path in args.replace:
         REPLACEMENTS[os.path.basename(path)] = os.path.abspath(path)
     binary = None
@@ -704,8 +758,8 @@ def main():
         stim.save(stim_path)
         started = time.time()
         print('%s: %d clocks on %s' % (name, len(stim.cycles), simulator))
-        run_simulator(args.simulator_command, binary, stim_path,
-                      trace_path, len(stim.cycles), args.seed)
+        output = run_simulator(args.simulator_command, binary, stim_path,
+                               trace_path, len(stim.cycles), args.seed)
         trace = read_trace(trace_path)
         check = Checker(name)
         check.expect(len(trace) == len(stim.cycles), 'trace is short')
@@ -718,6 +772,9 @@ def main():
         print('  %d checks, %d failures, %.1f s'
               % (check.checks, check.failures, time.time() - started))
         print('  ' + ', '.join('%s %d' % item for item in totals.items()))
+        for text in output.splitlines():
+            if 'macro clocks' in text:
+                print('  ' + text.split(': ', 1)[1])
         if report:
             latencies = sorted(set(report['latencies']))
             waits = report['waits']

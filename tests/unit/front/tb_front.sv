@@ -113,6 +113,49 @@ module tb_front;
     assign forward[b] = u_store.g_bank[b].u_bank.forward_pending;
   end
 
+  // Check both clock pins of every macro, pin 2b + port
+  int closed_writes [16];
+  int closed_reads [16];
+  int closed_in_reset [16];
+  int reset_clocks [16];
+  int clocks [16];
+  int writes;
+  int port0_reads;
+  int port1_reads;
+  int in_reset;
+
+  for (genvar b = 0; b < 8; b++) begin : g_macro_check
+    macro_clock_check #(
+      .NAME ($sformatf("bank %0d clk0", b))
+    ) u_port0 (
+      .clk             (clk),
+      .reset           (clk_rst),
+      .macro_clk       (u_store.g_bank[b].u_bank.u_sram.u_macro.clk0),
+      .csb             (u_store.g_bank[b].u_bank.u_sram.u_macro.csb0),
+      .web             (u_store.g_bank[b].u_bank.u_sram.u_macro.web0),
+      .closed_writes   (closed_writes[2 * b]),
+      .closed_reads    (closed_reads[2 * b]),
+      .closed_in_reset (closed_in_reset[2 * b]),
+      .reset_clocks    (reset_clocks[2 * b]),
+      .clocks          (clocks[2 * b])
+    );
+
+    macro_clock_check #(
+      .NAME ($sformatf("bank %0d clk1", b))
+    ) u_port1 (
+      .clk             (clk),
+      .reset           (clk_rst),
+      .macro_clk       (u_store.g_bank[b].u_bank.u_sram.u_macro.clk1),
+      .csb             (u_store.g_bank[b].u_bank.u_sram.u_macro.csb1),
+      .web             (1'b1),
+      .closed_writes   (closed_writes[2 * b + 1]),
+      .closed_reads    (closed_reads[2 * b + 1]),
+      .closed_in_reset (closed_in_reset[2 * b + 1]),
+      .reset_clocks    (reset_clocks[2 * b + 1]),
+      .clocks          (clocks[2 * b + 1])
+    );
+  end
+
   // Drive one stimulus word
   task automatic drive(input logic [127:0] value);
     s_axis_tvalid = value[0];
@@ -164,6 +207,20 @@ module tb_front;
     end
 
     $fclose(trace);
+
+    // Report the macro clock checks
+    writes = 0;
+    port0_reads = 0;
+    port1_reads = 0;
+    in_reset = 0;
+    for (int b = 0; b < 8; b++) begin
+      writes += closed_writes[2 * b];
+      port0_reads += closed_reads[2 * b];
+      port1_reads += closed_reads[2 * b + 1];
+      in_reset += closed_in_reset[2 * b] + closed_in_reset[2 * b + 1];
+    end
+    $display("front bench: macro clocks at 16 pins over %0d clocks: %0d writes and %0d reads on port 0, %0d reads on port 1, each closed one clock later (%0d in reset), and an edge at every pin in %0d clocks in reset",
+             clocks[0], writes, port0_reads, port1_reads, in_reset, reset_clocks[0]);
     $display("front bench: done");
     $finish;
   end
