@@ -151,18 +151,24 @@ ci-flow: place
 	$(MAKE) --no-print-directory early-signoff
 	$(MAKE) --no-print-directory check-floorplan
 
+# Compare a rebuilt layout with its recorded digests
+# The DEF must equal the recorded one byte for byte, and the GDS too apart from its time stamps.
+# The arguments are the layout's name, its build folder and the file of its digests.
+define check_digest
+	@python3 scripts/layout_digest.py $(2)/final.def $(2)/final.gds > $(2)/$(1).digest.log
+	@cat $(2)/$(1).digest.log
+	@for kind in def gds; do \
+		expected=$$(sed -n "s/^$$kind //p" $(3)); \
+		built=$$(awk -v name=final.$$kind '$$2 ~ name "$$" {print $$1}' $(2)/$(1).digest.log); \
+		if [ -n "$$expected" ] && [ "$$expected" = "$$built" ]; then echo "$(1) $$kind: equal to the recorded digest"; \
+		else echo "$(1) $$kind: differs from $(1) ($$built, expected $$expected)"; exit 1; fi; \
+	done
+endef
+
 # Rebuild of route-7
-# The DEF must equal route-7's byte for byte, and the GDS too apart from its time stamps.
 ROUTE7_DIGEST = runs/route7.digest
 check-route7: gds
-	@python3 scripts/layout_digest.py $(BUILD)/final.def $(BUILD)/final.gds > $(BUILD)/route7.digest.log
-	@cat $(BUILD)/route7.digest.log
-	@for kind in def gds; do \
-		expected=$$(sed -n "s/^$$kind //p" $(ROUTE7_DIGEST)); \
-		built=$$(awk -v name=final.$$kind '$$2 ~ name "$$" {print $$1}' $(BUILD)/route7.digest.log); \
-		if [ -n "$$expected" ] && [ "$$expected" = "$$built" ]; then echo "route-7 $$kind: equal to the recorded digest"; \
-		else echo "route-7 $$kind: differs from route-7 ($$built, expected $$expected)"; exit 1; fi; \
-	done
+	$(call check_digest,route-7,$(BUILD),$(ROUTE7_DIGEST))
 
 # Own tests of the build
 test-withdrawn-macro:
@@ -174,17 +180,48 @@ test-floorplan-check: place
 test-abstract-check: place
 	tests/floorplan_check/abstract_run.sh "$(LAYOUT_SCRIPT)" $(BUILD)/place.odb $(BUILD)/tests/abstract_check
 
-# Whole sign-off of release 2.0, the 100 MHz grade
-# It builds route-7, which the frozen check compares 2.0 with, checks it against its digests, builds 2.0
+# Whole sign-off of release 2.1, the 100 MHz grade
+# It builds route-7, which the frozen check compares 2.1 with, checks it against its digests, builds 2.1
 # from its RTL to GDS and signs off the layout with the project's own checks of its netlist.
-# SIGNOFF_FLAGS takes --record to renew 2.0's rows of runs/signoff.csv, or --release for the release bars.
+# SIGNOFF_FLAGS takes --record to renew 2.1's rows of runs/signoff.csv, or --release for the release bars.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-1.1 signoff-1.0
+.PHONY: signoff signoff-2.0 signoff-1.1 signoff-1.0
 signoff:
 	$(MAKE) --no-print-directory check-route7
 	$(MAKE) --no-print-directory v2-gds
-	signoff run signoff/pca_100.toml $(SIGNOFF_FLAGS) --out $(V2_BUILD)/signoff/full
+	signoff run signoff/pca_21.toml $(SIGNOFF_FLAGS) --out $(V2_BUILD)/signoff/full
 	$(MAKE) --no-print-directory v2-own-checks
+
+# Source of release 2.0, from its release commit
+# v2/ now holds release 2.1, so release 2.0 is rebuilt from the tree of the commit that released it (tag v2.0).
+# The hash names it, so that a clone without tags finds it too. Each copy starts with an empty build folder,
+# so that every stage of 2.0 and of route-7 under it is built again from that commit.
+RELEASE_2_0_COMMIT = da05bfc0aecf15b6230198f42e699c3813c2f1af
+RELEASE_2_0 = $(CURDIR)/build/release-2.0
+RELEASE_2_0_SOURCE = $(RELEASE_2_0)/source
+RELEASE_2_0_DIGEST = runs/route-2.0-b.digest
+define release_2_0_source
+	@command -v git > /dev/null || { echo "release 2.0: git is not installed, so commit $(RELEASE_2_0_COMMIT) cannot be read"; exit 1; }
+	@git cat-file -e "$(RELEASE_2_0_COMMIT)^{commit}" 2> /dev/null \
+		|| { echo "release 2.0: commit $(RELEASE_2_0_COMMIT) is not in this checkout, which must be a clone with that history"; exit 1; }
+	rm -rf $(1)
+	mkdir -p $(1)/source
+	git archive --output=$(1)/source.tar $(RELEASE_2_0_COMMIT)
+	tar -x -f $(1)/source.tar -C $(1)/source
+endef
+
+.PHONY: release-2.0-source
+release-2.0-source:
+	$(call release_2_0_source,$(RELEASE_2_0))
+
+# Whole sign-off of release 2.0
+# The release tree's own make signoff builds route-7 and route-2.0-b in its build folder, signs off 2.0 with
+# signoff/pca_100.toml and runs 2.0's own checks. The rebuilt layout must then equal route-2.0-b's digests.
+# The tree's make runs without this checkout's exported macro list, which its own build sets. With --record,
+# SIGNOFF_FLAGS renews the rows of the release tree's copy of runs/signoff.csv, not of this checkout's.
+signoff-2.0: release-2.0-source
+	env -u MACRO_LIBS $(MAKE) --no-print-directory -C $(RELEASE_2_0_SOURCE) signoff NUM_CORES=$(NUM_CORES) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+	$(call check_digest,route-2.0-b,$(RELEASE_2_0_SOURCE)/build/pca-2.0,$(RELEASE_2_0_DIGEST))
 
 # Whole sign-off of release 1.1
 # It rebuilds route-7 and checks it against its digest, runs the ECO and spare stages on it, and signs off the
@@ -238,11 +275,16 @@ HANDOFF_SCRIPT = env PROJECT_ROOT=$(CURDIR) HANDOFF=$(HANDOFF) DATABASE=$(BUILD)
 HANDOFF_LAYOUT = $(LAYOUT_SCRIPT) -threads $(HANDOFF_THREADS)
 EXTRACTION_SCRIPT = openroad -no_splash -exit -threads $(HANDOFF_THREADS)
 
-# make handoff writes the views of release 2.0, the released part; handoff-1.1 and handoff-1.0 those of the
-# earlier releases. views writes them for whichever build the variables name.
-.PHONY: do-handoff views handoff-1.1 handoff-1.0
+# make handoff writes the views of release 2.1, which make signoff signs off; handoff-2.0, handoff-1.1 and
+# handoff-1.0 those of the earlier releases. views writes them for whichever build the variables name.
+.PHONY: do-handoff views handoff-2.0 handoff-1.1 handoff-1.0
 handoff:
 	$(MAKE) --no-print-directory v2-views
+
+# Write release 2.0's views in its release tree, from a layout equal to route-2.0-b
+handoff-2.0: release-2.0-source
+	env -u MACRO_LIBS $(MAKE) --no-print-directory -C $(RELEASE_2_0_SOURCE) handoff NUM_CORES=$(NUM_CORES)
+	$(call check_digest,route-2.0-b,$(RELEASE_2_0_SOURCE)/build/pca-2.0,$(RELEASE_2_0_DIGEST))
 
 handoff-1.1: eco-handoff
 
@@ -425,9 +467,9 @@ ci:
 	$(MAKE) --no-print-directory eco-source
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function ci-unit ci-layout ci-released
 
-# Function checks of release 2.0
+# Function checks of release 2.1
 ci-function:
-	signoff run signoff/pca_100.toml --only lock,design,bench,coverage,mutants --out $(V2_BUILD)/signoff/function
+	signoff run signoff/pca_21.toml --only lock,design,bench,coverage,mutants --out $(V2_BUILD)/signoff/function
 
 # Function checks of the released configurations
 ci-released:
@@ -435,12 +477,12 @@ ci-released:
 	$(MAKE) --no-print-directory -j 1 eco-source
 	signoff run signoff/pca_eco.toml --only lock,design,bench --out $(ECO_BUILD)/signoff/function
 
-# Unit benches of both RTL sets
+# Unit benches of both RTL sets, 1.x and 2.1
 ci-unit:
 	$(MAKE) --no-print-directory -j 1 unit
-	$(MAKE) --no-print-directory -j 1 unit-2.0
+	$(MAKE) --no-print-directory -j 1 unit-2.1
 
-# Flow of release 2.0 through global placement, with its checks
+# Flow of release 2.1 through global placement, with its checks
 ci-layout:
 	$(MAKE) --no-print-directory -j 1 v2-latency
 	$(MAKE) --no-print-directory -j 1 v2-ci-flow

@@ -19,10 +19,13 @@ V2_MAKE = $(MAKE) --no-print-directory BUILD=$(V2_BUILD) DESIGN_JSON=v2/design.j
 v2-%:
 	$(V2_MAKE) $*
 
-# Unit benches on the 2.0 RTL
-.PHONY: unit-2.0
-unit-2.0:
-	tests/unit/run_all.sh $(CURDIR)/build/unit-2.0 "8 16" v2/rtl
+# Unit benches on the 2.1 RTL
+# unit-2.0 is their name from when v2/rtl held release 2.0.
+.PHONY: unit-2.1 unit-2.0
+unit-2.1:
+	tests/unit/run_all.sh $(CURDIR)/build/unit-2.1 "8 16" v2/rtl
+
+unit-2.0: unit-2.1
 
 # Answers to the surviving mutants of release 2.0, signoff/pca_100.toml, default draw and seeds 2 and 3
 # Default draw: mutants 17, 107 and 106 are decided by their proofs on 2.0's RTL, and mutants 27 and 28 are caught by
@@ -31,12 +34,11 @@ unit-2.0:
 # unit's runs of the back unit bench. Seed 3: control mutant 103 is decided by the ring proofs. The window rate, window
 # start and ring bound proofs show the rules that the others assume, and each observable change must give a
 # counterexample. An undecided proof fails.
-MUTANTS_2_0 = $(CURDIR)/build/mutants-2.0
+# v2/rtl now holds release 2.1, so the proofs and benches run on 2.0's RTL in a copy of its release tree. The copy
+# is their own, so that they can run beside make signoff-2.0.
+RELEASE_2_0_PROOFS = $(CURDIR)/build/release-2.0-proofs
 
 .PHONY: mutant-proofs-2.0
 mutant-proofs-2.0:
-	PROOF_SOURCE=v2 tests/mutant_proofs/run.sh $(MUTANTS_2_0)/proofs \
-		window_rate window_start ring_bound data_gate_test_enable phase_select job_read_reset \
-		accumulator_active_split fit_line_clear fifo_last_entry fifo_head_use observable observable_window
-	RTL_DIR=$(CURDIR)/v2/rtl WORK=$(MUTANTS_2_0)/freq_fit sh tests/unit/freq_fit/run.sh "" 30 normalizer
-	RTL_DIR=$(CURDIR)/v2/rtl WORK=$(MUTANTS_2_0)/back sh tests/unit/back/run.sh
+	$(call release_2_0_source,$(RELEASE_2_0_PROOFS))
+	env -u MACRO_LIBS $(MAKE) --no-print-directory -C $(RELEASE_2_0_PROOFS)/source mutant-proofs-2.0 NUM_CORES=$(NUM_CORES)
