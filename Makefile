@@ -253,10 +253,22 @@ timing-classes:
 	python3 scripts/period_classes.py --none-failing-ok $(BUILD)/classes/func_ss.json $(BUILD)/classes/func_ss_classes.json
 
 # Own checks of a signed-off layout, and their tests on bad inputs
+# OWN_CHECKS_MORE names the checks of one release alone, such as the macro clocks of 2.1.
+OWN_CHECKS_MORE ?=
 .PHONY: own-checks
 own-checks:
-	$(MAKE) --no-print-directory scan-sim xcheck latency-netlist north-row-ir
-	$(MAKE) --no-print-directory test-scan-sim test-xcheck test-latency-netlist
+	$(MAKE) --no-print-directory scan-sim xcheck latency-netlist north-row-ir $(OWN_CHECKS_MORE)
+	$(MAKE) --no-print-directory test-scan-sim test-xcheck test-latency-netlist $(addprefix test-,$(OWN_CHECKS_MORE))
+
+# Power of a sign-off run by group
+# It reads the run's power tables, activity and netlist, and fails where they disagree with its report.
+POWER_RUN ?= $(BUILD)/signoff/full
+.PHONY: power-breakdown test-power-breakdown
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_RUN)
+
+test-power-breakdown:
+	tests/power_breakdown/run.sh $(POWER_RUN) $(BUILD)/power_breakdown_test
 
 # Hand-off views: GDS, abstract, netlists, parasitics, constraints and timing views
 # Parasitics are extracted in OpenROAD from the DEF with the kit's rules of each RC corner, as sign-off
@@ -457,6 +469,15 @@ test-xcheck: $(FINAL_NETLIST)
 test-latency-netlist: $(FINAL_NETLIST)
 	tests/latency/netlist_test.sh "$(NETLIST_SIMULATION)" $(FINAL_NETLIST) $(NETLIST_CHECKS)/tests/latency
 
+# Macro clock pins of the final netlist
+# Release 2.1 ties the statistics banks' port 1 high and gates every other macro clock pin on its own.
+.PHONY: macro-clocks test-macro-clocks
+macro-clocks: $(FINAL_NETLIST)
+	python3 scripts/macro_clocks.py $(FINAL_NETLIST)
+
+test-macro-clocks: $(FINAL_NETLIST)
+	tests/macro_clocks/run.sh $(FINAL_NETLIST) $(NETLIST_CHECKS)/tests/macro_clocks
+
 # Continuous integration
 # The function checks, the unit benches and the layout's tests use separate build folders, so they
 # run side by side, each printing its output when it ends. The patched source is written first,
@@ -481,6 +502,7 @@ ci-released:
 ci-unit:
 	$(MAKE) --no-print-directory -j 1 unit
 	$(MAKE) --no-print-directory -j 1 unit-2.1
+	$(MAKE) --no-print-directory -j 1 macro-gate-test
 
 # Flow of release 2.1 through global placement, with its checks
 ci-layout:

@@ -20,6 +20,14 @@ if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; then
     exit 0
 fi
 
+# Stamp nothing in a dry run of make
+# make -n still runs a line that calls make, so the stage would be stamped as built.
+flags=${MAKEFLAGS%% *}
+case $flags in
+    -*|*=*) ;;
+    *n*) echo "stage $name: would run"; "$@"; exit 0 ;;
+esac
+
 # Run the stage and stamp it only if it passes
 echo "stage $name: running"
 rm -f "$stamp"

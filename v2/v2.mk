@@ -14,7 +14,7 @@ V2_DONT_USE = sky130_fd_sc_hd__fa_1 sky130_fd_sc_hd__fa_2 sky130_fd_sc_hd__fa_4 
 	sky130_fd_sc_hd__ha_1 sky130_fd_sc_hd__ha_2 sky130_fd_sc_hd__ha_4
 V2_MAKE = $(MAKE) --no-print-directory BUILD=$(V2_BUILD) DESIGN_JSON=v2/design.json FLOW_DIR=v2/flow \
 	SAMPLE_PERIOD_NS=$(V2_PERIOD_NS) RTL_DIR=$(CURDIR)/v2/rtl SIGNOFF_CONFIG=signoff/pca_21.toml \
-	SYNTH_EXTRA_DONT_USE="$(V2_DONT_USE)"
+	SYNTH_EXTRA_DONT_USE="$(V2_DONT_USE)" OWN_CHECKS_MORE=macro-clocks
 
 v2-%:
 	$(V2_MAKE) $*
@@ -26,6 +26,12 @@ unit-2.1:
 	tests/unit/run_all.sh $(CURDIR)/build/unit-2.1 "8 16" v2/rtl
 
 unit-2.0: unit-2.1
+
+# Macro gate test of the unit benches
+# Both benches must fail on copies of the RTL whose macro clock gates lack the closing edge or the reset.
+.PHONY: macro-gate-test
+macro-gate-test:
+	tests/unit/macro_gate_test.sh $(CURDIR)/build/macro_gate_test v2/rtl
 
 # Answers to the surviving mutants of release 2.0, signoff/pca_100.toml, default draw and seeds 2 and 3
 # Default draw: mutants 17, 107 and 106 are decided by their proofs on 2.0's RTL, and mutants 27 and 28 are caught by
