@@ -1,4 +1,4 @@
-// Release 2.0, the 100 MHz grade: Sliding window accumulator bank
+// Release 2.1, the 100 MHz grade: Sliding window accumulator bank
 
 module pca_window_bank #(
   parameter int ACC_COUNT = 16
@@ -100,26 +100,58 @@ module pca_window_bank #(
     if (clk_rst) begin
       start_countdown <= 9'd0;
       finish_countdown <= 9'd0;
-      start_count <= 8'd0;
-      finish_count <= 8'd0;
-      start_pointer <= '0;
-      finish_pointer <= '0;
     end else if (sample_first) begin
       start_countdown <= stride_now;
       finish_countdown <= length_now - 9'd1;
-      start_count <= 8'd1;
-      finish_count <= 8'd0;
-      start_pointer <= POINTER_WIDTH'(1);
-      finish_pointer <= '0;
     end else if (sample_next) begin
       start_countdown <= start_due ? stride : start_countdown - 9'd1;
       finish_countdown <= finish_due ? stride : finish_countdown - 9'd1;
+    end
+  end
 
+  // Count window starts and finishes on gated clocks
+  // The counts and pointers load only at a start or finish, at the first sample and in reset, so
+  // each gate passes those clocks alone. The countdowns load at every sample and keep the free clock.
+  logic start_count_clk;
+  logic finish_count_clk;
+
+  pca_clock_gate u_start_count_gate (
+    .clk         (clk),
+    .enable      (start_now | clk_rst),
+    .test_enable (scan_en),
+    .gclk        (start_count_clk)
+  );
+
+  pca_clock_gate u_finish_count_gate (
+    .clk         (clk),
+    .enable      (finish_now | sample_first | clk_rst),
+    .test_enable (scan_en),
+    .gclk        (finish_count_clk)
+  );
+
+  always_ff @(posedge start_count_clk) begin
+    if (clk_rst) begin
+      start_count <= 8'd0;
+      start_pointer <= '0;
+    end else if (sample_first) begin
+      start_count <= 8'd1;
+      start_pointer <= POINTER_WIDTH'(1);
+    end else if (sample_next) begin
       if (start_now) begin
         start_count <= start_count + 8'd1;
         start_pointer <= (start_pointer == LAST_POINTER) ? '0 : start_pointer + POINTER_WIDTH'(1);
       end
+    end
+  end
 
+  always_ff @(posedge finish_count_clk) begin
+    if (clk_rst) begin
+      finish_count <= 8'd0;
+      finish_pointer <= '0;
+    end else if (sample_first) begin
+      finish_count <= 8'd0;
+      finish_pointer <= '0;
+    end else if (sample_next) begin
       if (finish_now) begin
         finish_count <= finish_count + 8'd1;
         finish_pointer <= (finish_pointer == LAST_POINTER) ? '0 : finish_pointer + POINTER_WIDTH'(1);
