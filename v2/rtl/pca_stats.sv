@@ -30,6 +30,7 @@ module pca_stats (
   logic         run_finish;
   logic [8:0]   run_limit;
   logic         limit_gclk;
+  logic         run_gclk;
   logic         accumulate;
   logic [127:0] marks;
   logic         marks_gclk;
@@ -99,18 +100,36 @@ module pca_stats (
   always_ff @(posedge clk) begin
     if (clk_rst) begin
       stats_armed <= 1'b0;
+    end
+    else if (run_begin) begin
+      stats_armed <= 1'b0;
+    end
+    else begin
+      stats_armed <= armed_now;
+    end
+  end
+
+  // Count the run's pulses on a gated clock
+  // The run state and count load only in reset, at a run start and at a pulse end in a run.
+  pca_clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (clk_rst | run_begin | count_end),
+    .test_enable (scan_en),
+    .gclk        (run_gclk)
+  );
+
+  always_ff @(posedge run_gclk) begin
+    if (clk_rst) begin
       stats_running <= 1'b0;
       stats_done <= 1'b0;
       stats_count <= 9'd0;
     end
     else if (run_begin) begin
-      stats_armed <= 1'b0;
       stats_running <= 1'b1;
       stats_done <= 1'b0;
       stats_count <= 9'd0;
     end
     else begin
-      stats_armed <= armed_now;
       if (count_end)
         stats_count <= stats_count + 9'd1;
       if (run_finish) begin
