@@ -1,4 +1,4 @@
-# Flow settings for release 2.0 of pca from the clock tree on
+# Flow settings for release 2.1 of pca from the clock tree on
 
 # Clock tree
 # Timing repair waits for the constraints to be read again behind the tree, where the port budgets
@@ -30,10 +30,10 @@ export SKIP_ANTENNA_REPAIR = 1
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/v2/flow/route_finish.tcl
 export PCA_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
-# Longest routed wire of a clock-tree net for each weak driver
-# A clkbuf_1 read 0.60 ns of slew on 137 um at sign-off, so at 80 um it keeps below 0.42 ns, the
-# repair's own aim under the 0.5 ns limit. A clkbuf_2 drives twice as far.
-export CLOCK_WIRE_BOUNDS = sky130_fd_sc_hd__clkbuf_1 80 sky130_fd_sc_hd__clkbuf_2 160
+# Slew aim for the clock tree's nets on routed wire
+# Sign-off read 0.66 ns where the global routes' estimate read 0.62 ns, under its 0.5 ns limit at ss,
+# and a register clock pin at 0.38 ns at ss reads about 0.14 ns at tt, under that corner's 150 ps.
+export CLOCK_SLEW_AIM = 0.38
 
 # Metal fill
 export USE_FILL = 1

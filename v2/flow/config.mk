@@ -1,4 +1,4 @@
-# Flow settings for release 2.0 of pca, the 100 MHz grade
+# Flow settings for release 2.1 of pca, the 100 MHz grade
 
 # Design
 export PLATFORM = sky130hd

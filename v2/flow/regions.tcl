@@ -415,3 +415,43 @@ foreach {net far} $crossing {
 global_connect
 puts [format "floorplan: %d ring nets cross the bank row in the gaps beside bank %d, at %.1f and %.1f um" \
     $count $ring_bank [expr {[tcl::mathop::+ {*}[lindex $gaps 0]] / 2.0 / $dbu}] [expr {[tcl::mathop::+ {*}[lindex $gaps 1]] / 2.0 / $dbu}]]
+
+# Stand each macro clock gate by its macro's clock pin
+# A gate drives one pin, so its output wire is the gated branch's last stage and stays short. Port 0's
+# clock enters the north edge of a bank and port 1's its south edge, so a reference bank's port-0 gate
+# stands in the channel above it and its port-1 gate below the strip under the row. A statistics
+# bank's gate stands right above the channel kept for its pins, so that its one wire crosses the
+# channel upright and takes none of the channel's horizontal tracks.
+set gate_width [expr {round(12 * $dbu)}]
+set gate_rows [expr {4 * $row_height}]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(.*\.u_sram(_phase|_amplitude)?)\.(u_p0_gate|g_port1\.u_p1_gate)\.u_cell$} $name -> owner - gate]} continue
+    set macro [$block findInst $owner.u_macro]
+    if {$macro eq "NULL"} {
+        utl::error FLW 40 "clock gate $name has no macro beside it"
+    }
+    set pin [expr {$gate eq "u_p0_gate" ? "clk0" : "clk1"}]
+    set box [$macro getBBox]
+    set pin_box [[$macro findITerm $pin] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[string match u_stats.* $name]} {
+        set channel_top [expr {[$box yMax] + round($::env(STATS_PIN_CHANNEL) * $dbu)}]
+        set y0 [expr {[$core yMin] + int(ceil(double($channel_top - [$core yMin]) / $row_height)) * $row_height}]
+        set gate_box [list [expr {$pin_x - $gate_width / 2}] $y0 [expr {$pin_x + $gate_width / 2}] [expr {$y0 + $gate_rows}]]
+    } elseif {$pin eq "clk0"} {
+        set y0 [expr {[$core yMin] + int(ceil(double([$box yMax] - [$core yMin]) / $row_height + 1)) * $row_height}]
+        set gate_box [list [expr {$pin_x - $gate_width / 2}] $y0 [expr {$pin_x + $gate_width / 2}] [expr {$y0 + $gate_rows}]]
+    } else {
+        set strip [expr {int(ceil($::env(BANK_SOUTH_STRIP) * $dbu / double($row_height))) * $row_height}]
+        set y1 [expr {[$core yMin] + (([$box yMin] - $strip - [$core yMin]) / $row_height) * $row_height}]
+        set gate_box [list [expr {$pin_x - $gate_width}] [expr {$y1 - $gate_rows}] $pin_x $y1]
+    }
+    set region [odb::dbRegion_create $block "gate_[string map {. _ [ _ ] _ \\ {}} $owner]_$pin"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$gate_box
+    set group [odb::dbGroup_create $region [$region getName]]
+    $group addInst $inst
+    puts [format "floorplan: %s by %s at (%.1f, %.1f) um" $name $pin \
+        [expr {[lindex $gate_box 0] / double($dbu)}] [expr {[lindex $gate_box 1] / double($dbu)}]]
+}
