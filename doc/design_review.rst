@@ -1,7 +1,7 @@
 Design review
 =============
 
-The design was reviewed six times against the requirements, each time by reading alone and with nothing run. The plan was reviewed
+The design was reviewed seven times against the requirements, each time by reading alone and with nothing run. The plan was reviewed
 twice before the RTL was written. For the third review, the changes made after the first review were read against the requirements
 once more: three-beat window records with energies, ACC_COUNT = 8, the synchronous sample-clock reset, the output FIFO's drop rule,
 zero reads of unreached statistics positions, pulse markers through the pipeline, L and S taken at pulse start, and the ring node's
@@ -352,3 +352,76 @@ the budgets. The review found three cases, and the changes were made with their 
      - Unit bench ``tests/unit/ring_sync`` on release 2.0 at 10 ns and 12.5 ns, with 400 directed trials a run in which the
        request and the ring side's reset flag load at the same ring edge (record "Ring crossing at a short sample reset, with
        late synchronizer captures"). It fails with 1.1's stretch and with re-arming on an unregistered synchronized flag.
+
+Seventh review
+--------------
+
+The plan of release 2.1, which brings the 100 MHz grade's power at ss down to 110 mW with gates in the macro clocks, gates on more
+register groups, a clock tree laid out for the strip and the routing reserve met, was read against the requirements, the rest of
+the plan, release 2.0's RTL of the banks and the statistics unit, and the macro's timing view and transistor netlist in the PDK.
+It looked for faults at limits, errors and mode changes and against the budgets, and found three cases. The plan was changed for
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The macro latches its chip select at the rising edge of a port's clock and drives the selected wordline while that clock
+       is low, and a clock gate holds its output low when it closes. A gate enabled by the select alone stops the clock just
+       after the last selected edge, with the select still latched, so the row stays open until the port's next edge. After a
+       pulse of 2,048 samples port 1 of every reference bank keeps its last row open, and a ring write of word 254 or 255
+       between pulses then writes on port 0 into that row, on bitlines that were never precharged. A reset, which clears every
+       select, gives no edge either and leaves an open port open, and so does the end of scan shift. The bench's SRAM model
+       and the typical timing view cannot show this, so the bench passed.
+     - high
+     - The gate of each port in use is enabled in the clock in which the port is selected, in the clock after it and while
+       the sample domain's synchronized reset is asserted. The term for the clock after, the closing term, is the select
+       registered once more, held in ``p0_captured`` and ``p1_captured`` in a reference bank and in ``p0_closing_phase``
+       and ``p0_closing_amplitude`` in the statistics unit. Every access therefore ends with an edge at which the chip select is high, and every reset of at
+       least its minimum length closes every port. Scan shift forces the gates open, and the reset after test closes every
+       port.
+     - Unit benches ``tests/unit/front`` (reference bank) and ``tests/unit/back`` (statistics unit), which require that
+       every macro clock edge with the chip select low be followed by an edge one clock later and that every clock in reset
+       give an edge. The front bench also cuts ring and sample accesses by a reset at each clock offset from 0 to 7.
+       ``tests/unit/macro_gate_test.sh`` shows both benches failing on copies gated by the select alone, by the select or
+       the reset, and by the select or the closing term.
+   * - 2
+     - Port 1 of the statistics banks is never selected. With its clock tied low it never sees an edge, so its chip select
+       latch keeps the state in which it powered up. A part that powers up with it set keeps the latched row's wordline on
+       for its whole life, and every update of that position writes into a row held open.
+     - high
+     - That port's clock and chip select are tied high (``PORT1_USED`` = 0 in the SRAM bank wrapper), so its wordline
+       enable stays low whatever the latch holds.
+     - ``scripts/macro_clocks.py`` in the own checks of ``make signoff``, which requires of the routed netlist that ``clk1``
+       and ``csb1`` of both statistics macros be tied high and every other macro clock pin be driven by a clock gate of its
+       own. Its test
+       ``tests/macro_clocks/run.sh`` passes a good netlist and fails seven bad copies (two pins tied low, a shared gate, a free
+       clock, an inverted pin, an open pin and a truncated file).
+   * - 3
+     - The plan took the routing reserve as met from the trial layout route-2.0-c, which still had 7 global-route tracks
+       over the reserve after its repairs, 2 at the north-west corner of the phase statistics bank and 5 at the south-west
+       corner of the front region and in the north channel. Keeping the statistics banks' pin channel clear reaches none of
+       the last 5. The statistics banks' port-0 gates would also have stood at pins that face that channel.
+     - medium
+     - Each place over the reserve gets a remedy of its own, read from the congestion map. Each macro gate stands by its
+       macro's clock pin and outside the channel kept for the pins. If three different, well-founded attempts still leave
+       tracks over the reserve, the figure stays among the open items.
+     - The global route of each placement tried, with its tracks over the reserve by place, before detailed routing (run
+       record ``runs/route-2.1.rst``)
+
+Several points were worked through and held. With a gate in the macro clock the reference read still takes 4 clocks, because the
+gate's latch takes the select in the low phase before edge 3, the gated edge 3 captures the address, and the word is registered
+at edge 4 and reaches the correlator at edge 5. The path from a select register to its gate's enable has about 9 ns, the read
+data, which follow the falling edge, keep most of the half period before edge 4, and the gated clock's 5 ns phases are far
+longer than the macro's minimum pulse of 0.9 ns. A sample reset in mid-access gives a whole access or none. Writes, reads,
+forwarded reads and read-back on one bank keep their order with ``read_held``, ``p0_captured`` and ``p1_captured``. The read
+data hold while a port's clock is stopped and are registered one clock later, as in release 2.0. Neither scan shift nor the
+change from shift to capture can glitch a gate. Equivalence and the four-state check from unknown hold with the gates in the
+RTL. The gates save about 35 mW before the closing edges are counted, and with those edges and the other changes the block should
+come to about 101 to 103 mW against the limit of 110 mW.

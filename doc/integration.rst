@@ -6,6 +6,38 @@ edge, and the host interface to the east, with the register ring along its south
 notes are written for you as the engineer who places the block, feeds its supplies and closes its timing at the chip level. The ports
 and their behaviour are given in the interface description.
 
+What differs in release 2.1
+---------------------------
+
+Release 2.1 is the 100 MHz grade with its power brought down, and it takes the place of release 2.0 on the chip without change
+around it. The ports, every pin with its layer, shape and order, the outline, the supply feed points, the register map, the
+function, every latency in clocks and every timing target are those of release 2.0, as the next section gives them. Its layout is
+new, and so are its netlist, parasitics and timing views.
+
+======================================== ==================================== =====================================================
+Item                                     Release 2.0                          Release 2.1
+======================================== ==================================== =====================================================
+Power at ss on the bench's workload      136.7 mW, SRAMs 101.0 mW             110 mW at most, 6.25 mW per SRAM included
+SRAM clock pins                          ``clk`` on all 20 pins               a clock gate for each port in use, port 1 of both
+                                                                              statistics banks tied high
+SRAM clock gates in scan shift           none                                 forced open by ``scan_en``
+======================================== ==================================== =====================================================
+
+The saving is inside the block. Each SRAM port in use takes its clock through a gate of its own, which passes the clocks in which
+the port is selected, the clock after each, and every clock while the sample domain is in reset. Port 1 of the two statistics
+banks, which the block never uses, has its clock and chip select tied high. No port or interface rule changes with this. The power
+figure still holds 6.25 mW for each SRAM, because the block's IR analysis takes every SRAM as active, and it rests on the SRAMs'
+typical-only views, so it is an estimate.
+
+For test, ``scan_en`` is the test enable of the SRAM clock gates as it is of every other gate, so scan shift forces them open and
+the SRAMs see every shift edge, as in release 2.0. An SRAM port whose select flop is set when shift ends is left open. After test,
+reset the block with ``rst_n`` for at least its minimum length before functional use. Every SRAM clock gate is open while the reset
+lasts, so the reset closes every port.
+
+``make handoff`` writes release 2.1's views into ``build/pca-2.1/handoff``, with the files listed under Views. ``make handoff-2.0``
+writes those of release 2.0 from its release commit, which it extracts into ``build/release-2.0``, and checks that the layout it
+rebuilds there is route-2.0-b.
+
 Release 2.0, the 100 MHz grade
 ------------------------------
 
@@ -38,8 +70,8 @@ derivation for both periods is in the interface description, section on resets.
 
 From window result to record nothing changes that you can see: the window result, the fit and the output FIFO keep their clocks,
 the output FIFO admits and drops records in the same clock and from the same count, and the first beat of a record reaches
-``m_axis_tdata`` two clocks after it is offered, as in release 1.1. ``make handoff`` writes release 2.0's views into
-``build/pca-2.0/handoff``, with the files listed under Views. On route-2.0-b every view agrees with the flat block on every port
+``m_axis_tdata`` two clocks after it is offered, as in release 1.1. ``make handoff-2.0`` writes release 2.0's views, with the
+files listed under Views. On route-2.0-b every view agrees with the flat block on every port
 within 7.5 ps at ss, 5.1 ps at tt and 3.0 ps at ff.
 
 Release 1.1
@@ -59,10 +91,10 @@ the pin placement are those of release 1.0.
 Views
 -----
 
-``make handoff`` writes every view of release 2.0 into ``build/pca-2.0/handoff``, ``make handoff-1.1`` (or ``make eco-handoff``)
-those of release 1.1 from the ECO's routed database into ``build/pca-eco/handoff``, and ``make handoff-1.0`` those of release 1.0
-from route-7 into ``build/pca/handoff``. Each name gives the block and, where it applies,
-the corner.
+``make handoff`` writes every view of release 2.1 into ``build/pca-2.1/handoff``, ``make handoff-2.0`` those of release 2.0 in
+``build/release-2.0``, ``make handoff-1.1`` (or ``make eco-handoff``) those of release 1.1 from the ECO's routed database into
+``build/pca-eco/handoff``, and ``make handoff-1.0`` those of release 1.0 from route-7 into ``build/pca/handoff``. Each name gives the
+block and, where it applies, the corner.
 
 =========================== ==============================================================================================
 File                        Content

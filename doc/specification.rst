@@ -16,7 +16,7 @@ Targets
 ===================================== ==========================================================
 Item                                  Target
 ===================================== ==========================================================
-Sample clock ``clk``                  80 MHz (12.5 ns), 100 MHz (10 ns) in release 2.0
+Sample clock ``clk``                  80 MHz (12.5 ns), 100 MHz (10 ns) in releases 2.0 and 2.1
 Register ring clock ``ring_clk``      20 MHz (50 ns), asynchronous to ``clk``
 Scan shift                            20 MHz on both clocks
 Timing corners                        ss_100C_1v60 for setup and hold, ff_n40C_1v95 for hold, 5% OCV
@@ -30,6 +30,7 @@ Frequency fit                         a new estimate exactly 16 clocks after eac
 Outline                               3.5:1, long side east-west, 46% starting utilization
 Routing                               signals on met1 to met4, grid on met4 and met5
 Static IR drop                        2% of each rail at the slow corner (32 mV at 1.60 V)
+Power at ss, SRAMs at 6.25 mW each    110 mW at most on the bench's workload, in release 2.1
 ===================================== ==========================================================
 
 Function
@@ -355,6 +356,60 @@ test enable on ``scan_en``. Every accumulator has its own gate. All flops become
 are stitched by location after the first global placement. Chains 0 to 6 hold the ``clk`` flops, balanced, and chain 7 holds the
 ``ring_clk`` flops, so no chain crosses a clock and no lockup latch is needed. No chain ends on the first stage of a synchronizer.
 
+Release 2.1 clock gates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.0 every macro clock pin took ``clk`` itself. In release 2.1 the SRAM bank wrapper ``pca_sram_bank`` runs the clock of
+each port in use through a gate of its own behind ``pca_clock_gate`` (``u_p0_gate`` for port 0, ``g_port1.u_p1_gate`` for port 1),
+with its test enable on ``scan_en``. The select, address and data registers and their clocks are those of release 2.0, so no
+latency changes.
+
+================================== ====================== ===========================================================
+Port                               Use                    Gate enable
+================================== ====================== ===========================================================
+Reference bank, port 0             ring writes, read-back ``p0_select | p0_captured | clk_rst``
+Reference bank, port 1             correlator reads       ``p1_select | p1_captured | clk_rst``
+Phase statistics bank, port 0      read-modify-write      ``p0_select_phase | p0_closing_phase | clk_rst``
+Amplitude statistics bank, port 0  read-modify-write      ``p0_select_amplitude | p0_closing_amplitude | clk_rst``
+Statistics banks, port 1           none                   no gate, ``clk1`` and ``csb1`` tied high
+================================== ====================== ===========================================================
+
+``clk_rst`` is the sample domain's synchronized reset. The middle term is the select registered once more. The reference banks
+already held it as ``p0_captured`` and ``p1_captured``, and the statistics unit has two new registers for it.
+
+The macro latches its chip select at the rising edge of a port's clock and drives the selected row's wordline while that clock is
+low. A closed gate holds its output low, so a gate that stopped the clock just after a selected edge would leave the row open until
+the port's next edge, and a write on the other port could then meet the open row. The gate therefore also passes the edge one clock
+after every selected edge. The chip select is high at that edge, so every access is closed by it, and no gate ever stops a clock
+while a select is latched.
+
+Port 1 of the statistics banks is never selected. Its clock and chip select are tied high (``PORT1_USED`` = 0 in the wrapper), so its
+wordline enable stays low whatever its select latch holds from power-up. A clock tied low would give that latch no edge, and a part
+that powered up with it set would hold one row open for its whole life.
+
+A reset of the sample domain closes every port. While ``clk_rst`` is asserted every gate is open and every select register is
+cleared, so the second edge in reset has every chip select high. The synchronizer keeps ``clk_rst`` high until the second edge after
+``rst_n`` rises, so this holds for every ``rst_n``, also for an access that the reset cuts. With ``test_mode`` high the synchronizer
+is bypassed and ``clk_rst`` follows ``rst_n``, so a reset that spans fewer than two clock edges could leave a cut access open. The
+minimum length of ``rst_n``, 4 ``clk`` periods, rules that out.
+
+Scan shift forces the macro gates open, as it does every other gate of the design. There are three reasons for this. The macros
+see every shift edge as in release 2.0, so a macro makes an access in shift only in a clock in which its select register is set.
+The gated clocks are plain clocks in the shift mode's timing, like every other gated branch. A port that shift leaves open, with
+its select register set when shift ends, is closed by the reset that follows test, because the gate enable includes the reset.
+
+Each gate stands by its macro's clock pin, so that it drives one short wire. A reference bank's port-0 gate stands in the channel
+above the bank and its port-1 gate just below the strip under the row. A statistics bank's gate stands just above the 60 um channel
+over the bank's north pins, so that its one wire crosses the channel upright. The unit regions keep clear of that channel.
+
+Release 2.1 also gates register groups that release 2.0 left on the free clock. A group of 8 or more flops that already loads under
+one common enable in the RTL gets a gate through ``pca_clock_gate`` on that enable, with its test enable on ``scan_en``. The groups
+come from the listing that ``scripts/free_clock_groups.py`` writes from the synthesized netlist. No enable is added and no function
+changes. Synthesis already gates every enable that it finds, so the listing found three such groups in 2.1's first netlist. Two got
+gates: the window bank's start and finish counts and pointers (22 flops) and the statistics run state and count (11 flops). The
+window bank's countdowns and active flags load at nearly every clock of a pulse, and the 11 ring flops fall under two enables of
+6 and 5, so both keep the free clock.
+
 Floorplan
 ---------
 
@@ -551,6 +606,21 @@ straps that cross the north row. A met5 strap 10 um wide has about 2.9 mOhm per 
 ends and loaded evenly, a strap drops I R / 8 at its middle. Straps of 10 um at a 50 um pitch for each net give eight straps a net
 over the 397.5 um row, about 5 mA each, and a drop of 7.5 mV (0.5%). The budget gives met5 1%, and met4, the vias and the rails the
 other 1%.
+
+Release 2.1 power
+~~~~~~~~~~~~~~~~~
+
+Release 2.0 drew 136.7 mW at ss on the bench's sustained workload. Of that, 62.5 mW is the 6.25 mW that the limits add to each SRAM,
+because the IR analysis takes every SRAM as active. That share stays in release 2.1, so the grid and its drop are those of release
+2.0, and the power target of 110 mW leaves 47.5 mW for what the timer finds in the netlist, against 74.2 mW in release 2.0.
+
+The largest share that can go is in the macro clock pins. The macro views charge about 9.6 pJ at every rising edge of ``clk0`` and
+``clk1``, whether the port is selected or not, so each of the 20 pins drew 1.92 mW at 100 MHz, 38.4 mW in all. With the gates
+described under Release 2.1 clock gates, a pin draws only in the clocks in which its port is selected, in the clock after each and
+in reset, and the tied ports draw nothing. At most one reference bank reads in a clock, port 0 of the reference banks serves only
+ring writes and read-back, and the statistics banks' port 0 takes a few clocks per window, so about 5 mW of the 38.4 mW is expected
+to remain. That brings the netlist's share to about 41 mW, with about 6 mW of margin, before the register-group gates save 1 to
+3 mW more. These figures rest on the SRAMs' typical-only views and are estimates.
 
 Constraints
 -----------
