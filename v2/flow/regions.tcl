@@ -216,7 +216,9 @@ if {"statistics" in $::env(UNIT_REGIONS)} {
     fence_members statistics $statistics [list [list $statistics_west $east_south $output_west $band_north]]
     set output_west [expr {$output_west + $gap}]
 }
-fence_members output $output [list [list $output_west $east_south [$core xMax] $band_north]]
+# The output region leaves four rows over the channel for the statistics banks' clock gates.
+set output_south [expr {$east_south + 4 * $row_height}]
+fence_members output $output [list [list $output_west $output_south [$core xMax] $band_north]]
 
 # Input stage at the west pins, beside the sample valid pin
 set pin [[lindex [[$block findBTerm s_axis_tvalid] getBPins] 0] getBBox]
@@ -227,8 +229,9 @@ fence_members input $input [list [list [$core xMin] $input_south [expr {[$core x
 
 # Keep each bank's port-0 registers above the bank
 # The write data, address and command registers of port 0 drive the pins on the bank's north edge, so
-# they stand in the channel above it. Left free, the placer pulls them under the row towards the
-# forward path and takes the write bus across the row twice.
+# they stand in the channel above it, over four rows left for the bank's port-0 clock gate. Left free,
+# the placer pulls them under the row towards the forward path and takes the write bus across the row
+# twice.
 # The macro halos of the end banks reach the core's north edge as soft blockages, which would leave
 # their regions no rows, so those blockages go.
 set row_top [[dict get $banks 0] yMax]
@@ -240,7 +243,7 @@ foreach blockage [$block getBlockages] {
 foreach bank [lsort -integer [dict keys $banks]] {
     set box [dict get $banks $bank]
     set unit [unit_members "^u_ref_store\\.g_bank\\\\?\\\[$bank\\\\?\\\]\\.u_bank\\.(p0_|u_p0_)" ""]
-    set south [expr {[$core yMin] + int(ceil(double([$box yMax] - [$core yMin]) / $row_height + 1)) * $row_height}]
+    set south [expr {[$core yMin] + int(ceil(double([$box yMax] - [$core yMin]) / $row_height + 5)) * $row_height}]
     set east [expr {[$box xMin] + round($::env(PORT0_REGION_WIDTH) * $dbu)}]
     fence_members port0_$bank $unit [list [list [$box xMin] $south $east [$core yMax]]]
 }
@@ -422,7 +425,7 @@ puts [format "floorplan: %d ring nets cross the bank row in the gaps beside bank
 # stands in the channel above it and its port-1 gate below the strip under the row. A statistics
 # bank's gate stands right above the channel kept for its pins, so that its one wire crosses the
 # channel upright and takes none of the channel's horizontal tracks.
-set gate_width [expr {round(12 * $dbu)}]
+set gate_width [expr {round(16 * $dbu)}]
 set gate_rows [expr {4 * $row_height}]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -447,6 +450,14 @@ foreach inst [$block getInsts] {
         set y1 [expr {[$core yMin] + (([$box yMin] - $strip - [$core yMin]) / $row_height) * $row_height}]
         set gate_box [list [expr {$pin_x - $gate_width}] [expr {$y1 - $gate_rows}] $pin_x $y1]
     }
+
+    # Snap the box to whole sites, so that a legal place inside it keeps the gate inside it
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    lassign $gate_box x0 y0 x1 y1
+    set x0 [expr {[$core xMin] + int(ceil(double($x0 - [$core xMin]) / $site_width)) * $site_width}]
+    set x1 [expr {[$core xMin] + int(floor(double($x1 - [$core xMin]) / $site_width)) * $site_width}]
+    set gate_box [list $x0 $y0 $x1 $y1]
+
     set region [odb::dbRegion_create $block "gate_[string map {. _ [ _ ] _ \\ {}} $owner]_$pin"]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region {*}$gate_box
