@@ -111,6 +111,36 @@ shared (tree, ports, several units)        0.00        9.31     0.45         0.0
 The window result, the fit and the correlator hold 9.4 of the 13.4 mW of flip-flops, so the register groups to gate are found there
 first. The shared trunk draws 9.31 of the tree's 14.96 mW.
 
+Release 2.1
+-----------
+
+Run power-2.1 is the same split of the power check of ``signoff run signoff/pca_21.toml --only
+placement,corners,parasitics,slack,clocks,electrical,power`` on layout route-2.1 (commit 0919290, record "Release 2.1: layout"),
+``python3 scripts/power_breakdown.py build/pca-2.1/quick``:
+
+=============================================== ============= ============= =========== ==========
+Group                                           route-2.0-b   route-2.1     Change      Expected
+                                                (power-2.0)   (power-2.1)
+=============================================== ============= ============= =========== ==========
+Macro clock pins, 20 pins                       38.36         0.75          -37.61      about -33
+Other macro power (outputs, leakage)            0.11          0.11          0
+Added by the limits, 6.25 mW for each SRAM      62.50         62.50         0           0
+Flip-flops                                      13.39         13.30         -0.09       -1 to -3
+Clock gates                                     0.72          0.76          +0.04
+Clock-tree cells (clkbuf, clkinv and plain)     14.24         14.64         +0.40       -1 to -3
+Buffers, inverters and delay cells off the tree 4.83          4.87          +0.04
+Other logic                                     2.53          2.70          +0.17
+Total                                           136.68        99.63         -37.05      -35 to -39
+=============================================== ============= ============= =========== ==========
+
+The macro gates gave more than the plan's 33 mW, because on the bench's workload only reference bank 0 is ever selected (port 1 in
+37.6% of clocks, port 0 in 0.4%), so the other seventeen gated pins see no edge at all and bank 0's two pins draw 0.74 mW. The plan's
+5 mW assumed every reference bank in turn. The register groups gave 0.09 mW against 1 to 3 mW: synthesis already gates every
+enable that it finds (7,678 of 11,543 flops), and the listing found only 69 flops in groups of 8 or more on the free clocks, 33 of
+which load rarely enough to gain (``runs/free_clock_groups.txt``, the listing that the script writes). The tree draws 0.40 mW more than
+2.0's, from the 16 tree cells that the step on the routed wires sizes up and the gates' own branches, so the tree's row gave no gain;
+it was not rebuilt as a trunk (record "Release 2.1: layout"). The total, 99.6 mW, is 10.4 mW under the 110 mW goal.
+
 Not checked
 -----------
 

@@ -1,0 +1,111 @@
+Release 2.1: layout
+===================
+
+Release 2.1 is release 2.0's floorplan and flow with the RTL of the macro clock gates (commit c3e28f2) and the register groups
+gated from the listing (commit ad6c8b4). Each trial below was built from synthesis to GDS with ``make v2-gds`` into a build folder
+of its own (about four minutes at six or eight threads) and timed by the sign-off command's layout and timing groups alone,
+``signoff run signoff/pca_21.toml -D build=FOLDER --only corners,parasitics,slack,clocks,electrical,power``. Overflow is the
+flow's global route after its repairs, in tracks over the platform's 20% reserve on met2 to met4, none over the full capacity.
+
+First layout: the macro gates alone
+-----------------------------------
+
+Trial ``2.1-a`` is 2.0's flow unchanged on the gated RTL. The macro clock pins fell from 38.36 mW to 0.44 mW and the whole block
+from 136.7 mW to 100.8 mW at ss, as ``make power-breakdown`` splits it (record "Power of the 100 MHz grade by group"). Timing held
+(setup +0.566 ns, hold +0.087 ns), but slew failed on 13 clock-tree pins at 0.62 ns, on an ``inv_1`` of the tree that drove a
+``clkinvlp_2`` 248 um away. Only 4 tracks stood over the reserve, at the south-west corner of the front region.
+
+The tree's weak drivers
+-----------------------
+
+Every trial that failed slew failed it on the clock tree, on a small cell that the tree builder's fanout split had left far from
+its load: ``inv_1``, ``inv_2``, ``clkinvlp_2`` and ``buf_2`` on 120 to 400 um of routed wire. 2.0's step on the routed database
+sized only ``clkbuf_1`` and ``clkbuf_2`` by their wire length. Reading the nets showed why the repair on the routed wires never
+mends them: on ``clknet_4_6__f__000775_`` of trial ``2.1-b`` sign-off read 0.66 ns at the load, the global routes' estimate
+0.62 ns, and the router's own extraction in the same session 0.08 ns. The step now sizes up the driver of every tree net whose
+worst load reads over 0.38 ns on the global routes' estimate, one size of its own kind at a time, before the repair on the routed
+wires (``v2/flow/route_finish.tcl``). On the kept layout it resized 14 cells and slew passed at every corner.
+
+Bounding the tree builder's cells instead (clock buffers and inverters of size 2 to 16 with a ``clkbuf_16`` root, trials ``2.1-c``
+and ``2.1-g``) gave a tree whose largest cells still missed (a ``clkbuf_16`` at 0.504 ns) and added clock wiring in the north
+channel, so the tree keeps 2.0's settings.
+
+Routing reserve
+---------------
+
+With the gates by their pins, the places over the reserve are single tracks at the north-west corner of the phase bank, where the
+channel over the statistics banks' north pins opens to the west, at the input region and in the north channel by the gap west of
+bank 3. The nets at the phase bank's corner were read from the congestion report: the statistics lanes' data and write-data
+registers stood west of the phase bank, and their 64 data nets to the north-edge pins, with the repeaters on them, turn round that
+corner. Three remedies were tried for it:
+
+============ ================================================================ ========== ========================================
+Trial        Change against the layout before it                              Overflow   Result
+============ ================================================================ ========== ========================================
+2.1-a        2.0's flow on the gated RTL                                      4          slew failed (13 tree pins)
+2.1-b        channel over the statistics banks soft-blocked (as route-2.0-c), 10         slew failed (32 pins at 0.66 ns), port
+             macro gates by their pins                                                   skew 0.53 ns in the output unit
+2.1-c        2.1-b with the tree's cells bounded                              20         slew 3 pins, port skew 0.62 ns
+2.1-d        2.1-c's floorplan, the statistics unit fenced above the channel  26         congestion inside the statistics region
+2.1-e        2.1-d with the tree's cells bounded                              22         not timed
+2.1-f        channel open, macro gates by their pins, slew step on the tree   12         every timed group passed, 99.1 mW
+2.1-g        2.1-f with the tree's cells bounded                              17         slew failed at a ``clkbuf_16``
+2.1-h        2.1-f with the statistics lanes fenced alone in the channel      455        not timed
+2.1-i        2.1-f's flow on the final RTL (commit 4ea752f)                  6          placement failed at sign-off
+2.1-j        2.1-i with the gates joined to the unit regions over them        39         a gate 585 um from its pin
+route-2.1    2.1-i with the gates' rows outside every unit region             9          kept
+============ ================================================================ ========== ========================================
+
+Blocking the channel moved the congestion to its west mouth, because the lanes' wiring then enters the channel only from the
+west, and it disturbed the output unit's tree so that slew and port skew failed there, as on route-2.0-c. Fencing the statistics
+unit or its lanes over the pins packed their wiring into one place. None of the three reached zero, so the figure stays in the list
+of open items with route-2.1's 9 tracks (7 at the phase bank's corner, 1 in the output region and 1 at the top of the front region).
+The single tracks move from layout to layout (2.1-f, 2.1-i and route-2.1 differ only in the gates' places and the last RTL change
+and read 12, 6 and 9), but the phase bank's corner is over the reserve in every layout with the gates by their pins. The
+channel is kept clear of other logic by the unit regions' clearance above it, as in 2.0.
+
+Clock tree
+----------
+
+``make v2-clock-tree`` measures the late arrival at every clock pin on placement wires after the tree:
+
+============================================ ================= ===============
+Figure at ss                                 route-2.0-b       route-2.1
+============================================ ================= ===============
+``clk`` insertion, least to most             4.24 to 5.51 ns   3.90 to 4.38 ns
+``clk`` mean at port registers               4.42 ns           4.10 ns
+``clk`` spread                               1.27 ns           0.47 ns
+Gated branches against the free ones, mean   +0.077 ns         +0.035 ns
+SRAM clock pins, mean                        4.49 ns           4.10 ns
+============================================ ================= ===============
+
+The gated macro clocks arrive with the registers, on the mean, because each gate stands at its pin and the tree builder balances
+the gate's input against the registers. The tree is built by the tree builder from 2.0's settings with a skew bound of 0.25 ns,
+not as a planned trunk: a trunk along the strip was not tried.
+
+Kept layout: route-2.1
+----------------------
+
+The first clean clone's sign-off of 2.1 (signoff-17, ``make signoff`` at commit 4ea752f, layout 2.1-i) failed the placement check
+on ten gates::
+
+    fail legal: check_placement: region placement (10): u_ref_store.g_bank[0].u_bank.u_sram.u_p0_gate.u_cell, ...
+
+A gate's box that ended between two sites let the legalizer leave the gate 0.17 um outside it, and the boxes of the port-0 gates and
+the statistics banks' gates lay inside the port-0 and output regions, which the check fails as overlapping regions. Joining the
+gates to the regions over them (2.1-j) let the placer draw the east statistics gate 585 um from its pin, so the gates keep boxes of
+their own, snapped to whole sites, and the port-0 and output regions start four rows higher (commit 0919290). route-2.1 is
+``make v2-gds`` at that commit. Each gate stands 9 to 35 um from its pin, and the statistics banks' 73 and 77 um, across the
+channel.
+
+=================================================== ======================================= ===================================
+Item                                                route-2.0-b (signoff-13)                route-2.1 (quick run at 0919290)
+=================================================== ======================================= ===================================
+Setup, ``func``, ss, 10 ns                          +0.116 ns                               +0.441 ns
+Hold, worst mode and corner                         +0.100 ns                               +0.079 ns
+Slew, capacitance, fanout, clocks, port skew        pass                                    pass
+Power at ss on the workload                         136.7 mW                                99.6 mW
+Macro clock pins                                    38.36 mW                                0.75 mW
+Tree cells resized on routed wire                   2                                       16
+Overflow over the reserve after the repairs         25 tracks                               9 tracks
+=================================================== ======================================= ===================================
