@@ -51,7 +51,7 @@ Trial        Change against the layout before it                              Ov
 2.1-f        channel open, macro gates by their pins, slew step on the tree   12         every timed group passed, 99.1 mW
 2.1-g        2.1-f with the tree's cells bounded                              17         slew failed at a ``clkbuf_16``
 2.1-h        2.1-f with the statistics lanes fenced alone in the channel      455        not timed
-2.1-i        2.1-f's flow on the final RTL (commit 4ea752f)                  6          placement failed at sign-off
+2.1-i        2.1-f's flow on the final RTL (commit 4ea752f)                   6          placement failed at sign-off
 2.1-j        2.1-i with the gates joined to the unit regions over them        39         a gate 585 um from its pin
 route-2.1    2.1-i with the gates' rows outside every unit region             9          kept
 ============ ================================================================ ========== ========================================
