@@ -48,3 +48,20 @@ RELEASE_2_0_PROOFS = $(CURDIR)/build/release-2.0-proofs
 mutant-proofs-2.0:
 	$(call release_2_0_source,$(RELEASE_2_0_PROOFS))
 	env -u MACRO_LIBS $(MAKE) --no-print-directory -C $(RELEASE_2_0_PROOFS)/source mutant-proofs-2.0 NUM_CORES=$(NUM_CORES)
+
+# Answers to the surviving mutants of release 2.1, signoff/pca_21.toml, default draw and seeds 2 and 3
+# Each survivor is a survivor of release 2.0 with the same expression text, so each takes 2.0's answer, now on 2.1's
+# RTL. Default draw: mutants 17, 104 and 105 are decided by the statistics proofs, and mutants 27 and 28 are caught by
+# the fit unit bench's normalizer case. Seed 2: mutant 24 is decided by the window bank pair, control mutant 97 by the
+# fit's line clear under the window start rule, and mutants 4 and 30 are caught by the output unit's runs of the back
+# unit bench. Seed 3: control mutant 104 is decided by the ring proofs. Each unit bench must pass on v2/rtl and fail
+# on a copy with its mutant, and an undecided proof fails.
+MUTANTS_2_1 = $(CURDIR)/build/mutants-2.1
+
+.PHONY: mutant-proofs-2.1
+mutant-proofs-2.1:
+	tests/mutant_proofs/bench_catches.py --rtl v2/rtl --work $(MUTANTS_2_1)/benches \
+		normalizer_length_bit1 normalizer_length_bit5 output_last_reset room_moved
+	PROOF_SOURCE=v2 tests/mutant_proofs/run.sh $(MUTANTS_2_1)/proofs \
+		window_rate window_start ring_bound data_gate_test_enable phase_select job_read_reset \
+		accumulator_active_split fit_line_clear fifo_last_entry fifo_head_use observable observable_window
