@@ -109,3 +109,25 @@ Macro clock pins                                    38.36 mW                    
 Tree cells resized on routed wire                   2                                       16
 Overflow over the reserve after the repairs         25 tracks                               9 tracks
 =================================================== ======================================= ===================================
+
+Sign-off: signoff-18
+--------------------
+
+Run signoff-18 is ``make signoff SIGNOFF_FLAGS="--record -j 8"`` on a clean clone of commit 0919290. It rebuilt route-7 against its
+digests, rebuilt release 2.1 to route-2.1, the same DEF byte for byte as the working build, and ended in 37 minutes::
+
+    route-7 def: equal to the recorded digest
+    route-7 gds: equal to the recorded digest
+    PASS  placement    4 of 4 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  power        4 of 4 items passed
+    PASS  drc          3 of 3 items passed
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pca_21: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures are those of the quick run in the table above: setup +0.441 / +1.814 / +2.348 ns at ss / tt / ff, hold +0.079 ns at
+ff, port skew 0.14 ns, static IR drop 0.34% (5.37 mV), power 99.63 mW, 44,676 cells. The own checks of its netlist passed
+(``make v2-own-checks``): scan shift through all eight chains, every control output known after reset, the reference read in 4
+clocks and the fit in 16 at S = 16 and 256 on the netlist, the drop along the bank row at most 5.37 mV (0.34%), and the macro clock
+pins (``macro_clocks: PASS, 18 pins on 18 gates of their own, 4 pins tied high``), each with its test on bad inputs. Its rows of
+``runs/signoff.csv`` are release 2.1's.

@@ -71,6 +71,19 @@ signoff-14  release pass     +0.116    0         +0.100    25          0     2,6
 route-2.0-c partial, fail    +0.508    0         +0.097    12 / 7      0                 route-2.0
 signoff-15  sign-off pass    +1.317    0         +0.095    15          0     2,555,003   release
 signoff-16  sign-off pass    +1.317    0         +0.094    16 / 12     0     2,551,159   release
+2.1-a       partial, fail    +0.566    0         +0.087    4           0                 route-2.1
+2.1-b       partial, fail    +0.207    0         +0.094    10          0                 route-2.1
+2.1-c       partial, fail    +0.194    0         +0.094    20          0                 route-2.1
+2.1-d       global route     +0.35                         26                            route-2.1
+2.1-e       global route     +0.19                         22                            route-2.1
+2.1-f       partial, pass    +0.424    0         +0.085    12          0                 route-2.1
+2.1-g       partial, fail    +0.434    0         +0.088    17          0                 route-2.1
+2.1-h       global route     +0.23                         455                           route-2.1
+2.1-i       partial, pass    +0.460    0         +0.086    6           0                 route-2.1
+signoff-17  sign-off, fail                                 6           0                 route-2.1
+2.1-j       global route     +0.26                         39                            route-2.1
+route-2.1   sign-off, 10 ns  +0.441    0         +0.079    9           0     2,641,806   route-2.1
+signoff-18  sign-off pass    +0.441    0         +0.079    9           0     2,641,806   route-2.1
 =========== ================ ========= ========= ========= =========== ===== =========== =======================
 
 ``eco-1`` is the layout of release 1.1, made by the ECO and spare stages (``make eco``) on route-7 at commit e42fc03, and carries
@@ -116,3 +129,11 @@ statistics channel soft-blocked, ``buf_1`` and ``buf_2`` bounded on routed clock
 timing checks alone: its overflow is that after the congestion iterations and after the repairs, and it failed slew and port skew,
 so it was not kept. signoff-15 and signoff-16 are ``make signoff-1.1`` and ``make signoff-1.0`` on a clean clone of commit 668cb2a,
 which signed off eco-1 and route-7 again with the Makefile of release 2.0 (record "release").
+
+The runs from 2.1-a on are release 2.1's (``signoff/pca_21.toml``, the targets of 2.0 and at most 110 mW at ss), each built with
+``make v2-gds`` into a folder of its own. A partial run is the sign-off command's layout and timing groups alone; where only global
+route was read, WNS is the flow's own at its last report. 2.1-i is the flow at commit 4ea752f, which signoff-17 judged on a clean
+clone: 28 checks passed, placement failed on ten clock gates outside or across their regions, and DRC stopped early when the disk
+filled. signoff-18 is ``make signoff SIGNOFF_FLAGS="--record -j 8"`` on a clean clone of commit 0919290: SIGNOFF PASS pca_21 with
+30 checks, route-2.1 rebuilt byte for byte, release 2.1's rows of ``runs/signoff.csv`` written, and the own checks passed (record
+"Release 2.1: layout").

@@ -33,6 +33,23 @@ pca_100,setup_slack_ns,0.115514
 pca_100,synth_cells,44720
 pca_100,timed_endpoints,48017
 pca_100,wire_length_um,4.88367e+06
+pca_21,bench_cycles,40119
+pca_21,bench_longest_ring_access_clk,150
+pca_21,bench_throughput_pct,100
+pca_21,cell_area_um2,734681
+pca_21,core_area_um2,5.05719e+06
+pca_21,die_area_um2,5.17396e+06
+pca_21,die_aspect,3.50002
+pca_21,excepted_endpoints,362
+pca_21,exceptions,16
+pca_21,hold_slack_ns,0.078895
+pca_21,max_delays_ns,10
+pca_21,period_ns,10
+pca_21,power_mw,99.6338
+pca_21,setup_slack_ns,0.441229
+pca_21,synth_cells,44676
+pca_21,timed_endpoints,48067
+pca_21,wire_length_um,4.81096e+06
 pca_eco,bench_cycles,35783
 pca_eco,bench_longest_ring_access_clk,124
 pca_eco,bench_throughput_pct,100
