@@ -181,3 +181,24 @@ What is open at release 2.0
 none over the full capacity, after three attempts (``runs/place-2.0.rst``, ``runs/route-2.0.rst``). The README lists the rest that
 stays open: the setup margin of 0.116 ns at ss on edge 1 to 2 of the reference read, the units that the placer places outside the
 plan's regions, the clock tree's insertion delay, and the mutant survivors that only the unit benches catch.
+
+Release 2.1 and release 2.0 again
+---------------------------------
+
+Release 2.1 is signed off by signoff-18 (record "Release 2.1: layout"). Its release run, ``make signoff SIGNOFF_FLAGS=--release``
+on a clean clone, has not been run yet, nor have ``make signoff-1.1`` and ``make signoff-1.0`` with the Makefile of 2.1, so 2.1
+has no release commit or tag yet.
+
+Run signoff-19 is ``make signoff-2.0 NUM_CORES=8 SIGNOFF_FLAGS="-j 4"`` on a clean clone of commit c5e37f5. It extracted release
+2.0's commit da05bfc into ``build/release-2.0/source`` and ran that tree's own ``make signoff`` there, in 56 minutes::
+
+    route-7 def: equal to the recorded digest
+    route-7 gds: equal to the recorded digest
+    SIGNOFF PASS pca_100: 30 passed; not applicable: lock, rebuilt, levels, faults
+    route-2.0-b def: equal to the recorded digest
+    route-2.0-b gds: equal to the recorded digest
+
+Its own checks passed (scan shift, four states, latency on the netlist, the drop along the bank row at most 8.13 mV). The lock check
+is not applicable there, because the extracted tree has no locked files beside it; main's copy of 2.0's locked limits still equals
+the locked one (``signoff lock``). ``make mutant-proofs-2.1`` passed on 2.1's RTL in the same session (``MUTANT PROOFS PASS``,
+every proof decided and each unit bench case failing on its mutated copy).

@@ -84,6 +84,7 @@ signoff-17  sign-off, fail                                 6           0        
 2.1-j       global route     +0.26                         39                            route-2.1
 route-2.1   sign-off, 10 ns  +0.441    0         +0.079    9           0     2,641,806   route-2.1
 signoff-18  sign-off pass    +0.441    0         +0.079    9           0     2,641,806   route-2.1
+signoff-19  sign-off pass    +0.116    0         +0.100    25          0     2,634,956   release
 =========== ================ ========= ========= ========= =========== ===== =========== =======================
 
 ``eco-1`` is the layout of release 1.1, made by the ECO and spare stages (``make eco``) on route-7 at commit e42fc03, and carries
@@ -136,4 +137,5 @@ route was read, WNS is the flow's own at its last report. 2.1-i is the flow at c
 clone: 28 checks passed, placement failed on ten clock gates outside or across their regions, and DRC stopped early when the disk
 filled. signoff-18 is ``make signoff SIGNOFF_FLAGS="--record -j 8"`` on a clean clone of commit 0919290: SIGNOFF PASS pca_21 with
 30 checks, route-2.1 rebuilt byte for byte, release 2.1's rows of ``runs/signoff.csv`` written, and the own checks passed (record
-"Release 2.1: layout").
+"Release 2.1: layout"). signoff-19 is ``make signoff-2.0`` on a clean clone of commit
+c5e37f5, which rebuilt route-2.0-b from 2.0's release commit equal to its digests and signed it off again (record "release").
