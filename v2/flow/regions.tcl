@@ -220,6 +220,23 @@ if {"statistics" in $::env(UNIT_REGIONS)} {
 set output_south [expr {$east_south + 4 * $row_height}]
 fence_members output $output [list [list $output_west $output_south [$core xMax] $band_north]]
 
+# Keep the channel's west mouth free of cells
+# The statistics lanes' data nets turn into the channel at the west edge of the statistics banks, and
+# cells standing there take the met1 tracks that those nets need. STATS_MOUTH_BLOCK gives the blocked
+# span in um west and east of that edge; the blockage spans the channel's height. It is soft, since
+# well taps stand under it.
+if {[info exists ::env(STATS_MOUTH_BLOCK)] && $::env(STATS_MOUTH_BLOCK) ne ""} {
+    lassign $::env(STATS_MOUTH_BLOCK) mouth_west mouth_east mouth_south
+    if {$mouth_south eq ""} {
+        set mouth_south 0
+    }
+    set mouth [odb::dbBlockage_create $block [expr {$statistics_west - round($mouth_west * $dbu)}] \
+        [expr {$statistics_north - round($mouth_south * $dbu)}] \
+        [expr {$statistics_west + round($mouth_east * $dbu)}] [expr {$statistics_north + $clearance}]]
+    $mouth setSoft
+    puts "regions: channel mouth blocked from [expr {$mouth_west}] um west to $mouth_east um east of the statistics banks"
+}
+
 # Input stage at the west pins, beside the sample valid pin
 set pin [[lindex [[$block findBTerm s_axis_tvalid] getBPins] 0] getBBox]
 set width [expr {round($::env(INPUT_REGION_WIDTH) * $dbu)}]
