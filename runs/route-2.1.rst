@@ -64,6 +64,31 @@ The single tracks move from layout to layout (2.1-f, 2.1-i and route-2.1 differ 
 and read 12, 6 and 9), but the phase bank's corner is over the reserve in every layout with the gates by their pins. The
 channel is kept clear of other logic by the unit regions' clearance above it, as in 2.0.
 
+A fourth remedy, after signoff-18, was read from route-2.1's congestion report. The seven tracks at the phase bank's corner lie
+on horizontal gcell edges from 3,215 to 3,229 um east and 434 to 469 um north, at the channel's west mouth, whose horizontal
+capacity is 14 to 21 tracks where cells of the statistics lanes stand (their data and write-data registers and the logic
+between them, at 3,195 to 3,250 um). Two changes were tried, each with ``make v2-gds`` on the RTL and flow of commit 8b0c675 in a
+folder of its own, and read at the flow's global route after the repairs:
+
+============ ================================================================ ========== ========================================
+Trial        Change against route-2.1                                         Overflow   Result
+============ ================================================================ ========== ========================================
+2.1-k        channel 67 um high in place of 60 (one gcell row more)           20         worse, along the banks' west edge
+2.1-l        channel mouth soft-blocked, 20 um west to 30 um east of the      6          every timed group passed (setup +0.364,
+             banks' west edge (``STATS_MOUTH_BLOCK="20 30"``)                            hold +0.062 ns, 99.1 mW); single tracks
+                                                                                         in the output and front regions
+2.1-m        mouth soft-blocked 40 um west to 60 um east                      15         worse
+2.1-n        2.1-l with the block reaching 14 um below the channel            12         worse
+============ ================================================================ ========== ========================================
+
+Blocking the mouth cleared it in 2.1-l, but the count elsewhere moved by as much as the mouth gave: the same change 14 um further
+south read 12. The tracks over the reserve are single tracks on edges that the router leaves once every edge has free tracks, and
+their number moves by several tracks with any small change of placement, so none of the four remedies reached zero or a count that
+holds from one layout to the next. route-2.1 is kept, and the signed-off layout was not rebuilt for a change of 9 to 6 tracks
+that the next small change could undo. 2.1-l was timed by ``signoff run signoff/pca_21.toml -D build=FOLDER --only
+corners,parasitics,slack,clocks,electrical,power``; 2.1-k, 2.1-m and 2.1-n were not timed. ``v2/flow/regions.tcl`` keeps the
+mouth blockage as an option (``STATS_MOUTH_BLOCK``), unset in the flow's settings, so that the trials can be built again.
+
 Clock tree
 ----------
 

@@ -85,6 +85,10 @@ signoff-17  sign-off, fail                                 6           0        
 route-2.1   sign-off, 10 ns  +0.441    0         +0.079    9           0     2,641,806   route-2.1
 signoff-18  sign-off pass    +0.441    0         +0.079    9           0     2,641,806   route-2.1
 signoff-19  sign-off pass    +0.116    0         +0.100    25          0     2,634,956   release
+2.1-k       global route     +0.19                         20                            route-2.1
+2.1-l       partial, pass    +0.364    0         +0.062    6           0                 route-2.1
+2.1-m       global route     +0.18                         15                            route-2.1
+2.1-n       global route     +0.26                         12                            route-2.1
 =========== ================ ========= ========= ========= =========== ===== =========== =======================
 
 ``eco-1`` is the layout of release 1.1, made by the ECO and spare stages (``make eco``) on route-7 at commit e42fc03, and carries
