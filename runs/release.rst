@@ -185,9 +185,62 @@ plan's regions, the clock tree's insertion delay, and the mutant survivors that 
 Release 2.1 and release 2.0 again
 ---------------------------------
 
-Release 2.1 is signed off by signoff-18 (record "Release 2.1: layout"). Its release run, ``make signoff SIGNOFF_FLAGS=--release``
-on a clean clone, has not been run yet, nor have ``make signoff-1.1`` and ``make signoff-1.0`` with the Makefile of 2.1, so 2.1
-has no release commit or tag yet.
+Release 2.1 is signed off by signoff-18 (record "Release 2.1: layout"). The runs below repeat it with the release bars and sign
+off 2.0, 1.1 and 1.0 again with the Makefile of 2.1.
+
+Release run of 2.1
+~~~~~~~~~~~~~~~~~~
+
+Run ``signoff-20`` is ``make signoff`` with the release bars, on a clean clone of commit 8b0c675 in a folder beside the locked
+files, with an empty build folder::
+
+    make signoff SIGNOFF_FLAGS="--release -j 8" NUM_CORES=8
+
+The commits after 0919290 (signoff-18's) up to 8b0c675 change documents, records and tests only. The build rebuilt route-7 against
+its digests and release 2.1 to route-2.1, the same DEF byte for byte as signoff-18's build and its GDS equal apart from time stamps
+(``runs/route-2.1.digest``, written from this run). The sign-off read it with the release bars, under which no item may be open,
+in 38 minutes::
+
+    route-7 def: equal to the recorded digest
+    route-7 gds: equal to the recorded digest
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  slack        42 of 42 items passed, 220 s
+    PASS  power        4 of 4 items passed, 688 s
+    PASS  mutants      2 of 2 items passed, 1469 s
+    PASS  drc          3 of 3 items passed, 1947 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... synth_cells=44676 ... power_mw=99.634 period_ns=10 setup_slack_ns=0.44123 hold_slack_ns=0.078895 ...
+    SIGNOFF PASS pca_21: 31 passed; not applicable: rebuilt, levels, faults
+
+Its report marks it as a release run. Every figure equals signoff-18's, so the record check passed against the rows that signoff-18
+wrote. The own checks of the routed netlist then passed as on signoff-18: ``SCAN PASS``, ``XCHECK PASS``, ``LATENCY PASS``, the
+drop along the bank row (VDD 4.13 mV, VSS 5.37 mV, 0.34%) and ``macro_clocks: PASS, 18 pins on 18 gates of their own, 4 pins tied
+high``, each with its test on bad inputs. The routing reserve is the project's own row of ``signoff/pending``, not a check of the
+sign-off command, so the release bars do not read it; it stays open (below).
+
+Release 1.1 and 1.0 with the Makefile of 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ran on a clean clone of commit 8b0c675 of its own, with an empty build folder: ``make signoff-1.1 NUM_CORES=8
+SIGNOFF_FLAGS="-j 4"`` (run ``signoff-21``, 45 minutes, beside the release run) and ``make signoff-1.0 NUM_CORES=8
+SIGNOFF_FLAGS="-j 4"`` (run ``signoff-22``, 47 minutes, after it)::
+
+    route-7 def: equal to the recorded digest
+    route-7 gds: equal to the recorded digest
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pca_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pca: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure equals the rows of ``runs/signoff.csv`` that signoff-7 and signoff-10 wrote, so the record check passed. eco-1's DEF
+from signoff-21 has SHA-256 275a2297...2cdf, and route-7's DEF and GDS from signoff-22 equal ``runs/route7.digest``. The own
+checks passed on both netlists: ``SCAN PASS``, ``XCHECK PASS``, ``LATENCY PASS`` and the drop along the bank row (VDD 4.91 mV,
+VSS 6.42 mV, 0.40%, on both), each with its test on a bad input.
+
+Release 2.0 from its release commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run signoff-19 is ``make signoff-2.0 NUM_CORES=8 SIGNOFF_FLAGS="-j 4"`` on a clean clone of commit c5e37f5. It extracted release
 2.0's commit da05bfc into ``build/release-2.0/source`` and ran that tree's own ``make signoff`` there, in 56 minutes::

@@ -89,6 +89,9 @@ signoff-19  sign-off pass    +0.116    0         +0.100    25          0     2,6
 2.1-l       partial, pass    +0.364    0         +0.062    6           0                 route-2.1
 2.1-m       global route     +0.18                         15                            route-2.1
 2.1-n       global route     +0.26                         12                            route-2.1
+signoff-20  release pass     +0.441    0         +0.079    9           0     2,641,806   release
+signoff-21  sign-off pass    +1.317    0         +0.095    15          0     2,555,003   release
+signoff-22  sign-off pass    +1.317    0         +0.094    16 / 12     0     2,551,159   release
 =========== ================ ========= ========= ========= =========== ===== =========== =======================
 
 ``eco-1`` is the layout of release 1.1, made by the ECO and spare stages (``make eco``) on route-7 at commit e42fc03, and carries
@@ -142,4 +145,8 @@ clone: 28 checks passed, placement failed on ten clock gates outside or across t
 filled. signoff-18 is ``make signoff SIGNOFF_FLAGS="--record -j 8"`` on a clean clone of commit 0919290: SIGNOFF PASS pca_21 with
 30 checks, route-2.1 rebuilt byte for byte, release 2.1's rows of ``runs/signoff.csv`` written, and the own checks passed (record
 "Release 2.1: layout"). signoff-19 is ``make signoff-2.0`` on a clean clone of commit
-c5e37f5, which rebuilt route-2.0-b from 2.0's release commit equal to its digests and signed it off again (record "release").
+c5e37f5, which rebuilt route-2.0-b from 2.0's release commit equal to its digests and signed it off again (record "release"). 2.1-k to 2.1-n are the fourth attempt on the routing reserve, after signoff-18
+(record "Release 2.1: layout"). signoff-20 is 2.1's release run, ``make signoff SIGNOFF_FLAGS="--release -j 8"`` on a clean clone
+of commit 8b0c675, which rebuilt route-2.1 byte for byte; signoff-21 and signoff-22 are ``make signoff-1.1`` and ``make
+signoff-1.0`` on clean clones of the same commit, which signed off eco-1 and route-7 again with the Makefile of 2.1 (record
+"release").
