@@ -255,3 +255,22 @@ Its own checks passed (scan shift, four states, latency on the netlist, the drop
 is not applicable there, because the extracted tree has no locked files beside it; main's copy of 2.0's locked limits still equals
 the locked one (``signoff lock``). ``make mutant-proofs-2.1`` passed on 2.1's RTL in the same session (``MUTANT PROOFS PASS``,
 every proof decided and each unit bench case failing on its mutated copy).
+
+The release commit of 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With release 2.1's sign-off (signoff-18) and release run (signoff-20) passed, release 2.0 signed off again from its release commit
+(signoff-19), and 1.1 and 1.0 signed off again with the Makefile of 2.1 (signoff-21 and signoff-22), the README states release 2.1
+as released. The release commit is the one that adds this section, tagged v2.1. Between 8b0c675, which the release run built, and
+it, commit 35dbff8 adds an option to the layout script that the flow's settings leave unset: ``make v2-gds`` with it placed the
+block again and kept every later stage, whose inputs came out byte for byte as before. The other commits change documents and
+records only, and add ``runs/route-2.1.digest``, so that a later release can rebuild 2.1 from its tag and check the layout.
+
+What is open at release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` holds one own row: 9 global-route tracks over the 20% routing reserve, 7 at the phase bank's north-west corner,
+none over the full capacity, after four attempts (``runs/route-2.1.rst``). The README lists the rest that stays open: the clock
+tree is the tree builder's and not a planned trunk, the register groups gave about 0.1 mW, the power figure rests on a workload that
+selects only bank 0, the test-mode reset shorter than two clocks, the flow's own extraction of clock nets, and the mutant survivors
+that only the unit benches catch.
