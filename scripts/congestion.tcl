@@ -1,4 +1,4 @@
-# Global-routing overflow of a routed database
+# Global-routing overflow of a routed or placed database
 
 # Read the libraries, the database and the constraints
 define_corners slow fast
@@ -32,7 +32,9 @@ foreach net [$block getNets] {
         incr wires
     }
 }
-if {$wires == 0} {
+# A placed database has no wires yet, and is routed as the flow's global route would route it
+set placed [expr {[info exists ::env(PLACED)] && $::env(PLACED)}]
+if {$wires == 0 && !$placed} {
     utl::error FLW 70 "$::env(DATABASE) holds no routed signal wires"
 }
 set fillers [llength [lmap inst [$block getInsts] {expr {[[$inst getMaster] getType] eq "CORE_SPACER" ? 1 : [continue]}}]]

@@ -93,24 +93,37 @@ set groups [expr {int(ceil(0.01 * $logic / $group_size))}]
 set ring_groups [expr {max(1, round(double($groups) * $ring_logic / $logic))}]
 set band_groups [expr {$groups - $ring_groups}]
 
-# Find the band, the bank row and the keep-outs
-set row_south [$core yMax]
+# Find the band and the keep-outs
+# The band is the tallest span of the core that no reference bank covers: south of the bank row on the
+# strip, between the two rows on the compact outline.
+set spans {}
 set keepouts {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     if {[string match u_ref_store.* [$inst getName]]} {
-        set row_south [expr {min($row_south, [$box yMin])}]
+        lappend spans [list [$box yMin] [$box yMax]]
     } else {
         lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+}
+set band_south [$core yMin]
+set band_north [$core yMin]
+set bottom [$core yMin]
+foreach span [concat [lsort -integer -index 0 $spans] [list [list [$core yMax] [$core yMax]]]] {
+    lassign $span low high
+    if {$low - $bottom > $band_north - $band_south} {
+        set band_south $bottom
+        set band_north $low
+    }
+    set bottom [expr {max($bottom, $high)}]
 }
 set ring_boxes {}
 foreach box [$ring_region getBoundaries] {
     lappend ring_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set band [list [$core xMin] [$core yMin] [$core xMax] $row_south]
+set band [list [$core xMin] $band_south [$core xMax] $band_north]
 
 # Lay the band's grid
 # The pitch shrinks until enough points fall clear of the statistics banks and the ring region. A
