@@ -15,6 +15,8 @@ KIT_SRAM = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 include tools/tools.mk
 include eco/eco.mk
 include v2/v2.mk
+include v3/v3.mk
+-include $(FLOW_DIR)/stages.mk
 -include $(BUILD)/macros/macros.mk
 export MACRO_LIBS
 
@@ -23,10 +25,20 @@ export MACRO_LIBS
 
 all: gds
 
+# Hooks of the flow's stages, and the folder of the scripts that every flow shares
+# A flow that shares another's hooks names them in its stages.mk.
+SCRIPT_DIR ?= $(FLOW_DIR)
+FLOORPLAN_HOOKS ?= $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/macro_place.tcl $(FLOW_DIR)/pdn.tcl $(wildcard $(FLOW_DIR)/pins.*)
+PLACE_HOOKS ?= $(FLOW_DIR)/regions.tcl $(wildcard $(FLOW_DIR)/region_procs.tcl) $(wildcard $(FLOW_DIR)/io_pins.tcl) $(FLOW_DIR)/scan_stitch.tcl
+CTS_HOOKS ?= $(FLOW_DIR)/back_end.mk $(FLOW_DIR)/cts_prepare.tcl $(wildcard $(FLOW_DIR)/spares.tcl) $(FLOW_DIR)/cts_repair.tcl
+ROUTE_HOOKS ?= $(FLOW_DIR)/back_end.mk $(FLOW_DIR)/route_prepare.tcl $(FLOW_DIR)/route_repair.tcl tools/routed_repair.tcl \
+	$(wildcard $(FLOW_DIR)/route_finish.tcl)
+GDS_HOOKS ?= $(FLOW_DIR)/back_end.mk
+
 # Run-time SRAM views without the withdrawn macro
 setup:
-	@$(STAGE) $(STAMPS)/setup "$(FLOW_DIR)/setup_macros.tcl $(wildcard $(KIT_SRAM)/lef/*.lef $(KIT_SRAM)/lib/*TT_1p8V_25C.lib)" \
-		"$(wildcard $(KIT_SRAM)/lef/*.lef)" -- tclsh $(FLOW_DIR)/setup_macros.tcl $(BUILD)/macros
+	@$(STAGE) $(STAMPS)/setup "$(SCRIPT_DIR)/setup_macros.tcl $(wildcard $(KIT_SRAM)/lef/*.lef $(KIT_SRAM)/lib/*TT_1p8V_25C.lib)" \
+		"$(wildcard $(KIT_SRAM)/lef/*.lef)" -- tclsh $(SCRIPT_DIR)/setup_macros.tcl $(BUILD)/macros
 
 # Synthesis
 synth: setup
@@ -42,7 +54,7 @@ do-synth:
 
 # Floorplan, SRAM placement, taps, power grid and scan swap
 FLOORPLAN_INPUTS = $(BUILD)/synth/pca.v $(BUILD)/macros/macros.mk $(FLOW_DIR)/config.mk constraints/pca_func.sdc constraints/pca_flow.sdc \
-	$(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/macro_place.tcl $(FLOW_DIR)/pdn.tcl $(wildcard $(FLOW_DIR)/pins.*)
+	$(FLOORPLAN_HOOKS)
 floorplan: synth
 	@$(STAGE) $(STAMPS)/floorplan "$(FLOORPLAN_INPUTS)" "" -- $(MAKE) --no-print-directory do-floorplan
 
@@ -51,11 +63,11 @@ do-floorplan:
 	rm -rf $(FLOW_RESULTS) $(BUILD)/flow/logs $(BUILD)/flow/reports
 	$(FLOW_COMMAND) do-yosys do-1_synth do-floorplan
 	$(MAKE) --no-print-directory save STEP=2_floorplan AS=floorplan
-	env DATABASE=$(BUILD)/floorplan.odb SOURCES=$(BUILD)/power_sources.toml $(LAYOUT_SCRIPT) $(FLOW_DIR)/power_sources.tcl \
+	env DATABASE=$(BUILD)/floorplan.odb SOURCES=$(BUILD)/power_sources.toml $(LAYOUT_SCRIPT) $(SCRIPT_DIR)/power_sources.tcl \
 		> $(BUILD)/power_sources.log 2>&1
 
 # Placement, with the scan chains stitched after the first global placement
-PLACE_INPUTS = $(BUILD)/floorplan.def $(BUILD)/floorplan.sdc $(FLOW_DIR)/config.mk $(FLOW_DIR)/regions.tcl $(wildcard $(FLOW_DIR)/io_pins.tcl) $(FLOW_DIR)/scan_stitch.tcl
+PLACE_INPUTS = $(BUILD)/floorplan.def $(BUILD)/floorplan.sdc $(FLOW_DIR)/config.mk $(PLACE_HOOKS)
 place: floorplan
 	@$(STAGE) $(STAMPS)/place "$(PLACE_INPUTS)" "" -- $(MAKE) --no-print-directory do-place
 
@@ -66,8 +78,7 @@ do-place:
 	$(MAKE) --no-print-directory save STEP=3_place AS=place
 
 # Clock tree, with timing repair behind it
-CTS_INPUTS = $(BUILD)/place.def $(BUILD)/place.sdc $(FLOW_DIR)/config.mk $(FLOW_DIR)/back_end.mk $(FLOW_DIR)/cts_prepare.tcl $(wildcard $(FLOW_DIR)/spares.tcl) \
-	$(FLOW_DIR)/cts_repair.tcl constraints/pca_func.sdc constraints/pca_flow.sdc
+CTS_INPUTS = $(BUILD)/place.def $(BUILD)/place.sdc $(FLOW_DIR)/config.mk $(CTS_HOOKS) constraints/pca_func.sdc constraints/pca_flow.sdc
 cts: place
 	@$(STAGE) $(STAMPS)/cts "$(CTS_INPUTS)" "" -- $(MAKE) --no-print-directory do-cts
 
@@ -78,8 +89,7 @@ do-cts:
 	$(MAKE) --no-print-directory save STEP=4_cts AS=cts
 
 # Global routing with repair and antenna repair, then detailed routing
-ROUTE_INPUTS = $(BUILD)/cts.def $(BUILD)/cts.sdc $(FLOW_DIR)/config.mk $(FLOW_DIR)/back_end.mk $(FLOW_DIR)/route_prepare.tcl $(FLOW_DIR)/route_repair.tcl \
-	tools/routed_repair.tcl $(wildcard $(FLOW_DIR)/route_finish.tcl)
+ROUTE_INPUTS = $(BUILD)/cts.def $(BUILD)/cts.sdc $(FLOW_DIR)/config.mk $(ROUTE_HOOKS)
 route: cts
 	@$(STAGE) $(STAMPS)/route "$(ROUTE_INPUTS)" "" -- $(MAKE) --no-print-directory do-route
 
@@ -99,7 +109,7 @@ $(LAYER_MAP): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 	sed "s|layer_map('areaid.analog|layer_map($(FILL_LAYERS);'areaid.analog|" $< > $@
 
 # Metal fill, final reports, GDS and the DEF for sign-off
-GDS_INPUTS = $(BUILD)/route.def $(BUILD)/route.sdc $(FLOW_DIR)/config.mk $(FLOW_DIR)/back_end.mk
+GDS_INPUTS = $(BUILD)/route.def $(BUILD)/route.sdc $(FLOW_DIR)/config.mk $(GDS_HOOKS)
 gds: route
 	@$(STAGE) $(STAMPS)/gds "$(GDS_INPUTS)" "" -- $(MAKE) --no-print-directory do-gds
 
@@ -123,11 +133,11 @@ restore:
 save:
 	cp $(FLOW_RESULTS)/$(STEP).odb $(BUILD)/$(AS).odb
 	cp $(FLOW_RESULTS)/$(STEP).sdc $(BUILD)/$(AS).sdc
-	env DATABASE=$(BUILD)/$(AS).odb DEF=$(BUILD)/$(AS).def $(LAYOUT_SCRIPT) $(FLOW_DIR)/write_def.tcl > $(BUILD)/$(AS).def.log 2>&1
+	env DATABASE=$(BUILD)/$(AS).odb DEF=$(BUILD)/$(AS).def $(LAYOUT_SCRIPT) $(SCRIPT_DIR)/write_def.tcl > $(BUILD)/$(AS).def.log 2>&1
 
 # Checks of the placed design
 flow-checks: place
-	env DATABASE=$(BUILD)/place.odb $(LAYOUT_SCRIPT) $(FLOW_DIR)/check_placed.tcl
+	env DATABASE=$(BUILD)/place.odb $(LAYOUT_SCRIPT) $(SCRIPT_DIR)/check_placed.tcl
 
 equivalence: place
 	rm -rf $(EQUIV_FOLDER)
@@ -311,12 +321,12 @@ do-handoff:
 	@echo "handoff: layout, as sign-off reads it"
 	cp $(BUILD)/final.gds $(HANDOFF)/pca.gds
 	@echo "handoff: abstract"
-	$(HANDOFF_SCRIPT) HANDOFF_STEP=abstract $(HANDOFF_LAYOUT) $(FLOW_DIR)/handoff.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
+	$(HANDOFF_SCRIPT) HANDOFF_STEP=abstract $(HANDOFF_LAYOUT) $(SCRIPT_DIR)/handoff.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
 	python3 scripts/handoff_abstract.py $(HANDOFF_WORK)/pca_raw.lef $(HANDOFF)/pca.lef
 	scripts/check_floorplan.sh --lef "$(LAYOUT_SCRIPT)" $(BUILD)/final.odb $(HANDOFF)/pca.lef
 	@echo "handoff: netlists"
-	$(HANDOFF_SCRIPT) HANDOFF_STEP=netlist $(HANDOFF_LAYOUT) $(FLOW_DIR)/handoff.tcl > $(HANDOFF_WORK)/netlist.log 2>&1 \
+	$(HANDOFF_SCRIPT) HANDOFF_STEP=netlist $(HANDOFF_LAYOUT) $(SCRIPT_DIR)/handoff.tcl > $(HANDOFF_WORK)/netlist.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/netlist.log; exit 1; }
 	for pair in $(HANDOFF_CORNERS); do \
 		rc=$${pair##*:}; \
@@ -324,7 +334,7 @@ do-handoff:
 		$(HANDOFF_SCRIPT) HANDOFF_STEP=parasitics RC_CORNER=rc$$rc RC_RULES=$(KIT_RULES).$$rc.calibre \
 			KIT_TECH_LEF=$(KIT_CELLS)/techlef/sky130_fd_sc_hd__nom.tlef DEF=$(BUILD)/final.def \
 			LEFS="$(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(MACRO_LEFS)" \
-			$(EXTRACTION_SCRIPT) $(FLOW_DIR)/handoff.tcl > $(HANDOFF_WORK)/rc$$rc.log 2>&1 \
+			$(EXTRACTION_SCRIPT) $(SCRIPT_DIR)/handoff.tcl > $(HANDOFF_WORK)/rc$$rc.log 2>&1 \
 			|| { tail -20 $(HANDOFF_WORK)/rc$$rc.log; exit 1; }; \
 		libs="$$libs $${pair%%:*} $(KIT_CELLS)/lib/sky130_fd_sc_hd__$${pair%%:*}.lib"; \
 		spefs="$$spefs $${pair%%:*} $(HANDOFF)/pca_rc$$rc.spef"; \
@@ -332,7 +342,7 @@ do-handoff:
 	for mode in func shift; do \
 		echo "handoff: constraints of the $$mode mode"; \
 		$(HANDOFF_SCRIPT) HANDOFF_STEP=constraints MODE=$$mode CORNER_LIBS="$$libs" CORNER_SPEFS="$$spefs" \
-			$(HANDOFF_LAYOUT) $(FLOW_DIR)/handoff.tcl > $(HANDOFF_WORK)/$$mode.log 2>&1 \
+			$(HANDOFF_LAYOUT) $(SCRIPT_DIR)/handoff.tcl > $(HANDOFF_WORK)/$$mode.log 2>&1 \
 			|| { tail -20 $(HANDOFF_WORK)/$$mode.log; exit 1; }; \
 	done
 	for pair in $(HANDOFF_CORNERS); do \
@@ -340,11 +350,11 @@ do-handoff:
 		echo "handoff: timing view at $$corner"; \
 		$(HANDOFF_SCRIPT) HANDOFF_STEP=view CORNER=$$corner CORNER_LIB=$(KIT_CELLS)/lib/sky130_fd_sc_hd__$$corner.lib \
 			CORNER_SPEF=$(HANDOFF)/pca_rc$${pair##*:}.spef \
-			$(HANDOFF_LAYOUT) $(FLOW_DIR)/handoff.tcl > $(HANDOFF_WORK)/$$corner.log 2>&1 \
+			$(HANDOFF_LAYOUT) $(SCRIPT_DIR)/handoff.tcl > $(HANDOFF_WORK)/$$corner.log 2>&1 \
 			|| { tail -20 $(HANDOFF_WORK)/$$corner.log; exit 1; }; \
 		$(HANDOFF_SCRIPT) HANDOFF_STEP=shift CORNER=$$corner CORNER_LIB=$(KIT_CELLS)/lib/sky130_fd_sc_hd__$$corner.lib \
 			CORNER_SPEF=$(HANDOFF)/pca_rc$${pair##*:}.spef \
-			$(HANDOFF_LAYOUT) $(FLOW_DIR)/handoff.tcl > $(HANDOFF_WORK)/shift_$$corner.log 2>&1 \
+			$(HANDOFF_LAYOUT) $(SCRIPT_DIR)/handoff.tcl > $(HANDOFF_WORK)/shift_$$corner.log 2>&1 \
 			|| { tail -20 $(HANDOFF_WORK)/shift_$$corner.log; exit 1; }; \
 		env PROJECT_ROOT=$(CURDIR) VIEW=$(HANDOFF)/pca_$$corner.lib WRAPPER=$(HANDOFF_WORK)/pca_view.v \
 			CONSTRAINTS=$(HANDOFF)/pca_func.sdc TABLE=$(HANDOFF_WORK)/view_$$corner.tsv \
@@ -374,11 +384,20 @@ congestion:
 	@test -f "$(DATABASE)" || { echo "congestion: no database at DATABASE=$(DATABASE)"; exit 1; }
 	@test -f "$(CONGESTION_SDC)" || { echo "congestion: no constraints at CONGESTION_SDC=$(CONGESTION_SDC)"; exit 1; }
 	mkdir -p $(CONGESTION_FOLDER)
-	env DATABASE=$(DATABASE) SDC=$(CONGESTION_SDC) FAST_LIB=$(ECO_FAST_LIB) MACRO_FAST_LIBS="$(MACRO_FAST_LIBS)" \
+	env DATABASE=$(DATABASE) SDC=$(CONGESTION_SDC) PLACED=$(PLACED) FAST_LIB=$(ECO_FAST_LIB) MACRO_FAST_LIBS="$(MACRO_FAST_LIBS)" \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd GLOBAL_ROUTE_ARGS="$(call ECO_FLOW_SETTING,GLOBAL_ROUTE_ARGS)" \
 		REPORT=$(CONGESTION_FOLDER)/$(CONGESTION_NAME).rpt $(LAYOUT_SCRIPT) -threads $(NUM_CORES) scripts/congestion.tcl \
 		> $(CONGESTION_FOLDER)/$(CONGESTION_NAME).log 2>&1 || { tail -20 $(CONGESTION_FOLDER)/$(CONGESTION_NAME).log; exit 1; }
 	grep -h "GRT-9010\|^congestion" $(CONGESTION_FOLDER)/$(CONGESTION_NAME).log
+
+# Global route of the placement at the flow's reserve, and its map
+# A floorplan is judged here, before the tree and detailed routing.
+PLACED ?= 0
+.PHONY: place-congestion
+place-congestion: place
+	$(MAKE) --no-print-directory congestion DATABASE=$(BUILD)/place.odb CONGESTION_SDC=$(BUILD)/place.sdc PLACED=1
+	python3 scripts/congestion_map.py $(CONGESTION_FOLDER)/$(notdir $(BUILD))-place.rpt \
+		$$(sed -n 's/^export DIE_AREA = 0 0 //p' $(FLOW_DIR)/config.mk) $(CONGESTION_FOLDER)/place.png
 
 # Picture of a saved stage for the documents
 PICTURE_STAGE ?= place
