@@ -72,7 +72,8 @@ foreach inst [$block getInsts] {
             exit 1
         }
         set kind [expr {[$master isBlock] ? "sram" : [clock_source $iterm]}]
-        lappend rows [list $clock $kind $arrival]
+        set box [$inst getBBox]
+        lappend rows [list $clock $kind $arrival [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
 }
 
@@ -97,6 +98,48 @@ foreach clock [lsort -unique [lmap row $rows {lindex $row 0}]] {
     if {[dict exists $means $clock gate] && [dict exists $means $clock port]} {
         puts [format "clock tree: %s gated branches %+.3f ns against the free ones, on the mean" $clock \
             [expr {[dict get $means $clock gate] - [dict get $means $clock port]}]]
+    }
+}
+
+# Find the band between the SRAM rows
+# A row whose banks lie wholly above the die's middle is a north row, and one wholly below it a south row.
+set die [$block getDieArea]
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set band_bottom [$die yMin]
+set band_top [$die yMax]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] > $middle} {
+        set band_top [expr {min($band_top, [$box yMin])}]
+    } elseif {[$box yMax] < $middle} {
+        set band_bottom [expr {max($band_bottom, [$box yMax])}]
+    }
+}
+
+# Report each clock by place: north of the band, in it and south of it, in four columns of the die
+puts $report ""
+puts $report "clock\tplace\tcolumn\tsinks\tmin_ns\tmean_ns\tmax_ns"
+set width [expr {[$die xMax] - [$die xMin]}]
+foreach clock [lsort -unique [lmap row $rows {lindex $row 0}]] {
+    foreach place {north band south} {
+        for {set column 0} {$column < 4} {incr column} {
+            set values {}
+            foreach row $rows {
+                lassign $row name kind arrival x y
+                if {$name ne $clock || min(3, int(4.0 * ($x - [$die xMin]) / $width)) != $column} continue
+                set where [expr {$y > $band_top ? "north" : ($y < $band_bottom ? "south" : "band")}]
+                if {$where eq $place} {
+                    lappend values $arrival
+                }
+            }
+            if {![llength $values]} continue
+            set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+            set line [format "%s\t%s\t%d\t%d\t%.3f\t%.3f\t%.3f" $clock $place [expr {$column + 1}] [llength $values] \
+                [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+            puts $report $line
+            puts "clock tree: $line"
+        }
     }
 }
 close $report

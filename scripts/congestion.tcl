@@ -184,6 +184,34 @@ if {[llength $gcells]} {
         [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
 }
 
+# Sum the tracks over by unit region
+# A gcell counts for the region whose box holds its centre, or for none.
+set regions {}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend regions [list [$region getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+}
+set by_region {}
+foreach gcell $gcells {
+    lassign $gcell direction capacity usage over x1 y1 x2 y2
+    set x [expr {($x1 + $x2) / 2}]
+    set y [expr {($y1 + $y2) / 2}]
+    set name "no region"
+    foreach region $regions {
+        lassign $region region_name lx ly ux uy
+        if {$x >= $lx && $x <= $ux && $y >= $ly && $y <= $uy} {
+            set name $region_name
+            break
+        }
+    }
+    dict incr by_region $name $over
+}
+foreach name [lsort [dict keys $by_region]] {
+    puts [format "congestion: region %-20s %5d tracks over" $name [dict get $by_region $name]]
+}
+
 # Check the report against the router's own total
 if {$tracks != $routerTracks} {
     utl::error FLW 74 "the congestion report lists $tracks tracks over capacity, the router's table $routerTracks"

@@ -134,10 +134,10 @@ set input_south [row_floor [expr {max($unit_south, ([$pin yMin] + [$pin yMax]) /
 set input_east [site_floor [expr {[$core xMin] + $input_width}]]
 fence_members input $input [list [list [$core xMin] $input_south $input_east [expr {$input_south + $input_height}]]]
 
-# Front at a quarter of the core's width, under the middle of the west reference banks
+# Front centred at FRONT_CENTRE of the core's width, but not west of the input region
 # The reader's address register, the sample delay line, the reference read data and the correlator
-# stand there, so that the farthest reference bank is about 1.5 mm away and the window bank, the
-# window result and the fit, which hold most of the cells, have the band east of it.
+# stand there, and the window bank, the window result and the fit, which hold most of the cells, have
+# the band east of it.
 set core_width [expr {[$core xMax] - [$core xMin]}]
 set front_width [width_for $front $unit_height]
 set front_west [site_floor [expr {max($input_east + $gap, [$core xMin] + round($::env(FRONT_CENTRE) * $core_width) - $front_width / 2)}]]
