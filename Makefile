@@ -21,7 +21,7 @@ include v3/v3.mk
 export MACRO_LIBS
 
 .PHONY: all setup synth floorplan place cts route gds ci ci-flow flow-checks equivalence early-signoff \
-	check-floorplan check-route7 test-withdrawn-macro test-floorplan-check test-abstract-check latency picture signoff north-row-ir handoff versions clean
+	check-floorplan check-route7 test-withdrawn-macro test-floorplan-check test-abstract-check latency picture signoff bank-row-ir north-row-ir handoff versions clean
 
 all: gds
 
@@ -267,7 +267,7 @@ timing-classes:
 OWN_CHECKS_MORE ?=
 .PHONY: own-checks
 own-checks:
-	$(MAKE) --no-print-directory scan-sim xcheck latency-netlist north-row-ir $(OWN_CHECKS_MORE)
+	$(MAKE) --no-print-directory scan-sim xcheck latency-netlist bank-row-ir $(OWN_CHECKS_MORE)
 	$(MAKE) --no-print-directory test-scan-sim test-xcheck test-latency-netlist $(addprefix test-,$(OWN_CHECKS_MORE))
 
 # Power of a sign-off run by group
@@ -366,12 +366,17 @@ do-handoff:
 	tests/handoff/compare_run.sh $(HANDOFF_WORK) $(HANDOFF_WORK)/tests $(HANDOFF_BOUND_PS)
 	ls -l $(HANDOFF)
 
-# Supply drop along the bank row, from the whole sign-off's IR run
-# The row's south edge lies 60 + 397.5 um below the core's north edge, snapped down to a row, at 745.28 um on the fixed die.
-NORTH_ROW_BOTTOM ?= 745.28
-north-row-ir:
-	python3 scripts/north_row_ir.py $(BUILD)/signoff/full/ir $(NORTH_ROW_BOTTOM) \
-		$$(python3 -c 'import json; print(json.load(open("$(BUILD)/signoff/full/report.json"))["figures"]["die_width_um"])') 1.60
+# Supply drop along the bank rows, from the whole sign-off's IR run
+# BANK_ROWS gives each row as NAME:LOW:HIGH in um of y. The strip's one row starts 60 + 397.5 um below the
+# core's north edge, snapped down to a row, at 745.28 um on the fixed die.
+BANK_ROWS ?= north:745.28:
+bank-row-ir:
+	python3 scripts/bank_row_ir.py $(BUILD)/signoff/full/ir \
+		$$(python3 -c 'import json; print(json.load(open("$(BUILD)/signoff/full/report.json"))["figures"]["die_width_um"])') \
+		1.60 $(BANK_ROWS)
+
+# Former name of the drop check, from when one row of banks held them all
+north-row-ir: bank-row-ir
 
 # Global-routing overflow of a routed database
 # A fresh global route at the flow's reserve, in a session that writes nothing back, counts two layouts alike.
@@ -502,10 +507,10 @@ test-macro-clocks: $(FINAL_NETLIST)
 # run side by side, each printing its output when it ends. The patched source is written first,
 # since the unit benches read it too. Each part calls make one job at a time, since the stock flow's
 # stage targets assume that order.
-.PHONY: ci-function ci-layout
+.PHONY: ci-function ci-layout ci-released ci-unit ci-compact
 ci:
 	$(MAKE) --no-print-directory eco-source
-	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function ci-unit ci-layout ci-released
+	$(MAKE) --no-print-directory -j 5 --output-sync=target ci-function ci-unit ci-layout ci-released ci-compact
 
 # Function checks of release 2.1
 ci-function:
@@ -531,6 +536,13 @@ ci-layout:
 	$(MAKE) --no-print-directory -j 1 test-withdrawn-macro
 	$(MAKE) --no-print-directory -j 1 v2-test-floorplan-check
 	$(MAKE) --no-print-directory -j 1 v2-test-abstract-check
+
+# Release 3.0, the compact outline: function checks, and its flow through global placement with the
+# floorplan check held to its rules
+ci-compact:
+	signoff run signoff/pca_30.toml --only lock,design,bench --out $(V3_BUILD)/signoff/function
+	$(MAKE) --no-print-directory -j 1 v3-ci-flow
+	$(MAKE) --no-print-directory -j 1 v3-test-floorplan-check
 
 versions:
 	@$(TOOL_VERSIONS)
