@@ -9,4 +9,9 @@ set_max_transition 0.42 [current_design]
 # The router's own command extracts, repairs, routes the changes and extracts again in each round.
 # Hold is repaired only where it misses: the maximum rules make every wire slower than the fast
 # corner's, so a margin there would add buffers that sign-off does not ask for.
-repair_routed_timing -extract_args [list -ext_model_file $::env(PCA_RC_RULES)] -hold_margin 0
+# ROUTED_REPAIR_ROUNDS, where a flow sets it, raises the rounds and lets the command add its own on top.
+set rounds {}
+if {[info exists ::env(ROUTED_REPAIR_ROUNDS)]} {
+    set rounds [list -rounds $::env(ROUTED_REPAIR_ROUNDS) -more_rounds]
+}
+repair_routed_timing -extract_args [list -ext_model_file $::env(PCA_RC_RULES)] -hold_margin 0 {*}$rounds
