@@ -198,9 +198,24 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-2.0 signoff-1.1 signoff-1.0
 signoff:
 	$(MAKE) --no-print-directory check-route7
-	$(MAKE) --no-print-directory v2-gds
+	$(MAKE) --no-print-directory check-route-2.1
 	signoff run signoff/pca_21.toml $(SIGNOFF_FLAGS) --out $(V2_BUILD)/signoff/full
 	$(MAKE) --no-print-directory v2-own-checks
+
+# Rebuild of route-2.1, the layout of release 2.1
+ROUTE_2_1_DIGEST = runs/route-2.1.digest
+.PHONY: check-route-2.1
+check-route-2.1:
+	$(MAKE) --no-print-directory v2-gds
+	$(call check_digest,route-2.1,$(V2_BUILD),$(ROUTE_2_1_DIGEST))
+
+# Whole sign-off of release 3.0, the compact outline
+# It builds 3.0 from 2.1's RTL to GDS and signs off the layout with the project's own checks of its netlist.
+.PHONY: signoff-3.0
+signoff-3.0:
+	$(MAKE) --no-print-directory v3-gds
+	signoff run signoff/pca_30.toml $(SIGNOFF_FLAGS) --out $(V3_BUILD)/signoff/full
+	$(MAKE) --no-print-directory v3-own-checks
 
 # Source of release 2.0, from its release commit
 # v2/ now holds release 2.1, so release 2.0 is rebuilt from the tree of the commit that released it (tag v2.0).
@@ -462,6 +477,15 @@ clock-tree:
 		$(LAYOUT_SCRIPT) scripts/clock_tree.tcl > $(BUILD)/clock_tree/cts.log 2>&1 \
 		|| { tail -20 $(BUILD)/clock_tree/cts.log; exit 1; }
 	grep "^clock tree" $(BUILD)/clock_tree/cts.log
+
+# The same on the final layout, with its extracted parasitics
+.PHONY: clock-tree-routed
+clock-tree-routed:
+	mkdir -p $(BUILD)/clock_tree
+	env DATABASE=$(BUILD)/final.odb SPEF=$(FLOW_RESULTS)/6_final.spef REPORT=$(BUILD)/clock_tree/final.tsv \
+		SAMPLE_PERIOD_NS=$(SAMPLE_PERIOD_NS) $(LAYOUT_SCRIPT) scripts/clock_tree.tcl > $(BUILD)/clock_tree/final.log 2>&1 \
+		|| { tail -20 $(BUILD)/clock_tree/final.log; exit 1; }
+	grep "^clock tree" $(BUILD)/clock_tree/final.log
 
 # Checks of the final netlist
 # They read the routed database as it stands and build no stage, so point FINAL_ODB at any routed database.

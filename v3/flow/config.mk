@@ -104,3 +104,15 @@ export WRITE_ODB_AND_SDC_EACH_STAGE = 1
 
 # Clock tree, routing and finishing
 include $(PROJECT_ROOT)/v2/flow/back_end.mk
+
+# Slews of the clock tree's nets on the routed wires
+export CLOCK_SLEW_SOURCE = extracted
+
+# Rounds of the repair on the routed wires
+# The first pass ended its three rounds with 66 pins at or over the slew aim, and sign-off read 16 of
+# them over 0.5 ns on chains of repeaters along the south band edge.
+export ROUTED_REPAIR_ROUNDS = 6
+
+# Slew aim of the signal nets after the repair on the routed wires
+# The same aim as the repair's, under sign-off's 0.5 ns, on an extraction that reads about 0.95 of it.
+export SIGNAL_SLEW_AIM = 0.42
