@@ -1,7 +1,7 @@
 Design review
 =============
 
-The design was reviewed seven times against the requirements, each time by reading alone and with nothing run. The plan was reviewed
+The design was reviewed eight times against the requirements, each time by reading alone and with nothing run. The plan was reviewed
 twice before the RTL was written. For the third review, the changes made after the first review were read against the requirements
 once more: three-beat window records with energies, ACC_COUNT = 8, the synchronous sample-clock reset, the output FIFO's drop rule,
 zero reads of unreached statistics positions, pulse markers through the pipeline, L and S taken at pulse start, and the ring node's
@@ -425,3 +425,72 @@ data hold while a port's clock is stopped and are registered one clock later, as
 change from shift to capture can glitch a gate. Equivalence and the four-state check from unknown hold with the gates in the
 RTL. The gates save about 35 mW before the closing edges are counted, and with those edges and the other changes the block should
 come to about 101 to 103 mW against the limit of 110 mW.
+
+Eighth review
+-------------
+
+The plan of release 3.0, which builds release 2.1's RTL into a 2:1 die of at most 4.0 mm2 with two SRAM rows and a logic band
+between them, was read against the requirements, the rest of the plan, the macro's LEF and release 2.1's layout records. It looked
+for faults at limits, errors and mode changes and against the budgets, and found three cases. The plan was changed for each. Where
+the floorplan as built departs from the changed plan, the fix says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The band is about 477 um high, 1.34 mm2. With the correlator under the middle of the reference banks, at x about 1,020 um,
+       and the statistics banks from x about 2,300 um, the window bank, the window result and the fit, about 60% of the cells or
+       0.44 mm2, had to fit in 1,280 x 477 um, 0.61 mm2. That space was 72% full before the correlator took any width, while the
+       1,000 um west of the correlator held only the input stage and half the front, at under 15%.
+     - high
+     - The band is filled by area in the order of the data flow, each unit region sized from its unit's synthesized area at a
+       region utilization of 0.40, with a placement density of 0.45. The specification states the utilization, 60.6% of the core
+       for the synthesized cells and the SRAMs. The built floorplan departs from the plan in two places. The front region stands
+       right after the input region rather than at a quarter of the core's width, and the window result and the fit are not
+       fenced, so the placer spreads them between the window bank and the statistics banks.
+     - The global route of each placement trial at the 20% reserve, with its tracks over the reserve by place
+       (``make v3-place-congestion``), in the record "Release 3.0: floorplan and placement". The kept placement, place-3.0-c, has 67 tracks over the
+       reserve and a placed WNS of +0.30 ns at 10 ns at ss, so the reserve is not met yet.
+   * - 2
+     - Turning port 0 of every bank towards the die edge also turned the statistics banks' only used port away from the statistics
+       unit. In MX the phase bank has its 70 data, mask, clock and ``addr0[0]`` pins on its north edge, and ``csb0``, ``web0`` and
+       ``addr0[7:1]`` 226 to 370 um above the band. Each of the 2 x 64 data nets then climbs the 397.5 um gap, runs along the 60 um
+       channel at the die edge and back, about 1 mm, with a repeater each, since ``dout0`` drives at most 28 fF in its view. The
+       turns fall where the write bus enters the north channel and in the ring gap, which holds the ring logic and all 38 south
+       pins. Route-2.1 left 7 of its 9 tracks over the reserve at such a turn.
+     - high
+     - The phase bank stands in R0 and the amplitude bank in MX, so that port 0 faces the band and port 1, with its clock and chip
+       select tied high, faces the die edge. The statistics unit stands in two boxes along the banks' band edges, beyond a 20 um
+       channel kept clear for the port-0 pins and the rows of the port-0 clock gate, so that its lanes' data registers stand by
+       the pins.
+     - The floorplan check with the compact rules (``scripts/check_floorplan_compact.tcl``), which requires the orientation and
+       the pin sides of every bank, and its fault test ``tests/floorplan_check/break_compact.tcl`` (the phase bank turned to MX
+       and two east pins swapped), both run by ``make v3-test-floorplan-check``. The tracks over the reserve at the statistics
+       banks in the global route at placement (record "Release 3.0: floorplan and placement"). The macro clock check of the routed netlist
+       (``make v3-macro-clocks``) for the tied port 1.
+   * - 3
+     - The plan gave the row as about 2,600 um. Five macros with three 30 um gaps and a 260 um gap take
+       4 x 479.78 + 90 + 260 + 479.78 = 2,749 um, and with the 15 um end halos 2,779 of the 2,806 um core. The bank gaps could then
+       not grow beyond 30 um, against 52 um on the strip, which gives about 57 vertical routes each against about 100.
+     - low
+     - The 2,399 um of macros leave about 408 um of the 2,807.38 um core for end halos of 15 um, three bank gaps of 48 um (at
+       least 45 um) and a gap of 234.48 um before each statistics bank (at least 200 um). The floorplan script derives every
+       position by query, prints the width of each gap and channel and the 104 met2 tracks of a bank gap, and stops when one
+       falls under its minimum.
+     - The floorplan script's report of the gap and channel widths, and the floorplan check with the compact rules, which finds
+       the rows, gaps, end halos, channels and band by query and holds them to the same minimums (``make v3-test-floorplan-check``)
+
+Several points were worked through and held. The outline of about 2,828 x 1,414 um (3.999 mm2, aspect 2.00) is held by the sign-off
+goals on die area and aspect. The macro area and the band fit the core height with both channels. The 37, 67 and 38 pins of the
+west, east and south edges fit the band and the ring gap, and the floorplan check holds each edge to release 2.1's order. The
+ring's write bus reaches bank 0 in about 3.1 mm with about 4 ns to spare at 10 ns. Fed at both ends, the straps drop a few
+millivolts along a row and across the band, far within 32 mV. The reference read takes about 0.75 to 1.5 mm per edge on the plan's
+floorplan. With the front right after the input region the read to banks 3 and 7 is longer, so it is judged on the placed timing of
+each trial and on sign-off timing. The drop along each bank row is measured by ``make v3-bank-row-ir`` and sign-off's IR check with
+release 3.0's feed points, and the clock plan by ``make v3-clock-tree``. The route record of release 3.0 gives their figures.

@@ -6,6 +6,44 @@ edge, and the host interface to the east, with the register ring along its south
 notes are written for you as the engineer who places the block, feeds its supplies and closes its timing at the chip level. The ports
 and their behaviour are given in the interface description.
 
+What differs in release 3.0
+---------------------------
+
+Release 3.0 is release 2.1 in a 2:1 outline of at most 4.0 mm2, for a chip that gives the block a slot of that shape in place of
+the strip. The ports, the register map, the function, every latency in clocks, every timing target and the power goal are those of
+release 2.1. The outline, the pin positions, the supply straps and their feed points and the clock tree are new, so release 3.0 is
+not a drop-in for 2.x, and no outline or pin position of 2.x holds for it. Release 2.1 stays the strip part. The specification gives
+the floorplan under Release 3.0 floorplan.
+
+======================================== ========================================= ===============================================
+Item                                     Release 2.1                               Release 3.0
+======================================== ========================================= ===============================================
+Die                                      4,255.46 x 1,215.84 um, 3.50:1,           2,827.62 x 1,414.40 um, 1.999:1,
+                                         5.174 mm2                                 3.999 mm2
+Core                                     (10.12, 10.88) to (4,245.34, 1,204.96)    (10.12, 10.88) to (2,817.50, 1,403.52)
+West pins, met3                          37                                        37, y 510.94 to 903.84 um, 10.62 um apart
+East pins, met3                          67                                        67, y 510.94 to 903.84 um, 5.86 um apart
+South pins, met2                         38                                        38, x 2,108.24 to 2,302.72 um, 5.12 um apart
+Supply straps on met5                    24 a net, 10 um wide, 50 um pitch         28 a net, 10 um wide, 50 um pitch
+Mean ``clk`` insertion at ss             4.10 ns (route-2.1)                       target of 3.0 ns at most
+Sign-off configuration                   ``pca_21``                                ``pca_30``
+======================================== ========================================= ===============================================
+
+Each edge keeps the ports and the order of release 2.1, and each pin keeps its layer and shape. Only the positions differ. The west
+and east pins stand between the two SRAM rows, and the south pins in a span of about 194 um under the gap in the south row, at the
+east end of the block. The specification gives the spans, and the abstract the place of each pin. Place the block unrotated (R0).
+The north edge has no pins.
+
+Feed every met5 strap at both its west and its east end, on the west and east die edges. The straps run the full width of the block,
+VDD centred from y 40.88 to 1,390.88 um and VSS from y 15.88 to 1,365.88 um, 50 um apart in each net. The block's IR analysis takes
+both ends of all 56 straps, 5 um inside the die, as its sources, and the block's share of the drop is the same 2% of each rail.
+
+The clock plan of release 3.0 aims at a mean ``clk`` insertion of at most 3.0 ns at ss at the port registers, with a spread of at
+most 0.5 ns. The layout does not meet it yet: its tree is the tree builder's, with a mean of 3.67 ns at the port registers, 3.34 to
+4.39 ns over all ``clk`` registers, and 1.36 to 1.68 ns for ``ring_clk``, at ss on the routed layout (route-3.0-f). These figures,
+not those of the Clocks section below, which are route-7's, are the ones to balance the chip's tree against. The hand-off views of
+release 3.0 have not been written yet.
+
 What differs in release 2.1
 ---------------------------
 

@@ -28,9 +28,10 @@ Throughput                            one sample per clock, pulses as close as 3
 Reference read                        4 clocks from the address register to the correlator input
 Frequency fit                         a new estimate exactly 16 clocks after each window result
 Outline                               3.5:1, long side east-west, 46% starting utilization
+                                      2:1 within 4.0 mm2 in release 3.0
 Routing                               signals on met1 to met4, grid on met4 and met5
 Static IR drop                        2% of each rail at the slow corner (32 mV at 1.60 V)
-Power at ss, SRAMs at 6.25 mW each    110 mW at most on the bench's workload, in release 2.1
+Power at ss, SRAMs at 6.25 mW each    110 mW at most on the bench's workload, in releases 2.1 and 3.0
 ===================================== ==========================================================
 
 Function
@@ -592,6 +593,154 @@ Release 2.0 has spare cells from the same recipe, placed before the clock tree. 
 in the ring region, and places 49 groups: 2 along the ring region and 47 on a grid of 20 by 3 points, 212 um by 245 um apart, in the
 band. A group whose point falls in a region joins that region. The block holds 441 spares and 98 tie cells, and no spare stands more
 than 30 um from its point.
+
+Release 3.0 floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 builds release 2.1's RTL into a 2:1 slot of at most 4.0 mm2, with the aspect between 1.98 and 2.02. The RTL, the
+function, the ports, the register map, the latencies in clocks, the timing targets and the power goal are those of release 2.1.
+The outline, the floorplan, the pin positions, the power grid with its feed points and the clock tree are new, so release 3.0 is
+not a drop-in for 2.x. Its sign-off configuration (``signoff/pca_30.toml``) therefore has no frozen table for the outline or the
+pins. The floorplan check holds each edge to release 2.1's pin order instead.
+
+The die keeps the margins of 22 sites and 4 rows (m_x = 10.12 um, m_y = 10.88 um). For a whole number of rows the core takes the
+most whole sites that keep the die within the slot, and the row count whose die comes nearest 2:1 is taken:
+
+.. math::
+
+   (W + 2 m_x)(H + 2 m_y) \le 4.0\ \mathrm{mm}^2, \qquad \frac{W + 2 m_x}{H + 2 m_y} \approx 2
+
+============= ====================== ================== ========================= ============
+Rows          Core (um)              Utilization        Die (um)                  Die aspect
+============= ====================== ================== ========================= ============
+511           2,812.90 x 1,389.92    60.6%              2,833.14 x 1,411.68       2.0069
+512           2,807.38 x 1,392.64    60.6%              2,827.62 x 1,414.40       1.9992
+513           2,802.32 x 1,395.36    60.6%              2,822.56 x 1,417.12       1.9918
+============= ====================== ================== ========================= ============
+
+The outline of 512 rows is taken. Its core is 6,103 sites by 512 rows, 3.910 mm2, from (10.12, 10.88) to (2,817.50, 1,403.52) um,
+and the die measures 3,999,386 um2. Utilization is counted as for the strip, the synthesized cell area and the macro area over the
+core area. The synthesized cells of release 2.1's RTL and the ten SRAMs take 2,370,303 um2, of which the SRAMs are 1.907 mm2,
+so the utilization is 60.6%, against 46% on the strip. The flow takes the die and the core as fixed numbers.
+
+The SRAMs stand in two rows of five, each row inside a channel at the die edge, with the logic band between the rows. The reference
+banks take the four west columns of both rows, bank b above bank b + 4, with port 0 (ring writes and read-back) towards the die
+edge and port 1 (the correlator's reads) towards the band. The statistics banks stand at the east end of each row and are turned
+the other way. Port 0, their only used port, faces the band and the statistics unit, and port 1, whose clock and chip select are
+tied high, faces the die edge. The floorplan script finds the banks by query, derives every position from the core, the macro size
+and the minimums below, prints each gap's and channel's width, and stops when one falls under its minimum.
+
+======================== ================================== ============================================================
+Place                    Position (um)                      Contents
+======================== ================================== ============================================================
+North channel, 62.18 um  y 1,341.34 to 1,403.52             Port-0 registers of banks 0 to 3, each in the west 300 um above
+                                                            its bank, their port-0 clock gates, and the write-bus
+                                                            repeaters above the north gap
+North row                y 943.84 to 1,341.34               Banks 0 to 3 in MX, then the north gap of 234.48 um, kept open
+                                                            for the write bus, then the phase statistics bank in R0
+Logic band, 472.90 um    y 470.94 to 943.84                 A strip of 4 rows (10.88 um) free of cells along each row for
+                                                            the routes into the band-side pins, then 4 rows for each
+                                                            reference bank's read side and port-1 clock gate, then the
+                                                            unit regions from y 497.76 to 919.36
+South row                y 73.44 to 470.94                  Banks 4 to 7 in R0, then the ring gap of 234.48 um, then the
+                                                            amplitude statistics bank in MX
+Ring gap                 x 2,098 to 2,313, up to y 470.56   Ring region: ring node, access crossing, register file, ring
+                                                            reset and the read-back word, beside the ring pins
+South channel, 62.56 um  y 10.88 to 73.44                   Port-0 registers of banks 4 to 7, each in the west 300 um below
+                                                            its bank, their port-0 clock gates, and the write-bus
+                                                            repeaters in the 150 um west of the ring gap
+======================== ================================== ============================================================
+
+=================================== ========================= ========== ===============================================
+Columns                             x (um)                    Minimum    Note
+=================================== ========================= ========== ===============================================
+End halos                           15 at each core edge      15         Soft blockage
+Banks 0 to 3 and 4 to 7             25.12, 552.90, 1,080.68,             Same columns in both rows
+                                    1,608.46
+Gaps between reference banks        48                        45         104 met2 tracks each, for the read select and
+                                                                         address of the bank to the west and the port-0
+                                                                         controls of the bank to the east
+Gap before each statistics bank     234.48                    200        Takes the rest of the core's width
+Statistics banks                    2,322.72                             East end of each row
+=================================== ========================= ========== ===============================================
+
+The band must be at least 450 um high and each channel at least 60 um, with the rows on whole standard-cell rows. Soft blockages
+keep the placer out of the bank gaps, the row ends, the north gap, the strips along the band edges and the channels outside the
+port-0 regions and the ring gap. Taps and repair buffers can still stand there. The placement density is 0.45.
+
+The band is filled by area in the order of the data flow. Each unit region is sized from its unit's synthesized area at a region
+utilization of 0.40 and lets repair and clock buffers in:
+
+========================== ======================================================================================================
+Region                     Place
+========================== ======================================================================================================
+Input stage                100 um wide at the west edge, centred on ``s_axis_tvalid``
+Front                      The reader's address register, the sample delay line, the reference read data and the correlator,
+                           10 um east of the input region, across the unit rows
+Window bank                East of the front, across the unit rows
+Window result and fit      No region. The placer places them by their connections between the window bank and the statistics
+                           banks
+Statistics unit            Two boxes across the east end, one along each statistics bank, beyond a 20 um channel kept clear for
+                           the bank's port-0 pins and the rows of its port-0 clock gate
+Output unit                Between the two statistics boxes, at the east pins
+Read side of each bank     The 4 rows along the bank's band edge, west of its port-1 clock gate
+Port 0 of each bank        The west 300 um of the channel at the bank's die edge
+Macro clock gates          A box 16 um wide on the 4 rows just outside the edge that holds the macro's clock pin
+========================== ======================================================================================================
+
+Two regions differ from the plan's. The front starts right after the input region, not at a quarter of the core's width, because at
+the quarter point the band west of the front stayed empty and the front's wires overflowed the global route. The window result and
+the fit have no region, because a fence around them left repair buffers no room near them and raised the overflow further. The
+record "Release 3.0: floorplan and placement" gives the trials.
+
+The ring's write bus leaves the ring gap once for each row. Each of the 45 ring nets that lead to the port-0 registers is split by a
+buf_8 repeater for each row that it reaches, one in the north channel above the north gap and one in the south channel west of the
+ring gap, 78 repeaters in all. They are fixed and dont-touch, so that placement and repair keep the split.
+
+Signal pins keep release 2.1's layer and shape, and each edge keeps release 2.1's order, read from ``v2/flow/pins.tsv``. The pins of
+an edge are spread evenly over its span, each at the middle of its share of the span, on the nearest track of its layer:
+
+===== ====== ===== ======================== ======== ============================================================
+Edge  Pins   Layer Span (um)                Pitch    Ports
+===== ====== ===== ======================== ======== ============================================================
+West  37     met3  y 510.94 to 903.84       10.62    ``clk`` (at y 611.66), ``rst_n``, ``s_axis_*``
+East  67     met3  y 510.94 to 903.84       5.86     ``m_axis_*``
+South 38     met2  x 2,108.24 to 2,302.72   5.12     Ring, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+===== ====== ===== ======================== ======== ============================================================
+
+The west and east spans are the band less 40 um at each row, and the south span is the ring gap less 20 um at each bank. The north
+edge has no pins.
+
+The power grid is release 2.1's on the new outline: met1 rails, met4 stripes and met5 straps 10 um wide at a pitch of 50 um for
+each net, with the two nets 25 um apart, running the whole width of the die. That gives 28 straps a net, with centres from y 40.88
+to 1,390.88 um for VDD and from y 15.88 to 1,365.88 um for VSS. The straps are the supply pins, fed at both ends on the west and
+east die edges, and the sign-off configuration lists both ends of every strap, 5 um inside the die, as the IR analysis's sources.
+Each SRAM's met4 ring is joined by the met5 straps that cross it, and the current of each row leaves on the eight or so straps of
+each net over it. Taken at 10 mW a bank (the 6.25 mW that the limits add and about 4 mW of the view's own), a row of five banks
+draws about 31 mA, about 4 mA a strap. A strap of 2.83 mm has about 8.2 Ohm, so fed at both ends and evenly loaded it drops an
+eighth of its current times its resistance, about 4 mV (0.25%), within the 1% that the budget gives met5. The figure rests on the
+SRAMs' typical-only views and is an estimate. After a sign-off run you can read the drop along each bank row with
+``make v3-bank-row-ir``.
+
+The clock plan below is the target for release 3.0's tree:
+
+================================ =============================================================================================
+Item                             Plan
+================================ =============================================================================================
+Trunk                            From the ``clk`` pin on the west edge east along the middle of the band
+Branches                         North and south from the trunk to the band's regions, the bank rows and both channels
+Gated branches                   Balanced against the free ones
+Root and trunk cells             Bounded in size and placed by their loads
+Routed slews                     Release 2.1's step after detailed routing kept: the driver of each tree net whose slew at a
+                                 load pin exceeds 0.38 ns is sized up
+Insertion at ss                  Mean ``clk`` insertion at the port registers at most 3.0 ns, against 4.50 ns on route-2.1
+Spread                           At most 0.5 ns, against 0.70 ns on route-2.1
+================================ =============================================================================================
+
+You can measure insertion and spread by branch with the project's clock-tree script (``make v3-clock-tree``). The layout
+does not build this plan yet. It uses the tree builder with release 2.1's settings (sink clustering and a skew bound of 0.25 ns),
+which gives a mean of 3.67 ns at the port registers and a spread of 1.05 ns on the routed layout (route-3.0-f), both over their
+targets. The record "Release 3.0: first full pass and layout" gives the figures by branch and place and the attempts.
 
 Power grid
 ----------

@@ -92,6 +92,15 @@ signoff-19  sign-off pass    +0.116    0         +0.100    25          0     2,6
 signoff-20  release pass     +0.441    0         +0.079    9           0     2,641,806   release
 signoff-21  sign-off pass    +1.317    0         +0.095    15          0     2,555,003   release
 signoff-22  sign-off pass    +1.317    0         +0.094    16 / 12     0     2,551,159   release
+place-3.0-a placement, 10 ns -1.48     -3.46               22,206                        place-3.0
+place-3.0-b placement, 10 ns -0.76     -0.84               2,485                         place-3.0
+place-3.0-c placement, 10 ns +0.30     0                   67                            place-3.0
+route-3.0-a sign-off, 10 ns  +0.158    0         +0.021    46 / 4      0     2,607,514   route-3.0
+signoff-23  sign-off, fail   +0.158    0         +0.021    46 / 4      0     2,607,514   route-3.0
+route-3.0-c partial, fail                                  46 / 4      0                 route-3.0
+route-3.0-d partial, fail                                  46 / 4      0                 route-3.0
+route-3.0-e partial, fail                                  46 / 4      0                 route-3.0
+route-3.0-f partial, pass    +0.208    0         +0.019    46 / 4      0                 route-3.0
 =========== ================ ========= ========= ========= =========== ===== =========== =======================
 
 ``eco-1`` is the layout of release 1.1, made by the ECO and spare stages (``make eco``) on route-7 at commit e42fc03, and carries
@@ -150,3 +159,11 @@ c5e37f5, which rebuilt route-2.0-b from 2.0's release commit equal to its digest
 of commit 8b0c675, which rebuilt route-2.1 byte for byte; signoff-21 and signoff-22 are ``make signoff-1.1`` and ``make
 signoff-1.0`` on clean clones of the same commit, which signed off eco-1 and route-7 again with the Makefile of 2.1 (record
 "release").
+
+The runs from place-3.0-a on are release 3.0's (``signoff/pca_30.toml``, 2.1's targets on a 2:1 die of at most 4.0 mm2), each
+built with ``make v3-gds`` into a folder of its own at 8 threads. The placement runs give the tracks over the reserve of a global
+route of the placed design; the routed runs give them after the congestion iterations and after the repairs at global route.
+route-3.0-a is the first full pass, built at commit 7f78e82, and signoff-23 its whole sign-off: 28 checks passed, slew failed on 16
+pins at ss and the record had no rows for ``pca_30``. route-3.0-c to route-3.0-f add the slew steps on the routed database, each
+timed by the sign-off command's layout and timing groups alone; route-3.0-f, at commit d4e721c, passes them (record "Release 3.0:
+first full pass and layout").
