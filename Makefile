@@ -312,11 +312,16 @@ HANDOFF_SCRIPT = env PROJECT_ROOT=$(CURDIR) HANDOFF=$(HANDOFF) DATABASE=$(BUILD)
 HANDOFF_LAYOUT = $(LAYOUT_SCRIPT) -threads $(HANDOFF_THREADS)
 EXTRACTION_SCRIPT = openroad -no_splash -exit -threads $(HANDOFF_THREADS)
 
-# make handoff writes the views of release 2.1, which make signoff signs off; handoff-2.0, handoff-1.1 and
-# handoff-1.0 those of the earlier releases. views writes them for whichever build the variables name.
+# make handoff writes the views of release 2.1, which make signoff signs off; handoff-3.0 those of release 3.0,
+# and handoff-2.0, handoff-1.1 and handoff-1.0 those of the earlier releases. views writes them for whichever build the variables name.
 .PHONY: do-handoff views handoff-2.0 handoff-1.1 handoff-1.0
 handoff:
 	$(MAKE) --no-print-directory v2-views
+
+# Write release 3.0's views, from its own build
+.PHONY: handoff-3.0
+handoff-3.0:
+	$(MAKE) --no-print-directory v3-views
 
 # Write release 2.0's views in its release tree, from a layout equal to route-2.0-b
 handoff-2.0: release-2.0-source
