@@ -41,8 +41,9 @@ both ends of all 56 straps, 5 um inside the die, as its sources, and the block's
 The clock plan of release 3.0 aims at a mean ``clk`` insertion of at most 3.0 ns at ss at the port registers, with a spread of at
 most 0.5 ns. The layout does not meet it yet: its tree is the tree builder's, with a mean of 3.67 ns at the port registers, 3.34 to
 4.39 ns over all ``clk`` registers, and 1.36 to 1.68 ns for ``ring_clk``, at ss on the routed layout (route-3.0-f). These figures,
-not those of the Clocks section below, which are route-7's, are the ones to balance the chip's tree against. The hand-off views of
-release 3.0 have not been written yet.
+not those of the Clocks section below, which are route-7's, are the ones to balance the chip's tree against. ``make handoff-3.0`` writes release 3.0's views
+into ``build/pca-3.0/handoff``, as for 2.1. On route-3.0-f each corner's timing view agreed with the flat block within 6.9 ps at ss,
+4.9 ps at tt and 2.5 ps at ff on every port. Release 3.0 is not released yet, so these views are for trial integration only.
 
 What differs in release 2.1
 ---------------------------

@@ -122,6 +122,28 @@ tree's levels, moving the branch's first cell halfway to the gate, and splits on
 three passes (41, 27 and 17 nets over the aim on its own extraction, 21 left at the end) and sign-off reads no pin over 0.5 ns at
 any corner. Route-3.0-f is the layout of release 3.0 as committed at d4e721c.
 
+Whole sign-off of route-3.0-f
+-----------------------------
+
+Run signoff-24 is ``make signoff-3.0 SIGNOFF_FLAGS="--record -j 8" NUM_CORES=8`` on a clean clone of commit d4e721c (62 minutes,
+with a CI run beside it for 11 of them). The clone rebuilt route-3.0-f with the same DEF byte for byte, and the run ended in SIGNOFF
+PASS with 28 checks and wrote release 3.0's rows of ``runs/signoff.csv``. The clone has no lock folder beside it, so the lock check
+did not apply there; CI runs it. ``runs/route-3.0.digest`` holds the layout's digests from this run::
+
+    PASS  electrical   19 of 19 items passed, 265 s
+    PASS  slack        42 of 42 items passed, 270 s
+    PASS  routing      6 of 6 items passed, 800 s
+    PASS  ir           2 of 2 items passed, 840 s
+    PASS  lvs          10 of 10 items passed, 1384 s
+    PASS  drc          3 of 3 items passed, 2828 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pca_30: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup slack is +0.208 ns at ss and hold slack +0.019 ns at ff, power 94.84 mW at ss, cell area 699,406 um2 and wire length 3.97 m.
+The own checks that the target runs passed on its netlist: scan shift, the four-state check, the latency on the netlist, the macro
+clock pins and the drop along each bank row (at most 3.04 mV, 0.19%), each test seeing its bad input fail.
+
 Clock tree
 ----------
 

@@ -100,7 +100,8 @@ signoff-23  sign-off, fail   +0.158    0         +0.021    46 / 4      0     2,6
 route-3.0-c partial, fail                                  46 / 4      0                 route-3.0
 route-3.0-d partial, fail                                  46 / 4      0                 route-3.0
 route-3.0-e partial, fail                                  46 / 4      0                 route-3.0
-route-3.0-f partial, pass    +0.208    0         +0.019    46 / 4      0                 route-3.0
+route-3.0-f sign-off, 10 ns  +0.208    0         +0.019    46 / 4      0     2,606,531   route-3.0
+signoff-24  sign-off pass    +0.208    0         +0.019    46 / 4      0     2,606,531   route-3.0
 =========== ================ ========= ========= ========= =========== ===== =========== =======================
 
 ``eco-1`` is the layout of release 1.1, made by the ECO and spare stages (``make eco``) on route-7 at commit e42fc03, and carries
@@ -165,5 +166,7 @@ built with ``make v3-gds`` into a folder of its own at 8 threads. The placement 
 route of the placed design; the routed runs give them after the congestion iterations and after the repairs at global route.
 route-3.0-a is the first full pass, built at commit 7f78e82, and signoff-23 its whole sign-off: 28 checks passed, slew failed on 16
 pins at ss and the record had no rows for ``pca_30``. route-3.0-c to route-3.0-f add the slew steps on the routed database, each
-timed by the sign-off command's layout and timing groups alone; route-3.0-f, at commit d4e721c, passes them (record "Release 3.0:
-first full pass and layout").
+timed by the sign-off command's layout and timing groups alone; route-3.0-f, at commit d4e721c, passes them, and signoff-24, ``make
+signoff-3.0 SIGNOFF_FLAGS="--record -j 8"`` on a clean clone of that commit, rebuilt it byte for byte and ended in SIGNOFF PASS
+pca_30 with 28 checks and the own checks passing, and wrote 3.0's rows of ``runs/signoff.csv`` (record "Release 3.0: first full
+pass and layout").

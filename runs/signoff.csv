@@ -50,6 +50,23 @@ pca_21,setup_slack_ns,0.441229
 pca_21,synth_cells,44676
 pca_21,timed_endpoints,48067
 pca_21,wire_length_um,4.81096e+06
+pca_30,bench_cycles,40119
+pca_30,bench_longest_ring_access_clk,150
+pca_30,bench_throughput_pct,100
+pca_30,cell_area_um2,699406
+pca_30,core_area_um2,3.90967e+06
+pca_30,die_area_um2,3.99939e+06
+pca_30,die_aspect,1.99917
+pca_30,excepted_endpoints,362
+pca_30,exceptions,16
+pca_30,hold_slack_ns,0.019073
+pca_30,max_delays_ns,10
+pca_30,period_ns,10
+pca_30,power_mw,94.8447
+pca_30,setup_slack_ns,0.207539
+pca_30,synth_cells,44676
+pca_30,timed_endpoints,48067
+pca_30,wire_length_um,3.96705e+06
 pca_eco,bench_cycles,35783
 pca_eco,bench_longest_ring_access_clk,124
 pca_eco,bench_throughput_pct,100
