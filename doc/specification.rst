@@ -731,8 +731,9 @@ Trunk                            From the ``clk`` pin on the west edge east alon
 Branches                         North and south from the trunk to the band's regions, the bank rows and both channels
 Gated branches                   Balanced against the free ones
 Root and trunk cells             Bounded in size and placed by their loads
-Routed slews                     Release 2.1's step after detailed routing kept: the driver of each tree net whose slew at a
-                                 load pin exceeds 0.38 ns is sized up
+Routed slews                     Release 2.1's step after detailed routing kept, on the routed wires' extraction: the driver of
+                                 each tree net whose slew at a load pin exceeds 0.38 ns is sized up. After the repair on the
+                                 routed wires, every net over 0.42 ns has its driver sized up or its wire split
 Insertion at ss                  Mean ``clk`` insertion at the port registers at most 3.0 ns, against 4.50 ns on route-2.1
 Spread                           At most 0.5 ns, against 0.70 ns on route-2.1
 ================================ =============================================================================================
