@@ -199,4 +199,12 @@ The global route of every run ends its congestion iterations with 46 tracks over
 with 4, all with free tracks, since the stages up to global routing are the same in each. A fresh global route of the final layout
 at the same reserve (``make v3-congestion``) counts 66 tracks for route-3.0-a and 79 on 73 edges for route-3.0-f, none over the
 full capacity: 42 in the window region, 16 in the band outside the regions, 10 in the output region, 10 along bank 5's read side and
-1 at bank 5's port-1 clock gate. Detailed routing uses them with no violation. The item stays open in ``signoff/pending``.
+1 at bank 5's port-1 clock gate. Detailed routing uses them with no violation.
+
+Since most of the tracks stood in the window region, a trial gave that region its own utilization of 30% against the others' 40%
+(``WINDOW_REGION_UTILIZATION``, unset in the committed settings), which widens it east by about a third. At placement it cut the
+count from 67 to 41 (window region 11) with +0.48 ns of placed slack, but the whole build (route-3.0-w30) ended the global route's
+repairs with 55 tracks over and its final layout counts 179 in a fresh route, 151 of them vertical tracks in the band outside the
+regions, where the window result and fit, pushed east, meet the statistics unit. Its timing and limit groups also failed slew on 7 pins at
+ss and the clock slew at tt on 11 register pins of the result rows (174.6 ps against 150 ps). It was not kept. The item stays open in
+``signoff/pending``.

@@ -57,9 +57,12 @@ puts [format "regions: band %.2f to %.2f um, unit rows %.2f to %.2f um" [expr {$
     [expr {$band_north / double($dbu)}] [expr {$unit_south / double($dbu)}] [expr {$unit_north / double($dbu)}]]
 
 # Give the width that a unit needs across the unit rows, in whole sites
-proc width_for {unit height} {
+proc width_for {unit height {share ""}} {
     upvar dbu dbu utilization utilization site_width site_width
-    set area [expr {[lindex $unit 2] * $dbu * $dbu / $utilization}]
+    if {$share eq ""} {
+        set share $utilization
+    }
+    set area [expr {[lindex $unit 2] * $dbu * $dbu / $share}]
     return [expr {int(ceil($area / $height / $site_width)) * $site_width}]
 }
 
@@ -146,7 +149,8 @@ fence_members front $front [list [list $front_west $unit_south $front_east $unit
 
 # Window bank east of the front
 set window_west [expr {$front_east + $gap}]
-set window_east [expr {$window_west + [width_for $window $unit_height]}]
+set window_share [expr {[info exists ::env(WINDOW_REGION_UTILIZATION)] ? $::env(WINDOW_REGION_UTILIZATION) : $utilization}]
+set window_east [expr {$window_west + [width_for $window $unit_height $window_share]}]
 fence_members window $window [list [list $window_west $unit_south $window_east $unit_north]]
 
 # Window result and fit from the window bank to the statistics banks
