@@ -456,7 +456,8 @@ the floorplan as built departs from the changed plan, the fix says so.
        fenced, so the placer spreads them between the window bank and the statistics banks.
      - The global route of each placement trial at the 20% reserve, with its tracks over the reserve by place
        (``make v3-place-congestion``), in the record "Release 3.0: floorplan and placement". The kept placement, place-3.0-c, has 67 tracks over the
-       reserve and a placed WNS of +0.30 ns at 10 ns at ss, so the reserve is not met yet.
+       reserve and a placed WNS of +0.30 ns at 10 ns at ss, and the final layout route-3.0-f 79 in a fresh global route, so the
+       reserve is not met yet (``signoff/pending``).
    * - 2
      - Turning port 0 of every bank towards the die edge also turned the statistics banks' only used port away from the statistics
        unit. In MX the phase bank has its 70 data, mask, clock and ``addr0[0]`` pins on its north edge, and ``csb0``, ``web0`` and
