@@ -190,13 +190,32 @@ test-floorplan-check: place
 test-abstract-check: place
 	tests/floorplan_check/abstract_run.sh "$(LAYOUT_SCRIPT)" $(BUILD)/place.odb $(BUILD)/tests/abstract_check
 
+# Whole sign-off of release 3.0, the compact outline
+# It builds 3.0 from 2.1's RTL to GDS, checks the layout against its digests, and signs it off with the
+# project's own checks of its netlist. SIGNOFF_FLAGS takes --record to renew 3.0's rows of runs/signoff.csv,
+# or --release for the release bars.
+SIGNOFF_FLAGS ?=
+.PHONY: signoff signoff-3.0 signoff-2.1 signoff-2.0 signoff-1.1 signoff-1.0
+signoff:
+	$(MAKE) --no-print-directory check-route-3.0
+	signoff run signoff/pca_30.toml $(SIGNOFF_FLAGS) --out $(V3_BUILD)/signoff/full
+	$(MAKE) --no-print-directory v3-own-checks
+
+# make signoff-3.0 is the name that release 3.0's sign-off had before its release
+signoff-3.0: signoff
+
+# Rebuild of route-3.0-f, the layout of release 3.0
+ROUTE_3_0_DIGEST = runs/route-3.0.digest
+.PHONY: check-route-3.0
+check-route-3.0:
+	$(MAKE) --no-print-directory v3-gds
+	$(call check_digest,route-3.0,$(V3_BUILD),$(ROUTE_3_0_DIGEST))
+
 # Whole sign-off of release 2.1, the 100 MHz grade
 # It builds route-7, which the frozen check compares 2.1 with, checks it against its digests, builds 2.1
-# from its RTL to GDS and signs off the layout with the project's own checks of its netlist.
-# SIGNOFF_FLAGS takes --record to renew 2.1's rows of runs/signoff.csv, or --release for the release bars.
-SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-2.0 signoff-1.1 signoff-1.0
-signoff:
+# from its RTL to GDS, checks it against route-2.1's digests and signs it off with the project's own checks
+# of its netlist.
+signoff-2.1:
 	$(MAKE) --no-print-directory check-route7
 	$(MAKE) --no-print-directory check-route-2.1
 	signoff run signoff/pca_21.toml $(SIGNOFF_FLAGS) --out $(V2_BUILD)/signoff/full
@@ -208,14 +227,6 @@ ROUTE_2_1_DIGEST = runs/route-2.1.digest
 check-route-2.1:
 	$(MAKE) --no-print-directory v2-gds
 	$(call check_digest,route-2.1,$(V2_BUILD),$(ROUTE_2_1_DIGEST))
-
-# Whole sign-off of release 3.0, the compact outline
-# It builds 3.0 from 2.1's RTL to GDS and signs off the layout with the project's own checks of its netlist.
-.PHONY: signoff-3.0
-signoff-3.0:
-	$(MAKE) --no-print-directory v3-gds
-	signoff run signoff/pca_30.toml $(SIGNOFF_FLAGS) --out $(V3_BUILD)/signoff/full
-	$(MAKE) --no-print-directory v3-own-checks
 
 # Source of release 2.0, from its release commit
 # v2/ now holds release 2.1, so release 2.0 is rebuilt from the tree of the commit that released it (tag v2.0).
@@ -312,16 +323,17 @@ HANDOFF_SCRIPT = env PROJECT_ROOT=$(CURDIR) HANDOFF=$(HANDOFF) DATABASE=$(BUILD)
 HANDOFF_LAYOUT = $(LAYOUT_SCRIPT) -threads $(HANDOFF_THREADS)
 EXTRACTION_SCRIPT = openroad -no_splash -exit -threads $(HANDOFF_THREADS)
 
-# make handoff writes the views of release 2.1, which make signoff signs off; handoff-3.0 those of release 3.0,
-# and handoff-2.0, handoff-1.1 and handoff-1.0 those of the earlier releases. views writes them for whichever build the variables name.
-.PHONY: do-handoff views handoff-2.0 handoff-1.1 handoff-1.0
+# make handoff writes the views of release 3.0, which make signoff signs off; handoff-2.1, handoff-2.0,
+# handoff-1.1 and handoff-1.0 those of the earlier releases. views writes them for whichever build the variables name.
+.PHONY: do-handoff views handoff-3.0 handoff-2.1 handoff-2.0 handoff-1.1 handoff-1.0
 handoff:
-	$(MAKE) --no-print-directory v2-views
-
-# Write release 3.0's views, from its own build
-.PHONY: handoff-3.0
-handoff-3.0:
 	$(MAKE) --no-print-directory v3-views
+
+handoff-3.0: handoff
+
+# Write release 2.1's views, from its own build
+handoff-2.1:
+	$(MAKE) --no-print-directory v2-views
 
 # Write release 2.0's views in its release tree, from a layout equal to route-2.0-b
 handoff-2.0: release-2.0-source
