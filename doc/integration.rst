@@ -25,7 +25,8 @@ West pins, met3                          37                                     
 East pins, met3                          67                                        67, y 510.94 to 903.84 um, 5.86 um apart
 South pins, met2                         38                                        38, x 2,108.24 to 2,302.72 um, 5.12 um apart
 Supply straps on met5                    24 a net, 10 um wide, 50 um pitch         28 a net, 10 um wide, 50 um pitch
-Mean ``clk`` insertion at ss             4.10 ns (route-2.1)                       target of 3.0 ns at most
+Mean ``clk`` insertion at ss             4.50 ns (route-2.1, routed)               3.67 ns (route-3.0-f, routed), against the
+                                                                                   target of 3.0 ns at most
 Sign-off configuration                   ``pca_21``                                ``pca_30``
 ======================================== ========================================= ===============================================
 
@@ -38,12 +39,25 @@ Feed every met5 strap at both its west and its east end, on the west and east di
 VDD centred from y 40.88 to 1,390.88 um and VSS from y 15.88 to 1,365.88 um, 50 um apart in each net. The block's IR analysis takes
 both ends of all 56 straps, 5 um inside the die, as its sources, and the block's share of the drop is the same 2% of each rail.
 
-The clock plan of release 3.0 aims at a mean ``clk`` insertion of at most 3.0 ns at ss at the port registers, with a spread of at
-most 0.5 ns. The layout does not meet it yet: its tree is the tree builder's, with a mean of 3.67 ns at the port registers, 3.34 to
-4.39 ns over all ``clk`` registers, and 1.36 to 1.68 ns for ``ring_clk``, at ss on the routed layout (route-3.0-f). These figures,
-not those of the Clocks section below, which are route-7's, are the ones to balance the chip's tree against. ``make handoff-3.0`` writes release 3.0's views
-into ``build/pca-3.0/handoff``, as for 2.1. On route-3.0-f each corner's timing view agreed with the flat block within 6.9 ps at ss,
-4.9 ps at tt and 2.5 ps at ff on every port. Release 3.0 is not released yet, so these views are for trial integration only.
+The clock plan of release 3.0 aims at a mean ``clk`` insertion of at most 3.0 ns at ss at the registers clocked straight from the
+port, with a spread of at most 0.5 ns. The released layout does not meet it: its tree is the tree builder's, with a mean of 3.67 ns
+at those registers, 3.34 to 4.39 ns over all ``clk`` registers, and 1.36 to 1.68 ns for ``ring_clk``, at ss on the routed layout
+(route-3.0-f, ``make v3-clock-tree-routed``). The sign-off's port-skew check reads the 109 registers at the ports at a mean of 3.81
+ns at ss, 2.10 ns at tt and 1.39 ns at ff, the latest 0.45 ns after the mean. The timing views give the clock tree paths below, at
+the smallest transition on the clock pin, rising edge; balance the chip's tree against these figures, not those of the Clocks
+section below, which are route-7's:
+
+============ ============================= =============================
+Corner       ``clk`` min / max (ns)        ``ring_clk`` min / max (ns)
+============ ============================= =============================
+ss           3.18 / 4.26                   1.19 / 1.52
+tt           1.76 / 2.33                   0.64 / 0.86
+ff           1.16 / 1.54                   0.43 / 0.57
+============ ============================= =============================
+
+``make handoff`` writes release 3.0's views into ``build/pca-3.0/handoff``, as for 2.1. On the build of the release run
+signoff-25, each corner's timing view agreed with the flat block within 6.9 ps at ss, 4.9 ps at tt and 2.5 ps at ff on every port,
+against the bound of 20 ps.
 
 What differs in release 2.1
 ---------------------------
@@ -131,7 +145,8 @@ the pin placement are those of release 1.0.
 Views
 -----
 
-``make handoff`` writes every view of release 2.1 into ``build/pca-2.1/handoff``, ``make handoff-2.0`` those of release 2.0 in
+``make handoff`` writes every view of release 3.0 into ``build/pca-3.0/handoff``, ``make handoff-2.1`` those of release 2.1 into
+``build/pca-2.1/handoff``, ``make handoff-2.0`` those of release 2.0 in
 ``build/release-2.0``, ``make handoff-1.1`` (or ``make eco-handoff``) those of release 1.1 from the ECO's routed database into
 ``build/pca-eco/handoff``, and ``make handoff-1.0`` those of release 1.0 from route-7 into ``build/pca/handoff``. Each name gives the
 block and, where it applies, the corner.

@@ -208,3 +208,95 @@ repairs with 55 tracks over and its final layout counts 179 in a fresh route, 15
 regions, where the window result and fit, pushed east, meet the statistics unit. Its timing and limit groups also failed slew on 7 pins at
 ss and the clock slew at tt on 11 register pins of the result rows (174.6 ps against 150 ps). It was not kept. The item stays open in
 ``signoff/pending``.
+
+Release 3.0 against release 2.1
+-------------------------------
+
+The figures of release 3.0 are those of route-3.0-f as the release run signoff-25 rebuilt and read it (commit 5a0ecee), and those of
+release 2.1 are route-2.1's as signoff-26, ``make signoff-2.1`` on a clean clone of the same commit, rebuilt and read it (record
+"Releases"). Both runs' figures equal their recorded rows. The power split is ``make v3-power-breakdown`` and ``make
+v2-power-breakdown`` on each run's folder, the tree ``make v3-clock-tree-routed`` and ``make v2-clock-tree-routed`` on each clone's
+final layout with its extracted parasitics.
+
+======================================================= =================== =================== ================================
+Figure (sign-off unless named)                          route-3.0-f         route-2.1           Change and cause
+======================================================= =================== =================== ================================
+Die, core                                               3.999 / 3.910 mm2   5.174 / 5.057 mm2   -23% (the 4.0 mm2 slot)
+Standard-cell area                                      699,406 um2         734,681 um2         -4.8%, fewer repair buffers
+Cells placed (taps, fill and decap included)            67,257              71,380              -5.8%
+Cell and SRAM area over the core                        66.7%               52.2%               +14.5 points
+Sign-off utilisation figure                             67.5%               53.3%
+Wire length (met1 / met2 / met3 / met4)                 3.97 m (1.38 /      4.81 m (2.02 /      -17.5%, with more on met4
+                                                        1.04 / 1.02 /       1.15 / 1.24 /
+                                                        0.52 m)             0.41 m)
+Vias                                                    547,538             551,574             -0.7%
+Setup at ss (worst path)                                +0.208 ns           +0.441 ns           worse, below
+Hold at ff (worst path)                                 +0.019 ns           +0.079 ns           worse, below
+Port skew at ss, ``clk`` (mean at the port registers)   0.45 ns (3.81 ns)   0.13 ns (4.57 ns)   worse, below
+IR drop, worst rail                                     3.05 mV (0.19%)     5.37 mV (0.34%)     better: 56 feed points, shorter
+                                                                                                straps
+Power at ss on the locked workload                      94.84 mW            99.63 mW            -4.79 mW
+======================================================= =================== =================== ================================
+
+Power by group
+~~~~~~~~~~~~~~
+
+=============================================== ============= ============= ========
+Group (mW)                                      route-3.0-f   route-2.1     Change
+=============================================== ============= ============= ========
+Macro clock pins, 20 pins                       0.75          0.75          0
+Other macro power (outputs, leakage)            0.11          0.11          0
+Added by the limits, 6.25 mW for each SRAM      62.50         62.50         0
+Flip-flops                                      13.28         13.30         -0.02
+Clock gates                                     0.75          0.76          -0.01
+Clock-tree cells (clkbuf, clkinv and plain)     11.88         14.64         -2.76
+Buffers, inverters and delay cells off the tree 3.05          4.87          -1.82
+Other logic                                     2.53          2.70          -0.17
+Total                                           94.84         99.63         -4.79
+=============================================== ============= ============= ========
+
+By unit, the tree's shared trunk falls from 8.79 to 7.43 mW and the fit's branches from 2.05 to 1.14 mW, and the buffers of the
+input stage from 1.10 to 0.09 mW and of the window bank from 1.06 to 0.60 mW: the outline's shorter spans need fewer and smaller
+repeaters and tree cells. The tree of 3.0 is built of 314 ``clkbuf`` and ``clkinv`` cells and 1,293 plain buffers and inverters
+against 2.1's 1,130 and 1,530, the builder's own choice on the shorter wires. No unit draws more than in 2.1 by over 0.1 mW except
+the window bank's tree (1.08 against 0.75 mW) and the result output's (0.41 against 0.33 mW), whose gated branches are deeper.
+
+Clock tree by branch
+~~~~~~~~~~~~~~~~~~~~
+
+=============================================== ======================== ========================
+At ss, routed (ns)                              route-3.0-f              route-2.1
+=============================================== ======================== ========================
+``clk``, registers clocked from the port        3.336 / 3.672 / 4.023    4.238 / 4.501 / 4.761
+``clk``, registers behind clock gates           3.365 / 3.835 / 4.388    4.357 / 4.589 / 4.941
+``clk``, SRAM clock pins                        3.559 / 3.729 / 3.849    4.350 / 4.571 / 4.738
+``clk``, spread over 11,066 sinks               1.052                    0.704
+``clk``, gated against free on the mean         +0.162                   +0.088
+``ring_clk``, all 495 sinks                     1.360 to 1.683           2.037 to 2.296
+=============================================== ======================== ========================
+
+Each row gives the least, the mean and the most. The mean falls by 0.8 ns with the die's width, 2.8 against 4.3 mm, but the spread
+grows by 0.35 ns: by place, the band's fourth quarter (the output unit at the east pins) reaches 4.388 ns against 3.336 ns for its
+earliest register, since the result rows' gated branches, each a gate for 64 registers spread bit by bit along the output pins,
+are 3 to 5 levels deep (section "Clock tree" above).
+
+Where 3.0 is worse than 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Setup at ss, +0.208 against +0.441 ns. The worst path runs from the stride register ``u_regs.cfg_stride[7]``, in the ring logic in
+  the south row's gap at (2,105, 452) um, to the input stage's ``in_legal`` at the west pins, (52, 571) um, about 2.2 mm of wire.
+  In route-2.1 the same two registers stand about 1.9 mm apart, at x 1,915 and 28 um. In 3.0 the ring logic and the south pins
+  sit in the south row's gap after four banks, so the register unit is further from the west pins, and its stride bits go to the
+  input stage across most of the die. 2.1's worst path at ss is the ``m_axis_tready`` port's budget to the output head's gate,
+  which in 3.0 is the worst path at tt and ff.
+* Hold at ff, +0.019 against +0.079 ns, on the scan path from result row 15's ``data[9]`` to row 16's ``data[0]``, 30 um apart
+  but behind two different row gates whose branches the tree builder left at different depths. The flow repairs hold with a margin
+  of 0.1 ns on its own estimate; sign-off's extraction reads less.
+* Port skew at ss, 0.45 against 0.13 ns, within the 0.5 ns bound: the latest port register is result row 16's ``data[43]`` at
+  4.259 ns against a mean of 3.806 ns, at the end of the same deep gated branches.
+* Tracks over the 20% reserve, 79 against 9 in a fresh global route: 42 in the window region, 16 in the band outside the regions,
+  10 in the output region, 10 along bank 5's read side and 1 at bank 5's port-1 clock gate, against 2.1's 7 at the phase bank's
+  north-west corner, 1 in the output region and 1 at the top of the front region. The band between the two SRAM rows is about
+  450 um high and carries every west-east data net of the block, at 67% of the core against 52% in the strip (section "Routing
+  reserve" above and ``signoff/pending``).
+* The clock's spread, 1.05 against 0.70 ns (above, and ``signoff/pending``).
