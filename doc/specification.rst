@@ -738,8 +738,8 @@ Insertion at ss                  Mean ``clk`` insertion at the port registers at
 Spread                           At most 0.5 ns, against 0.70 ns on route-2.1
 ================================ =============================================================================================
 
-You can measure insertion and spread by branch with the project's clock-tree script (``make v3-clock-tree``). The layout
-does not build this plan yet. It uses the tree builder with release 2.1's settings (sink clustering and a skew bound of 0.25 ns),
+You can measure insertion and spread by branch with the project's clock-tree script (``make v3-clock-tree``). Release 3.0
+as released does not build this plan. Its layout uses the tree builder with release 2.1's settings (sink clustering and a skew bound of 0.25 ns),
 which gives a mean of 3.67 ns at the port registers and a spread of 1.05 ns on the routed layout (route-3.0-f), both over their
 targets. The record "Release 3.0: first full pass and layout" gives the figures by branch and place and the attempts.
 

@@ -190,7 +190,7 @@ Skew bound 0.4 ns, sink clusters of up to 64 within 400 um     3.647 ns     1.07
 
 The first two rows after the first pass were measured in an earlier session whose build folders are lost, and its spread for the
 0.5 ns bound was not kept. None meets both targets, and none was kept. A trunk built by the flow's own script along the band, with
-the gated branches split by place, has not been tried. The item stays open in ``signoff/pending``.
+the gated branches split by place, was not built for release 3.0. The item stays open in ``signoff/pending``.
 
 Routing reserve
 ---------------
