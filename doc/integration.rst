@@ -87,7 +87,7 @@ the SRAMs see every shift edge, as in release 2.0. An SRAM port whose select flo
 reset the block with ``rst_n`` for at least its minimum length before functional use. Every SRAM clock gate is open while the reset
 lasts, so the reset closes every port.
 
-``make handoff`` writes release 2.1's views into ``build/pca-2.1/handoff``, with the files listed under Views. On route-2.1 each
+``make handoff-2.1`` writes release 2.1's views into ``build/pca-2.1/handoff``, with the files listed under Views. On route-2.1 each
 corner's timing view agrees with the flat block on every port within 7.0 ps at ss, 4.7 ps at tt and 3.8 ps at ff. ``make handoff-2.0``
 writes those of release 2.0 from its release commit, which it extracts into ``build/release-2.0``, and checks that the layout it
 rebuilds there is route-2.0-b.

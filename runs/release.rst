@@ -274,3 +274,148 @@ none over the full capacity, after four attempts (``runs/route-2.1.rst``). The R
 tree is the tree builder's and not a planned trunk, the register groups gave about 0.1 mW, the power figure rests on a workload that
 selects only bank 0, the test-mode reset shorter than two clocks, the flow's own extraction of clock nets, and the mutant survivors
 that only the unit benches catch.
+
+Release 3.0, and 2.1, 2.0, 1.1 and 1.0 again
+--------------------------------------------
+
+Release 3.0 is signed off by signoff-24 (record "Release 3.0: first full pass and layout"). Commit 5a0ecee makes ``make signoff``
+release 3.0's, with the layout checked against ``runs/route-3.0.digest`` first, ``make signoff-2.1`` release 2.1's whole sign-off
+as ``make signoff`` ran it before, and ``make handoff`` and ``make handoff-2.1`` the views of each. The runs below ran on clean
+clones of that commit, each in a folder of its own beside the locked files with an empty build folder, up to four side by side.
+
+Release run of 3.0
+~~~~~~~~~~~~~~~~~~
+
+Run ``signoff-25`` is ``make signoff`` with the release bars::
+
+    make signoff SIGNOFF_FLAGS="--release -j 8" NUM_CORES=8
+
+The commits after d4e721c (signoff-24's) up to 5a0ecee change documents, records, the picture, the recorded rows and digests,
+``signoff/pending``, the tools' notes and the Makefile's targets, and add an option to the region script that the flow's settings
+leave unset (``WINDOW_REGION_UTILIZATION``). The build rebuilt route-3.0-f equal to its digests, and the
+sign-off read it with the release bars, under which no item may be open, in 50 minutes for the whole target::
+
+    route-3.0 def: equal to the recorded digest
+    route-3.0 gds: equal to the recorded digest
+    PASS  lock         3 of 3 items passed, 3 s
+    PASS  slack        42 of 42 items passed, 315 s
+    PASS  power        4 of 4 items passed, 687 s
+    PASS  routing      6 of 6 items passed, 901 s
+    PASS  lvs          10 of 10 items passed, 1328 s
+    PASS  mutants      2 of 2 items passed, 1510 s
+    PASS  drc          3 of 3 items passed, 2331 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... synth_cells=44676 die_area_um2=3.9994e+06 ... power_mw=94.845 period_ns=10 setup_slack_ns=0.20754 hold_slack_ns=0.019073 ...
+    SIGNOFF PASS pca_30: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its report marks it as a release run. Every figure equals signoff-24's, so the record check passed against the rows that signoff-24
+wrote, and the lock check, which did not apply in signoff-24's clone, passed here. The own checks of the routed netlist then passed
+as on signoff-24: ``SCAN PASS``, ``XCHECK PASS``, ``LATENCY PASS``, the drop along each bank row (north VDD 2.25 mV and VSS 3.04 mV,
+south VDD 3.03 mV and VSS 2.66 mV, at most 0.19%) and ``macro_clocks: PASS, 18 pins on 18 gates of their own, 4 pins tied high``,
+each with its test on bad inputs. The routing reserve and the clock insertion are the project's own rows of ``signoff/pending``,
+not checks of the sign-off command, so the release bars do not read them; they stay open (below).
+
+``make handoff`` on the same clone then wrote 3.0's views into ``build/pca-3.0/handoff`` in 4 minutes. The abstract passed the
+floorplan check (outline 2,827.62 x 1,414.40 um as the die, 142 signal pins on their sides on met2 or met3, 28 met5 straps a net),
+and every timing view agreed with the flat block on every port within 6.9 ps at ss, 4.9 ps at tt and 2.5 ps at ff (bound 20 ps),
+as on signoff-24's build::
+
+    handoff compare: largest difference at ss_100C_1v60 6.9 ps
+    handoff compare: largest difference at tt_025C_1v80 4.9 ps
+    handoff compare: largest difference at ff_n40C_1v95 2.5 ps
+    handoff compare: passed
+
+Release 2.1 with the Makefile of 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``signoff-26`` is ``make signoff-2.1 NUM_CORES=8 SIGNOFF_FLAGS="-j 4"``, beside the release run and then beside the runs below,
+in 71 minutes. It rebuilt route-7 and route-2.1 equal to their digests and signed 2.1 off::
+
+    route-7 def: equal to the recorded digest
+    route-7 gds: equal to the recorded digest
+    route-2.1 def: equal to the recorded digest
+    route-2.1 gds: equal to the recorded digest
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  frozen       3 of 3 items passed, 434 s
+    PASS  drc          3 of 3 items passed, 3266 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... power_mw=99.634 period_ns=10 setup_slack_ns=0.44123 hold_slack_ns=0.078895 ...
+    SIGNOFF PASS pca_21: 31 passed; not applicable: rebuilt, levels, faults
+
+Every figure equals signoff-18's rows. The own checks passed as on signoff-20 (the drop along the bank row VDD 4.13 mV, VSS 5.37
+mV, 0.34%; 18 macro clock pins on 18 gates, 4 tied high), each with its test on bad inputs.
+
+``make handoff-2.1`` on signoff-26's clone then wrote 2.1's views into ``build/pca-2.1/handoff`` in 5 minutes, with the abstract
+check passed and every timing view within 7.0 ps at ss, 4.7 ps at tt and 3.8 ps at ff of the flat block, as under the name ``make
+handoff`` before.
+
+Release 2.0 from its release commit, and 1.1 and 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``signoff-27`` is ``make signoff-2.0 NUM_CORES=8 SIGNOFF_FLAGS="-j 4"``. It extracted release 2.0's commit da05bfc into
+``build/release-2.0/source`` and ran that tree's own ``make signoff`` there, in 76 minutes beside the other runs::
+
+    route-7 def: equal to the recorded digest
+    route-7 gds: equal to the recorded digest
+    PASS  frozen       3 of 3 items passed, 484 s
+    PASS  drc          3 of 3 items passed, 3637 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... synth_cells=44720 ... power_mw=136.68 period_ns=10 setup_slack_ns=0.11551 hold_slack_ns=0.099653 ...
+    SIGNOFF PASS pca_100: 30 passed; not applicable: lock, rebuilt, levels, faults
+    route-2.0-b def: equal to the recorded digest
+    route-2.0-b gds: equal to the recorded digest
+
+Its own checks passed (``SCAN PASS``, ``XCHECK PASS``, ``LATENCY PASS``, the drop along the bank row at most 8.13 mV, 0.51%), each
+with its test on bad inputs. The lock check is not applicable there, because the extracted tree has no locked files beside it.
+
+Run ``signoff-28`` is ``make signoff-1.1 NUM_CORES=8 SIGNOFF_FLAGS="-j 4"``, in 66 minutes beside the others. It rebuilt route-7
+equal to its digests and eco-1 on it, whose DEF has SHA-256 275a2297...2cdf as in signoff-21, and signed it off::
+
+    route-7 def: equal to the recorded digest
+    route-7 gds: equal to the recorded digest
+    PASS  lock         2 of 2 items passed, 3 s
+    PASS  frozen       5 of 5 items passed, 543 s
+    PASS  drc          3 of 3 items passed, 3297 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... synth_cells=40746 ... power_mw=108.45 period_ns=12.5 setup_slack_ns=1.316 ...
+    SIGNOFF PASS pca_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Its own checks passed (``SCAN PASS``, ``XCHECK PASS``, ``LATENCY PASS``, the drop along the bank row VDD 4.91 mV and VSS 6.42 mV,
+0.40%), each with its test on bad inputs.
+
+Run ``signoff-29`` is ``make signoff-1.0 NUM_CORES=8 SIGNOFF_FLAGS="-j 4"``, in 60 minutes after the others. A first start of it
+beside the three runs above was stopped 14 minutes into its sign-off, when the four runs left 4 GB of the machine's 47 GB free, and
+started again on a fresh clone once two had ended. It rebuilt route-7, whose DEF and GDS equal ``runs/route7.digest``
+(``scripts/layout_digest.py``), and signed it off::
+
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  drc          3 of 3 items passed, 2884 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... synth_cells=40349 ... power_mw=108.44 period_ns=12.5 setup_slack_ns=1.3165 hold_slack_ns=0.09448 ...
+    SIGNOFF PASS pca: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its own checks passed (``SCAN PASS``, ``XCHECK PASS``, ``LATENCY PASS``, the drop along the bank row VDD 4.91 mV and VSS 6.42 mV,
+0.40%), each with its test on bad inputs. Every figure of signoff-26 to signoff-29 equals its release's recorded rows, so each
+record check passed.
+
+The release commit of 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With release 3.0's sign-off (signoff-24) and release run (signoff-25) passed, its views written, and 2.1, 2.0, 1.1 and 1.0 signed
+off again with the Makefile of 3.0 (signoff-26 to signoff-29), the README states release 3.0 as released. The release commit is the
+one that adds this section, tagged v3.0. The commits between 5a0ecee, which every run here built, and it change documents, records,
+the tools' notes and the text of ``signoff/pending`` only. ``.ci/run`` on a clean clone of commit 56bf7c0, one of them, passed in
+631 s beside signoff-29.
+
+This checkout held no tags, so the tags of the earlier releases were set again on the commits that their records name: v1.0 on
+0726849, v1.1 on d32e20c, v2.0 on da05bfc and v2.1 on a594d6e. ``make signoff-2.0`` names 2.0's commit by its hash and needs no tag.
+
+What is open at release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` holds three own rows, none a check of the sign-off command: release 3.0's 79 global-route tracks over the 20%
+reserve in a fresh global route of the final layout, after the plan's floorplan and three placements (record "Release 3.0:
+floorplan and placement" and "Release 3.0: first full pass and layout"); release 3.0's clock insertion, a mean of 3.67 ns and a
+spread of 1.05 ns against 3.0 and 0.5 ns, after five settings of the tree builder, with the planned trunk not built; and release
+2.1's 9 tracks over the reserve. The README lists the rest that stays open.

@@ -102,6 +102,11 @@ route-3.0-d partial, fail                                  46 / 4      0        
 route-3.0-e partial, fail                                  46 / 4      0                 route-3.0
 route-3.0-f sign-off, 10 ns  +0.208    0         +0.019    46 / 4      0     2,606,531   route-3.0
 signoff-24  sign-off pass    +0.208    0         +0.019    46 / 4      0     2,606,531   route-3.0
+signoff-25  release pass     +0.208    0         +0.019    46 / 4      0     2,606,531   release
+signoff-26  sign-off pass    +0.441    0         +0.079    9           0     2,641,806   release
+signoff-27  sign-off pass    +0.116    0         +0.100    25          0     2,634,956   release
+signoff-28  sign-off pass    +1.317    0         +0.095    15          0     2,555,003   release
+signoff-29  sign-off pass    +1.317    0         +0.094    16 / 12     0     2,551,159   release
 =========== ================ ========= ========= ========= =========== ===== =========== =======================
 
 ``eco-1`` is the layout of release 1.1, made by the ECO and spare stages (``make eco``) on route-7 at commit e42fc03, and carries
@@ -170,3 +175,9 @@ timed by the sign-off command's layout and timing groups alone; route-3.0-f, at 
 signoff-3.0 SIGNOFF_FLAGS="--record -j 8"`` on a clean clone of that commit, rebuilt it byte for byte and ended in SIGNOFF PASS
 pca_30 with 28 checks and the own checks passing, and wrote 3.0's rows of ``runs/signoff.csv`` (record "Release 3.0: first full
 pass and layout").
+
+The runs from signoff-25 on ran on clean clones of commit 5a0ecee, which makes ``make signoff`` release 3.0's (record "Releases"):
+signoff-25 is 3.0's release run, ``make signoff SIGNOFF_FLAGS="--release -j 8"``, which rebuilt route-3.0-f equal to
+``runs/route-3.0.digest`` and ended in SIGNOFF PASS pca_30 with 30 checks; signoff-26 is ``make signoff-2.1``, which rebuilt route-7
+and route-2.1 equal to their digests; signoff-27 is ``make signoff-2.0`` from 2.0's release commit; signoff-28 and signoff-29 are
+``make signoff-1.1`` and ``make signoff-1.0``. Each signed its release off again with its recorded figures.
