@@ -399,13 +399,21 @@ do-handoff:
 	ls -l $(HANDOFF)
 
 # Supply drop along the bank rows, from the whole sign-off's IR run
-# BANK_ROWS gives each row as NAME:LOW:HIGH in um of y. The strip's one row starts 60 + 397.5 um below the
-# core's north edge, snapped down to a row, at 745.28 um on the fixed die.
-BANK_ROWS ?= north:745.28:
+# The rows are found by query in FINAL_ODB, the routed database that the sign-off run's DEF was written
+# from. The sign-off run keeps its own copy of the layout in an older database schema, which the router
+# does not read.
 bank-row-ir:
+	env DATABASE=$(FINAL_ODB) $(LAYOUT_SCRIPT) scripts/bank_rows.tcl > $(BUILD)/bank_rows.log 2>&1 \
+		|| { tail -20 $(BUILD)/bank_rows.log; exit 1; }
+	grep "^bank rows" $(BUILD)/bank_rows.log
 	python3 scripts/bank_row_ir.py $(BUILD)/signoff/full/ir \
 		$$(python3 -c 'import json; print(json.load(open("$(BUILD)/signoff/full/report.json"))["figures"]["die_width_um"])') \
-		1.60 $(BANK_ROWS)
+		1.60 $$(sed -n "s/^bank rows: //p" $(BUILD)/bank_rows.log)
+
+# Bank row query against databases with faults
+.PHONY: test-bank-rows
+test-bank-rows:
+	tests/bank_rows/run.sh "$(LAYOUT_SCRIPT)" $(FINAL_ODB) $(BUILD)/tests/bank_rows
 
 # Former name of the drop check, from when one row of banks held them all
 north-row-ir: bank-row-ir

@@ -7,13 +7,7 @@
 V3_BUILD ?= $(CURDIR)/build/pca-3.0
 V3_MAKE = $(MAKE) --no-print-directory BUILD=$(V3_BUILD) DESIGN_JSON=v3/design.json FLOW_DIR=v3/flow \
 	SAMPLE_PERIOD_NS=$(V2_PERIOD_NS) RTL_DIR=$(CURDIR)/v2/rtl SIGNOFF_CONFIG=signoff/pca_30.toml \
-	SYNTH_EXTRA_DONT_USE="$(V2_DONT_USE)" OWN_CHECKS_MORE=macro-clocks \
-	BANK_ROWS="$(V3_BANK_ROWS)"
-
-# Bank rows for the supply drop
-# The north row stands from y = 943.84 um to the core's north edge, and the south row from the core's
-# south edge to the top of its banks at 73.44 + 397.5 um.
-V3_BANK_ROWS = north:943.84: south::470.94
+	SYNTH_EXTRA_DONT_USE="$(V2_DONT_USE)" OWN_CHECKS_MORE=macro-clocks
 
 v3-%:
 	$(V3_MAKE) $*
