@@ -38,7 +38,7 @@ LAYOUT_SCRIPT = env PROJECT_ROOT=$(CURDIR) PCA_BUILD=$(BUILD) SLOW_LIB=$(SYNTH_S
 	$(LAYOUT_EXE) -no_splash -exit
 
 # Equivalence of the placed netlist with the source
-EQUIV_FOLDER = $(BUILD)/equivalence
+EQUIV_FOLDER ?= $(BUILD)/equivalence
 EQUIV_JOB = tools/equivalence/job.yaml
 EQUIV_NETLIST_SCRIPT = tools/equivalence/netlist.tcl
 EQUIV_REFERENCE = $(SYNTHESIS_EXE) ref --top pca --lib $(SYNTH_SLOW_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \

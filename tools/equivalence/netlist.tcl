@@ -11,4 +11,13 @@ foreach bterm [$block getBTerms] {
         odb::dbBTerm_destroy $bterm
     }
 }
-write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1} $::env(NETLIST)
+
+# Leave out taps, fill and decap cells, which a routed database holds
+set removed {}
+foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
+    set type [[[ord::get_db] findMaster $master] getType]
+    if {$type in {CORE_SPACER CORE_WELLTAP} || [string match *__decap_* $master] || [string match *__fill_* $master]} {
+        lappend removed $master
+    }
+}
+write_verilog -remove_cells [lsort -unique [concat sky130_fd_sc_hd__tapvpwrvgnd_1 $removed]] $::env(NETLIST)
