@@ -495,11 +495,15 @@ edge-paths:
 		|| { tail -20 $(PLACED_TIMING)/edges.log; exit 1; }
 	grep "^edge paths" $(PLACED_TIMING)/edges.log
 
+# Taps of the sample clock's trunk, from the flow's settings
+# It is empty where the flow builds no trunk, and the report then expects no taps.
+CLOCK_TREE_TAPS = $(shell sed -n 's/^export CLOCK_TAPS *[?:]*= *//p' $(FLOW_DIR)/config.mk)
+
 # Insertion delay and skew of the clock trees, on the placement's wires
 clock-tree:
 	mkdir -p $(BUILD)/clock_tree
 	env DATABASE=$(BUILD)/cts.odb REPORT=$(BUILD)/clock_tree/cts.tsv SAMPLE_PERIOD_NS=$(SAMPLE_PERIOD_NS) \
-		$(LAYOUT_SCRIPT) scripts/clock_tree.tcl > $(BUILD)/clock_tree/cts.log 2>&1 \
+		CLOCK_TAPS=$(CLOCK_TREE_TAPS) $(LAYOUT_SCRIPT) scripts/clock_tree.tcl > $(BUILD)/clock_tree/cts.log 2>&1 \
 		|| { tail -20 $(BUILD)/clock_tree/cts.log; exit 1; }
 	grep "^clock tree" $(BUILD)/clock_tree/cts.log
 
@@ -508,9 +512,15 @@ clock-tree:
 clock-tree-routed:
 	mkdir -p $(BUILD)/clock_tree
 	env DATABASE=$(BUILD)/final.odb SPEF=$(FLOW_RESULTS)/6_final.spef REPORT=$(BUILD)/clock_tree/final.tsv \
-		SAMPLE_PERIOD_NS=$(SAMPLE_PERIOD_NS) $(LAYOUT_SCRIPT) scripts/clock_tree.tcl > $(BUILD)/clock_tree/final.log 2>&1 \
-		|| { tail -20 $(BUILD)/clock_tree/final.log; exit 1; }
+		SAMPLE_PERIOD_NS=$(SAMPLE_PERIOD_NS) CLOCK_TAPS=$(CLOCK_TREE_TAPS) $(LAYOUT_SCRIPT) scripts/clock_tree.tcl \
+		> $(BUILD)/clock_tree/final.log 2>&1 || { tail -20 $(BUILD)/clock_tree/final.log; exit 1; }
 	grep "^clock tree" $(BUILD)/clock_tree/final.log
+
+# The clock-tree report against databases with a cut tap, a missing tap and cut clock pins
+.PHONY: test-clock-tree
+test-clock-tree:
+	env SAMPLE_PERIOD_NS=$(SAMPLE_PERIOD_NS) tests/clock_tree/run.sh "$(LAYOUT_SCRIPT)" $(BUILD)/cts.odb \
+		"$(CLOCK_TREE_TAPS)" $(BUILD)/tests/clock_tree
 
 # Checks of the final netlist
 # They read the routed database as it stands and build no stage, so point FINAL_ODB at any routed database.
