@@ -16,6 +16,7 @@ include tools/tools.mk
 include eco/eco.mk
 include v2/v2.mk
 include v3/v3.mk
+include v31/v31.mk
 -include $(FLOW_DIR)/stages.mk
 -include $(BUILD)/macros/macros.mk
 export MACRO_LIBS
@@ -140,10 +141,19 @@ flow-checks: place
 	env DATABASE=$(BUILD)/place.odb $(LAYOUT_SCRIPT) $(SCRIPT_DIR)/check_placed.tcl
 
 equivalence: place
+	$(MAKE) --no-print-directory do-equivalence EQUIV_DATABASE=$(BUILD)/place.odb
+
+# Equivalence of the routed netlist with the source
+# Release 3.1 splits clock gates after synthesis, so its routed netlist is proved on its own.
+.PHONY: do-equivalence equivalence-final
+equivalence-final:
+	$(MAKE) --no-print-directory do-equivalence EQUIV_DATABASE=$(FINAL_ODB) EQUIV_FOLDER=$(BUILD)/equivalence-final
+
+do-equivalence:
 	rm -rf $(EQUIV_FOLDER)
 	mkdir -p $(EQUIV_FOLDER)/in
 	$(EQUIV_REFERENCE) > $(EQUIV_FOLDER)/reference.log 2>&1 || { tail -20 $(EQUIV_FOLDER)/reference.log; exit 1; }
-	env DATABASE=$(BUILD)/place.odb NETLIST=$(EQUIV_FOLDER)/in/netlist.v $(LAYOUT_SCRIPT) $(EQUIV_NETLIST_SCRIPT) \
+	env DATABASE=$(EQUIV_DATABASE) NETLIST=$(EQUIV_FOLDER)/in/netlist.v $(LAYOUT_SCRIPT) $(EQUIV_NETLIST_SCRIPT) \
 		> $(EQUIV_FOLDER)/netlist.log 2>&1 || { tail -20 $(EQUIV_FOLDER)/netlist.log; exit 1; }
 	cp -r $(BUILD)/synth/hints $(EQUIV_FOLDER)/in/hints
 	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@THREADS@|$(NUM_CORES)|" $(EQUIV_JOB) > $(EQUIV_FOLDER)/job.yaml
@@ -561,6 +571,21 @@ macro-clocks: $(FINAL_NETLIST)
 test-macro-clocks: $(FINAL_NETLIST)
 	tests/macro_clocks/run.sh $(FINAL_NETLIST) $(NETLIST_CHECKS)/tests/macro_clocks
 
+# Split clock gates of the final layout
+# Every copy of a gate that release 3.1 splits by place must keep its original's enable and test nets.
+.PHONY: gate-copies test-gate-copies test-clock-gates
+gate-copies:
+	env DATABASE=$(FINAL_ODB) $(LAYOUT_SCRIPT) v31/flow/clock_gate_check.tcl
+
+# A copy with its test input tied low must fail the gate check and the scan flush of the final netlist
+test-gate-copies: $(FINAL_NETLIST)
+	tests/clock_gates/final_run.sh "$(LAYOUT_SCRIPT)" "$(NETLIST_SIMULATION)" $(FINAL_ODB) $(FINAL_NETLIST) \
+		$(NETLIST_CHECKS)/tests/gate_copies "$(wildcard $(STITCH_LOG))"
+
+# Gate split of a placed design, its check, and the check against a tied-low copy
+test-clock-gates: place
+	tests/clock_gates/run.sh "$(LAYOUT_SCRIPT)" $(BUILD)/place.odb $(BUILD)/tests/clock_gates
+
 # Continuous integration
 # The function checks, the unit benches and the layout's tests use separate build folders, so they
 # run side by side, each printing its output when it ends. The patched source is written first,
@@ -597,11 +622,14 @@ ci-layout:
 	$(MAKE) --no-print-directory -j 1 v2-test-abstract-check
 
 # Release 3.0, the compact outline: function checks, and its flow through global placement with the
-# floorplan check held to its rules
+# floorplan check held to its rules. Release 3.1's lock and design checks run beside them, and its gate
+# split runs on 3.0's placement, which is 3.1's, with its check and the check's fault test.
 ci-compact:
 	signoff run signoff/pca_30.toml --only lock,design,bench --out $(V3_BUILD)/signoff/function
+	signoff run signoff/pca_31.toml --only lock,design --out $(V31_BUILD)/signoff/function
 	$(MAKE) --no-print-directory -j 1 v3-ci-flow
 	$(MAKE) --no-print-directory -j 1 v3-test-floorplan-check
+	$(MAKE) --no-print-directory -j 1 v3-test-clock-gates
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -1,0 +1,189 @@
+# Ring clock's tree, balance of the sample clock's leaf trees, then timing repair
+
+check_trunk "the sample clock's tree"
+
+# Build the ring clock's tree and its gated trees
+# The list leaves the trunk and the sample clock's trees alone.
+set ring_gated [gated_nets ring_clk]
+puts "clock tree: building ring_clk and [llength $ring_gated] gated nets"
+clock_tree_synthesis -clk_nets [concat ring_clk $ring_gated] -max_skew 0.25 -no_gate_clones
+check_trunk "the ring clock's tree"
+detailed_placement
+estimate_parasitics -placement
+
+# Save the trees as the builder left them
+write_db $::env(PCA_BUILD)/cts_trees.odb
+
+# Find the nets that drive clock pins of registers and SRAMs, below the taps
+# A buffer, an inverter or a clock gate passes the search on to its output's net.
+proc leaf_nets {tap_names} {
+    set block [ord::get_db_block]
+    set leaves {}
+    set queue [lmap name $tap_names {$block findNet $name}]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+            if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter] || [get_property $cell is_clock_gate])} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+                continue
+            }
+            lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        if {[llength $sinks]} {
+            lappend leaves [$net getName] $sinks
+        }
+    }
+    return $leaves
+}
+
+proc arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# Delay of a balance cell at ss with a load, from the settings' lines
+proc cell_delay {cell load} {
+    foreach {name base slope} $::clock_delay_cells {
+        if {$name eq $cell} {
+            return [expr {$base + $slope * $load}]
+        }
+    }
+    return 0.0
+}
+
+# Load of a leaf's sinks: their clock pins and a Steiner estimate of the wire over their box
+proc leaf_load {block sinks} {
+    set xs {}
+    set ys {}
+    foreach pin $sinks {
+        set box [[$block findInst [file dirname $pin]] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set wire [expr {0.7 * sqrt([llength $sinks]) * $span / 2.0}]
+    return [list [expr {[llength $sinks] * $::clock_register_pin_pf + $wire * $::clock_leaf_wire_pf_um}] \
+        [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# Pick the delay cell that comes nearest to a delay without passing it by more than the tolerance
+proc nearest_cell {wanted load tolerance} {
+    set best ""
+    set best_delay 0.0
+    foreach {cell base slope} $::clock_delay_cells {
+        set delay [cell_delay $cell $load]
+        if {$delay > $wanted + $tolerance} continue
+        if {$best eq "" || abs($wanted - $delay) < abs($wanted - $best_delay)} {
+            set best $cell
+            set best_delay $delay
+        }
+    }
+    return $best
+}
+
+# Balance the leaf nets under a clock's roots to one target at ss
+# The target is a high quantile of the sink arrivals in the first round, so that a few late sinks
+# do not set it, and it stays fixed. An early leaf gets the delay cell whose delay comes nearest to
+# its lead, ahead of its registers, or ahead of its gate where it drives an SRAM's clock pin, since
+# the macro's pin would load the cell. A later round sizes each balance cell again by its measured
+# delay, so that the leaf ends within the tolerance of the target.
+proc balance_clock {label roots} {
+    set block [ord::get_db_block]
+    set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+    set target ""
+    for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
+        set ::clock_tree_built 1
+        read_sdc $::env(PCA_CONSTRAINTS)
+        set_propagated_clock [all_clocks]
+        set leaves [leaf_nets $roots]
+        set means {}
+        set all {}
+        foreach {net sinks} $leaves {
+            set values [lmap pin $sinks {arrival $pin}]
+            lappend all {*}$values
+            dict set means $net [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+        }
+        if {$target eq ""} {
+            set sorted [lsort -real $all]
+            set target [lindex $sorted [expr {int($::env(CLOCK_BALANCE_QUANTILE) * ([llength $sorted] - 1))}]]
+        }
+        puts [format "clock balance: %s round %d, %d leaf nets, %d sinks, %.3f to %.3f ns, target %.3f ns" $label $round \
+            [dict size $means] [llength $all] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $target]
+        set inserted 0
+        set resized 0
+        foreach {net sinks} $leaves {
+            set lead [expr {$target - [dict get $means $net]}]
+            if {abs($lead) <= $tolerance} continue
+
+            # Size a balance cell again by its measured delay
+            # The cell drives the leaf, or the gate that drives it.
+            set driver [lindex [lmap iterm [[$block findNet $net] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+            set balance ""
+            set load [lindex [leaf_load $block $sinks] 0]
+            if {$driver ne "" && [string match clk_balance* [$driver getName]]} {
+                set balance $driver
+            } elseif {$driver ne "" && [$driver findITerm CLK] ne "NULL" && [[$driver findITerm CLK] getNet] ne "NULL"} {
+                foreach iterm [[[$driver findITerm CLK] getNet] getITerms] {
+                    if {[$iterm isOutputSignal] && [string match clk_balance* [[$iterm getInst] getName]]} {
+                        set balance [$iterm getInst]
+                        set load 0.005
+                    }
+                }
+            }
+            if {$balance ne ""} {
+                set driver $balance
+                set cell [[$driver getMaster] getName]
+                set measured [expr {[arrival [$driver getName]/X] - [arrival [$driver getName]/A]}]
+                set scale [expr {$measured / max(0.05, [cell_delay $cell $load])}]
+                set best [nearest_cell [expr {($measured + $lead) / $scale}] $load [expr {$tolerance / $scale}]]
+                if {$best ne "" && $best ne $cell} {
+                    replace_cell [$driver getName] $best
+                    incr resized
+                }
+                continue
+            }
+            if {$lead <= $tolerance} continue
+
+            # Put a delay cell ahead of the registers, or ahead of an SRAM's gate
+            set macro 0
+            foreach pin $sinks {
+                if {[[[$block findInst [file dirname $pin]] getMaster] isBlock]} {
+                    set macro 1
+                }
+            }
+            if {$macro && $driver ne "" && [$driver findITerm CLK] ne "NULL"} {
+                set pins [list [$driver getName]/CLK]
+                set box [$driver getBBox]
+                lassign [list 0.005 [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] load x y
+            } else {
+                set pins $sinks
+                lassign [leaf_load $block $sinks] load x y
+            }
+            set best [nearest_cell $lead $load $tolerance]
+            if {$best eq ""} continue
+            insert_buffer -buffer_cell $best -load_pins [get_pins $pins] -location [list $x $y] \
+                -buffer_name clk_balance -net_name clk_balance_net
+            incr inserted
+        }
+        puts "clock balance: $label round $round gave $inserted leaf nets a delay cell and sized $resized again"
+        if {!$inserted && !$resized} break
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
+
+balance_clock clk $::clock_tap_names
+balance_clock ring_clk ring_clk
+check_trunk "the balance"
+
+# Repair setup and hold behind the tree
+source $::env(PROJECT_ROOT)/v2/flow/cts_repair.tcl
+check_trunk "timing repair"
