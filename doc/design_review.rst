@@ -1,7 +1,7 @@
 Design review
 =============
 
-The design was reviewed eight times against the requirements, each time by reading alone and with nothing run. The plan was reviewed
+The design was reviewed nine times against the requirements, each time by reading alone and with nothing run. The plan was reviewed
 twice before the RTL was written. For the third review, the changes made after the first review were read against the requirements
 once more: three-beat window records with energies, ACC_COUNT = 8, the synchronous sample-clock reset, the output FIFO's drop rule,
 zero reads of unreached statistics positions, pulse markers through the pipeline, L and S taken at pulse start, and the ring node's
@@ -495,3 +495,110 @@ millivolts along a row and across the band, far within 32 mV. The reference read
 floorplan. With the front right after the input region the read to banks 3 and 7 is longer, so it is judged on the placed timing of
 each trial and on sign-off timing. The drop along each bank row is measured by ``make v3-bank-row-ir`` and sign-off's IR check with
 release 3.0's feed points, and the clock plan by ``make v3-clock-tree``. The route record of release 3.0 gives their figures.
+
+Ninth review
+------------
+
+The plan of release 3.1, which gives release 3.0's layout a designed ``clk`` tree of clock gates split by place, a matched trunk
+from the pin to taps in the band and leaf trees under each tap, was read against the requirements, the rest of the plan, release
+3.0's records and constraints, and the sign-off command's description of its clock checks. It looked for faults at limits, errors
+and mode changes and against the budgets, and found five cases. The plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With a trunk of its own, the tree builder has to be given the tap nets. It then builds a tree behind a clock gate only
+       where the gate's output net is in its list, and it does not balance gated branches against free ones. A split copy left
+       out of the list drives its 16 to 32 registers on its bare output, and their 57 fF of clock pins and about 100 fF of wire
+       give even ``sdlclkp_4``, the largest gate cell, about 0.19 to 0.30 ns of slew at tt, over the limit of 150 ps at a clock
+       pin. With every gate listed, the builder balances the gates' clock inputs rather than their registers, so the gated
+       registers arrive about 0.5 to 0.75 ns after the free ones at ss, over the spread of 0.5 ns. Most port registers are
+       gated, since route-3.0-f's port registers, at a mean of 3.81 ns in sign-off, arrive with its gated registers, at 3.84 ns
+       in the clock-tree report, so the free port registers would stand about 0.5 ns from the mean, at the bound of sign-off's
+       port-skew check.
+     - high
+     - The flow's call of the builder gets every tap net and every net behind a gate under the taps (the copies, the unsplit
+       gates and the macro clock gates), and ``ring_clk`` gets a call of its own (case 3). Every ``clk`` gate takes the largest
+       cell of its family, so that each is one stage of the same delay. ``scripts/clock_budget.py`` sizes a copy's cluster from
+       the kit's Liberty as the most registers that ``sdlclkp_4`` drives within 90% of 150 ps at tt over a 60 um cluster's
+       wire, 11 registers. The split cuts each gate's registers by place into clusters of at most that size, with a copy at each
+       cluster's centroid sharing the original's enable and test nets, and moves an unsplit gate to its registers' centroid.
+       After the builder, ``v31/flow/cts_balance.tcl`` balances every leaf net under the taps to one target at ss, the 95th
+       percentile of the sink arrivals, with a delay cell ahead of an early leaf's registers (``insert_buffer -load_pins``) or
+       ahead of its macro gate, in up to four rounds before timing repair.
+     - The gated-against-free figure of each tap from ``scripts/clock_tree.tcl`` on placement wires (``make v31-clock-tree``)
+       and on the routed layout (``make v31-clock-tree-routed``). Sign-off's clocks check in ``make signoff-3.1`` (port skew at
+       every corner, clock-pin slew at tt).
+   * - 2
+     - The plan gave the trunk 1.2 to 1.5 ns for about 2.5 mm in stages of at most 350 um. That is 0.17 to 0.21 ns a stage, no
+       more than a ``clkbuf_16`` takes at ss with no load (about 0.18 ns), while with its 60 to 77 fF of wire a stage takes about
+       0.30 to 0.33 ns, 2.2 to 2.7 ns in all. The channels' port-0 registers lie at least 665 um from a tap in the band, and the
+       tree reaches them only through the 48 um bank gaps and the end halos, since the SRAMs block met1 to met3 and most of met4.
+       A gated sink in a channel then needs about 1.35 to 1.5 ns against a leaf budget of 1.3 ns, and the mean insertion would
+       come to about 3.5 to 4 ns.
+     - high
+     - ``scripts/clock_budget.py`` derives the trunk stage at ss from the kit's Liberty and the platform's layer resistance and
+       capacitance, as the longest stage of a ``clkbuf_16`` on double-width met3 whose far end stays within 0.35 ns of slew,
+       750 um at 0.54 ns. ``v31/flow/clock_trunk.tcl`` places a root at the pin, repeaters at that spacing along the middle of
+       the band to the sinks' centre, and an H-tree to four taps, one for each column of the sinks' spread, so that every path
+       from the root to a tap has the same wire and cells. The trunk's cells are fixed, its nets are routed at double width and
+       spacing, and the builder is given a skew bound of 0.2 ns for each leaf tree, its share of the 0.5 ns spread. The
+       specification is to derive the budget at ss from these figures. If the derivation shows that 3.0 ns cannot be reached
+       with the pin on the west edge, the derived figure becomes the target, and the spread target of 0.5 ns stands.
+     - The stage table that ``scripts/clock_budget.py`` prints in the clock stage. Insertion by tap and leaf net against the
+       targets from ``make v31-clock-tree`` and ``make v31-clock-tree-routed``. The budget's derivation in the specification.
+   * - 3
+     - Release 3.0 built both clocks in one call of the tree builder. Given the tap list for ``clk``, that call leaves the 495
+       sinks of ``ring_clk`` without a tree, which sign-off's clocks check refuses, and the slew check then fails on 495 pins of
+       the buffer at the port. A second call without a list buffers the ``clk`` trunk again.
+     - medium
+     - The flow's call of the builder gets the sample clock's nets alone. ``v31/flow/cts_balance.tcl`` then builds ``ring_clk``
+       in a call of its own, with its root net and every net behind its gates, and balances it as well. The trunk's cells are
+       fixed and set as don't-touch, and its nets other than the taps' are set as don't-touch too. The trunk check
+       (``check_trunk``) compares the trunk's cells, places and nets with those recorded when it was built, after each builder
+       call, the balance and timing repair, and fails the stage on any change.
+     - The ``ring_clk`` figures of ``make v31-clock-tree`` and ``make v31-clock-tree-routed`` against 3.0's 1.36 to 1.68 ns. The
+       trunk check's lines in the clock stage's log of ``make v31-gds``.
+   * - 4
+     - Port budgets count from the mean clock arrival at the registers, and the hand-off timing views carry that latency.
+       Bringing the mean from 3.81 ns at sign-off on route-3.0-f towards 3.0 ns shifts every port arc by about 0.8 ns at ss and
+       0.3 ns at ff. A chip timed with 3.0's views that takes 3.1 in 3.0's place then loses about 0.8 ns on the sample inputs at
+       ss and 0.3 ns of hold at ff on ``m_axis_*``. The frozen table holds only the outline, the pins and the pin order, so
+       sign-off sees nothing of it.
+     - medium
+     - Release 3.1 is a physical drop-in for 3.0 with timing views of its own. ``signoff/pca_31.toml`` holds the outline, every
+       pin and the pin order to route-3.0-f in its frozen table and leaves the cells, the clock tree and the wiring free.
+       ``make handoff`` is to write and compare 3.1's views, and the integration notes are to give 3.1's insertion at each corner
+       with its change against 3.0. Neither is done yet.
+     - ``make handoff`` on release 3.1, with each corner's view against the flat block. The integration notes' table of
+       insertion at each corner against 3.0's.
+   * - 5
+     - Equivalence holds scan enable low, and in scan shift the timing passes the clock through a gate whatever its test input
+       holds. A copy whose test input is tied low or on the wrong net therefore passes every check, while in shift its registers
+       load only when their functional enable is high, so the chains through them are corrupted. CI proves the netlist of global
+       placement, before the split, and never sees the copies.
+     - low to medium
+     - The split connects each copy's clock, enable and test inputs to its original's nets. ``v31/flow/clock_gate_check.tcl``
+       compares every copy's enable and test nets with its original's by query, and fails on a difference, on a missing
+       original or pin, and on a layout without copies. It runs in the clock stage after the split, and as ``gate-copies``
+       among 3.1's own checks of the final layout. ``make signoff-3.1`` proves the routed netlist equal to the RTL
+       (``make v31-equivalence-final``) and then runs 3.1's own checks on it, among them the scan flush through all eight
+       chains, the macro clock check and the gate check.
+     - ``make v3-test-clock-gates`` in CI, in which the split of 3.0's placed design passes the gate check and a copy with its
+       test input tied low fails it. ``make v31-test-gate-copies`` among the own checks of ``make signoff-3.1``, in which the
+       gate check and the scan flush of the routed netlist both fail with a copy's test input tied low.
+
+Several points were worked through and held. A trunk on met3 from west to east and on met4 from south to north runs in each
+layer's preferred direction, and the grid's met4 stripes leave about 12 um between them. The trunk's slews at ss stay well within
+the limit, about 0.1 to 0.35 ns by the stage table of the derivation, and its power, under 1 mW, fits in the margin of about
+15 mW that release 3.0 leaves under 110 mW. The crossings between ``clk`` and ``ring_clk`` are bounded without clock latency, and
+the reset stretch's margin, 120 against 110 ns at 10 ns, absorbs a change of 1 ns in the ``clk`` insertion. Each copy shares its
+original's enable with its synchronous reset term, so a reset still clocks every register. The macro clock gates stay at their
+macros' clock pins, so hold at the SRAM pins is as in release 3.0.

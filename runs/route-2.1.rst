@@ -92,21 +92,38 @@ mouth blockage as an option (``STATS_MOUTH_BLOCK``), unset in the flow's setting
 Clock tree
 ----------
 
-``make v2-clock-tree`` measures the late arrival at every clock pin on placement wires after the tree:
+``make v2-clock-tree`` reads route-2.1's tree in ``build/pca-2.1/cts.odb`` on placement wires, and ``make v2-clock-tree-routed``
+reads it in ``build/pca-2.1/final.odb`` with the flow's extraction of the routed wires (``6_final.spef``). Both run
+``scripts/clock_tree.tcl`` at ss on the build whose final DEF and GDS equal ``runs/route-2.1.digest``, and give the late arrival
+at every clock pin:
 
-============================================ ================= ===============
-Figure at ss                                 route-2.0-b       route-2.1
-============================================ ================= ===============
-``clk`` insertion, least to most             4.24 to 5.51 ns   3.90 to 4.38 ns
-``clk`` mean at port registers               4.42 ns           4.10 ns
-``clk`` spread                               1.27 ns           0.47 ns
-Gated branches against the free ones, mean   +0.077 ns         +0.035 ns
-SRAM clock pins, mean                        4.49 ns           4.10 ns
-============================================ ================= ===============
+============================================ ================= =================
+Figure at ss                                 route-2.1,        route-2.1,
+                                             placement wires   routed
+============================================ ================= =================
+``clk`` insertion, least to most             4.281 to 4.952 ns 4.238 to 4.941 ns
+``clk`` mean at the 3,764 port registers     4.526 ns          4.501 ns
+``clk`` spread over 11,066 sinks             0.671 ns          0.704 ns
+Gated branches against the free ones, mean   +0.077 ns         +0.088 ns
+SRAM clock pins, mean                        4.566 ns          4.571 ns
+Cells from the port to a register            17 to 21          17 to 21
+``ring_clk`` insertion, least to most        2.020 to 2.272 ns 2.037 to 2.296 ns
+============================================ ================= =================
 
 The gated macro clocks arrive with the registers, on the mean, because each gate stands at its pin and the tree builder balances
 the gate's input against the registers. The tree is built by the tree builder from 2.0's settings with a skew bound of 0.25 ns,
 not as a planned trunk: a trunk along the strip was not tried.
+
+The first version of this record gave other figures for route-2.1 with ``make v2-clock-tree``: 3.90 to 4.38 ns, a mean of
+4.10 ns at the port registers, a spread of 0.47 ns, +0.035 ns for the gated branches and 4.10 ns at the SRAM pins. They are not
+route-2.1's. The script of that time (commit 413896e), run again on ``build/pca-2.1/cts.odb``, gives the insertion, the means
+and the spread of the table's first column to the last digit, and the constraints, the Makefile's target and the tools' versions
+have not changed since, so the difference lies in the database that was read. Which layout that was is not known. The figures
+came in commit f00f4cb, seven minutes after route-2.1's commit 0919290, and no commit or record names the database that was
+measured or gives a clock-tree reading of any 2.1 trial. Each trial was built in a folder of its own, and none of their databases
+is left to compare. The same table gave route-2.0-b 4.24 to 5.51 ns, 4.42 ns at the port registers, a spread of 1.27 ns,
++0.077 ns for the gated branches and 4.49 ns at the SRAM pins. No route-2.0-b database is left either, so those figures could
+not be checked and are not compared here.
 
 Kept layout: route-2.1
 ----------------------
