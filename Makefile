@@ -505,15 +505,18 @@ edge-paths:
 		|| { tail -20 $(PLACED_TIMING)/edges.log; exit 1; }
 	grep "^edge paths" $(PLACED_TIMING)/edges.log
 
-# Taps of the sample clock's trunk, from the flow's settings
-# It is empty where the flow builds no trunk, and the report then expects no taps.
+# Taps of the sample clock's trunk and the target of its mean insertion, from the flow's settings
+# The taps are empty where the flow builds no trunk, and the report then expects no taps. Placement
+# wires are estimated with the platform's layer values, as the flow estimates them.
 CLOCK_TREE_TAPS = $(shell sed -n 's/^export CLOCK_TAPS *[?:]*= *//p' $(FLOW_DIR)/config.mk)
+CLOCK_TREE_TARGET = $(shell sed -n 's/^export CLOCK_INSERTION_TARGET *[?:]*= *//p' $(FLOW_DIR)/config.mk)
+CLOCK_TREE_RC = $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
 # Insertion delay and skew of the clock trees, on the placement's wires
 clock-tree:
 	mkdir -p $(BUILD)/clock_tree
-	env DATABASE=$(BUILD)/cts.odb REPORT=$(BUILD)/clock_tree/cts.tsv SAMPLE_PERIOD_NS=$(SAMPLE_PERIOD_NS) \
-		CLOCK_TAPS=$(CLOCK_TREE_TAPS) $(LAYOUT_SCRIPT) scripts/clock_tree.tcl > $(BUILD)/clock_tree/cts.log 2>&1 \
+	env DATABASE=$(BUILD)/cts.odb REPORT=$(BUILD)/clock_tree/cts.tsv SAMPLE_PERIOD_NS=$(SAMPLE_PERIOD_NS) RC_SCRIPT=$(CLOCK_TREE_RC) \
+		CLOCK_TAPS=$(CLOCK_TREE_TAPS) CLOCK_INSERTION_TARGET=$(CLOCK_TREE_TARGET) $(LAYOUT_SCRIPT) scripts/clock_tree.tcl > $(BUILD)/clock_tree/cts.log 2>&1 \
 		|| { tail -20 $(BUILD)/clock_tree/cts.log; exit 1; }
 	grep "^clock tree" $(BUILD)/clock_tree/cts.log
 
@@ -522,7 +525,8 @@ clock-tree:
 clock-tree-routed:
 	mkdir -p $(BUILD)/clock_tree
 	env DATABASE=$(BUILD)/final.odb SPEF=$(FLOW_RESULTS)/6_final.spef REPORT=$(BUILD)/clock_tree/final.tsv \
-		SAMPLE_PERIOD_NS=$(SAMPLE_PERIOD_NS) CLOCK_TAPS=$(CLOCK_TREE_TAPS) $(LAYOUT_SCRIPT) scripts/clock_tree.tcl \
+		SAMPLE_PERIOD_NS=$(SAMPLE_PERIOD_NS) CLOCK_TAPS=$(CLOCK_TREE_TAPS) CLOCK_INSERTION_TARGET=$(CLOCK_TREE_TARGET) \
+		$(LAYOUT_SCRIPT) scripts/clock_tree.tcl \
 		> $(BUILD)/clock_tree/final.log 2>&1 || { tail -20 $(BUILD)/clock_tree/final.log; exit 1; }
 	grep "^clock tree" $(BUILD)/clock_tree/final.log
 

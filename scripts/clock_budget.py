@@ -90,7 +90,7 @@ class Cell:
                             for name in inputs}
 
 
-DELAY_CELLS = ["clkbuf_2", "clkbuf_4", "clkbuf_8", "clkdlybuf4s15_2", "clkdlybuf4s18_2", "clkdlybuf4s25_2",
+DELAY_CELLS = ["clkbuf_2", "clkbuf_4", "clkbuf_8", "clkbuf_16", "clkdlybuf4s15_2", "clkdlybuf4s18_2", "clkdlybuf4s25_2",
                "clkdlybuf4s50_2"]
 
 
@@ -99,7 +99,6 @@ def load_library(path):
     cells = {name: Cell(text, name, "X", ["A"]) for name in DELAY_CELLS}
     return {
         **cells,
-        "clkbuf_16": Cell(text, "clkbuf_16", "X", ["A"]),
         "sdlclkp_4": Cell(text, "sdlclkp_4", "GCLK", ["CLK"]),
         "sdfxtp_1": Cell(text, "sdfxtp_1", "Q", ["CLK"]),
     }
@@ -126,6 +125,10 @@ def main():
     parser.add_argument("--pin-slew", type=float, default=0.150, help="clock-pin slew limit at tt, ns")
     parser.add_argument("--aim", type=float, default=0.9, help="share of the limit that a copy aims at")
     parser.add_argument("--cluster-diameter", type=float, default=60.0, help="span of a register cluster, um")
+    parser.add_argument("--pin-to-centre", type=float, default=1500.0, help="wire from the clock pin to the core's centre, um")
+    parser.add_argument("--core-width", type=float, default=2807.0, help="width of the sinks' spread, um")
+    parser.add_argument("--taps", type=int, default=4, help="taps of the trunk")
+    parser.add_argument("--leaf-reach", type=float, default=1015.0, help="wire from a tap to its farthest sink, um")
     args = parser.parse_args()
 
     # Layer values from the platform's settings
@@ -186,6 +189,40 @@ def main():
         print(f"clock budget:   {length:5d} {delay:.3f} {slew * 1e3:.0f}")
     length = stage_um
 
+    # Insertion at ss derived for the planned tree
+    # Root and repeaters to the centre in stages of at most the trunk stage, the centre's cell for each
+    # half, one level for each halving of the span down to the taps, each cell driving both halves of its
+    # span, then the tap, the leaf levels in stages of clkbuf_8 at most a third of the leaf's reach with a
+    # cluster's load at the end, and the gate with the builder's buffer behind it.
+    stages = []
+    runs = max(1, round(args.pin_to_centre / stage_um))
+    slew = 0.10
+    for _ in range(runs):
+        delay, slew = stage(slow["clkbuf_16"], slew, args.pin_to_centre / runs, trunk_wire, slow["clkbuf_16"].capacitance["A"])
+        stages.append(("root and repeaters", delay))
+    span = args.core_width / 2
+    delay, slew = stage(slow["clkbuf_16"], slew, span / 2, trunk_wire, slow["clkbuf_16"].capacitance["A"])
+    stages.append(("centre", delay))
+    levels = int(round(math.log2(args.taps)))
+    for _ in range(levels - 1):
+        span /= 2
+        delay, slew = stage(slow["clkbuf_16"], slew, span / 2, trunk_wire, slow["clkbuf_16"].capacitance["A"], branches=2)
+        stages.append(("branch", delay))
+    leaf_stage = args.leaf_reach / 3
+    delay, slew = stage(slow["clkbuf_16"], slew, leaf_stage, leaf_wire, 4 * slow["clkbuf_8"].capacitance["A"])
+    stages.append(("tap", delay))
+    for _ in range(2):
+        delay, slew = stage(slow["clkbuf_8"], slew, leaf_stage, leaf_wire, 4 * slow["clkbuf_8"].capacitance["A"])
+        stages.append(("leaf", delay))
+    gate = slow["sdlclkp_4"].delay(slew, slow["clkbuf_8"].capacitance["A"] + 20 * leaf_wire["c"])
+    stages.append(("gate", gate))
+    stages.append(("buffer behind the gate", slow["clkbuf_8"].delay(0.15, cluster_load)))
+    total = 0.0
+    print("clock budget: derived insertion at ss of the latest gated register")
+    for name, delay in stages:
+        total += delay
+        print(f"clock budget:   {name:24s} {delay:.3f} ns, {total:.3f} ns from the pin")
+
     # Delay cells for the leaf nets that arrive early, at ss
     # Each cell's delay is taken as a line in its load, through a cluster's load and twice that.
     print("clock budget: delay cells at ss, driving a cluster of registers")
@@ -203,6 +240,7 @@ def main():
             out.write(f"set ::clock_cluster_diameter {args.cluster_diameter}\n")
             out.write(f"set ::clock_trunk_stage_um {length}\n")
             out.write(f"set ::clock_gate_delay_ns {gate_delay_ss:.3f}\n")
+            out.write(f"set ::clock_derived_insertion_ns {total:.3f}\n")
             out.write("set ::clock_delay_cells {" + " ".join(f"{KIT}{name} {base:.4f} {slope:.3f}" for name, base, slope in delays)
                       + "}\n")
             out.write(f"set ::clock_register_pin_pf {register_pin['ss']:.5f}\n")

@@ -28,9 +28,13 @@ source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/pca_func.sdc
 set_propagated_clock [all_clocks]
+# Estimate placement wires with the layer values that the flow uses, where the caller gives them
 if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)
 } else {
+    if {[info exists ::env(RC_SCRIPT)] && $::env(RC_SCRIPT) ne ""} {
+        source $::env(RC_SCRIPT)
+    }
     estimate_parasitics -placement
 }
 
@@ -481,10 +485,11 @@ foreach clock [lsort -unique [lmap row $rows {lindex $row 0}]] {
     }
 }
 
-# Judge the sample clock against the plan's targets
+# Judge the sample clock against the specification's targets
 # The port registers are those clocked from the port through buffers and inverters alone. A missed
-# target is a figure of the report, not a failure of the script.
-set insertion_target 3.0
+# target is a figure of the report, not a failure of the script. A release may set its own target for
+# the mean insertion.
+set insertion_target [expr {[info exists ::env(CLOCK_INSERTION_TARGET)] && $::env(CLOCK_INSERTION_TARGET) ne "" ? $::env(CLOCK_INSERTION_TARGET) : 3.0}]
 set spread_target 0.5
 if {![dict exists $means $trunk_clock port]} {
     fail "$trunk_clock has no port registers to measure the mean insertion at"

@@ -16,7 +16,9 @@ python3 scripts/clock_budget.py --slow "$kit/sky130_fd_sc_hd__ss_100C_1v60.lib" 
     --rc "$FLOW_HOME/platforms/sky130hd/setRC.tcl" --tcl "$work/clock_budget.tcl" > "$work/budget.log" 2>&1 \
     || { cat "$work/budget.log"; echo "clock gates test: FAIL the settings could not be derived"; exit 1; }
 echo "clock gates test: splitting the gates of $placed"
-env DATABASE="$placed" SETTINGS="$work/clock_budget.tcl" OUTPUT="$work/split.odb" $layout tests/clock_gates/split.tcl \
+span=$(sed -n 's/^export CLOCK_CLUSTER_SPAN *= *//p' v31/flow/config.mk)
+env DATABASE="$placed" SETTINGS="$work/clock_budget.tcl" OUTPUT="$work/split.odb" CLOCK_CLUSTER_SPAN="$span" \
+    $layout tests/clock_gates/split.tcl \
     > "$work/split.log" 2>&1 || { tail -20 "$work/split.log"; echo "clock gates test: FAIL the split did not run"; exit 1; }
 grep "^clock gates: cluster" "$work/split.log"
 

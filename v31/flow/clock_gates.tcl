@@ -48,6 +48,23 @@ proc snap_to_row {block x y} {
     return [list $row_x $row_y]
 }
 
+# Cut a cluster again while its box spans more than a limit
+# A few registers far from the rest would otherwise stretch one copy's cluster across the block.
+proc compact_clusters {clusters limit} {
+    set result {}
+    foreach cluster $clusters {
+        set xs [lmap member $cluster {lindex $member 1}]
+        set ys [lmap member $cluster {lindex $member 2}]
+        set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+        if {$span <= $limit || [llength $cluster] <= 1} {
+            lappend result $cluster
+        } else {
+            lappend result {*}[compact_clusters [place_clusters $cluster 2] $limit]
+        }
+    }
+    return $result
+}
+
 proc centroid {members} {
     set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members])}]
     set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members])}]
@@ -99,9 +116,12 @@ foreach inst [$block getInsts] {
         $group removeInst $inst
     }
 
-    # Stand an unsplit gate at the centroid of its registers
+    # Cut the registers into clusters by count and by span
     set count [expr {int(ceil(double([llength $members]) / $cluster_size))}]
-    if {$count <= 1} {
+    set clusters [compact_clusters [place_clusters $members $count] [expr {round($::env(CLOCK_CLUSTER_SPAN) * $dbu)}]]
+
+    # Stand an unsplit gate at the centroid of its registers
+    if {[llength $clusters] <= 1} {
         $inst setLocation {*}[snap_to_row $block {*}[centroid $members]]
         $inst setPlacementStatus PLACED
         incr moved_gates
@@ -109,7 +129,6 @@ foreach inst [$block getInsts] {
     }
 
     # Split the gate into one copy for each cluster of its registers
-    set clusters [place_clusters $members $count]
     set name [$inst getName]
     set index 0
     foreach cluster $clusters {

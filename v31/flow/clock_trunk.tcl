@@ -49,18 +49,68 @@ if {(1 << $levels) != $taps} {
 }
 set column [expr {double($east - $west) / $taps}]
 
+# Find the legal place nearest a point for a cell of a master, with the row's orientation
+# The place must lie on a row and clear of fixed cells, such as the taps, and of hard blockages, so
+# that the cell can be fixed there and the legalizer moves the movable cells around it.
+proc legal_spot {block master x y} {
+    set reach [expr {100 * [$block getDbUnitsPerMicron]}]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set obstacles {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] < $x - $reach || [$box xMin] > $x + $reach || [$box yMax] < $y - $reach || [$box yMin] > $y + $reach} continue
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER} && [[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {abs([$box yMin] - $y) <= 4 * $height} {
+            lappend rows [list [expr {abs([$box yMin] - $y)}] [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth] \
+                [$row getOrient]]
+        }
+    }
+    for {set step 0} {$step < 400} {incr step} {
+        foreach sign {1 -1} {
+            foreach row [lsort -integer -index 0 $rows] {
+                lassign $row - row_y row_left row_right site_width orient
+                set left [expr {$row_left + int(round(double($x - $width / 2 - $row_left) / $site_width + $sign * $step)) * $site_width}]
+                if {$left < $row_left || $left + $width > $row_right} continue
+                set clear 1
+                foreach box $obstacles {
+                    lassign $box x0 y0 x1 y1
+                    if {$left < $x1 && $left + $width > $x0 && $row_y < $y1 && $row_y + $height > $y0} {
+                        set clear 0
+                        break
+                    }
+                }
+                if {$clear} {
+                    return [list $left $row_y $orient]
+                }
+            }
+        }
+    }
+    utl::error FLW 324 "no legal place for a [$master getName] near ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um"
+}
+
 # Place a trunk cell and wire its output to a new net
+# The cell is fixed at the legal place nearest its point.
 proc trunk_cell {block master name x y input_net} {
     set inst [odb::dbInst_create $block $master $name]
     [$inst findITerm A] connect $input_net
     set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
-    set core [$block getCoreArea]
-    set site [[lindex [$block getRows] 0] getSite]
-    set x [expr {[$core xMin] + int(round(double($x - [$core xMin]) / [$site getWidth])) * [$site getWidth]}]
+    lassign [legal_spot $block $master $x $y] x y orient
+    $inst setOrient $orient
     $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus FIRM
     lappend ::clock_trunk_cells $inst
     lappend ::clock_trunk_nets $net
     puts [format "clock trunk: %s at (%.1f, %.1f) um" $name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]

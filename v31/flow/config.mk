@@ -17,8 +17,17 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/v31/flow/cts_balance.tcl
 export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_TAPS = 4
 
-# Share of the 0.5 ns spread that each leaf tree may take, and the balance's tolerance
+# Largest span of a split gate's cluster, four times the cluster diameter of the gate's derivation
+# A gate's registers are cut into clusters by count, and a cluster that spans more is cut again.
+export CLOCK_CLUSTER_SPAN = 240
+
+# Shares of the 0.5 ns spread
+# Each leaf tree may take 0.2 ns. The balance brings every leaf net to within its tolerance of a target
+# 0.3 ns under the latest leaf, which leaves about 0.1 ns of the spread to the routed wires.
 export CLOCK_LEAF_SKEW = 0.2
+export CLOCK_BALANCE_REACH = 0.3
 export CLOCK_BALANCE_TOLERANCE = 0.07
 export CLOCK_BALANCE_ROUNDS ?= 4
-export CLOCK_BALANCE_QUANTILE = 0.95
+
+# Target of the mean insertion at ss, as the specification derives it for the pin on the west edge
+export CLOCK_INSERTION_TARGET = 4.0

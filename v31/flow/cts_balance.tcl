@@ -45,6 +45,26 @@ proc leaf_nets {tap_names} {
     return $leaves
 }
 
+# Find a net's driving instance, and an instance's clock input
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc clock_input {inst} {
+    foreach pin {A CLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
 proc arrival {pin} {
     return [get_property [get_pins $pin] arrival_max_rise]
 }
@@ -90,11 +110,11 @@ proc nearest_cell {wanted load tolerance} {
 }
 
 # Balance the leaf nets under a clock's roots to one target at ss
-# The target is a high quantile of the sink arrivals in the first round, so that a few late sinks
-# do not set it, and it stays fixed. An early leaf gets the delay cell whose delay comes nearest to
-# its lead, ahead of its registers, or ahead of its gate where it drives an SRAM's clock pin, since
-# the macro's pin would load the cell. A later round sizes each balance cell again by its measured
-# delay, so that the leaf ends within the tolerance of the target.
+# The target is the latest leaf's mean arrival in the first round less the reach, the share of the
+# spread that the balance leaves below it, and it stays fixed. An early leaf gets the delay cell whose
+# delay with the leaf's load comes nearest to its lead, ahead of its registers. A later round sizes each balance cell again by its measured
+# delay, or puts a second cell ahead of it where no single cell closes the lead, so that the leaf
+# ends within the tolerance of the target.
 proc balance_clock {label roots} {
     set block [ord::get_db_block]
     set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
@@ -112,8 +132,7 @@ proc balance_clock {label roots} {
             dict set means $net [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
         }
         if {$target eq ""} {
-            set sorted [lsort -real $all]
-            set target [lindex $sorted [expr {int($::env(CLOCK_BALANCE_QUANTILE) * ([llength $sorted] - 1))}]]
+            set target [expr {[tcl::mathfunc::max {*}[dict values $means]] - $::env(CLOCK_BALANCE_REACH)}]
         }
         puts [format "clock balance: %s round %d, %d leaf nets, %d sinks, %.3f to %.3f ns, target %.3f ns" $label $round \
             [dict size $means] [llength $all] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $target]
@@ -123,51 +142,57 @@ proc balance_clock {label roots} {
             set lead [expr {$target - [dict get $means $net]}]
             if {abs($lead) <= $tolerance} continue
 
-            # Size a balance cell again by its measured delay
-            # The cell drives the leaf, or the gate that drives it.
-            set driver [lindex [lmap iterm [[$block findNet $net] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+            # Find the leaf's balance cell: its driver, or the cell ahead of its driver's clock input
+            set driver [net_driver [$block findNet $net]]
+            if {$driver eq ""} continue
+            set input [clock_input $driver]
             set balance ""
-            set load [lindex [leaf_load $block $sinks] 0]
-            if {$driver ne "" && [string match clk_balance* [$driver getName]]} {
+            if {[string match clk_balance* [$driver getName]]} {
                 set balance $driver
-            } elseif {$driver ne "" && [$driver findITerm CLK] ne "NULL" && [[$driver findITerm CLK] getNet] ne "NULL"} {
-                foreach iterm [[[$driver findITerm CLK] getNet] getITerms] {
-                    if {[$iterm isOutputSignal] && [string match clk_balance* [[$iterm getInst] getName]]} {
-                        set balance [$iterm getInst]
-                        set load 0.005
-                    }
+                set load [lindex [leaf_load $block $sinks] 0]
+            } elseif {$input ne "" && [$input getNet] ne "NULL"} {
+                set ahead [net_driver [$input getNet]]
+                if {$ahead ne "" && [string match clk_balance* [$ahead getName]]} {
+                    set balance $ahead
+                    set load 0.005
                 }
             }
+
+            # Size a balance cell again by its measured delay
             if {$balance ne ""} {
-                set driver $balance
-                set cell [[$driver getMaster] getName]
-                set measured [expr {[arrival [$driver getName]/X] - [arrival [$driver getName]/A]}]
+                set cell [[$balance getMaster] getName]
+                set measured [expr {[arrival [$balance getName]/X] - [arrival [$balance getName]/A]}]
                 set scale [expr {$measured / max(0.05, [cell_delay $cell $load])}]
                 set best [nearest_cell [expr {($measured + $lead) / $scale}] $load [expr {$tolerance / $scale}]]
                 if {$best ne "" && $best ne $cell} {
-                    replace_cell [$driver getName] $best
+                    replace_cell [$balance getName] $best
                     incr resized
+                    continue
                 }
-                continue
+                set driver $balance
+                set input [$balance findITerm A]
             }
-            if {$lead <= $tolerance} continue
 
-            # Put a delay cell ahead of the registers, or ahead of an SRAM's gate
+            # Put a delay cell ahead of the leaf's registers
+            # Where no cell fits the leaf's load, and for an SRAM's clock pin, which would load the cell,
+            # the cell goes ahead of the clock input of the buffer or gate that drives the leaf instead.
+            if {$lead <= $tolerance} continue
             set macro 0
             foreach pin $sinks {
                 if {[[[$block findInst [file dirname $pin]] getMaster] isBlock]} {
                     set macro 1
                 }
             }
-            if {$macro && $driver ne "" && [$driver findITerm CLK] ne "NULL"} {
-                set pins [list [$driver getName]/CLK]
+            lassign [leaf_load $block $sinks] load x y
+            set best [expr {$macro ? "" : [nearest_cell $lead $load $tolerance]}]
+            set pins $sinks
+            if {$best eq "" && $input ne ""} {
+                set best [nearest_cell $lead 0.005 $tolerance]
+                set pins [list [$driver getName]/[[$input getMTerm] getName]]
                 set box [$driver getBBox]
-                lassign [list 0.005 [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] load x y
-            } else {
-                set pins $sinks
-                lassign [leaf_load $block $sinks] load x y
+                set x [expr {[$box xMin] / 1000.0}]
+                set y [expr {[$box yMin] / 1000.0}]
             }
-            set best [nearest_cell $lead $load $tolerance]
             if {$best eq ""} continue
             insert_buffer -buffer_cell $best -load_pins [get_pins $pins] -location [list $x $y] \
                 -buffer_name clk_balance -net_name clk_balance_net
@@ -184,6 +209,29 @@ balance_clock clk $::clock_tap_names
 balance_clock ring_clk ring_clk
 check_trunk "the balance"
 
+# Hold the balanced trees through timing repair
+# The repair resizes and removes buffers that it did not place itself, the tree's included, which
+# undoes the balance. The tree's cells are held for the repair behind the tree and freed after it.
+set block [ord::get_db_block]
+set held {}
+foreach {net sinks} [concat [leaf_nets $::clock_tap_names] [leaf_nets ring_clk]] {
+    set inst [lindex [lmap iterm [[$block findNet $net] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    while {$inst ne "" && [$inst getName] ni $::clock_trunk_names && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set inst [lindex [lmap iterm [[$input getNet] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    }
+}
+puts "clock balance: [llength $held] tree cells held for timing repair"
+
 # Repair setup and hold behind the tree
 source $::env(PROJECT_ROOT)/v2/flow/cts_repair.tcl
 check_trunk "timing repair"
+foreach inst $held {
+    $inst setDoNotTouch 0
+}

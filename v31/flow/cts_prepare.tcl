@@ -16,13 +16,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PROJECT_ROOT)/v31/flow/clock_gates.tcl
 source $::env(PROJECT_ROOT)/v31/flow/clock_gate_check.tcl
 
-# Build the trunk, then legalize the new cells and fix the trunk's
+# Build the trunk on fixed places, then legalize the gates and the cells that the trunk displaced
 source $::env(PROJECT_ROOT)/v31/flow/clock_trunk.tcl
 detailed_placement
 set ::clock_trunk_names [lmap inst $::clock_trunk_cells {$inst getName}]
 set ::clock_tap_names [lmap net $::clock_tap_nets {$net getName}]
 foreach inst $::clock_trunk_cells {
-    $inst setPlacementStatus FIRM
     $inst setDoNotTouch 1
 }
 
