@@ -27,7 +27,10 @@ export CLOCK_CLUSTER_SPAN = 240
 export CLOCK_LEAF_SKEW = 0.2
 export CLOCK_BALANCE_REACH = 0.3
 export CLOCK_BALANCE_TOLERANCE = 0.07
-export CLOCK_BALANCE_ROUNDS ?= 4
+export CLOCK_BALANCE_ROUNDS ?= 6
+
+# Balance cells that may drive registers, strong enough to hold the clock-pin slew at tt
+export CLOCK_BALANCE_STRONG = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 
 # Target of the mean insertion at ss, as the specification derives it for the pin on the west edge
 export CLOCK_INSERTION_TARGET = 4.0

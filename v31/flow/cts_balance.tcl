@@ -24,6 +24,7 @@ proc leaf_nets {tap_names} {
         set net [lindex $queue 0]
         set queue [lrange $queue 1 end]
         set sinks {}
+        set ::leaf_pure([$net getName]) 1
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
@@ -34,6 +35,7 @@ proc leaf_nets {tap_names} {
                         lappend queue [$output getNet]
                     }
                 }
+                set ::leaf_pure([$net getName]) 0
                 continue
             }
             lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
@@ -95,10 +97,14 @@ proc leaf_load {block sinks} {
 }
 
 # Pick the delay cell that comes nearest to a delay without passing it by more than the tolerance
-proc nearest_cell {wanted load tolerance} {
+# A cell that drives registers must be a strong clock buffer, whose slew at a register's clock pin
+# stays within the limit. The weaker cells and the delay buffers drive one clock input alone.
+proc nearest_cell {wanted load tolerance {drives registers}} {
     set best ""
     set best_delay 0.0
     foreach {cell base slope} $::clock_delay_cells {
+        set strong [expr {[lsearch $::env(CLOCK_BALANCE_STRONG) $cell] >= 0}]
+        if {$strong != ($drives eq "registers")} continue
         set delay [cell_delay $cell $load]
         if {$delay > $wanted + $tolerance} continue
         if {$best eq "" || abs($wanted - $delay) < abs($wanted - $best_delay)} {
@@ -150,11 +156,13 @@ proc balance_clock {label roots} {
             if {[string match clk_balance* [$driver getName]]} {
                 set balance $driver
                 set load [lindex [leaf_load $block $sinks] 0]
+                set drives registers
             } elseif {$input ne "" && [$input getNet] ne "NULL"} {
                 set ahead [net_driver [$input getNet]]
                 if {$ahead ne "" && [string match clk_balance* [$ahead getName]]} {
                     set balance $ahead
                     set load 0.005
+                    set drives input
                 }
             }
 
@@ -163,7 +171,19 @@ proc balance_clock {label roots} {
                 set cell [[$balance getMaster] getName]
                 set measured [expr {[arrival [$balance getName]/X] - [arrival [$balance getName]/A]}]
                 set scale [expr {$measured / max(0.05, [cell_delay $cell $load])}]
-                set best [nearest_cell [expr {($measured + $lead) / $scale}] $load [expr {$tolerance / $scale}]]
+                set best [nearest_cell [expr {($measured + $lead) / $scale}] $load [expr {$tolerance / $scale}] $drives]
+
+                # Take the fastest cell of its kind where even that passes the target
+                if {$best eq "" && $lead < -$tolerance} {
+                    set fastest ""
+                    foreach {candidate base slope} $::clock_delay_cells {
+                        if {([lsearch $::env(CLOCK_BALANCE_STRONG) $candidate] >= 0) != ($drives eq "registers")} continue
+                        if {$fastest eq "" || [cell_delay $candidate $load] < [cell_delay $fastest $load]} {
+                            set fastest $candidate
+                        }
+                    }
+                    set best $fastest
+                }
                 if {$best ne "" && $best ne $cell} {
                     replace_cell [$balance getName] $best
                     incr resized
@@ -174,8 +194,10 @@ proc balance_clock {label roots} {
             }
 
             # Put a delay cell ahead of the leaf's registers
-            # Where no cell fits the leaf's load, and for an SRAM's clock pin, which would load the cell,
-            # the cell goes ahead of the clock input of the buffer or gate that drives the leaf instead.
+            # Where the lead is longer than a strong buffer gives or no cell fits the leaf's load, and for
+            # an SRAM's clock pin, which would load the cell, the cell goes ahead of the clock input of the
+            # buffer or gate that drives the leaf instead, but only where that driver has no gate or
+            # buffer among its loads, whose own leaves the cell would delay too.
             if {$lead <= $tolerance} continue
             set macro 0
             foreach pin $sinks {
@@ -184,10 +206,17 @@ proc balance_clock {label roots} {
                 }
             }
             lassign [leaf_load $block $sinks] load x y
-            set best [expr {$macro ? "" : [nearest_cell $lead $load $tolerance]}]
+            set strongest 0.0
+            foreach cell $::env(CLOCK_BALANCE_STRONG) {
+                set strongest [expr {max($strongest, [cell_delay $cell $load])}]
+            }
+            set best [expr {$macro || $lead > $strongest + $tolerance ? "" : [nearest_cell $lead $load $tolerance registers]}]
             set pins $sinks
-            if {$best eq "" && $input ne ""} {
-                set best [nearest_cell $lead 0.005 $tolerance]
+            if {$best eq "" && !$::leaf_pure($net) && !$macro} {
+                set best [nearest_cell $lead $load $tolerance registers]
+            }
+            if {$best eq "" && $input ne "" && $::leaf_pure($net)} {
+                set best [nearest_cell $lead 0.005 $tolerance input]
                 set pins [list [$driver getName]/[[$input getMTerm] getName]]
                 set box [$driver getBBox]
                 set x [expr {[$box xMin] / 1000.0}]
