@@ -21,6 +21,9 @@ export CLOCK_TAPS = 4
 # A gate's registers are cut into clusters by count, and a cluster that spans more is cut again.
 export CLOCK_CLUSTER_SPAN = 240
 
+# Buffer of a split gate's enable net, standing among the copies
+export CLOCK_ENABLE_BUFFER = sky130_fd_sc_hd__buf_8
+
 # Shares of the 0.5 ns spread
 # Each leaf tree may take 0.2 ns. The balance brings every leaf net to within its tolerance of a target
 # 0.3 ns under the latest leaf, which leaves about 0.1 ns of the spread to the routed wires.
@@ -31,6 +34,9 @@ export CLOCK_BALANCE_ROUNDS ?= 6
 
 # Balance cells that may drive registers, strong enough to hold the clock-pin slew at tt
 export CLOCK_BALANCE_STRONG = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+
+# Repair on the global routes
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/v31/flow/route_repair.tcl
 
 # Target of the mean insertion at ss, as the specification derives it for the pin on the west edge
 export CLOCK_INSERTION_TARGET = 4.0

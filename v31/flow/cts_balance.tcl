@@ -6,7 +6,7 @@ check_trunk "the sample clock's tree"
 # The list leaves the trunk and the sample clock's trees alone.
 set ring_gated [gated_nets ring_clk]
 puts "clock tree: building ring_clk and [llength $ring_gated] gated nets"
-clock_tree_synthesis -clk_nets [concat ring_clk $ring_gated] -max_skew 0.25 -no_gate_clones
+clock_tree_synthesis -clk_nets [concat ring_clk $ring_gated] -max_skew 0.25 -no_gate_clones -apply_ndr none
 check_trunk "the ring clock's tree"
 detailed_placement
 estimate_parasitics -placement
