@@ -6,6 +6,27 @@ edge, and the host interface to the east, with the register ring along its south
 notes are written for you as the engineer who places the block, feeds its supplies and closes its timing at the chip level. The ports
 and their behaviour are given in the interface description.
 
+What differs in release 3.1
+---------------------------
+
+Release 3.1 is release 3.0 with a designed ``clk`` tree, and it takes release 3.0's place on the chip as a physical drop-in. The
+ports, every pin with its layer, shape, place and order, the outline, the supply straps and their feed points, the register map,
+the function, every latency in clocks and every timing target are release 3.0's, and its sign-off configuration (``pca_31``)
+holds the outline, the pins and the pin order to route-3.0-f. The clock tree is new, and so are the netlist, the parasitics and
+the timing views: release 3.1 has timing views of its own, and a chip timed on release 3.0's views must be timed again on
+release 3.1's. The specification gives the tree under Release 3.1 clock tree.
+
+The port budgets count from the mean clock arrival at the registers, and the timing views carry that arrival in every port arc.
+Release 3.1 moves the mean ``clk`` arrival at ss at the port registers from 3.67 ns (route-3.0-f, routed) to the figure that the
+table below gives, so every ``clk`` port arc moves by the difference at each corner. Re-time at the chip level:
+
+* the sample inputs ``s_axis_*`` and the result ports ``m_axis_*`` against the new arc at every corner, setup at ss and hold at
+  ff, since the chip's own tree was balanced against release 3.0's insertion;
+* the chip's clock tree to the block's ``clk`` pin, which you balance against the new insertion;
+* ``ring_clk``'s ports, whose tree is the builder's in both releases but was built again.
+
+The release record of 3.1 gives the insertion per corner against 3.0's from its sign-off run.
+
 What differs in release 3.0
 ---------------------------
 

@@ -743,6 +743,139 @@ as released does not build this plan. Its layout uses the tree builder with rele
 which gives a mean of 3.67 ns at the port registers and a spread of 1.05 ns on the routed layout (route-3.0-f), both over their
 targets. The record "Release 3.0: first full pass and layout" gives the figures by branch and place and the attempts.
 
+Release 3.1 clock tree
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1 is release 3.0 with a designed ``clk`` tree. The RTL (release 2.1's), the function, the ports, the register map, the
+latencies, the limits, the outline, the pins, the feed points, the floorplan, the unit regions and the power grid are release 3.0's,
+and the placement is release 3.0's to the byte. Only the clock stage and what follows it differ. Release 3.1 is a physical drop-in
+for release 3.0: its sign-off configuration (``signoff/pca_31.toml``) holds the outline, the pins and the pin order to route-3.0-f
+in a frozen table. The clock insertion and every port arc of the timing views change, so it has timing views of its own. It builds
+in ``build/pca-3.1`` with ``make v31-TARGET``.
+
+The tree has three parts: the clock gates split by place, a trunk of fixed buffers from the pin to four taps, and leaf trees that
+the tree builder builds under each tap and behind each gate, balanced by the clock stage's own script before timing repair.
+
+Budget
+^^^^^^
+
+The budget is derived at ss from the kit's Liberty by ``scripts/clock_budget.py``, which the clock stage runs before it builds the
+tree. A stage's delay is the driver's table delay at its load, the wire's capacitance taken from the platform's layer values (met3
+at double width and spacing for the trunk, 1.25 times the single-width capacitance and half the resistance), plus the wire's own
+Elmore delay. The trunk stage is the longest run of double-width met3 that a ``clkbuf_16`` drives with at most 0.35 ns of slew at
+the far end, 750 um at 0.54 ns:
+
+=========================== =========== ================= ===============================================================
+Stage                       Delay (ns)  From the pin (ns) Run
+=========================== =========== ================= ===============================================================
+Root at the pin             0.45        0.45              750 um to the repeater
+Repeater                    0.56        1.01              750 um to the centre
+Centre                      0.54        1.55              700 um to the centre of its half
+Branch                      0.54        2.09              350 um each way to two taps
+Tap                         0.41        2.50              The top of its leaf tree
+Leaf, two levels            0.78        3.28              About 1,000 um to the farthest sink, the channels' port-0
+                                                          registers through the bank gaps
+Clock gate, ``sdlclkp_4``   0.35        3.62              Into the builder's buffer behind it
+Buffer behind the gate      0.31        3.94              A cluster of 11 registers
+=========================== =========== ================= ===============================================================
+
+The taps alone arrive at about 2.1 to 2.5 ns, because 2,450 um of trunk lie between the pin on the west edge and the farthest tap
+and each stage of it costs at least 0.45 ns at ss. Behind them, a gated register needs the gate and the buffer that drives its
+cluster, and the farthest sinks, in the channels, need about 1,000 um of leaf tree. The latest gated register therefore arrives at
+about 3.9 ns, and since the balance brings every register to the latest leaf's time within the spread, the mean insertion cannot
+reach 3.0 ns with the pin on the west edge. The target of release 3.1 is a mean insertion at ss at the port registers of at most
+4.0 ns, and the spread over all ``clk`` sinks stays at most 0.5 ns. Cells from the pin to a register are 10 to 15 (release 3.0: 13
+to 16).
+
+Gates by place
+^^^^^^^^^^^^^^
+
+After placement, the clock stage finds every integrated clock gate of ``clk`` by its Liberty and its registers by query
+(``v31/flow/clock_gates.tcl``). Every gate takes the largest cell of its family, ``sdlclkp_4``, so that each gate is one stage of
+the same delay. A copy's cluster is the most registers that ``sdlclkp_4`` drives within 90% of the 150 ps clock-pin limit at tt,
+with a Steiner wire of 0.7 times the square root of the count over a 60 um span: 11 registers. A gate with more registers is split
+into as many copies as its registers fill clusters of 11, each cluster cut from its registers by halving the longer side of their
+box, and a cluster whose box still spans more than 240 um, four times the derivation's span, is cut again, so that a few far
+registers do not stretch one copy across the block. Each copy stands at its cluster's centroid. Every copy shares its original's clock, enable (``GATE``) and test (``SCE``) nets. A
+gate with 11 registers or fewer moves to its registers' centroid. The macro clock gates stay at their macros' clock pins.
+
+============================================ =========================================================================
+Gates                                        Release 3.1
+============================================ =========================================================================
+Split                                        109 gates into 584 cells, 475 of them copies, for 5,493 registers
+Result rows, window accumulators             32 rows of 64 registers into 6 cells each; 8 accumulators of 151 into 14
+Unsplit, moved to their registers            181 gates
+Macro clock gates                            18, at their macros' clock pins
+============================================ =========================================================================
+
+The split checks by query that every copy's ``GATE`` and ``SCE`` pins lie on its original's nets, and stops otherwise
+(``v31/flow/clock_gate_check.tcl``). ``make v31-gate-copies`` runs the same check on the final layout.
+
+Trunk
+^^^^^
+
+A root buffer stands at the ``clk`` pin and drives repeaters along the band's middle to the core's centre, where one cell for each
+half starts an H-tree: each later cell stands at the centre of its span and drives the centres of the span's two halves. Every path
+from the root to a tap therefore has the same wire length and the same cells in the same order. The taps stand at the centres of
+four columns of the sinks' spread. All trunk cells are ``clkbuf_16``, fixed at the legal place nearest their point and marked
+dont-touch, and their nets are routed at double width and spacing on the clock layers (met3 and met4):
+
+==================================== ===================== ===========================================
+Cell                                 Place (um)            Drives
+==================================== ===================== ===========================================
+``clk_trunk_root``                   11.0, 609.3           The repeater, 696 um east
+``clk_trunk_repeater_1``             707.5, 704.5          The centre pair, 702 um east
+``clk_trunk_centre_west``, ``_east`` 1,409.4, 707.2        Each a branch cell, 700 um west or east
+``clk_trunk_branch_1_0``, ``_1_1``   709.8 and 2,108.6     Two taps each, 350 um west and east
+``clk_trunk_tap_0`` to ``_3``        360.2, 1,059.4,       The tap nets, each the root of one leaf tree
+                                     1,759.0 and 2,458.2
+==================================== ===================== ===========================================
+
+A sink belongs to the tap of its column. The clock stage records every trunk cell, its master, place and nets, and checks them
+unchanged after each builder call, after the balance and after timing repair.
+
+Leaf and gated trees
+^^^^^^^^^^^^^^^^^^^^
+
+The tree builder is called with the list of every net that it is to build: the four tap nets and every net behind a gate under
+them (copies, unsplit gates and macro clock gates), with a skew bound of 0.2 ns and no copies of gates of its own. The flow
+copies the tree's inverters next to their loads before its own call of the builder, so that call builds the ``clk`` trees. The hook
+behind it builds ``ring_clk`` in a call of its own, with the list of ``ring_clk`` and the 41 nets behind its gates, which leaves the
+trunk and the ``clk`` trees alone.
+
+The builder balances each net's sinks but not gated branches against free ones, so the clock stage balances them itself
+(``v31/flow/cts_balance.tcl``). It finds every leaf net, the nets that drive register or SRAM clock pins, times the sinks at ss on
+placement wires, and sets the target at the latest leaf's mean arrival less 0.3 ns, which leaves about 0.1 ns of the spread to the
+routed wires. An early leaf gets the delay cell (``clkbuf_2`` to ``clkbuf_8``, ``clkdlybuf4s15_2`` to ``clkdlybuf4s50_2``) whose
+delay at ss comes nearest to its lead without passing it by more than 0.07 ns, ahead of the clock input of the buffer or gate that
+drives the leaf (``insert_buffer -load_pins``), so that the cell drives one input pin and its delay is that of the derivation.
+Later rounds size each delay cell again by its measured delay, or put a second cell ahead of it. The balance runs in up to four
+rounds for ``clk`` and then for ``ring_clk``. The tree's cells are held dont-touch through the timing repair behind the tree,
+since the repair resizes and removes buffers that it did not place itself.
+
+Release 3.0's step on the routed database stays: the extraction is read back as SPEF, and every net over 0.42 ns of slew has its
+driver sized up or its wire split.
+
+What differs from release 3.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+================================== ============================================= ===============================================
+Item                               Release 3.0 (route-3.0-f)                     Release 3.1
+================================== ============================================= ===============================================
+Tree                               The builder from the pin, sink clustering,    Trunk of 10 fixed cells to 4 taps, the
+                                   skew bound 0.25 ns                            builder's leaf and gated trees, balanced
+Clock gates                        351, each driving all its registers           Every ``clk`` gate an ``sdlclkp_4``; 91 split
+                                                                                 into 505 cells by place
+Mean ``clk`` insertion at ss,      3.67 ns, target 3.0 ns                        Target 4.0 ns, as derived above
+port registers, routed
+Spread over all ``clk`` sinks      1.05 ns                                       Target 0.5 ns
+Cells from the pin to a register   13 to 16                                      10 to 15
+================================== ============================================= ===============================================
+
+You can measure the tree by tap, leaf net and gate with ``make v31-clock-tree`` on placement wires and ``make
+v31-clock-tree-routed`` on the routed layout with its extraction. The record "Release 3.1: clock tree and first full pass" gives
+the figures.
+
 Power grid
 ----------
 

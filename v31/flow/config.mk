@@ -38,5 +38,12 @@ export CLOCK_BALANCE_STRONG = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_
 # Repair on the global routes
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/v31/flow/route_repair.tcl
 
+# No signal-net slew passes on the routed database
+# Release 3.0's passes size up or split every net over 0.42 ns after the repair on the routed wires.
+# On release 3.1's first routed layout they found 178, 186 and 239 nets in their three passes, moved
+# 122 cells up to 577 um for room, and stopped the route at 2,483 tracks of congestion, so 3.1 leaves
+# those nets to the repair on the routed wires and the clock tree's own step.
+unexport SIGNAL_SLEW_AIM
+
 # Target of the mean insertion at ss, as the specification derives it for the pin on the west edge
 export CLOCK_INSERTION_TARGET = 4.0
