@@ -463,6 +463,15 @@ picture:
 		> $(BUILD)/$(PICTURE_STAGE).png.log 2>&1
 	convert $(BUILD)/$(PICTURE_STAGE).png -resize 1000x $(PICTURE_OUT)
 
+# Picture of the clock nets of the final layout
+CLOCK_PICTURE_OUT ?= doc/clock.png
+.PHONY: clock-picture
+clock-picture:
+	env DEF_IN=$(BUILD)/final.def SRAM_LEF=$(BUILD)/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+		PNG_OUT=$(BUILD)/clock.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/clock_picture.tcl \
+		> $(BUILD)/clock.png.log 2>&1 || { tail -20 $(BUILD)/clock.png.log; exit 1; }
+	convert $(BUILD)/clock.png -resize 1000x $(CLOCK_PICTURE_OUT)
+
 # Latency record of the RTL
 latency:
 	tests/latency/run.sh

@@ -18,7 +18,7 @@ env DATABASE="$database" OUTPUT="$work/tied.odb" $layout tests/clock_gates/tie_l
 if env DATABASE="$work/tied.odb" $layout v31/flow/clock_gate_check.tcl > "$work/check.log" 2>&1; then
     echo "gate copies test: FAIL the gate check passes a copy with its test input tied low"
     failed=$((failed + 1))
-elif grep -q "SCE is on test_tie_low_net" "$work/check.log"; then
+elif grep -q "SCE comes from test_tie_low_net" "$work/check.log"; then
     echo "gate copies test: ok   the gate check refuses the tied-low copy"
     passed=$((passed + 1))
 else

@@ -38,7 +38,7 @@ env DATABASE="$work/split.odb" OUTPUT="$work/tied.odb" $layout tests/clock_gates
 if env DATABASE="$work/tied.odb" $layout v31/flow/clock_gate_check.tcl > "$work/bad.log" 2>&1; then
     echo "clock gates test: FAIL a copy with its test input tied low passes the check"
     failed=$((failed + 1))
-elif grep -q "SCE is on test_tie_low_net" "$work/bad.log"; then
+elif grep -q "SCE comes from test_tie_low_net" "$work/bad.log"; then
     echo "clock gates test: tied-low copy fails as expected: $(grep 'FAIL.*SCE' "$work/bad.log" | head -1)"
     passed=$((passed + 1))
 else

@@ -1,8 +1,47 @@
 # Check of the split clock gates
 
-# Read the database where the script runs alone
+# Read the library and the database where the script runs alone
 if {[ord::get_db_block] eq "NULL"} {
+    read_liberty $::env(SLOW_LIB)
     read_db $::env(DATABASE)
+}
+
+# Find the net that drives a pin's net through buffers and inverters, and the inverters on the way
+# Repairs put buffers and inverter pairs on the enable and test nets, so a copy and its original may
+# stand on different branches of one source.
+proc source_net {net} {
+    set inverted 0
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        set cell [lindex [get_lib_cells -quiet */[[$driver getMaster] getName]] 0]
+        if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} break
+        if {[get_property $cell is_inverter]} {
+            set inverted [expr {!$inverted}]
+        }
+        set input ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input $iterm
+            }
+        }
+        if {$input eq ""} break
+        set net [$input getNet]
+    }
+    if {$net eq "NULL"} {
+        return [list nothing $inverted]
+    }
+    return [list [$net getName] $inverted]
+}
+
+proc describe {source} {
+    lassign $source name inverted
+    return [expr {$inverted ? "$name inverted" : $name}]
 }
 
 # Compare each copy's enable and test inputs with its original's
@@ -26,12 +65,10 @@ foreach inst [$block getInsts] {
             incr faults
             continue
         }
-        set copy_net [$copy_pin getNet]
-        set original_net [$original_pin getNet]
-        if {$copy_net eq "NULL" || $original_net eq "NULL" || [$copy_net getName] ne [$original_net getName]} {
-            set copy_name [expr {$copy_net eq "NULL" ? "nothing" : [$copy_net getName]}]
-            set original_name_net [expr {$original_net eq "NULL" ? "nothing" : [$original_net getName]}]
-            puts "clock gate check: FAIL [$inst getName]/$pin is on $copy_name, its original's on $original_name_net"
+        set copy_source [source_net [$copy_pin getNet]]
+        set original_source [source_net [$original_pin getNet]]
+        if {[lindex $copy_source 0] eq "nothing" || $copy_source ne $original_source} {
+            puts "clock gate check: FAIL [$inst getName]/$pin comes from [describe $copy_source], its original's from [describe $original_source]"
             incr faults
         }
     }
@@ -46,4 +83,4 @@ if {$faults} {
     puts "clock gate check: FAIL $faults faults in $copies copies"
     exit 1
 }
-puts "clock gate check: PASS $copies copies, each with its original's enable and test nets"
+puts "clock gate check: PASS $copies copies, each with its original's enable and test sources"
