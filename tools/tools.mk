@@ -39,7 +39,8 @@ LAYOUT_SCRIPT = env PROJECT_ROOT=$(CURDIR) PCA_BUILD=$(BUILD) SLOW_LIB=$(SYNTH_S
 
 # Equivalence of the placed netlist with the source
 EQUIV_FOLDER ?= $(BUILD)/equivalence
-EQUIV_JOB = tools/equivalence/job.yaml
+EQUIV_JOB ?= tools/equivalence/job.yaml
+EQUIV_ROUTED_JOB = tools/equivalence/job_routed.yaml
 EQUIV_NETLIST_SCRIPT = tools/equivalence/netlist.tcl
 EQUIV_REFERENCE = $(SYNTHESIS_EXE) ref --top pca --lib $(SYNTH_SLOW_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
 	-G ACC_COUNT=$(ACC_COUNT) --remove-port scan_out -o $(EQUIV_FOLDER)/in/reference.v $(RTL_FILES)
