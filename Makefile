@@ -147,7 +147,8 @@ equivalence: place
 # Release 3.1 splits clock gates after synthesis, so its routed netlist is proved on its own.
 .PHONY: do-equivalence equivalence-final
 equivalence-final:
-	$(MAKE) --no-print-directory do-equivalence EQUIV_DATABASE=$(FINAL_ODB) EQUIV_FOLDER=$(BUILD)/equivalence-final
+	$(MAKE) --no-print-directory do-equivalence EQUIV_DATABASE=$(FINAL_ODB) EQUIV_FOLDER=$(BUILD)/equivalence-final \
+		EQUIV_JOB=$(EQUIV_ROUTED_JOB)
 
 do-equivalence:
 	rm -rf $(EQUIV_FOLDER)
