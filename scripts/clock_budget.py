@@ -14,11 +14,11 @@ def fail(message):
     sys.exit(1)
 
 
-# Read one cell's block of a Liberty file
-def cell_block(text, name):
-    start = text.find(f'cell ("{KIT}{name}")')
+# Read a group of a Liberty file, from its header to its closing brace
+def group(text, header, what):
+    start = text.find(header)
     if start < 0:
-        fail(f"no cell {name}")
+        fail(f"no {what}")
     depth = 0
     for index in range(text.index("{", start), len(text)):
         if text[index] == "{":
@@ -27,22 +27,15 @@ def cell_block(text, name):
             depth -= 1
             if depth == 0:
                 return text[start:index]
-    fail(f"cell {name} does not close")
+    fail(f"{what} does not close")
+
+
+def cell_block(text, name):
+    return group(text, f'cell ("{KIT}{name}")', f"cell {name}")
 
 
 def pin_block(cell, pin):
-    start = cell.find(f'pin ("{pin}")')
-    if start < 0:
-        fail(f"no pin {pin}")
-    depth = 0
-    for index in range(cell.index("{", start), len(cell)):
-        if cell[index] == "{":
-            depth += 1
-        elif cell[index] == "}":
-            depth -= 1
-            if depth == 0:
-                return cell[start:index]
-    fail(f"pin {pin} does not close")
+    return group(cell, f'pin ("{pin}")', f"pin {pin}")
 
 
 def numbers(text):
