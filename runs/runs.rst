@@ -107,6 +107,19 @@ signoff-26  sign-off pass    +0.441    0         +0.079    9           0     2,6
 signoff-27  sign-off pass    +0.116    0         +0.100    25          0     2,634,956   release
 signoff-28  sign-off pass    +1.317    0         +0.095    15          0     2,555,003   release
 signoff-29  sign-off pass    +1.317    0         +0.094    16 / 12     0     2,551,159   release
+3.1-a       clock tree                                                                   route-3.1
+3.1-b       clock tree                                                                   route-3.1
+3.1-c       clock tree                                                                   route-3.1
+3.1-d       clock tree                                                                   route-3.1
+3.1-e       clock tree                                                                   route-3.1
+3.1-f       global route                                   3,367                         route-3.1
+3.1-g       clock tree                                                                   route-3.1
+3.1-h       clock tree                                                                   route-3.1
+3.1-i       global route                                   3,848                         route-3.1
+3.1-j       global route                                   23,854                        route-3.1
+3.1-k       detailed route                                 264 / 2,483                   route-3.1
+3.1-l       sign-off, 10 ns  -0.217    -0.506    +0.087    264 / 162   0     2,655,321   route-3.1
+signoff-30  sign-off, fail   -0.217    -0.506    +0.087    264 / 162   0     2,655,321   route-3.1
 =========== ================ ========= ========= ========= =========== ===== =========== =======================
 
 ``eco-1`` is the layout of release 1.1, made by the ECO and spare stages (``make eco``) on route-7 at commit e42fc03, and carries
@@ -181,3 +194,11 @@ signoff-25 is 3.0's release run, ``make signoff SIGNOFF_FLAGS="--release -j 8"``
 ``runs/route-3.0.digest`` and ended in SIGNOFF PASS pca_30 with 30 checks; signoff-26 is ``make signoff-2.1``, which rebuilt route-7
 and route-2.1 equal to their digests; signoff-27 is ``make signoff-2.0`` from 2.0's release commit; signoff-28 and signoff-29 are
 ``make signoff-1.1`` and ``make signoff-1.0``. Each signed its release off again with its recorded figures.
+
+The runs from 3.1-a on are release 3.1's (``signoff/pca_31.toml``, 3.0's targets and placement with a designed clock tree), each
+built with ``make v31-cts`` or ``make v31-gds`` at 8 threads in ``build/pca-3.1`` (record "Release 3.1: clock tree and first full
+pass"). The trials 3.1-a to 3.1-j change the clock stage and were read on placement wires after the tree; 3.1-f, 3.1-i and 3.1-j
+stopped at global routing, whose overflow after the repairs is given, and 3.1-k in the passes on the routed database, with the
+overflow of its last global route and of its incremental route there. 3.1-l is the first full pass, and signoff-30 its whole
+sign-off, ``signoff run signoff/pca_31.toml -j 8`` in the working checkout at commit 5b1ee7a with the flow changes since
+committed. Its overflow gives the flow's last global route and a fresh global route of the final layout (``make v31-congestion``).
