@@ -25,7 +25,19 @@ table below gives, so every ``clk`` port arc moves by the difference at each cor
 * the chip's clock tree to the block's ``clk`` pin, which you balance against the new insertion;
 * ``ring_clk``'s ports, whose tree is the builder's in both releases but was built again.
 
-The release record of 3.1 gives the insertion per corner against 3.0's from its sign-off run.
+On the first full pass of release 3.1 (3.1-l, sign-off run signoff-30), which is not signed off, the figures at ss are:
+
+======================================================= ========================= =======================
+Figure at ss                                            Release 3.0 (route-3.0-f) Release 3.1 (3.1-l)
+======================================================= ========================= =======================
+Mean ``clk`` latency at the port registers, sign-off    3.81 ns                   4.09 ns
+Mean ``clk`` insertion, port registers, routed          3.67 ns                   4.12 ns
+``clk`` sinks, routed                                   3.34 to 4.39 ns           3.96 to 5.01 ns
+``ring_clk`` sinks, routed                              1.36 to 1.68 ns           1.67 to 2.14 ns
+======================================================= ========================= =======================
+
+So every ``clk`` port arc moves by about 0.3 to 0.45 ns at ss. The figures at tt and ff come with release 3.1's timing views,
+which are not written yet, and you must take them from those views, not from this table.
 
 What differs in release 3.0
 ---------------------------
