@@ -126,6 +126,10 @@ route after the third pass stopped at 2,483 tracks of congestion near (1,007, 95
 First full pass
 ---------------
 
+Detailed routing started on 3.1-k and 3.1-l although the tree on placement wires missed its spread by 0.05 ns and its mean by
+0.14 ns, and the global route ended 264 tracks over the reserve against route-3.0-f's 46: the first full pass was due, to show what
+the routed layout and sign-off make of the tree, and every earlier trial had stopped before detailed routing.
+
 Trial 3.1-l is the first full pass: gate split, trunk, leaf trees and balance, route, the repair on the routed wires and the clock
 tree's slew step, spares, fill and GDS (``make v31-gds``, 16 minutes from the clock stage). Detailed routing ended with no
 violation. The tree on placement wires and on the routed layout, read with ``make v31-clock-tree`` and ``make
