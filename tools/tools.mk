@@ -47,6 +47,12 @@ EQUIV_REFERENCE = $(SYNTHESIS_EXE) ref --top pca --lib $(SYNTH_SLOW_LIB) $(forea
 EQUIV_LIBERTY = $(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_SLOW_LIB) $(MACRO_LIBS),'$(lib)'))
 EQUIV_COMMAND = cd $$(readlink -f $(EQUIV_FOLDER)) && $(EQUIVALENCE_EXE) --config job.yaml
 
+# Equivalence of the routed netlist with the placed one, register by register
+# Release 3.1 splits the clock gates after placement. The placed netlist, proved equal to the source by
+# the job above, is the reference, so that each copy of a gate pairs with its original.
+EQUIV_SPLIT_JOB = tools/equivalence/job_placed_routed.yaml
+EQUIV_SPLIT_BAD_INPUTS = python3 tools/equivalence/split_bad_inputs.py
+
 comma = ,
 space = $(empty) $(empty)
 
