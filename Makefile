@@ -110,13 +110,16 @@ $(LAYER_MAP): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 	sed "s|layer_map('areaid.analog|layer_map($(FILL_LAYERS);'areaid.analog|" $< > $@
 
 # Metal fill, final reports, GDS and the DEF for sign-off
-GDS_INPUTS = $(BUILD)/route.def $(BUILD)/route.sdc $(FLOW_DIR)/config.mk $(GDS_HOOKS)
-gds: route
+# ROUTED_STAGE names the stage whose routed database this takes: route, unless a flow's stages.mk
+# adds a stage on the routed database, as release 3.1's closure.
+ROUTED_STAGE ?= route
+GDS_INPUTS = $(BUILD)/$(ROUTED_STAGE).def $(BUILD)/$(ROUTED_STAGE).sdc $(FLOW_DIR)/config.mk $(GDS_HOOKS)
+gds: $(ROUTED_STAGE)
 	@$(STAGE) $(STAMPS)/gds "$(GDS_INPUTS)" "" -- $(MAKE) --no-print-directory do-gds
 
 .PHONY: do-gds
 do-gds: $(LAYER_MAP)
-	$(MAKE) --no-print-directory restore FROM=route STEP=5_route
+	$(MAKE) --no-print-directory restore FROM=$(ROUTED_STAGE) STEP=5_route
 	$(FLOW_COMMAND) KLAYOUT_TECH_FILE=$(LAYER_MAP) do-finish do-gds
 	$(MAKE) --no-print-directory save STEP=6_final AS=final
 	cp $(FLOW_RESULTS)/6_final.gds $(BUILD)/final.gds
@@ -149,6 +152,23 @@ equivalence: place
 equivalence-final:
 	$(MAKE) --no-print-directory do-equivalence EQUIV_DATABASE=$(FINAL_ODB) EQUIV_FOLDER=$(BUILD)/equivalence-final \
 		EQUIV_JOB=$(EQUIV_ROUTED_JOB)
+
+# Equivalence of the routed netlist with the placed netlist, for a layout whose clock stage changes the
+# netlist's gates, and its test on faulty copies of the routed netlist
+EQUIV_SPLIT_FOLDER = $(BUILD)/equivalence-split
+.PHONY: equivalence-split test-equivalence-split
+equivalence-split:
+	rm -rf $(EQUIV_SPLIT_FOLDER)
+	mkdir -p $(EQUIV_SPLIT_FOLDER)/in
+	env DATABASE=$(BUILD)/place.odb NETLIST=$(EQUIV_SPLIT_FOLDER)/in/placed.v $(LAYOUT_SCRIPT) $(EQUIV_NETLIST_SCRIPT) \
+		> $(EQUIV_SPLIT_FOLDER)/placed.log 2>&1 || { tail -20 $(EQUIV_SPLIT_FOLDER)/placed.log; exit 1; }
+	env DATABASE=$(FINAL_ODB) NETLIST=$(EQUIV_SPLIT_FOLDER)/in/netlist.v $(LAYOUT_SCRIPT) $(EQUIV_NETLIST_SCRIPT) \
+		> $(EQUIV_SPLIT_FOLDER)/netlist.log 2>&1 || { tail -20 $(EQUIV_SPLIT_FOLDER)/netlist.log; exit 1; }
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@THREADS@|$(NUM_CORES)|" $(EQUIV_SPLIT_JOB) > $(EQUIV_SPLIT_FOLDER)/job.yaml
+	cd $$(readlink -f $(EQUIV_SPLIT_FOLDER)) && $(EQUIVALENCE_EXE) --config job.yaml
+
+test-equivalence-split: equivalence-split
+	$(EQUIV_SPLIT_BAD_INPUTS) $(EQUIV_SPLIT_FOLDER)
 
 do-equivalence:
 	rm -rf $(EQUIV_FOLDER)
@@ -201,19 +221,25 @@ test-floorplan-check: place
 test-abstract-check: place
 	tests/floorplan_check/abstract_run.sh "$(LAYOUT_SCRIPT)" $(BUILD)/place.odb $(BUILD)/tests/abstract_check
 
-# Whole sign-off of release 3.0, the compact outline
-# It builds 3.0 from 2.1's RTL to GDS, checks the layout against its digests, and signs it off with the
-# project's own checks of its netlist. SIGNOFF_FLAGS takes --record to renew 3.0's rows of runs/signoff.csv,
-# or --release for the release bars.
+# Comparison of two abstracts in outline and pins, on faulty copies of the abstract that the test above writes
+.PHONY: test-abstract-compare
+test-abstract-compare: test-abstract-check
+	tests/abstract_compare/run.sh $(BUILD)/tests/abstract_check/pca.lef $(BUILD)/tests/abstract_compare
+
+# Whole sign-off of release 3.1, the planned clock tree of the compact outline
+# make signoff is release 3.1's sign-off (v31/v31.mk). SIGNOFF_FLAGS takes --record to renew 3.1's rows of
+# runs/signoff.csv, or --release for the release bars.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-3.0 signoff-2.1 signoff-2.0 signoff-1.1 signoff-1.0
-signoff:
+signoff: signoff-3.1
+
+# Whole sign-off of release 3.0, the compact outline
+# It builds 3.0 from 2.1's RTL to GDS, checks the layout against its digests, and signs it off with the
+# project's own checks of its netlist.
+signoff-3.0:
 	$(MAKE) --no-print-directory check-route-3.0
 	signoff run signoff/pca_30.toml $(SIGNOFF_FLAGS) --out $(V3_BUILD)/signoff/full
 	$(MAKE) --no-print-directory v3-own-checks
-
-# make signoff-3.0 is the name that release 3.0's sign-off had before its release
-signoff-3.0: signoff
 
 # Rebuild of route-3.0-f, the layout of release 3.0
 ROUTE_3_0_DIGEST = runs/route-3.0.digest
@@ -334,13 +360,19 @@ HANDOFF_SCRIPT = env PROJECT_ROOT=$(CURDIR) HANDOFF=$(HANDOFF) DATABASE=$(BUILD)
 HANDOFF_LAYOUT = $(LAYOUT_SCRIPT) -threads $(HANDOFF_THREADS)
 EXTRACTION_SCRIPT = openroad -no_splash -exit -threads $(HANDOFF_THREADS)
 
-# make handoff writes the views of release 3.0, which make signoff signs off; handoff-2.1, handoff-2.0,
-# handoff-1.1 and handoff-1.0 those of the earlier releases. views writes them for whichever build the variables name.
+# make handoff writes the views of release 3.1, which make signoff signs off, after release 3.0's, and checks
+# that 3.1's abstract equals 3.0's in outline and pins, so that a chip can take 3.1 in 3.0's place; handoff-3.0,
+# handoff-2.1, handoff-2.0, handoff-1.1 and handoff-1.0 write those of the earlier releases. views writes them
+# for whichever build the variables name.
 .PHONY: do-handoff views handoff-3.0 handoff-2.1 handoff-2.0 handoff-1.1 handoff-1.0
-handoff:
-	$(MAKE) --no-print-directory v3-views
+handoff: handoff-3.0
+	$(MAKE) --no-print-directory v31-views
+	python3 scripts/abstract_compare.py $(V3_BUILD)/handoff/pca.lef $(V31_BUILD)/handoff/pca.lef \
+		> $(V31_BUILD)/handoff/pca_abstract.txt; status=$$?; cat $(V31_BUILD)/handoff/pca_abstract.txt; exit $$status
+	tests/abstract_compare/run.sh $(V31_BUILD)/handoff/pca.lef $(V31_BUILD)/handoff/work/abstract_tests
 
-handoff-3.0: handoff
+handoff-3.0:
+	$(MAKE) --no-print-directory v3-views
 
 # Write release 2.1's views, from its own build
 handoff-2.1:
@@ -633,7 +665,7 @@ ci-layout:
 	$(MAKE) --no-print-directory -j 1 v2-placed-timing
 	$(MAKE) --no-print-directory -j 1 test-withdrawn-macro
 	$(MAKE) --no-print-directory -j 1 v2-test-floorplan-check
-	$(MAKE) --no-print-directory -j 1 v2-test-abstract-check
+	$(MAKE) --no-print-directory -j 1 v2-test-abstract-compare
 
 # Release 3.0, the compact outline: function checks, and its flow through global placement with the
 # floorplan check held to its rules. Release 3.1's lock and design checks run beside them, and its gate
