@@ -28,50 +28,62 @@ signoff-3.1:
 	$(MAKE) --no-print-directory v31-own-checks
 
 # Closure of release 3.1 on its routed database
-# Each round fills the metal of the last round's database, extracts it at the maximum and minimum RC
-# corners with the kit's rules, as sign-off does, and mends the misses that it reads (v31/flow/closure.tcl).
-# A last pass reads the figures of the final round without changing it. The extraction runs in OpenROAD
-# from the DEF, as for the hand-off views. The flow's stages.mk gives the rounds and aims.
+# The closure stage applies the change list v31/flow/closure_changes.tsv to the route stage's database,
+# routes the changed nets in one pass (v31/flow/closure_apply.tcl), and reads the figures of the result
+# as a closure round does, without changing it. make v31-closure-rounds writes that list: its rounds
+# each fill the metal of the last round's database, extract it at the maximum and minimum RC corners with
+# the kit's rules, as sign-off does, and mend the misses that they read (v31/flow/closure.tcl), until a
+# round finds nothing to change or after CLOSURE_ROUNDS; the list is then the difference between the
+# route stage's database and the last round's. The extraction runs in OpenROAD from the DEF, as for the
+# hand-off views. The flow's stages.mk gives the rounds and aims.
 CLOSURE = $(BUILD)/closure
-CLOSURE_INPUTS = $(BUILD)/route.def $(BUILD)/route.sdc $(FLOW_DIR)/config.mk $(FLOW_DIR)/stages.mk v31/flow/closure.tcl \
-	v31/flow/closure_fill.tcl v2/flow/handoff.tcl v2/flow/route_prepare.tcl tools/closure_repair.tcl
+CLOSURE_CHANGES = v31/flow/closure_changes.tsv
+CLOSURE_INPUTS = $(BUILD)/route.def $(BUILD)/route.sdc $(FLOW_DIR)/config.mk $(FLOW_DIR)/stages.mk $(CLOSURE_CHANGES) \
+	v31/flow/closure_apply.tcl v31/flow/closure_route.tcl v31/flow/closure.tcl v31/flow/closure_fill.tcl \
+	v31/flow/closure_round.sh v2/flow/handoff.tcl v2/flow/route_prepare.tcl tools/closure_repair.tcl
 CLOSURE_SETTING = $(shell $(FLOW_COMMAND) print-$(1) | sed -n "s/^$(1): //p")
-CLOSURE_LAYOUT = env NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd SDC=$(BUILD)/route.sdc \
+CLOSURE_ENVIRONMENT = env NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd SDC=$(BUILD)/route.sdc \
 	FAST_LIB=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
-	MACRO_FAST_LIBS="$(MACRO_FAST_LIBS)" $(CLOSURE_AIMS) $(LAYOUT_SCRIPT) -threads $(NUM_CORES)
-CLOSURE_EXTRACTION = env PROJECT_ROOT=$(CURDIR) HANDOFF_STEP=parasitics KIT_TECH_LEF=$(KIT_CELLS)/techlef/sky130_fd_sc_hd__nom.tlef \
-	LEFS="$(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(MACRO_LEFS)"
+	MACRO_FAST_LIBS="$(MACRO_FAST_LIBS)" $(CLOSURE_AIMS) PROJECT_ROOT=$(CURDIR) KIT_RULES=$(KIT_RULES) \
+	KIT_TECH_LEF=$(KIT_CELLS)/techlef/sky130_fd_sc_hd__nom.tlef \
+	LEFS="$(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(MACRO_LEFS)" \
+	LAYOUT="$(LAYOUT_SCRIPT) -threads $(NUM_CORES)" FILL_CELLS="$(call CLOSURE_SETTING,FILL_CELLS)" \
+	FILL_CONFIG="$(call CLOSURE_SETTING,FILL_CONFIG)" DONT_USE_CELLS="$(call CLOSURE_SETTING,DONT_USE_CELLS)"
 
-.PHONY: closure do-closure
+.PHONY: closure do-closure closure-rounds
 closure: route
-	@$(STAGE) $(STAMPS)/closure "$(CLOSURE_INPUTS)" "$(CLOSURE_ROUNDS) $(CLOSURE_AIMS)" -- $(MAKE) --no-print-directory do-closure
+	@$(STAGE) $(STAMPS)/closure "$(CLOSURE_INPUTS)" "$(CLOSURE_AIMS)" -- $(MAKE) --no-print-directory do-closure
 
 do-closure:
 	rm -rf $(CLOSURE)
-	mkdir -p $(CLOSURE)
-	cp $(BUILD)/route.odb $(CLOSURE)/round_0.odb
-	fill_cells="$(call CLOSURE_SETTING,FILL_CELLS)"; fill_config="$(call CLOSURE_SETTING,FILL_CONFIG)"; \
-	dont_use="$(call CLOSURE_SETTING,DONT_USE_CELLS)"; \
-	for round in $$(seq 1 $$(( $(CLOSURE_ROUNDS) + 1 ))); do \
-		previous=$$((round - 1)); folder=$(CLOSURE)/round_$$round; mkdir -p $$folder; \
-		env DATABASE_IN=$(CLOSURE)/round_$$previous.odb DEF=$$folder/filled.def FILL_CONFIG=$$fill_config \
-			$(LAYOUT_SCRIPT) -threads $(NUM_CORES) v31/flow/closure_fill.tcl > $$folder/fill.log 2>&1 \
-			|| { tail -20 $$folder/fill.log; exit 1; }; \
-		pids=""; \
-		for rc in max min; do \
-			$(CLOSURE_EXTRACTION) HANDOFF=$$folder RC_CORNER=rc$$rc RC_RULES=$(KIT_RULES).$$rc.calibre DEF=$$folder/filled.def \
-				openroad -no_splash -exit -threads 1 v2/flow/handoff.tcl > $$folder/rc$$rc.log 2>&1 & pids="$$pids $$!"; \
-		done; \
-		for pid in $$pids; do wait $$pid || { tail -n 20 $$folder/rc*.log; exit 1; }; done; \
-		for rc in max min; do test -s $$folder/pca_rc$$rc.spef || { echo "closure: no parasitics at rc$$rc"; exit 1; }; done; \
-		report_only=$$(( round > $(CLOSURE_ROUNDS) )); \
-		env ROUND=$$round DATABASE_IN=$(CLOSURE)/round_$$previous.odb DATABASE_OUT=$(CLOSURE)/round_$$round.odb \
-			SPEF_SLOW=$$folder/pca_rcmax.spef SPEF_FAST=$$folder/pca_rcmin.spef REPORTS=$$folder \
-			CLOSURE_REPORT_ONLY=$$report_only FILL_CELLS="$$fill_cells" DONT_USE_CELLS="$$dont_use" \
-			$(CLOSURE_LAYOUT) v31/flow/closure.tcl > $$folder/closure.log 2>&1 || { tail -20 $$folder/closure.log; exit 1; }; \
-		grep "^closure round" $$folder/closure.log; \
-		rm -f $$folder/filled.def; \
-	done
-	cp $(CLOSURE)/round_$(CLOSURE_ROUNDS).odb $(BUILD)/closure.odb
+	mkdir -p $(CLOSURE)/apply
+	$(CLOSURE_ENVIRONMENT) DATABASE_IN=$(BUILD)/route.odb DATABASE_OUT=$(CLOSURE)/applied.odb CHANGES=$(CLOSURE_CHANGES) \
+		REPORTS=$(CLOSURE)/apply $(LAYOUT_SCRIPT) -threads $(NUM_CORES) v31/flow/closure_apply.tcl > $(CLOSURE)/apply/apply.log 2>&1 \
+		|| { tail -20 $(CLOSURE)/apply/apply.log; exit 1; }
+	grep -a "^closure" $(CLOSURE)/apply/apply.log
+	$(CLOSURE_ENVIRONMENT) v31/flow/closure_round.sh applied $(CLOSURE)/applied.odb "" $(CLOSURE)/read 1
+	cp $(CLOSURE)/applied.odb $(BUILD)/closure.odb
 	cp $(BUILD)/route.sdc $(BUILD)/closure.sdc
 	env DATABASE=$(BUILD)/closure.odb DEF=$(BUILD)/closure.def $(LAYOUT_SCRIPT) $(SCRIPT_DIR)/write_def.tcl > $(BUILD)/closure.def.log 2>&1
+
+# Change list of the closure, from rounds on the route stage's database
+CLOSURE_ROUNDS_FOLDER = $(BUILD)/closure-rounds
+closure-rounds: route
+	rm -rf $(CLOSURE_ROUNDS_FOLDER)
+	mkdir -p $(CLOSURE_ROUNDS_FOLDER)
+	cp $(BUILD)/route.odb $(CLOSURE_ROUNDS_FOLDER)/round_0.odb
+	final=0; \
+	for round in $$(seq 1 $$(( $(CLOSURE_ROUNDS) + 1 ))); do \
+		previous=$$((round - 1)); report_only=$$(( round > $(CLOSURE_ROUNDS) )); \
+		$(CLOSURE_ENVIRONMENT) v31/flow/closure_round.sh $$round $(CLOSURE_ROUNDS_FOLDER)/round_$$previous.odb \
+			$(CLOSURE_ROUNDS_FOLDER)/round_$$round.odb $(CLOSURE_ROUNDS_FOLDER)/round_$$round $$report_only || exit 1; \
+		final=$$previous; \
+		if [ $$report_only = 1 ] || grep -a -q "^closure round $$round: nothing to change" \
+			$(CLOSURE_ROUNDS_FOLDER)/round_$$round/closure.log; then break; fi; \
+	done; \
+	echo "closure rounds: final database of round $$final"; \
+	for side in 0:before $$final:after; do \
+		env DATABASE=$(CLOSURE_ROUNDS_FOLDER)/round_$${side%%:*}.odb DUMP=$(CLOSURE_ROUNDS_FOLDER)/$${side##*:}.tsv \
+			$(LAYOUT_SCRIPT) v31/flow/closure_dump.tcl > $(CLOSURE_ROUNDS_FOLDER)/$${side##*:}.log 2>&1 || exit 1; \
+	done
+	python3 v31/flow/closure_changes.py $(CLOSURE_ROUNDS_FOLDER)/before.tsv $(CLOSURE_ROUNDS_FOLDER)/after.tsv $(CLOSURE_CHANGES)

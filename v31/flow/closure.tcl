@@ -6,13 +6,15 @@
 #   - an input port that meets logic with no buffer between gets a buffer of its own;
 #   - a clock net whose register or SRAM clock pins read over CLOSURE_CLOCK_PIN_AIM at ss, or any other
 #     of its pins over CLOSURE_SLEW_AIM, gets its driver one size up;
-#   - a signal net with a pin over CLOSURE_SLEW_AIM gets its driver one size up, or, where the driver
-#     is the largest of its kind or cannot change, a buffer next to the driver;
+#   - a signal net with a pin over CLOSURE_SLEW_AIM gets its driver one size up, two where the pin is
+#     0.1 ns over, or, where the driver is the largest of its kind, a buffer halfway to its loads, and
+#     where the driver cannot change, a buffer next to it;
 #   - the cells along paths under CLOSURE_SETUP_MARGIN at ss are sized up one at a time, each kept only
 #     where its path gains and neither the worst setup nor the worst hold loses;
 #   - hold under CLOSURE_HOLD_MARGIN at ff gets the router's hold repair, with the clock tree held.
-# Only new and changed cells are legalized; every other cell stays locked where it is. The nets of the
-# changed cells are routed again incrementally, and fill cells are put back.
+# Only new and changed cells are legalized, with the units' regions lifted; every other cell stays
+# locked where it is, and a change that the legalizer would move over CLOSURE_MOST_MOVE is taken back.
+# The nets of the changed cells are routed again incrementally, and fill cells are put back.
 # With CLOSURE_REPORT_ONLY set, the round reads and reports the figures and changes nothing.
 
 set_thread_count $::env(NUM_CORES)
@@ -194,10 +196,21 @@ proc next_size {master} {
     return ""
 }
 
-# Buffer a net next to its driver, a tenth of the way to the centre of its loads
-# The driver then sees a short wire, and the buffer drives the long one.
-proc split_net {net cell} {
+# Buffer a net on the way from its driver to the centre of its loads
+# Behind a driver that cannot grow for want of a larger size, the buffer stands about halfway, so that
+# each drives half the wire, at the share nearest a half that lies 15 um or more off the SRAMs. Behind
+# one that cannot change, it stands a tenth of the way, so that the driver sees a short wire and the
+# buffer drives the long one.
+proc split_net {net cell shares} {
     set dbu [$::block getDbUnitsPerMicron]
+    set macros {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [expr {[$box xMin] - 15 * $dbu}] [expr {[$box yMin] - 15 * $dbu}] \
+                [expr {[$box xMax] + 15 * $dbu}] [expr {[$box yMax] + 15 * $dbu}]]
+        }
+    }
     set x 0.0
     set y 0.0
     set count 0
@@ -216,10 +229,31 @@ proc split_net {net cell} {
     if {!$count || $driver_box eq ""} {
         return ""
     }
-    set x [expr {([lindex $driver_box 0] + 0.1 * ($x / $count - [lindex $driver_box 0])) / $dbu}]
-    set y [expr {([lindex $driver_box 1] + 0.1 * ($y / $count - [lindex $driver_box 1])) / $dbu}]
-    return [insert_buffer -buffer_cell $cell -net [$net getName] -location [list $x $y] \
+    set centre_x [expr {$x / $count}]
+    set centre_y [expr {$y / $count}]
+    set clear 0
+    foreach share $shares {
+        set x [expr {[lindex $driver_box 0] + $share * ($centre_x - [lindex $driver_box 0])}]
+        set y [expr {[lindex $driver_box 1] + $share * ($centre_y - [lindex $driver_box 1])}]
+        set clear 1
+        foreach box $macros {
+            lassign $box x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                set clear 0
+            }
+        }
+        if {$clear} break
+    }
+    if {!$clear} {
+        return ""
+    }
+    set x [expr {$x / $dbu}]
+    set y [expr {$y / $dbu}]
+    set buffer [insert_buffer -buffer_cell $cell -net [$net getName] -location [list $x $y] \
         -buffer_name closure_split -net_name closure_split_net]
+    set buffer [$::block findInst [get_full_name $buffer]]
+    dict set ::split_shares [$buffer getName] [list [$net getName] $cell [lrange $shares [expr {[lsearch -exact $shares $share] + 1}] end]]
+    return $buffer
 }
 
 # Room in the rows
@@ -399,6 +433,7 @@ proc put_span {inst key x width} {
 }
 
 build_room
+set split_shares [dict create]
 
 # Buffer input ports that meet logic directly
 # A port's net with more than one load, any of them not a buffer or inverter, gets one buffer after the
@@ -453,6 +488,9 @@ foreach entry [net_slews] {
     set fixed [expr {[$driver getPlacementStatus] in {FIRM LOCKED COVER} || [[$driver getMaster] isBlock]}]
     set master [[$driver getMaster] getName]
     set next [expr {$fixed || [$driver isDoNotTouch] ? "" : [next_size $master]}]
+    if {$next ne "" && $worst > $slew_aim + 0.1 && [next_size $next] ne ""} {
+        set next [next_size $next]
+    }
     if {$next ne ""} {
         grow $driver $next
         incr resized
@@ -463,7 +501,8 @@ foreach entry [net_slews] {
         lappend left "[$net getName] (clock net, driver [$driver getName] $master; $why)"
         continue
     }
-    set buffer [split_net $net $::env(CLOSURE_SPLIT_BUFFER)]
+    set shares [expr {$fixed || [$driver isDoNotTouch] ? {0.1 0.2} : {0.5 0.4 0.6 0.3 0.7 0.2 0.8}}]
+    set buffer [split_net $net $::env(CLOSURE_SPLIT_BUFFER) $shares]
     if {$buffer eq ""} {
         lappend left "[$net getName] (driver [$driver getName] $master, no loads to split; $why)"
         continue
@@ -592,17 +631,17 @@ puts "$label: [llength $changed] new or changed cells"
 
 # Keep the database as it is when nothing changed
 if {![llength $changed]} {
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    write_db $::env(DATABASE_OUT)
+    puts "$label: nothing to change"
     exit 0
 }
 
 # Legalize the new and changed cells alone
 # Every other cell stays locked. The legalizer on routed rows also keeps cells off the wires, so a
-# grown or new cell may find no place nearby. One that it moves over CLOSURE_MOST_MOVE is taken back:
+# grown or new cell may find no place nearby. One that it moves over CLOSURE_MOST_MOVE, or a new buffer
+# over CLOSURE_MOST_MOVE_NEW from where it was put, is taken back:
 # a resized cell gets its size and place again, and a new buffer is taken out, its loads joined to its
-# input. The legalizer then runs again, up to four times.
+# input, and put in again at the next share of its net's length where it has one. The legalizer then
+# runs again, up to eight times.
 proc undo_buffer {inst} {
     set input ""
     set output ""
@@ -626,7 +665,8 @@ proc undo_buffer {inst} {
 # Lift the units' regions while legalizing
 # The legalizer keeps every cell that is not a region's member out of all regions, even inclusive ones,
 # and the regions cover most of the band. They served the placement, so they are lifted for the changed
-# cells' legalizing and put back as they were, with the same members, for the reports that read them.
+# cells' legalizing and put back as they were, for the reports that read them, with the same members
+# but a changed member that now stands outside.
 proc lift_regions {} {
     set saved {}
     foreach region [$::block getRegions] {
@@ -655,8 +695,19 @@ proc restore_regions {saved} {
             set group [odb::dbGroup_create $region $group_name]
             foreach member $members {
                 set inst [$::block findInst $member]
-                if {$inst ne "NULL"} {
+                if {$inst eq "NULL"} continue
+                set inside 0
+                set cell [$inst getBBox]
+                foreach box $boxes {
+                    lassign $box x0 y0 x1 y1
+                    if {[$cell xMin] >= $x0 && [$cell xMax] <= $x1 && [$cell yMin] >= $y0 && [$cell yMax] <= $y1} {
+                        set inside 1
+                    }
+                }
+                if {$inside} {
                     $group addInst $inst
+                } else {
+                    puts "$::label: [$inst getName] now stands outside region $name and leaves it"
                 }
             }
         }
@@ -669,7 +720,7 @@ set regions [lift_regions]
 puts "$label: [llength $regions] regions lifted for legalizing"
 set movable $changed
 set taken_back 0
-for {set pass 1} {$pass <= 4} {incr pass} {
+for {set pass 1} {$pass <= 8} {incr pass} {
     set locked {}
     foreach inst [$block getInsts] {
         if {$inst in $movable || [$inst getPlacementStatus] ne "PLACED"} continue
@@ -693,7 +744,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
             lassign [lindex [dict get $start $name] 1] x0 y0
         }
         set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-        if {$distance > $::env(CLOSURE_MOST_MOVE)} {
+        set most [expr {[dict exists $start $name] ? $::env(CLOSURE_MOST_MOVE) : $::env(CLOSURE_MOST_MOVE_NEW)}]
+        if {$distance > $most} {
             lappend far $inst
             puts [format "%s: legalizing pass %d: %s (%s) would move %.1f um, taken back" $label $pass $name [[$inst getMaster] getName] $distance]
         }
@@ -709,8 +761,19 @@ for {set pass 1} {$pass <= 4} {incr pass} {
             replace_cell $name $master
             $inst setOrient $orient
             $inst setLocation {*}$location
-        } else {
-            undo_buffer $inst
+            continue
+        }
+        undo_buffer $inst
+
+        # Try a split again at the next share of its net
+        if {![dict exists $::split_shares $name]} continue
+        lassign [dict get $::split_shares $name] net_name cell shares
+        if {![llength $shares]} continue
+        set buffer [split_net [$block findNet $net_name] $cell $shares]
+        if {$buffer ne ""} {
+            lappend movable $buffer
+            incr taken_back -1
+            puts "$label: legalizing pass $pass: $net_name split again, [$buffer getName]"
         }
     }
 }
@@ -769,47 +832,6 @@ foreach net [$block getNets] {
         dict set nets $net 1
     }
 }
-global_route -start_incremental
-foreach net [dict keys $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental
-puts "$label: [dict size $nets] nets routed again"
-detailed_route -output_drc $::env(REPORTS)/drc.rpt -droute_end_iter 64 -verbose 1
-
-# Antennas on the new wires
-set violations [check_antennas]
-if {$violations} {
-    repair_antennas -ratio_margin 30
-    detailed_route -output_drc $::env(REPORTS)/drc_antennas.rpt -droute_end_iter 64 -verbose 1
-    set violations [check_antennas]
-}
-puts "$label: $violations antenna violations"
-
-# Route again while the router's check finds violations
-for {set pass 1} {$pass <= 2} {incr pass} {
-    file delete -force $::env(REPORTS)/drc_check.rpt
-    detailed_route -check_only -output_drc $::env(REPORTS)/drc_check.rpt
-    if {![file exists $::env(REPORTS)/drc_check.rpt]} {
-        utl::error FLW 34 "$label: the router's check wrote no report"
-    }
-    set channel [open $::env(REPORTS)/drc_check.rpt]
-    set count [regexp -all {violation type:} [read $channel]]
-    close $channel
-    puts "$label: $count routing violations after the route"
-    if {!$count} break
-    detailed_route -output_drc $::env(REPORTS)/drc_again.rpt -droute_end_iter 64 -verbose 1
-}
-if {$count} {
-    utl::error FLW 33 "$label: $count routing violations left"
-}
-
-# Fill cells back in the rows
-filler_placement $::env(FILL_CELLS)
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-check_placement
-global_connect
+source $::env(PROJECT_ROOT)/v31/flow/closure_route.tcl
+route_changes [dict keys $nets] $label
 write_db $::env(DATABASE_OUT)
