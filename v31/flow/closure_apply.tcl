@@ -87,6 +87,26 @@ foreach pin $pins {
 }
 puts "$label: [llength $cells] cells, [llength $new_nets] new nets and [llength $pins] pins from the change list"
 
+# Take a changed cell that now stands outside its unit's region out of the region's group
+# The rounds legalize with the regions lifted and leave such a cell out of its group in the same way.
+foreach cell $cells {
+    set inst [$block findInst [lindex $cell 0]]
+    set group [$inst getGroup]
+    if {$group eq "NULL" || [$group getRegion] eq "NULL"} continue
+    set box [$inst getBBox]
+    set inside 0
+    foreach boundary [[$group getRegion] getBoundaries] {
+        if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax] && [$box yMin] >= [$boundary yMin] \
+                && [$box yMax] <= [$boundary yMax]} {
+            set inside 1
+        }
+    }
+    if {!$inside} {
+        $group removeInst $inst
+        puts "$label: [$inst getName] now stands outside region [[$group getRegion] getName] and leaves it"
+    }
+}
+
 # Check the places and route the changed nets
 global_connect
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
