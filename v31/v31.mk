@@ -28,9 +28,10 @@ signoff-3.1:
 	$(MAKE) --no-print-directory v31-own-checks
 
 # Closure of release 3.1 on its routed database
-# The closure stage applies the change list v31/flow/closure_changes.tsv to the route stage's database,
-# routes the changed nets in one pass (v31/flow/closure_apply.tcl), and reads the figures of the result
-# as a closure round does, without changing it. make v31-closure-rounds writes that list: its rounds
+# The closure stage applies the change list v31/flow/closure_changes.tsv to the route stage's database
+# and routes the changed nets in one pass (v31/flow/closure_apply.tcl). Rounds then mend what the one
+# pass leaves, up to CLOSURE_ROUNDS, as below, and a last pass reads the figures. make
+# v31-closure-rounds writes the list from the route stage's database alone: its rounds
 # each fill the metal of the last round's database, extract it at the maximum and minimum RC corners with
 # the kit's rules, as sign-off does, and mend the misses that they read (v31/flow/closure.tcl), until a
 # round finds nothing to change or after CLOSURE_ROUNDS; the list is then the difference between the
@@ -61,8 +62,17 @@ do-closure:
 		REPORTS=$(CLOSURE)/apply $(LAYOUT_SCRIPT) -threads $(NUM_CORES) v31/flow/closure_apply.tcl > $(CLOSURE)/apply/apply.log 2>&1 \
 		|| { tail -20 $(CLOSURE)/apply/apply.log; exit 1; }
 	grep -a "^closure" $(CLOSURE)/apply/apply.log
-	$(CLOSURE_ENVIRONMENT) v31/flow/closure_round.sh applied $(CLOSURE)/applied.odb "" $(CLOSURE)/read 1
-	cp $(CLOSURE)/applied.odb $(BUILD)/closure.odb
+	cp $(CLOSURE)/applied.odb $(CLOSURE)/round_0.odb
+	final=0; \
+	for round in $$(seq 1 $$(( $(CLOSURE_ROUNDS) + 1 ))); do \
+		previous=$$((round - 1)); report_only=$$(( round > $(CLOSURE_ROUNDS) )); \
+		$(CLOSURE_ENVIRONMENT) v31/flow/closure_round.sh $$round $(CLOSURE)/round_$$previous.odb $(CLOSURE)/round_$$round.odb \
+			$(CLOSURE)/round_$$round $$report_only || exit 1; \
+		final=$$previous; \
+		if [ $$report_only = 1 ] || grep -a -q "^closure round $$round: nothing to change" $(CLOSURE)/round_$$round/closure.log; then break; fi; \
+	done; \
+	echo "closure: final database of round $$final"; \
+	cp $(CLOSURE)/round_$$final.odb $(BUILD)/closure.odb
 	cp $(BUILD)/route.sdc $(BUILD)/closure.sdc
 	env DATABASE=$(BUILD)/closure.odb DEF=$(BUILD)/closure.def $(LAYOUT_SCRIPT) $(SCRIPT_DIR)/write_def.tcl > $(BUILD)/closure.def.log 2>&1
 

@@ -198,7 +198,7 @@ proc next_size {master} {
 
 # Buffer a net on the way from its driver to the centre of its loads
 # Behind a driver that cannot grow for want of a larger size, the buffer stands about halfway, so that
-# each drives half the wire, at the share nearest a half that lies 15 um or more off the SRAMs. Behind
+# each drives half the wire, at the share nearest a half that lies off the SRAMs. Behind
 # one that cannot change, it stands a tenth of the way, so that the driver sees a short wire and the
 # buffer drives the long one.
 proc split_net {net cell shares} {
@@ -207,8 +207,7 @@ proc split_net {net cell shares} {
     foreach inst [$::block getInsts] {
         if {[[$inst getMaster] isBlock]} {
             set box [$inst getBBox]
-            lappend macros [list [expr {[$box xMin] - 15 * $dbu}] [expr {[$box yMin] - 15 * $dbu}] \
-                [expr {[$box xMax] + 15 * $dbu}] [expr {[$box yMax] + 15 * $dbu}]]
+            lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
     set x 0.0
@@ -504,7 +503,7 @@ foreach entry [net_slews] {
     set shares [expr {$fixed || [$driver isDoNotTouch] ? {0.1 0.2} : {0.5 0.4 0.6 0.3 0.7 0.2 0.8}}]
     set buffer [split_net $net $::env(CLOSURE_SPLIT_BUFFER) $shares]
     if {$buffer eq ""} {
-        lappend left "[$net getName] (driver [$driver getName] $master, no loads to split; $why)"
+        lappend left "[$net getName] (driver [$driver getName] $master, no place off the SRAMs to split it; $why)"
         continue
     }
     incr split

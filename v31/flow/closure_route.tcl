@@ -43,15 +43,24 @@ proc route_changes {nets label} {
     puts "$label: [llength $held] other nets held"
     detailed_route -output_drc $::env(REPORTS)/drc.rpt -droute_end_iter 64 -verbose 1
 
-    # Free the other nets where the held route left violations
-    # The router may then move other nets' wires to close them.
+    # Free the other signal nets where the held route left violations
+    # The router may then move other nets' wires to close them. The clock trees' nets stay held: freed
+    # once, the router took a clock net of tap 1's tree to 0.86 ns of slew and hold at ff to -0.108 ns.
     set count [route_violations $label]
+    set clock_held {}
     foreach net $held {
+        if {$count && [$net getSigType] eq "CLOCK"} {
+            lappend clock_held $net
+            continue
+        }
         $net setDoNotTouch 0
     }
     if {$count} {
-        puts "$label: $count violations with the other nets held, routing again with them free"
+        puts "$label: $count violations with the other nets held, routing again with the signal nets free"
         detailed_route -output_drc $::env(REPORTS)/drc_free.rpt -droute_end_iter 64 -verbose 1
+    }
+    foreach net $clock_held {
+        $net setDoNotTouch 0
     }
 
     # Cure antennas on the new wires

@@ -17,6 +17,6 @@ ROUTED_STAGE = closure
 # which is 0.238 ns at ss on the same pins of the first full pass (signoff-30), so clock nets aim at
 # 0.22 ns at their registers. Setup aims 0.05 ns over its bound, for the wires that the changes add,
 # and hold is repaired only under 0.02 ns at ff.
-CLOSURE_ROUNDS = 2
+CLOSURE_ROUNDS = 3
 CLOSURE_AIMS = CLOSURE_SLEW_AIM=0.42 CLOSURE_CLOCK_PIN_AIM=0.22 CLOSURE_SETUP_MARGIN=0.05 CLOSURE_HOLD_MARGIN=0.02 \
 	CLOSURE_PORT_BUFFER=sky130_fd_sc_hd__buf_4 CLOSURE_SPLIT_BUFFER=sky130_fd_sc_hd__buf_8 CLOSURE_MOST_MOVE=30 CLOSURE_MOST_MOVE_NEW=60
