@@ -212,3 +212,73 @@ named ended the same way. It is not a proof, and it stays open.
 
 What was not run: hand-off views of 3.1, a sign-off with ``--record``, and the closure; ``make v31-congestion`` and both clock-tree
 reports were run on 3.1-l, the routed one on the flow's own extraction.
+
+Closure on the routed database
+------------------------------
+
+The closure works on 3.1-l's routed database, the route stage's ``route.odb``, which the flow rebuilt equal in this session after a
+change of the clock budget script's reader (its settings unchanged). It reads the layout as sign-off does: each round fills the metal
+and extracts the DEF with OpenROAD at the kit's rcmax and rcmin rules with the kit's via resistances, as for the hand-off views
+(``v31/flow/closure_round.sh``). On 3.1-l that extraction reads the worst setup endpoint at -0.2176 ns against signoff-30's
+-0.2169 ns, where the router's own extraction at the same rules read 0.00 ns without the fill and -0.09 ns with it, so the rounds
+take the first. The round script ``v31/flow/closure.tcl`` then mends the misses at their causes and routes the changed nets again:
+
+* ``ring_rst_n`` drove its synchronizer's first stage and a ``clkbuf_2`` with no buffer between, after the repairs split its load:
+  the port gets a ``buf_4`` of its own. Ports held constant by the constraints, and ports whose loads are buffers, inverters or
+  antenna diodes, stay as they are.
+* A net with a pin over 0.45 ns at ss (0.42 ns from round 4 on) gets its driver one size up, two where the pin is 0.1 ns over.
+  Where the driver is the largest of its kind, a ``buf_8`` goes about halfway to its loads, off the SRAMs; where it cannot change,
+  a tenth of the way. A clock net whose register or SRAM clock pins read over 0.22 ns at ss, which is 0.14 ns at tt on the same
+  pins of signoff-30, gets its driver one size up.
+* The cells along each path under 0.05 ns at ss are tried one size up, one at a time, and kept only where the endpoint gains and
+  neither the worst setup nor the worst hold loses. A size changes no wire, so the read parasitics stay exact. The router's own
+  setup repair, tried first on the read parasitics, ended worse than it began (-0.656 ns) and took its changes back, since it
+  estimated the wires of every net anew.
+* Only the changed cells are legalized. The legalizer on the routed rows keeps any cell that is not a region's member out of
+  every region, inclusive ones too, and the units' regions cover most of the band, so a grown inverter was carried 571 um away.
+  The regions are lifted while the changed cells are legalized and put back with their members, and a change that would still
+  move over 20 um (30 um from round 6, 60 um for a new buffer) is taken back.
+* The changed nets are routed again incrementally. Left free, the router moves other nets' wires out of the way: a ``buf_2``'s
+  net came back 473 um long where it had been 204 um, and over the slew limit. From round 5b on, every other net is held.
+
+Rounds 1 to 6 ran on the same database in turn, each with the script as it then stood (round 1 before the regions were lifted, so
+its legalizer took 36 changes back in the first try of round 2), and each read the figures of the last:
+
+================ ============ ======== ============== ========================= ===========================
+Read before      Setup at ss  Hold ff  Nets over 0.5  Clock nets over 0.22 ns   Changes of the round
+================ ============ ======== ============== ========================= ===========================
+round 1 (3.1-l)  -0.218 ns    +0.087   51             3 (worst 0.241 ns)        134 cells: 1 port, 63 splits
+round 2          -0.146 ns    +0.087   38             1 (0.223 ns)              61 cells
+round 3          +0.127 ns    +0.087   27             0 (0.202 ns)              43 cells
+round 4          +0.127 ns    +0.087   11             0 (0.202 ns)              80 cells
+round 5          +0.141 ns    +0.087   9              0 (0.202 ns)              19 cells, other nets held
+round 6          +0.142 ns    +0.087   4              0 (0.202 ns)              stopped in its route
+================ ============ ======== ============== ========================= ===========================
+
+The reads are the round script's own, on the extracted parasitics, with new nets estimated until the next round extracts them.
+Setup and the clock pins were met from round 3 on and hold never moved. Slew came down from 51 nets to 4, but each round with the
+other nets free left new misses on nets that it had not touched, since the router had moved their wires, and the last misses sit
+behind drivers of the largest size, where a buffer halfway found no room within 60 um in the band. Round 6 was stopped after 25
+minutes in a held route that did not close. The rounds' databases were lost when the closure stage's first run emptied its folder;
+the change list and the figures above are what remains of them.
+
+The list ``v31/flow/closure_changes.tsv`` is the difference from ``route.odb`` to round 5's result: 126 new cells (buffers and
+antenna diodes), 173 cells of another size or place, 88 new nets and 301 pins on other nets. ``make v31-closure-rounds`` writes
+such a list from the route stage's database with the rounds of the committed script; it was not run, and it would not write this
+list byte for byte, since these rounds ran with the script as it changed from round to round.
+
+Closure stage
+~~~~~~~~~~~~~
+
+The closure stage applies the list to ``route.odb`` and routes the changed nets in one pass with every other net held
+(``v31/flow/closure_apply.tcl``). Run closure-3.1-b routed 497 nets with 71,202 held, with no violation, in 5 minutes, and its read
+was worse than the rounds': setup -0.285 ns on one endpoint, hold +0.086 ns, and 19 nets over 0.5 ns, the worst bank 1's
+``addr1[2]`` at 1.30 ns, and a ``buf_8`` that a round had put in as a split now driving 2,075 um of wire to the enables of nine
+window-accumulator registers. Routed at once and beside wires that stay where the first route left them, the changed nets take
+other ways than in the rounds, each of which routed a few beside the wires of the rounds before it.
+
+The stage therefore runs up to three rounds after the list. Run closure-3.1-c did so and was stopped in its second round: its
+first round sized 31 drivers and 84 cells on paths and split 3 nets, but found no share to split 14 nets into the channels between
+the SRAMs, all within the 15 um margin that the split then kept off the SRAMs; its held route ended on one violation, and the route
+with the other nets free took a net of tap 1's tree to 0.86 ns of slew, so that its second round read hold at ff at -0.108 ns. Since
+then a split keeps off the SRAMs' outlines only, and the clock trees' nets stay held in the free route too.
