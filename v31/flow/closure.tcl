@@ -196,11 +196,11 @@ proc next_size {master} {
     return ""
 }
 
-# Buffer a net on the way from its driver to the centre of its loads
+# Buffer a net on the way from its driver's pin to the centre of its loads' pins
 # Behind a driver that cannot grow for want of a larger size, the buffer stands about halfway, so that
-# each drives half the wire, at the share nearest a half that lies off the SRAMs. Behind
-# one that cannot change, it stands a tenth of the way, so that the driver sees a short wire and the
-# buffer drives the long one.
+# each drives half the wire; a place over an SRAM moves to 2 um beyond its nearest edge. Behind one that
+# cannot change, it stands a tenth of the way, so that the driver sees a short wire and the buffer
+# drives the long one.
 proc split_net {net cell shares} {
     set dbu [$::block getDbUnitsPerMicron]
     set macros {}
@@ -215,7 +215,7 @@ proc split_net {net cell shares} {
     set count 0
     set driver_box ""
     foreach iterm [$net getITerms] {
-        set box [[$iterm getInst] getBBox]
+        set box [$iterm getBBox]
         set centre [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
         if {[$iterm isOutputSignal]} {
             set driver_box $centre
@@ -234,6 +234,16 @@ proc split_net {net cell shares} {
     foreach share $shares {
         set x [expr {[lindex $driver_box 0] + $share * ($centre_x - [lindex $driver_box 0])}]
         set y [expr {[lindex $driver_box 1] + $share * ($centre_y - [lindex $driver_box 1])}]
+
+        # Move a place over an SRAM to 2 um beyond its nearest edge
+        foreach box $macros {
+            lassign $box x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                set edges [list [list [expr {$x - $x0}] [expr {$x0 - 2 * $dbu}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 2 * $dbu}] $y] \
+                    [list [expr {$y - $y0}] $x [expr {$y0 - 2 * $dbu}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 2 * $dbu}]]]
+                lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
+            }
+        }
         set clear 1
         foreach box $macros {
             lassign $box x0 y0 x1 y1
