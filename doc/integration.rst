@@ -37,7 +37,10 @@ Mean ``clk`` insertion, port registers, routed          3.67 ns                 
 ======================================================= ========================= =======================
 
 So every ``clk`` port arc moves by about 0.3 to 0.45 ns at ss. The figures at tt and ff come with release 3.1's timing views,
-which are not written yet, and you must take them from those views, not from this table.
+which are not written yet, and you must take them from those views, not from this table. ``make handoff`` writes release 3.0's
+views and then release 3.1's, and checks that 3.1's abstract equals 3.0's in outline and pins, pin by pin and shape by shape, so
+that the abstract of one stands for the other in the chip's floorplan. The closure of release 3.1, which is not finished, changes
+cells along the ports' paths, so the arcs of its first full pass are not those of the release.
 
 What differs in release 3.0
 ---------------------------

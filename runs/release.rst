@@ -419,3 +419,74 @@ reserve in a fresh global route of the final layout, after the plan's floorplan 
 floorplan and placement" and "Release 3.0: first full pass and layout"); release 3.0's clock insertion, a mean of 3.67 ns and a
 spread of 1.05 ns against 3.0 and 0.5 ns, after five settings of the tree builder, with the planned trunk not built; and release
 2.1's 9 tracks over the reserve. The README lists the rest that stays open.
+
+Release 3.1 (in progress): 3.0, 2.1, 2.0, 1.1 and 1.0 again
+-------------------------------------------------------------
+
+Commit 57843c6 makes ``make signoff`` release 3.1's whole sign-off and ``make signoff-3.0`` release 3.0's, with route-3.0-f checked
+against ``runs/route-3.0.digest`` first, and adds the closure stage of 3.1. The runs below ran on clean clones of that commit, each in
+a folder of its own beside the locked files with an empty build folder, with ``NUM_CORES=8 SIGNOFF_FLAGS="-j 3"``, beside the
+closure rounds of 3.1. The commits after 57843c6 change release 3.1's own files, records and documents, which none of these targets
+reads.
+
+Release 3.0 with the Makefile of 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``signoff-31`` is ``make signoff-3.0``, in 92 minutes. It rebuilt route-3.0-f equal to its digests and signed 3.0 off::
+
+    route-3.0 def: equal to the recorded digest
+    route-3.0 gds: equal to the recorded digest
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  drc          3 of 3 items passed, 2721 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... synth_cells=44676 die_area_um2=3.9994e+06 ... power_mw=94.845 period_ns=10 setup_slack_ns=0.20754 hold_slack_ns=0.019073 ...
+    SIGNOFF PASS pca_30: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure equals signoff-24's rows. The own checks passed as on signoff-25 (``SCAN PASS``, ``XCHECK PASS``, ``LATENCY PASS``, the
+drop along each bank row at most 3.04 mV, 0.19%, and 18 macro clock pins on 18 gates of their own, 4 tied high), each with its test
+on bad inputs.
+
+Release 2.1 with the Makefile of 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``signoff-32`` is ``make signoff-2.1``, in 96 minutes. It rebuilt route-7 and route-2.1 equal to their digests and signed 2.1
+off::
+
+    route-7 def: equal to the recorded digest
+    route-7 gds: equal to the recorded digest
+    route-2.1 def: equal to the recorded digest
+    route-2.1 gds: equal to the recorded digest
+    PASS  frozen       3 of 3 items passed, 540 s
+    PASS  drc          3 of 3 items passed, 3342 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... power_mw=99.634 period_ns=10 setup_slack_ns=0.44123 hold_slack_ns=0.078895 ...
+    SIGNOFF PASS pca_21: 31 passed; not applicable: rebuilt, levels, faults
+
+Every figure equals signoff-18's rows, and the own checks passed as on signoff-26 (the drop along the bank row VDD 4.13 mV, VSS 5.37
+mV, 0.34%), each with its test on bad inputs.
+
+Release 2.0 from its release commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``signoff-33`` is ``make signoff-2.0``. It ended in SIGNOFF FAIL pca_100 with 29 checks passed and the routing check failed:
+its rules item could not run, since the machine's memory ran out while five runs stood side by side and the kernel ended the timing
+tool of one routing tile (``openroad exited with -9``, 10.6 GB). It is not a finding on the layout, but a check that did not run,
+so release 2.0 is not signed off again by this run.
+
+Release 1.1 and 1.0 with the Makefile of 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``signoff-34`` is ``make signoff-1.1``. It rebuilt route-7 equal to its digests and eco-1 on it, whose DEF has SHA-256
+275a2297...2cdf as in signoff-21 and signoff-28, and signed it off::
+
+    route-7 def: equal to the recorded digest
+    route-7 gds: equal to the recorded digest
+    PASS  lock         2 of 2 items passed, 2 s
+    PASS  frozen       5 of 5 items passed, 449 s
+    PASS  drc          3 of 3 items passed, 3099 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... synth_cells=40746 ... power_mw=108.45 period_ns=12.5 setup_slack_ns=1.3165 hold_slack_ns=0.094828 ...
+    SIGNOFF PASS pca_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The whole target took 78 minutes, and the own checks passed (``SCAN PASS``, ``XCHECK PASS``, ``LATENCY PASS``, the drop along the
+bank row VDD 4.91 mV and VSS 6.42 mV, 0.40%), each with its test on bad inputs.

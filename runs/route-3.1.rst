@@ -241,7 +241,7 @@ take the first. The round script ``v31/flow/closure.tcl`` then mends the misses 
 * The changed nets are routed again incrementally. Left free, the router moves other nets' wires out of the way: a ``buf_2``'s
   net came back 473 um long where it had been 204 um, and over the slew limit. From round 5b on, every other net is held.
 
-Rounds 1 to 6 ran on the same database in turn, each with the script as it then stood (round 1 before the regions were lifted, so
+Rounds 1 to 6 (run 3.1-m) ran on the same database in turn, each with the script as it then stood (round 1 before the regions were lifted, so
 its legalizer took 36 changes back in the first try of round 2), and each read the figures of the last:
 
 ================ ============ ======== ============== ========================= ===========================
@@ -271,13 +271,13 @@ Closure stage
 ~~~~~~~~~~~~~
 
 The closure stage applies the list to ``route.odb`` and routes the changed nets in one pass with every other net held
-(``v31/flow/closure_apply.tcl``). Run closure-3.1-b routed 497 nets with 71,202 held, with no violation, in 5 minutes, and its read
+(``v31/flow/closure_apply.tcl``). Run 3.1-n routed 497 nets with 71,202 held, with no violation, in 5 minutes, and its read
 was worse than the rounds': setup -0.285 ns on one endpoint, hold +0.086 ns, and 19 nets over 0.5 ns, the worst bank 1's
 ``addr1[2]`` at 1.30 ns, and a ``buf_8`` that a round had put in as a split now driving 2,075 um of wire to the enables of nine
 window-accumulator registers. Routed at once and beside wires that stay where the first route left them, the changed nets take
 other ways than in the rounds, each of which routed a few beside the wires of the rounds before it.
 
-The stage therefore runs up to three rounds after the list. Run closure-3.1-c did so and was stopped in its second round: its
+The stage therefore runs up to three rounds after the list. Run 3.1-o did so and was stopped in its second round: its
 first round sized 31 drivers and 84 cells on paths and split 3 nets, but found no share to split 14 nets into the channels between
 the SRAMs, all within the 15 um margin that the split then kept off the SRAMs; its held route ended on one violation, and the route
 with the other nets free took a net of tap 1's tree to 0.86 ns of slew, so that its second round read hold at ff at -0.108 ns. Since

@@ -120,6 +120,13 @@ signoff-29  sign-off pass    +1.317    0         +0.094    16 / 12     0     2,5
 3.1-k       detailed route                                 264 / 2,483                   route-3.1
 3.1-l       sign-off, 10 ns  -0.217    -0.506    +0.087    264 / 162   0     2,655,321   route-3.1
 signoff-30  sign-off, fail   -0.217    -0.506    +0.087    264 / 162   0     2,655,321   route-3.1
+signoff-31  sign-off pass    +0.208    0         +0.019    46 / 4      0     2,606,531   release
+signoff-32  sign-off pass    +0.441    0         +0.079    9           0     2,641,806   release
+signoff-33  sign-off, fail                                                               release
+signoff-34  sign-off pass    +1.317    0         +0.095    15          0     2,555,003   release
+3.1-m       closure rounds   +0.142    0         +0.087                0                 route-3.1
+3.1-n       closure stage    -0.285    -0.285    +0.086                0                 route-3.1
+3.1-o       closure, stopped +0.129              -0.108                0                 route-3.1
 =========== ================ ========= ========= ========= =========== ===== =========== =======================
 
 ``eco-1`` is the layout of release 1.1, made by the ECO and spare stages (``make eco``) on route-7 at commit e42fc03, and carries
@@ -202,3 +209,16 @@ stopped at global routing, whose overflow after the repairs is given, and 3.1-k 
 overflow of its last global route and of its incremental route there. 3.1-l is the first full pass, and signoff-30 its whole
 sign-off, ``signoff run signoff/pca_31.toml -j 8`` in the working checkout at commit 5b1ee7a with the flow changes since
 committed. Its overflow gives the flow's last global route and a fresh global route of the final layout (``make v31-congestion``).
+
+The runs from signoff-31 on ran on clean clones of commit 57843c6, which makes ``make signoff`` release 3.1's and ``make
+signoff-3.0`` release 3.0's (record "Releases", section "Release 3.1 (in progress)"): signoff-31 is ``make signoff-3.0``,
+signoff-32 ``make signoff-2.1``, signoff-33 ``make signoff-2.0``, which failed because a routing check could not run when the
+machine's memory ran out, and signoff-34 ``make signoff-1.1``. Each that passed signed its release off again with its recorded
+figures.
+
+3.1-m, 3.1-n and 3.1-o are release 3.1's closure on 3.1-l's routed database (record "Release 3.1: clock tree and first full pass",
+section "Closure on the routed database"), read on OpenROAD's extraction of the filled DEF at rcmax and rcmin, as sign-off extracts:
+3.1-m the five rounds that wrote the change list, each read before the next (the figures are round 6's read, with 4 nets over
+0.5 ns), 3.1-n the closure stage applying that list in one pass (19 nets over 0.5 ns), and 3.1-o the stage with rounds after the
+list, stopped in its second round, whose read the row gives (7 nets over 0.5 ns). No sign-off has read them.
+
