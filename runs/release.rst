@@ -490,3 +490,14 @@ Run ``signoff-34`` is ``make signoff-1.1``. It rebuilt route-7 equal to its dige
 
 The whole target took 78 minutes, and the own checks passed (``SCAN PASS``, ``XCHECK PASS``, ``LATENCY PASS``, the drop along the
 bank row VDD 4.91 mV and VSS 6.42 mV, 0.40%), each with its test on bad inputs.
+
+Run ``signoff-35`` is ``make signoff-1.0``. It rebuilt route-7, whose DEF and GDS equal ``runs/route7.digest``
+(``scripts/layout_digest.py``), and signed it off::
+
+    PASS  lock         3 of 3 items passed, 3 s
+    PASS  drc          3 of 3 items passed, 3435 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... synth_cells=40349 ... power_mw=108.44 period_ns=12.5 setup_slack_ns=1.3165 hold_slack_ns=0.09448 ...
+    SIGNOFF PASS pca: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure of signoff-34 and signoff-35 equals the rows that signoff-7 and signoff-10 wrote, so each record check passed.

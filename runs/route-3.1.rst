@@ -282,3 +282,9 @@ first round sized 31 drivers and 84 cells on paths and split 3 nets, but found n
 the SRAMs, all within the 15 um margin that the split then kept off the SRAMs; its held route ended on one violation, and the route
 with the other nets free took a net of tap 1's tree to 0.86 ns of slew, so that its second round read hold at ff at -0.108 ns. Since
 then a split keeps off the SRAMs' outlines only, and the clock trees' nets stay held in the free route too.
+
+In 3.1-o, ten nets into the SRAMs found no place to split at all, bank 1's ``addr1[2]`` at 1.30 ns among them: the split took each
+pin's place as its cell's middle, which for an SRAM pin is the middle of the SRAM, so every share between a driver in the channel
+and that point lay on the SRAM. A split now goes by the pins' places, and a place over an SRAM moves to 2 um beyond its nearest
+edge; for ``addr1[2]`` that is the channel between banks 1 and 2, at (1,034, 1,098) um. Run 3.1-p is the closure stage with these
+changes, at commit 22f1301, from the list onwards.
