@@ -288,3 +288,10 @@ pin's place as its cell's middle, which for an SRAM pin is the middle of the SRA
 and that point lay on the SRAM. A split now goes by the pins' places, and a place over an SRAM moves to 2 um beyond its nearest
 edge; for ``addr1[2]`` that is the channel between banks 1 and 2, at (1,034, 1,098) um. Run 3.1-p is the closure stage with these
 changes, at commit 22f1301, from the list onwards.
+
+Run 3.1-p applied the list (497 nets routed with the others held, no violation) and ran its first round, whose route left 7
+violations with the other nets held and closed once the signal nets were freed, in 35 minutes. Its second round read setup at ss
++0.135 ns on no failing endpoint, hold at ff +0.086 ns, 5 nets over 0.5 ns and the clock pins at 0.202 ns at most, and its route
+was still working on its last violations when the session ended, so 3.1-p has no final database, no GDS and no sign-off. The
+incremental route in the crowded band is what limits the closure: each round's route took 10 to 35 minutes for 30 to 150 nets,
+and a route with the other nets held may not close.
