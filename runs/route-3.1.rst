@@ -206,7 +206,7 @@ The own checks of the routed netlist passed: the scan flush through all eight ch
 latency on the netlist at both strides (3 of 3), the macro clock pins (18 on gates of their own, 4 tied high), the drop along each
 bank row (3.11 mV at most, rows found by query) and ``make v31-gate-copies`` (475 copies on their originals' enable and test
 sources). Each fault test failed its bad inputs, and ``make v31-test-gate-copies`` showed both the gate check and the scan flush
-failing with one copy's test input tied low (one chain failed). ``make v31-equivalence-final`` ended INCONCLUSIVE (exit 2) after
+failing with one copy's test input tied low (one chain failed). ``make v31-equivalence-final`` ended without an answer (exit 2) after
 the budget of 1,500 s, with 767 registers of the netlist, the gate copies among them, paired to none; a second try with the resets
 named ended the same way. It is not a proof, and it stays open.
 
