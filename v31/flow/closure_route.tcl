@@ -1,18 +1,7 @@
 # Routing of a closure's changed nets
 
-# Count the violations that the router's check finds
-proc route_violations {label} {
-    file delete -force $::env(REPORTS)/drc_check.rpt
-    detailed_route -check_only -output_drc $::env(REPORTS)/drc_check.rpt
-    if {![file exists $::env(REPORTS)/drc_check.rpt]} {
-        utl::error FLW 34 "$label: the router's check wrote no report"
-    }
-    set channel [open $::env(REPORTS)/drc_check.rpt]
-    set count [regexp -all {violation type:} [read $channel]]
-    close $channel
-    puts "$label: $count routing violations after the route"
-    return $count
-}
+# The router's own check, which counts the violations of a routed layout
+source $::env(PROJECT_ROOT)/tools/closure_repair.tcl
 
 # Route the changed nets again, cure antennas, check, and put the fill cells back
 # The router's check runs after the route, and the route runs again while it finds violations.
