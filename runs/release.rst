@@ -501,3 +501,22 @@ Run ``signoff-35`` is ``make signoff-1.0``. It rebuilt route-7, whose DEF and GD
     SIGNOFF PASS pca: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Every figure of signoff-34 and signoff-35 equals the rows that signoff-7 and signoff-10 wrote, so each record check passed.
+
+Release 2.0 from its release commit, again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``signoff-36`` is ``make signoff-2.0`` again, on a fresh clean clone of commit 57843c6, started once two of the other runs had
+ended. It extracted release 2.0's commit da05bfc and ran that tree's own ``make signoff``::
+
+    route-7 def: equal to the recorded digest
+    route-7 gds: equal to the recorded digest
+    PASS  frozen       3 of 3 items passed, 512 s
+    PASS  routing      6 of 6 items passed, 3420 s
+    PASS  drc          3 of 3 items passed, 3380 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... synth_cells=44720 ... power_mw=136.68 period_ns=10 setup_slack_ns=0.11551 hold_slack_ns=0.099653 ...
+    SIGNOFF PASS pca_100: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Every figure equals signoff-13's rows. The lock check is not applicable in the extracted tree, which has no locked files beside it.
+Its own checks and the check of route-2.0-b against its digests were still running when the session ended, so they are not
+recorded here.

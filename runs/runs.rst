@@ -129,6 +129,7 @@ signoff-34  sign-off pass    +1.317    0         +0.095    15          0     2,5
 3.1-o       closure, stopped +0.129              -0.108                0                 route-3.1
 signoff-35  sign-off pass    +1.317    0         +0.094    16 / 12     0     2,551,159   release
 3.1-p       closure, stopped +0.135    0         +0.086                                  route-3.1
+signoff-36  sign-off pass    +0.116    0         +0.100    25          0     2,634,956   release
 =========== ================ ========= ========= ========= =========== ===== =========== =======================
 
 ``eco-1`` is the layout of release 1.1, made by the ECO and spare stages (``make eco``) on route-7 at commit e42fc03, and carries
@@ -215,7 +216,8 @@ committed. Its overflow gives the flow's last global route and a fresh global ro
 The runs from signoff-31 on ran on clean clones of commit 57843c6, which makes ``make signoff`` release 3.1's and ``make
 signoff-3.0`` release 3.0's (record "Releases", section "Release 3.1 (in progress)"): signoff-31 is ``make signoff-3.0``,
 signoff-32 ``make signoff-2.1``, signoff-33 ``make signoff-2.0``, which failed because a routing check could not run when the
-machine's memory ran out, signoff-34 ``make signoff-1.1`` and signoff-35 ``make signoff-1.0``. Each that passed signed its release off again with its recorded
+machine's memory ran out, signoff-34 ``make signoff-1.1``, signoff-35 ``make signoff-1.0`` and signoff-36 ``make signoff-2.0``
+again on a fresh clone. Each that passed signed its release off again with its recorded
 figures.
 
 3.1-m, 3.1-n and 3.1-o are release 3.1's closure on 3.1-l's routed database (record "Release 3.1: clock tree and first full pass",
