@@ -27,8 +27,9 @@ class InputTracker:
     clock later.
 
     Markers open and close a frame whether or not the block is enabled,
-    so marker errors depend on the markers alone. A pulse is a frame that
-    opened while enabled.
+    so marker errors depend on the markers alone. A pulse starts at a start
+    marker that finds the block enabled, except on a beat that also
+    carries the last marker inside an open frame.
     """
 
     def __init__(self, acc_count):
@@ -60,6 +61,7 @@ class InputTracker:
         sample_q = _signed(tdata >> 16, 12)
 
         # Judge the markers on the frame alone
+        frame_was_open = self.frame_open
         if (first and self.frame_open) or (last and not first
                                            and not self.frame_open):
             self.marker_error += 1
@@ -73,9 +75,9 @@ class InputTracker:
             events.append(self._end(self.count, int(self.dropped) | 2))
             self.active = False
 
-        # A start marker that ends a pulse and also carries the last
-        # marker starts nothing, because one clock carries one end
-        begin = first and bool(enable) and not (last and events)
+        # A beat with both markers inside an open frame closes the frame
+        # and starts nothing, so a pulse of one sample needs a closed frame
+        begin = first and bool(enable) and not (last and frame_was_open)
         if begin:
             self.pulse = (self.pulse + 1) & 0xFF
             if legal_pair(length, stride, self.acc_count):

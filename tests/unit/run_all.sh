@@ -37,7 +37,7 @@ bench() {
 
 bench back env WORK="$work/back" sh "$here/back/run.sh"
 bench freq_fit env WORK="$work/freq_fit" sh "$here/freq_fit/run.sh"
-bench front env WORK="$work/front" sh "$here/front/run.sh"
+bench front env WORK="$work/front" sh "$here/front/run.sh"; grep -h "known miss" "$work/front.log"
 bench ring env BUILD_DIR="$work/ring" sh "$here/ring/run.sh"
 bench ring_sync env BUILD_DIR="$work/ring_sync" sh "$here/ring_sync/run.sh" ${RTL_DIR:+"$RTL_DIR"}; grep -h "^known miss" "$work/ring_sync.log"
 for acc_count in $acc_counts; do

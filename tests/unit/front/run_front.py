@@ -3,6 +3,7 @@
 
 import argparse
 import bisect
+import hashlib
 import os
 import random
 import shlex
@@ -446,6 +447,17 @@ def check_model_rules():
     check.expect(ends(events) == [(2, 2)] and
                  [e['kind'] for e in events].count('start') == 1,
                  'start and last on one beat that ends a pulse')
+
+    # Start and last on one beat in a frame that opened while disabled
+    tracker = InputTracker(ACC_COUNT)
+    events = []
+    for tuser, enable in [(1, 0), (0, 0), (0, 1), (3, 1), (1, 1), (2, 1)]:
+        events += tracker.beat(1, 0x00050003, tuser, enable, 64, 32, 1024)
+    starts = [e['pulse'] for e in events if e['kind'] == 'start']
+    check.expect(starts == [0] and ends(events) == [(2, 0)] and
+                 tracker.marker_error == 1,
+                 'start and last on one beat in a frame opened while '
+                 'disabled')
     print('model rules: %d checks, %d failures'
           % (check.checks, check.failures))
     return check.failures == 0
@@ -660,14 +672,65 @@ def scenario_reload(rng):
     return stim
 
 
+def scenario_disabled_frame(rng):
+    """Start and last on one beat inside frames of each kind."""
+    stim = Stimulus(rng)
+    stim.reset()
+    stim.idle(3)
+
+    # Open a frame while disabled, enable, then close it with both markers
+    for gap in [0, 1, 3]:
+        stim.enable = 0
+        stim.beat(first=True)
+        stim.beat()
+        stim.beat()
+        stim.enable = 1
+        stim.idle(gap)
+        stim.beat()
+        stim.beat(first=True, last=True)
+        stim.idle(4)
+        stim.pulse(5)
+        stim.idle(6)
+
+    # The same beat with the enable still 0, and in a frame with a pulse
+    stim.enable = 0
+    stim.beat(first=True)
+    stim.beat()
+    stim.beat(first=True, last=True)
+    stim.enable = 1
+    stim.idle(4)
+    stim.beat(first=True)
+    stim.beat()
+    stim.beat(first=True, last=True)
+    stim.idle(4)
+
+    # A beat with both markers outside a frame is a pulse of one sample
+    stim.beat(first=True, last=True)
+    stim.idle(4)
+    stim.pulse(3)
+    stim.idle(12)
+    return stim
+
+
 SCENARIOS = {
     'tracking': scenario_tracking,
+    'disabled_frame': scenario_disabled_frame,
     'align': scenario_align,
     'collision': scenario_collision,
     'reload': scenario_reload,
     'resets': scenario_resets,
 }
 
+
+# Known misses: digest of pca_input.sv, scenario, releases
+# The input stages of releases 1.0, 2.0 and 2.1, which release 3.0's layout also builds, start a pulse of one
+# sample at a beat with both markers inside a frame that opened while disabled.
+KNOWN_MISSES = {
+    ('34497b0ea512aba3fd19f590487777ae250580a806ad88ba091c60c8f006427d',
+     'disabled_frame'): 'release 1.0',
+    ('b597ffa296e5d31b7012fb5a7c2438f0e394dfb1fa90f93811ce12f0f3852c30',
+     'disabled_frame'): 'releases 2.0, 2.1 and 3.0 before its ECO',
+}
 
 REPLACEMENTS = {}
 SOURCES_FIRST = []
@@ -745,7 +808,13 @@ def main():
     else:
         SOURCES_FIRST.extend(os.path.abspath(path) for path in args.gate)
 
-    passed = failed = 0
+    input_path = REPLACEMENTS.get('pca_input.sv',
+                                  os.path.join(RTL[0], 'pca_input.sv'))
+    with open(input_path, 'rb') as handle:
+        input_digest = hashlib.sha256(handle.read()).hexdigest()
+    print('input stage %s, digest %s' % (input_path, input_digest))
+
+    passed = failed = missed = 0
     if check_model_rules():
         passed += 1
     else:
@@ -766,7 +835,7 @@ def main():
         lines, reads, totals = expected_input(stim)
         check_input(trace, lines, check)
         report = {}
-        if name != 'tracking':
+        if name not in ('tracking', 'disabled_frame'):
             accesses = store_plan(stim, reads)
             check_store(trace, stim, reads, accesses, check, report)
         print('  %d checks, %d failures, %.1f s'
@@ -791,13 +860,21 @@ def main():
         if report.get('waited'):
             print('  words whose write waited: %s'
                   % ' '.join(str(a) for a in report['waited'][:24]))
-        if check.failures:
+        release = KNOWN_MISSES.get((input_digest, name))
+        if check.failures and release:
+            missed += 1
+            print('  known miss: %s FAILED (expected on %s)' % (name, release))
+        elif check.failures:
             failed += 1
             print('  %s FAILED' % name)
+        elif release:
+            failed += 1
+            print('  %s passed, but the known miss of %s did not show'
+                  % (name, release))
         else:
             passed += 1
             print('  %s passed' % name)
-    print('%d passed, %d failed' % (passed, failed))
+    print('%d passed, %d failed, %d known misses' % (passed, failed, missed))
     return 1 if failed else 0
 
 
