@@ -32,8 +32,9 @@ First review
      - A reset of one domain in mid-handshake cleared the held address, data or read data, so the other side wrote address 0 or returned
        0 with a good status.
      - high
-     - Held registers have no reset and load only while request and acknowledge are low. An access under way completes exactly once.
-       Each side waits for the other's flag low after its own reset. Minimum reset lengths are derived in the interface description.
+     - Held registers have no reset and load only while request and acknowledge are low. An access under way is executed once or not
+       at all. Each side waits for the other's flag low after its own reset. Minimum reset lengths are derived in the interface
+       description.
      - ``reset_both``, ``reset_clk``, ``reset_ring``
    * - 3
      - A ring write and a correlator read on the same word in the same clock gave an undefined read. A rule that defers writes during
@@ -134,8 +135,8 @@ Second review
      - Window length and stride had no defined time of taking effect, so a write during traffic could open a window on a busy
        accumulator and shift the fit by the wrong stride.
      - high
-     - L, S and S squared are copied together at each pulse start and carried with the pulse. An illegal pair keeps the last legal pair
-       and sets a sticky error.
+     - L, S and S squared are copied together at each pulse start and carried with the pulse. A pulse that starts with an illegal pair
+       uses the pair of the last pulse that started with a legal pair and sets a sticky error.
      - ``config``
    * - 6
      - A read response is longer than its request, so passing traffic could pile up in the node's one-frame buffer and overflow.

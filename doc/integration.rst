@@ -171,10 +171,10 @@ Release 1.1 is release 1.0's layout, route-7, with one functional fix made in pl
 run eco-1. The pins, the outline, the supply grid, the clock trees and every cell of route-7 stay where they were, so the abstract and
 the pin placement are those of release 1.0.
 
-* A ring access whose request frame ended within the first two ``ring_clk`` periods after a short ``rst_n`` could be executed and
-  still answered with status 0x01, so a retry repeated it. The sample domain now serves no request after its reset until the stretch
-  of the reset has ended and it has seen the request low. Such an access is answered 0x01 and is not executed, as the interface
-  description states. The minimum length of ``rst_n`` stays at 4 ``clk`` periods, and no other rule or latency changes.
+* A ring access whose request the ring side took at the second ``ring_clk`` edge after the fall of a short ``rst_n`` could be
+  executed and still answered with status 0x01, so a retry repeated it. The sample domain now serves no request after its reset
+  until the stretch of the reset has ended and it has seen the request low. Such an access is answered 0x01 and is not executed, as
+  the interface description states. The minimum length of ``rst_n`` stays at 4 ``clk`` periods, and no other rule or latency changes.
 * The fix changes the next-state logic of one register, which 6 new cells in the ring region now drive in place of 3 removed ones.
 * Spare cells lie on a grid over the logic band and the ring region, as listed under Spare cells below.
 

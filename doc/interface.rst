@@ -41,20 +41,26 @@ Samples
 A beat is accepted in every clock with ``s_axis_tvalid`` high. ``s_axis_tuser`` is read only on accepted beats.
 
 * Markers open and close a marker frame whether or not the block is enabled. A pulse starts at a beat with ``tuser[0]`` set while
-  CONTROL.enable is 1, and its first sample has index 0. A frame that opens while the enable is 0 is ignored to its end.
+  CONTROL.enable is 1, and its first sample has index 0. A frame that opens while the enable is 0 is ignored until it closes or a
+  start marker without ``tuser[1]`` inside it finds the enable at 1, which starts a pulse and sets STATUS.marker_error.
 * The pulse ends at a beat with ``tuser[1]`` set, which is its last sample. A beat with both bits set outside a frame is a one-sample
   pulse.
-* A start marker inside a frame ends the old pulse at its last accepted sample, with end flag 1 and STATUS.marker_error set, and
-  starts a new pulse. If that beat also carries ``tuser[1]``, the old pulse ends the same way and no new pulse starts.
+* A start marker inside a frame sets STATUS.marker_error and ends the running pulse, if there is one, at its last accepted sample
+  with end flag 1. Without ``tuser[1]`` it starts a new pulse while the enable is 1. A beat with both bits set inside a frame closes
+  the frame and starts no pulse, also in a frame that opened while the enable was 0.
 * A last marker outside a frame is ignored and sets STATUS.marker_error. Beats outside a pulse are ignored.
 * Samples past index 2,047 are dropped, and the pulse ends with end flag 0 set when its last marker or the next start arrives.
 * Markers on a beat with ``s_axis_tvalid`` low have no effect.
 * The enable is read only at a pulse start, so a pulse that started runs to its end.
 
+Releases 1.0, 2.0 and 2.1 differ in one case. A beat with both bits set inside a frame that opened while the enable was 0 starts a
+one-sample pulse there when the enable is 1 at that beat, which takes a pulse number and gives a pulse record.
+
 The window length L and the stride S that stand in WINDOW when a pulse starts are used for the whole pulse, together with the
 stride's square. One write sets both, so a pulse always uses a pair that was written as a pair. A pair is legal when 32 <= L <= 256,
-16 <= S <= 256 and L <= ACC_COUNT x S. If the pair is illegal when a pulse starts, that pulse uses the last legal pair and
-STATUS.config_error is set. The pair after reset, L = 64 and S = 32, is legal. The pulse record names the pair that its pulse used.
+16 <= S <= 256 and L <= ACC_COUNT x S. If the pair is illegal when a pulse starts, that pulse uses the pair of the last pulse that
+started with a legal pair (64 and 32 after reset) and STATUS.config_error is set. The pulse record names the pair that its pulse
+used.
 
 Records
 -------
@@ -143,7 +149,9 @@ Byte   Content
 ====== =================================================================
 
 Keep at most one request outstanding to this node. Frames to other nodes pass through unchanged. A frame to this node whose length
-byte is not 9, or that ends before or after its ninth byte, is consumed and dropped without a response.
+byte is not 9, or that ends before or after its ninth byte, is consumed and dropped without a response. A bad command is answered
+0x03 whatever its address, also while the sample domain is in reset. Any other request that arrives while the sample domain is in
+reset is answered 0x01, also one to a bad address (see Resets).
 
 Registers
 ---------
@@ -154,11 +162,13 @@ Addresses are word addresses. Data is 32 bits.
 Address         Name              Access   Reset       Content
 =============== ================= ======== =========== ================================================================================
 0x0000          ID                RO       0x50434131  Block identifier
-0x0001          CONTROL           RW       0           [0] enable; [1] arm a statistics run (reads 1 while armed)
+0x0001          CONTROL           RW       0           [0] enable, [1] arm a statistics run, writing 0 has no effect (reads 1 while
+                                                       armed)
 0x0002          WINDOW            RW       0x00200040  L in [8:0], S in [24:16]; one write sets both and computes S squared
 0x0004          STATS_PULSES      RW       256         N in [8:0], 1 to 256; 0 or more than 256 counts as 256
-0x0005          STATUS            RO, W1C  0           [0] stats done, [1] stats running, [2] stats armed, [8] record dropped,
-                                                       [9] config error, [10] marker error; bits 8 to 10 clear when written with 1
+0x0005          STATUS            RO, W1C  0           [0] stats done, cleared when the next run starts, [1] stats running,
+                                                       [2] stats armed, [8] record dropped, [9] config error, [10] marker error.
+                                                       Bits 8 to 10 clear when written with 1
 0x0006          DROP_COUNT        RO       0           Records dropped, saturating at 65,535; any write clears it
 0x0007          PULSE_COUNT       RO       0           Pulses ended since reset, wrapping
 0x0008          STATS_COUNT       RO       0           Pulses accumulated in the current or last statistics run
@@ -173,8 +183,8 @@ An access to any other address, 0x0003 included, or a write to a read-only addre
 
 Window 0 has no prediction, because the fit starts each pulse afresh, so its residual is its measured phase. The statistics refer it to
 the run instead: the first update of position 0 in a run keeps its residual as the run's reference and adds 0, and every later update of
-position 0 adds its residual minus the reference, modulo a full turn of 4,096. Position 0 therefore sums the pulse-to-pulse phase of
-window 0 whatever its absolute phase. The reference is taken again in every run.
+position 0 adds its residual minus the reference, modulo 4,096, as a signed 12-bit number from -2,048 to 2,047. Position 0 therefore
+sums the pulse-to-pulse phase of window 0 whatever its absolute phase. The reference is taken again in every run.
 
 Where requests meet
 -------------------
@@ -192,8 +202,9 @@ Where requests meet
    * - Ring write of reference word k while word k is read for two pulses in a row (back-to-back one-sample pulses)
      - The first read returns the old word and the write waits one clock. The second read returns the new word, taken from the write.
    * - Window result, pulse end, arm and pulse start reaching the statistics unit in one clock
-     - They act in that order, so an arm in the clock of a start begins the run at that start. The run length is taken when the run
-       is armed, and arming again during a run also changes that run's length.
+     - They act in that order, so an arm in the clock of a start begins the run at that start. A one-sample pulse that starts a run
+       is not counted in it. The run length is taken when the run is armed, and arming again during a run also changes that run's
+       length.
    * - Status event and a write of 1 to its STATUS bit in one clock
      - The bit stays set. A drop in the clock that DROP_COUNT is cleared leaves the count at 1.
    * - Statistics update and ring read of the same statistics word
@@ -229,10 +240,12 @@ Reset            Effect
                  run updates them. The reference words are kept. The reset asserts as soon as ``rst_n`` falls, and
                  ``m_axis_tvalid`` falls with it. Every flop that it clears does so at the first or second ``clk`` edge after the
                  fall. The reset ends at the second ``clk`` edge after ``rst_n`` rises. In between, samples are ignored and
-                 ``m_axis_tvalid`` is low.
+                 ``m_axis_tvalid`` is low. A beat at the second ``clk`` edge after the rise is ignored, and one at the third is
+                 taken.
 ``ring_rst_n``   Clears the ring node and the ring side of the access handshake. It asserts at once and ends at the second
-                 ``ring_clk`` edge after ``ring_rst_n`` rises. ``ring_out_valid`` is low during the reset, a frame in flight is lost,
-                 and after the reset the node ignores input until ``ring_in_valid`` has been low for one clock.
+                 ``ring_clk`` edge after ``ring_rst_n`` rises. ``ring_out_valid`` is low during the reset, and a frame in flight is
+                 lost. The node takes a frame whose first byte it samples at the fourth ``ring_clk`` edge after the rise or later,
+                 once it has sampled ``ring_in_valid`` low at the third or later.
 ================ ===================================================================================================================
 
 ``clk`` need not run while ``rst_n`` is low. A reset that ends before ``clk`` starts, as at power-on while the down-converter is itself
@@ -244,23 +257,26 @@ words are unknown after power-on, so load them once ``clk`` runs.
 host's receiving interface with ``rst_n`` as well. A reset withdraws ``m_axis_tvalid`` also between two beats of a record, and the beats
 of that record that the host has already taken must be discarded. The first beat after the reset is the first beat of a record.
 
+The ring side takes a request, or refuses it at once with status 0x01, at the third ``ring_clk`` edge after the edge that samples
+its ninth byte. Below, the time of a request is the time of that edge.
+
 Accesses in flight:
 
-* A ring access that arrives while the sample domain is in reset is answered with status 0x01 and is not executed. The ring side sees
-  ``rst_n`` fall through a two-flop synchronizer on ``ring_clk``, so it can still take a request at the first two ``ring_clk`` edges
-  after the fall. It answers that request with 0x01 at the third edge, and the sample domain never executes it (see the derivation
-  below). The ring side also holds the sample domain's reset for a stretch after it ends, plus up to 3 ``ring_clk`` periods of
-  synchronization, so an access in that time is answered with 0x01 at once. Retry it. The stretch lasts 6 ``clk`` periods in releases
-  1.0 and 1.1 and 8 in release 2.0.
+* A request that the ring side takes while the sample domain is in reset is answered with status 0x01 and is not executed. The ring
+  side sees ``rst_n`` fall through a two-flop synchronizer on ``ring_clk``, so it can still take a request at the first two
+  ``ring_clk`` edges after the fall. It answers that request with 0x01 at the third edge, and the sample domain never executes it
+  (see the derivation below). The ring side also holds the sample domain's reset for a stretch after it ends, plus up to 3
+  ``ring_clk`` periods of synchronization, so a request that it takes in that time is answered with 0x01 at once. Retry it. The
+  stretch lasts 6 ``clk`` periods in releases 1.0 and 1.1 and 8 in release 2.0.
 * A ring access under way when the sample domain is reset is answered with status 0x01. It has been executed once or not at all.
 * After its reset the sample domain serves no request until its stretch of the reset has ended and it has seen the request low. A
   request that it sees before then is not executed, because it may have been executed before the reset, or the ring side took it
   before it saw the reset and answers it 0x01.
-* When the ring domain is reset during an access, the sample domain completes that access once and raises no acknowledge. The request
-  falls as the ring reset asserts, and the sample domain sees it low and drops any acknowledge within 3 ``clk`` periods. After its
-  reset the ring side leaves its wait state on the reset values of its synchronizers, without seeing the acknowledge low. This is
-  harmless, because its next request needs a whole request frame after the release, at least 10 ``ring_clk`` periods, by which time
-  the acknowledge has long fallen.
+* When the ring domain is reset during an access, the sample domain executes that access once if it has taken the request, and not
+  at all otherwise, and raises no acknowledge. No response is sent. The request falls as the ring reset asserts, and the sample
+  domain sees it low and drops any acknowledge within 3 ``clk`` periods. After its reset the ring side leaves its wait state on the
+  reset values of its synchronizers, without seeing the acknowledge low. This is harmless, because its next request needs a whole
+  request frame after the release, at least 10 ``ring_clk`` periods, by which time the acknowledge has long fallen.
 
 Release 1.0 differs in the third rule. Its sample domain served requests again from the first clock after its reset in which it saw
 the request low. A request that the ring side took at the second ``ring_clk`` edge after the fall of an ``rst_n`` shorter than about

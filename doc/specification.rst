@@ -157,9 +157,10 @@ statistics run covers a programmed count N of 1 to 256 pulses:
 #. A position's first update in the run writes its value and square in place of the old sums and clears the mark. Later updates
    add.
 #. Position 0 takes the residual of its first update in the run as the run's reference. Each of its updates enters the residual minus
-   the reference, modulo 4,096, so the first enters 0 and position 0 sums the pulse-to-pulse phase of window 0.
-#. The end marker of each pulse that started inside the run increments the count. When the count reaches N the run stops and the
-   done status is set.
+   the reference, modulo 4,096, as a signed 12-bit number from -2,048 to 2,047, so the first enters 0 and position 0 sums the
+   pulse-to-pulse phase of window 0.
+#. The end marker of each pulse that started inside the run increments the count. When the count equals N the run stops and done is
+   set. After a re-arm to an N at or below the count, the run goes on until the next start begins the armed run.
 
 The markers travel through the pipeline in order with the window results, so a window of a pulse always belongs to the run in which
 its pulse started, whatever the gap between pulses. A read of a word whose position is still marked returns 0, so a position that
@@ -177,10 +178,11 @@ Output
 ~~~~~~
 
 Records leave through a FIFO of 32 beats and an output register that drives the ``m_axis_*`` ports. A window record is offered in
-the clock of its fit result and a pulse record in the clock after its end event. The FIFO admits a record when it holds at most 32
-minus the record's beats at the start of that clock, and otherwise drops it whole. The beat in the output register is not counted.
-With an empty FIFO and a free output register, the first beat of an admitted record is presented two clocks after the clock in which
-it was offered.
+the clock of its fit result, 44 clocks after the input register takes the window's last sample. A pulse record is offered in the
+clock after its end event, 45 clocks after the input register takes the beat that ends the pulse (its last marker, or the start
+marker that ends it). The FIFO admits a record when it holds at most 32 minus the record's beats at the start of that clock, and
+otherwise drops it whole. The beat in the output register is not counted. With an empty FIFO and a free output register, the first
+beat of an admitted record is presented two clocks after the clock in which it was offered.
 
 In release 2.0 the FIFO's read side is registered. The head register holds a copy of the oldest row, and that row stays written and
 counted until its beat moves to the output register, so every admission and every drop is exactly that of release 1.1 and the port
@@ -210,6 +212,9 @@ Edge  Stage
 3     The macro captures the address, and read data follow the falling edge
 4     Read data registered beside the bank, zero when that bank did not read or forwarded the read
 5     The eight bank outputs, OR-ed along the strip, registered at the correlator input with a forwarded word
+6     Partial products of the correlation and of both energies registered in the correlator
+7     Product and both energies registered at the correlator output
+8     Product and its controls registered at the window bank input, the window bank's edge 1
 ===== ===================================================================================================
 
 The reference read takes exactly 4 clocks, from edge 1 to edge 5. Sample k passes five registers after the input register and meets

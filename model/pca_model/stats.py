@@ -7,7 +7,8 @@ takes a window result first, then a pulse end, then an arm request from
 the registers, then a pulse start.
 
 Window 0's residual is its absolute phase, so position 0 sums each
-residual minus the one of its first update in the run, modulo 4,096.
+residual minus the one of its first update in the run, modulo 4,096, as
+a signed 12-bit number from -2,048 to 2,047.
 
 Each bank holds 256 words of 32 bits, word 2w holding the sum of a value
 at window position w and word 2w+1 the sum of its square. Sums wrap

@@ -41,8 +41,8 @@ class WindowResult:
     atan(2**-i) from the table, rounded to nearest with 2*pi = 2**20.
     The angle starts from the octant's base angle, plus 8 (a half phase
     LSB), and adds or subtracts the table entry by the octant's sense, so
-    the phase is the top 16 bits of the 20-bit angle, that is atan2(im, re)
-    rounded half up. re = im = 0 gives phase 0.
+    the phase, the top 16 bits of the 20-bit angle, is that angle rounded
+    half up. re = im = 0 gives phase 0.
 
     Amplitude. The magnitude is x after iteration 7, shifted right by 4
     with floor. Er is shifted left by its leading zeros in 41 bits and cut
@@ -53,8 +53,12 @@ class WindowResult:
     floor, limited to 4095. A negative s gives 4095, and s of 14 or more
     gives 0. Er = 0 or re = im = 0 gives 0.
 
-    Against exact arithmetic the phase is within 1.03 LSB for |P| above
-    2**12, and the amplitude below 4095 is within 1.17 LSB.
+    Against exact atan2 the phase is within 1.14 LSB for every nonzero P.
+    This bound is the largest error over every normalized pair
+    (2**17 <= x < 2**18, 0 <= y <= x) in both senses of rotation, with the
+    exact angle taken at the corners of the square of inputs that the cut
+    maps to the pair. That error is 1.1359 LSB, which re = 17845059584,
+    im = -5778046975 reaches. The amplitude below 4095 is within 1.17 LSB.
     """
 
     @staticmethod
