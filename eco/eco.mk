@@ -1,16 +1,21 @@
-# ECO of release 1.1 on route-7
+# Functional ECO on a routed database
+#
+# The settings below are those of release 1.1's ECO on route-7. Release 3.0's ECO on route-3.0-f runs
+# the same stages with its own settings (v3/v3.mk).
 
 ECO_BUILD ?= $(CURDIR)/build/pca-eco
 ECO_SOURCE = $(ECO_BUILD)/source
-ECO_PATCH = $(sort $(wildcard eco/*.patch))
+ECO_PATCH ?= $(sort $(wildcard eco/*.patch))
+ECO_DESIGN ?= design.json
+ECO_COPY ?= rtl tb
 
 .PHONY: eco-source eco-synth
 
 # Patched copy of the RTL and bench
 # The build path must lie inside the project, since design.json names files from its root.
 eco-source:
-	@$(STAGE) $(ECO_BUILD)/stamps/source "$(ECO_PATCH) scripts/eco_source.py design.json $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/*/*.v)" \
-		"$(ECO_BUILD)" -- python3 scripts/eco_source.py $(CURDIR) $(ECO_SOURCE) $(ECO_PATCH)
+	@$(STAGE) $(ECO_BUILD)/stamps/source "$(ECO_PATCH) scripts/eco_source.py $(ECO_DESIGN) $(wildcard $(addsuffix /*.sv,$(ECO_COPY)) $(addsuffix /*/*.v,$(ECO_COPY)))" \
+		"$(ECO_BUILD) $(ECO_COPY)" -- python3 scripts/eco_source.py --design $(ECO_DESIGN) --copy $(ECO_COPY) -- $(CURDIR) $(ECO_SOURCE) $(ECO_PATCH)
 
 # Synthesis of the patched RTL, with the build's own settings
 eco-synth: eco-source
@@ -19,7 +24,7 @@ eco-synth: eco-source
 # Layout of the ECO, on route-7's routed database
 # Each stage saves a database under the ECO's build folder, and the last one writes the stock
 # flow's final results as a variant of their own.
-ECO_START = $(CURDIR)/build/pca
+ECO_START ?= $(CURDIR)/build/pca
 ECO_FLOW_RESULTS = $(ECO_BUILD)/flow/results/sky130hd/pca/eco
 ECO_FLOW = $(FLOW_COMMAND) FLOW_VARIANT=eco WORK_HOME=$(ECO_BUILD)/flow
 ECO_LAYOUT = $(LAYOUT_SCRIPT) -threads $(NUM_CORES)
@@ -72,7 +77,7 @@ do-eco-spares:
 
 # Incremental routing of the changed nets, with repair where the change needs it
 ECO_ROUTE_INPUTS = $(ECO_BUILD)/spares.odb $(ECO_BUILD)/cones/nets.txt $(ECO_BUILD)/spares/nets.txt $(ECO_START)/final.sdc \
-	eco/route.tcl flow/route_prepare.tcl
+	eco/route.tcl $(SCRIPT_DIR)/route_prepare.tcl
 eco-route: eco-spares
 	@$(STAGE) $(ECO_BUILD)/stamps/route "$(ECO_ROUTE_INPUTS)" "" -- $(MAKE) --no-print-directory do-eco-route
 
@@ -81,13 +86,14 @@ do-eco-route:
 	mkdir -p $(ECO_BUILD)/route
 	env NUM_CORES=$(NUM_CORES) FAST_LIB=$(ECO_FAST_LIB) MACRO_FAST_LIBS="$(MACRO_FAST_LIBS)" \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd RC_RULES=$(ECO_RC_RULES) SDC=$(ECO_START)/final.sdc \
+		ROUTE_PREPARE=$(CURDIR)/$(SCRIPT_DIR)/route_prepare.tcl \
 		DATABASE_IN=$(ECO_BUILD)/spares.odb DATABASE_OUT=$(ECO_BUILD)/route.odb REPORTS=$(ECO_BUILD)/route \
 		NETS_IN="$(ECO_BUILD)/cones/nets.txt $(ECO_BUILD)/spares/nets.txt" NETS_OUT=$(ECO_BUILD)/route/nets.txt \
 		$(ECO_LAYOUT) eco/route.tcl > $(ECO_BUILD)/route/route.log 2>&1 || { tail -20 $(ECO_BUILD)/route/route.log; exit 1; }
 	grep "^eco route" $(ECO_BUILD)/route/route.log
 
 # Fill, final reports, GDS and the DEF for sign-off
-ECO_GDS_INPUTS = $(ECO_BUILD)/route.odb $(ECO_START)/final.sdc eco/fill.tcl flow/config.mk flow/back_end.mk
+ECO_GDS_INPUTS = $(ECO_BUILD)/route.odb $(ECO_START)/final.sdc eco/fill.tcl $(FLOW_DIR)/config.mk $(SCRIPT_DIR)/back_end.mk
 eco-gds: eco-route
 	@$(STAGE) $(ECO_BUILD)/stamps/gds "$(ECO_GDS_INPUTS)" "" -- $(MAKE) --no-print-directory do-eco-gds
 
@@ -102,7 +108,7 @@ do-eco-gds: $(LAYER_MAP)
 	cp $(ECO_FLOW_RESULTS)/6_1_fill.sdc $(ECO_FLOW_RESULTS)/6_final.sdc
 	cp $(ECO_FLOW_RESULTS)/6_final.odb $(ECO_BUILD)/final.odb
 	cp $(ECO_FLOW_RESULTS)/6_final.sdc $(ECO_BUILD)/final.sdc
-	env DATABASE=$(ECO_BUILD)/final.odb DEF=$(ECO_BUILD)/final.def $(LAYOUT_SCRIPT) flow/write_def.tcl \
+	env DATABASE=$(ECO_BUILD)/final.odb DEF=$(ECO_BUILD)/final.def $(LAYOUT_SCRIPT) $(SCRIPT_DIR)/write_def.tcl \
 		> $(ECO_BUILD)/final.def.log 2>&1
 	cp $(ECO_FLOW_RESULTS)/6_final.gds $(ECO_BUILD)/final.gds
 

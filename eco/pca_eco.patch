@@ -10,6 +10,24 @@ diff -ruN a/design.json b/design.json
        "+test=reset_ring",
        "+test=reset_both",
        "+test=backpressure",
+diff -ruN a/rtl/pca_input.sv b/rtl/pca_input.sv
+--- a/rtl/pca_input.sv	2026-12-23 12:00:00.000000000 +0000
++++ b/rtl/pca_input.sv	2026-12-25 22:20:00.000000000 +0000
+@@ -132,10 +132,10 @@
+   // End the running pulse at a new start marker
+   assign restart_end = start_marker & pulse_active;
+ 
+-  // Start a pulse while enabled. A start marker that ends a pulse and
+-  // also carries the last marker starts nothing, because one clock
+-  // carries only one end event.
+-  assign begin_pulse = start_marker & in_enable & ~(pulse_active & in_last);
++  // Start a pulse while enabled. A beat with both markers inside an
++  // open frame only closes the frame, also where the frame opened while
++  // disabled and no pulse runs in it.
++  assign begin_pulse = start_marker & in_enable & ~(frame_open & in_last);
+ 
+   // Take samples up to the limit
+   assign in_pulse = begin_pulse | (in_valid & pulse_active & ~in_first);
 diff -ruN a/rtl/pca_ring_cdc.sv b/rtl/pca_ring_cdc.sv
 --- a/rtl/pca_ring_cdc.sv	2026-12-23 12:00:00.000000000 +0000
 +++ b/rtl/pca_ring_cdc.sv	2026-12-23 12:33:25.791690486 +0000

@@ -42,11 +42,30 @@ puts "eco route: [llength $nets] nets to route anew"
 set start {}
 set locked {}
 foreach inst [$block getInsts] {
-    dict set start [$inst getName] [list [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    dict set start [$inst getName] [list [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] [[$inst getMaster] getName]]
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
+}
+
+# Pins of every net, to find the nets that a repair changes
+proc pin_lists {} {
+    set lists [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        dict set lists $net [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+    }
+    return $lists
+}
+
+proc changed_nets {before} {
+    set changed {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![dict exists $before $net] || [dict get $before $net] ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]]} {
+            lappend changed $net
+        }
+    }
+    return $changed
 }
 
 # Report the worst setup and hold slack
@@ -62,7 +81,7 @@ proc report_slack {label} {
 
 # Route the changed nets
 proc route_changes {nets step} {
-    source $::env(PROJECT_ROOT)/flow/route_prepare.tcl
+    source $::env(ROUTE_PREPARE)
     global_route -start_incremental
     set destroyed 0
     foreach net $nets {
@@ -76,6 +95,33 @@ proc route_changes {nets step} {
     puts "eco route: $destroyed wires destroyed, [llength $nets] nets routed again"
     detailed_route -output_drc $::env(REPORTS)/drc_$step.rpt -droute_end_iter 64 -verbose 1
 }
+
+# Repair slew, capacitance and fanout on the changed nets
+# The cones come from synthesis without the start layout's buffers, so one new cell can drive dozens of
+# start registers. Every other net is dont_touch for the repair, so that it buffers only changed nets.
+# Start cells stay unheld, because the repair buffers no net with a dont_touch load, and the check at the
+# end fails if one of them changed its master.
+set held {}
+set changed [dict create]
+foreach net $nets {
+    dict set changed $net 1
+}
+foreach net [$block getNets] {
+    if {![dict exists $changed $net] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+set before [pin_lists]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+foreach object $held {
+    $object setDoNotTouch 0
+}
+set repaired [changed_nets $before]
+puts "eco route: design repair changed [llength $repaired] nets"
+set nets [lsort -unique [concat $nets $repaired]]
 route_changes $nets route
 lassign [report_slack "after routing"] setup hold
 
@@ -90,22 +136,14 @@ if {$setup < 0 || $hold < 0} {
             lappend touched $inst
         }
     }
-    set before [dict create]
-    foreach net [$block getNets] {
-        dict set before $net [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-    }
+    set before [pin_lists]
     estimate_parasitics -global_routing
     repair_timing -setup -hold -hold_margin 0
     detailed_placement
     foreach inst $touched {
         $inst setDoNotTouch 0
     }
-    set repaired {}
-    foreach net [$block getNets] {
-        if {![dict exists $before $net] || [dict get $before $net] ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]]} {
-            lappend repaired $net
-        }
-    }
+    set repaired [changed_nets $before]
     lappend nets {*}$repaired
     route_changes $repaired repair
     lassign [report_slack "after repair"] setup hold
@@ -128,13 +166,13 @@ set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $start $name]} continue
-    if {[list [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]] ne [dict get $start $name]} {
-        puts "eco route: start cell $name moved"
+    if {[list [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] [[$inst getMaster] getName]] ne [dict get $start $name]} {
+        puts "eco route: start cell $name moved or resized"
         incr moved
     }
 }
 if {$moved} {
-    utl::error ECO 21 "$moved start cells moved"
+    utl::error ECO 21 "$moved start cells moved or resized"
 }
 check_placement
 

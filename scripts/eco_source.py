@@ -1,25 +1,38 @@
 #!/usr/bin/env python3
 # Patched source of the ECO
-"""Copy the RTL, bench and design.json into a folder, apply the ECO patches in order and point design.json at the copy."""
+"""Copy the RTL, bench and design description into a folder, apply the ECO patches in order and point the
+copied design description at the copy.
 
+Usage: eco_source.py [--design FILE] [--copy FOLDER ...] -- ROOT FOLDER PATCH...
+The design description defaults to design.json, and the copied folders to rtl and tb. The copy of the
+design description is FOLDER/design.json.
+"""
+
+import argparse
 import json
 import os
 import shutil
 import subprocess
 import sys
 
-root, folder = sys.argv[1:3]
-patches = sys.argv[3:]
+parser = argparse.ArgumentParser(description="Patched source of the ECO")
+parser.add_argument("root")
+parser.add_argument("folder")
+parser.add_argument("--design", default="design.json")
+parser.add_argument("--copy", nargs="+", default=["rtl", "tb"])
+parser.add_argument("patches", nargs="*")
+args = parser.parse_args()
+root, folder, patches = args.root, args.folder, args.patches
 if not patches:
     sys.exit("eco source: no patch given")
 
 # Copy the sources as they stand
-print(f"eco source: copying rtl, tb and design.json into {folder}")
+print(f"eco source: copying {', '.join(args.copy)} and {args.design} into {folder}")
 shutil.rmtree(folder, ignore_errors=True)
 os.makedirs(folder)
-for name in ("rtl", "tb"):
+for name in args.copy:
     shutil.copytree(os.path.join(root, name), os.path.join(folder, name))
-shutil.copy(os.path.join(root, "design.json"), folder)
+shutil.copy(os.path.join(root, args.design), os.path.join(folder, "design.json"))
 
 # Apply the patches, each of which must apply cleanly
 for patch in patches:
@@ -31,17 +44,23 @@ for patch in patches:
         print(result.stderr, end="")
         sys.exit(f"eco source: {patch} does not apply cleanly")
 
-# Point design.json at the copy, relative to the project's root
+# Point the design description at the copy, relative to the project's root
 prefix = os.path.relpath(folder, root)
 if prefix.startswith(".."):
     sys.exit(f"eco source: {folder} lies outside the project")
 with open(os.path.join(folder, "design.json")) as handle:
     design = json.load(handle)
-copied = ("rtl/", "tb/")
-design["files"] = [os.path.join(prefix, name) if name.startswith(copied) else name for name in design["files"]]
+copied = tuple(name.rstrip("/") + "/" for name in args.copy)
+
+
+def moved(names):
+    return [os.path.join(prefix, name) if name.startswith(copied) else name for name in names]
+
+
+design["files"] = moved(design["files"])
 bench = design["bench"]
-bench["files"] = [os.path.join(prefix, name) if name.startswith(copied) else name for name in bench["files"]]
-bench["inc"] = [os.path.join(prefix, name) if name.startswith(copied) else name for name in bench.get("inc", [])]
+bench["files"] = moved(bench["files"])
+bench["inc"] = moved(bench.get("inc", []))
 with open(os.path.join(folder, "design.json"), "w") as handle:
     json.dump(design, handle, indent=2)
     handle.write("\n")

@@ -18,20 +18,36 @@ gds = "$build/final.gds"
 [frozen]
 start = "build/pca/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["_50831_", "_50832_", "_50833_"]
-reason = "Release 1.1 is a functional ECO with spare cells on route-7's routed database, so no pin, outline or start cell may move. The three gates under except formed the old next-state logic of u_ring_cdc.access_state[0], and the ECO removes them because they drive nothing once that register takes its new cone."
+except = [
+  "_50833_", "_50832_", "_50831_", "_32287_", "rebuffer26673", "_32286_", "_51463_", "_32458_",
+  "rebuffer26294", "_35216_", "_35213_", "_35211_", "rebuffer9232", "_35209_", "load_slew25052", "_35207_",
+  "_51461_", "_50484_", "_50483_", "rebuffer14411", "_50482_", "_50480_", "_50479_", "_50478_",
+  "_50476_", "rebuffer13418", "_50475_", "remap28514", "_35210_", "_51954_", "_50472_", "rebuffer13417",
+  "_50470_", "_50469_", "rebuffer12179", "_50468_", "rebuffer13416", "_50466_", "_50465_", "_50464_",
+  "_50461_", "remap28616", "_50462_", "_35205_", "_35204_", "rebuffer13895", "_50457_", "_35203_",
+  "_35202_", "rebuffer14412", "_50512_", "_50511_", "_50510_", "_50509_", "rebuffer13419", "_50508_",
+  "_50507_", "rebuffer12181", "_50506_", "_50505_", "_50504_", "rebuffer12180", "_50503_", "rebuffer23405",
+  "_50501_", "remap28957", "_50496_", "_50495_", "_50455_", "_50494_", "rebuffer9235", "_35220_",
+  "rebuffer9234", "_35218_", "_50492_", "rebuffer23814", "_50491_", "_50488_", "_50487_", "_50486_",
+  "_35217_", "rebuffer7774", "_35214_", "_50458_", "_50456_", "rebuffer12177", "_50454_", "_32457_",
+  "_51460_", "_51459_", "_32435_", "rebuffer7773", "rebuffer7772", "rebuffer26536", "_50500_", "_50498_",
+  "_50497_", "rebuffer7771", "rebuffer7770", "_50493_", "rebuffer24218", "_51475_", "_51462_", "rebuffer7769",
+]
+reason = "Release 1.1 is a functional ECO with spare cells on route-7's routed database, so no pin, outline or start cell may move. The cells under except formed the old next-state logic of u_ring_cdc.access_state[0] and the old pulse start of the input stage, and the ECO removes them because they drive nothing once those registers take their new cones."
 
 # Size of the ECO, set from the patch before its first sign-off run
-# The patch changes the next state of one register, whose new cone takes 6 cells in place of 3. The spare
-# stage adds 45 groups of nine spares with two tie cells each (495 cells and 135 tie nets). The 15 nets whose
-# pins change and the tie nets are routed again, and the router may move up to 100 neighbouring wires.
+# The patch changes the next state of one register of the ring crossing, and the pulse start of the input
+# stage, which feeds the next state of 54 registers and clock gates there. Their new cones take 91 cells in
+# place of 104. The spare stage adds 45 groups of nine spares with two tie cells each (495 cells and 135 tie
+# nets), and the route stage's design repair buffers 52 nets of the new cones. The 362 nets whose pins change
+# and the tie nets are routed again, and the router may move up to 200 neighbouring wires.
 [[goal]]
 figure = "cells_added"
-max = 501
+max = 638
 
 [[goal]]
 figure = "cells_removed"
-max = 3
+max = 104
 
 [[goal]]
 figure = "cells_moved"
@@ -39,7 +55,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 250
+max = 562
 
 [[mode]]
 name = "func"
