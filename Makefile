@@ -234,12 +234,13 @@ SIGNOFF_FLAGS ?=
 signoff: signoff-3.1
 
 # Whole sign-off of release 3.0, the compact outline
-# It builds 3.0 from 2.1's RTL to GDS, checks the layout against its digests, and signs it off with the
-# project's own checks of its netlist.
+# It builds route-3.0-f from 2.1's RTL to GDS and checks it against its digests, runs 3.0's ECO on it
+# (v3/v3.mk), and signs off the ECO's layout with the project's own checks of its netlist.
 signoff-3.0:
 	$(MAKE) --no-print-directory check-route-3.0
-	signoff run signoff/pca_30.toml $(SIGNOFF_FLAGS) --out $(V3_BUILD)/signoff/full
-	$(MAKE) --no-print-directory v3-own-checks
+	$(MAKE) --no-print-directory eco-3.0
+	signoff run signoff/pca_30_eco.toml $(SIGNOFF_FLAGS) --out $(V3_ECO_BUILD)/signoff/full
+	$(MAKE) --no-print-directory eco-3.0-own-checks
 
 # Rebuild of route-3.0-f, the layout of release 3.0
 ROUTE_3_0_DIGEST = runs/route-3.0.digest
@@ -367,12 +368,12 @@ EXTRACTION_SCRIPT = openroad -no_splash -exit -threads $(HANDOFF_THREADS)
 .PHONY: do-handoff views handoff-3.0 handoff-2.1 handoff-2.0 handoff-1.1 handoff-1.0
 handoff: handoff-3.0
 	$(MAKE) --no-print-directory v31-views
-	python3 scripts/abstract_compare.py $(V3_BUILD)/handoff/pca.lef $(V31_BUILD)/handoff/pca.lef \
+	python3 scripts/abstract_compare.py $(V3_ECO_BUILD)/handoff/pca.lef $(V31_BUILD)/handoff/pca.lef \
 		> $(V31_BUILD)/handoff/pca_abstract.txt; status=$$?; cat $(V31_BUILD)/handoff/pca_abstract.txt; exit $$status
 	tests/abstract_compare/run.sh $(V31_BUILD)/handoff/pca.lef $(V31_BUILD)/handoff/work/abstract_tests
 
-handoff-3.0:
-	$(MAKE) --no-print-directory v3-views
+handoff-3.0: eco-3.0
+	$(MAKE) --no-print-directory eco-3.0-handoff
 
 # Write release 2.1's views, from its own build
 handoff-2.1:
@@ -519,6 +520,14 @@ mutant-proofs:
 unit:
 	tests/unit/run_all.sh $(CURDIR)/build/unit "$(sort $(ACC_COUNT) 16)"
 
+# Input stage's bench on the patched RTL of releases 1.1 and 3.0
+.PHONY: unit-front-eco
+unit-front-eco:
+	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory eco-3.0-source
+	env RTL_DIR=$(ECO_SOURCE)/rtl WORK=$(CURDIR)/build/unit-eco/front-1.1 sh tests/unit/front/run.sh
+	env RTL_DIR=$(V3_ECO_BUILD)/source/v2/rtl WORK=$(CURDIR)/build/unit-eco/front-3.0 sh tests/unit/front/run.sh
+
 # Placed timing by class
 # The placed DEF is timed at the slow corner in the functional mode, with OCV and uncertainty, on
 # wires estimated from the placement and ideal clocks, and its failing endpoints are sorted by class.
@@ -640,6 +649,8 @@ test-clock-gates: place
 .PHONY: ci-function ci-layout ci-released ci-unit ci-compact
 ci:
 	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory eco-3.0-source
+	$(MAKE) --no-print-directory v31-source
 	$(MAKE) --no-print-directory -j 5 --output-sync=target ci-function ci-unit ci-layout ci-released ci-compact
 
 # Function checks of release 2.1
@@ -652,10 +663,11 @@ ci-released:
 	$(MAKE) --no-print-directory -j 1 eco-source
 	signoff run signoff/pca_eco.toml --only lock,design,bench --out $(ECO_BUILD)/signoff/function
 
-# Unit benches of both RTL sets, 1.x and 2.1
+# Unit benches of both RTL sets, 1.x and 2.1, and the input stage's bench on the RTL of both ECOs
 ci-unit:
 	$(MAKE) --no-print-directory -j 1 unit
 	$(MAKE) --no-print-directory -j 1 unit-2.1
+	$(MAKE) --no-print-directory -j 1 unit-front-eco
 	$(MAKE) --no-print-directory -j 1 macro-gate-test
 
 # Flow of release 2.1 through global placement, with its checks
@@ -671,7 +683,7 @@ ci-layout:
 # floorplan check held to its rules. Release 3.1's lock and design checks run beside them, and its gate
 # split runs on 3.0's placement, which is 3.1's, with its check and the check's fault test.
 ci-compact:
-	signoff run signoff/pca_30.toml --only lock,design,bench --out $(V3_BUILD)/signoff/function
+	signoff run signoff/pca_30_eco.toml --only lock,design,bench --out $(V3_ECO_BUILD)/signoff/function
 	signoff run signoff/pca_31.toml --only lock,design --out $(V31_BUILD)/signoff/function
 	$(MAKE) --no-print-directory -j 1 v3-ci-flow
 	$(MAKE) --no-print-directory -j 1 v3-test-floorplan-check
