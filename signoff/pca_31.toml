@@ -1,11 +1,11 @@
 # Sign-off configuration of release 3.1, the planned clock tree of the compact outline
 
 include = "signoff/pca_31.limits.toml"
-design = "v31/design.json"
+design = "build/pca-3.1/source/design.json"
 
 # Layout under sign-off
-# Release 3.1's own build, from release 2.1's RTL, 3.0's layout scripts up to placement and 3.1's
-# clock stage (make v31-gds).
+# Release 3.1's own build, from release 3.0's RTL (2.1's with 3.0's ECO patch, copied by make v31-source),
+# 3.0's layout scripts up to placement and 3.1's clock stage (make v31-gds).
 [vars]
 build = "build/pca-3.1"
 

@@ -1,15 +1,22 @@
 # Release 3.1, the planned clock tree of the compact outline
 #
-# Release 3.1 builds release 2.1's RTL (v2/rtl) with release 3.0's outline, floorplan and placement,
-# and its own clock stage (v31/flow), in build/pca-3.1. Each target v31-NAME runs the root Makefile's
-# target NAME on it.
+# Release 3.1 builds release 3.0's RTL, which is release 2.1's (v2/rtl) with 3.0's ECO patch
+# (eco/v3/pca_eco.patch), with release 3.0's outline, floorplan and placement, and its own clock stage
+# (v31/flow), in build/pca-3.1. The patched copy of the RTL and bench lies in build/pca-3.1/source, which
+# the ECO's source step writes. Each target v31-NAME writes that copy and runs the root Makefile's target
+# NAME on it.
 
 V31_BUILD ?= $(CURDIR)/build/pca-3.1
-V31_MAKE = $(MAKE) --no-print-directory BUILD=$(V31_BUILD) DESIGN_JSON=v31/design.json FLOW_DIR=v31/flow \
-	SAMPLE_PERIOD_NS=$(V2_PERIOD_NS) RTL_DIR=$(CURDIR)/v2/rtl SIGNOFF_CONFIG=signoff/pca_31.toml \
+V31_SOURCE = $(V31_BUILD)/source
+V31_MAKE = $(MAKE) --no-print-directory BUILD=$(V31_BUILD) DESIGN_JSON=$(V31_SOURCE)/design.json FLOW_DIR=v31/flow \
+	SAMPLE_PERIOD_NS=$(V2_PERIOD_NS) RTL_DIR=$(V31_SOURCE)/v2/rtl SIGNOFF_CONFIG=signoff/pca_31.toml \
 	SYNTH_EXTRA_DONT_USE="$(V2_DONT_USE)" OWN_CHECKS_MORE="macro-clocks gate-copies"
 
-v31-%:
+.PHONY: v31-source
+v31-source:
+	$(V3_MAKE) ECO_BUILD=$(V31_BUILD) ECO_PATCH=eco/v3/pca_eco.patch ECO_DESIGN=v31/design.json ECO_COPY="v2/rtl tb" eco-source
+
+v31-%: v31-source
 	$(V31_MAKE) $*
 
 # Whole sign-off of release 3.1
@@ -28,17 +35,21 @@ signoff-3.1:
 	$(MAKE) --no-print-directory v31-own-checks
 
 # Closure of release 3.1 on its routed database
-# The closure stage applies the change list v31/flow/closure_changes.tsv to the route stage's database
-# and routes the changed nets in one pass (v31/flow/closure_apply.tcl). Rounds then mend what the one
-# pass leaves, up to CLOSURE_ROUNDS, as below, and a last pass reads the figures. make
+# The closure stage applies the change list CLOSURE_CHANGES, where one is given, to the route stage's
+# database and routes the changed nets in one pass (v31/flow/closure_apply.tcl). Rounds then mend what
+# the one pass leaves, up to CLOSURE_ROUNDS, as below, and a last pass reads the figures. make
 # v31-closure-rounds writes the list from the route stage's database alone: its rounds
 # each fill the metal of the last round's database, extract it at the maximum and minimum RC corners with
 # the kit's rules, as sign-off does, and mend the misses that they read (v31/flow/closure.tcl), until a
 # round finds nothing to change or after CLOSURE_ROUNDS; the list is then the difference between the
 # route stage's database and the last round's. The extraction runs in OpenROAD from the DEF, as for the
 # hand-off views. The flow's stages.mk gives the rounds and aims.
+# The list v31/flow/closure_changes.tsv names the cells of the netlist that release 2.1's RTL gave, and
+# applies to route.odb of commit 2f8836e alone. The RTL of 3.0's ECO is synthesized with other cell names,
+# so the stage takes no list until the rounds write one for it.
 CLOSURE = $(BUILD)/closure
-CLOSURE_CHANGES = v31/flow/closure_changes.tsv
+CLOSURE_CHANGES ?=
+CLOSURE_LIST = $(if $(CLOSURE_CHANGES),$(CLOSURE_CHANGES),$(CLOSURE_ROUNDS_FOLDER)/changes.tsv)
 CLOSURE_INPUTS = $(BUILD)/route.def $(BUILD)/route.sdc $(FLOW_DIR)/config.mk $(FLOW_DIR)/stages.mk $(CLOSURE_CHANGES) \
 	v31/flow/closure_apply.tcl v31/flow/closure_route.tcl v31/flow/closure.tcl v31/flow/closure_fill.tcl \
 	v31/flow/closure_round.sh v2/flow/handoff.tcl v2/flow/route_prepare.tcl tools/closure_repair.tcl
@@ -58,11 +69,16 @@ closure: route
 do-closure:
 	rm -rf $(CLOSURE)
 	mkdir -p $(CLOSURE)/apply
-	$(CLOSURE_ENVIRONMENT) DATABASE_IN=$(BUILD)/route.odb DATABASE_OUT=$(CLOSURE)/applied.odb CHANGES=$(CLOSURE_CHANGES) \
-		REPORTS=$(CLOSURE)/apply $(LAYOUT_SCRIPT) -threads $(NUM_CORES) v31/flow/closure_apply.tcl > $(CLOSURE)/apply/apply.log 2>&1 \
-		|| { tail -20 $(CLOSURE)/apply/apply.log; exit 1; }
-	grep -a "^closure" $(CLOSURE)/apply/apply.log
-	cp $(CLOSURE)/applied.odb $(CLOSURE)/round_0.odb
+	if [ -n "$(CLOSURE_CHANGES)" ]; then \
+		$(CLOSURE_ENVIRONMENT) DATABASE_IN=$(BUILD)/route.odb DATABASE_OUT=$(CLOSURE)/applied.odb CHANGES=$(CLOSURE_CHANGES) \
+			REPORTS=$(CLOSURE)/apply $(LAYOUT_SCRIPT) -threads $(NUM_CORES) v31/flow/closure_apply.tcl > $(CLOSURE)/apply/apply.log 2>&1 \
+			|| { tail -20 $(CLOSURE)/apply/apply.log; exit 1; }; \
+		grep -a "^closure" $(CLOSURE)/apply/apply.log; \
+		cp $(CLOSURE)/applied.odb $(CLOSURE)/round_0.odb; \
+	else \
+		echo "closure: no change list, rounds start from the route stage's database"; \
+		cp $(BUILD)/route.odb $(CLOSURE)/round_0.odb; \
+	fi
 	final=0; \
 	for round in $$(seq 1 $$(( $(CLOSURE_ROUNDS) + 1 ))); do \
 		previous=$$((round - 1)); report_only=$$(( round > $(CLOSURE_ROUNDS) )); \
@@ -96,4 +112,4 @@ closure-rounds: route
 		env DATABASE=$(CLOSURE_ROUNDS_FOLDER)/round_$${side%%:*}.odb DUMP=$(CLOSURE_ROUNDS_FOLDER)/$${side##*:}.tsv \
 			$(LAYOUT_SCRIPT) v31/flow/closure_dump.tcl > $(CLOSURE_ROUNDS_FOLDER)/$${side##*:}.log 2>&1 || exit 1; \
 	done
-	python3 v31/flow/closure_changes.py $(CLOSURE_ROUNDS_FOLDER)/before.tsv $(CLOSURE_ROUNDS_FOLDER)/after.tsv $(CLOSURE_CHANGES)
+	python3 v31/flow/closure_changes.py $(CLOSURE_ROUNDS_FOLDER)/before.tsv $(CLOSURE_ROUNDS_FOLDER)/after.tsv $(CLOSURE_LIST)
