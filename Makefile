@@ -235,12 +235,20 @@ signoff: signoff-3.1
 
 # Whole sign-off of release 3.0, the compact outline
 # It builds route-3.0-f from 2.1's RTL to GDS and checks it against its digests, runs 3.0's ECO on it
-# (v3/v3.mk), and signs off the ECO's layout with the project's own checks of its netlist.
+# (v3/v3.mk), checks the ECO's layout, eco-3.0-a, against its digests, and signs it off with the
+# project's own checks of its netlist.
 signoff-3.0:
 	$(MAKE) --no-print-directory check-route-3.0
-	$(MAKE) --no-print-directory eco-3.0
+	$(MAKE) --no-print-directory check-eco-3.0
 	signoff run signoff/pca_30_eco.toml $(SIGNOFF_FLAGS) --out $(V3_ECO_BUILD)/signoff/full
 	$(MAKE) --no-print-directory eco-3.0-own-checks
+
+# Rebuild of eco-3.0-a, the ECO's layout of release 3.0
+ECO_3_0_DIGEST = runs/eco-3.0-a.digest
+.PHONY: check-eco-3.0
+check-eco-3.0:
+	$(MAKE) --no-print-directory eco-3.0
+	$(call check_digest,eco-3.0-a,$(V3_ECO_BUILD),$(ECO_3_0_DIGEST))
 
 # Rebuild of route-3.0-f, the layout of release 3.0
 ROUTE_3_0_DIGEST = runs/route-3.0.digest
@@ -298,12 +306,14 @@ signoff-2.0: release-2.0-source
 	$(call check_digest,route-2.0-b,$(RELEASE_2_0_SOURCE)/build/pca-2.0,$(RELEASE_2_0_DIGEST))
 
 # Whole sign-off of release 1.1
-# It rebuilds route-7 and checks it against its digest, runs the ECO and spare stages on it, and signs off the
-# ECO's layout with the project's own checks of its netlist.
+# It rebuilds route-7 and checks it against its digest, runs the ECO and spare stages on it, checks the ECO's
+# layout, eco-2, against its digest, and signs it off with the project's own checks of its netlist.
 ROUTE7_STITCH_LOG = $(CURDIR)/build/pca/flow/logs/sky130hd/pca/base/3_1_place_gp_skip_io.log
 ECO_STITCH_LOG ?= $(ROUTE7_STITCH_LOG)
+ECO_1_1_DIGEST = runs/eco-2.digest
 signoff-1.1: eco
 	$(MAKE) --no-print-directory check-route7
+	$(call check_digest,eco-2,$(ECO_BUILD),$(ECO_1_1_DIGEST))
 	signoff run signoff/pca_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff/full
 	$(MAKE) --no-print-directory own-checks BUILD=$(ECO_BUILD) STITCH_LOG=$(ECO_STITCH_LOG)
 

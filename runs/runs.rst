@@ -130,6 +130,10 @@ signoff-34  sign-off pass    +1.317    0         +0.095    15          0     2,5
 signoff-35  sign-off pass    +1.317    0         +0.094    16 / 12     0     2,551,159   release
 3.1-p       closure, stopped +0.135    0         +0.086                                  route-3.1
 signoff-36  sign-off pass    +0.116    0         +0.100    25          0     2,634,956   release
+eco-2       sign-off         +1.317    0         +0.095    9           0     2,555,162   eco_frame_last
+signoff-37  sign-off pass    +1.317    0         +0.095    9           0     2,555,162   eco_frame_last
+eco-3.0-a   sign-off, 10 ns  +0.224    0         +0.019    60          0     2,606,605   eco_frame_last
+signoff-38  sign-off pass    +0.224    0         +0.019    60          0     2,606,605   eco_frame_last
 =========== ================ ========= ========= ========= =========== ===== =========== =======================
 
 ``eco-1`` is the layout of release 1.1, made by the ECO and spare stages (``make eco``) on route-7 at commit e42fc03, and carries
@@ -227,3 +231,9 @@ section "Closure on the routed database"), read on OpenROAD's extraction of the 
 list, stopped in its second round, whose read the row gives (7 nets over 0.5 ns), and 3.1-p the stage at commit 22f1301, whose
 second round's read the row gives (5 nets over 0.5 ns) and which had not ended when the session did. No sign-off has read them.
 
+
+eco-2 and eco-3.0-a are the layouts of releases 1.1 and 3.0 after the ECO that mends the input stage's pulse start, on route-7 and
+route-3.0-f (record "ECOs for a start-and-last beat inside a frame"). signoff-37 is ``make signoff-1.1 SIGNOFF_FLAGS="--record -j 3"``
+on a clean clone of commit e7a733a, and signoff-38 ``make signoff-3.0 SIGNOFF_FLAGS="--record -j 3"`` in the clean working tree of
+the same commit. Their overflow is that of a fresh global route of the final layout (``make congestion``, ``make v3-congestion``),
+and their area that of the cells and the SRAMs.

@@ -67,20 +67,37 @@ pca_30,setup_slack_ns,0.207539
 pca_30,synth_cells,44676
 pca_30,timed_endpoints,48067
 pca_30,wire_length_um,3.96705e+06
+pca_30_eco,bench_cycles,40119
+pca_30_eco,bench_longest_ring_access_clk,150
+pca_30_eco,bench_throughput_pct,100
+pca_30_eco,cell_area_um2,699480
+pca_30_eco,core_area_um2,3.90967e+06
+pca_30_eco,die_area_um2,3.99939e+06
+pca_30_eco,die_aspect,1.99917
+pca_30_eco,excepted_endpoints,362
+pca_30_eco,exceptions,16
+pca_30_eco,hold_slack_ns,0.019073
+pca_30_eco,max_delays_ns,10
+pca_30_eco,period_ns,10
+pca_30_eco,power_mw,94.8543
+pca_30_eco,setup_slack_ns,0.224349
+pca_30_eco,synth_cells,44631
+pca_30_eco,timed_endpoints,48067
+pca_30_eco,wire_length_um,3.97095e+06
 pca_eco,bench_cycles,35783
 pca_eco,bench_longest_ring_access_clk,124
 pca_eco,bench_throughput_pct,100
-pca_eco,cell_area_um2,647878
+pca_eco,cell_area_um2,648037
 pca_eco,core_area_um2,5.05719e+06
 pca_eco,die_area_um2,5.17396e+06
 pca_eco,die_aspect,3.50002
 pca_eco,excepted_endpoints,358
 pca_eco,exceptions,16
-pca_eco,hold_slack_ns,0.094828
+pca_eco,hold_slack_ns,0.095189
 pca_eco,max_delays_ns,12.5
 pca_eco,period_ns,12.5
-pca_eco,power_mw,108.449
-pca_eco,setup_slack_ns,1.31655
-pca_eco,synth_cells,40746
+pca_eco,power_mw,108.458
+pca_eco,setup_slack_ns,1.31739
+pca_eco,synth_cells,40359
 pca_eco,timed_endpoints,45875
-pca_eco,wire_length_um,3.57444e+06
+pca_eco,wire_length_um,3.58316e+06
