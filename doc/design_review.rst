@@ -1,7 +1,8 @@
 Design review
 =============
 
-The design was reviewed nine times against the requirements, each time by reading alone and with nothing run. The plan was reviewed
+The design was reviewed ten times against the requirements. The first nine reviews read alone, with nothing run, and the tenth
+also ran its cases on the RTL and the reference model. The plan was reviewed
 twice before the RTL was written. For the third review, the changes made after the first review were read against the requirements
 once more: three-beat window records with energies, ACC_COUNT = 8, the synchronous sample-clock reset, the output FIFO's drop rule,
 zero reads of unreached statistics positions, pulse markers through the pipeline, L and S taken at pulse start, and the ring node's
@@ -603,3 +604,34 @@ the limit, about 0.1 to 0.35 ns by the stage table of the derivation, and its po
 the reset stretch's margin, 120 against 110 ns at 10 ns, absorbs a change of 1 ns in the ``clk`` insertion. Each copy shares its
 original's enable with its synchronous reset term, so a reset still clocks every register. The macro clock gates stay at their
 macros' clock pins, so hold at the SRAM pins is as in release 3.0.
+
+Tenth review
+------------
+
+The interface description, the specification and the reference model were read against the RTL of every release, and each case was
+run on the RTL and the model. The review found one fault in the RTL and the model, below, and thirteen statements of the documents
+that were wrong or left an outcome open, on the phase bound, where the ring side takes a request, the record latency, the pair that
+an illegal pair falls back to, status precedence, the end of each reset and the statistics run. The RTL was right in those thirteen,
+and the documents now state each outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A frame opens while CONTROL.enable is 0 (a beat with ``tuser`` = 01), the enable is written to 1, and a beat with
+       ``tuser`` = 11 comes before any last marker. The input stage excluded a start-and-last beat from starting a pulse only
+       while a pulse ran, so it started a pulse of one sample: a pulse record 45 clocks later, PULSE_COUNT 1 and the next pulse
+       numbered 1. The reference model did the same, so the bench could not see it.
+     - medium
+     - A beat with both markers starts no pulse while a frame is open, whatever ran in it (``begin_pulse`` takes ``frame_open`` in
+       place of ``pulse_active``), in the model and as ECO patches: release 1.1's patch on route-7 and release 3.0's on route-3.0-f,
+       which release 3.1 also builds. Releases 1.0, 2.0 and 2.1 keep the fault, as the README lists.
+     - The input stage's unit bench: a hand-worked model rule and the scenario ``disabled_frame``, which fails on the RTL of 1.0,
+       2.0 and 2.1 (listed as their known miss) and passes on both patched copies (``make unit-front-eco`` in CI). The sign-off
+       runs of both ECO layouts.

@@ -51,6 +51,12 @@ release 2.1. The outline, the pin positions, the supply straps and their feed po
 not a drop-in for 2.x, and no outline or pin position of 2.x holds for it. Release 2.1 stays the strip part. The specification gives
 the floorplan under Release 3.0 floorplan.
 
+Release 3.0's layout is route-3.0-f with one functional fix made in place, eco-3.0-a. A beat with both markers inside a frame that
+opened while CONTROL.enable was 0 started a pulse of one sample when the enable was 1 at that beat, and now starts none. The pins,
+the outline, the supply grid, the clock tree and every cell of route-3.0-f stay where they were, so the abstract is route-3.0-f's,
+and its timing views, written again from eco-3.0-a, agree with the flat block on every port within 6.9 ps at ss, 4.9 ps at tt and
+2.5 ps at ff, as route-3.0-f's did. Release 2.1 keeps the fault.
+
 ======================================== ========================================= ===============================================
 Item                                     Release 2.1                               Release 3.0
 ======================================== ========================================= ===============================================
@@ -91,9 +97,9 @@ tt           1.76 / 2.33                   0.64 / 0.86
 ff           1.16 / 1.54                   0.43 / 0.57
 ============ ============================= =============================
 
-``make handoff`` writes release 3.0's views into ``build/pca-3.0/handoff``, as for 2.1. On the build of the release run
-signoff-25, each corner's timing view agreed with the flat block within 6.9 ps at ss, 4.9 ps at tt and 2.5 ps at ff on every port,
-against the bound of 20 ps.
+``make handoff-3.0`` writes release 3.0's views from eco-3.0-a into ``build/pca-3.0-eco/handoff``, as for 2.1. Each corner's timing
+view agrees with the flat block within 6.9 ps at ss, 4.9 ps at tt and 2.5 ps at ff on every port, against the bound of 20 ps, the
+same figures as route-3.0-f's views on the build of the release run signoff-25.
 
 What differs in release 2.1
 ---------------------------
@@ -167,21 +173,24 @@ within 7.5 ps at ss, 5.1 ps at tt and 3.0 ps at ff.
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0's layout, route-7, with one functional fix made in place and 405 spare cells added. Its layout is that of
-run eco-1. The pins, the outline, the supply grid, the clock trees and every cell of route-7 stay where they were, so the abstract and
-the pin placement are those of release 1.0.
+Release 1.1 is release 1.0's layout, route-7, with two functional fixes made in place and 405 spare cells added. Its layout is
+that of run eco-2. The pins, the outline, the supply grid, the clock trees and every cell of route-7 stay where they were, so the
+abstract and the pin placement are those of release 1.0.
 
 * A ring access whose request the ring side took at the second ``ring_clk`` edge after the fall of a short ``rst_n`` could be
   executed and still answered with status 0x01, so a retry repeated it. The sample domain now serves no request after its reset
   until the stretch of the reset has ended and it has seen the request low. Such an access is answered 0x01 and is not executed, as
   the interface description states. The minimum length of ``rst_n`` stays at 4 ``clk`` periods, and no other rule or latency changes.
 * The fix changes the next-state logic of one register, which 6 new cells in the ring region now drive in place of 3 removed ones.
+* A beat with both markers inside a frame that opened while CONTROL.enable was 0 started a pulse of one sample when the enable was 1
+  at that beat, and now starts none. The fix changes the pulse start of the input stage, whose new cones take 85 cells, with 52
+  buffers, in place of 101.
 * Spare cells lie on a grid over the logic band and the ring region, as listed under Spare cells below.
 
 Views
 -----
 
-``make handoff`` writes every view of release 3.0 into ``build/pca-3.0/handoff``, ``make handoff-2.1`` those of release 2.1 into
+``make handoff-3.0`` writes every view of release 3.0 into ``build/pca-3.0-eco/handoff``, ``make handoff-2.1`` those of release 2.1 into
 ``build/pca-2.1/handoff``, ``make handoff-2.0`` those of release 2.0 in
 ``build/release-2.0``, ``make handoff-1.1`` (or ``make eco-handoff``) those of release 1.1 from the ECO's routed database into
 ``build/pca-eco/handoff``, and ``make handoff-1.0`` those of release 1.0 from route-7 into ``build/pca/handoff``. Each name gives the
