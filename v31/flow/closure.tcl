@@ -404,14 +404,15 @@ proc make_room {inst width} {
 }
 
 # Size a cell up, in the free sites beside it where its row has them
-# Elsewhere the legalizer finds it a place, or the change is taken back.
+# Elsewhere the legalizer finds it a place, or the change is taken back. A cell that this round added
+# has no span in the rows yet, and the legalizer places it.
 proc grow {inst next} {
     set master [$inst getMaster]
     set width [[[ord::get_db] findMaster $next] getWidth]
     lassign [$inst getLocation] x0 y0
     set old_width [$master getWidth]
     set orient [$inst getOrient]
-    set key [dict get $::row_of [$inst getName]]
+    set key [expr {[dict exists $::row_of [$inst getName]] ? [dict get $::row_of [$inst getName]] : ""}]
     make_room $inst $width
     replace_cell [$inst getName] $next
     return [list $x0 $y0 $old_width [$master getName] $orient $key]
@@ -421,8 +422,10 @@ proc grow {inst next} {
 proc shrink {inst state} {
     lassign $state x0 y0 width master orient key
     replace_cell [$inst getName] $master
-    take_span $inst [dict get $::row_of [$inst getName]]
-    put_span $inst $key $x0 $width
+    if {$key ne ""} {
+        take_span $inst [dict get $::row_of [$inst getName]]
+        put_span $inst $key $x0 $width
+    }
     $inst setOrient $orient
     $inst setLocation $x0 $y0
 }
