@@ -295,3 +295,32 @@ violations with the other nets held and closed once the signal nets were freed, 
 was still working on its last violations when the session ended, so 3.1-p has no final database, no GDS and no sign-off. The
 incremental route in the crowded band is what limits the closure: each round's route took 10 to 35 minutes for 30 to 150 nets,
 and a route with the other nets held may not close.
+
+Run on release 3.0's patched RTL
+--------------------------------
+
+Run 3.1-q is the first of release 3.1 on release 3.0's RTL with its ECO patch, which mends the input stage's pulse start (record
+"ECOs for a start-and-last beat inside a frame"): ``make v31-gds NUM_CORES=8`` in the working tree at commit 8803b0a, from
+synthesis on. The netlist differs from 3.1-l's in the input stage, so its placement is no longer route-3.0-f's, and the closure's
+change list, whose cells the new netlist names otherwise, is left out; the stage's rounds start from the route stage's database.
+Their first run stopped in round 1 on a buffer that the round's own slew repair had split in and whose size the path sizing then
+tried to change: it had no span in the rows yet. The sizing now leaves such a cell to the legalizer (commit 8803b0a), and the stage
+ran to its end in 577 s, with no routing violation after each round's route with the other nets held.
+
+========== ============ ======== ============== ========================== ===================
+Read       Setup at ss  Hold ff  Nets over 0.5  Clock nets over 0.22 ns     Nets routed again
+========== ============ ======== ============== ========================== ===================
+round 1    -0.139 ns    +0.073   28             3 (0.250 ns)               177
+round 2    +0.058 ns    +0.071   6              1 (0.226 ns)               28
+round 3    +0.059 ns    +0.071   3              1 (0.226 ns)               7
+final      +0.059 ns    +0.071   2              1 (0.226 ns)
+========== ============ ======== ============== ========================== ===================
+
+``signoff run signoff/pca_31.toml --only slack,electrical,clocks,placement,routing`` on the result read setup at ss +0.108 ns and
+hold at ff +0.065 ns, so slack passes and its pending row was removed, with placement and routing passing. Electrical failed on 4
+pins over 0.5 ns at ss, the worst the output net of the split clock gate ``u_window_bank.g_acc[2].u_acc.u_gate.u_cell_split7`` at
+0.698 ns, which the rounds left because its driver is the largest gate and the net is a clock net, and on 28.87 fF at bank 5's
+``dout1[26]`` against 27.56 fF. Clocks failed on the port skew at ss, 0.525 ns against 0.5 ns, 11 of 109 port registers late with
+the worst in the output unit's ``m_axis_tdata[27]``, and on clock-pin slew at tt, up to 200.02 ps on 166 pins in the result rows,
+which the rounds, aiming at 0.22 ns at ss, do not read. The other checks, the fresh global route and the clock tree script were not
+run on 3.1-q.
