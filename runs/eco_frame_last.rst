@@ -114,6 +114,7 @@ move by several either way. The mutant draws keep the survivors of their release
 What was not run
 ----------------
 
-Release 3.0's layout of the ECO was signed off in the working tree, not a fresh clone. The ECO stages ran there from committed
-files, and ``make check-eco-3.0`` compares any later build with its digest. The mutant proofs of both releases were not run again,
-since the survivors are the same mutants on lines that the patch does not touch.
+Run signoff-39, ``make signoff-3.0 NUM_CORES=8 SIGNOFF_FLAGS="-j 3"`` on a clean clone of commit 8803b0a, rebuilt route-3.0-f and
+eco-3.0-a equal to their digests and ended in SIGNOFF PASS pca_30_eco with 31 checks, the record check against signoff-38's rows
+among them, and the own checks passed. The mutant proofs of both releases were not run again, since the survivors are the same
+mutants on lines that the patch does not touch. The release bars (``--release``) were not run on either ECO layout.

@@ -135,6 +135,7 @@ signoff-37  sign-off pass    +1.317    0         +0.095    9           0     2,5
 eco-3.0-a   sign-off, 10 ns  +0.224    0         +0.019    60          0     2,606,605   eco_frame_last
 signoff-38  sign-off pass    +0.224    0         +0.019    60          0     2,606,605   eco_frame_last
 3.1-q       closure, part    +0.108    0         +0.065                0     2,652,715   route-3.1
+signoff-39  sign-off pass    +0.224    0         +0.019    60          0     2,606,605   eco_frame_last
 =========== ================ ========= ========= ========= =========== ===== =========== =======================
 
 ``eco-1`` is the layout of release 1.1, made by the ECO and spare stages (``make eco``) on route-7 at commit e42fc03, and carries
@@ -239,4 +240,5 @@ on a clean clone of commit e7a733a, and signoff-38 ``make signoff-3.0 SIGNOFF_FL
 the same commit. Their overflow is that of a fresh global route of the final layout (``make congestion``, ``make v3-congestion``),
 and their area that of the cells and the SRAMs. 3.1-q is release 3.1's run on 3.0's patched
 RTL with the closure stage at commit 8803b0a (record "Release 3.1: clock tree and first full pass", section "Run on release 3.0's
-patched RTL"), read by the sign-off command's slack, electrical, clocks, placement and routing groups alone.
+patched RTL"), read by the sign-off command's slack, electrical, clocks, placement and routing groups alone. signoff-39 is ``make signoff-3.0`` on a clean
+clone of commit 8803b0a, which rebuilt eco-3.0-a equal to its digests and signed it off again with signoff-38's figures.
